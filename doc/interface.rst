@@ -1,0 +1,335 @@
+rcs_top interface
+=================
+
+This page gives what you see at the ports and registers of ``rcs_top``,
+fully enough to verify the block from. The arithmetic behind the combined
+REs and decisions is in the specification (``doc/specification.rst``).
+``LANES`` is 4.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 122.88 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``fab_clk``
+     - in
+     - 1
+     -
+     - register clock, 48 MHz
+   * - ``fab_rst_n``
+     - in
+     - 1
+     - async
+     - register reset, active low
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - core
+     - FFT stream valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - core
+     - FFT stream ready
+   * - ``s_axis_tdata``
+     - in
+     - 32
+     - core
+     - RE: I in bits 11:0, Q in bits 27:16, other bits ignored
+   * - ``s_axis_tuser``
+     - in
+     - 2
+     - core
+     - bit 0 symbol start, bit 1 subframe start
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - core
+     - decoder stream valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - core
+     - decoder stream ready
+   * - ``m_axis_tdata``
+     - out
+     - 32
+     - core
+     - combined RE: I in bits 15:0, Q in bits 31:16
+   * - ``m_axis_tid``
+     - out
+     - 2
+     - core
+     - lane of the drain (``$clog2(LANES)`` bits)
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - core
+     - last RE of a drain
+   * - ``decision_valid``
+     - out
+     - ``LANES``
+     - core
+     - one-cycle pulse per lane decision
+   * - ``decision_pass``
+     - out
+     - ``LANES``
+     - core
+     - result, valid with the pulse and held until the lane's next
+       decision
+   * - ``irq``
+     - out
+     - 1
+     - core
+     - interrupt, high while an enabled status bit is set
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
+       ``ahb_hready``
+     - in
+     -
+     - fab
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+     - out
+     -
+     - fab
+     - AHB-Lite slave outputs
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - test mode: reset synchronizers bypassed
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - scan shift enable, opens the clock gates
+   * - ``scan_in``
+     - in
+     - 8
+     - both
+     - chain inputs, chain 7 on ``fab_clk``
+   * - ``scan_out``
+     - out
+     - 8
+     - both
+     - chain outputs (driven by the chains after scan insertion)
+
+FFT stream
+----------
+
+A beat is taken when ``s_axis_tvalid`` and ``s_axis_tready`` are both high
+at a rising edge of ``core_clk``. The FFT sends 72 REs per symbol, symbols
+``first_sym`` to 13, in subcarrier order. The subframe start beat carries
+both ``tuser`` bits. Framing errors are handled as the specification's
+ingress section says: a subframe cut short is lost and processed as zeros,
+and excess REs are dropped. Each sets a status bit.
+
+``s_axis_tready`` is low during a core reset and for two ``core_clk`` edges
+after ``core_rst_n`` rises, while no input buffer is free at a subframe
+start, and while a closed subframe waits for the engine. A stream sent
+back to back is therefore back-pressured for about 300 cycles per
+subframe.
+
+Decoder stream
+--------------
+
+A passing lane's drain is one packet of ``72*(14 - first_sym)`` beats,
+where ``first_sym`` is that of the lane's last repetition. Beat ``b``
+carries the combined RE ``n = 72*first_sym + b`` of the lane, with
+``m_axis_tid`` the lane and ``m_axis_tlast`` on the final beat. Packets of
+different lanes never interleave. They come in the order of the decisions,
+lanes of one subframe in increasing order. ``m_axis_tready`` may be low in
+any cycle. While it is low the drain waits, the engine goes on with the
+other lanes, and the draining lane refuses a hypothesis that would start
+in that time.
+
+The combined DMRS REs are part of the packet. They carry the channel
+turned by +45 degrees relative to the combined data, which the decoder
+must remove before it uses them as a channel estimate.
+
+Decisions and interrupt
+-----------------------
+
+When lane ``i`` decides, ``decision_valid[i]`` is high for one cycle and
+``decision_pass[i]`` gives the result in that cycle and holds it until the
+lane's next decision. Several lanes can decide in one subframe, in the same
+cycle. The decision comes within 1,475 cycles of the accepted last RE of
+the subframe that holds the candidate's last repetition, when successive
+subframes' last REs are at least 1,330 cycles apart.
+
+``irq`` is a ``core_clk`` register, high while any bit of ``IRQ_STATUS``
+is set with its enable.
+
+Registers
+---------
+
+All registers are 32 bits wide and are accessed with ``ahb_hsize`` = 2
+(word). Other sizes, and addresses not listed, complete with an ERROR
+response and change nothing. Reserved bits read 0. The configuration
+registers live on ``fab_clk``. The core-backed registers live in the
+``core_clk`` domain, and each access to them waits (``ahb_hreadyout``
+low) for a handshake across the clocks, about 10 ``fab_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x52435301
+   * - 0x004
+     - ``COMMIT``
+     - RW
+     - write: bit 0 = 1 commits the block. read: bit 0 busy (a commit waits
+       for the core), bit 1 core in reset
+   * - 0x008
+     - ``CFG``
+     - RW
+     - 2:0 ``first_sym`` (0 to 4), 14:8 ``nb_prb0`` (0 to 104)
+   * - 0x00C
+     - ``SF_LOAD``
+     - RW
+     - 3:0 ``sfi``, 13:4 ``sfn``, 31 load request (read only: set by a
+       write, cleared when the core takes the block)
+   * - 0x040 + 8*i
+     - ``HYP_A[i]``
+     - RW
+     - 3:0 ``sfi0``, 13:4 ``sfn0``, 19:16 level ``L`` (0 to 8), 31 valid
+   * - 0x044 + 8*i
+     - ``HYP_B[i]``
+     - RW
+     - 1:0 port (0 to 3 for 107 to 110), 2 distributed, 3 ``N_acc`` = 4
+       (else 1), 9:4 PRB mask, 24:16 ``n_id``
+   * - 0x080 + 4*L
+     - ``GATE_THR[L]``
+     - RW
+     - 23:0 correction gate threshold of level ``L`` (0 to 8)
+   * - 0x0C0 + 4*L
+     - ``DET_THR[L]``
+     - RW
+     - 23:0 detection threshold of level ``L`` (0 to 8)
+   * - 0x100
+     - ``IRQ_STATUS``
+     - RW1C, core
+     - 7:0 decision of lane ``i``, 15:8 refused, 16 lost subframe,
+       17 dropped RE, 18 block taken
+   * - 0x104
+     - ``IRQ_ENABLE``
+     - RW, core
+     - same bits as ``IRQ_STATUS``
+   * - 0x108
+     - ``LANE_STATUS``
+     - RO, core
+     - 7:0 last decision passed, 15:8 running, 23:16 draining,
+       31:24 pending
+   * - 0x10C
+     - ``SF_NOW``
+     - RO, core
+     - 3:0 ``sfi`` and 13:4 ``sfn`` of the last subframe started, 31 number
+       valid
+
+Bits of lanes at or above ``LANES`` are reserved. ``first_sym`` values 5 to
+7 are taken as 4 and levels 9 to 15 as 8. All registers reset to 0 except
+``ID``.
+
+Configuration block and commit
+------------------------------
+
+``CFG``, ``SF_LOAD``, ``HYP_A``, ``HYP_B``, ``GATE_THR`` and ``DET_THR``
+form the configuration block. A write to ``HYP_A[i]`` or ``HYP_B[i]``
+marks lane ``i``'s hypothesis as new, and a write to ``SF_LOAD`` sets the
+load request. Writing ``COMMIT`` sends the block to the core, which takes
+it at the next subframe start of the FFT stream. Until then ``COMMIT``
+reads busy. When the core takes the block it sets ``IRQ_STATUS`` bit 18,
+and the fabric side clears the load request and the new marks.
+
+A hypothesis that is marked new reaches its lane at the engine start of
+the subframe that took the block. An unmarked lane keeps its hypothesis,
+so a commit that only changes thresholds does not restart a running lane.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A write to a block register while a commit is busy
+     - ERROR response, the register is unchanged. Poll ``COMMIT`` first.
+   * - A second ``COMMIT`` write while busy
+     - ERROR response, the commit in flight goes on
+   * - A commit while no subframe starts
+     - stays busy until the next subframe start
+   * - A hypothesis written for a running lane
+     - the running hypothesis is abandoned without a decision at the engine
+       start of the subframe that took the block
+   * - A hypothesis whose starting subframe comes while its lane drains
+     - refused: ``refused`` bit of the lane, no decision
+   * - A hypothesis whose starting subframe has passed when it arrives
+     - refused in the same way
+   * - A hypothesis committed while the lane's previous subframe is still
+       in the engine
+     - applies from the subframe that took the block, never to the one in
+       the engine
+   * - Decoder back-pressure during a drain
+     - the drain waits, the engine goes on; other passing lanes queue
+       behind it
+   * - A subframe start before the current subframe closes (early start)
+     - the open subframe is lost (processed as zeros), ``lost`` is set,
+       and the new subframe starts and is numbered
+   * - REs after RE 71 of symbol 13 (overlong subframe)
+     - dropped, ``dropped`` is set
+   * - An AHB access to a core-backed register and a core event in the same
+       cycle
+     - a W1C write clears only the bits written as 1 that were set before
+       the event, and an event that sets a bit in the same cycle wins
+   * - Two lanes that decide in one subframe
+     - both pulses in one cycle, drains in lane order
+
+Resets
+------
+
+``core_rst_n`` alone resets the ``core_clk`` domain: the lanes become idle,
+the input buffers empty, the subframe number invalid, the committed block
+returns to its reset values, and ``IRQ_STATUS`` and ``IRQ_ENABLE`` clear.
+A drain in progress ends without ``m_axis_tlast``. While the core is in
+reset and for two ``core_clk`` edges after ``core_rst_n`` rises,
+``s_axis_tready``, ``m_axis_tvalid``, ``decision_valid`` and ``irq`` are
+low. The configuration registers on ``fab_clk`` keep their values, and an
+access to a core-backed register completes with an ERROR response. A
+block write and a commit are accepted during a core reset. When the core
+reset ends the fabric side sends the block again, with any load request
+and new marks that the core had not taken. Lanes stay idle until software
+loads the subframe number and writes the hypotheses again.
+
+``fab_rst_n`` alone resets the ``fab_clk`` domain: the configuration
+registers return to 0 and a commit in flight is abandoned. The core keeps
+the block that it has taken and goes on running. While the register file
+is in reset and for two ``fab_clk`` edges after ``fab_rst_n`` rises,
+``ahb_hreadyout`` is low, so an access in the first cycle after the reset
+ends waits and then completes normally. A core-backed access in flight
+when ``fab_rst_n`` falls is dropped.
+
+No port accepts a transfer while the logic behind it is in reset.

@@ -1,0 +1,556 @@
+rcs_top specification
+=====================
+
+``rcs_top`` is the MPDCCH repetition-combining screener of an NB-IoT/LTE-M
+modem. It is a hard macro on IHP SG13G2, clocked at 122.88 MHz
+(``core_clk``) with a 48 MHz register clock (``fab_clk``). The FFT delivers
+one subframe of resource elements (REs) of a six-PRB narrowband at a time.
+The block combines the repetitions of up to ``LANES`` MPDCCH candidates
+(hypotheses), one per lane, judges each candidate on its combined pilot
+energy, and streams the combined REs of each candidate that passes to the
+decoder. A candidate that fails is dropped without waking the decoder.
+
+``LANES`` is 4. Every figure below is for four lanes unless a formula is
+given.
+
+This document describes the design as built. The port and register
+behaviour that verification needs is in the interface description
+(``doc/interface.rst``). The findings of the design reviews are listed in
+``doc/design_review.rst``.
+
+Data flow
+---------
+
+A subframe is written into one half of a ping-pong input buffer while the
+engine works on the subframe before it in the other half. The engine makes
+three passes over a subframe.
+
+1. The pilot pass reads the 144 DMRS REs of the subframe. Each running lane
+   strips the DMRS sequence of its candidate from every pilot RE and
+   correlates the result with the pilots that it has accumulated so far.
+2. The correction step turns each lane's two correlation sums (one per
+   slot) into a phase and a frequency, and then into one rotation factor
+   per OFDM symbol. One shared CORDIC does all of this work.
+3. The data pass reads every RE of the subframe once. Each running lane
+   strips the DMRS sequence from the pilot REs, multiplies every RE by its
+   symbol's rotation factor, scales it and adds it into its own combining
+   memory.
+
+When a lane has combined the last repetition of its candidate, the
+detector despreads the combined pilots with the orthogonal cover code of
+the candidate's antenna port, forms the pilot energy and compares it with
+the threshold of the candidate's repetition level. The lane reports pass
+or drop on ``decision_valid`` and ``decision_pass``, and a passing lane's
+combined REs are then drained to the decoder on ``m_axis``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Ingress
+     - ``rcs_ingress``
+     - AXI4-Stream slave, subframe framing, subframe numbering, input
+       buffer (``u_ibuf0``, ``u_ibuf1``) with its write and read ports
+   * - Sequencer
+     - ``rcs_sequencer``
+     - lane states, engine start, pass counters, RE broadcast to the lanes
+   * - Gold generator
+     - ``rcs_gold``
+     - DMRS sequence of each lane for the filling subframe
+   * - Pilot correlator
+     - ``rcs_pilot_corr``
+     - slot correlation sums, correction gate, normalization, phase and
+       frequency arithmetic, rotation-factor requests
+   * - Correction
+     - ``rcs_cordic``
+     - pipelined CORDIC, vectoring and rotation, one operation per cycle
+   * - Lane
+     - ``rcs_lane``
+     - sequence stripping, rotation-factor store, complex multiplier,
+       accumulate loop, combining memory ``u_mem``
+   * - Detector
+     - ``rcs_detector``
+     - cover-code despread, per-PRB and per-slot coherent sums, energy,
+       threshold compare
+   * - Egress
+     - ``rcs_egress``
+     - AXI4-Stream master, drains a passing lane
+   * - Registers
+     - ``rcs_regs``
+     - AHB-Lite slave and configuration registers on ``fab_clk``
+   * - Interrupts
+     - ``rcs_irq``
+     - interrupt status, enables and lane status in the ``core_clk``
+       domain
+   * - Crossings
+     - ``rcs_cdc_cfg``, ``rcs_cdc_reg``, ``rcs_sync``, ``rcs_reset_sync``
+     - configuration block, register access handshake, level and reset
+       synchronizers
+   * - Clock gate
+     - ``rcs_clock_gate``
+     - wrapper of ``sg13g2_slgcp_1``
+   * - Memory
+     - ``rcs_sram_512x64``
+     - wrapper of ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+
+Subframe layout
+---------------
+
+A subframe holds symbols 0 to 13 of a normal-cyclic-prefix downlink
+subframe. Each symbol carries 72 REs, subcarriers 0 to 71 of the
+narrowband. The FFT sends symbols ``first_sym`` to 13 only, where
+``first_sym`` (0 to 4) is the MPDCCH start symbol set in ``CFG``.
+
+An RE is addressed by its index ``n = 72*s + k`` for symbol ``s`` and
+subcarrier ``k``. Its PRB is ``p = k / 12`` and its subcarrier within the
+PRB is ``c = k % 12``. The REs of a subframe therefore lie at indices
+``72*first_sym`` to 1007 in every memory, two REs to a 64-bit word: word
+``n / 2`` holds RE ``n`` with even ``n`` in bits 31:0 and the odd RE in bits
+63:32. A subframe fills at most 504 of the 512 words.
+
+The DMRS REs lie in symbols 5, 6, 12 and 13 at subcarriers ``c`` in {0, 1,
+5, 6, 10, 11} of every PRB, 144 REs in all (TS 36.211, section 6.10.3A.2,
+normal cyclic prefix). They form two CDM groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - CDM group
+     - Ports
+     - Subcarriers ``c`` for ``m'`` = 0, 1, 2
+   * - A
+     - 107, 108
+     - 1, 6, 11
+   * - B
+     - 109, 110
+     - 0, 5, 10
+
+For every DMRS RE, ``m' = c / 5`` and the DMRS symbol index ``i`` is 0, 1,
+2, 3 for symbols 5, 6, 12, 13. Symbols 5 and 6 form slot 0, and 12 and 13
+form slot 1.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - Input RE
+     - I and Q, 12-bit two's complement
+   * - Stored (combined) RE
+     - I and Q, 16-bit two's complement, eight times the RE scale
+   * - Rotation factor
+     - cosine and sine, 14-bit two's complement, Q1.13
+   * - Phase, frequency step
+     - 16-bit binary angle, 65536 units to a turn
+   * - Correlation sum
+     - exact, 36-bit two's complement per component
+   * - Pilot energy
+     - exact, 42-bit unsigned
+
+Two operations are used throughout.
+
+``rne(v, m)`` shifts the integer ``v`` right by ``m`` bits and rounds to
+nearest, ties to even: with ``q = floor(v / 2**m)`` and ``r = v - q*2**m``,
+``q`` is increased by one when ``r > 2**(m-1)``, or when ``r == 2**(m-1)``
+and ``q`` is odd. ``rne(v, 0)`` is ``v``.
+
+``sat(v, b)`` clamps ``v`` to ``-2**(b-1)`` .. ``2**(b-1) - 1``.
+
+Negation in the sequence stripping saturates: the negative of -2048 is
+2047.
+
+Subframe numbering and configuration
+------------------------------------
+
+The ingress counts every subframe start, whether the subframe then closes
+or is lost. A subframe number is a pair of radio frame number ``sfn`` (0
+to 1023) and subframe ``sfi`` (0 to 9). Its linear value is
+``10*sfn + sfi``, and it counts modulo 10240.
+
+After a core reset the number is invalid and no lane can start a
+hypothesis. Software loads a number with ``SF_LOAD`` and commits it. The
+subframe whose start takes the committed block gets the loaded number, and
+each later start adds one.
+
+Configuration is written on ``fab_clk`` into one block of registers and
+sent to the core by a commit. The core takes a committed block at the next
+subframe start of the ingress, so that the ingress, the Gold generator and
+the engine all use the same block for that subframe. A block that the core
+has taken stays in force until the next one is taken.
+
+Hypotheses and lane states
+--------------------------
+
+Each lane holds one hypothesis: a starting subframe ``sf0``, a repetition
+level ``L`` (the candidate has ``R = 2**L`` repetitions, ``L`` from 0 to
+8), an antenna port (107 to 110) or distributed transmission, a PRB mask,
+the DMRS scrambling identity ``n_id`` (0 to 503) and the DMRS block length
+``N_acc`` (1 or 4). A hypothesis written by software reaches the lane at
+the engine's start of the subframe whose ingress start took the block.
+
+A lane is in one of four states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+   * - Idle
+     - no hypothesis, or the last one has ended
+   * - Pending
+     - a hypothesis waits for its starting subframe
+   * - Running
+     - the lane combines one repetition in each subframe
+   * - Draining
+     - the lane passed and its combined REs go to the decoder
+
+At each engine start, each lane is updated in this order.
+
+1. If the block taken for this subframe carries a new hypothesis for the
+   lane, the lane takes it and becomes pending (idle if the hypothesis is
+   not valid). A running hypothesis is abandoned without a decision. A
+   draining lane finishes its drain first and takes the hypothesis as
+   pending at the same time.
+2. A pending lane, when the subframe number is valid, computes
+   ``j = (sf - sf0) mod 10240``. With ``j = 0`` the lane starts running
+   with repetition ``n = 1``, unless it is draining, in which case the
+   hypothesis is refused. With ``0 < j < R`` the starting subframe has
+   passed and the hypothesis is refused. Otherwise the lane stays pending.
+   A refusal sets the lane's ``refused`` status bit and the lane becomes
+   idle.
+3. A running lane combines the subframe as repetition ``n``. After the
+   last repetition (``n = R``) the detector decides. A lane that passes
+   becomes draining, and one that drops becomes idle.
+
+A running lane counts its own repetitions, one per subframe start, so a
+lost subframe counts as a repetition (it is combined as zeros).
+
+A lane that passes drains its combined REs through the egress. Drains are
+served in the order of the decisions, lanes of one subframe in increasing
+lane order. A lane is draining from its decision until the last beat of
+its drain has been accepted.
+
+Engine schedule
+---------------
+
+The engine starts on a closed (or lost) subframe when the Gold generator
+has finished that subframe's sequences and the engine is free. It then
+runs the phases below. The buffer is released when the engine is done.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Cycles (four lanes)
+     - Work
+   * - Pilot pass
+     - 144 and pipeline
+     - one DMRS RE per cycle to all lanes, correlation sums
+   * - Correction
+     - about 90
+     - 3 vectorings and 14 rotations per lane, and the phase arithmetic
+   * - Data pass
+     - ``72*(14 - first_sym)``, 1008 at most, and pipeline
+     - one RE per cycle through every running lane
+   * - Decision
+     - about 20
+     - last PRB energies, compare, decision event
+
+The decision therefore comes about 1,300 cycles after a subframe's last
+RE, inside the 1,475-cycle bound, when the last REs of successive
+subframes are at least 1,330 cycles apart. The modem's 1 ms subframes are
+122,880 cycles apart. A stream sent back to back at one RE per cycle is
+back-pressured at ``s_axis_tready`` while both buffers are full, and its
+subframes wait for the engine, so their decisions come later than the
+bound. The throughput figure of the testbench counts REs per cycle over
+the data passes, which is one.
+
+Gold generator
+--------------
+
+The DMRS sequence of a lane follows TS 36.211, section 6.10.3A.1. For the
+pseudo-random sequence ``c(n)`` of section 7.2,
+``x1(0) = 1``, ``x1(1..30) = 0``, the bits of ``x2(0..30)`` are those of
+``c_init``, ``x1(n+31) = x1(n+3) xor x1(n)``,
+``x2(n+31) = x2(n+3) xor x2(n+2) xor x2(n+1) xor x2(n)`` and
+``c(n) = x1(n+1600) xor x2(n+1600)``.
+
+The sequence is held over a block of ``N_acc`` subframes, counted from the
+hypothesis's starting subframe. For a subframe with number (``sfn``,
+``sfi``) the block's first subframe has index
+
+``blk = sfi`` when ``N_acc = 1``, and
+``blk = (sfi - j4) mod 10`` when ``N_acc = 4``, with
+``j4 = ((2*sfn + sfi) - (2*sfn0 + sfi0)) mod 4``,
+
+and ``c_init = (blk + 1)*(2*n_id + 1)*2**16 + 2``.
+
+The generator runs after each ingress subframe start, for every lane,
+using the block just taken. It steps the two registers 32 bits a cycle to
+``c(6*nb_prb0)``, where ``nb_prb0`` is the absolute index of the
+narrowband's first PRB (``CFG``), and keeps 36 bits per lane:
+``seq[t] = c(6*nb_prb0 + t)``, ``t`` = 0 to 35. It takes about 70 cycles
+per lane, well inside the fill of a subframe.
+
+Sequence stripping
+------------------
+
+The DMRS value of PRB ``p`` and index ``m'`` is
+``r = (1 - 2*c0)/sqrt(2) + j*(1 - 2*c1)/sqrt(2)`` with
+``c0 = seq[6*p + 2*m']`` and ``c1 = seq[6*p + 2*m' + 1]``. Every such value
+equals ``exp(j*pi/4) * j**q``, with
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``c0``, ``c1``
+     - ``q``
+     - stripped RE (I, Q)
+   * - 0, 0
+     - 0
+     - (I, Q)
+   * - 1, 0
+     - 1
+     - (Q, -I)
+   * - 1, 1
+     - 2
+     - (-I, -Q)
+   * - 0, 1
+     - 3
+     - (-Q, I)
+
+Stripping multiplies the RE by ``j**-q``, so it needs only swaps and
+sign changes. The stripped pilot keeps the factor ``exp(j*pi/4)``, which
+is the same for every pilot of every subframe. Both CDM groups use the
+same ``r`` at the same ``p`` and ``m'``, so every DMRS RE is stripped,
+whatever the port. The orthogonal cover code is left in place, because it
+is the same at each RE position in every repetition.
+
+The combined pilots therefore carry the channel turned by +45 degrees
+relative to the combined data. The decoder must turn its channel estimate
+back by 45 degrees (multiply by ``exp(-j*pi/4)``) before it equalizes.
+
+Data scrambling
+---------------
+
+TS 36.211, section 6.8B.2 scrambles the MPDCCH bits with a sequence that,
+for repetitions, is held over a block of ``N_acc`` subframes and is then
+initialized again, as the DMRS is. Data REs of different blocks therefore
+carry differently scrambled symbols. Descrambling them needs the
+candidate's map of scrambling bits to REs (its ECCEs, EREGs and the cell's
+CRS positions), which the screener does not have, and a sign change without
+removal of the channel phase cancels the REs that it should restore. The
+screener therefore combines data REs as received. Its combined data are
+valid for the decoder when every repetition of the candidate lies in one
+scrambling block, such as with ``N_acc = 4`` and ``R`` up to 4 starting at
+a block boundary. The pilots and the detection are not affected. This
+limit is listed as an open item in the review table.
+
+Lane datapath
+-------------
+
+Each lane has one complex multiplier whose first operand is the stripped
+RE (12 bits) and whose second operand is a 17-bit register. During the
+pilot pass the operand is the conjugate of the accumulated pilot, and
+during the data pass it is the symbol's rotation factor. The pass select
+acts on the operand register, and the lane enable on the lane's clock
+gate.
+
+Rotation of one is written as the operand (8192, 0). The 14-bit rotation
+store cannot hold +8192, but the 17-bit operand register can, so a rotation
+of one is exact and needs no bypass.
+
+For repetition ``n`` of a hypothesis, ``k = floor(log2(n))``. The term of
+an RE ``x`` with operand ``(oc, os)`` is
+
+``tI = sat(rne(xI*oc - xQ*os, 10 + k), 16)``,
+``tQ = sat(rne(xI*os + xQ*oc, 10 + k), 16)``.
+
+The stored value ``a`` of each RE is then updated:
+
+* ``n = 1``: ``a = t``, written without a read;
+* ``n`` a power of two above 1: ``a = sat(rne(a, 1) + t, 16)``;
+* otherwise: ``a = sat(a + t, 16)``.
+
+The scaling keeps every repetition at the same weight, and the stored sum
+stays within twice the RE scale, that is within 13 bits of the 16. It
+holds up to level 8 (256 repetitions).
+
+The accumulate loop
+~~~~~~~~~~~~~~~~~~~
+
+The combining memory is single-port, so the lane alternates read and
+write slots. Word ``w`` is read at an even edge, and the memory's
+clock-to-output of 6.4 to 6.6 ns at the slow corner leaves room only to
+capture ``A_DOUT`` in a read-data register at the next edge. The sum of the
+low RE is registered one cycle later. The sum of the high RE goes from the
+read-data register through the optional halving, the add and the
+saturation directly into ``A_DIN``, and the word is written at the
+following odd edge. This path from the read-data register to ``A_DIN`` is
+the one-cycle accumulate loop, and it is timed as a single cycle. The
+read-data registers are placed at the memory's pin edge.
+
+Pilot correlation and correction gate
+-------------------------------------
+
+For a running lane with ``n >= 2``, the pilot pass forms two complex sums
+over the DMRS REs that belong to the hypothesis: those in the PRBs of its
+mask and in its CDM group (group A for ports 107 and 108, B for 109 and
+110, both for distributed transmission). With ``x`` the stripped RE and
+``a`` the stored pilot before this subframe,
+
+``C_t = sum over slot t of (xI*aI + xQ*aQ) + j*(xQ*aI - xI*aQ)``.
+
+The sums are exact. The cover code cancels in each product. With ``E(v) =
+|vI| + |vQ|`` and ``G = GATE_THR[L] * 2**12``, the correction is gated:
+
+* ``n = 1``, or ``E(C_0 + C_1) < G``: rotation one in every symbol;
+* else, if ``E(C_0) < G`` or ``E(C_1) < G``: phase only,
+  ``phi(s) = vec(C_0 + C_1)`` for every symbol;
+* else phase and frequency: ``th0 = vec(C_0)``, ``th1 = vec(C_1)``,
+  ``d`` = ``th1 - th0`` as a signed 16-bit angle,
+  ``h = rne(d * 4681, 16)`` (``d/14``), and
+  ``phi(s) = (th0 + h*(2*s - 11)) mod 65536``.
+
+The rotation factor of symbol ``s`` is ``rot(-phi(s) mod 65536)``.
+``phi`` is the phase of the new repetition against the accumulated one, so
+the factor turns the new repetition onto the accumulated pilots. Summing
+per slot keeps a residual frequency of the first repetition from
+cancelling the correlation.
+
+Before ``vec``, a sum ``v`` is normalized: ``e`` is the smallest
+``e >= 0`` for which ``floor(vI / 2**e)`` and ``floor(vQ / 2**e)`` both lie
+in -32768 .. 32767, and those two values go to the CORDIC.
+
+CORDIC
+------
+
+The CORDIC works on 20-bit signed ``x`` and ``y`` and a 17-bit signed
+angle ``z``. All shifts are arithmetic (floor). The angle table is
+``atan[i] = round(atan(2**-i) * 65536 / (2*pi))``, that is 8192, 4836,
+2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1 for ``i`` = 0 to 13.
+
+``vec(x, y)``, vectoring, gives the angle of ``x + jy``:
+
+* if ``x < 0`` and ``y >= 0``: ``(x, y) = (y, -x)``, ``z = 16384``;
+  if ``x < 0`` and ``y < 0``: ``(x, y) = (-y, x)``, ``z = -16384``;
+  else ``z = 0``;
+* for ``i`` = 0 to 13: if ``y >= 0``, ``(x, y, z) = (x + (y >> i),
+  y - (x >> i), z + atan[i])``, else ``(x - (y >> i), y + (x >> i),
+  z - atan[i])``, each update from the old ``x`` and ``y``;
+* the result is ``z mod 65536``.
+
+``rot(a)``, rotation, gives the 14-bit cosine and sine of angle ``a``
+(0 to 65535), starting from ``x0 = 19898`` (``2**15`` over the CORDIC
+gain):
+
+* if ``16384 <= a < 32768``: ``(x, y) = (0, x0)``, ``z = a - 16384``;
+  if ``32768 <= a < 49152``: ``(x, y) = (0, -x0)``, ``z = a - 49152``;
+  else ``(x, y) = (x0, 0)`` and ``z = a``, or ``a - 65536`` when
+  ``a >= 49152``;
+* for ``i`` = 0 to 13: if ``z >= 0``, ``(x, y, z) = (x - (y >> i),
+  y + (x >> i), z - atan[i])``, else ``(x + (y >> i), y - (x >> i),
+  z + atan[i])``;
+* ``cos = sat(rne(x, 2), 14)``, ``sin = sat(rne(y, 2), 14)``.
+
+The CORDIC is pipelined, takes one operation a cycle in either mode and
+has a fixed latency. It is shared by all lanes, and the pilot correlator
+issues 3 vectorings per lane and then 14 rotations per lane.
+
+Detector
+--------
+
+The detector watches the values written into the combining memory during
+the data pass of a lane's last repetition. For each PRB ``p`` of the mask,
+each slot ``t`` and each CDM group ``g`` of the hypothesis it forms
+
+``S(p, t, g) = sum over m' = 0..2 and the two symbols of slot t of
+w(i, m', p) * a``,
+
+where ``a`` is the final stored pilot and ``w`` the cover code of TS 36.211,
+section 6.10.3A.2. For ports 107 and 109 and for distributed transmission
+``w`` is +1. For ports 108 and 110, ``w(i) = (+1, -1, +1, -1)`` for
+``i`` = 0 to 3, reversed to ``w(3 - i)`` when ``m' + nb_prb0 + p`` is odd.
+The pilot energy is
+
+``E = sum over p, t, g of (S_I**2 + S_Q**2)``
+
+and the lane passes when ``E >= DET_THR[L] * 2**18``. Summing per slot
+keeps a residual frequency offset from cancelling a PRB's sum.
+
+Ingress framing
+---------------
+
+``s_axis_tuser[1]`` marks the first RE of a subframe and
+``s_axis_tuser[0]`` the first RE of each symbol. The first RE of a subframe
+is also the first RE of its first symbol, ``first_sym``. The ingress counts
+symbol starts and REs within the symbol and closes the subframe at RE 71
+of symbol 13.
+
+* A subframe start while a subframe is open (not yet closed) ends that
+  subframe as lost and sets the ``lost`` status bit. A symbol start before
+  RE 71 of the current symbol does the same to the subframe, which then
+  takes no more REs until the next subframe start.
+* An RE beyond RE 71 of a symbol, an RE after the subframe has closed, or
+  an RE before the first subframe start is dropped and sets the
+  ``dropped`` status bit.
+
+A lost subframe still counts as a subframe. The engine processes it with
+every RE taken as zero, so that running lanes keep their repetition count,
+scaling and decision time. A lost subframe's correlation is zero, so the
+gate keeps its rotation at one unless ``GATE_THR[L]`` is zero.
+
+``s_axis_tready`` is low while the core is in reset, while no buffer is
+free for a subframe start, and while a closed subframe waits for the
+engine. The last rule keeps the block taken at the next subframe start
+from reaching the engine's subframe before it.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 8.138 ns
+     - everything but the AHB slave and the configuration registers
+   * - ``fab_clk``
+     - 20.833 ns
+     - AHB-Lite slave and configuration registers
+   * - both, in ``shift`` and ``capture``
+     - 40 ns
+     - the tester drives both ports
+
+The two clocks are asynchronous. Each reset is asserted asynchronously and
+released through a two-stage synchronizer in its own domain. In test mode
+(``test_mode`` high) the synchronizers are bypassed and the reset ports act
+directly.
+
+The configuration block crosses from ``fab_clk`` to ``core_clk`` as held
+data qualified by one commit toggle, and an acknowledge toggle returns.
+Accesses to the core-backed registers cross as a request toggle with held
+address and data, and an acknowledge toggle with held read data. Each
+crossing's flip-flops on both sides are also cleared by the other
+domain's reset, taken in through a synchronizer. After either reset a
+receiver loads its edge register from the synchronized level, so that a
+reset is never taken as a transfer.
+
+The lanes and the CORDIC each have a clock gate (``sg13g2_slgcp_1``). In
+scan shift, ``scan_en`` opens every gate through its SCE pin.
+
+Modes: ``func`` holds ``test_mode`` and ``scan_en`` at 0. ``shift`` holds
+both at 1. ``capture`` holds ``test_mode`` at 1 and times ``scan_en``. Both
+test modes run the clocks at 25 MHz. Every flip-flop is on a scan chain
+except the first stage of each synchronizer. Chains 0 to 6 are on
+``core_clk`` and balanced by length, and chain 7 is on ``fab_clk``.
