@@ -1,0 +1,164 @@
+rcs_top verification
+====================
+
+The block is verified against a bit-exact reference model
+(``model/rcs_model.py``). The model reads a test case, works out every
+combined RE, decision and status bit that the ports should show, and writes
+them beside the case. The self-checking testbench (``tb/rcs_tb.sv``) drives
+the case into ``rcs_top`` and compares what comes out.
+
+Test cases
+----------
+
+Each case is a folder ``tests/cases/NAME/`` written by the generator
+``model/gen_cases.py``. Do not edit the files by hand. Every file is plain
+text with one record per line, fields in hexadecimal without a prefix and
+separated by single spaces, so that the testbench can read it with
+``$fscanf``.
+
+``cmd.hex``
+   The commands that the testbench runs in order. Every line has four
+   fields: ``op a b c``.
+
+``beats.hex``
+   The FFT beats of the case, one per line: ``user data``, where ``user`` is
+   ``s_axis_tuser`` (0 to 3) and ``data`` is ``s_axis_tdata``.
+
+``expect_dec.hex``
+   The decisions in order, one per line: ``lane pass``. Decisions of one
+   cycle are listed in increasing lane order.
+
+``expect_out.hex``
+   The decoder beats in order, one per line: ``tid last data``.
+
+Commands
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - op
+     - Name
+     - Fields
+     - Action
+   * - 1
+     - write
+     - ``a`` address, ``b`` data, ``c`` expected ``hresp``
+     - one AHB write; check the response
+   * - 2
+     - read
+     - ``a`` address, ``b`` expected data, ``c`` mask
+     - one AHB read; check ``(rdata & c) == (b & c)`` and an OKAY response
+   * - 3
+     - read error
+     - ``a`` address
+     - one AHB read that must get an ERROR response
+   * - 4
+     - stream
+     - ``a`` first beat, ``b`` number of beats, ``c`` largest random gap
+     - send beats ``a`` to ``a + b - 1`` of ``beats.hex`` in order, each held
+       until accepted, with 0 to ``c`` idle cycles before each beat
+   * - 5
+     - idle
+     - ``a`` cycles
+     - wait ``a`` ``core_clk`` cycles
+   * - 6
+     - core reset
+     - ``a`` cycles low, ``b`` delay
+     - start a ``core_rst_n`` pulse ``b`` cycles from now and go on at once
+       with the next command
+   * - 7
+     - fab reset
+     - ``a`` cycles low, ``b`` delay
+     - the same for ``fab_rst_n``, counted in ``fab_clk`` cycles
+   * - 8
+     - drain wait
+     - none
+     - wait until every expected decision and decoder beat listed so far has
+       arrived (watchdog applies)
+   * - 9
+     - back-pressure
+     - ``a`` mode, ``b`` parameter
+     - ``m_axis_tready``: mode 0 always high; mode 1 low with probability
+       ``b``/256 in each cycle; mode 2 low for ``b`` cycles, starting at
+       the next ``m_axis_tvalid``, then high
+   * - A
+     - pace
+     - ``a`` cycles
+     - from now on, start a subframe's last beat no sooner than ``a`` cycles
+       after the previous subframe's last beat (0 ends pacing)
+   * - B
+     - irq
+     - ``a`` expected level
+     - check ``irq``
+   * - C
+     - first-cycle access
+     - ``a`` 0 for ``core_rst_n``, 1 for ``fab_rst_n``; ``b`` address;
+       ``c`` data
+     - start a reset pulse of 8 cycles and, in the first cycle after it
+       ends, present an AHB write of ``c`` to ``b`` (``a`` = 1) or the next
+       stream beat (``a`` = 0); check that it completes correctly
+   * - F
+     - end
+     - none
+     - check that nothing more arrived, print the figures and end
+
+Meaning for the model
+~~~~~~~~~~~~~~~~~~~~~
+
+The model runs the commands at the level of subframes. A case must give
+enough time for the outcome not to depend on the exact cycle:
+
+* a commit is written at least 50 ``core_clk`` cycles before the subframe
+  start that is to take it;
+* a drain is taken to end before the engine start of the second subframe
+  after the decision, and a case that relies on a lane being free has at
+  least one drain wait or enough idle time before that subframe;
+* a reset pulse falls inside a subframe's fill, after every earlier
+  subframe has been processed and drained, so the subframe being filled
+  is cleared with the rest of the domain.
+
+Runs
+----
+
+The testbench has at most twelve runs, chosen by ``+test=NAME``, each
+ending in ``BENCH PASS`` or ``BENCH FAIL``. All runs together take under 40
+seconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - paced subframes (last REs 1,400 cycles apart), four lanes at several
+       levels and ports, random data with a channel; prints
+       ``FIGURE decision_latency_cycles`` and ``FIGURE data_re_per_cycle``
+   * - ``backpressure``
+     - back-to-back stream with decoder back-pressure during drains
+   * - ``core_reset``
+     - core reset alone in mid-traffic, configuration write and commit
+       during the reset, stream beat in the first cycle after it ends
+   * - ``fab_reset``
+     - fabric reset alone in mid-traffic, AHB access in the first cycle
+       after it ends, the core going on with its block
+   * - ``ports``
+     - one hypothesis on each of ports 107 to 110 and one distributed
+   * - ``nacc``
+     - level 8 hypothesis across two DMRS blocks with ``N_acc`` = 4
+   * - ``gate``
+     - both sides of the correction gate, phase only and phase and
+       frequency
+   * - ``framing``
+     - first symbol 0 and 2, an early subframe start, an overlong subframe
+       and a short symbol
+   * - ``overlap``
+     - a hypothesis written while the previous subframe is in the engine,
+       refusal while draining and refusal of a late start
+   * - ``levels``
+     - levels 1 and 256
+   * - ``saturation``
+     - full-scale input, including -2048, at the first repetition and at
+       saturation of the stored sums
+   * - ``registers``
+     - register map, error responses, interrupt enables and W1C
