@@ -318,10 +318,12 @@ A drain in progress ends without ``m_axis_tlast``. While the core is in
 reset and for two ``core_clk`` edges after ``core_rst_n`` rises,
 ``s_axis_tready``, ``m_axis_tvalid``, ``decision_valid`` and ``irq`` are
 low. The configuration registers on ``fab_clk`` keep their values, and an
-access to a core-backed register completes with an ERROR response. A
-block write and a commit are accepted during a core reset. When the core
-reset ends the fabric side sends the block again, with any load request
-and new marks that the core had not taken. Lanes stay idle until software
+access to a core-backed register completes with an ERROR response. During
+the core reset ``COMMIT`` reads not busy (bit 1 reads 1), a commit in
+flight is held back, and block writes and a commit are accepted. When the
+core reset ends the fabric side sends the block again, with any load
+request and new marks that the core had not taken, and ``COMMIT`` reads
+busy until the core takes it. Lanes stay idle until software
 loads the subframe number and writes the hypotheses again.
 
 ``fab_rst_n`` alone resets the ``fab_clk`` domain: the configuration

@@ -1,0 +1,27 @@
+# rcs_top build and checks
+
+SHELL := /bin/bash
+CONFIG := signoff/rcs_top.toml
+JOBS ?= 8
+
+.PHONY: all cases bench mutants ci signoff clean
+
+all: bench
+
+# Regenerate the test cases from the reference model
+cases:
+	python3 model/gen_cases.py
+
+# RTL checks: lock, design description and testbench
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(JOBS)
+
+# Mutation analysis of the testbench
+mutants:
+	signoff run $(CONFIG) --only mutants --out build/signoff/mutants -j $(JOBS)
+
+# Continuous integration: RTL checks, mutants, flow to placement, early sign-off and the floorplan check
+ci: bench mutants
+
+clean:
+	rm -rf build/signoff

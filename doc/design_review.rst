@@ -1,0 +1,171 @@
+Design review findings
+======================
+
+The plan of ``rcs_top`` was reviewed before design work in three readings:
+ordinary operation (O), limits, errors and mode changes (L), and budgets
+(B). A second reading of the plan against the requirements followed (R).
+Each row gives the failing case, its severity, what was done and the test
+or run that covers it. Bench runs are those of ``tb/rcs_tb.sv``
+(``+test=NAME``), and their status is in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - The DMRS sequence is reinitialized every ``N_acc`` subframes, so a
+       hypothesis with ``R = 8`` and ``N_acc = 4`` correlates its second
+       block against the wrong sequence and loses half the pilot amplitude.
+     - serious
+     - The Gold generator produces each subframe's sequence per lane from
+       the block index, and the pilots are stripped before correlation and
+       before the lane.
+     - bench ``nacc``
+   * - O2
+     - Ports 108 and 110 use the cover code (+1, -1, +1, -1), so a plain
+       coherent PRB sum is zero at any SNR.
+     - serious
+     - The hypothesis holds the port. The detector applies its cover code
+       and sums only its CDM group (both groups for distributed).
+     - bench ``ports``
+   * - O3
+     - At low SNR the correlation of a few repetitions is noise, and a full
+       correction adds repetitions at random phase.
+     - serious
+     - Phase gated on the correlation magnitude against ``GATE_THR[L]``,
+       frequency on both slot sums. The model's detection rate with and
+       without the gate is in the specification.
+     - bench ``gate``
+   * - O4
+     - +1 is not a 14-bit Q1.13 value, so a bypass and 8191 differ by one
+       LSB.
+     - minor
+     - Rotation one is the exact operand (8192, 0) in the 17-bit operand
+       register, for the first repetition and for a gated correction.
+     - bench ``saturation``, ``levels``
+   * - O5
+     - A residual frequency of the first repetition can null a PRB sum
+       taken across both slots.
+     - minor
+     - The detector sums per PRB and per slot and adds the energies.
+     - bench ``gate`` (frequency offset in the channel)
+   * - L1
+     - A reset of one domain alone looks like a transfer to the toggle
+       crossings, and a write during a core reset can be lost.
+     - serious
+     - Crossing flip-flops are also cleared by the other domain's
+       synchronized reset, receivers load their edge registers from the
+       synchronized level, and the block is sent again after a core reset.
+     - bench ``core_reset``, ``fab_reset``
+   * - L2
+     - An AHB access in the first cycle after ``fab_rst_n`` rises is
+       accepted while the address-phase register is still in reset.
+     - serious
+     - ``ahb_hreadyout`` is low until the register file's synchronized
+       reset has released.
+     - bench ``fab_reset``, ``core_reset``
+   * - L3
+     - With first symbol 2 the FFT sends 864 REs and nothing marks the end
+       of the subframe.
+     - serious
+     - Configured first symbol, symbol counting, close at the last RE of
+       symbol 13, lost and dropped status bits.
+     - bench ``framing``
+   * - L4
+     - Back-to-back streaming cannot meet the decision bound (see B3).
+     - serious
+     - The bound is specified for last REs at least 1,330 cycles apart.
+     - bench ``workload``, ``backpressure``
+   * - L5
+     - A hypothesis for subframe N+1 could act on the engine's run of
+       subframe N.
+     - minor
+     - Each buffer carries its subframe's number and block. A block
+       applies from the subframe whose start took it.
+     - bench ``overlap``
+   * - B1
+     - The count rule would choose three lanes and break the six-macro
+       floorplan.
+     - serious
+     - ``LANES`` is chosen by placed area of cells and macros against the
+       required size.
+     - first synthesis and placement run in ``runs/``
+   * - B2
+     - Synthesis merges fanout copies, and copies of 16 sinks get buffered
+       anyway.
+     - serious
+     - Pass select on the operand register, lane enable on the clock gate,
+       rotation-factor copies with keep and at most eight loads.
+     - copy count after synthesis and the fanout report in ``runs/``
+   * - B3
+     - At full input rate a subframe waits for the engine, and the decision
+       comes 1,556 to 1,596 cycles after its last RE.
+     - serious
+     - The bound is specified for paced subframes, the workload paces them,
+       and throughput is taken over the data passes.
+     - bench ``workload`` figures
+   * - B4
+     - The block took the whole 3% IR-drop limit that it shares with the
+       chip.
+     - serious
+     - The block takes 1%, judged with feed points at the assumed chip
+       strap crossings.
+     - sign-off ``ir`` check
+   * - B5
+     - ``m_axis_tid`` had no width.
+     - minor
+     - ``$clog2(LANES)`` bits.
+     - interface description
+   * - B6
+     - The interrupt's domain was stated two ways.
+     - minor
+     - Status, enables and ``irq`` are in the ``core_clk`` domain.
+     - bench ``registers``
+   * - B7
+     - Most SRAM VDD pins lie within 38.8 um of the signal-pin edge and are
+       missed by a regular strap pitch.
+     - serious
+     - A Metal5 VDD strap in that band on every macro.
+     - floorplan check, sign-off ``grid`` and ``ir``
+   * - R1
+     - Data scrambling changes per ``N_acc`` block, and descrambling by
+       sign with a channel phase cancels about half the data REs.
+     - serious
+     - Open. Descrambling needs the candidate's map of scrambling bits to
+       REs, which the screener does not have. Data are combined as
+       received and are valid only within one scrambling block. The pilots
+       and decisions are not affected.
+     - listed in the README as open
+   * - R2
+     - A configuration taken at engine start is too late for the ingress
+       (first symbol) and the Gold generator, so the block can hang.
+     - serious
+     - The block is taken at the ingress's subframe start and used by the
+       ingress, the Gold generator and the engine for that subframe.
+     - bench ``framing``, ``overlap``
+   * - R3
+     - After a core reset or an aborted subframe the subframe number loses
+       alignment and lanes strip the wrong DMRS block.
+     - serious
+     - Every subframe start counts. After a core reset the number is
+       invalid and lanes stay idle until software loads it.
+     - bench ``core_reset``, ``framing``
+   * - R4
+     - Stripped pilots keep a 45-degree phase that the decoder does not
+       expect.
+     - serious
+     - The stripping map leaves exactly +45 degrees, and the interface
+       description tells the decoder to remove it.
+     - bench ``ports`` (combined pilots bit-exact to the model)
+   * - R5
+     - If the last repetition is aborted, the lane gives no decision or
+       adds a wrong subframe.
+     - serious
+     - A lost subframe is processed with all REs zero, so counts, scaling
+       and the decision proceed.
+     - bench ``framing``
