@@ -4,7 +4,7 @@ package rcs_pkg;
   localparam int LANES = 4;
   localparam int LANE_W = $clog2(LANES);
   localparam int LEVELS = 9;
-  localparam int CORDIC_LATENCY = 5;
+  localparam int CORDIC_LATENCY = 7;
 
   // one lane hypothesis
   typedef struct packed {

@@ -1,0 +1,1182 @@
+# rcs_top test case generator
+
+import argparse
+import math
+import os
+import shutil
+import sys
+
+import numpy as np
+from dataclasses import replace
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import rcs_model as m  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+SYMBOL_SECONDS = 1e-3 / m.SYMBOLS
+SUBCARRIER_HZ = 15e3
+COMMIT_IDLE = 64
+ENGINE_SETTLE = 1700
+
+
+# Channel and transmitter
+
+class Transmission:
+    """One MPDCCH candidate as the base station sends it, seen through its channel."""
+
+    def __init__(self, hyp, start, amplitude, rng, frequency_hz=0.0, drift_deg=0.0,
+                 delay_us=0.2, frequency_steps=None, fades=None):
+        self.hyp = hyp
+        self.start = start
+        self.repetitions = hyp.repetitions
+        self.amplitude = amplitude
+        self.frequency_hz = frequency_hz
+        self.frequency_steps = frequency_steps
+        self.drift_deg = drift_deg
+        self.delay_us = delay_us
+        self.fades = fades or {}
+        self.rng = rng
+        self.phase = rng.uniform(0, 2 * math.pi)
+        self.group_phase = {"A": 0.0, "B": rng.uniform(0, 2 * math.pi) if hyp.distributed else 0.0}
+        self.drift = 0.0
+
+    def repetition(self, number):
+        j = (number - self.start) % m.SUBFRAME_COUNT
+        return j if j < self.repetitions else None
+
+    def channel(self, j):
+        """Complex gain of every RE of repetition j, shape (symbols, subcarriers)."""
+        frequency = self.frequency_hz
+        if self.frequency_steps:
+            frequency += self.frequency_steps[j % len(self.frequency_steps)]
+        symbol = np.arange(m.SYMBOLS)[:, None]
+        subcarrier = np.arange(m.SUBCARRIERS)[None, :]
+        time = (j * m.SYMBOLS + symbol) * SYMBOL_SECONDS
+        angle = (self.phase + self.drift + 2 * math.pi * frequency * time
+                 - 2 * math.pi * subcarrier * SUBCARRIER_HZ * self.delay_us * 1e-6)
+        gains = self.fades.get(j, (1.0, 1.0))
+        gain = np.where(symbol < 7, gains[0], gains[1])
+        return self.amplitude * gain * np.exp(1j * angle)
+
+    def pilots(self, number, nb_prb0):
+        """Transmitted DMRS of this subframe on the candidate's own DMRS REs."""
+        hyp = self.hyp
+        seq = m.gold_seq(nb_prb0, number // 10, number % 10, hyp)
+        values = np.zeros((m.SYMBOLS, m.SUBCARRIERS), dtype=complex)
+        for n, i, prb, m_prime, group in m.dmrs_positions(hyp.groups, hyp.prb_mask):
+            c0 = (seq >> (6 * prb + 2 * m_prime)) & 1
+            c1 = (seq >> (6 * prb + 2 * m_prime + 1)) & 1
+            r = complex(1 - 2 * c0, 1 - 2 * c1) / math.sqrt(2)
+            w = m.cover_code(hyp.port, hyp.distributed, i, m_prime, nb_prb0 + prb)
+            values.flat[n] = w * r * np.exp(1j * self.group_phase[group])
+        return values
+
+    def add_to(self, grid, number, nb_prb0):
+        j = self.repetition(number)
+        if j is None:
+            return
+        if j:
+            self.drift += math.radians(self.rng.normal(0, self.drift_deg))
+        mask = data_mask(self.hyp.prb_mask)
+        bits = self.rng.integers(0, 2, (2, m.SYMBOLS, m.SUBCARRIERS))
+        data = ((1 - 2 * bits[0]) + 1j * (1 - 2 * bits[1])) / math.sqrt(2)
+        grid += self.channel(j) * (self.pilots(number, nb_prb0) + np.where(mask, data, 0))
+
+
+_data_masks = {}
+
+
+def data_mask(prb_mask):
+    """REs of the PRBs in the mask that are not DMRS REs of any port."""
+    if prb_mask not in _data_masks:
+        mask = np.zeros((m.SYMBOLS, m.SUBCARRIERS), dtype=bool)
+        for n in range(m.RES):
+            symbol, k = divmod(n, m.SUBCARRIERS)
+            mask[symbol, k] = bool((prb_mask >> (k // 12)) & 1) and not m.is_dmrs(n)
+        _data_masks[prb_mask] = mask
+    return _data_masks[prb_mask]
+
+
+def quantize(grid):
+    """Round a complex grid to 12-bit I and Q, clipping at full scale."""
+    i = np.clip(np.round(grid.real), -2048, 2047).astype(np.int64)
+    q = np.clip(np.round(grid.imag), -2048, 2047).astype(np.int64)
+    return i, q
+
+
+def encode(i, q, junk=0):
+    # Sign-extend each 12-bit field into its 16-bit half, as an FFT would send it.
+    # junk puts random values in the ignored bits instead.
+    if junk:
+        return ((junk & 0xF000F000) | ((q & 0xFFF) << 16) | (i & 0xFFF)) & 0xFFFFFFFF
+    return ((q & 0xFFFF) << 16) | (i & 0xFFFF)
+
+
+# Case builder
+
+class Case:
+    def __init__(self, name, seed, noise=40.0):
+        self.name = name
+        self.rng = np.random.default_rng(seed)
+        self.noise = noise
+        self.commands = []
+        self.beats = []
+        self.intents = {}
+        self.outcomes = {}
+        self.transmissions = []
+        self.fab_first_sym = 0
+        self.fab_nb_prb0 = 0
+        self.first_sym = 0
+        self.nb_prb0 = 0
+        self.load = None
+        self.number = None
+        self.busy = False
+
+    # commands
+
+    def op(self, *fields):
+        self.commands.append(tuple(fields) + (0,) * (4 - len(fields)))
+        return len(self.commands) - 1
+
+    def write(self, address, data, response=0):
+        if response == 0 and self.busy and m.Screener.block_register(address):
+            raise ValueError(f"{self.name}: block write to {address:#x} while a commit is busy")
+        return self.op(m.OP_WRITE, address, data & 0xFFFFFFFF, response)
+
+    def read(self, address, expect=None, mask=0xFFFFFFFF):
+        index = self.op(m.OP_READ, address, 0, mask)
+        if expect is not None:
+            self.intents[index] = (expect, mask)
+        return index
+
+    def read_error(self, address):
+        self.op(m.OP_READ_ERROR, address)
+
+    def idle(self, cycles):
+        self.op(m.OP_IDLE, int(cycles))
+
+    def drain_wait(self):
+        self.op(m.OP_DRAIN_WAIT)
+
+    def settle(self):
+        self.drain_wait()
+        self.idle(ENGINE_SETTLE)
+
+    def backpressure(self, mode, parameter=0):
+        self.op(m.OP_BACKPRESSURE, mode, parameter)
+
+    def pace(self, cycles):
+        self.op(m.OP_PACE, cycles)
+
+    def irq(self, level):
+        self.op(m.OP_IRQ, level)
+
+    def end(self):
+        self.settle()
+        self.op(m.OP_END)
+
+    # configuration
+
+    def cfg(self, first_sym, nb_prb0):
+        self.fab_first_sym = first_sym
+        self.fab_nb_prb0 = nb_prb0
+        self.write(m.ADDR_CFG, (nb_prb0 << 8) | first_sym)
+
+    def load_number(self, number):
+        self.load = number
+        self.write(m.ADDR_SF_LOAD, ((number // 10) << 4) | (number % 10))
+
+    def hypothesis(self, lane, hyp):
+        self.write(m.ADDR_HYP + 8 * lane, hyp.hyp_a())
+        self.write(m.ADDR_HYP + 8 * lane + 4, hyp.hyp_b())
+
+    def thresholds(self, gate=None, det=None):
+        for level, value in (gate or {}).items():
+            self.write(m.ADDR_GATE + 4 * level, value)
+        for level, value in (det or {}).items():
+            self.write(m.ADDR_DET + 4 * level, value)
+
+    def commit(self, lead=COMMIT_IDLE):
+        self.write(m.ADDR_COMMIT, 1)
+        self.busy = True
+        if lead:
+            self.idle(lead)
+
+    def expect(self, lane, hyp_label, passed):
+        self.outcomes.setdefault(lane, []).append((hyp_label, passed))
+
+    # FFT stream
+
+    def take(self):
+        """Subframe number that the next subframe start gets, as the core will count it."""
+        if self.busy:
+            self.first_sym = min(self.fab_first_sym, 4)
+            self.nb_prb0 = self.fab_nb_prb0
+            self.busy = False
+            if self.load is not None:
+                self.number = self.load
+                self.load = None
+                return self.number
+        if self.number is not None:
+            self.number = (self.number + 1) % m.SUBFRAME_COUNT
+        return self.number
+
+    def core_reset_view(self, resend=True):
+        # The core forgets its block and number, and the fabric side resends the block.
+        self.first_sym = 0
+        self.nb_prb0 = 0
+        self.number = None
+        self.busy = resend
+
+    def grid(self, number):
+        grid = np.zeros((m.SYMBOLS, m.SUBCARRIERS), dtype=complex)
+        if self.noise:
+            grid += (self.rng.normal(0, self.noise / math.sqrt(2), grid.shape)
+                     + 1j * self.rng.normal(0, self.noise / math.sqrt(2), grid.shape))
+        if number is not None:
+            for transmission in self.transmissions:
+                transmission.add_to(grid, number, self.nb_prb0)
+        return grid
+
+    def subframe_beats(self, grid, first_sym, short=None, long=None, cut=None, extra=0, junk=False,
+                       overwrite=None):
+        i, q = quantize(grid)
+        if overwrite is not None:
+            i, q = overwrite(i, q, self.number, self.nb_prb0)
+        beats = []
+        for symbol in range(first_sym, m.SYMBOLS):
+            length = short[1] if short and short[0] == symbol else m.SUBCARRIERS
+            for k in range(length):
+                user = 3 if (symbol == first_sym and k == 0) else (1 if k == 0 else 0)
+                noise_bits = int(self.rng.integers(0, 1 << 32)) if junk else 0
+                beats.append((user, encode(int(i[symbol, k]), int(q[symbol, k]), noise_bits)))
+            if long and long[0] == symbol:
+                beats.extend(self.loose_beats(long[1]))
+        if cut is not None:
+            beats = beats[:cut]
+        beats.extend(self.loose_beats(extra))
+        return beats
+
+    def loose_beats(self, count):
+        values = self.rng.integers(-300, 300, (count, 2))
+        return [(0, encode(int(i), int(q))) for i, q in values]
+
+    def stream(self, count=1, gap=0, **framing):
+        first = len(self.beats)
+        for _ in range(count):
+            self.prepare(**framing)
+        self.op(m.OP_STREAM, first, len(self.beats) - first, gap)
+
+    def stray_beats(self, count):
+        first = len(self.beats)
+        self.beats.extend(self.loose_beats(count))
+        self.op(m.OP_STREAM, first, count, 0)
+
+    def prepare(self, **framing):
+        """Append one subframe's beats without sending them."""
+        grid = self.grid(self.take())
+        first = len(self.beats)
+        self.beats.extend(self.subframe_beats(grid, self.first_sym, **framing))
+        return first, len(self.beats) - first
+
+    def send(self, first, count, gap=0):
+        self.op(m.OP_STREAM, first, count, gap)
+
+    def power_on(self, stray=0):
+        # Send one idle subframe first. Its start resolves whether the power-on
+        # reset left a block resend in flight, before any block register is written.
+        self.idle(100)
+        if stray:
+            self.stray_beats(stray)
+        self.stream(1)
+        self.idle(40)
+
+    def transmit(self, hyp, start, amplitude, **channel):
+        transmission = Transmission(hyp, start, amplitude, self.rng, **channel)
+        self.transmissions.append(transmission)
+        return transmission
+
+    # output
+
+    def check_intents(self, filled):
+        problems = []
+        for index, (expect, mask) in self.intents.items():
+            op, address, value, final_mask = filled[index]
+            if (value ^ expect) & mask & final_mask or (mask & ~final_mask):
+                problems.append(f"command {index}: read {address:#x} gives {value:#x} "
+                                f"(mask {final_mask:#x}), intended {expect:#x} mask {mask:#x}")
+        return problems
+
+
+def det_threshold(amplitude, prbs, groups=1, factor=0.35):
+    """DET_THR for a fraction of the energy of a matched candidate combined without loss."""
+    energy = prbs * groups * 2 * 36 * (8 * amplitude) ** 2
+    return max(1, int(energy * factor) >> 18)
+
+
+def gate_threshold(amplitude, prbs, groups=1, factor=0.75):
+    """GATE_THR for a fraction of the slot correlation of a matched candidate."""
+    correlation = prbs * groups * 6 * 8 * amplitude ** 2
+    return max(1, int(correlation * factor) >> 12)
+
+
+def mask_of(*prbs):
+    return sum(1 << p for p in prbs)
+
+
+# Cases
+
+def case_ports():
+    """One candidate on each of ports 107 to 110 (two pairs sharing PRBs by cover code) and a
+    distributed one seen as distributed, 108, 109 and 110."""
+    case = Case("ports", seed=5, noise=40.0)
+    amplitude = 300.0
+    start = 4321
+    case.power_on()
+
+    # ports 107 and 108 share PRBs 0 and 1, ports 109 and 110 share PRBs 2 and 3
+    hyps = [m.Hyp(valid=1, sfn0=(start + 1) // 10, sfi0=(start + 1) % 10, level=1, port=port,
+                  prb_mask=mask_of(0, 1) if port < 2 else mask_of(2, 3), n_id=101 if port < 2 else 202)
+            for port in range(4)]
+    for hyp in hyps:
+        case.transmit(hyp, start + 1, amplitude, frequency_hz=80.0, drift_deg=5.0)
+    case.cfg(first_sym=1, nb_prb0=7)
+    case.thresholds(gate={1: gate_threshold(amplitude, 2), 2: gate_threshold(amplitude, 2)},
+                    det={1: det_threshold(amplitude, 2), 2: det_threshold(amplitude, 2)})
+    case.load_number(start)
+    for lane, hyp in enumerate(hyps):
+        case.hypothesis(lane, hyp)
+        case.expect(lane, f"port {107 + lane}", 1)
+    case.commit()
+    case.stream(4, gap=1)
+    case.settle()
+    case.read(m.ADDR_LANE_STATUS, expect=0x0000000F)
+
+    # distributed candidate on PRBs 4 and 5, seen through four hypotheses
+    second = start + 6
+    distributed = m.Hyp(valid=1, sfn0=second // 10, sfi0=second % 10, level=2, distributed=1,
+                        prb_mask=mask_of(4, 5), n_id=303)
+    case.transmit(distributed, second, amplitude, frequency_hz=-60.0, drift_deg=5.0)
+    views = [(distributed, "distributed", 1),
+             (replace(distributed, distributed=0, port=1), "port 108 on a distributed candidate", 0),
+             (replace(distributed, distributed=0, port=2), "port 109 on a distributed candidate", 1),
+             (replace(distributed, distributed=0, port=3), "port 110 on a distributed candidate", 0)]
+    for lane, (hyp, label, passed) in enumerate(views):
+        case.hypothesis(lane, hyp)
+        case.expect(lane, label, passed)
+    case.commit()
+    case.stream(6, gap=1)
+    case.end()
+    return case
+
+
+def hyp_at(number, **fields):
+    return m.Hyp(valid=1, sfn0=number // 10, sfi0=number % 10, **fields)
+
+
+def case_workload():
+    """Subframes paced 1,400 cycles apart, first symbol 2, four lanes at levels 0 to 3 on every
+    port kind, channel with phase, frequency offset and noise."""
+    case = Case("workload", seed=1, noise=60.0)
+    amplitude = 250.0
+    start = 5000
+    det = det_threshold(amplitude, 2)
+    gate = gate_threshold(amplitude, 2)
+    case.power_on()
+    case.cfg(first_sym=2, nb_prb0=20)
+    case.thresholds(gate={level: gate for level in range(1, 4)},
+                    det={level: det for level in range(0, 4)})
+    case.load_number(start)
+    case.pace(1400)
+
+    # first wave on all four lanes
+    first = [
+        (hyp_at(start + 1, level=2, port=0, nacc4=1, prb_mask=mask_of(0, 1), n_id=11), True, "R=4 port 107"),
+        (hyp_at(start + 1, level=3, port=3, prb_mask=mask_of(2, 3), n_id=12), True, "R=8 port 110"),
+        (hyp_at(start + 1, level=1, distributed=1, prb_mask=mask_of(4, 5), n_id=13), True, "R=2 distributed"),
+        (hyp_at(start + 1, level=3, port=1, prb_mask=mask_of(0, 1), n_id=14), False, "R=8 port 108, no candidate"),
+    ]
+    for lane, (hyp, sent, label) in enumerate(first):
+        if sent:
+            case.transmit(hyp, start + 1, amplitude, frequency_hz=120.0, drift_deg=8.0)
+        case.hypothesis(lane, hyp)
+        case.expect(lane, label, int(sent))
+    case.commit()
+    case.stream(3)
+
+    # lane 2 has decided, give it an R=4 candidate on port 108
+    hyp = hyp_at(start + 7, level=2, port=1, prb_mask=mask_of(4, 5), n_id=21)
+    case.transmit(hyp, start + 7, amplitude, frequency_hz=-90.0, drift_deg=8.0)
+    case.hypothesis(2, hyp)
+    case.expect(2, "R=4 port 108", 1)
+    case.commit()
+    case.stream(2)
+
+    # lane 0 has decided, give it an R=8 candidate on three PRBs
+    hyp = hyp_at(start + 9, level=3, port=0, nacc4=1, prb_mask=mask_of(0, 1, 2), n_id=22)
+    case.transmit(hyp, start + 9, amplitude, frequency_hz=40.0, drift_deg=8.0)
+    case.hypothesis(0, hyp)
+    case.expect(0, "R=8 port 107 on three PRBs", 1)
+    case.commit()
+    case.stream(4)
+
+    # lanes 1 and 3 have decided: a distributed candidate, and port 110 with none
+    hyp = hyp_at(start + 13, level=2, distributed=1, prb_mask=mask_of(3, 4, 5), n_id=23)
+    case.transmit(hyp, start + 13, amplitude, frequency_hz=200.0, drift_deg=8.0)
+    case.hypothesis(1, hyp)
+    case.expect(1, "R=4 distributed on three PRBs", 1)
+    case.hypothesis(3, replace(hyp, distributed=0, port=3, prb_mask=mask_of(0, 1), n_id=24))
+    case.expect(3, "R=4 port 110, no candidate", 0)
+    case.commit()
+    case.stream(8)
+
+    # single repetitions at the end
+    last = case.number + 3
+    for lane, sent in ((0, True), (1, True), (2, False), (3, True)):
+        hyp = hyp_at(last, level=0, port=lane, prb_mask=mask_of(lane, lane + 1) if lane < 3 else mask_of(4, 5),
+                     n_id=30 + lane)
+        if sent:
+            case.transmit(hyp, last, amplitude)
+        case.hypothesis(lane, hyp)
+        case.expect(lane, f"R=1 port {107 + lane}", int(sent))
+    case.commit()
+    case.stream(5)
+    case.end()
+    return case
+
+
+def case_backpressure():
+    """Back-to-back stream, four drains queued by one subframe under random decoder back-
+    pressure, then a 3,000-cycle stall."""
+    case = Case("backpressure", seed=2, noise=50.0)
+    amplitude = 280.0
+    start = 770
+    det = det_threshold(amplitude, 2)
+    case.power_on()
+    case.cfg(first_sym=3, nb_prb0=44)
+    case.thresholds(gate={1: gate_threshold(amplitude, 2)}, det={0: det, 1: det})
+    case.load_number(start)
+
+    # four passes in one subframe queue four drains
+    for lane in range(4):
+        hyp = hyp_at(start + 1, level=0, port=lane, prb_mask=mask_of(lane, lane + 1), n_id=40 + lane)
+        case.transmit(hyp, start + 1, amplitude)
+        case.hypothesis(lane, hyp)
+        case.expect(lane, f"R=1 port {107 + lane}", 1)
+    case.commit()
+    case.backpressure(1, 96)
+    case.stream(6)
+
+    # two R=2 candidates while the decoder stalls for a long time
+    case.backpressure(2, 3000)
+    for lane in (1, 3):
+        hyp = hyp_at(start + 8, level=1, port=lane, prb_mask=mask_of(lane + 1, lane + 2), n_id=50 + lane)
+        case.transmit(hyp, start + 8, amplitude, frequency_hz=70.0)
+        case.hypothesis(lane, hyp)
+        case.expect(lane, f"R=2 port {107 + lane}", 1)
+    case.commit()
+    case.stream(6)
+    case.drain_wait()
+    case.backpressure(1, 200)
+
+    # one more pass drained at a low decoder rate
+    hyp = hyp_at(case.number + 2, level=1, distributed=1, prb_mask=mask_of(0, 1, 2), n_id=60)
+    case.transmit(hyp, case.number + 2, amplitude)
+    case.hypothesis(0, hyp)
+    case.expect(0, "R=2 distributed", 1)
+    case.commit()
+    case.stream(4)
+    case.drain_wait()
+    case.backpressure(0)
+    case.end()
+    return case
+
+
+def case_core_reset():
+    """Core reset in the fill of a subframe with lanes running, block written and committed
+    during it, then an 8-cycle reset with a beat in the first cycle after it."""
+    case = Case("core_reset", seed=3, noise=45.0)
+    amplitude = 260.0
+    start = 3000
+    det = det_threshold(amplitude, 2)
+    gate = gate_threshold(amplitude, 2)
+    case.power_on()
+    case.cfg(first_sym=2, nb_prb0=33)
+    case.thresholds(gate={1: gate, 2: gate, 3: gate}, det={0: det, 1: det, 2: det, 3: det})
+    case.load_number(start)
+
+    # two lanes that the reset stops in mid-hypothesis
+    for lane, level in ((0, 2), (1, 3)):
+        hyp = hyp_at(start + 1, level=level, port=lane, prb_mask=mask_of(2 * lane, 2 * lane + 1), n_id=70 + lane)
+        case.transmit(hyp, start + 1, amplitude, frequency_hz=50.0)
+        case.hypothesis(lane, hyp)
+    case.commit()
+    case.stream(3)
+    case.settle()
+    case.read(m.ADDR_LANE_STATUS, expect=0x00000300)
+
+    # core reset in the fill of a subframe, with a new block written during it
+    first, count = case.prepare()
+    case.send(first, 400)
+    case.op(m.OP_CORE_RESET, 700, 20)
+    case.idle(80)
+    case.read_error(m.ADDR_IRQ_STATUS)
+    case.read_error(m.ADDR_SF_NOW)
+    case.write(m.ADDR_IRQ_ENABLE, 0xFFFFFFFF, response=1)
+    case.read(m.ADDR_COMMIT, expect=0x2)
+    case.core_reset_view(resend=False)
+    second = 6200
+    case.cfg(first_sym=1, nb_prb0=34)
+    case.load_number(second)
+    hyp = hyp_at(second + 1, level=1, port=2, prb_mask=mask_of(3, 4), n_id=80)
+    case.transmit(hyp, second + 1, amplitude, frequency_hz=-40.0)
+    case.hypothesis(2, hyp)
+    case.expect(2, "R=2 written during the reset", 1)
+    case.write(m.ADDR_COMMIT, 1)
+    case.busy = True
+    case.read(m.ADDR_COMMIT, expect=0x2)
+    case.idle(800)
+    case.read(m.ADDR_COMMIT, expect=0x1)
+    case.read(m.ADDR_SF_NOW, expect=0)
+    case.read(m.ADDR_LANE_STATUS, expect=0)
+    case.read(m.ADDR_IRQ_STATUS, expect=0)
+
+    # the rest of the cut subframe is dropped, the next start takes the block
+    case.send(first + 400, count - 400)
+    case.idle(COMMIT_IDLE)
+    case.stream(3)
+    case.settle()
+    case.read(m.ADDR_IRQ_STATUS, expect=m.IRQ_DROPPED | m.IRQ_TAKEN | (1 << 2))
+    case.read(m.ADDR_SF_NOW, expect=(1 << 31) | (((second + 2) // 10) << 4) | ((second + 2) % 10))
+    case.read(m.ADDR_COMMIT, expect=0)
+
+    # an eight-cycle reset with a stream beat in the first cycle after it
+    first, count = case.prepare()
+    case.send(first, 300)
+    case.op(m.OP_FIRST_CYCLE, 0, 0, 0)
+    case.core_reset_view(resend=True)
+    case.idle(200)
+    case.read(m.ADDR_COMMIT, expect=0x1)
+    case.read(m.ADDR_SF_NOW, expect=0)
+    case.send(first + 301, count - 301)
+    case.idle(COMMIT_IDLE)
+    case.stream(1)
+    case.idle(200)
+    case.read(m.ADDR_COMMIT, expect=0)
+    case.read(m.ADDR_SF_NOW, expect=0, mask=0x80000000)
+    case.read(m.ADDR_IRQ_STATUS, expect=m.IRQ_DROPPED | m.IRQ_TAKEN)
+
+    # the lanes work again once software loads a number and a hypothesis
+    third = 100
+    case.load_number(third)
+    hyp = hyp_at(third + 1, level=0, port=3, prb_mask=mask_of(0, 5), n_id=90)
+    case.transmit(hyp, third + 1, amplitude)
+    case.hypothesis(3, hyp)
+    case.expect(3, "R=1 after the resets", 1)
+    case.commit()
+    case.stream(3)
+    case.end()
+    return case
+
+
+def case_fab_reset():
+    """Fab reset during the stream with a commit in flight, lanes deciding on the core's block,
+    then an 8-cycle fab reset with a write in the first cycle after it."""
+    case = Case("fab_reset", seed=4, noise=45.0)
+    amplitude = 260.0
+    start = 8888
+    det = det_threshold(amplitude, 2)
+    gate = gate_threshold(amplitude, 2)
+    case.power_on()
+    case.cfg(first_sym=4, nb_prb0=50)
+    case.thresholds(gate={2: gate, 3: gate}, det={0: det, 2: det, 3: det})
+    case.load_number(start)
+    lanes = [(0, hyp_at(start + 1, level=3, port=0, prb_mask=mask_of(0, 1), n_id=111), True, "R=8 port 107"),
+             (1, hyp_at(start + 1, level=2, port=2, prb_mask=mask_of(2, 3), n_id=112), True, "R=4 port 109"),
+             (2, hyp_at(start + 1, level=3, port=3, prb_mask=mask_of(4, 5), n_id=113), False, "R=8 port 110, no candidate")]
+    for lane, hyp, sent, label in lanes:
+        if sent:
+            case.transmit(hyp, start + 1, amplitude, frequency_hz=-110.0, drift_deg=6.0)
+        case.hypothesis(lane, hyp)
+        case.expect(lane, label, int(sent))
+    case.commit()
+    case.stream(3)
+
+    # a commit in flight that the fab reset abandons in mid-traffic
+    first, count = case.prepare()
+    case.send(first, 300)
+    case.write(m.ADDR_HYP + 8 * 0, 0)
+    case.write(m.ADDR_COMMIT, 1)
+    case.read(m.ADDR_COMMIT, expect=0x1)
+    case.op(m.OP_FAB_RESET, 20, 60)
+    case.send(first + 300, count - 300)
+    case.fab_first_sym = 0
+    case.fab_nb_prb0 = 0
+    case.busy = False
+    case.read(m.ADDR_COMMIT, expect=0)
+    case.read(m.ADDR_CFG, expect=0)
+    case.read(m.ADDR_HYP + 8 * 0, expect=0)
+    case.read(m.ADDR_DET + 4 * 3, expect=0)
+    case.stream(5)
+
+    # an access in the first cycle after a short fab reset
+    case.op(m.OP_FIRST_CYCLE, 1, m.ADDR_GATE + 4 * 5, 0x00ABCDEF)
+    case.read(m.ADDR_GATE + 4 * 5, expect=0x00ABCDEF)
+    case.settle()
+    case.read(m.ADDR_IRQ_STATUS, expect=m.IRQ_TAKEN | 0x7)
+    case.read(m.ADDR_LANE_STATUS, expect=0x3)
+
+    # the core still counts subframes, so a new block needs no number
+    case.cfg(first_sym=3, nb_prb0=51)
+    case.thresholds(det={0: det})
+    hyp = hyp_at(case.number + 3, level=0, port=1, prb_mask=mask_of(1, 2), n_id=114)
+    case.transmit(hyp, case.number + 3, amplitude)
+    case.hypothesis(3, hyp)
+    case.expect(3, "R=1 after the fab resets", 1)
+    case.commit()
+    case.stream(3)
+    case.end()
+    return case
+
+
+def case_nacc():
+    """R = 8 with N_acc = 4 across two DMRS blocks and across the wrap of the subframe number,
+    seen with N_acc 1, one subframe late and with another n_id."""
+    case = Case("nacc", seed=6, noise=60.0)
+    amplitude = 220.0
+    start = 10235
+    det = det_threshold(amplitude, 3)
+    case.power_on()
+    case.cfg(first_sym=2, nb_prb0=66)
+    case.thresholds(gate={3: gate_threshold(amplitude, 3)}, det={3: det})
+    case.load_number(start)
+
+    # one candidate with N_acc = 4 across the wrap of the subframe number
+    candidate = hyp_at(start + 2, level=3, port=0, nacc4=1, prb_mask=mask_of(1, 2, 3), n_id=222)
+    case.transmit(candidate, start + 2, amplitude, frequency_hz=60.0, drift_deg=6.0)
+    views = [(candidate, "N_acc 4, matched", 1),
+             (replace(candidate, nacc4=0), "N_acc 1 on an N_acc 4 candidate", 0),
+             (replace(candidate, sfn0=(start + 3) // 10 % 1024, sfi0=(start + 3) % 10), "N_acc 4, one subframe late", 0),
+             (replace(candidate, n_id=223), "N_acc 4, another n_id", 0)]
+    for lane, (hyp, label, passed) in enumerate(views):
+        case.hypothesis(lane, hyp)
+        case.expect(lane, label, passed)
+    case.commit()
+    case.stream(12, gap=2)
+    case.end()
+    return case
+
+
+def case_gate():
+    """One faded candidate with a changing frequency, seen at four levels whose gates never open,
+    always open, or fall between slot and total sums."""
+    case = Case("gate", seed=7, noise=50.0)
+    amplitude = 260.0
+    start = 1500
+    prbs = 3
+    det = det_threshold(amplitude, prbs, factor=0.25)
+    gate = gate_threshold(amplitude, prbs)
+    case.power_on()
+    case.cfg(first_sym=1, nb_prb0=12)
+    # Without correction the repetitions add at random phase, so level 2 gets
+    # a lower threshold to pass.
+    case.thresholds(gate={1: gate, 2: 0xFFFFFF, 3: 0, 4: gate},
+                    det={1: det, 2: det // 4, 3: det, 4: det})
+    case.load_number(start)
+
+    # One faded candidate, with a frequency that changes between repetitions.
+    # Repetitions with one weak slot take the phase-only branch, with both weak
+    # the gate stays closed.
+    fades = {3: (1.0, 0.08), 6: (0.05, 0.05), 9: (0.08, 1.0), 12: (0.05, 0.05)}
+    steps = [0.0, 150.0, -120.0, 240.0, 60.0, -200.0, 90.0, 0.0]
+    candidate = hyp_at(start + 1, level=4, port=0, prb_mask=mask_of(0, 1, 2), n_id=55)
+    case.transmit(candidate, start + 1, amplitude, frequency_hz=30.0, frequency_steps=steps,
+                  fades=fades, drift_deg=10.0)
+    views = [(1, 1, "gate between slot and total"), (2, 2, "gate never opens"),
+             (3, 3, "gate always open"), (0, 4, "gate between slot and total, R=16")]
+    for lane, level, label in views:
+        case.hypothesis(lane, replace(candidate, level=level))
+        case.expect(lane, label, 1)
+    case.commit()
+    case.stream(18, gap=1)
+    case.end()
+    return case
+
+
+def case_framing():
+    """First symbols 0 and 2, stray beats before the first start, an early start, an overlong
+    subframe, a short symbol, a long symbol and junk in the ignored bits."""
+    case = Case("framing", seed=8, noise=40.0)
+    amplitude = 300.0
+    start = 2047
+    det = det_threshold(amplitude, 2, factor=0.2)
+    case.power_on(stray=3)
+    case.cfg(first_sym=0, nb_prb0=91)
+    case.thresholds(gate={1: gate_threshold(amplitude, 2), 2: gate_threshold(amplitude, 2)},
+                    det={0: det, 1: det // 3, 2: det})
+    case.load_number(start)
+
+    # first symbol 0, an early start and an overlong subframe
+    hyp = hyp_at(start + 1, level=2, port=1, prb_mask=mask_of(2, 3), n_id=17)
+    case.transmit(hyp, start + 1, amplitude, frequency_hz=45.0)
+    case.hypothesis(0, hyp)
+    case.expect(0, "R=4 with a lost repetition", 1)
+    single = hyp_at(start + 5, level=0, port=2, prb_mask=mask_of(0, 1), n_id=18)
+    case.transmit(single, start + 5, amplitude)
+    case.hypothesis(1, single)
+    case.expect(1, "R=1 after an overlong subframe", 1)
+    case.commit()
+    case.stream(2)
+    case.stream(1, cut=500)
+    case.stream(1)
+    case.stream(1, extra=9)
+    case.stream(1)
+    case.settle()
+    case.read(m.ADDR_IRQ_STATUS, expect=m.IRQ_LOST | m.IRQ_DROPPED | m.IRQ_TAKEN | 0x3)
+    case.write(m.ADDR_IRQ_STATUS, 0xFFFFFFFF)
+    case.read(m.ADDR_IRQ_STATUS, expect=0)
+
+    # first symbol 2, a short symbol, a long symbol, junk in the ignored bits
+    case.cfg(first_sym=2, nb_prb0=90)
+    second = case.number + 2
+    hyp = hyp_at(second, level=1, port=3, prb_mask=mask_of(4, 5), n_id=19)
+    case.transmit(hyp, second, amplitude, frequency_hz=-45.0)
+    case.hypothesis(2, hyp)
+    case.expect(2, "R=2 with a short symbol", 1)
+    hyp = hyp_at(second + 2, level=0, distributed=1, prb_mask=mask_of(1, 2), n_id=20)
+    case.transmit(hyp, second + 2, amplitude)
+    case.hypothesis(3, hyp)
+    case.expect(3, "R=1 with a long symbol", 1)
+    case.commit()
+    case.stream(1, junk=True)
+    case.stream(1, short=(9, 40), junk=True)
+    case.stream(1, long=(3, 4), junk=True)
+    case.stream(1, junk=True)
+    case.settle()
+    case.read(m.ADDR_IRQ_STATUS, expect=m.IRQ_LOST | m.IRQ_DROPPED | m.IRQ_TAKEN | 0xC)
+    case.end()
+    return case
+
+
+def case_overlap():
+    """A block committed while the previous subframe is in the engine: a running hypothesis
+    replaced, a refusal while draining, a late start refused, a future start pending."""
+    case = Case("overlap", seed=9, noise=40.0)
+    amplitude = 300.0
+    start = 600
+    det = det_threshold(amplitude, 2)
+    gate = gate_threshold(amplitude, 2)
+    case.power_on()
+    case.cfg(first_sym=3, nb_prb0=5)
+    case.thresholds(gate={1: gate, 2: gate}, det={0: det, 1: det, 2: det})
+    case.load_number(start)
+    first = hyp_at(start + 1, level=1, port=0, prb_mask=mask_of(0, 1), n_id=1)
+    abandoned = hyp_at(start + 1, level=2, port=2, prb_mask=mask_of(2, 3), n_id=2)
+    case.transmit(first, start + 1, amplitude)
+    case.transmit(abandoned, start + 1, amplitude)
+    case.hypothesis(0, first)
+    case.expect(0, "R=2", 1)
+    case.hypothesis(1, abandoned)
+    case.commit()
+    case.stream(3)
+
+    # written while subframe start+2 is in the engine, taken at start+3
+    refused_draining = hyp_at(start + 3, level=0, port=1, prb_mask=mask_of(4, 5), n_id=3)
+    case.hypothesis(0, refused_draining)
+    replacement = hyp_at(start + 4, level=1, port=3, prb_mask=mask_of(2, 3), n_id=4)
+    case.transmit(replacement, start + 4, amplitude)
+    case.hypothesis(1, replacement)
+    case.expect(1, "R=2 replacing a running hypothesis", 1)
+    late = hyp_at(start + 1, level=2, port=0, prb_mask=mask_of(0, 1), n_id=5)
+    case.hypothesis(2, late)
+    future = hyp_at(start + 5, level=0, port=2, prb_mask=mask_of(4, 5), n_id=6)
+    case.transmit(future, start + 5, amplitude)
+    case.hypothesis(3, future)
+    case.expect(3, "R=1 pending for two subframes", 1)
+    case.commit()
+    case.stream(1)
+    case.idle(ENGINE_SETTLE)
+    case.read(m.ADDR_LANE_STATUS, expect=0x0A000001, mask=0xFFFF00FF)
+    case.read(m.ADDR_IRQ_STATUS, expect=m.IRQ_TAKEN | (1 << 8) | (1 << 10) | 1)
+    case.stream(3)
+    case.end()
+    return case
+
+
+def case_levels():
+    """Level 8 (256 repetitions, N_acc 4, -8 dB pilot SNR) on lane 0 across the number wrap,
+    while lanes 1 to 3 run levels 0 to 7."""
+    case = Case("levels", seed=10, noise=100.0)
+    start = 10200
+    weak = 40.0
+    strong = 200.0
+    case.power_on()
+    case.cfg(first_sym=4, nb_prb0=60)
+    det_long = det_threshold(weak, 6, factor=0.25)
+    det_short = det_threshold(strong, 2, factor=0.3)
+    case.thresholds(gate={8: 84, **{level: gate_threshold(strong, 2) for level in range(1, 8)}},
+                    det={8: det_long, **{level: det_short for level in range(0, 8)}})
+    case.load_number(start)
+
+    # 256 repetitions at -8 dB pilot SNR, N_acc 4, across the wrap of the number
+    long_hyp = hyp_at(start + 1, level=8, port=2, nacc4=1, prb_mask=0x3F, n_id=400)
+    case.transmit(long_hyp, start + 1, weak, frequency_hz=25.0, drift_deg=3.0)
+    case.hypothesis(0, long_hyp)
+    case.expect(0, "R=256 at -8 dB", 1)
+
+    # the other lanes run every shorter level meanwhile, on ports 107 and 108
+    plan = {1: [(0, True), (0, False), (0, True), (7, True), (5, True), (3, False)],
+            2: [(4, True), (6, True), (2, True), (1, True), (4, False)],
+            3: [(1, True), (3, True), (5, True), (6, False), (2, True), (0, True)]}
+    position = {lane: start + lane for lane in plan}
+    schedule = []
+    for lane, items in plan.items():
+        for index, (level, sent) in enumerate(items):
+            sf0 = position[lane]
+            # Empty hypotheses use port 110, whose cover code cancels the port 109
+            # pilots of lane 0's candidate.
+            hyp = hyp_at(sf0 % m.SUBFRAME_COUNT, level=level, port=index % 2 if sent else 3,
+                         prb_mask=mask_of(2 * lane - 2, 2 * lane - 1), n_id=100 * lane + index)
+            schedule.append((sf0 - 1, lane, hyp, sent))
+            position[lane] = sf0 + (1 << level) + 3
+    schedule.sort(key=lambda item: item[0])
+    for _, lane, hyp, sent in schedule:
+        if sent:
+            case.transmit(hyp, hyp.sf0, strong, frequency_hz=80.0, drift_deg=5.0)
+
+    # commit each hypothesis one subframe before it starts
+    pending = [item for item in schedule if item[0] >= start + 1]
+    for item in schedule:
+        if item[0] < start + 1:
+            case.hypothesis(item[1], item[2])
+            case.expect(item[1], f"R={item[2].repetitions}", int(item[3]))
+    case.commit()
+    sent_until = start - 1
+    for due, lane, hyp, sent in pending:
+        if due - sent_until > 0:
+            case.stream(due - sent_until)
+            sent_until = due
+        case.hypothesis(lane, hyp)
+        case.expect(lane, f"R={hyp.repetitions}", int(sent))
+        case.commit()
+    case.stream(start + 258 - sent_until)
+    case.end()
+    return case
+
+
+def full_scale(value):
+    return 2047 if value > 0 else -2048
+
+
+def saturating_subframe(repetition, hyp):
+    """Full-scale REs whose pilots turn by 45 degrees after the first repetition."""
+    def overwrite(i, q, number, nb_prb0):
+        i = np.where(np.arange(m.SUBCARRIERS) % 2 == 0, -2048, 2047) * np.ones((m.SYMBOLS, 1), dtype=np.int64)
+        q = i.copy()
+        seq = m.gold_seq(nb_prb0, number // 10, number % 10, hyp)
+        for n, _, prb, m_prime, _ in m.dmrs_positions(hyp.groups, hyp.prb_mask):
+            symbol, k = divmod(n, m.SUBCARRIERS)
+            c0 = (seq >> (6 * prb + 2 * m_prime)) & 1
+            c1 = (seq >> (6 * prb + 2 * m_prime + 1)) & 1
+            r = complex(1 - 2 * c0, 1 - 2 * c1)
+            if repetition:
+                r *= complex(1, 1) / 2
+            i[symbol, k] = full_scale(r.real) if abs(r.real) > 0.5 else 0
+            q[symbol, k] = full_scale(r.imag) if abs(r.imag) > 0.5 else 0
+        return i, q
+    return overwrite
+
+
+def case_saturation():
+    """Full-scale input with -2048 at the first repetition, pilots turning 45 degrees so that the
+    stored sums saturate, thresholds 0 and 0xFFFFFF."""
+    case = Case("saturation", seed=11, noise=30.0)
+    start = 9000
+    case.power_on()
+    case.cfg(first_sym=0, nb_prb0=104)
+    case.thresholds(gate={3: 1, 1: 0}, det={0: 0xFFFFFF, 1: 0, 3: det_threshold(2047.0, 6, factor=0.2)})
+    case.load_number(start)
+
+    # a full-scale candidate whose pilots turn by 45 degrees after the first repetition
+    clipped = hyp_at(start + 1, level=3, port=0, prb_mask=0x3F, n_id=500)
+    case.hypothesis(0, clipped)
+    case.expect(0, "R=8 at full scale", 1)
+    case.hypothesis(1, hyp_at(start + 1, level=0, port=2, distributed=0, prb_mask=0x3F, n_id=501))
+    case.expect(1, "R=1 under the largest threshold", 0)
+    case.hypothesis(2, hyp_at(start + 2, level=1, distributed=1, prb_mask=0x3F, n_id=502))
+    case.expect(2, "R=2 under a zero threshold", 1)
+    case.commit()
+    case.stream(1)
+    for repetition in range(8):
+        case.stream(1, overwrite=saturating_subframe(repetition, clipped))
+    case.stream(2)
+    case.end()
+    return case
+
+
+def case_registers():
+    """Reset values, every block register with all ones, error responses, busy commit, clamped
+    first symbol and levels, interrupt enables and write-one-to-clear."""
+    case = Case("registers", seed=12, noise=30.0)
+    amplitude = 300.0
+
+    # reset values and error responses before any traffic
+    case.idle(100)
+    case.read(m.ADDR_ID, expect=m.ID_VALUE)
+    case.read(m.ADDR_COMMIT, expect=0, mask=0xFFFFFFFE)
+    block = [m.ADDR_CFG, m.ADDR_SF_LOAD] + [m.ADDR_HYP + 4 * k for k in range(2 * m.LANES)] + \
+            [m.ADDR_GATE + 4 * k for k in range(m.LEVELS)] + [m.ADDR_DET + 4 * k for k in range(m.LEVELS)]
+    for address in block + [m.ADDR_IRQ_STATUS, m.ADDR_IRQ_ENABLE, m.ADDR_LANE_STATUS, m.ADDR_SF_NOW]:
+        case.read(address, expect=0)
+    unlisted = [0x010, 0x03C, 0x0A4, 0x0BC, 0x0E4, 0x0FC, 0x110, 0x200, 0x800, 0xFFC]
+    for address in unlisted:
+        case.read_error(address)
+    for address in unlisted[::3]:
+        case.write(address, 0xFFFFFFFF, response=1)
+    case.power_on()
+
+    # every block register with all ones, then with zeros
+    masks = {m.ADDR_CFG: 0x7F07, m.ADDR_SF_LOAD: 0x80003FFF}
+    for lane in range(m.LANES):
+        masks[m.ADDR_HYP + 8 * lane] = 0x800F3FFF
+        masks[m.ADDR_HYP + 8 * lane + 4] = 0x01FF03FF
+    for level in range(m.LEVELS):
+        masks[m.ADDR_GATE + 4 * level] = 0xFFFFFF
+        masks[m.ADDR_DET + 4 * level] = 0xFFFFFF
+    for address in block:
+        case.write(address, 0xFFFFFFFF)
+        case.read(address, expect=masks[address])
+    for address in block:
+        case.write(address, 0)
+    for address in block:
+        case.read(address, expect=0x80000000 if address == m.ADDR_SF_LOAD else 0)
+
+    # a committed block with a clamped first symbol and clamped levels
+    start = 7070
+    det = det_threshold(amplitude, 2)
+    case.cfg(first_sym=6, nb_prb0=2)
+    case.thresholds(det={0: det, 8: det})
+    case.load_number(start)
+    single = hyp_at(start + 2, level=0, port=0, prb_mask=mask_of(0, 1), n_id=7)
+    case.transmit(single, start + 2, amplitude)
+    case.hypothesis(2, single)
+    case.expect(2, "R=1", 1)
+    case.hypothesis(1, hyp_at((start + 500) % m.SUBFRAME_COUNT, level=12, port=1, prb_mask=mask_of(2, 3), n_id=8))
+    case.hypothesis(3, hyp_at(start - 3, level=13, port=1, prb_mask=mask_of(2, 3), n_id=9))
+    case.write(m.ADDR_IRQ_ENABLE, 0xFFFFFFFF)
+    case.read(m.ADDR_IRQ_ENABLE, expect=m.IRQ_MASK)
+    case.write(m.ADDR_IRQ_ENABLE, 0)
+    case.write(m.ADDR_COMMIT, 1)
+    case.busy = True
+    case.read(m.ADDR_COMMIT, expect=0x1)
+    case.write(m.ADDR_CFG, 0x0101, response=1)
+    case.write(m.ADDR_DET, 0x123, response=1)
+    case.write(m.ADDR_COMMIT, 1, response=1)
+    case.read(m.ADDR_CFG, expect=0x0206)
+    case.read(m.ADDR_SF_LOAD, expect=0x80000000 | ((start // 10) << 4) | (start % 10))
+    case.idle(COMMIT_IDLE)
+    case.stream(1)
+    case.idle(ENGINE_SETTLE)
+    case.read(m.ADDR_COMMIT, expect=0)
+    case.read(m.ADDR_SF_LOAD, expect=((start // 10) << 4) | (start % 10))
+    case.read(m.ADDR_SF_NOW, expect=(1 << 31) | ((start // 10) << 4) | (start % 10))
+    case.read(m.ADDR_LANE_STATUS, expect=0x06000000)
+    case.read(m.ADDR_IRQ_STATUS, expect=m.IRQ_TAKEN | (1 << 11), mask=m.IRQ_MASK & ~m.IRQ_TAKEN | m.IRQ_TAKEN)
+
+    # interrupt enables and write-one-to-clear
+    case.irq(0)
+    case.write(m.ADDR_IRQ_ENABLE, m.IRQ_LOST)
+    case.irq(0)
+    case.write(m.ADDR_IRQ_ENABLE, m.IRQ_TAKEN | m.IRQ_LOST)
+    case.irq(1)
+    case.write(m.ADDR_IRQ_STATUS, m.IRQ_TAKEN)
+    case.read(m.ADDR_IRQ_STATUS, expect=1 << 11)
+    case.irq(0)
+    case.write(m.ADDR_IRQ_ENABLE, 0xF00)
+    case.irq(1)
+    case.write(m.ADDR_IRQ_STATUS, 0xFFFFF0FF)
+    case.irq(1)
+    case.write(m.ADDR_IRQ_STATUS, 0x800)
+    case.irq(0)
+    case.read(m.ADDR_IRQ_STATUS, expect=0)
+    case.write(m.ADDR_IRQ_ENABLE, 0x4)
+    case.stream(2)
+    case.settle()
+    case.irq(1)
+    case.read(m.ADDR_IRQ_STATUS, expect=0x4)
+    case.read(m.ADDR_LANE_STATUS, expect=0x02000004)
+    case.write(m.ADDR_IRQ_STATUS, 0x4)
+    case.irq(0)
+
+    # replace the far pending hypothesis with an invalid one
+    case.hypothesis(1, m.Hyp())
+    case.commit()
+    case.stream(1)
+    case.settle()
+    case.read(m.ADDR_LANE_STATUS, expect=0x00000004)
+    case.read(m.ADDR_SF_NOW, expect=(1 << 31) | (((start + 3) // 10) << 4) | ((start + 3) % 10))
+    case.end()
+    return case
+
+
+CASE_BUILDERS = [case_workload, case_backpressure, case_core_reset, case_fab_reset, case_ports,
+                 case_nacc, case_gate, case_framing, case_overlap, case_levels, case_saturation,
+                 case_registers]
+
+
+def write_case(case, folder):
+    os.makedirs(folder, exist_ok=True)
+    m.write_records(os.path.join(folder, "beats.hex"), case.beats, (0, 8))
+    m.write_records(os.path.join(folder, "cmd.hex"), case.commands, (0, 0, 0, 0))
+
+
+def check_outcomes(case, model):
+    problems = []
+    for lane in range(m.LANES):
+        got = [d for d in model.decisions if d["lane"] == lane]
+        wanted = case.outcomes.get(lane, [])
+        if len(got) != len(wanted):
+            problems.append(f"lane {lane}: {len(got)} decisions, intended {len(wanted)}")
+            continue
+        for decision, (label, passed) in zip(got, wanted):
+            if decision["passed"] != passed:
+                problems.append(f"lane {lane} {label}: {'pass' if decision['passed'] else 'drop'}, "
+                                f"intended {'pass' if passed else 'drop'} (E/threshold {decision['ratio']:.3g})")
+            elif passed and decision["ratio"] < 1.5 or not passed and decision["ratio"] > 0.67:
+                problems.append(f"lane {lane} {label}: E/threshold {decision['ratio']:.3g} is too "
+                                f"close to the threshold")
+    return problems
+
+
+def generate(builder, verbose=False):
+    case = builder()
+    folder = os.path.join(CASES, case.name)
+    case.title = " ".join(builder.__doc__.split())
+    if os.path.isdir(folder):
+        shutil.rmtree(folder)
+    write_case(case, folder)
+    model, _ = m.run_case(folder, fill=True, log=print if verbose else None)
+    problems = check_outcomes(case, model)
+    filled = m.read_records(os.path.join(folder, "cmd.hex"))
+    problems += case.check_intents(filled)
+    _, same = m.run_case(folder)
+    if not same:
+        problems.append("a second model run from the files gives other results")
+    return case, model, problems
+
+
+README_HEAD = """\
+Test cases
+==========
+
+This folder is written by ``model/gen_cases.py``. Do not edit it by hand:
+change the generator and run it again from the project root::
+
+    python3 model/gen_cases.py            # every case
+    python3 model/gen_cases.py gate nacc  # some cases
+
+The generator builds each case from fixed seeds, so a run gives the same files
+every time. It writes ``cmd.hex`` and ``beats.hex``, runs the reference model
+``model/rcs_model.py`` over them, and writes the expected fields of
+``cmd.hex``, ``expect_dec.hex`` and ``expect_out.hex``. To check the files
+against the model without writing them, run::
+
+    python3 model/rcs_model.py tests/cases/*/
+
+The file formats are those of ``doc/verification.rst``.
+
+Cases
+-----
+
+The cycle counts are the model's estimates of ``core_clk`` cycles for the
+commands of a case, at the engine timing of the specification. The testbench
+adds its own settling time at the end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it covers
+     - Subframes
+     - Decisions (pass, drop)
+     - Decoder beats
+     - Cycles
+"""
+
+README_TAIL = """
+Conventions of the cases
+------------------------
+
+The format leaves a few points open. The cases and the model use these
+readings.
+
+* The drain wait command (``8``) carries in ``a`` and ``b`` the numbers of
+  decisions and decoder beats listed up to that command.
+* The first-cycle command with ``a`` = 0 presents the beat that follows the
+  last beat sent by a stream command. The next stream command starts after it.
+* Every case sends one subframe without hypotheses (first symbol 0) before it
+  writes a block register. The documents do not say whether the power-on
+  reset leaves a block resend in flight, and the start of that subframe takes
+  any such block. Reads before it mask ``COMMIT`` bit 0.
+* The expected value of a read is masked where it depends on timing that the
+  model works out only to within 400 cycles, or on a point that the documents
+  leave open: ``SF_NOW`` bits 13:0 while the number is invalid after a
+  subframe start, and the ``dropped`` bit after a short symbol.
+* Writes to ``ID``, ``LANE_STATUS`` and ``SF_NOW`` have no specified response,
+  so no case makes one.
+* Every commit is written at least 64 cycles before the subframe start that
+  takes it, and every reset falls after the engine and the decoder stream have
+  gone quiet. The model refuses a case that breaks a timing rule of
+  ``doc/verification.rst``.
+"""
+
+
+def readme_row(case, model):
+    passes = sum(d["passed"] for d in model.decisions)
+    drops = len(model.decisions) - passes
+    return (f"   * - ``{case.name}``\n     - {case.title.rstrip('.')}\n     - {model.subframes_started}\n"
+            f"     - {len(model.decisions)} ({passes}, {drops})\n     - {len(model.out)}\n"
+            f"     - {round(model.now, -2):,.0f}\n")
+
+
+def write_readme(rows, total):
+    with open(os.path.join(CASES, "README.rst"), "w") as handle:
+        handle.write(README_HEAD)
+        for row in rows:
+            handle.write(row)
+        handle.write(f"\nAll twelve cases together take about {round(total, -3):,.0f} cycles.\n")
+        handle.write(README_TAIL)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the rcs_top test cases")
+    parser.add_argument("names", nargs="*", help="cases to write (default all)")
+    parser.add_argument("--verbose", action="store_true")
+    args = parser.parse_args()
+    total = 0
+    rows = []
+    failed = False
+    for builder in CASE_BUILDERS:
+        name = builder.__name__[len("case_"):]
+        if args.names and name not in args.names:
+            continue
+        print(f"case {name}: building")
+        case, model, problems = generate(builder, args.verbose)
+        print(model.summary())
+        print(f"case {name}: {len(case.beats)} beats, {len(case.commands)} commands, "
+              f"about {model.now:.0f} core_clk cycles")
+        for problem in problems:
+            print(f"case {name}: PROBLEM {problem}")
+        failed |= bool(problems)
+        total += model.now
+        rows.append(readme_row(case, model))
+    print(f"all cases: about {total:.0f} core_clk cycles")
+    if not args.names:
+        write_readme(rows, total)
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,409 @@
+// Pilot energy detector
+module rcs_detector
+  import rcs_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  // RE broadcast
+  input  logic                    bc_valid,
+  input  logic                    bc_pilot,
+  input  logic [3:0]              bc_symbol,
+  input  logic [2:0]              bc_prb,
+  input  logic [3:0]              bc_carrier,
+
+  // lane settings
+  input  logic [LANES-1:0]        lane_run,
+  input  logic [LANES-1:0]        lane_last,
+  input  logic [LANES-1:0]        lane_group_a,
+  input  logic [LANES-1:0]        lane_group_b,
+  input  logic [LANES-1:0]        lane_cover,
+  input  logic [LANES-1:0][5:0]   lane_prb_mask,
+  input  logic [LANES-1:0][23:0]  lane_det_thr,
+  input  logic [6:0]              run_nb_prb0,
+  input  logic [2:0]              run_first_sym,
+
+  // stored sums of the lanes
+  input  logic [LANES-1:0][15:0]  sum_i,
+  input  logic [LANES-1:0][15:0]  sum_q,
+
+  // decisions
+  output logic [LANES-1:0]        decision_valid,
+  output logic [LANES-1:0]        decision_pass,
+  output logic [LANES-1:0]        drain_req,
+  output logic [2:0]              drain_first_sym,
+  output logic                    det_done
+);
+
+  localparam int ACC_W = 19;
+  localparam int SQUARE_W = 36;
+  localparam int ENERGY_W = 42;
+
+  // attributes of the RE whose sum leaves the lanes now
+  // A lane's sum register holds an RE five cycles after its broadcast.
+  logic       valid_at [5];
+  logic       pilot_at [5];
+  logic [3:0] symbol_at [5];
+  logic [2:0] prb_at [5];
+  logic [3:0] carrier_at [5];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int d = 0; d < 5; d++) begin
+        valid_at[d] <= 1'b0;
+        pilot_at[d] <= 1'b0;
+        symbol_at[d] <= '0;
+        prb_at[d] <= '0;
+        carrier_at[d] <= '0;
+      end
+    end else begin
+      valid_at[0] <= bc_valid;
+      pilot_at[0] <= bc_pilot;
+      symbol_at[0] <= bc_symbol;
+      prb_at[0] <= bc_prb;
+      carrier_at[0] <= bc_carrier;
+      for (int d = 1; d < 5; d++) begin
+        valid_at[d] <= valid_at[d-1];
+        pilot_at[d] <= pilot_at[d-1];
+        symbol_at[d] <= symbol_at[d-1];
+        prb_at[d] <= prb_at[d-1];
+        carrier_at[d] <= carrier_at[d-1];
+      end
+    end
+  end
+
+  // position of the sum
+  // The data pass sends symbols 5 and 6 (and 12 and 13) of one PRB as one
+  // chunk: first the eight words with DMRS, then subcarriers 2, 3, 8 and 9
+  // of both symbols. Those last eight REs form the window in which the
+  // finished sums are squared.
+  logic pair_symbol;
+  logic second_symbol;
+  logic data_re;
+  logic group_a_re;
+  logic group_b_re;
+  logic pair_first;
+  logic window;
+  logic [2:0] window_step;
+  logic flip;
+
+  always_comb begin
+    second_symbol = symbol_at[4] == 4'd6 || symbol_at[4] == 4'd13;
+    pair_symbol = second_symbol || symbol_at[4] == 4'd5 || symbol_at[4] == 4'd12;
+    data_re = valid_at[4] && !pilot_at[4] && pair_symbol;
+    group_a_re = carrier_at[4] == 4'd1 || carrier_at[4] == 4'd6 || carrier_at[4] == 4'd11;
+    group_b_re = carrier_at[4] == 4'd0 || carrier_at[4] == 4'd5 || carrier_at[4] == 4'd10;
+    pair_first = data_re && !second_symbol && carrier_at[4] == 4'd0;
+    window = data_re && (carrier_at[4] == 4'd2 || carrier_at[4] == 4'd3 ||
+                         carrier_at[4] == 4'd8 || carrier_at[4] == 4'd9);
+    window_step = {second_symbol, carrier_at[4][3], carrier_at[4][0]};
+
+    // cover code sign of ports 108 and 110: (-1)**(i + m' + nb_prb0 + p)
+    flip = second_symbol ^ (carrier_at[4] == 4'd5 || carrier_at[4] == 4'd6) ^ run_nb_prb0[0] ^ prb_at[4][0];
+  end
+
+  // coherent sums of the current PRB and slot
+  // Items run lane by lane: A in-phase, A quadrature, B, B. In the window
+  // the sums rotate down by two items per cycle, so that items 0 and 1
+  // reach the squarers in turn.
+  logic signed [ACC_W-1:0] acc [LANES][4];
+  logic [5:0]              prb_mask [LANES];
+  logic [23:0]             det_thr [LANES];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_sum
+    logic signed [ACC_W-1:0] value_i;
+    logic signed [ACC_W-1:0] value_q;
+
+    assign prb_mask[l] = lane_prb_mask[l];
+    assign det_thr[l] = lane_det_thr[l];
+
+    always_comb begin
+      if (lane_cover[l] && flip) begin
+        value_i = -ACC_W'(signed'(sum_i[l]));
+        value_q = -ACC_W'(signed'(sum_q[l]));
+      end else begin
+        value_i = ACC_W'(signed'(sum_i[l]));
+        value_q = ACC_W'(signed'(sum_q[l]));
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int k = 0; k < 4; k++) begin
+          acc[l][k] <= '0;
+        end
+      end else begin
+        if (pair_first) begin
+          acc[l][0] <= '0;
+          acc[l][1] <= '0;
+          acc[l][2] <= value_i;
+          acc[l][3] <= value_q;
+        end else if (data_re && group_a_re) begin
+          acc[l][0] <= acc[l][0] + value_i;
+          acc[l][1] <= acc[l][1] + value_q;
+        end else if (data_re && group_b_re) begin
+          acc[l][2] <= acc[l][2] + value_i;
+          acc[l][3] <= acc[l][3] + value_q;
+        end else if (window) begin
+          acc[l][0] <= acc[l][2];
+          acc[l][1] <= acc[l][3];
+          acc[l][2] <= acc[(l + 1) % LANES][0];
+          acc[l][3] <= acc[(l + 1) % LANES][1];
+        end
+      end
+    end
+  end
+
+  // Only lanes that decide now, their CDM groups and their PRBs count.
+  logic item_counts;
+
+  always_comb begin
+    item_counts = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      if (window_step[2:1] == 2'(l)) begin
+        item_counts = lane_run[l] && lane_last[l] && prb_mask[l][prb_at[4]] &&
+                      (window_step[0] ? lane_group_b[l] : lane_group_a[l]);
+      end
+    end
+  end
+
+  // squarer inputs
+  // Each squarer takes its item in two copies, which split the load of the
+  // sign on the magnitude.
+  logic signed [ACC_W-1:0] square_in [2][2];
+  logic                    in_valid;
+  logic                    in_counts;
+  logic                    in_lane_end;
+  logic                    in_final;
+  logic                    in_clear;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 2; s++) begin
+        for (int c = 0; c < 2; c++) begin
+          square_in[s][c] <= '0;
+        end
+      end
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        for (int c = 0; c < 2; c++) begin
+          square_in[s][c] <= acc[0][s];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+      in_counts <= 1'b0;
+      in_lane_end <= 1'b0;
+      in_final <= 1'b0;
+      in_clear <= 1'b0;
+    end else begin
+      in_valid <= window;
+      in_counts <= window && item_counts;
+      in_lane_end <= window && window_step[0];
+      in_final <= window && symbol_at[4] == 4'd13 && prb_at[4] == 3'd5 && window_step == 3'd7;
+      in_clear <= pair_first && symbol_at[4] == 4'd5 && prb_at[4] == 3'd0;
+    end
+  end
+
+  // carry-save adder, sum in the low half
+  function automatic logic [2*SQUARE_W-1:0] compress(input logic [SQUARE_W-1:0] a,
+                                                      input logic [SQUARE_W-1:0] b,
+                                                      input logic [SQUARE_W-1:0] c);
+    logic [SQUARE_W-1:0] sum;
+    logic [SQUARE_W-1:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
+  // squarer stage 1: magnitude, partial products and carry-save tree
+  // x*x is the diagonal x[i]*4**i plus each cross product x[i]*x[j], i < j,
+  // once at twice its weight.
+  logic [SQUARE_W-1:0] tree_sum [2];
+  logic [SQUARE_W-1:0] tree_carry [2];
+
+  // Bit 0 of the magnitude is bit 0 of the item itself, so the row that it
+  // selects is split between the two copies.
+  for (genvar s = 0; s < 2; s++) begin : g_square
+    logic [17:0]         magnitude;
+    logic [17:0]         magnitude_low;
+    logic [SQUARE_W-1:0] rows [19];
+    logic [SQUARE_W-1:0] level1 [13];
+    logic [SQUARE_W-1:0] level2 [9];
+    logic [SQUARE_W-1:0] level3 [6];
+    logic [SQUARE_W-1:0] level4 [4];
+    logic [SQUARE_W-1:0] level5 [3];
+
+    always_comb begin
+      for (int b = 0; b < 18; b++) begin
+        magnitude[b] = square_in[s][b / 9][b] ^ square_in[s][b / 9][ACC_W-1];
+      end
+      magnitude = magnitude + 18'(square_in[s][0][ACC_W-1]);
+      magnitude_low = magnitude;
+      magnitude_low[0] = square_in[s][1][0];
+
+      rows[0] = '0;
+      for (int i = 0; i < 18; i++) begin
+        rows[0][2*i] = magnitude[i];
+      end
+      rows[1] = magnitude_low[0] ? (SQUARE_W'(magnitude[9:1]) << 2) : '0;
+      rows[2] = magnitude[0] ? (SQUARE_W'(magnitude[17:10]) << 11) : '0;
+      for (int i = 1; i < 17; i++) begin
+        rows[i+2] = magnitude[i] ? (SQUARE_W'(magnitude >> (i + 1)) << (2 * i + 2)) : '0;
+      end
+
+      for (int g = 0; g < 6; g++) begin
+        {level1[2*g+1], level1[2*g]} = compress(rows[3*g], rows[3*g+1], rows[3*g+2]);
+      end
+      level1[12] = rows[18];
+      for (int g = 0; g < 4; g++) begin
+        {level2[2*g+1], level2[2*g]} = compress(level1[3*g], level1[3*g+1], level1[3*g+2]);
+      end
+      level2[8] = level1[12];
+      for (int g = 0; g < 3; g++) begin
+        {level3[2*g+1], level3[2*g]} = compress(level2[3*g], level2[3*g+1], level2[3*g+2]);
+      end
+      for (int g = 0; g < 2; g++) begin
+        {level4[2*g+1], level4[2*g]} = compress(level3[3*g], level3[3*g+1], level3[3*g+2]);
+      end
+      {level5[1], level5[0]} = compress(level4[0], level4[1], level4[2]);
+      level5[2] = level4[3];
+      {tree_carry[s], tree_sum[s]} = compress(level5[0], level5[1], level5[2]);
+    end
+  end
+
+  logic [SQUARE_W-1:0] square_sum [2];
+  logic [SQUARE_W-1:0] square_carry [2];
+  logic                tree_valid;
+  logic                tree_counts [3];
+  logic                tree_lane_end;
+  logic                tree_final;
+  logic                tree_clear;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 2; s++) begin
+        square_sum[s] <= '0;
+        square_carry[s] <= '0;
+      end
+      tree_valid <= 1'b0;
+      tree_lane_end <= 1'b0;
+      tree_final <= 1'b0;
+      tree_clear <= 1'b0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        square_sum[s] <= tree_sum[s];
+        square_carry[s] <= tree_carry[s];
+      end
+      tree_valid <= in_valid;
+      tree_lane_end <= in_lane_end;
+      tree_final <= in_final;
+      tree_clear <= in_clear;
+    end
+  end
+
+  // The count flag clears all 37 bits of the pair's energy, so it is kept
+  // in copies.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 3; c++) begin
+        tree_counts[c] <= 1'b0;
+      end
+    end else begin
+      for (int c = 0; c < 3; c++) begin
+        tree_counts[c] <= in_counts;
+      end
+    end
+  end
+
+  // squarer stage 2: both squares of the item pair added
+  logic [SQUARE_W:0] pair_total;
+  logic [SQUARE_W:0] pair_energy;
+
+  assign pair_total = (SQUARE_W+1)'(square_sum[0]) + (SQUARE_W+1)'(square_carry[0]) +
+                      (SQUARE_W+1)'(square_sum[1]) + (SQUARE_W+1)'(square_carry[1]);
+
+  logic              pair_valid;
+  logic              pair_lane_end;
+  logic              pair_final;
+  logic              pair_clear;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_energy <= '0;
+      pair_valid <= 1'b0;
+      pair_lane_end <= 1'b0;
+      pair_final <= 1'b0;
+      pair_clear <= 1'b0;
+    end else begin
+      for (int b = 0; b <= SQUARE_W; b++) begin
+        pair_energy[b] <= tree_counts[b / 13] & pair_total[b];
+      end
+      pair_valid <= tree_valid;
+      pair_lane_end <= tree_lane_end;
+      pair_final <= tree_final;
+      pair_clear <= tree_clear;
+    end
+  end
+
+  // pilot energy per lane
+  // Entry 0 takes the lane's energies in turn, and the bank rotates after
+  // each lane's second pair, so it is back in lane order after a window.
+  logic [ENERGY_W-1:0] energy [LANES];
+  logic [ENERGY_W-1:0] energy_next;
+  logic                decide;
+
+  assign energy_next = energy[0] + ENERGY_W'(pair_energy);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int l = 0; l < LANES; l++) begin
+        energy[l] <= '0;
+      end
+      decide <= 1'b0;
+    end else begin
+      decide <= pair_valid && pair_final;
+      if (pair_clear) begin
+        for (int l = 0; l < LANES; l++) begin
+          energy[l] <= '0;
+        end
+      end else if (pair_valid && pair_lane_end) begin
+        for (int l = 0; l < LANES - 1; l++) begin
+          energy[l] <= energy[l+1];
+        end
+        energy[LANES-1] <= energy_next;
+      end else if (pair_valid) begin
+        energy[0] <= energy_next;
+      end
+    end
+  end
+
+  // decision
+  // E >= DET_THR * 2**18 compares the top 24 bits of E with the threshold.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decision_valid <= '0;
+      decision_pass <= '0;
+      drain_req <= '0;
+      drain_first_sym <= '0;
+      det_done <= 1'b0;
+    end else begin
+      det_done <= decide;
+      drain_first_sym <= run_first_sym;
+      for (int l = 0; l < LANES; l++) begin
+        decision_valid[l] <= decide && lane_run[l] && lane_last[l];
+        drain_req[l] <= decide && lane_run[l] && lane_last[l] && energy[l][ENERGY_W-1:18] >= det_thr[l];
+        if (decide && lane_run[l] && lane_last[l]) begin
+          decision_pass[l] <= energy[l][ENERGY_W-1:18] >= det_thr[l];
+        end
+      end
+    end
+  end
+
+endmodule

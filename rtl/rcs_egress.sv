@@ -1,0 +1,190 @@
+// Decoder stream egress
+module rcs_egress (
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic [rcs_pkg::LANES-1:0]         drain_req,
+  input  logic [2:0]                        drain_first_sym,
+  output logic [rcs_pkg::LANES-1:0]         drain_done,
+  output logic [rcs_pkg::LANES-1:0]         drain_rd_en,
+  output logic [8:0]                        drain_rd_addr,
+  input  logic [rcs_pkg::LANES-1:0][63:0]   drain_rd_data,
+  output logic                              m_axis_tvalid,
+  input  logic                              m_axis_tready,
+  output logic [31:0]                       m_axis_tdata,
+  output logic [rcs_pkg::LANE_W-1:0]        m_axis_tid,
+  output logic                              m_axis_tlast
+);
+
+  import rcs_pkg::*;
+
+  localparam logic [8:0] LAST_WORD = 9'd503;
+
+  // Each lane is queued at most once, because a draining lane refuses a new
+  // hypothesis, so four groups always suffice.
+  localparam int GROUPS = LANES;
+  localparam int GROUP_W = $clog2(GROUPS);
+
+  // Three words cover the five cycles from a read decision to the word
+  // leaving, so a drain runs at one beat per cycle.
+  localparam int WORDS = 3;
+
+  // queue the requests of each decision cycle as one group
+  logic [LANES-1:0]   group_mask [GROUPS];
+  logic [2:0]         group_first [GROUPS];
+  logic [GROUP_W-1:0] group_head;
+  logic [GROUP_W-1:0] group_tail;
+  logic [GROUP_W:0]   group_count;
+
+  // drain being read
+  logic               reading;
+  logic [LANE_W-1:0]  read_lane;
+  logic [8:0]         read_addr;
+
+  // pick the lowest lane of the oldest group
+  logic               begin_drain;
+  logic [LANE_W-1:0]  next_lane;
+  logic [LANES-1:0]   next_onehot;
+  logic [LANES-1:0]   head_left;
+  logic               head_empty;
+
+  always_comb begin
+    next_lane = '0;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (group_mask[group_head][lane])
+        next_lane = LANE_W'(lane);
+    end
+  end
+
+  assign next_onehot = LANES'(1) << next_lane;
+  assign head_left = group_mask[group_head] & ~next_onehot;
+  assign head_empty = head_left == '0;
+  assign begin_drain = !reading && group_count != '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int group = 0; group < GROUPS; group++) begin
+        group_mask[group] <= '0;
+        group_first[group] <= '0;
+      end
+      group_head <= '0;
+      group_tail <= '0;
+      group_count <= '0;
+    end else begin
+      if (begin_drain)
+        group_mask[group_head] <= head_left;
+      if (drain_req != '0) begin
+        group_mask[group_tail] <= drain_req;
+        group_first[group_tail] <= drain_first_sym;
+        group_tail <= group_tail + GROUP_W'(1);
+      end
+      if (begin_drain && head_empty)
+        group_head <= group_head + GROUP_W'(1);
+      group_count <= group_count + (GROUP_W+1)'(drain_req != '0) - (GROUP_W+1)'(begin_drain && head_empty);
+    end
+  end
+
+  // word buffer
+  logic [63:0]        word_data [WORDS];
+  logic [LANE_W-1:0]  word_lane [WORDS];
+  logic               word_last [WORDS];
+  logic [1:0]         word_head;
+  logic [1:0]         word_tail;
+  logic [1:0]         word_count;
+  logic               high_half;
+
+  // credits for words read and not yet sent
+  logic [1:0]         credits;
+  logic               beat_out;
+  logic               word_out;
+  logic               issue;
+
+  assign beat_out = m_axis_tvalid && m_axis_tready;
+  assign word_out = beat_out && high_half;
+  assign issue = reading && (credits != 2'(WORDS) || word_out);
+
+  // read one word for two beats
+  logic [LANE_W-1:0]  stage_lane [3];
+  logic [2:0]         stage_valid;
+  logic [2:0]         stage_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reading <= 1'b0;
+      read_lane <= '0;
+      read_addr <= '0;
+      drain_rd_en <= '0;
+      drain_rd_addr <= '0;
+      credits <= '0;
+    end else begin
+      if (begin_drain) begin
+        reading <= 1'b1;
+        read_lane <= next_lane;
+        read_addr <= {1'b0, group_first[group_head], 5'd0} + {4'd0, group_first[group_head], 2'd0};
+      end else if (issue) begin
+        read_addr <= read_addr + 9'd1;
+        if (read_addr == LAST_WORD)
+          reading <= 1'b0;
+      end
+      drain_rd_en <= issue ? LANES'(1) << read_lane : '0;
+      if (issue)
+        drain_rd_addr <= read_addr;
+      credits <= credits + 2'(issue) - 2'(word_out);
+    end
+  end
+
+  // follow each read to its data
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+      stage_last <= '0;
+      for (int stage = 0; stage < 3; stage++)
+        stage_lane[stage] <= '0;
+    end else begin
+      stage_valid <= {stage_valid[1:0], issue};
+      stage_last <= {stage_last[1:0], issue && read_addr == LAST_WORD};
+      stage_lane[0] <= read_lane;
+      stage_lane[1] <= stage_lane[0];
+      stage_lane[2] <= stage_lane[1];
+    end
+  end
+
+  // store the returning word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int word = 0; word < WORDS; word++) begin
+        word_data[word] <= '0;
+        word_lane[word] <= '0;
+        word_last[word] <= 1'b0;
+      end
+      word_tail <= '0;
+    end else if (stage_valid[2]) begin
+      word_data[word_tail] <= drain_rd_data[stage_lane[2]];
+      word_lane[word_tail] <= stage_lane[2];
+      word_last[word_tail] <= stage_last[2];
+      word_tail <= word_tail == 2'(WORDS - 1) ? 2'd0 : word_tail + 2'd1;
+    end
+  end
+
+  // send the low half, then the high half
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_head <= '0;
+      word_count <= '0;
+      high_half <= 1'b0;
+      drain_done <= '0;
+    end else begin
+      if (beat_out)
+        high_half <= !high_half;
+      if (word_out)
+        word_head <= word_head == 2'(WORDS - 1) ? 2'd0 : word_head + 2'd1;
+      word_count <= word_count + 2'(stage_valid[2]) - 2'(word_out);
+      drain_done <= (word_out && word_last[word_head]) ? LANES'(1) << word_lane[word_head] : '0;
+    end
+  end
+
+  assign m_axis_tvalid = word_count != '0;
+  assign m_axis_tdata = high_half ? word_data[word_head][63:32] : word_data[word_head][31:0];
+  assign m_axis_tid = word_lane[word_head];
+  assign m_axis_tlast = high_half && word_last[word_head];
+
+endmodule

@@ -1,0 +1,326 @@
+// FFT stream ingress
+module rcs_ingress (
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           s_axis_tvalid,
+  output logic           s_axis_tready,
+  input  logic [31:0]    s_axis_tdata,
+  input  logic [1:0]     s_axis_tuser,
+  input  rcs_pkg::cfg_t  cfg,
+  output logic           cfg_take,
+  input  logic           cfg_taken,
+  output logic           sf_begin,
+  output logic           sf_valid,
+  output logic [9:0]     sf_sfn,
+  output logic [3:0]     sf_sfi,
+  output logic           ev_lost,
+  output logic           ev_dropped,
+  output logic           buf_ready,
+  output logic           buf_sf_valid,
+  output logic [9:0]     buf_sfn,
+  output logic [3:0]     buf_sfi,
+  output logic [2:0]     buf_first_sym,
+  output logic           buf_lost,
+  output logic           buf_taken,
+  input  logic           eng_start,
+  input  logic           eng_done,
+  input  logic           eng_rd_en,
+  input  logic [8:0]     eng_rd_addr,
+  output logic [63:0]    eng_rd_data
+);
+
+  localparam logic [6:0] LAST_RE = 7'd71;
+  localparam logic [6:0] FULL_SYMBOL = 7'd72;
+  localparam logic [3:0] LAST_SYMBOL = 4'd13;
+
+  // accepted beat
+  logic        beat_valid;
+  logic        beat_start;
+  logic        beat_symbol;
+  logic [11:0] beat_i;
+  logic [11:0] beat_q;
+
+  // subframe in the buffers
+  logic        open;
+  logic        waiting;
+  logic        lost;
+  logic        taken;
+  logic        fresh;
+  logic [2:0]  first_sym;
+  logic [3:0]  symbol;
+  logic [6:0]  re_count;
+  logic [8:0]  word_addr;
+  logic [11:0] even_i;
+  logic [11:0] even_q;
+  logic        fill_buf;
+  logic        engine_busy;
+  logic        engine_buf;
+
+  // subframe number
+  logic        number_valid;
+  logic [9:0]  number_sfn;
+  logic [3:0]  number_sfi;
+
+  // decode the beat
+  logic accept;
+  logic start_ok;
+  logic stall;
+  logic take;
+  logic cut;
+  logic body;
+  logic next_symbol;
+  logic in_symbol;
+  logic short_symbol;
+  logic store;
+  logic drop;
+  logic store_odd;
+  logic closing;
+
+  assign accept = s_axis_tvalid & s_axis_tready;
+  assign start_ok = !open && !waiting;
+  assign stall = beat_valid && beat_start && !start_ok;
+  assign take = beat_valid && beat_start && start_ok;
+  assign cut = beat_valid && beat_start && open;
+  assign body = beat_valid && !beat_start;
+  assign next_symbol = body && open && beat_symbol && re_count == FULL_SYMBOL;
+  assign short_symbol = body && open && beat_symbol && re_count != FULL_SYMBOL;
+  assign in_symbol = body && open && !beat_symbol && re_count != FULL_SYMBOL;
+  assign store = next_symbol || in_symbol;
+  assign drop = body && !store;
+  assign store_odd = in_symbol && re_count[0];
+  assign closing = in_symbol && re_count == LAST_RE && symbol == LAST_SYMBOL;
+
+  assign cfg_take = take;
+
+  // hold the beat until it is taken
+  // Only a subframe start can wait here. Ready drops for every start beat, so
+  // nothing arrives behind a waiting start, and the cycle after a start has no
+  // beat while the new block settles.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      beat_start <= 1'b0;
+      beat_symbol <= 1'b0;
+      beat_i <= '0;
+      beat_q <= '0;
+    end else if (accept) begin
+      beat_valid <= 1'b1;
+      beat_start <= s_axis_tuser[1];
+      beat_symbol <= s_axis_tuser[0];
+      beat_i <= s_axis_tdata[11:0];
+      beat_q <= s_axis_tdata[27:16];
+    end else if (!stall) begin
+      beat_valid <= 1'b0;
+    end
+  end
+
+  // drive ready one cycle ahead
+  logic pending_start;
+  logic waiting_next;
+
+  assign pending_start = accept ? s_axis_tuser[1] : stall;
+  assign waiting_next = (waiting && !eng_start) || closing || cut || short_symbol;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      s_axis_tready <= 1'b0;
+    else
+      s_axis_tready <= !pending_start && !waiting_next;
+  end
+
+  // track the open subframe
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open <= 1'b0;
+      waiting <= 1'b0;
+      lost <= 1'b0;
+    end else begin
+      if (take) begin
+        open <= 1'b1;
+        lost <= 1'b0;
+      end else if (cut || short_symbol) begin
+        open <= 1'b0;
+        lost <= 1'b1;
+      end else if (closing) begin
+        open <= 1'b0;
+      end
+      waiting <= waiting_next;
+    end
+  end
+
+  // count symbols and REs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh <= 1'b0;
+      first_sym <= '0;
+      taken <= 1'b0;
+      symbol <= '0;
+      re_count <= '0;
+      word_addr <= '0;
+    end else begin
+      fresh <= take;
+      if (take) begin
+        re_count <= 7'd1;
+      end else if (next_symbol) begin
+        re_count <= 7'd1;
+      end else if (in_symbol) begin
+        re_count <= re_count + 7'd1;
+      end
+      if (fresh) begin
+        first_sym <= cfg.first_sym;
+        taken <= cfg_taken;
+        symbol <= {1'b0, cfg.first_sym};
+        word_addr <= {1'b0, cfg.first_sym, 5'd0} + {4'd0, cfg.first_sym, 2'd0};
+      end else begin
+        if (next_symbol)
+          symbol <= symbol + 4'd1;
+        if (store_odd)
+          word_addr <= word_addr + 9'd1;
+      end
+    end
+  end
+
+  // keep the even RE of each pair
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      even_i <= '0;
+      even_q <= '0;
+    end else if (take || next_symbol || (in_symbol && !re_count[0])) begin
+      even_i <= beat_i;
+      even_q <= beat_q;
+    end
+  end
+
+  // number the subframes
+  logic load_number;
+
+  assign load_number = fresh && cfg_taken && cfg.sf_load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      number_valid <= 1'b0;
+      number_sfn <= '0;
+      number_sfi <= '0;
+      sf_begin <= 1'b0;
+    end else begin
+      sf_begin <= fresh;
+      if (load_number) begin
+        number_valid <= 1'b1;
+        number_sfn <= cfg.sfn_load;
+        number_sfi <= cfg.sfi_load;
+      end else if (fresh && number_valid) begin
+        if (number_sfi >= 4'd9) begin
+          number_sfi <= 4'd0;
+          number_sfn <= number_sfn + 10'd1;
+        end else begin
+          number_sfi <= number_sfi + 4'd1;
+        end
+      end
+    end
+  end
+
+  assign sf_valid = number_valid;
+  assign sf_sfn = number_sfn;
+  assign sf_sfi = number_sfi;
+
+  // report framing errors
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_lost <= 1'b0;
+      ev_dropped <= 1'b0;
+    end else begin
+      ev_lost <= cut || short_symbol;
+      ev_dropped <= drop;
+    end
+  end
+
+  // hand the waiting subframe to the engine
+  // No start is taken while a subframe waits, so the number and block fields
+  // of the last start still describe the waiting subframe.
+  assign buf_ready = waiting;
+  assign buf_sf_valid = number_valid;
+  assign buf_sfn = number_sfn;
+  assign buf_sfi = number_sfi;
+  assign buf_first_sym = first_sym;
+  assign buf_lost = lost;
+  assign buf_taken = taken;
+
+  // assign the buffers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_buf <= 1'b0;
+      engine_busy <= 1'b0;
+      engine_buf <= 1'b0;
+    end else begin
+      if (take)
+        fill_buf <= engine_busy ? !engine_buf : !fill_buf;
+      if (eng_start) begin
+        engine_busy <= 1'b1;
+        engine_buf <= fill_buf;
+      end else if (eng_done) begin
+        engine_busy <= 1'b0;
+      end
+    end
+  end
+
+  // access the two halves of the input buffer
+  logic        read_buf;
+  logic [63:0] write_data;
+  logic [1:0]  mem_wen;
+  logic [1:0]  mem_ren;
+  logic [8:0]  mem_addr [2];
+  logic [63:0] mem_dout [2];
+  logic [63:0] read_data [2];
+
+  assign read_buf = eng_start ? fill_buf : engine_buf;
+  assign write_data = {{4{beat_q[11]}}, beat_q, {4{beat_i[11]}}, beat_i,
+                       {4{even_q[11]}}, even_q, {4{even_i[11]}}, even_i};
+
+  assign mem_wen[0] = store_odd && !fill_buf;
+  assign mem_wen[1] = store_odd && fill_buf;
+  assign mem_ren[0] = eng_rd_en && !read_buf;
+  assign mem_ren[1] = eng_rd_en && read_buf;
+  assign mem_addr[0] = (open && !fill_buf) ? word_addr : eng_rd_addr;
+  assign mem_addr[1] = (open && fill_buf) ? word_addr : eng_rd_addr;
+
+  rcs_sram_512x64 u_ibuf0 (
+    .clk  (clk),
+    .wen  (mem_wen[0]),
+    .ren  (mem_ren[0]),
+    .addr (mem_addr[0]),
+    .din  (write_data),
+    .dout (mem_dout[0])
+  );
+
+  rcs_sram_512x64 u_ibuf1 (
+    .clk  (clk),
+    .wen  (mem_wen[1]),
+    .ren  (mem_ren[1]),
+    .addr (mem_addr[1]),
+    .din  (write_data),
+    .dout (mem_dout[1])
+  );
+
+  // register the read data at each macro
+  // The macro output arrives late in the cycle, so each macro has its own
+  // register and the select follows the registers.
+  logic read_sel_1;
+  logic read_sel_2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data[0] <= '0;
+      read_data[1] <= '0;
+      read_sel_1 <= 1'b0;
+      read_sel_2 <= 1'b0;
+    end else begin
+      read_data[0] <= mem_dout[0];
+      read_data[1] <= mem_dout[1];
+      read_sel_1 <= read_buf;
+      read_sel_2 <= read_sel_1;
+    end
+  end
+
+  assign eng_rd_data = read_sel_2 ? read_data[1] : read_data[0];
+
+endmodule
