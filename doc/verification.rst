@@ -73,15 +73,17 @@ Commands
      - the same for ``fab_rst_n``, counted in ``fab_clk`` cycles
    * - 8
      - drain wait
-     - none
-     - wait until every expected decision and decoder beat listed so far has
-       arrived (watchdog applies)
+     - ``a`` decisions, ``b`` decoder beats
+     - wait until ``a`` decisions and ``b`` decoder beats have arrived since
+       the start of the case; with both zero, wait until the block is quiet
+       (watchdog applies)
    * - 9
      - back-pressure
      - ``a`` mode, ``b`` parameter
-     - ``m_axis_tready``: mode 0 always high; mode 1 low with probability
-       ``b``/256 in each cycle; mode 2 low for ``b`` cycles, starting at
-       the next ``m_axis_tvalid``, then high
+     - ``m_axis_tready`` for the drains of decisions made after this
+       command: mode 0 always high; mode 1 low with probability ``b``/256
+       in each cycle; mode 2 low for the first ``b`` cycles of each drain,
+       then high
    * - A
      - pace
      - ``a`` cycles
@@ -90,7 +92,7 @@ Commands
    * - B
      - irq
      - ``a`` expected level
-     - check ``irq``
+     - check ``irq`` three ``core_clk`` edges after the command
    * - C
      - first-cycle access
      - ``a`` 0 for ``core_rst_n``, 1 for ``fab_rst_n``; ``b`` address;
@@ -102,6 +104,10 @@ Commands
      - end
      - none
      - check that nothing more arrived, print the figures and end
+
+The testbench models a bus with ``rcs_top`` as its only slave, so
+``ahb_hready`` is ``ahb_hreadyout``. It drives inputs at falling edges of
+their clock and samples outputs at rising edges.
 
 Meaning for the model
 ~~~~~~~~~~~~~~~~~~~~~
