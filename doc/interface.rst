@@ -141,11 +141,11 @@ both ``tuser`` bits. Framing errors are handled as the specification's
 ingress section says: a subframe cut short is lost and processed as zeros,
 and excess REs are dropped. Each sets a status bit.
 
-``s_axis_tready`` is low during a core reset and for two ``core_clk`` edges
-after ``core_rst_n`` rises, while no input buffer is free at a subframe
-start, and while a closed subframe waits for the engine. A stream sent
-back to back is therefore back-pressured for about 300 cycles per
-subframe.
+``s_axis_tready`` is low during a core reset and for three ``core_clk``
+edges after ``core_rst_n`` rises, while no input buffer is free at a
+subframe start, while a closed or lost subframe waits for the engine, and
+for one cycle after each subframe-start beat. A stream sent back to back is
+therefore back-pressured for about 300 cycles per subframe.
 
 Decoder stream
 --------------
@@ -182,7 +182,9 @@ Registers
 
 All registers are 32 bits wide and are accessed with ``ahb_hsize`` = 2
 (word). Other sizes, and addresses not listed, complete with an ERROR
-response and change nothing. Reserved bits read 0. The configuration
+response and change nothing. Reserved bits read 0. Writes to read-only
+registers, and a ``COMMIT`` write with bit 0 clear, complete with OKAY and
+change nothing. Every access takes one wait state. The configuration
 registers live on ``fab_clk``. The core-backed registers live in the
 ``core_clk`` domain, and each access to them waits (``ahb_hreadyout``
 low) for a handshake across the clocks, about 10 ``fab_clk`` cycles.
@@ -249,8 +251,9 @@ low) for a handshake across the clocks, about 10 ``fab_clk`` cycles.
      - 3:0 ``sfi`` and 13:4 ``sfn`` of the last subframe started, 31 number
        valid
 
-Bits of lanes at or above ``LANES`` are reserved. ``first_sym`` values 5 to
-7 are taken as 4 and levels 9 to 15 as 8. All registers reset to 0 except
+Bits of lanes at or above ``LANES`` are reserved. Fields read back as
+written, and when a block is committed ``first_sym`` values 5 to 7 are
+taken as 4 and levels 9 to 15 as 8. All registers reset to 0 except
 ``ID``.
 
 Configuration block and commit
@@ -297,8 +300,10 @@ Where requests meet
      - the drain waits, the engine goes on; other passing lanes queue
        behind it
    * - A subframe start before the current subframe closes (early start)
-     - the open subframe is lost (processed as zeros), ``lost`` is set,
-       and the new subframe starts and is numbered
+     - the open subframe is lost (processed as zeros) and ``lost`` is set.
+       The start beat waits until the engine has taken the lost subframe,
+       then starts the new subframe, which is numbered and takes a pending
+       block
    * - REs after RE 71 of symbol 13 (overlong subframe)
      - dropped, ``dropped`` is set
    * - An AHB access to a core-backed register and a core event in the same
@@ -315,7 +320,7 @@ Resets
 the input buffers empty, the subframe number invalid, the committed block
 returns to its reset values, and ``IRQ_STATUS`` and ``IRQ_ENABLE`` clear.
 A drain in progress ends without ``m_axis_tlast``. While the core is in
-reset and for two ``core_clk`` edges after ``core_rst_n`` rises,
+reset and for three ``core_clk`` edges after ``core_rst_n`` rises,
 ``s_axis_tready``, ``m_axis_tvalid``, ``decision_valid`` and ``irq`` are
 low. The configuration registers on ``fab_clk`` keep their values, and an
 access to a core-backed register completes with an ERROR response. During
@@ -323,13 +328,15 @@ the core reset ``COMMIT`` reads not busy (bit 1 reads 1), a commit in
 flight is held back, and block writes and a commit are accepted. When the
 core reset ends the fabric side sends the block again, with any load
 request and new marks that the core had not taken, and ``COMMIT`` reads
-busy until the core takes it. Lanes stay idle until software
+busy until the core takes it. This resend happens only once a block has
+been committed since the last ``fab_rst_n``, so after power-on the
+registers are writable at once. Lanes stay idle until software
 loads the subframe number and writes the hypotheses again.
 
 ``fab_rst_n`` alone resets the ``fab_clk`` domain: the configuration
 registers return to 0 and a commit in flight is abandoned. The core keeps
 the block that it has taken and goes on running. While the register file
-is in reset and for two ``fab_clk`` edges after ``fab_rst_n`` rises,
+is in reset and for four ``fab_clk`` edges after ``fab_rst_n`` rises,
 ``ahb_hreadyout`` is low, so an access in the first cycle after the reset
 ends waits and then completes normally. A core-backed access in flight
 when ``fab_rst_n`` falls is dropped.

@@ -152,9 +152,21 @@ module rcs_cdc_cfg (
       rdata[23:0] = det_thr[det_offset[3:0]];
   end
 
+  // note a commit since the register reset
+  logic committed;
+
+  always_ff @(posedge fab_clk or negedge fab_rst_n) begin
+    if (!fab_rst_n)
+      committed <= 1'b0;
+    else if (commit)
+      committed <= 1'b1;
+  end
+
   // keep a commit until the core takes it
-  // A core reset sets the commit again, so the block goes out once more
-  // with every mark that the core had not taken.
+  // A core reset sets the commit again once a block has been committed, so
+  // the block goes out once more with every mark that the core had not
+  // taken. Before the first commit there is nothing to send, and the
+  // registers stay writable after power-on.
   logic pending;
   logic request_toggle;
   logic acknowledge_level;
@@ -172,7 +184,7 @@ module rcs_cdc_cfg (
     if (!fab_rst_n)
       pending <= 1'b0;
     else if (core_down)
-      pending <= 1'b1;
+      pending <= pending || committed || commit;
     else if (acknowledge)
       pending <= 1'b0;
     else if (commit)
@@ -195,6 +207,7 @@ module rcs_cdc_cfg (
     .q     (acknowledge_level)
   );
 
+  // load the edge register from the synchronized level
   always_ff @(posedge fab_clk or negedge fab_cross_rst_n) begin
     if (!fab_cross_rst_n) begin
       fab_armed <= 1'b0;
