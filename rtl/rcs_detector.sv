@@ -39,7 +39,7 @@ module rcs_detector
   localparam int SQUARE_W = 36;
   localparam int ENERGY_W = 42;
 
-  // attributes of the RE whose sum leaves the lanes now
+  // delay the broadcast to the lanes' sums
   // A lane's sum register holds an RE five cycles after its broadcast.
   logic       valid_at [5];
   logic       pilot_at [5];
@@ -72,47 +72,106 @@ module rcs_detector
     end
   end
 
-  // position of the sum
+  // decode the position of the sum
   // The data pass sends symbols 5 and 6 (and 12 and 13) of one PRB as one
-  // chunk: first the eight words with DMRS, then subcarriers 2, 3, 8 and 9
-  // of both symbols. Those last eight REs form the window in which the
-  // finished sums are squared.
-  logic pair_symbol;
+  // chunk, its eight words with DMRS first and subcarriers 2, 3, 8 and 9
+  // last. The sums are squared during those last eight REs. The sum
+  // controls are decoded a cycle ahead and held per lane with the valid
+  // bit, so that each reaches its lane's 76 bits through one gate.
+  logic ahead_pair;
+  logic ahead_second;
+  logic ahead_data;
+  logic ahead_first;
+  logic ahead_add_a;
+  logic ahead_add_b;
+  logic ahead_window;
+  logic ahead_flip;
   logic second_symbol;
-  logic data_re;
-  logic group_a_re;
-  logic group_b_re;
-  logic pair_first;
-  logic window;
   logic [2:0] window_step;
-  logic flip;
 
   always_comb begin
-    second_symbol = symbol_at[4] == 4'd6 || symbol_at[4] == 4'd13;
-    pair_symbol = second_symbol || symbol_at[4] == 4'd5 || symbol_at[4] == 4'd12;
-    data_re = valid_at[4] && !pilot_at[4] && pair_symbol;
-    group_a_re = carrier_at[4] == 4'd1 || carrier_at[4] == 4'd6 || carrier_at[4] == 4'd11;
-    group_b_re = carrier_at[4] == 4'd0 || carrier_at[4] == 4'd5 || carrier_at[4] == 4'd10;
-    pair_first = data_re && !second_symbol && carrier_at[4] == 4'd0;
-    window = data_re && (carrier_at[4] == 4'd2 || carrier_at[4] == 4'd3 ||
-                         carrier_at[4] == 4'd8 || carrier_at[4] == 4'd9);
-    window_step = {second_symbol, carrier_at[4][3], carrier_at[4][0]};
+    ahead_second = symbol_at[3] == 4'd6 || symbol_at[3] == 4'd13;
+    ahead_pair = ahead_second || symbol_at[3] == 4'd5 || symbol_at[3] == 4'd12;
+    ahead_data = !pilot_at[3] && ahead_pair;
+    ahead_first = ahead_data && !ahead_second && carrier_at[3] == 4'd0;
+    ahead_add_a = ahead_data && (carrier_at[3] == 4'd1 || carrier_at[3] == 4'd6 || carrier_at[3] == 4'd11);
+    ahead_add_b = ahead_data && (carrier_at[3] == 4'd0 || carrier_at[3] == 4'd5 || carrier_at[3] == 4'd10);
+    ahead_window = ahead_data && (carrier_at[3] == 4'd2 || carrier_at[3] == 4'd3 ||
+                                  carrier_at[3] == 4'd8 || carrier_at[3] == 4'd9);
 
     // cover code sign of ports 108 and 110: (-1)**(i + m' + nb_prb0 + p)
-    flip = second_symbol ^ (carrier_at[4] == 4'd5 || carrier_at[4] == 4'd6) ^ run_nb_prb0[0] ^ prb_at[4][0];
+    ahead_flip = ahead_second ^ (carrier_at[3] == 4'd5 || carrier_at[3] == 4'd6) ^ run_nb_prb0[0] ^ prb_at[3][0];
   end
 
-  // coherent sums of the current PRB and slot
+  logic window_now;
+  logic first_now;
+  logic held_window_now;
+  logic held_first_now;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_window_now <= 1'b0;
+      held_first_now <= 1'b0;
+    end else begin
+      held_window_now <= ahead_window;
+      held_first_now <= ahead_first;
+    end
+  end
+
+  always_comb begin
+    window_now = valid_at[4] && held_window_now;
+    first_now = valid_at[4] && held_first_now;
+    second_symbol = symbol_at[4] == 4'd6 || symbol_at[4] == 4'd13;
+    window_step = {second_symbol, carrier_at[4][3], carrier_at[4][0]};
+  end
+
+  // sum the current PRB and slot coherently
   // Items run lane by lane: A in-phase, A quadrature, B, B. In the window
-  // the sums rotate down by two items per cycle, so that items 0 and 1
-  // reach the squarers in turn.
+  // the sums rotate down by two items per cycle, so that each pair reaches
+  // the squarers as items 0 and 1.
   logic signed [ACC_W-1:0] acc [LANES][4];
   logic [5:0]              prb_mask [LANES];
   logic [23:0]             det_thr [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_sum
+    logic                    held_first;
+    logic                    held_add_a;
+    logic                    held_add_b;
+    logic                    held_window;
+    logic                    held_flip;
+    logic                    held_valid;
+    logic                    pair_first;
+    logic                    add_a;
+    logic                    add_b;
+    logic                    window;
+    logic                    flip;
     logic signed [ACC_W-1:0] value_i;
     logic signed [ACC_W-1:0] value_q;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held_first <= 1'b0;
+        held_add_a <= 1'b0;
+        held_add_b <= 1'b0;
+        held_window <= 1'b0;
+        held_flip <= 1'b0;
+        held_valid <= 1'b0;
+      end else begin
+        held_valid <= valid_at[3];
+        held_first <= ahead_first;
+        held_add_a <= ahead_add_a;
+        held_add_b <= ahead_add_b;
+        held_window <= ahead_window;
+        held_flip <= ahead_flip;
+      end
+    end
+
+    assign pair_first = held_valid && held_first;
+    assign add_a = held_valid && held_add_a;
+    assign add_b = held_valid && held_add_b;
+    assign window = held_valid && held_window;
+    assign flip = held_valid && held_flip;
 
     assign prb_mask[l] = lane_prb_mask[l];
     assign det_thr[l] = lane_det_thr[l];
@@ -138,10 +197,10 @@ module rcs_detector
           acc[l][1] <= '0;
           acc[l][2] <= value_i;
           acc[l][3] <= value_q;
-        end else if (data_re && group_a_re) begin
+        end else if (add_a) begin
           acc[l][0] <= acc[l][0] + value_i;
           acc[l][1] <= acc[l][1] + value_q;
-        end else if (data_re && group_b_re) begin
+        end else if (add_b) begin
           acc[l][2] <= acc[l][2] + value_i;
           acc[l][3] <= acc[l][3] + value_q;
         end else if (window) begin
@@ -154,7 +213,7 @@ module rcs_detector
     end
   end
 
-  // Only lanes that decide now, their CDM groups and their PRBs count.
+  // count only deciding lanes, their CDM groups and their PRBs
   logic item_counts;
 
   always_comb begin
@@ -167,10 +226,11 @@ module rcs_detector
     end
   end
 
-  // squarer inputs
+  // register the squarer inputs
   // Each squarer takes its item in two copies, which split the load of the
-  // sign on the magnitude.
+  // sign, and bit 0 in two more, which select the cross products of bit 0.
   logic signed [ACC_W-1:0] square_in [2][2];
+  logic                    square_low [2][2];
   logic                    in_valid;
   logic                    in_counts;
   logic                    in_lane_end;
@@ -183,12 +243,14 @@ module rcs_detector
       for (int s = 0; s < 2; s++) begin
         for (int c = 0; c < 2; c++) begin
           square_in[s][c] <= '0;
+          square_low[s][c] <= 1'b0;
         end
       end
     end else begin
       for (int s = 0; s < 2; s++) begin
         for (int c = 0; c < 2; c++) begin
           square_in[s][c] <= acc[0][s];
+          square_low[s][c] <= acc[0][s][0];
         end
       end
     end
@@ -202,15 +264,15 @@ module rcs_detector
       in_final <= 1'b0;
       in_clear <= 1'b0;
     end else begin
-      in_valid <= window;
-      in_counts <= window && item_counts;
-      in_lane_end <= window && window_step[0];
-      in_final <= window && symbol_at[4] == 4'd13 && prb_at[4] == 3'd5 && window_step == 3'd7;
-      in_clear <= pair_first && symbol_at[4] == 4'd5 && prb_at[4] == 3'd0;
+      in_valid <= window_now;
+      in_counts <= window_now && item_counts;
+      in_lane_end <= window_now && window_step[0];
+      in_final <= window_now && symbol_at[4] == 4'd13 && prb_at[4] == 3'd5 && window_step == 3'd7;
+      in_clear <= first_now && symbol_at[4] == 4'd5 && prb_at[4] == 3'd0;
     end
   end
 
-  // carry-save adder, sum in the low half
+  // compress three rows to two
   function automatic logic [2*SQUARE_W-1:0] compress(input logic [SQUARE_W-1:0] a,
                                                       input logic [SQUARE_W-1:0] b,
                                                       input logic [SQUARE_W-1:0] c);
@@ -221,17 +283,14 @@ module rcs_detector
     return {carry, sum};
   endfunction
 
-  // squarer stage 1: magnitude, partial products and carry-save tree
+  // squarer stage 1: sum the partial products in carry-save form
   // x*x is the diagonal x[i]*4**i plus each cross product x[i]*x[j], i < j,
   // once at twice its weight.
   logic [SQUARE_W-1:0] tree_sum [2];
   logic [SQUARE_W-1:0] tree_carry [2];
 
-  // Bit 0 of the magnitude is bit 0 of the item itself, so the row that it
-  // selects is split between the two copies.
   for (genvar s = 0; s < 2; s++) begin : g_square
     logic [17:0]         magnitude;
-    logic [17:0]         magnitude_low;
     logic [SQUARE_W-1:0] rows [19];
     logic [SQUARE_W-1:0] level1 [13];
     logic [SQUARE_W-1:0] level2 [9];
@@ -244,15 +303,13 @@ module rcs_detector
         magnitude[b] = square_in[s][b / 9][b] ^ square_in[s][b / 9][ACC_W-1];
       end
       magnitude = magnitude + 18'(square_in[s][0][ACC_W-1]);
-      magnitude_low = magnitude;
-      magnitude_low[0] = square_in[s][1][0];
 
       rows[0] = '0;
       for (int i = 0; i < 18; i++) begin
         rows[0][2*i] = magnitude[i];
       end
-      rows[1] = magnitude_low[0] ? (SQUARE_W'(magnitude[9:1]) << 2) : '0;
-      rows[2] = magnitude[0] ? (SQUARE_W'(magnitude[17:10]) << 11) : '0;
+      rows[1] = square_low[s][0] ? (SQUARE_W'(magnitude[9:1]) << 2) : '0;
+      rows[2] = square_low[s][1] ? (SQUARE_W'(magnitude[17:10]) << 11) : '0;
       for (int i = 1; i < 17; i++) begin
         rows[i+2] = magnitude[i] ? (SQUARE_W'(magnitude >> (i + 1)) << (2 * i + 2)) : '0;
       end
@@ -307,8 +364,7 @@ module rcs_detector
     end
   end
 
-  // The count flag clears all 37 bits of the pair's energy, so it is kept
-  // in copies.
+  // Copy the count flag, which clears all 37 bits of the pair's energy.
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -322,7 +378,7 @@ module rcs_detector
     end
   end
 
-  // squarer stage 2: both squares of the item pair added
+  // squarer stage 2: add both squares of the item pair
   logic [SQUARE_W:0] pair_total;
   logic [SQUARE_W:0] pair_energy;
 
@@ -352,8 +408,8 @@ module rcs_detector
     end
   end
 
-  // pilot energy per lane
-  // Entry 0 takes the lane's energies in turn, and the bank rotates after
+  // accumulate the pilot energy per lane
+  // Entry 0 takes each lane's energies in turn, and the bank rotates after
   // each lane's second pair, so it is back in lane order after a window.
   logic [ENERGY_W-1:0] energy [LANES];
   logic [ENERGY_W-1:0] energy_next;
@@ -384,7 +440,7 @@ module rcs_detector
     end
   end
 
-  // decision
+  // decide
   // E >= DET_THR * 2**18 compares the top 24 bits of E with the threshold.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -93,9 +93,11 @@ module rcs_ingress (
   assign cfg_take = take;
 
   // hold the beat until it is taken
-  // Only a subframe start can wait here. Ready drops for every start beat, so
-  // nothing arrives behind a waiting start, and the cycle after a start has no
-  // beat while the new block settles.
+  // Only a subframe start waits here, until no subframe waits for the engine.
+  // An early start therefore closes the open subframe as lost and takes its
+  // block only after the engine has started the lost one. Ready drops for
+  // every start beat, so nothing arrives behind a waiting start, and the
+  // cycle after a start has no beat while the new block settles.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;

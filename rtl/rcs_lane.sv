@@ -1,7 +1,5 @@
 // Combining lane
-module rcs_lane
-  import rcs_pkg::*;
-(
+module rcs_lane (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -52,6 +50,7 @@ module rcs_lane
   localparam int DIGITS = 6;
   localparam int ROWS = 15;
   localparam int COPIES = 5;
+  localparam int SHIFT_COPIES = 8;
   localparam int OPERAND_COPIES = 3;
   localparam int LOW_COPIES = 4;
   localparam int STORE_DEPTH = 14;
@@ -59,6 +58,40 @@ module rcs_lane
   // Booth rows are summed in unsigned form with the sign bit inverted, and
   // this constant takes back 2**17 per row, modulo 2**29.
   localparam logic [PRODUCT_W-1:0] SIGN_OFFSET = PRODUCT_W'(683) << 18;
+
+  // encode a radix-4 Booth digit
+  function automatic logic [3:0] booth_digit(input logic [2:0] bits);
+    logic one;
+    logic two;
+    logic negative;
+    logic positive;
+    one = bits[1] ^ bits[0];
+    two = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+    negative = bits[2] & ~(bits[1] & bits[0]);
+    positive = ~bits[2] & (bits[1] | bits[0]);
+    return {positive, negative, two, one};
+  endfunction
+
+  // form one partial product with its sign bit inverted
+  function automatic logic [ROW_W-1:0] booth_row(input logic one, input logic two, input logic negate,
+                                                 input logic signed [16:0] multiplicand);
+    logic [ROW_W-1:0] magnitude;
+    logic [ROW_W-1:0] row;
+    magnitude = ({ROW_W{one}} & {multiplicand[16], multiplicand}) | ({ROW_W{two}} & {multiplicand, 1'b0});
+    row = magnitude ^ {ROW_W{negate}};
+    return {~row[ROW_W-1], row[ROW_W-2:0]};
+  endfunction
+
+  // compress three rows to two
+  function automatic logic [2*PRODUCT_W-1:0] compress(input logic [PRODUCT_W-1:0] a,
+                                                       input logic [PRODUCT_W-1:0] b,
+                                                       input logic [PRODUCT_W-1:0] c);
+    logic [PRODUCT_W-1:0] sum;
+    logic [PRODUCT_W-1:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
 
   logic gclk;
 
@@ -70,12 +103,12 @@ module rcs_lane
     .gclk    (gclk)
   );
 
-  // settings
+  // register the settings
   logic              run_q;
   logic              first_q [COPIES];
   logic              halve_q [COPIES];
   logic              one_q [COPIES];
-  logic [3:0]        shift_q [COPIES];
+  logic [3:0]        shift_q [SHIFT_COPIES];
   logic [7:0]        tie_mask;
   logic [2:0]        saturate_mask;
   logic [8:0]        round_bit;
@@ -89,19 +122,19 @@ module rcs_lane
     end else begin
       run_q <= run;
       for (int j = 0; j < 8; j++) begin
-        tie_mask[j] <= shift > 4'(j);
+        tie_mask[j] <= shift_q[SHIFT_COPIES-1] > 4'(j);
       end
       for (int j = 0; j < 3; j++) begin
-        saturate_mask[j] <= shift <= 4'(j);
+        saturate_mask[j] <= shift_q[SHIFT_COPIES-1] <= 4'(j);
       end
       for (int j = 0; j < 9; j++) begin
-        round_bit[j] <= shift == 4'(j);
+        round_bit[j] <= shift_q[SHIFT_COPIES-1] == 4'(j);
       end
     end
   end
 
-  // Settings that select whole datapath words are kept in several copies,
-  // so that no register drives more than about a dozen pins.
+  // Copy the settings that select whole words, so that no register drives
+  // more than 16 pins.
   (* keep *)
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -109,6 +142,8 @@ module rcs_lane
         first_q[c] <= 1'b0;
         halve_q[c] <= 1'b0;
         one_q[c] <= 1'b0;
+      end
+      for (int c = 0; c < SHIFT_COPIES; c++) begin
         shift_q[c] <= '0;
       end
     end else begin
@@ -116,12 +151,14 @@ module rcs_lane
         first_q[c] <= first;
         halve_q[c] <= halve;
         one_q[c] <= rotation_one;
+      end
+      for (int c = 0; c < SHIFT_COPIES; c++) begin
         shift_q[c] <= shift;
       end
     end
   end
 
-  // broadcast register
+  // capture the broadcast
   logic                     in_valid;
   logic                     in_pilot [COPIES];
   logic                     in_high [COPIES];
@@ -173,7 +210,7 @@ module rcs_lane
     end
   end
 
-  // read-data register at the macro pins
+  // capture the read data at the macro pins
   logic [63:0] mem_dout;
   logic [63:0] rd;
 
@@ -187,10 +224,10 @@ module rcs_lane
 
   assign drain_rd_data = rd;
 
-  // rotation store
-  // Factors are shifted in at the tail in symbol order, and the data pass
-  // shifts the store once per finished symbol, so the factor of the current
-  // symbol is always at entry 0 and that of the next one at entry 1.
+  // shift the rotation store
+  // Factors enter at the tail in symbol order and the data pass shifts once
+  // per finished symbol, so entry 0 holds the current symbol's factor and
+  // entry 1 the next one's.
   logic [27:0]       store [STORE_DEPTH];
   logic [27:0]       rot_data;
   logic              write_request [COPIES];
@@ -239,10 +276,8 @@ module rcs_lane
     end
   end
 
-  // operand select
-  // The pilot pass multiplies by the conjugate of the stored pilot, the data
-  // pass by the rotation factor of the RE's symbol. A rotation of one is
-  // (8192, 0), which only the 17-bit operand can hold.
+  // select the operand
+  // A rotation of one is (8192, 0), which only the 17-bit operand can hold.
   logic [31:0]        pilot_half;
   logic signed [16:0] pilot_cos;
   logic signed [16:0] pilot_sin;
@@ -273,8 +308,8 @@ module rcs_lane
     end
   end
 
-  // sequence stripping
-  // The RE is multiplied by j**-q of its DMRS value, with saturating negation.
+  // strip the DMRS sequence
+  // Negation saturates, so -2048 becomes 2047.
   logic [1:0]         chips;
   logic [1:0]         quadrant;
   logic signed [11:0] neg_i;
@@ -318,9 +353,9 @@ module rcs_lane
     endcase
   end
 
-  // multiplier inputs
-  logic signed [11:0] x_i;
-  logic signed [11:0] x_q;
+  // register the multiplier inputs
+  logic [11:1]        x_i;
+  logic [11:1]        x_q;
   logic [3:0]         low_digit_i [LOW_COPIES];
   logic [3:0]         low_digit_q [LOW_COPIES];
   logic signed [16:0] operand_cos [OPERAND_COPIES];
@@ -329,6 +364,7 @@ module rcs_lane
   logic               pilot1;
   logic               high1;
   logic [8:0]         addr1;
+  logic [8:0]         round_row;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -338,18 +374,20 @@ module rcs_lane
       pilot1 <= 1'b0;
       high1 <= 1'b0;
       addr1 <= '0;
+      round_row <= '0;
     end else begin
-      x_i <= strip_i;
-      x_q <= strip_q;
+      x_i <= strip_i[11:1];
+      x_q <= strip_q[11:1];
       valid1 <= in_valid;
       pilot1 <= in_pilot[0];
       high1 <= in_high[0];
       addr1 <= in_addr;
+      round_row <= in_pilot[COPIES-1] ? '0 : round_bit;
     end
   end
 
-  // The operand reaches 12 Booth rows per component. Each copy serves four
-  // rows, two pins per bit and row, so it drives eight pins.
+  // Copy the operand, one copy to four Booth rows, so that each drives
+  // eight pins.
   (* keep *)
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -365,9 +403,8 @@ module rcs_lane
     end
   end
 
-  // The lowest Booth digit has no bit below it, so its selects would be
-  // plain register bits driving two whole rows. It is encoded ahead and kept
-  // in copies, each serving half a row.
+  // Encode the lowest Booth digit ahead, in one copy per half row. Its
+  // selects would otherwise be plain register bits that drive whole rows.
   (* keep *)
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -383,45 +420,11 @@ module rcs_lane
     end
   end
 
-  // Booth digit of x, radix 4
-  function automatic logic [3:0] booth_digit(input logic [2:0] bits);
-    logic one;
-    logic two;
-    logic negative;
-    logic positive;
-    one = bits[1] ^ bits[0];
-    two = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
-    negative = bits[2] & ~(bits[1] & bits[0]);
-    positive = ~bits[2] & (bits[1] | bits[0]);
-    return {positive, negative, two, one};
-  endfunction
-
-  // partial product of one digit, sign bit inverted
-  function automatic logic [ROW_W-1:0] booth_row(input logic one, input logic two, input logic negate,
-                                                 input logic signed [16:0] multiplicand);
-    logic [ROW_W-1:0] magnitude;
-    logic [ROW_W-1:0] row;
-    magnitude = ({ROW_W{one}} & {multiplicand[16], multiplicand}) | ({ROW_W{two}} & {multiplicand, 1'b0});
-    row = magnitude ^ {ROW_W{negate}};
-    return {~row[ROW_W-1], row[ROW_W-2:0]};
-  endfunction
-
-  // carry-save adder, sum in the low half
-  function automatic logic [2*PRODUCT_W-1:0] compress(input logic [PRODUCT_W-1:0] a,
-                                                       input logic [PRODUCT_W-1:0] b,
-                                                       input logic [PRODUCT_W-1:0] c);
-    logic [PRODUCT_W-1:0] sum;
-    logic [PRODUCT_W-1:0] carry;
-    sum = a ^ b ^ c;
-    carry = ((a & b) | (a & c) | (b & c)) << 1;
-    return {carry, sum};
-  endfunction
-
-  // stage 1: partial products and carry-save tree
-  // tI = xI*cos - xQ*sin and tQ = xI*sin + xQ*cos. Rows 0 to 5 of each
-  // component come from the digits of xI, rows 6 to 11 from those of xQ.
-  logic [3:0]           digit_i [DIGITS];
-  logic [3:0]           digit_q [DIGITS];
+  // stage 1: sum the partial products in carry-save form
+  // tI = xI*cos - xQ*sin and tQ = xI*sin + xQ*cos. Rows 0 to 5 come from
+  // the digits of xI and rows 6 to 11 from those of xQ.
+  logic [3:0]           digit_i [1:DIGITS-1];
+  logic [3:0]           digit_q [1:DIGITS-1];
   logic [ROW_W-1:0]     low_row [2][2][2];
   logic [PRODUCT_W-1:0] rows [2][ROWS];
   logic [PRODUCT_W-1:0] level1 [2][10];
@@ -434,15 +437,12 @@ module rcs_lane
   logic [PRODUCT_W-1:0] constant_row;
 
   always_comb begin
-    for (int j = 0; j < DIGITS; j++) begin
-      digit_i[j] = booth_digit({x_i[2*j+1], x_i[2*j], (j == 0) ? 1'b0 : x_i[2*j-1]});
-      digit_q[j] = booth_digit({x_q[2*j+1], x_q[2*j], (j == 0) ? 1'b0 : x_q[2*j-1]});
+    for (int j = 1; j < DIGITS; j++) begin
+      digit_i[j] = booth_digit(x_i[2*j-1 +: 3]);
+      digit_q[j] = booth_digit(x_q[2*j-1 +: 3]);
     end
 
-    constant_row = SIGN_OFFSET;
-    if (!pilot1) begin
-      constant_row = constant_row | (PRODUCT_W'(round_bit) << 9);
-    end
+    constant_row = SIGN_OFFSET | (PRODUCT_W'(round_row) << 9);
 
     for (int k = 0; k < 2; k++) begin
       rows[k][12] = '0;
@@ -450,21 +450,7 @@ module rcs_lane
       rows[k][14] = constant_row;
     end
 
-    for (int j = 0; j < DIGITS; j++) begin
-      // in-phase: +xI*cos, -xQ*sin
-      rows[0][j] = PRODUCT_W'(booth_row(digit_i[j][0], digit_i[j][1], digit_i[j][2], operand_cos[j / 4])) << (2 * j);
-      rows[0][6+j] = PRODUCT_W'(booth_row(digit_q[j][0], digit_q[j][1], digit_q[j][3], operand_sin[j / 4])) << (2 * j);
-      rows[0][12][2*j] = digit_i[j][2];
-      rows[0][13][2*j] = digit_q[j][3];
-
-      // quadrature: +xI*sin, +xQ*cos
-      rows[1][j] = PRODUCT_W'(booth_row(digit_i[j][0], digit_i[j][1], digit_i[j][2], operand_sin[(6 + j) / 4])) << (2 * j);
-      rows[1][6+j] = PRODUCT_W'(booth_row(digit_q[j][0], digit_q[j][1], digit_q[j][2], operand_cos[(6 + j) / 4])) << (2 * j);
-      rows[1][12][2*j] = digit_i[j][2];
-      rows[1][13][2*j] = digit_q[j][2];
-    end
-
-    // digit 0, each half row from its own copy of the low bits
+    // add digit 0, half a row per copy
     for (int h = 0; h < 2; h++) begin
       low_row[0][0][h] = booth_row(low_digit_i[h][0], low_digit_i[h][1], low_digit_i[h][2], operand_cos[0]);
       low_row[0][1][h] = booth_row(low_digit_q[h][0], low_digit_q[h][1], low_digit_q[h][3], operand_sin[0]);
@@ -479,6 +465,21 @@ module rcs_lane
     rows[0][13][0] = low_digit_q[0][3];
     rows[1][12][0] = low_digit_i[2][2];
     rows[1][13][0] = low_digit_q[2][2];
+
+    // add digits 1 to 5
+    for (int j = 1; j < DIGITS; j++) begin
+      // in-phase: +xI*cos, -xQ*sin
+      rows[0][j] = PRODUCT_W'(booth_row(digit_i[j][0], digit_i[j][1], digit_i[j][2], operand_cos[j / 4])) << (2 * j);
+      rows[0][6+j] = PRODUCT_W'(booth_row(digit_q[j][0], digit_q[j][1], digit_q[j][3], operand_sin[j / 4])) << (2 * j);
+      rows[0][12][2*j] = digit_i[j][2];
+      rows[0][13][2*j] = digit_q[j][3];
+
+      // quadrature: +xI*sin, +xQ*cos
+      rows[1][j] = PRODUCT_W'(booth_row(digit_i[j][0], digit_i[j][1], digit_i[j][2], operand_sin[(6 + j) / 4])) << (2 * j);
+      rows[1][6+j] = PRODUCT_W'(booth_row(digit_q[j][0], digit_q[j][1], digit_q[j][2], operand_cos[(6 + j) / 4])) << (2 * j);
+      rows[1][12][2*j] = digit_i[j][2];
+      rows[1][13][2*j] = digit_q[j][2];
+    end
 
     for (int k = 0; k < 2; k++) begin
       // 15 rows to 10
@@ -552,11 +553,11 @@ module rcs_lane
     end
   end
 
-  // stage 2: carry-propagate add, rounding and saturation
-  // The rounding half was added in the tree, so the quotient is a plain
-  // shift, and an all-zero remainder marks a tie whose odd result is made
-  // even. Overflow is read from the top bits of the sum beside the shifter,
-  // to keep it off the shifter's path.
+  // stage 2: add, round and saturate
+  // The tree already added half an LSB, so the quotient is a plain shift
+  // and an all-zero remainder marks a tie, whose result is made even.
+  // Overflow is read from the top bits beside the shifter to keep it off
+  // the shifter's path.
   logic [PRODUCT_W-1:0] exact [2];
   logic [18:0]          shifted [2];
   logic                 tie [2];
@@ -571,7 +572,7 @@ module rcs_lane
       shifted[k] = exact[k][28:10];
       for (int level = 0; level < 4; level++) begin
         for (int b = 0; b < 18; b++) begin
-          if (shift_q[(18 * k + b) * COPIES / 36][level]) begin
+          if (shift_q[(18 * k + b) * (SHIFT_COPIES - 1) / 36][level]) begin
             shifted[k][b] = (b + (1 << level) < 18) ? shifted[k][b + (1 << level)] : shifted[k][18];
           end
         end
@@ -633,10 +634,10 @@ module rcs_lane
     end
   end
 
-  // accumulate loop
+  // accumulate
   // The high RE's sum runs from the read-data register straight into the
-  // macro's data input and is written in the next cycle, so this path is one
-  // cycle. The low RE's sum is the sum register of the cycle before.
+  // macro's data input, a one-cycle path. The low RE's sum is the sum
+  // register of the cycle before.
   logic [31:0]        stored;
   logic signed [16:0] base [2];
   logic               carry_in [2];
@@ -683,7 +684,7 @@ module rcs_lane
     end
   end
 
-  // combining memory
+  // access the combining memory
   logic       data_read;
   logic       data_write;
   logic       pilot_read;
@@ -691,15 +692,20 @@ module rcs_lane
   logic       mem_ren;
   logic [8:0] mem_addr;
 
+  // A draining lane never runs, so the drain read takes the port whenever
+  // the lane is not running.
+  logic       drain_read;
+
   always_comb begin
     data_read = valid1 & ~pilot1 & ~high1 & run_q & ~first_q[0];
     data_write = valid3 & ~pilot3 & high3[0] & run_q;
     pilot_read = in_read & run_q & ~first_q[0];
+    drain_read = drain_rd_en & ~run_q;
 
     mem_wen = data_write;
-    mem_ren = drain_rd_en | pilot_read | data_read;
+    mem_ren = drain_read | pilot_read | data_read;
 
-    if (drain_rd_en) begin
+    if (drain_read) begin
       mem_addr = drain_rd_addr;
     end else if (data_write) begin
       mem_addr = addr3;

@@ -43,9 +43,9 @@ module rcs_pilot_corr
 );
 
   localparam int SUM_W = 36;
-  localparam int SHIFT_COPIES = 8;
+  localparam int SHIFT_COPIES = 10;
 
-  // attributes of the RE whose products leave the lanes now
+  // delay the broadcast to the lanes' products
   // A lane's product register holds an RE four cycles after its broadcast.
   logic       valid_at [4];
   logic       pilot_at [4];
@@ -78,41 +78,80 @@ module rcs_pilot_corr
     end
   end
 
-  // position of the product
+  // decode the position of the product
+  // The sum controls are decoded a cycle ahead and held per lane with the
+  // valid bit, so that each reaches its lane's 72 bits through one gate.
+  logic ahead_product;
+  logic ahead_slot;
+  logic ahead_restart;
   logic pilot_product;
-  logic in_group_a;
-  logic in_group_b;
-  logic pass_first;
-  logic slot_first;
   logic pass_last;
 
   always_comb begin
+    ahead_product = pilot_at[2] && carrier_at[2] == 4'd0 && prb_at[2] == 3'd0;
+    ahead_slot = ahead_product && symbol_at[2] == 4'd12;
+    ahead_restart = ahead_slot || (ahead_product && symbol_at[2] == 4'd5);
     pilot_product = valid_at[3] && pilot_at[3];
-    in_group_a = carrier_at[3] == 4'd1 || carrier_at[3] == 4'd6 || carrier_at[3] == 4'd11;
-    in_group_b = carrier_at[3] == 4'd0 || carrier_at[3] == 4'd5 || carrier_at[3] == 4'd10;
-    pass_first = pilot_product && symbol_at[3] == 4'd5 && prb_at[3] == 3'd0 && carrier_at[3] == 4'd0;
-    slot_first = pilot_product && symbol_at[3] == 4'd12 && prb_at[3] == 3'd0 && carrier_at[3] == 4'd0;
     pass_last = pilot_product && symbol_at[3] == 4'd13 && prb_at[3] == 3'd5 && carrier_at[3] == 4'd11;
   end
 
-  // slot sums
-  // The running sum restarts at the first pilot of each slot, and the slot
-  // 0 sum is kept aside at that point.
+  // sum the products per slot
+  // The running sum restarts at the first pilot of each slot, where the
+  // slot 0 sum is kept aside. A product that does not count adds zero.
   logic signed [SUM_W-1:0] sum_i [LANES];
   logic signed [SUM_W-1:0] sum_q [LANES];
   logic signed [SUM_W-1:0] slot0_i [LANES];
   logic signed [SUM_W-1:0] slot0_q [LANES];
   logic [23:0]             gate_thr [LANES];
+  logic                    ahead_group_a;
+  logic                    ahead_group_b;
+  logic [5:0]              ahead_prb;
+
+  // decode the PRB once for the four masks
+  always_comb begin
+    for (int p = 0; p < 6; p++) begin
+      ahead_prb[p] = prb_at[2] == 3'(p);
+    end
+  end
+
+  assign ahead_group_a = carrier_at[2] == 4'd1 || carrier_at[2] == 4'd6 || carrier_at[2] == 4'd11;
+  assign ahead_group_b = carrier_at[2] == 4'd0 || carrier_at[2] == 4'd5 || carrier_at[2] == 4'd10;
 
   for (genvar l = 0; l < LANES; l++) begin : g_sum
+    logic                    ahead_counts;
+    logic                    held_counts;
+    logic                    held_slot;
+    logic                    held_restart;
+    logic                    held_valid;
     logic                    counts;
+    logic                    restart;
+    logic                    slot_first;
     logic [5:0]              mask;
     logic signed [SUM_W-1:0] term_i;
     logic signed [SUM_W-1:0] term_q;
 
     assign mask = lane_prb_mask[l];
-    assign counts = pilot_product && mask[prb_at[3]] &&
-                    ((in_group_a && lane_group_a[l]) || (in_group_b && lane_group_b[l]));
+    assign ahead_counts = pilot_at[2] && (mask & ahead_prb) != '0 &&
+                          ((ahead_group_a && lane_group_a[l]) || (ahead_group_b && lane_group_b[l]));
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held_counts <= 1'b0;
+        held_slot <= 1'b0;
+        held_restart <= 1'b0;
+        held_valid <= 1'b0;
+      end else begin
+        held_valid <= valid_at[2];
+        held_counts <= ahead_counts;
+        held_slot <= ahead_slot;
+        held_restart <= ahead_restart;
+      end
+    end
+
+    assign counts = held_valid && held_counts;
+    assign slot_first = held_valid && held_slot;
+    assign restart = held_valid && held_restart;
     assign term_i = counts ? SUM_W'(signed'(product_i[l])) : '0;
     assign term_q = counts ? SUM_W'(signed'(product_q[l])) : '0;
     assign gate_thr[l] = lane_gate_thr[l];
@@ -124,13 +163,8 @@ module rcs_pilot_corr
         slot0_i[l] <= '0;
         slot0_q[l] <= '0;
       end else begin
-        if (pass_first || slot_first) begin
-          sum_i[l] <= term_i;
-          sum_q[l] <= term_q;
-        end else if (pilot_product) begin
-          sum_i[l] <= sum_i[l] + term_i;
-          sum_q[l] <= sum_q[l] + term_q;
-        end
+        sum_i[l] <= (restart ? '0 : sum_i[l]) + term_i;
+        sum_q[l] <= (restart ? '0 : sum_q[l]) + term_q;
         if (slot_first) begin
           slot0_i[l] <= sum_i[l];
           slot0_q[l] <= sum_q[l];
@@ -139,9 +173,9 @@ module rcs_pilot_corr
     end
   end
 
-  // correction sequence
-  // The phase is kept in binary, so that every wide select below is a
-  // decode of it and not one register bit.
+  // step the correction
+  // Keep the phase in binary, so that every wide select below is a decode
+  // of it and not one register bit.
   typedef enum logic [2:0] {
     WAIT,
     SWEEP,
@@ -158,19 +192,18 @@ module rcs_pilot_corr
   logic [1:0] which;
   logic [3:0] step;
 
-  // vector of the sweep: slot 0 sum, slot 1 sum, or both
+  // pick the vectors: slot 0 sum, slot 1 sum, then both
+  // The sum of both slots adds the two registered vectors before it, so
+  // that no adder follows the wide lane select.
   logic [LANES-1:0]        lane_hot;
   logic signed [SUM_W-1:0] pick0_i;
   logic signed [SUM_W-1:0] pick0_q;
   logic signed [SUM_W-1:0] pick1_i;
   logic signed [SUM_W-1:0] pick1_q;
-  logic                    use0;
-  logic                    use1;
   logic [23:0]             pick_thr;
   logic                    pick_enable;
 
-  // The lane number selects some 200 bits, so each group of them decodes
-  // its own copy.
+  // Copy the lane number, one copy per group of the 200 bits it selects.
   logic [1:0]       lane_copy [4];
   logic [LANES-1:0] lane_hot_copy [4];
 
@@ -206,11 +239,9 @@ module rcs_pilot_corr
       pick_thr = pick_thr | (lane_hot_copy[2][l] ? gate_thr[l] : '0);
       pick_enable = pick_enable | (lane_hot_copy[2][l] && lane_run[l] && !lane_first[l]);
     end
-    use0 = phase == SWEEP && which != 2'd1;
-    use1 = phase == SWEEP && which != 2'd0;
   end
 
-  // sweep stage 1: vector, with its sign in copies for the magnitude
+  // sweep stage 1: register the vector, its sign in copies
   localparam int SIGN_COPIES = 4;
 
   logic                    vector_valid;
@@ -219,14 +250,26 @@ module rcs_pilot_corr
   logic [1:0]              vector_which;
   logic signed [SUM_W-1:0] vector_i;
   logic signed [SUM_W-1:0] vector_q;
+  logic signed [SUM_W-1:0] hold_i;
+  logic signed [SUM_W-1:0] hold_q;
   logic [SUM_W-1:0]        vector_gate;
   logic                    sign_i [SIGN_COPIES];
   logic                    sign_q [SIGN_COPIES];
   logic signed [SUM_W-1:0] next_i;
   logic signed [SUM_W-1:0] next_q;
 
-  assign next_i = (use0 ? pick0_i : '0) + (use1 ? pick1_i : '0);
-  assign next_q = (use0 ? pick0_q : '0) + (use1 ? pick1_q : '0);
+  always_comb begin
+    if (phase == SWEEP && which == 2'd2) begin
+      next_i = hold_i + vector_i;
+      next_q = hold_q + vector_q;
+    end else if (which == 2'd0) begin
+      next_i = pick0_i;
+      next_q = pick0_q;
+    end else begin
+      next_i = pick1_i;
+      next_q = pick1_q;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -236,6 +279,8 @@ module rcs_pilot_corr
       vector_which <= '0;
       vector_i <= '0;
       vector_q <= '0;
+      hold_i <= '0;
+      hold_q <= '0;
       vector_gate <= '0;
     end else begin
       vector_valid <= phase == SWEEP;
@@ -244,6 +289,8 @@ module rcs_pilot_corr
       vector_which <= which;
       vector_i <= next_i;
       vector_q <= next_q;
+      hold_i <= vector_i;
+      hold_q <= vector_q;
       vector_gate <= SUM_W'(pick_thr) << 12;
     end
   end
@@ -263,7 +310,7 @@ module rcs_pilot_corr
     end
   end
 
-  // sweep stage 2: gate test and normalization exponent
+  // sweep stage 2: test the gate and find the exponent
   // The exponent is the number of significant bits beyond 16 of the wider
   // component. Bit b of the mark is set where bits b and b+1 differ.
   logic [SUM_W-1:0] flipped_i;
@@ -316,8 +363,7 @@ module rcs_pilot_corr
     end
   end
 
-  // Each exponent bit selects up to 62 shifter bits, so it is kept in
-  // copies.
+  // Copy the exponent, whose bits select up to 62 shifter bits each.
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -332,8 +378,8 @@ module rcs_pilot_corr
   end
 
   // sweep stage 3: shift to 16 bits
-  // Largest step first, each level keeping only the bits that later levels
-  // can still bring down to the low 16.
+  // Take the largest step first, and keep at each level only the bits that
+  // later levels can still bring down to the low 16.
   logic [SUM_W-1:0] shifted [2];
 
   always_comb begin
@@ -350,7 +396,7 @@ module rcs_pilot_corr
     end
   end
 
-  // gate flags and CORDIC results per lane
+  // store the gate flags and CORDIC results per lane
   logic [2:0]  low [LANES];
   logic [15:0] angle [LANES][3];
 
@@ -376,7 +422,7 @@ module rcs_pilot_corr
     end
   end
 
-  // gate outcome
+  // decide the correction
   // One: repetition 1, or the sum of both slots below the gate. Phase only:
   // either slot below the gate. Otherwise phase and frequency.
   logic [LANES-1:0] phase_only;
@@ -388,12 +434,11 @@ module rcs_pilot_corr
     end
   end
 
-  // phase arithmetic of one lane, over four setup cycles
-  // A phase-only lane enters with th0 = vec(C0 + C1) and d = 0. Otherwise d
-  // is the slot-to-slot step, h = rne(d*4681, 16) is d/14 per symbol, and
-  // the first rotation is for symbol first_sym. The step goes into the
-  // constant multiply biased by 32768, so that its sign bit feeds no sign
-  // extension.
+  // work out one lane's phases over four setup cycles
+  // A phase-only lane enters with th0 = vec(C0 + C1) and d = 0, others with
+  // the slot-to-slot step d, of which h = rne(d*4681, 16) is d/14. The step
+  // is biased by 32768 for the constant multiply, so that its sign bit
+  // feeds no sign extension.
   localparam logic [29:0] BIAS_PRODUCT = 30'(32768 * 4681);
   localparam int STEP_COPIES = 6;
 
@@ -408,6 +453,11 @@ module rcs_pilot_corr
   logic signed [15:0] rounded;
   logic signed [15:0] per_symbol;
   logic signed [15:0] offset;
+  logic [15:0]        phi_start;
+  logic [15:0]        phi_next;
+  logic [15:0]        step_next;
+  logic [15:0]        first_terms [3];
+  logic [2:0]         first_copy [6];
   logic [15:0]        phi;
   logic [15:0]        phi_step;
   logic               phi_load [STEP_COPIES];
@@ -430,11 +480,18 @@ module rcs_pilot_corr
       rounded = rounded + 16'sd1;
     end
 
-    offset = per_symbol * (16'(run_first_sym) * 16'sd2 - 16'sd11);
+    // h*(2*first_sym - 11), each bit of first_sym adding a shifted h
+    offset = -(per_symbol * 16'sd11);
+    for (int j = 0; j < 3; j++) begin
+      for (int b = 0; b < 16; b++) begin
+        first_terms[j][b] = first_copy[2*j + b / 8][j] & step_next[(b >= j) ? b - j : 0] & (b >= j);
+      end
+      offset = offset + signed'(first_terms[j]);
+    end
   end
 
-  // The setup registers follow the lane under setup on every cycle, and
-  // only the rotation phase register needs a load.
+  // Follow the lane under setup on every cycle. Only the phase and its step
+  // need a load.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       setup_th0 <= '0;
@@ -456,20 +513,22 @@ module rcs_pilot_corr
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       per_symbol <= '0;
+      for (int c = 0; c < 6; c++) begin
+        first_copy[c] <= '0;
+      end
       for (int c = 0; c < STEP_COPIES; c++) begin
         phi_load[c] <= 1'b0;
       end
     end else begin
       per_symbol <= rounded;
+      for (int c = 0; c < 6; c++) begin
+        first_copy[c] <= run_first_sym;
+      end
       for (int c = 0; c < STEP_COPIES; c++) begin
         phi_load[c] <= phase == SETUP && step == 4'd2;
       end
     end
   end
-
-  logic [15:0] phi_start;
-  logic [15:0] phi_next;
-  logic [15:0] step_next;
 
   assign phi_start = setup_th0 + 16'(offset);
   assign phi_next = phi + phi_step;
@@ -493,8 +552,8 @@ module rcs_pilot_corr
     end
   end
 
-  // sequence control
-  // The lane advances after its third vector, after its setup finds no
+  // advance the lane
+  // A lane ends after its third vector, after a setup that finds no
   // correction, and after its fourteenth rotation.
   always_comb begin
     lane_index_next = lane_index;
@@ -515,6 +574,7 @@ module rcs_pilot_corr
     end
   end
 
+  // sweep, set up and rotate
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= WAIT;
@@ -532,7 +592,7 @@ module rcs_pilot_corr
           end
         end
 
-        // three vectors per lane, one per cycle
+        // issue three vectors per lane, one per cycle
         SWEEP: begin
           if (which == 2'd2) begin
             which <= '0;
@@ -567,7 +627,7 @@ module rcs_pilot_corr
           end
         end
 
-        // fourteen rotations, symbols first_sym onward
+        // rotate fourteen symbols from first_sym on
         ROTATE: begin
           step <= step + 4'd1;
           if (step == 4'd13) begin
@@ -596,9 +656,9 @@ module rcs_pilot_corr
     end
   end
 
-  // CORDIC requests
-  // The rotation phase is tracked in its own register, which selects the
-  // request fields.
+  // request CORDIC operations
+  // Track the rotation phase in its own register, which selects the request
+  // fields.
   logic rotating;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -631,7 +691,7 @@ module rcs_pilot_corr
     end
   end
 
-  // factors to the lanes
+  // write the factors into the lanes
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       rot_write[l] = cordic_out_valid && cordic_out_tag[7] && cordic_out_tag[6:5] == 2'(l);

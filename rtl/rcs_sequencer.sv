@@ -94,8 +94,9 @@ module rcs_sequencer
   state_t state;
   logic [1:0] lane_index;
   logic [1:0] lane_index_next;
+  logic [LANES-1:0] entering_prepare;
 
-  // number of the engine's subframe
+  // number the engine's subframe
   // The subframe waits at the ingress until engine start, so its fields hold
   // until then.
   logic [13:0] sf_linear;
@@ -103,7 +104,7 @@ module rcs_sequencer
 
   assign sf_linear = 14'(buf_sfn) * 14'd10 + 14'(buf_sfi);
 
-  // block of this subframe, per lane and per level
+  // split the block by lane and by level
   // The ingress takes no block while a subframe waits for the engine, so cfg
   // is this subframe's block until engine start.
   hyp_t        cfg_hyp [LANES];
@@ -119,7 +120,7 @@ module rcs_sequencer
     assign det_table[v] = cfg.det_thr[v];
   end
 
-  // lane state
+  // take new hypotheses
   hyp_t             hyp [LANES];
   logic [LANES-1:0] take;
   logic [LANES-1:0] start_now;
@@ -127,30 +128,37 @@ module rcs_sequencer
 
   assign take = buf_taken ? cfg.hyp_new : '0;
 
-  // hypothesis for the Gold generator
-  // A lane that the new block does not mark keeps its own hypothesis, so
-  // the generator follows the lane and not the block's copy of it.
+  // pass the lanes' hypotheses to the Gold generator
+  // An unmarked lane keeps its own hypothesis, so the generator follows the
+  // lane and not the block's copy of it. The block's copy serves a lane that
+  // holds none.
   for (genvar l = 0; l < LANES; l++) begin : g_gold_hyp
-    assign gold_hyp[l] = cfg.hyp_new[l] ? cfg_hyp[l] : hyp[l];
+    hyp_t own;
+    logic use_block;
+
+    assign own = hyp[l];
+    assign use_block = cfg.hyp_new[l] || !own.valid;
+    assign gold_hyp[l] = use_block ? cfg_hyp[l] : own;
   end
 
-  // repetition test of one lane per cycle
-  // The lane number selects 18 bits from each of two tables, so it is kept
-  // in copies, one to six bits.
-  localparam int INDEX_COPIES = 6;
+  // test one lane's start per cycle
+  // One-hot select registers pick the lane, one set to six bits, so that
+  // each select line drives six pins.
+  localparam int PICK_COPIES = 6;
 
-  logic [1:0]  index_copy [INDEX_COPIES];
-  logic [17:0] lane_fields [LANES];
-  logic [17:0] block_fields [LANES];
-  logic [17:0] pick_lane;
-  logic [17:0] pick_block;
-  logic [17:0] prepare_fields;
-  logic [3:0]  prepare_level;
-  logic [13:0] start_linear;
-  logic [14:0] distance;
-  logic [13:0] offset;
-  logic        prepare_start;
-  logic        prepare_late;
+  logic [LANES-1:0] pick [PICK_COPIES];
+  logic [17:0]      lane_fields [LANES];
+  logic [17:0]      block_fields [LANES];
+  logic [17:0]      pick_lane;
+  logic [17:0]      pick_block;
+  logic             pick_take;
+  logic [17:0]      prepare_fields;
+  logic [3:0]       prepare_level;
+  logic [13:0]      start_linear;
+  logic [14:0]      distance;
+  logic [13:0]      offset;
+  logic             prepare_start;
+  logic             prepare_late;
 
   for (genvar l = 0; l < LANES; l++) begin : g_fields
     hyp_t own;
@@ -163,11 +171,17 @@ module rcs_sequencer
   end
 
   always_comb begin
-    for (int b = 0; b < 18; b++) begin
-      pick_lane[b] = lane_fields[index_copy[b / 6]][b];
-      pick_block[b] = block_fields[index_copy[3 + b / 6]][b];
+    pick_lane = '0;
+    pick_block = '0;
+    pick_take = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      for (int b = 0; b < 18; b++) begin
+        pick_lane[b] = pick_lane[b] | (pick[b / 6][l] & lane_fields[l][b]);
+        pick_block[b] = pick_block[b] | (pick[3 + b / 6][l] & block_fields[l][b]);
+      end
+      pick_take = pick_take | (pick[0][l] & take[l]);
     end
-    prepare_fields = take[index_copy[0]] ? pick_block : pick_lane;
+    prepare_fields = pick_take ? pick_block : pick_lane;
     prepare_level = (prepare_fields[17:14] > 4'd8) ? 4'd8 : prepare_fields[17:14];
     start_linear = 14'(prepare_fields[13:4]) * 14'd10 + 14'(prepare_fields[3:0]);
     distance = {1'b0, sf_linear} - {1'b0, start_linear};
@@ -183,17 +197,17 @@ module rcs_sequencer
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int c = 0; c < INDEX_COPIES; c++) begin
-        index_copy[c] <= '0;
+      for (int c = 0; c < PICK_COPIES; c++) begin
+        pick[c] <= '0;
       end
     end else begin
-      for (int c = 0; c < INDEX_COPIES; c++) begin
-        index_copy[c] <= lane_index_next;
+      for (int c = 0; c < PICK_COPIES; c++) begin
+        pick[c] <= entering_prepare;
       end
     end
   end
 
-  // scale of repetition n
+  // find the scale of repetition n
   function automatic logic [3:0] log2_floor(input logic [8:0] n);
     logic [3:0] result;
     result = '0;
@@ -205,16 +219,17 @@ module rcs_sequencer
     return result;
   endfunction
 
-  // repetitions of a level, levels above 8 taken as 8
+  // count the repetitions of a level, taking levels above 8 as 8
   function automatic logic [8:0] repetitions(input logic [3:0] level);
     return (level > 4'd8) ? 9'd256 : 9'd1 << level;
   endfunction
 
-  // engine control
+  // step the engine
   state_t state_next;
   logic   pilot_last;
   logic   data_last;
   logic   pilot_active;
+  logic   pilot_counting;
   logic   data_active;
 
   always_comb begin
@@ -226,7 +241,7 @@ module rcs_sequencer
         end
       end
 
-      // thresholds and start test, one lane per cycle
+      // select thresholds and test starts, one lane per cycle
       PREPARE: begin
         if (lane_index == 2'(LANES - 1)) begin
           state_next = START;
@@ -275,10 +290,14 @@ module rcs_sequencer
 
   assign lane_index_next = (state == PREPARE) ? lane_index + 2'd1 : 2'd0;
 
+  // Keep the pilot flag twice, once for the read issue and once for the
+  // chunk counters.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       pilot_active <= 1'b0;
+      pilot_counting <= 1'b0;
       data_active <= 1'b0;
       lane_index <= '0;
       eng_start <= 1'b0;
@@ -287,6 +306,7 @@ module rcs_sequencer
     end else begin
       state <= state_next;
       pilot_active <= state_next == PILOT;
+      pilot_counting <= state_next == PILOT;
       data_active <= state_next == DATA;
       eng_start <= state_next == START && state == PREPARE;
       eng_done <= state_next == IDLE && state == FINISH;
@@ -295,7 +315,7 @@ module rcs_sequencer
     end
   end
 
-  // subframe fields for the run
+  // hold the subframe's fields for the run
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lost_q <= 1'b0;
@@ -308,9 +328,8 @@ module rcs_sequencer
     end
   end
 
-  // cycle before each per-lane load
+  // flag the cycle before each per-lane load
   logic             entering_start;
-  logic [LANES-1:0] entering_prepare;
 
   always_comb begin
     entering_start = state == PREPARE && lane_index == 2'(LANES - 1);
@@ -320,7 +339,7 @@ module rcs_sequencer
     end
   end
 
-  // per-lane state, updated in the specification's order at engine start
+  // update each lane in the specification's order at engine start
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     mode_t      mode;
     logic       draining;
@@ -337,14 +356,14 @@ module rcs_sequencer
       next_count = count + 9'd1;
       refuse = 1'b0;
 
-      // 1. a new hypothesis, abandoning a running one
+      // 1. take a new hypothesis, abandoning a running one
       if (take[l] && next_hyp.valid) begin
         next_mode = LANE_PENDING;
       end else if (take[l]) begin
         next_mode = LANE_IDLE;
       end
 
-      // 2. start, or refusal of a late start or of a start while draining
+      // 2. start, or refuse a late start or a start while draining
       if (next_mode == LANE_PENDING && buf_sf_valid) begin
         if (start_now[l] && draining) begin
           next_mode = LANE_IDLE;
@@ -359,14 +378,13 @@ module rcs_sequencer
       end
     end
 
-    // Each load of this lane's hold registers is strobed by its own copy,
-    // one copy to eight bits (six for the table reads), so that no strobe
-    // drives more than 16 pins.
-    localparam int HYP_W = $bits(hyp_t);
+    // Strobe each load through its own copy, one copy to six bits, so that
+    // no strobe drives more than 16 pins.
+    localparam int HYP_W = 38;
     localparam int PREPARE_W = 50;
     localparam int START_W = HYP_W + 36 + 19;
     localparam int PREPARE_COPIES = (PREPARE_W + 5) / 6;
-    localparam int START_COPIES = (START_W + 7) / 8;
+    localparam int START_COPIES = (START_W + 5) / 6;
 
     logic                 prepare_load [PREPARE_COPIES];
     logic                 start_load [START_COPIES];
@@ -397,11 +415,11 @@ module rcs_sequencer
       end
     end
 
-    // thresholds of the lane's level and its start test
+    // hold the thresholds of the lane's level and its start test
     assign prepare_next = {gate_table[prepare_level], det_table[prepare_level], prepare_start, prepare_late};
     assign {lane_gate_thr[l], lane_det_thr[l], start_now[l], late[l]} = prepare_bits;
 
-    // 3. a running lane combines this subframe as repetition n
+    // 3. combine this subframe as repetition n of a running lane
     assign start_next = {next_hyp, gold_seq[l], next_mode, next_count,
                          next_mode == LANE_RUNNING, next_count == 9'd1,
                          (next_count != 9'd1) && ((next_count & (next_count - 9'd1)) == '0),
@@ -422,14 +440,14 @@ module rcs_sequencer
           end
         end
         for (int b = 0; b < START_W; b++) begin
-          if (start_load[b / 8]) begin
+          if (start_load[b / 6]) begin
             start_bits[b] <= start_next[b];
           end
         end
       end
     end
 
-    // state changes between engine starts
+    // track decisions and drains between engine starts
     logic finished;
     logic running_now;
 
@@ -467,7 +485,7 @@ module rcs_sequencer
       end
     end
 
-    // lane clock
+    // enable the lane clock
     // It runs from the cycle after engine start to the decision, and while
     // the lane drains.
     always_ff @(posedge clk or negedge rst_n) begin
@@ -478,7 +496,7 @@ module rcs_sequencer
       end
     end
 
-    // settings from the hypothesis
+    // derive the settings of the hypothesis
     hyp_t settings;
 
     assign settings = hyp[l];
@@ -491,7 +509,7 @@ module rcs_sequencer
     assign lane_draining[l] = draining;
   end
 
-  // read issue
+  // issue the reads
   // The pilot pass reads four words per PRB and DMRS symbol in a six-cycle
   // group (subcarriers 0 and 1, 5, 6, then 10 and 11), so that one pilot RE
   // leaves per cycle. The data pass reads one word every other cycle.
@@ -509,7 +527,7 @@ module rcs_sequencer
   logic [3:0] issue_symbol;
   logic       chunk_end;
 
-  // DMRS symbol of a pilot index
+  // map a pilot index to its DMRS symbol
   function automatic logic [3:0] dmrs_symbol(input logic [1:0] index);
     case (index)
       2'd0: return 4'd5;
@@ -519,10 +537,10 @@ module rcs_sequencer
     endcase
   endfunction
 
-  // word of a pair chunk
-  // A chunk of symbols 5 and 6 (or 12 and 13) of one PRB sends the eight
-  // words with DMRS first, four of each symbol, and then the four other
-  // words. The detector's sums then stand still for the last eight REs.
+  // order the words of a pair chunk
+  // A chunk of symbols 5 and 6 (or 12 and 13) of one PRB sends its eight
+  // words with DMRS first and its four other words last, so the detector's
+  // sums stand still for the last eight REs.
   function automatic logic [3:0] pair_word(input logic [3:0] step);
     case (step)
       4'd0: return {1'b0, 3'd0};
@@ -593,9 +611,9 @@ module rcs_sequencer
     end
   end
 
-  // chunk order of the data pass
-  // Symbols 5 and 6, and 12 and 13, are taken PRB by PRB in pair chunks, so
-  // that the detector finishes the coherent sums of one PRB before the next.
+  // order the chunks of the data pass
+  // Symbols 5 and 6, and 12 and 13, go PRB by PRB in pair chunks, so that
+  // the detector finishes one PRB's coherent sums before the next.
   logic [3:0] next_symbol;
   logic [2:0] next_prb;
 
@@ -616,7 +634,7 @@ module rcs_sequencer
       pilot_symbol <= '0;
       data_phase <= 1'b0;
     end else begin
-      if (pilot_active) begin
+      if (pilot_counting) begin
         chunk_step <= chunk_end ? 4'd0 : chunk_step + 4'd1;
         if (chunk_end) begin
           chunk_prb <= (chunk_prb == 3'd5) ? 3'd0 : chunk_prb + 3'd1;
@@ -643,9 +661,8 @@ module rcs_sequencer
     end
   end
 
-  // read port and the descriptor of each read
-  // The word comes back two cycles after the read, so the descriptor
-  // follows it through two registers.
+  // follow each read with its descriptor
+  // The word comes back two cycles after the read.
   typedef struct packed {
     logic       valid;
     logic       pilot;
@@ -682,11 +699,9 @@ module rcs_sequencer
     end
   end
 
-  // RE of the returning word
-  // A word with two REs sends its low RE at once and holds the high one for
-  // the next cycle. The three selects of the RE are known a cycle ahead and
-  // kept in copies, and none is set in a lost subframe, which so goes out as
-  // zeros.
+  // pick the RE of the returning word
+  // A word with two REs sends its low RE at once and its high RE in the next
+  // cycle. No select is set in a lost subframe, which so goes out as zeros.
   localparam int SELECT_COPIES = 3;
 
   read_t       held;
@@ -694,7 +709,7 @@ module rcs_sequencer
   logic        pick_low [SELECT_COPIES];
   logic        pick_high [SELECT_COPIES];
   logic        pick_held [SELECT_COPIES];
-  logic        back_valid [2];
+  logic        back_valid [4];
   read_t       out_read;
   logic        out_high;
   logic [23:0] out_re;
@@ -723,7 +738,7 @@ module rcs_sequencer
         pick_high[c] <= 1'b0;
         pick_held[c] <= 1'b0;
       end
-      for (int c = 0; c < 2; c++) begin
+      for (int c = 0; c < 4; c++) begin
         back_valid[c] <= 1'b0;
       end
     end else begin
@@ -732,7 +747,7 @@ module rcs_sequencer
         pick_high[c] <= !lost_q && read_wait.valid && !read_wait.low;
         pick_held[c] <= !lost_q && read_back.valid && read_back.low && read_back.high;
       end
-      for (int c = 0; c < 2; c++) begin
+      for (int c = 0; c < 4; c++) begin
         back_valid[c] <= read_wait.valid;
       end
     end
@@ -744,11 +759,17 @@ module rcs_sequencer
                   (pick_high[b / 8] & eng_rd_data[b < 12 ? b + 32 : b + 36]) |
                   (pick_held[b / 8] & held_re[b]);
     end
-    out_read = back_valid[0] ? read_back : held;
-    out_high = !(back_valid[1] && read_back.low);
+    out_read.valid = back_valid[0] ? read_back.valid : held.valid;
+    out_read.pilot = back_valid[0] ? read_back.pilot : held.pilot;
+    out_read.low = back_valid[0] ? read_back.low : held.low;
+    out_read.high = back_valid[0] ? read_back.high : held.high;
+    out_read.symbol = back_valid[1] ? read_back.symbol : held.symbol;
+    out_read.prb = back_valid[2] ? read_back.prb : held.prb;
+    out_read.word = back_valid[2] ? read_back.word : held.word;
+    out_high = !(back_valid[3] && read_back.low);
   end
 
-  // attributes of the outgoing RE
+  // describe the outgoing RE
   logic [8:0]  out_addr;
   logic [3:0]  out_carrier;
   logic        out_dmrs_symbol;
@@ -768,7 +789,7 @@ module rcs_sequencer
       out_pair[5'(out_read.prb) * 5'd3 + 5'(out_carrier / 4'd5)] = 1'b1;
     end
 
-    // The rotation store shifts after the last RE of a symbol, and twice at
+    // Shift the rotation store after the last RE of a symbol, and twice at
     // the end of a symbol pair, whose second symbol reads entry 1. A pair
     // ends with subcarriers 8 and 9 of its second symbol.
     out_select = 1'b0;
@@ -783,8 +804,8 @@ module rcs_sequencer
     end
   end
 
-  // broadcast register
-  // Fields that each lane keeps in several copies are sent twice, two lanes
+  // broadcast the RE
+  // Fields that each lane keeps in several copies go out twice, two lanes
   // to a copy. The pilot pass sends the lanes' read address ahead of its
   // REs, the data pass the address of each RE.
   logic command_select [2];

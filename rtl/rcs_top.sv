@@ -44,10 +44,10 @@ module rcs_top
   output logic [7:0]         scan_out
 );
 
-  // The chains are stitched by the flow, which drives scan_out.
+  // The flow stitches the chains and drives scan_out.
   assign scan_out = '0;
 
-  // resets
+  // synchronize the resets
   logic core_rst_sync_n;
   logic fab_rst_sync_n;
 
@@ -65,7 +65,7 @@ module rcs_top
     .rst_n_sync (fab_rst_sync_n)
   );
 
-  // registers and configuration
+  // connect the registers and configuration
   cfg_t             cfg;
   logic             cfg_take;
   logic             cfg_taken;
@@ -119,7 +119,7 @@ module rcs_top
     .irq              (irq)
   );
 
-  // ingress and input buffer
+  // take the FFT stream into the input buffer
   logic        sf_begin;
   logic        buf_ready;
   logic        buf_sf_valid;
@@ -164,7 +164,7 @@ module rcs_top
     .eng_rd_data   (eng_rd_data)
   );
 
-  // DMRS sequences
+  // generate the DMRS sequences
   logic                   gold_done;
   logic [LANES-1:0][35:0] gold_seq;
   hyp_t [LANES-1:0]       gold_hyp;
@@ -181,7 +181,7 @@ module rcs_top
     .seq     (gold_seq)
   );
 
-  // sequencer
+  // sequence the engine
   logic [LANES-1:0]        lane_enable;
   logic [LANES-1:0]        lane_run;
   logic [LANES-1:0]        lane_first;
@@ -274,7 +274,7 @@ module rcs_top
     .lane_pending   (lane_pending)
   );
 
-  // correction
+  // correct phase and frequency
   logic                   cordic_valid;
   logic                   cordic_rotate;
   logic signed [15:0]     cordic_x;
@@ -339,7 +339,7 @@ module rcs_top
     .out_tag   (cordic_out_tag)
   );
 
-  // lanes
+  // combine in the lanes
   logic [LANES-1:0][15:0] sum_i;
   logic [LANES-1:0][15:0] sum_q;
   logic [LANES-1:0]       drain_rd_en;
@@ -484,7 +484,7 @@ module rcs_top
     .drain_rd_data (drain_rd_data[3])
   );
 
-  // detector
+  // detect the pilot energy
   logic [LANES-1:0] drain_req;
   logic [2:0]       drain_first_sym;
 
@@ -514,7 +514,7 @@ module rcs_top
     .det_done        (det_done)
   );
 
-  // egress
+  // drain to the decoder
   rcs_egress u_egress (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
