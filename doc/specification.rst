@@ -10,8 +10,12 @@ The block combines the repetitions of up to ``LANES`` MPDCCH candidates
 energy, and streams the combined REs of each candidate that passes to the
 decoder. A candidate that fails is dropped without waking the decoder.
 
-``LANES`` is 4. Every figure below is for four lanes unless a formula is
-given.
+``LANES`` is 3. The plan's four lanes were counted at the first synthesis
+and placement, and the lane count was then set by the size rule (run 001
+in ``runs/``): three lanes come nearest the required placed area of
+32,000 cells at the measured mean cell area plus six macros. Each lane
+brings its own combining memory, so the block has five SRAM macros. Every
+figure below is for three lanes unless a formula is given.
 
 This document describes the design as built. The port and register
 behaviour that verification needs is in the interface description
@@ -255,17 +259,25 @@ runs the phases below. The buffer is released when the engine is done.
      - 144 and pipeline
      - one DMRS RE per cycle to all lanes, correlation sums
    * - Correction
-     - about 90
-     - 3 vectorings and 14 rotations per lane, and the phase arithmetic
+     - up to about 70
+     - 3 vectorings per lane at repetition 2 or later, 14 rotations per
+       lane whose rotation is not one, and the phase arithmetic
    * - Data pass
      - ``72*(14 - first_sym)``, 1008 at most, and pipeline
      - one RE per cycle through every running lane
    * - Decision
-     - about 20
+     - a few
      - last PRB energies, compare, decision event
 
-The decision therefore comes about 1,300 cycles after a subframe's last
-RE, inside the 1,475-cycle bound, when the last REs of successive
+The data pass sends symbols 5, 6, 12 and 13 PRB by PRB in chunks of 12
+words: the eight words that hold DMRS REs first and the four others (of
+subcarriers 2, 3, 8 and 9) last, so that the detector can square each
+finished PRB sum while the rest of the chunk passes. Other symbols go in
+plain order. The order changes nothing in the combined values.
+
+The decision therefore comes about 1,150 to 1,300 cycles after a
+subframe's last RE (1,142 in the testbench's workload run), inside the
+1,475-cycle bound, when the last REs of successive
 subframes are at least 1,330 cycles apart. The modem's 1 ms subframes are
 122,880 cycles apart. A stream sent back to back at one RE per cycle is
 back-pressured at ``s_axis_tready`` while both buffers are full, and its
@@ -293,8 +305,10 @@ hypothesis's starting subframe. For a subframe with number (``sfn``,
 
 and ``c_init = (blk + 1)*(2*n_id + 1)*2**16 + 2``.
 
-The generator runs after each ingress subframe start, for every lane,
-using the block just taken. It steps the two registers 32 bits a cycle to
+The generator runs after each ingress subframe start, for every lane.
+It uses the hypothesis that the lane will hold for that subframe: the one
+of the block just taken where that block marks the lane new, and the
+lane's own hypothesis otherwise. It steps the two registers 32 bits a cycle to
 ``c(6*nb_prb0)``, where ``nb_prb0`` is the absolute index of the
 narrowband's first PRB (``CFG``), and keeps 36 bits per lane:
 ``seq[t] = c(6*nb_prb0 + t)``, ``t`` = 0 to 35. It takes about 70 cycles
@@ -425,6 +439,39 @@ The rotation factor of symbol ``s`` is ``rot(-phi(s) mod 65536)``.
 the factor turns the new repetition onto the accumulated pilots. Summing
 per slot keeps a residual frequency of the first repetition from
 cancelling the correlation.
+
+The gate was studied with the reference model (``model/gate_study.py``,
+200 trials with and 200 without a candidate per point, level 8, six PRBs,
+port 107, ``N_acc`` = 4, frequency offset up to 25 Hz, thresholds for 5%
+false alarms). The gate threshold is given as a multiple of the expected
+slot sum of a matched candidate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``GATE_THR[8]``
+     - Detection at -15 dB
+     - Detection at -17.5 dB
+   * - 0 (always corrects)
+     - 100%
+     - 86.5%
+   * - 1x
+     - 98.5%
+     - 83.0%
+   * - 2x
+     - 100%
+     - 81.5%
+   * - 4x
+     - 65.5%
+     - 64.5%
+   * - 0xFFFFFF (never corrects)
+     - 48.5%
+     - 39.0%
+
+With this channel the correction is needed, and a gate set above the
+matched slot sum only lowers the detection rate. Correcting on noise
+raises the energy of a lane without a candidate about eightfold, so
+``DET_THR`` must be chosen together with the gate.
 
 Before ``vec``, a sum ``v`` is normalized: ``e`` is the smallest
 ``e >= 0`` for which ``floor(vI / 2**e)`` and ``floor(vQ / 2**e)`` both lie
