@@ -25,3 +25,26 @@ ci: bench mutants
 
 clean:
 	rm -rf build/signoff
+
+# Own checks on a database (default: the routed one)
+DB ?= build/flow/final.odb
+SPEF ?=
+
+.PHONY: checks check-stage-balance check-fanout check-scan-shift check-xprop check-utilization
+
+check-stage-balance:
+	scripts/stage_balance.tcl $(DB) $(SPEF)
+
+check-fanout:
+	scripts/fanout.tcl $(DB)
+
+check-scan-shift:
+	scripts/scan_shift.sh $(DB)
+
+check-xprop:
+	scripts/xprop.sh $(DB)
+
+check-utilization:
+	scripts/utilization.tcl $(DB)
+
+checks: check-utilization check-fanout check-stage-balance check-xprop check-scan-shift

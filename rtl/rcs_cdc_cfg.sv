@@ -14,6 +14,7 @@ module rcs_cdc_cfg (
   input  logic          core_clk,
   input  logic          core_rst_n,
   input  logic          core_cross_rst_n,
+  input  logic          scan_en,
   output rcs_pkg::cfg_t cfg,
   input  logic          cfg_take,
   output logic          cfg_taken
@@ -69,7 +70,6 @@ module rcs_cdc_cfg (
       nb_prb0 <= '0;
       sfn_load <= '0;
       sfi_load <= '0;
-      hyp <= '0;
       gate_thr <= '0;
       det_thr <= '0;
     end else if (write) begin
@@ -81,23 +81,39 @@ module rcs_cdc_cfg (
         sfi_load <= wdata[3:0];
         sfn_load <= wdata[13:4];
       end
-      if (is_hyp && !hyp_offset[0]) begin
-        hyp[hyp_lane].sfi0 <= wdata[3:0];
-        hyp[hyp_lane].sfn0 <= wdata[13:4];
-        hyp[hyp_lane].level <= wdata[19:16];
-        hyp[hyp_lane].valid <= wdata[31];
-      end
-      if (is_hyp && hyp_offset[0]) begin
-        hyp[hyp_lane].port <= wdata[1:0];
-        hyp[hyp_lane].distributed <= wdata[2];
-        hyp[hyp_lane].nacc4 <= wdata[3];
-        hyp[hyp_lane].prb_mask <= wdata[9:4];
-        hyp[hyp_lane].n_id <= wdata[24:16];
-      end
       if (is_gate)
         gate_thr[gate_offset[3:0]] <= wdata[23:0];
       if (is_det)
         det_thr[det_offset[3:0]] <= wdata[23:0];
+    end
+  end
+
+  // write each lane's hypothesis
+  // Each lane has its own process with a constant index, because Icarus
+  // cannot elaborate a variable index into an array of structures on the
+  // left-hand side.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_hyp
+    logic write_lane;
+
+    assign write_lane = write && is_hyp && hyp_lane == LANE_W'(lane);
+
+    always_ff @(posedge fab_clk or negedge fab_rst_n) begin
+      if (!fab_rst_n) begin
+        hyp[lane] <= '0;
+      end else if (write_lane) begin
+        if (!hyp_offset[0]) begin
+          hyp[lane].sfi0 <= wdata[3:0];
+          hyp[lane].sfn0 <= wdata[13:4];
+          hyp[lane].level <= wdata[19:16];
+          hyp[lane].valid <= wdata[31];
+        end else begin
+          hyp[lane].port <= wdata[1:0];
+          hyp[lane].distributed <= wdata[2];
+          hyp[lane].nacc4 <= wdata[3];
+          hyp[lane].prb_mask <= wdata[9:4];
+          hyp[lane].n_id <= wdata[24:16];
+        end
+      end
     end
   end
 
@@ -122,6 +138,10 @@ module rcs_cdc_cfg (
   end
 
   // read back
+  hyp_t read_hyp;
+
+  assign read_hyp = hyp[hyp_lane];
+
   always_comb begin
     rdata = '0;
     if (is_cfg) begin
@@ -134,17 +154,17 @@ module rcs_cdc_cfg (
       rdata[31] = load_request;
     end
     if (is_hyp && !hyp_offset[0]) begin
-      rdata[3:0] = hyp[hyp_lane].sfi0;
-      rdata[13:4] = hyp[hyp_lane].sfn0;
-      rdata[19:16] = hyp[hyp_lane].level;
-      rdata[31] = hyp[hyp_lane].valid;
+      rdata[3:0] = read_hyp.sfi0;
+      rdata[13:4] = read_hyp.sfn0;
+      rdata[19:16] = read_hyp.level;
+      rdata[31] = read_hyp.valid;
     end
     if (is_hyp && hyp_offset[0]) begin
-      rdata[1:0] = hyp[hyp_lane].port;
-      rdata[2] = hyp[hyp_lane].distributed;
-      rdata[3] = hyp[hyp_lane].nacc4;
-      rdata[9:4] = hyp[hyp_lane].prb_mask;
-      rdata[24:16] = hyp[hyp_lane].n_id;
+      rdata[1:0] = read_hyp.port;
+      rdata[2] = read_hyp.distributed;
+      rdata[3] = read_hyp.nacc4;
+      rdata[9:4] = read_hyp.prb_mask;
+      rdata[24:16] = read_hyp.n_id;
     end
     if (is_gate)
       rdata[23:0] = gate_thr[gate_offset[3:0]];
@@ -255,7 +275,18 @@ module rcs_cdc_cfg (
   end
 
   // clamp the block for the core
-  cfg_t block;
+  function automatic hyp_t clamp_level(input hyp_t written);
+    clamp_level = written;
+    if (written.level > 4'd8)
+      clamp_level.level = 4'd8;
+  endfunction
+
+  hyp_t [LANES-1:0] hyp_clamped;
+  cfg_t             block;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_clamp
+    assign hyp_clamped[lane] = clamp_level(hyp[lane]);
+  end
 
   always_comb begin
     block.first_sym = first_sym > 3'd4 ? 3'd4 : first_sym;
@@ -264,25 +295,35 @@ module rcs_cdc_cfg (
     block.sfn_load = sfn_load;
     block.sfi_load = sfi_load;
     block.hyp_new = marks;
-    block.hyp = hyp;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (hyp[lane].level > 4'd8)
-        block.hyp[lane].level = 4'd8;
-    end
+    block.hyp = hyp_clamped;
     block.gate_thr = gate_thr;
     block.det_thr = det_thr;
   end
 
   // load the core copy at the subframe start
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  // The copy runs on a clock that the gate opens only for a take, so its
+  // flip-flops need no load-enable mux and the take drives a single pin.
+  logic take_clk;
+
+  rcs_clock_gate u_clock_gate (
+    .clk     (core_clk),
+    .enable  (take_block),
+    .scan_en (scan_en),
+    .gclk    (take_clk)
+  );
+
+  always_ff @(posedge take_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
       cfg <= '0;
+    else
+      cfg <= block;
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
       cfg_taken <= 1'b0;
-    end else begin
-      if (take_block)
-        cfg <= block;
+    else
       cfg_taken <= take_block;
-    end
   end
 
 endmodule

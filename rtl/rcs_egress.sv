@@ -20,13 +20,19 @@ module rcs_egress (
   localparam logic [8:0] LAST_WORD = 9'd503;
 
   // Each lane is queued at most once, because a draining lane refuses a new
-  // hypothesis, so four groups always suffice.
+  // hypothesis, so one group per lane always suffices.
   localparam int GROUPS = LANES;
   localparam int GROUP_W = $clog2(GROUPS);
 
   // Three words cover the five cycles from a read decision to the word
   // leaving, so a drain runs at one beat per cycle.
   localparam int WORDS = 3;
+
+  // Each copy of a data select drives at most this many bits, to keep every
+  // select register below 16 loads.
+  localparam int SLICE = 11;
+  localparam int TAKE_COPIES = (64 + SLICE - 1) / SLICE;
+  localparam int SEND_COPIES = (32 + SLICE - 1) / SLICE;
 
   // queue the requests of each decision cycle as one group
   logic [LANES-1:0]   group_mask [GROUPS];
@@ -75,10 +81,10 @@ module rcs_egress (
       if (drain_req != '0) begin
         group_mask[group_tail] <= drain_req;
         group_first[group_tail] <= drain_first_sym;
-        group_tail <= group_tail + GROUP_W'(1);
+        group_tail <= group_tail == GROUP_W'(GROUPS - 1) ? '0 : group_tail + GROUP_W'(1);
       end
       if (begin_drain && head_empty)
-        group_head <= group_head + GROUP_W'(1);
+        group_head <= group_head == GROUP_W'(GROUPS - 1) ? '0 : group_head + GROUP_W'(1);
       group_count <= group_count + (GROUP_W+1)'(drain_req != '0) - (GROUP_W+1)'(begin_drain && head_empty);
     end
   end
@@ -148,6 +154,34 @@ module rcs_egress (
     end
   end
 
+  // copy the lane select of the returning word
+  logic [LANES-1:0] take_lane [TAKE_COPIES];
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < TAKE_COPIES; c++)
+        take_lane[c] <= '0;
+    end else begin
+      for (int c = 0; c < TAKE_COPIES; c++)
+        take_lane[c] <= LANES'(1) << stage_lane[1];
+    end
+  end
+
+  // pick the returning word
+  logic [63:0] take_data;
+  logic [63:0] lane_data;
+
+  always_comb begin
+    take_data = '0;
+    lane_data = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_data = drain_rd_data[lane];
+      for (int b = 0; b < 64; b++)
+        take_data[b] = take_data[b] | (take_lane[b / SLICE][lane] & lane_data[b]);
+    end
+  end
+
   // store the returning word
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -158,7 +192,7 @@ module rcs_egress (
       end
       word_tail <= '0;
     end else if (stage_valid[2]) begin
-      word_data[word_tail] <= drain_rd_data[stage_lane[2]];
+      word_data[word_tail] <= take_data;
       word_lane[word_tail] <= stage_lane[2];
       word_last[word_tail] <= stage_last[2];
       word_tail <= word_tail == 2'(WORDS - 1) ? 2'd0 : word_tail + 2'd1;
@@ -166,6 +200,12 @@ module rcs_egress (
   end
 
   // send the low half, then the high half
+  logic       next_high;
+  logic [1:0] next_head;
+
+  assign next_high = beat_out ? !high_half : high_half;
+  assign next_head = !word_out ? word_head : word_head == 2'(WORDS - 1) ? 2'd0 : word_head + 2'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_head <= '0;
@@ -173,17 +213,39 @@ module rcs_egress (
       high_half <= 1'b0;
       drain_done <= '0;
     end else begin
-      if (beat_out)
-        high_half <= !high_half;
-      if (word_out)
-        word_head <= word_head == 2'(WORDS - 1) ? 2'd0 : word_head + 2'd1;
+      high_half <= next_high;
+      word_head <= next_head;
       word_count <= word_count + 2'(stage_valid[2]) - 2'(word_out);
       drain_done <= (word_out && word_last[word_head]) ? LANES'(1) << word_lane[word_head] : '0;
     end
   end
 
+  // copy the half select of the word being sent, one bit per word and half
+  logic [2*WORDS-1:0] send_half [SEND_COPIES];
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < SEND_COPIES; c++)
+        send_half[c] <= '0;
+    end else begin
+      for (int c = 0; c < SEND_COPIES; c++)
+        send_half[c] <= (2*WORDS)'(1) << {next_head, next_high};
+    end
+  end
+
+  always_comb begin
+    m_axis_tdata = '0;
+    for (int b = 0; b < 32; b++) begin
+      for (int word = 0; word < WORDS; word++) begin
+        m_axis_tdata[b] = m_axis_tdata[b]
+                        | (send_half[b / SLICE][2*word] & word_data[word][b])
+                        | (send_half[b / SLICE][2*word + 1] & word_data[word][b + 32]);
+      end
+    end
+  end
+
   assign m_axis_tvalid = word_count != '0;
-  assign m_axis_tdata = high_half ? word_data[word_head][63:32] : word_data[word_head][31:0];
   assign m_axis_tid = word_lane[word_head];
   assign m_axis_tlast = high_half && word_last[word_head];
 

@@ -46,6 +46,8 @@ module rcs_ingress (
   logic        lost;
   logic        taken;
   logic        fresh;
+  logic        fresh_symbol;
+  logic        fresh_word [2];
   logic [2:0]  first_sym;
   logic [3:0]  symbol;
   logic [6:0]  re_count;
@@ -150,17 +152,38 @@ module rcs_ingress (
     end
   end
 
-  // count symbols and REs
+  // copy the subframe start for each group of loads
+  // The word address takes two copies, split between bits 4 and 5.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fresh <= 1'b0;
+      fresh_symbol <= 1'b0;
+      for (int c = 0; c < 2; c++)
+        fresh_word[c] <= 1'b0;
+    end else begin
+      fresh <= take;
+      fresh_symbol <= take;
+      for (int c = 0; c < 2; c++)
+        fresh_word[c] <= take;
+    end
+  end
+
+  // count symbols and REs
+  logic [8:0] start_word;
+  logic [8:0] next_word;
+
+  assign start_word = {1'b0, cfg.first_sym, 5'd0} + {4'd0, cfg.first_sym, 2'd0};
+  assign next_word = word_addr + 9'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       first_sym <= '0;
       taken <= 1'b0;
       symbol <= '0;
       re_count <= '0;
       word_addr <= '0;
     end else begin
-      fresh <= take;
       if (take) begin
         re_count <= 7'd1;
       end else if (next_symbol) begin
@@ -171,13 +194,16 @@ module rcs_ingress (
       if (fresh) begin
         first_sym <= cfg.first_sym;
         taken <= cfg_taken;
+      end
+      if (fresh_symbol)
         symbol <= {1'b0, cfg.first_sym};
-        word_addr <= {1'b0, cfg.first_sym, 5'd0} + {4'd0, cfg.first_sym, 2'd0};
-      end else begin
-        if (next_symbol)
-          symbol <= symbol + 4'd1;
-        if (store_odd)
-          word_addr <= word_addr + 9'd1;
+      else if (next_symbol)
+        symbol <= symbol + 4'd1;
+      for (int b = 0; b < 9; b++) begin
+        if (fresh_word[b / 5])
+          word_addr[b] <= start_word[b];
+        else if (store_odd)
+          word_addr[b] <= next_word[b];
       end
     end
   end
@@ -194,36 +220,56 @@ module rcs_ingress (
   end
 
   // number the subframes
-  logic load_number;
+  logic       load_number;
+  logic       step_number;
+  logic [3:0] now_sfi;
 
   assign load_number = fresh && cfg_taken && cfg.sf_load;
+  assign step_number = fresh && number_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       number_valid <= 1'b0;
       number_sfn <= '0;
-      number_sfi <= '0;
       sf_begin <= 1'b0;
     end else begin
       sf_begin <= fresh;
       if (load_number) begin
         number_valid <= 1'b1;
         number_sfn <= cfg.sfn_load;
-        number_sfi <= cfg.sfi_load;
-      end else if (fresh && number_valid) begin
-        if (number_sfi >= 4'd9) begin
-          number_sfi <= 4'd0;
-          number_sfn <= number_sfn + 10'd1;
-        end else begin
-          number_sfi <= number_sfi + 4'd1;
-        end
+      end else if (step_number && number_sfi >= 4'd9) begin
+        number_sfn <= number_sfn + 10'd1;
+      end
+    end
+  end
+
+  // count sfi in two copies
+  // The Gold generator loads sfi with about a dozen pins per bit, so sf_sfi
+  // comes from its own copy and the engine and the count use the other.
+  // Both carry keep, because synthesis merges a plain register into an
+  // identical kept one.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      number_sfi <= '0;
+      now_sfi <= '0;
+    end else if (load_number) begin
+      number_sfi <= cfg.sfi_load;
+      now_sfi <= cfg.sfi_load;
+    end else if (step_number) begin
+      if (number_sfi >= 4'd9) begin
+        number_sfi <= 4'd0;
+        now_sfi <= 4'd0;
+      end else begin
+        number_sfi <= number_sfi + 4'd1;
+        now_sfi <= number_sfi + 4'd1;
       end
     end
   end
 
   assign sf_valid = number_valid;
   assign sf_sfn = number_sfn;
-  assign sf_sfi = number_sfi;
+  assign sf_sfi = now_sfi;
 
   // report framing errors
   always_ff @(posedge clk or negedge rst_n) begin
@@ -305,24 +351,39 @@ module rcs_ingress (
 
   // register the read data at each macro
   // The macro output arrives late in the cycle, so each macro has its own
-  // register and the select follows the registers.
+  // register and the select follows the registers. The select is copied so
+  // that no copy drives more than a byte of the mux.
+  localparam int SELECT_COPIES = 8;
+
   logic read_sel_1;
-  logic read_sel_2;
+  logic read_sel_2 [SELECT_COPIES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data[0] <= '0;
       read_data[1] <= '0;
       read_sel_1 <= 1'b0;
-      read_sel_2 <= 1'b0;
     end else begin
       read_data[0] <= mem_dout[0];
       read_data[1] <= mem_dout[1];
       read_sel_1 <= read_buf;
-      read_sel_2 <= read_sel_1;
     end
   end
 
-  assign eng_rd_data = read_sel_2 ? read_data[1] : read_data[0];
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < SELECT_COPIES; c++)
+        read_sel_2[c] <= 1'b0;
+    end else begin
+      for (int c = 0; c < SELECT_COPIES; c++)
+        read_sel_2[c] <= read_sel_1;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 64; b++)
+      eng_rd_data[b] = read_sel_2[b / 8] ? read_data[1][b] : read_data[0][b];
+  end
 
 endmodule

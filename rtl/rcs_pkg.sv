@@ -1,7 +1,7 @@
 // rcs_top shared types
 package rcs_pkg;
 
-  localparam int LANES = 4;
+  localparam int LANES = 3;
   localparam int LANE_W = $clog2(LANES);
   localparam int LEVELS = 9;
   localparam int CORDIC_LATENCY = 7;

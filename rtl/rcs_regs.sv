@@ -7,6 +7,7 @@ module rcs_regs (
   input  logic                      fab_rst_async_n,
   input  logic                      core_rst_async_n,
   input  logic                      test_mode,
+  input  logic                      scan_en,
   input  logic                      ahb_hsel,
   input  logic [11:0]               ahb_haddr,
   input  logic [1:0]                ahb_htrans,
@@ -151,9 +152,22 @@ module rcs_regs (
   always_comb begin
     state_next = state;
     case (state)
-      START_0: state_next = accept ? DATA : START_1;
-      START_1: state_next = accept ? DATA : IDLE;
-      IDLE: state_next = accept ? DATA : IDLE;
+      START_0: begin
+        if (accept)
+          state_next = DATA;
+        else
+          state_next = START_1;
+      end
+      START_1: begin
+        if (accept)
+          state_next = DATA;
+        else
+          state_next = IDLE;
+      end
+      IDLE: begin
+        if (accept)
+          state_next = DATA;
+      end
       DATA: begin
         if (refuse)
           state_next = ERROR_1;
@@ -169,7 +183,12 @@ module rcs_regs (
           state_next = IDLE;
       end
       ERROR_1: state_next = ERROR_2;
-      ERROR_2: state_next = accept ? DATA : IDLE;
+      ERROR_2: begin
+        if (accept)
+          state_next = DATA;
+        else
+          state_next = IDLE;
+      end
       default: state_next = IDLE;
     endcase
   end
@@ -219,6 +238,7 @@ module rcs_regs (
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
     .core_cross_rst_n (core_cross_rst_n),
+    .scan_en          (scan_en),
     .cfg              (cfg),
     .cfg_take         (cfg_take),
     .cfg_taken        (cfg_taken)

@@ -92,6 +92,7 @@ module rcs_top
     .fab_rst_async_n  (fab_rst_n),
     .core_rst_async_n (core_rst_n),
     .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .ahb_hsel         (ahb_hsel),
     .ahb_haddr        (ahb_haddr),
     .ahb_htrans       (ahb_htrans),
@@ -448,40 +449,6 @@ module rcs_top
     .drain_rd_en   (drain_rd_en[2]),
     .drain_rd_addr (drain_rd_addr),
     .drain_rd_data (drain_rd_data[2])
-  );
-
-  rcs_lane u_lane3 (
-    .clk           (core_clk),
-    .rst_n         (core_rst_sync_n),
-    .scan_en       (scan_en),
-    .enable        (lane_enable[3]),
-    .run           (lane_run[3]),
-    .first         (lane_first[3]),
-    .halve         (lane_halve[3]),
-    .shift         (lane_shift[3]),
-    .seq           (lane_seq[3]),
-    .rotation_one  (rotation_one[3]),
-    .bc_valid      (bc_valid),
-    .bc_pilot      (bc_pilot[1]),
-    .bc_high       (bc_high[1]),
-    .bc_dmrs       (bc_dmrs),
-    .bc_pair       (bc_pair),
-    .bc_re_i       (bc_re_i),
-    .bc_re_q       (bc_re_q),
-    .bc_addr       (bc_addr),
-    .bc_read       (bc_read),
-    .bc_rot_select (bc_rot_select[1]),
-    .bc_rot_shift  (bc_rot_shift),
-    .rot_write     (rot_write[3]),
-    .rot_cos       (cordic_out_cos),
-    .rot_sin       (cordic_out_sin),
-    .product_i     (product_i[3]),
-    .product_q     (product_q[3]),
-    .sum_i         (sum_i[3]),
-    .sum_q         (sum_q[3]),
-    .drain_rd_en   (drain_rd_en[3]),
-    .drain_rd_addr (drain_rd_addr),
-    .drain_rd_data (drain_rd_data[3])
   );
 
   // detect the pilot energy
