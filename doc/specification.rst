@@ -593,8 +593,10 @@ domain's reset, taken in through a synchronizer. After either reset a
 receiver loads its edge register from the synchronized level, so that a
 reset is never taken as a transfer.
 
-The lanes and the CORDIC each have a clock gate (``sg13g2_slgcp_1``). In
-scan shift, ``scan_en`` opens every gate through its SCE pin.
+The lanes and the CORDIC each have a clock gate (``sg13g2_slgcp_1``), and
+a third kind captures the core copy of the configuration block when a
+block is taken, so that its 600 flip-flops need no load-enable mux. In scan
+shift, ``scan_en`` opens every gate through its SCE pin.
 
 Modes: ``func`` holds ``test_mode`` and ``scan_en`` at 0. ``shift`` holds
 both at 1. ``capture`` holds ``test_mode`` at 1 and times ``scan_en``. Both
