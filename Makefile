@@ -4,7 +4,9 @@ SHELL := /bin/bash
 CONFIG := signoff/rcs_top.toml
 JOBS ?= 8
 
-.PHONY: all cases bench mutants ci signoff clean
+include flow/flow.mk
+
+.PHONY: all cases bench mutants place early ci signoff clean
 
 all: bench
 
@@ -16,12 +18,19 @@ cases:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(JOBS)
 
-# Mutation analysis of the testbench
+# Mutation analysis and coverage of the testbench
 mutants:
-	signoff run $(CONFIG) --only mutants --out build/signoff/mutants -j $(JOBS)
+	signoff run $(CONFIG) --only mutants,coverage --out build/signoff/mutants -j $(JOBS)
+
+# Constraints and taps of the placed design in every mode and corner
+early: $(FLOW_BUILD)/3_place.odb
+	signoff run $(CONFIG) --early $(FLOW_BUILD)/3_place.odb --out build/signoff/early -j $(JOBS)
+
+# Place the design and hold it to the flow and floorplan checks
+place: flow-place flow-check flow-check-floorplan flow-check-floorplan-fault
 
 # Continuous integration: RTL checks, mutants, flow to placement, early sign-off and the floorplan check
-ci: bench mutants
+ci: bench mutants place early
 
 clean:
 	rm -rf build/signoff

@@ -19,9 +19,10 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {core_clk fab_clk}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.010 [all_outputs]
 
-# Test pins held in functional mode
-# test_mode is static and scan_en is low whenever the block runs its function.
+# Test pins
+# test_mode is static and low whenever the block runs its function.
 set_case_analysis 0 [get_ports test_mode]
+# scan_en is low outside scan shift and capture.
 set_case_analysis 0 [get_ports scan_en]
 
 source /opt/signoff/sdc.tcl

@@ -31,6 +31,9 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Synthesis
+# ABC_AREA selects ABC's area script, which also maps for delay. The sign-off tool's notes report
+# faster logic with it on this kit. The project's floorplan stage reads REMOVE_ABC_BUFFERS from
+# here and removes the buffers that ABC adds.
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0

@@ -170,7 +170,7 @@ foreach inst $macros {
       if {[$load isInputSignal] && [is_flop $register]} {
         incr registers
         set cell [$register getBBox]
-        set distance [expr {abs([$cell xCenter] - [$pin xCenter]) + abs([$cell yCenter] - [$pin yCenter])}]
+        set distance [expr {abs(([$cell xMin] + [$cell xMax]) / 2 - [$pin xCenter]) + abs(([$cell yMin] + [$cell yMax]) / 2 - [$pin yCenter])}]
         if {$distance > $reach} {
           incr far
         }
@@ -267,7 +267,7 @@ foreach inst $macros {
 }
 
 # Routing layers
-# Signals and their pins stay on Metal1 to Metal5, the grid uses no layer above TopMetal1.
+# Signal pins stay on Metal1 to Metal5, and grid wires on Metal1, Metal5 and TopMetal1.
 set top_routing [flow_setting FLOW_MAX_ROUTING_LAYER Metal5]
 set top_level [[$tech findLayer Metal5] getRoutingLevel]
 if {[[$tech findLayer $top_routing] getRoutingLevel] > $top_level} {
@@ -287,15 +287,21 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+set grid_layers {}
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
-      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal2"} {
-        fail "supply net [$net getName] has a wire on TopMetal2"
-        break
+      if {![$wire isVia]} {
+        dict incr grid_layers [[$wire getTechLayer] getName]
       }
     }
   }
+}
+set stray [lsearch -all -inline -not -regexp [dict keys $grid_layers] {^(Metal1|Metal5|TopMetal1)$}]
+if {[llength $stray]} {
+  fail "grid wires on [join $stray {, }]"
+} else {
+  pass "grid wires on [join [lsort [dict keys $grid_layers]] {, }]"
 }
 if {$high_pins} {
   fail "$high_pins signal pins lie above Metal5"

@@ -1,0 +1,120 @@
+# rcs_top physical flow through placement
+
+FLOW_BUILD ?= build/flow
+FLOW_THREADS ?= 8
+FLOW_ORFS = $(abspath $(FLOW_BUILD))/orfs
+FLOW_NETLIST = $(FLOW_BUILD)/1_synth.v
+
+# Sources, as flow/config.mk finds them
+ifneq ($(wildcard design.json),)
+  FLOW_VERILOG ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+else
+  FLOW_VERILOG ?= rtl/rcs_pkg.sv $(filter-out rtl/rcs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+# Floorplan
+FLOW_UTILIZATION ?= 53
+FLOW_CORE_HEIGHT ?=
+FLOW_CORE_MARGIN ?= 10
+FLOW_MACRO_HALO ?= 10
+FLOW_PIN_CHANNEL ?= 150
+FLOW_LANE_CHANNEL ?= 40
+FLOW_LANE_DENSITY ?= 0.6
+FLOW_PINS_NORTH ?= ahb_* fab_clk fab_rst_n decision_* irq
+FLOW_PINS_SOUTH ?= core_clk core_rst_n test_mode scan_*
+FLOW_PINS_WEST ?= s_axis_*
+FLOW_PINS_EAST ?= m_axis_*
+FLOW_REMOVE_ABC_BUFFERS := $(shell sed -n 's/^export REMOVE_ABC_BUFFERS *= *//p' flow/config.mk)
+
+# Power grid
+FLOW_STRAP_WIDTH ?= 2.0
+FLOW_METAL5_PITCH ?= 40.0
+FLOW_METAL5_OFFSET ?= 12.0
+FLOW_TOPMETAL1_WIDTH ?= 4.0
+FLOW_TOPMETAL1_PITCH ?= 100.0
+FLOW_PIN_EDGE_STRAP ?= 38.8
+
+# Placement
+FLOW_PLACE_DENSITY ?= 0.62
+FLOW_SETUP_MARGIN ?= 0.05
+FLOW_MAX_ROUTING_LAYER ?= Metal5
+
+FLOW_STAGE_VARS = FLOW_UTILIZATION FLOW_CORE_HEIGHT FLOW_CORE_MARGIN FLOW_MACRO_HALO FLOW_PIN_CHANNEL \
+  FLOW_LANE_CHANNEL FLOW_LANE_DENSITY FLOW_PINS_NORTH FLOW_PINS_SOUTH FLOW_PINS_WEST FLOW_PINS_EAST \
+  FLOW_REMOVE_ABC_BUFFERS FLOW_STRAP_WIDTH FLOW_METAL5_PITCH FLOW_METAL5_OFFSET FLOW_TOPMETAL1_WIDTH \
+  FLOW_TOPMETAL1_PITCH FLOW_PIN_EDGE_STRAP FLOW_PLACE_DENSITY FLOW_SETUP_MARGIN FLOW_MAX_ROUTING_LAYER
+FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_NETLIST=$(FLOW_NETLIST) \
+  $(foreach var,$(FLOW_STAGE_VARS),$(var)="$($(var))")
+
+# Stage keys
+# A key hashes the content of a stage's scripts, its settings and the key of the stage before, so a
+# stage runs again only when something that it reads has changed. Lines that are only a # comment
+# are left out, so a changed comment in a script or setting file reruns nothing.
+flow_key = $(shell (cat $(1) | grep -v '^[[:space:]]*\#'; echo '$(2)') | sha256sum | cut -c1-16)
+FLOW_KEY_synth := $(call flow_key,flow/config.mk $(FLOW_VERILOG),)
+FLOW_KEY_2_1_floorplan := $(call flow_key,flow/scripts/load.tcl flow/scripts/floorplan.tcl,$(FLOW_KEY_synth) \
+  $(FLOW_UTILIZATION) $(FLOW_CORE_HEIGHT) $(FLOW_CORE_MARGIN) $(FLOW_MACRO_HALO) $(FLOW_PIN_CHANNEL) \
+  $(FLOW_LANE_CHANNEL) $(FLOW_LANE_DENSITY) $(FLOW_PINS_NORTH) $(FLOW_PINS_SOUTH) $(FLOW_PINS_WEST) \
+  $(FLOW_PINS_EAST) $(FLOW_REMOVE_ABC_BUFFERS))
+FLOW_KEY_2_2_scan := $(call flow_key,flow/scripts/load.tcl flow/scripts/scan.tcl,$(FLOW_KEY_2_1_floorplan))
+FLOW_KEY_2_3_tapcell := $(call flow_key,flow/scripts/load.tcl flow/scripts/tapcell.tcl,$(FLOW_KEY_2_2_scan) \
+  $(FLOW_MACRO_HALO))
+FLOW_KEY_2_4_pdn := $(call flow_key,flow/scripts/load.tcl flow/scripts/pdn.tcl,$(FLOW_KEY_2_3_tapcell) \
+  $(FLOW_STRAP_WIDTH) $(FLOW_METAL5_PITCH) $(FLOW_METAL5_OFFSET) $(FLOW_TOPMETAL1_WIDTH) $(FLOW_TOPMETAL1_PITCH))
+FLOW_KEY_3_place := $(call flow_key,flow/scripts/load.tcl flow/scripts/place.tcl constraints/rcs_top.sdc,$(FLOW_KEY_2_4_pdn) \
+  $(FLOW_PLACE_DENSITY) $(FLOW_SETUP_MARGIN) $(FLOW_MAX_ROUTING_LAYER))
+
+.PHONY: flow-synth flow-floorplan flow-scan flow-tapcell flow-pdn flow-place flow-check flow-check-floorplan \
+  flow-check-floorplan-fault flow-clean FORCE_FLOW_KEY
+flow-synth: $(FLOW_BUILD)/1_synth.v
+flow-floorplan: $(FLOW_BUILD)/2_1_floorplan.odb
+flow-scan: $(FLOW_BUILD)/2_2_scan.odb
+flow-tapcell: $(FLOW_BUILD)/2_3_tapcell.odb
+flow-pdn: $(FLOW_BUILD)/2_4_pdn.odb
+flow-place: $(FLOW_BUILD)/3_place.odb
+
+# Rewrite a key file only when its content changes
+$(FLOW_BUILD)/keys/%.key: FORCE_FLOW_KEY
+	@mkdir -p $(@D)
+	@echo '$(FLOW_KEY_$*)' | cmp -s - $@ || echo '$(FLOW_KEY_$*)' > $@
+
+# Synthesis in OpenROAD-flow-scripts, stopped after 1_synth
+$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/keys/synth.key
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	@echo "flow: synthesis of $(words $(FLOW_VERILOG)) files"
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_ORFS) \
+	  NUM_CORES=$(FLOW_THREADS) VERILOG_FILES="$(abspath $(FLOW_VERILOG))" clean_synth synth \
+	  > $(FLOW_BUILD)/logs/1_synth.log 2>&1 || (tail -40 $(FLOW_BUILD)/logs/1_synth.log; exit 1)
+	cp $(FLOW_ORFS)/reports/ihp-sg13g2/rcs_top/base/synth_stat.txt $(FLOW_BUILD)/reports/1_synth.rpt
+	cp $(FLOW_ORFS)/results/ihp-sg13g2/rcs_top/base/1_2_yosys.v $@
+
+# Own stages in OpenROAD
+define flow_stage
+$(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/keys/$(1).key | $(2)
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	@echo "flow: stage $(1)"
+	$(FLOW_ENV) bash -o pipefail -c 'openroad -exit -no_init flow/scripts/$(3).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log'
+endef
+$(eval $(call flow_stage,2_1_floorplan,$(FLOW_BUILD)/1_synth.v,floorplan))
+$(eval $(call flow_stage,2_2_scan,$(FLOW_BUILD)/2_1_floorplan.odb,scan))
+$(eval $(call flow_stage,2_3_tapcell,$(FLOW_BUILD)/2_2_scan.odb,tapcell))
+$(eval $(call flow_stage,2_4_pdn,$(FLOW_BUILD)/2_3_tapcell.odb,pdn))
+$(eval $(call flow_stage,3_place,$(FLOW_BUILD)/2_4_pdn.odb,place))
+
+# Checks on the placed design
+flow-check: $(FLOW_BUILD)/3_place.odb
+	$(FLOW_ENV) FLOW_CHECK_DB=$< bash -o pipefail -c 'openroad -exit -no_init flow/scripts/flow_check.tcl 2>&1 | tee $(FLOW_BUILD)/logs/flow_check.log'
+
+flow-check-floorplan: $(FLOW_BUILD)/3_place.odb
+	$(FLOW_ENV) FLOW_CHECK_DB=$< bash -o pipefail -c 'openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/logs/check_floorplan.log'
+
+# Flip one lane macro in a copy of the placed design; the floorplan check must then fail
+flow-check-floorplan-fault: $(FLOW_BUILD)/3_place.odb
+	$(FLOW_ENV) FLOW_CHECK_DB=$< FLOW_FAULT_DB=$(FLOW_BUILD)/fault_flipped.odb \
+	  openroad -exit -no_init flow/scripts/flip_macro.tcl > $(FLOW_BUILD)/logs/flip_macro.log 2>&1
+	! $(FLOW_ENV) FLOW_CHECK_DB=$(FLOW_BUILD)/fault_flipped.odb \
+	  openroad -exit -no_init scripts/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_floorplan_fault.log 2>&1
+	grep FAIL $(FLOW_BUILD)/logs/check_floorplan_fault.log
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)/keys $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/1_synth.v
