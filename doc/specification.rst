@@ -603,3 +603,52 @@ both at 1. ``capture`` holds ``test_mode`` at 1 and times ``scan_en``. Both
 test modes run the clocks at 25 MHz. Every flip-flop is on a scan chain
 except the first stage of each synchronizer. Chains 0 to 6 are on
 ``core_clk`` and balanced by length, and chain 7 is on ``fab_clk``.
+
+Memories
+--------
+
+The five memories are ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (784.48 x
+191.34 um, signal pins on one long edge on Metal2, supply pins upright on
+Metal4), each behind ``rcs_sram_512x64``: ``u_ingress/u_ibuf0`` and
+``u_ingress/u_ibuf1`` hold the ping-pong input buffer, and ``u_lane<i>/u_mem``
+the combined REs of lane ``i``. ``A_DLY`` is tied to 1, the BIST port is
+tied off and the bit mask is all ones. A subframe fills 504 of the 512
+words. The memories' input hold time is about 1.0 ns at the slow corner
+and 0.4 ns at the fast corner, so the clock tree must give each memory
+an earlier clock or its inputs enough delay.
+
+Floorplan
+---------
+
+The block is a rectangle, long west to east. The memories sit in two rows
+with every pin edge facing the logic band between them: the north row in
+R0 (``u_ibuf0``, ``u_lane0``, ``u_lane1``, west to east) and the south row
+mirrored in MX (``u_ibuf1``, ``u_lane2``). A 150 um channel between the
+input buffer and the first lane memory of each row carries the north pins
+(AHB-Lite, ``fab_clk``, ``fab_rst_n``, decisions, ``irq``) and the south
+pins (``core_clk``, ``core_rst_n``, test ports). The 40 um channel between
+the two north lane memories carries a soft placement blockage. The FFT
+stream enters on the west edge and the decoder stream leaves on the east
+edge.
+
+The core width follows from the north row: three memories, the 150 um
+pin channel and the 40 um lane channel give 2,544 um. The core height is
+set so that cells and memories fill 53% of the core, counting each
+flip-flop at the area of its scan twin. In run 005 that gave a core of
+2,544.00 x 1,270.08 um and a die of 2,564.16 x 1,292.76 um (2.0:1). Each
+lane's logic is kept in a strip 268.4 um deep along its memory's pin
+edge, and the 320 read-data registers are placed in the two rows under the
+memory pins that feed them.
+
+Power and routing
+-----------------
+
+Signals are routed on Metal1 to Metal5. The grid has Metal1 followpins,
+TopMetal1 straps south to north in VDD and VSS pairs every 100 um (the
+block's supply pins, one pair centred on the lane channel), and Metal5
+straps west to east over each memory, which cross the memories' Metal4
+supply pins. Most of a memory's VDD pins lie within 38.8 um of its signal
+edge, so one Metal5 VDD strap of each memory lies in that band. Metal5
+straps are not drawn across the logic, because there they would cover
+whole Metal1 rails of the other net (run 002); the rails connect to
+TopMetal1 directly. ``VDDARRAY`` joins VDD. TopMetal2 is left to the chip.
