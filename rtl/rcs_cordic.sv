@@ -20,10 +20,10 @@ module rcs_cordic #(
 
   import rcs_pkg::*;
 
-  // x and y are kept in 18 bits and z in 16 bits. Over every input the
-  // vectoring magnitude stays below 76,400 and the rotation angle within
-  // +-16,384, and the vectoring result is taken modulo 65536, so the results
-  // equal those of the 20-bit and 17-bit arithmetic.
+  // x and y are kept in 18 bits and z in 16 bits. Over every input x and y
+  // stay within +-76,400 and the rotation angle within +-16,384, and the
+  // vectoring result is taken modulo 65536, so the results equal those of
+  // the specified 20-bit and 17-bit arithmetic.
   localparam int XY_W = 18;
   localparam int ITERATIONS = 14;
   localparam logic signed [XY_W-1:0] X0 = 19898;
@@ -31,6 +31,7 @@ module rcs_cordic #(
     16'd1, 16'd3, 16'd5, 16'd10, 16'd20, 16'd41, 16'd81,
     16'd163, 16'd326, 16'd651, 16'd1297, 16'd2555, 16'd4836, 16'd8192
   };
+  localparam logic [15:0] ATAN_LAST = ATAN_TABLE[16*(ITERATIONS-1) +: 16];
 
   typedef struct packed {
     logic                   valid;
@@ -61,38 +62,57 @@ module rcs_cordic #(
   assign busy[0] = in_valid;
   assign busy[CORDIC_LATENCY] = out_valid;
 
-  // map to the right half plane
+  // map to the right half plane and take the first micro-rotation
+  // After the quarter turn the first direction is known from the input
+  // signs, so x and y become sums and differences of the inputs, all four
+  // formed in parallel. In rotation both are constants.
+  logic signed [XY_W-1:0] sum;
+  logic signed [XY_W-1:0] diff;
+  logic signed [XY_W-1:0] neg_sum;
+  logic signed [XY_W-1:0] neg_diff;
+
+  assign sum = XY_W'(in_x) + XY_W'(in_y);
+  assign diff = XY_W'(in_x) - XY_W'(in_y);
+  assign neg_sum = XY_W'(~in_x) + XY_W'(~in_y) + XY_W'(2);
+  assign neg_diff = XY_W'(in_y) - XY_W'(in_x);
+
   always_comb begin
     mapped.valid = in_valid;
     mapped.rotate = in_rotate;
     mapped.tag = in_tag;
     if (in_rotate) begin
-      mapped.z = {in_angle[15], in_angle[15], in_angle[13:0]};
-      if (in_angle[15] == in_angle[14]) begin
-        mapped.x = X0;
-        mapped.y = '0;
-      end else begin
-        mapped.x = '0;
-        mapped.y = in_angle[15] ? -X0 : X0;
-      end
-    end else if (in_x[15] && !in_y[15]) begin
-      mapped.x = XY_W'(in_y);
-      mapped.y = -XY_W'(in_x);
-      mapped.z = 16'd16384;
-    end else if (in_x[15]) begin
-      mapped.x = -XY_W'(in_y);
-      mapped.y = XY_W'(in_x);
-      mapped.z = 16'd49152;
+      mapped.x = in_angle[15] ^ in_angle[14] ? -X0 : X0;
+      mapped.y = in_angle[15] ? -X0 : X0;
+      mapped.z = {{3{!in_angle[13]}}, in_angle[12:0]};
     end else begin
-      mapped.x = XY_W'(in_x);
-      mapped.y = XY_W'(in_y);
-      mapped.z = '0;
+      case ({in_x[15], in_y[15]})
+        2'b00: begin
+          mapped.x = sum;
+          mapped.y = neg_diff;
+          mapped.z = 16'd8192;
+        end
+        2'b01: begin
+          mapped.x = diff;
+          mapped.y = sum;
+          mapped.z = 16'd57344;
+        end
+        2'b10: begin
+          mapped.x = neg_diff;
+          mapped.y = neg_sum;
+          mapped.z = 16'd24576;
+        end
+        default: begin
+          mapped.x = neg_sum;
+          mapped.y = diff;
+          mapped.z = 16'd40960;
+        end
+      endcase
     end
   end
 
   assign stage_in[0] = mapped;
 
-  // micro-rotations
+  // take the micro-rotations
   // Both directions are computed and then selected, so that the direction
   // bit, the sign of the last sum, is not in front of the next carry chain.
   // The select is written as AND-OR because synthesis folds a plain mux of
@@ -121,11 +141,13 @@ module rcs_cordic #(
   endfunction
 
   // spread the iterations evenly over the stages
-  // With a latency of 7 every stage holds two iterations, the first also the
-  // quadrant step and the last also the rounding.
+  // At a latency of 7 every stage holds two full-width steps. The first
+  // stage counts the merged quadrant step as one, and the last leaves its
+  // second step to the rounding.
   for (genvar s = 0; s < CORDIC_LATENCY; s++) begin : g_stage
-    localparam int FIRST = ITERATIONS * s / CORDIC_LATENCY;
-    localparam int LAST = ITERATIONS * (s + 1) / CORDIC_LATENCY - 1;
+    localparam int FIRST = s == 0 ? 1 : ITERATIONS * s / CORDIC_LATENCY;
+    localparam int LAST = s == CORDIC_LATENCY - 1 ? ITERATIONS - 2
+                                                  : ITERATIONS * (s + 1) / CORDIC_LATENCY - 1;
 
     assign stage_out[s] = iterate(stage_in[s], FIRST, LAST);
 
@@ -145,24 +167,48 @@ module rcs_cordic #(
     end
   end
 
-  // round to 14 bits
-  function automatic logic signed [13:0] round_sat(input logic signed [XY_W-1:0] v);
-    logic signed [XY_W-3:0] q;
-    logic                   up;
-    logic signed [XY_W-2:0] r;
-    q = v[XY_W-1:2];
-    up = v[1] && (v[0] || v[2]);
-    r = (XY_W-1)'(q) + (XY_W-1)'(up);
-    if (r > 8191) begin
+  // take the last micro-rotation and round to 14 bits
+  // The last step adds y >>> 13 or x >>> 13, a value within +-16, so it is
+  // folded into the rounding: v/4 takes a small correction found from the
+  // two low bits of v and that value. This keeps a full-width adder out of
+  // the output stage.
+  function automatic logic signed [13:0] round_last(input logic signed [XY_W-1:0] v, input logic signed [5:0] step);
+    logic signed [15:0] quarter;
+    logic signed [5:0]  low;
+    logic signed [3:0]  carry;
+    logic               up;
+    logic signed [15:0] rounded;
+    quarter = v[XY_W-1:2];
+    low = 6'(v[1:0]) + step;
+    carry = 4'(low >>> 2);
+    up = low[1] && (low[0] || (quarter[0] ^ carry[0]));
+    rounded = quarter + 16'(carry) + 16'(up);
+    if (!rounded[15] && (rounded[14] || rounded[13])) begin
       return 14'sd8191;
-    end else if (r < -8192) begin
+    end else if (rounded[15] && !(rounded[14] && rounded[13])) begin
       return -14'sd8192;
     end else begin
-      return r[13:0];
+      return rounded[13:0];
     end
   endfunction
 
-  // output stage
+  logic signed [XY_W-1:0] x_last;
+  logic signed [XY_W-1:0] y_last;
+  logic [15:0]            z_last;
+  logic                   ccw_last;
+  logic [15:0]            z_next;
+  logic signed [5:0]      step_x;
+  logic signed [5:0]      step_y;
+
+  assign x_last = stage_out[CORDIC_LATENCY-1].x;
+  assign y_last = stage_out[CORDIC_LATENCY-1].y;
+  assign z_last = stage_out[CORDIC_LATENCY-1].z;
+  assign ccw_last = stage_out[CORDIC_LATENCY-1].rotate ? !z_last[15] : y_last[XY_W-1];
+  assign z_next = ccw_last ? z_last - ATAN_LAST : z_last + ATAN_LAST;
+  assign step_x = ccw_last ? -6'(y_last >>> (ITERATIONS - 1)) : 6'(y_last >>> (ITERATIONS - 1));
+  assign step_y = ccw_last ? 6'(x_last >>> (ITERATIONS - 1)) : -6'(x_last >>> (ITERATIONS - 1));
+
+  // register the results
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -172,9 +218,9 @@ module rcs_cordic #(
       out_tag <= '0;
     end else begin
       out_valid <= stage_out[CORDIC_LATENCY-1].valid;
-      out_angle <= stage_out[CORDIC_LATENCY-1].z;
-      out_cos <= round_sat(stage_out[CORDIC_LATENCY-1].x);
-      out_sin <= round_sat(stage_out[CORDIC_LATENCY-1].y);
+      out_angle <= z_next;
+      out_cos <= round_last(x_last, step_x);
+      out_sin <= round_last(y_last, step_y);
       out_tag <= stage_out[CORDIC_LATENCY-1].tag;
     end
   end

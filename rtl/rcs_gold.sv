@@ -13,18 +13,15 @@ module rcs_gold (
 
   import rcs_pkg::*;
 
-  // part of a hypothesis that the sequence depends on
+  // block start and identity of a lane, as sampled
   typedef struct packed {
-    logic       sfn0_odd;
-    logic [1:0] sfi0_low;
-    logic       nacc4;
+    logic [3:0] block;
     logic [8:0] n_id;
   } key_t;
 
-  key_t [LANES-1:0] key;
-  logic [6:0]       prb;
-  logic             sfn_odd;
-  logic [3:0]       sf;
+  key_t       key [LANES];
+  key_t       current;
+  logic [6:0] prb;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -40,7 +37,7 @@ module rcs_gold (
   logic [30:0]       x1;
   logic [30:0]       x2;
 
-  // advance x1 by steps bits; result bits 30:0 are x1(n+steps .. n+steps+30)
+  // advance the registers by a number of steps, bit k of a state being x(n+k)
   function automatic logic [30:0] advance_x1(input logic [30:0] state, input int steps);
     logic [94:0] bits;
     bits = 95'(state);
@@ -59,7 +56,7 @@ module rcs_gold (
     return bits[steps +: 31];
   endfunction
 
-  // output bits c(n .. n+35) from the states at n
+  // form c(n) to c(n+35) from the states at n
   function automatic logic [35:0] output_bits(input logic [30:0] state1, input logic [30:0] state2);
     logic [35:0] bits1;
     logic [35:0] bits2;
@@ -72,44 +69,45 @@ module rcs_gold (
     return bits1 ^ bits2;
   endfunction
 
-  // sample the subframe and the hypotheses
+  // sample the narrowband
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      key <= '0;
       prb <= '0;
-      sfn_odd <= 1'b0;
-      sf <= '0;
     end else if (start) begin
-      for (int i = 0; i < LANES; i++) begin
-        key[i].sfn0_odd <= hyp[i].sfn0[0];
-        key[i].sfi0_low <= hyp[i].sfi0[1:0];
-        key[i].nacc4 <= hyp[i].nacc4;
-        key[i].n_id <= hyp[i].n_id;
-      end
       prb <= nb_prb0;
-      sfn_odd <= sfn[0];
-      sf <= sfi;
     end
   end
 
-  // first subframe of the DMRS block
+  // sample each lane's first subframe of the DMRS block
   // (2*sfn + sfi) mod 4 needs only the low bits of both numbers.
-  logic [1:0]  offset;
-  logic [3:0]  block;
-  logic [3:0]  block_back;
+  for (genvar i = 0; i < LANES; i++) begin : g_key
+    logic [1:0] offset;
+    logic [3:0] back;
+    logic [3:0] block;
 
-  assign offset = {sfn_odd ^ key[lane].sfn0_odd, 1'b0} + sf[1:0] - key[lane].sfi0_low;
-  assign block_back = sf - 4'(offset);
-  assign block = !key[lane].nacc4 ? sf : sf < 4'(offset) ? block_back + 4'd10 : block_back;
+    assign offset = {sfn[0] ^ hyp[i].sfn0[0], 1'b0} + sfi[1:0] - hyp[i].sfi0[1:0];
+    assign back = sfi - 4'(offset);
+    assign block = !hyp[i].nacc4 ? sfi : sfi < 4'(offset) ? back + 4'd10 : back;
 
-  // initial state of lane
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        key[i] <= '0;
+      end else if (start) begin
+        key[i] <= {block, hyp[i].n_id};
+      end
+    end
+  end
+
+  assign current = key[lane];
+
+  // form the lane's c_init
   logic [13:0] factor;
   logic [30:0] c_init;
 
-  assign factor = 14'(block + 4'd1) * 14'({key[lane].n_id, 1'b1});
+  assign factor = 14'(current.block + 4'd1) * 14'({current.n_id, 1'b1});
   assign c_init = {1'b0, factor, 16'd2};
 
-  // start offset, 1600 + 6*nb_prb0 = 32*count + 2*align
+  // split the start offset, 1600 + 6*nb_prb0 = 32*count + 2*align
   logic [8:0]  start_half;
   logic [3:0]  align;
   logic [30:0] x1_first;
