@@ -109,6 +109,18 @@ The testbench models a bus with ``rcs_top`` as its only slave, so
 ``ahb_hready`` is ``ahb_hreadyout``. It drives inputs at falling edges of
 their clock and samples outputs at rising edges.
 
+The reset windows of the interface are checked to the edge. After
+``core_rst_n`` rises, ``s_axis_tready``, ``m_axis_tvalid``,
+``decision_valid`` and ``irq`` must be low at the first three ``core_clk``
+edges, and ``s_axis_tready`` must be high at the fourth, because nothing else
+holds it low after a core reset. After ``fab_rst_n`` rises, ``ahb_hreadyout``
+must be low at the first four ``fab_clk`` edges and high at the fifth.
+
+The bench also takes ``ahb_hrdata`` to hold its value except in the
+completion cycle of a read (and at a fab reset, which clears it). The
+interface does not require this, but the block does it, and the check finds
+read data that leaks onto the bus between accesses.
+
 Meaning for the model
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -129,7 +141,11 @@ Runs
 
 The testbench has at most twelve runs, chosen by ``+test=NAME``, each
 ending in ``BENCH PASS`` or ``BENCH FAIL``. All runs together take under 40
-seconds.
+seconds. The cases are written for ``LANES`` = 3.
+
+In the ``gate``, ``levels`` and ``saturation`` runs some decisions have an
+energy within one threshold step (2**18) of their threshold, on either side,
+so that a small error in the energy or the compare changes the decision.
 
 .. list-table::
    :header-rows: 1
@@ -137,11 +153,12 @@ seconds.
    * - Run
      - What it covers
    * - ``workload``
-     - paced subframes (last REs 1,400 cycles apart), four lanes at several
-       levels and ports, random data with a channel; prints
+     - paced subframes (last REs 1,400 cycles apart), all three lanes at
+       levels 0 to 3 on every port kind, random data with a channel; prints
        ``FIGURE decision_latency_cycles`` and ``FIGURE data_re_per_cycle``
    * - ``backpressure``
-     - back-to-back stream with decoder back-pressure during drains
+     - back-to-back stream with decoder back-pressure during drains, three
+       drains queued by one subframe
    * - ``core_reset``
      - core reset alone in mid-traffic, configuration write and commit
        during the reset, stream beat in the first cycle after it ends
@@ -149,22 +166,38 @@ seconds.
      - fabric reset alone in mid-traffic, AHB access in the first cycle
        after it ends, the core going on with its block
    * - ``ports``
-     - one hypothesis on each of ports 107 to 110 and one distributed
+     - one hypothesis on each of ports 107 to 110 (107 beside 108, 110
+       beside 109 on the same PRBs) and distributed candidates seen as
+       distributed, 108, 109 and 110, in three waves because there are more
+       hypotheses than lanes
    * - ``nacc``
-     - level 8 hypothesis across two DMRS blocks with ``N_acc`` = 4
+     - eight repetitions (level 3) across two DMRS blocks with ``N_acc`` = 4
+       and across the wrap of the subframe number, seen with ``N_acc`` = 1
+       and one subframe late, ``N_acc`` = 4 on every lane with a block that
+       wraps into the next radio frame, and a candidate seen with another
+       ``n_id``
    * - ``gate``
      - both sides of the correction gate, phase only and phase and
-       frequency
+       frequency, each branch on every lane, one slot weak on either side,
+       and zero pilot sums under a zero gate threshold
    * - ``framing``
      - first symbol 0 and 2, an early subframe start, an overlong subframe
        and a short symbol
    * - ``overlap``
      - a hypothesis written while the previous subframe is in the engine,
-       refusal while draining and refusal of a late start
+       a running hypothesis replaced, refusal while draining and refusal of
+       a late start
    * - ``levels``
-     - levels 1 and 256
+     - every level from 0 to 8 (1 to 256 repetitions) on every lane, level 8
+       in two phases of 256 subframes
    * - ``saturation``
      - full-scale input, including -2048, at the first repetition and at
-       saturation of the stored sums
+       saturation of the stored sums, a slot correlation above 2**33 that
+       turns by 90 degrees, gates that never open against full-scale sums,
+       and single repetitions on every lane whose energies lie exactly at the
+       threshold and 64 below it
    * - ``registers``
-     - register map, error responses, interrupt enables and W1C
+     - register map, error responses (including ``HYP_A`` and ``HYP_B`` of
+       lanes at or above ``LANES``), a ``COMMIT`` write with bit 0 clear,
+       interrupt enables and W1C, including an event just after a W1C of its
+       own bit

@@ -133,6 +133,8 @@ class Case:
         self.load = None
         self.number = None
         self.busy = False
+        self.det_writes = {}
+        self.near = []
 
     # commands
 
@@ -173,6 +175,18 @@ class Case:
     def irq(self, level):
         self.op(m.OP_IRQ, level)
 
+    def clear_before_event(self, bits, even):
+        """Clear bits of IRQ_STATUS as the last core-backed access before an event sets them.
+
+        The write is placed at an even or odd count of core-backed accesses, so
+        that a register crossing that repeats its last request, and so clears the
+        event, is seen whatever the parity of its toggle."""
+        count = sum(1 for op, address, _, _ in self.commands
+                    if op in (m.OP_WRITE, m.OP_READ, m.OP_READ_ERROR) and address in m.CORE_REGISTERS)
+        if (count + 1) % 2 != (0 if even else 1):
+            self.read(m.ADDR_IRQ_ENABLE)
+        self.write(m.ADDR_IRQ_STATUS, bits)
+
     def end(self):
         self.settle()
         self.op(m.OP_END)
@@ -189,6 +203,10 @@ class Case:
         self.write(m.ADDR_SF_LOAD, ((number // 10) << 4) | (number % 10))
 
     def hypothesis(self, lane, hyp):
+        if not 0 <= lane < m.LANES:
+            raise ValueError(f"{self.name}: no lane {lane} with {m.LANES} lanes")
+        if hyp.n_id > 503 or hyp.sfn0 > 1023 or hyp.sfi0 > 9:
+            raise ValueError(f"{self.name}: hypothesis field out of range: {hyp}")
         self.write(m.ADDR_HYP + 8 * lane, hyp.hyp_a())
         self.write(m.ADDR_HYP + 8 * lane + 4, hyp.hyp_b())
 
@@ -196,7 +214,7 @@ class Case:
         for level, value in (gate or {}).items():
             self.write(m.ADDR_GATE + 4 * level, value)
         for level, value in (det or {}).items():
-            self.write(m.ADDR_DET + 4 * level, value)
+            self.det_writes[level] = self.write(m.ADDR_DET + 4 * level, value)
 
     def commit(self, lead=COMMIT_IDLE):
         self.write(m.ADDR_COMMIT, 1)
@@ -204,8 +222,11 @@ class Case:
         if lead:
             self.idle(lead)
 
-    def expect(self, lane, hyp_label, passed):
-        self.outcomes.setdefault(lane, []).append((hyp_label, passed))
+    def expect(self, lane, hyp_label, passed, near_level=None, exact=False):
+        outcomes = self.outcomes.setdefault(lane, [])
+        if near_level is not None or exact:
+            self.near.append((lane, len(outcomes), near_level, passed))
+        outcomes.append((hyp_label, passed))
 
     # FFT stream
 
@@ -329,45 +350,58 @@ def mask_of(*prbs):
 # Cases
 
 def case_ports():
-    """One candidate on each of ports 107 to 110 (two pairs sharing PRBs by cover code) and a
-    distributed one seen as distributed, 108, 109 and 110."""
+    """One candidate on each of ports 107 to 110 (two pairs sharing PRBs by cover code), then
+    distributed candidates seen as distributed, 108, 109 and 110."""
     case = Case("ports", seed=5, noise=40.0)
     amplitude = 300.0
     start = 4321
     case.power_on()
-
-    # ports 107 and 108 share PRBs 0 and 1, ports 109 and 110 share PRBs 2 and 3
-    hyps = [m.Hyp(valid=1, sfn0=(start + 1) // 10, sfi0=(start + 1) % 10, level=1, port=port,
-                  prb_mask=mask_of(0, 1) if port < 2 else mask_of(2, 3), n_id=101 if port < 2 else 202)
-            for port in range(4)]
-    for hyp in hyps:
-        case.transmit(hyp, start + 1, amplitude, frequency_hz=80.0, drift_deg=5.0)
     case.cfg(first_sym=1, nb_prb0=7)
     case.thresholds(gate={1: gate_threshold(amplitude, 2), 2: gate_threshold(amplitude, 2)},
                     det={1: det_threshold(amplitude, 2), 2: det_threshold(amplitude, 2)})
     case.load_number(start)
-    for lane, hyp in enumerate(hyps):
-        case.hypothesis(lane, hyp)
+
+    # ports 107 and 108 share PRBs 0 and 1, ports 109 and 110 share PRBs 2 and 3
+    first = start + 1
+    pairs = [m.Hyp(valid=1, sfn0=first // 10, sfi0=first % 10, level=1, port=port,
+                   prb_mask=mask_of(0, 1) if port < 2 else mask_of(2, 3), n_id=101 if port < 2 else 202)
+             for port in range(4)]
+    for hyp in pairs:
+        case.transmit(hyp, first, amplitude, frequency_hz=80.0, drift_deg=5.0)
+    for lane in range(3):
+        case.hypothesis(lane, pairs[lane])
         case.expect(lane, f"port {107 + lane}", 1)
     case.commit()
     case.stream(4, gap=1)
     case.settle()
-    case.read(m.ADDR_LANE_STATUS, expect=0x0000000F)
+    case.read(m.ADDR_LANE_STATUS, expect=0x00000007)
 
-    # distributed candidate on PRBs 4 and 5, seen through four hypotheses
+    # port 110 beside a port 109 pair partner, and a distributed candidate
     second = start + 6
-    distributed = m.Hyp(valid=1, sfn0=second // 10, sfi0=second % 10, level=2, distributed=1,
-                        prb_mask=mask_of(4, 5), n_id=303)
+    pairs = [hyp_at(second, level=1, port=port, prb_mask=mask_of(2, 3), n_id=204) for port in (2, 3)]
+    for hyp in pairs:
+        case.transmit(hyp, second, amplitude, frequency_hz=-70.0, drift_deg=5.0)
+    case.hypothesis(0, pairs[1])
+    case.expect(0, "port 110", 1)
+    distributed = hyp_at(second, level=2, distributed=1, prb_mask=mask_of(4, 5), n_id=303)
     case.transmit(distributed, second, amplitude, frequency_hz=-60.0, drift_deg=5.0)
-    views = [(distributed, "distributed", 1),
-             (replace(distributed, distributed=0, port=1), "port 108 on a distributed candidate", 0),
-             (replace(distributed, distributed=0, port=2), "port 109 on a distributed candidate", 1),
-             (replace(distributed, distributed=0, port=3), "port 110 on a distributed candidate", 0)]
-    for lane, (hyp, label, passed) in enumerate(views):
-        case.hypothesis(lane, hyp)
-        case.expect(lane, label, passed)
+    case.hypothesis(1, distributed)
+    case.expect(1, "distributed", 1)
+    case.hypothesis(2, replace(distributed, distributed=0, port=1))
+    case.expect(2, "port 108 on a distributed candidate", 0)
     case.commit()
     case.stream(6, gap=1)
+
+    # a second distributed candidate seen as 109 and 110
+    third = start + 11
+    distributed = hyp_at(third, level=1, distributed=1, prb_mask=mask_of(0, 3, 4), n_id=404)
+    case.transmit(distributed, third, amplitude, frequency_hz=50.0, drift_deg=5.0)
+    case.hypothesis(0, replace(distributed, distributed=0, port=2))
+    case.expect(0, "port 109 on a distributed candidate", 1)
+    case.hypothesis(2, replace(distributed, distributed=0, port=3))
+    case.expect(2, "port 110 on a distributed candidate", 0)
+    case.commit()
+    case.stream(3, gap=1)
     case.end()
     return case
 
@@ -377,7 +411,7 @@ def hyp_at(number, **fields):
 
 
 def case_workload():
-    """Subframes paced 1,400 cycles apart, first symbol 2, four lanes at levels 0 to 3 on every
+    """Subframes paced 1,400 cycles apart, first symbol 2, three lanes at levels 0 to 3 on every
     port kind, channel with phase, frequency offset and noise."""
     case = Case("workload", seed=1, noise=60.0)
     amplitude = 250.0
@@ -391,18 +425,16 @@ def case_workload():
     case.load_number(start)
     case.pace(1400)
 
-    # first wave on all four lanes
+    # first wave on every lane
     first = [
-        (hyp_at(start + 1, level=2, port=0, nacc4=1, prb_mask=mask_of(0, 1), n_id=11), True, "R=4 port 107"),
-        (hyp_at(start + 1, level=3, port=3, prb_mask=mask_of(2, 3), n_id=12), True, "R=8 port 110"),
-        (hyp_at(start + 1, level=1, distributed=1, prb_mask=mask_of(4, 5), n_id=13), True, "R=2 distributed"),
-        (hyp_at(start + 1, level=3, port=1, prb_mask=mask_of(0, 1), n_id=14), False, "R=8 port 108, no candidate"),
+        (hyp_at(start + 1, level=2, port=0, nacc4=1, prb_mask=mask_of(0, 1), n_id=11), "R=4 port 107"),
+        (hyp_at(start + 1, level=3, port=3, prb_mask=mask_of(2, 3), n_id=12), "R=8 port 110"),
+        (hyp_at(start + 1, level=1, distributed=1, prb_mask=mask_of(4, 5), n_id=13), "R=2 distributed"),
     ]
-    for lane, (hyp, sent, label) in enumerate(first):
-        if sent:
-            case.transmit(hyp, start + 1, amplitude, frequency_hz=120.0, drift_deg=8.0)
+    for lane, (hyp, label) in enumerate(first):
+        case.transmit(hyp, start + 1, amplitude, frequency_hz=120.0, drift_deg=8.0)
         case.hypothesis(lane, hyp)
-        case.expect(lane, label, int(sent))
+        case.expect(lane, label, 1)
     case.commit()
     case.stream(3)
 
@@ -422,25 +454,28 @@ def case_workload():
     case.commit()
     case.stream(4)
 
-    # lanes 1 and 3 have decided: a distributed candidate, and port 110 with none
+    # lane 1 has decided, give it a distributed candidate
     hyp = hyp_at(start + 13, level=2, distributed=1, prb_mask=mask_of(3, 4, 5), n_id=23)
     case.transmit(hyp, start + 13, amplitude, frequency_hz=200.0, drift_deg=8.0)
     case.hypothesis(1, hyp)
     case.expect(1, "R=4 distributed on three PRBs", 1)
-    case.hypothesis(3, replace(hyp, distributed=0, port=3, prb_mask=mask_of(0, 1), n_id=24))
-    case.expect(3, "R=4 port 110, no candidate", 0)
     case.commit()
-    case.stream(8)
+    case.stream(2)
+
+    # lane 2 has decided, give it port 109 with no candidate
+    case.hypothesis(2, hyp_at(start + 13, level=2, port=2, prb_mask=mask_of(0, 1), n_id=24))
+    case.expect(2, "R=4 port 109, no candidate", 0)
+    case.commit()
+    case.stream(6)
 
     # single repetitions at the end
     last = case.number + 3
-    for lane, sent in ((0, True), (1, True), (2, False), (3, True)):
-        hyp = hyp_at(last, level=0, port=lane, prb_mask=mask_of(lane, lane + 1) if lane < 3 else mask_of(4, 5),
-                     n_id=30 + lane)
+    for lane, port, prbs, sent in ((0, 0, (0, 1), True), (1, 1, (1, 2), False), (2, 3, (4, 5), True)):
+        hyp = hyp_at(last, level=0, port=port, prb_mask=mask_of(*prbs), n_id=30 + lane)
         if sent:
             case.transmit(hyp, last, amplitude)
         case.hypothesis(lane, hyp)
-        case.expect(lane, f"R=1 port {107 + lane}", int(sent))
+        case.expect(lane, f"R=1 port {107 + port}", int(sent))
     case.commit()
     case.stream(5)
     case.end()
@@ -448,7 +483,7 @@ def case_workload():
 
 
 def case_backpressure():
-    """Back-to-back stream, four drains queued by one subframe under random decoder back-
+    """Back-to-back stream, three drains queued by one subframe under random decoder back-
     pressure, then a 3,000-cycle stall."""
     case = Case("backpressure", seed=2, noise=50.0)
     amplitude = 280.0
@@ -459,8 +494,8 @@ def case_backpressure():
     case.thresholds(gate={1: gate_threshold(amplitude, 2)}, det={0: det, 1: det})
     case.load_number(start)
 
-    # four passes in one subframe queue four drains
-    for lane in range(4):
+    # passes on every lane in one subframe queue three drains
+    for lane in range(3):
         hyp = hyp_at(start + 1, level=0, port=lane, prb_mask=mask_of(lane, lane + 1), n_id=40 + lane)
         case.transmit(hyp, start + 1, amplitude)
         case.hypothesis(lane, hyp)
@@ -471,11 +506,11 @@ def case_backpressure():
 
     # two R=2 candidates while the decoder stalls for a long time
     case.backpressure(2, 3000)
-    for lane in (1, 3):
-        hyp = hyp_at(start + 8, level=1, port=lane, prb_mask=mask_of(lane + 1, lane + 2), n_id=50 + lane)
+    for lane, port in ((1, 1), (2, 3)):
+        hyp = hyp_at(start + 8, level=1, port=port, prb_mask=mask_of(2 * lane, 2 * lane + 1), n_id=50 + lane)
         case.transmit(hyp, start + 8, amplitude, frequency_hz=70.0)
         case.hypothesis(lane, hyp)
-        case.expect(lane, f"R=2 port {107 + lane}", 1)
+        case.expect(lane, f"R=2 port {107 + port}", 1)
     case.commit()
     case.stream(6)
     case.drain_wait()
@@ -573,8 +608,8 @@ def case_core_reset():
     case.load_number(third)
     hyp = hyp_at(third + 1, level=0, port=3, prb_mask=mask_of(0, 5), n_id=90)
     case.transmit(hyp, third + 1, amplitude)
-    case.hypothesis(3, hyp)
-    case.expect(3, "R=1 after the resets", 1)
+    case.hypothesis(0, hyp)
+    case.expect(0, "R=1 after the resets", 1)
     case.commit()
     case.stream(3)
     case.end()
@@ -633,8 +668,8 @@ def case_fab_reset():
     case.thresholds(det={0: det})
     hyp = hyp_at(case.number + 3, level=0, port=1, prb_mask=mask_of(1, 2), n_id=114)
     case.transmit(hyp, case.number + 3, amplitude)
-    case.hypothesis(3, hyp)
-    case.expect(3, "R=1 after the fab resets", 1)
+    case.hypothesis(2, hyp)
+    case.expect(2, "R=1 after the fab resets", 1)
     case.commit()
     case.stream(3)
     case.end()
@@ -643,35 +678,67 @@ def case_fab_reset():
 
 def case_nacc():
     """R = 8 with N_acc = 4 across two DMRS blocks and across the wrap of the subframe number,
-    seen with N_acc 1, one subframe late and with another n_id."""
+    seen with N_acc 1 and one subframe late, then two N_acc 4 candidates on the other lanes, one
+    also seen with another n_id."""
     case = Case("nacc", seed=6, noise=60.0)
     amplitude = 220.0
     start = 10235
     det = det_threshold(amplitude, 3)
+    gate = gate_threshold(amplitude, 3)
     case.power_on()
     case.cfg(first_sym=2, nb_prb0=66)
-    case.thresholds(gate={3: gate_threshold(amplitude, 3)}, det={3: det})
+    case.thresholds(gate={2: gate, 3: gate}, det={2: det, 3: det})
     case.load_number(start)
 
     # one candidate with N_acc = 4 across the wrap of the subframe number
     candidate = hyp_at(start + 2, level=3, port=0, nacc4=1, prb_mask=mask_of(1, 2, 3), n_id=222)
     case.transmit(candidate, start + 2, amplitude, frequency_hz=60.0, drift_deg=6.0)
+    late = (start + 3) % m.SUBFRAME_COUNT
     views = [(candidate, "N_acc 4, matched", 1),
              (replace(candidate, nacc4=0), "N_acc 1 on an N_acc 4 candidate", 0),
-             (replace(candidate, sfn0=(start + 3) // 10 % 1024, sfi0=(start + 3) % 10), "N_acc 4, one subframe late", 0),
-             (replace(candidate, n_id=223), "N_acc 4, another n_id", 0)]
+             (replace(candidate, sfn0=late // 10, sfi0=late % 10), "N_acc 4, one subframe late", 0)]
     for lane, (hyp, label, passed) in enumerate(views):
         case.hypothesis(lane, hyp)
         case.expect(lane, label, passed)
     case.commit()
     case.stream(12, gap=2)
+
+    # Two candidates with N_acc = 4 from subframe 8, whose first block wraps
+    # into the next radio frame, matched on lanes 1 and 2. An N_acc 1
+    # candidate is seen with another n_id on lane 0.
+    second = (case.number + 2) % m.SUBFRAME_COUNT
+    first_candidate = hyp_at(second, level=3, port=3, nacc4=1, prb_mask=mask_of(0, 4, 5), n_id=503)
+    second_candidate = hyp_at(second, level=3, port=0, nacc4=1, prb_mask=mask_of(1, 2, 3), n_id=17)
+    third_candidate = hyp_at(second, level=3, port=2, prb_mask=mask_of(1, 2, 3), n_id=300)
+    for candidate, frequency in ((first_candidate, -40.0), (second_candidate, 90.0), (third_candidate, 20.0)):
+        case.transmit(candidate, second, amplitude, frequency_hz=frequency, drift_deg=6.0)
+    views = [(replace(third_candidate, n_id=301), "N_acc 1, another n_id", 0),
+             (second_candidate, "N_acc 4 from subframe 8, matched", 1),
+             (first_candidate, "N_acc 4 from subframe 8, matched", 1)]
+    for lane, (hyp, label, passed) in enumerate(views):
+        case.hypothesis(lane, hyp)
+        case.expect(lane, label, passed)
+    case.commit()
+    case.stream(9)
     case.end()
     return case
 
 
+def zero_pilots(symbols=m.DMRS_SYMBOLS):
+    """Set the DMRS REs of some symbols to zero."""
+    def overwrite(i, q, number, nb_prb0):
+        for n in m.DMRS_N:
+            if n // m.SUBCARRIERS in symbols:
+                i.flat[n] = 0
+                q.flat[n] = 0
+        return i, q
+    return overwrite
+
+
 def case_gate():
-    """One faded candidate with a changing frequency, seen at four levels whose gates never open,
-    always open, or fall between slot and total sums."""
+    """One faded candidate with a changing frequency and three repetitions with zero pilots, seen
+    at three levels whose gates never open, always open, or fall between slot and total sums, then
+    short candidates that take every branch on the other lanes."""
     case = Case("gate", seed=7, noise=50.0)
     amplitude = 260.0
     start = 1500
@@ -680,10 +747,10 @@ def case_gate():
     gate = gate_threshold(amplitude, prbs)
     case.power_on()
     case.cfg(first_sym=1, nb_prb0=12)
-    # Without correction the repetitions add at random phase, so level 2 gets
-    # a lower threshold to pass.
+    # The detection thresholds of levels 2 to 4 are set afterwards to lie within one step
+    # of the energy of their only decision.
     case.thresholds(gate={1: gate, 2: 0xFFFFFF, 3: 0, 4: gate},
-                    det={1: det, 2: det // 4, 3: det, 4: det})
+                    det={1: det // 4, 2: det, 3: det, 4: det})
     case.load_number(start)
 
     # One faded candidate, with a frequency that changes between repetitions.
@@ -694,13 +761,44 @@ def case_gate():
     candidate = hyp_at(start + 1, level=4, port=0, prb_mask=mask_of(0, 1, 2), n_id=55)
     case.transmit(candidate, start + 1, amplitude, frequency_hz=30.0, frequency_steps=steps,
                   fades=fades, drift_deg=10.0)
-    views = [(1, 1, "gate between slot and total"), (2, 2, "gate never opens"),
-             (3, 3, "gate always open"), (0, 4, "gate between slot and total, R=16")]
-    for lane, level, label in views:
+    views = [(0, 4, "gate between slot and total, R=16", 1), (1, 2, "gate never opens", 0),
+             (2, 3, "gate always open", 1)]
+    for lane, level, label, passed in views:
         case.hypothesis(lane, replace(candidate, level=level))
-        case.expect(lane, label, 1)
+        case.expect(lane, label, passed, near_level=level)
     case.commit()
-    case.stream(18, gap=1)
+    case.stream(5, gap=1)
+
+    # Zero the pilots of slot 1 in repetition 5 and of slot 0 in repetition 6.
+    # A zero sum is not below the zero gate of lane 2, whose phase and
+    # frequency branch then takes the angle of a zero vector for one slot.
+    case.stream(1, gap=1, overwrite=zero_pilots((12, 13)))
+    case.stream(1, gap=1, overwrite=zero_pilots((5, 6)))
+
+    # R=2 candidates in the free PRBs, faded so that lanes 1 and 2 take every branch. Lane 1
+    # uses port 109 and lane 2 port 107, so that candidates at the same time have their own
+    # pilots.
+    strong = {}
+    weak_first = {1: (0.08, 1.0)}
+    weak_second = {1: (1.0, 0.08)}
+    weak_both = {1: (0.05, 0.05)}
+    waves = [[(1, 8, weak_second, "R=2, weak second slot")],
+             [(1, 11, strong, "R=2, both slots strong"), (2, 11, weak_both, "R=2, both slots weak")],
+             [(1, 15, weak_first, "R=2, weak first slot"), (2, 15, weak_second, "R=2, weak second slot")],
+             [(2, 20, weak_first, "R=2, weak first slot")]]
+    for index, (wave, count) in enumerate(zip(waves, (3, 3, 4, 5))):
+        for lane, offset, fades, label in wave:
+            hyp = hyp_at(start + offset, level=1, port=2 if lane == 1 else 0, prb_mask=mask_of(3, 4, 5),
+                         n_id=60 + offset + lane)
+            case.transmit(hyp, start + offset, amplitude, frequency_hz=-80.0, fades=fades)
+            case.hypothesis(lane, hyp)
+            case.expect(lane, label, 1)
+        case.commit()
+        if index == 0:
+            # zero every pilot of repetition 7
+            case.stream(1, gap=1, overwrite=zero_pilots())
+            count -= 1
+        case.stream(count, gap=1)
     case.end()
     return case
 
@@ -747,22 +845,22 @@ def case_framing():
     case.expect(2, "R=2 with a short symbol", 1)
     hyp = hyp_at(second + 2, level=0, distributed=1, prb_mask=mask_of(1, 2), n_id=20)
     case.transmit(hyp, second + 2, amplitude)
-    case.hypothesis(3, hyp)
-    case.expect(3, "R=1 with a long symbol", 1)
+    case.hypothesis(0, hyp)
+    case.expect(0, "R=1 with a long symbol", 1)
     case.commit()
     case.stream(1, junk=True)
     case.stream(1, short=(9, 40), junk=True)
     case.stream(1, long=(3, 4), junk=True)
     case.stream(1, junk=True)
     case.settle()
-    case.read(m.ADDR_IRQ_STATUS, expect=m.IRQ_LOST | m.IRQ_DROPPED | m.IRQ_TAKEN | 0xC)
+    case.read(m.ADDR_IRQ_STATUS, expect=m.IRQ_LOST | m.IRQ_DROPPED | m.IRQ_TAKEN | 0x5)
     case.end()
     return case
 
 
 def case_overlap():
     """A block committed while the previous subframe is in the engine: a running hypothesis
-    replaced, a refusal while draining, a late start refused, a future start pending."""
+    replaced by one that waits two subframes, a refusal while draining, a late start refused."""
     case = Case("overlap", seed=9, noise=40.0)
     amplitude = 300.0
     start = 600
@@ -785,29 +883,71 @@ def case_overlap():
     # written while subframe start+2 is in the engine, taken at start+3
     refused_draining = hyp_at(start + 3, level=0, port=1, prb_mask=mask_of(4, 5), n_id=3)
     case.hypothesis(0, refused_draining)
-    replacement = hyp_at(start + 4, level=1, port=3, prb_mask=mask_of(2, 3), n_id=4)
-    case.transmit(replacement, start + 4, amplitude)
+    replacement = hyp_at(start + 5, level=1, port=3, prb_mask=mask_of(2, 3), n_id=4)
+    case.transmit(replacement, start + 5, amplitude)
     case.hypothesis(1, replacement)
-    case.expect(1, "R=2 replacing a running hypothesis", 1)
+    case.expect(1, "R=2 replacing a running hypothesis, pending for two subframes", 1)
     late = hyp_at(start + 1, level=2, port=0, prb_mask=mask_of(0, 1), n_id=5)
     case.hypothesis(2, late)
-    future = hyp_at(start + 5, level=0, port=2, prb_mask=mask_of(4, 5), n_id=6)
-    case.transmit(future, start + 5, amplitude)
-    case.hypothesis(3, future)
-    case.expect(3, "R=1 pending for two subframes", 1)
     case.commit()
     case.stream(1)
     case.idle(ENGINE_SETTLE)
-    case.read(m.ADDR_LANE_STATUS, expect=0x0A000001, mask=0xFFFF00FF)
+    case.read(m.ADDR_LANE_STATUS, expect=0x02000001, mask=0xFFFF00FF)
     case.read(m.ADDR_IRQ_STATUS, expect=m.IRQ_TAKEN | (1 << 8) | (1 << 10) | 1)
     case.stream(3)
     case.end()
     return case
 
 
+def level_phase(case, start, long_lanes, plan, weak, strong, near):
+    """Level 8 on some lanes while the others run shorter levels one after another."""
+    for lane, port, prb_mask, amplitude, n_id in long_lanes:
+        hyp = hyp_at(start + 1, level=8, port=port, nacc4=int(port == 2), prb_mask=prb_mask, n_id=n_id)
+        case.transmit(hyp, start + 1, amplitude, frequency_hz=25.0, drift_deg=3.0)
+        case.hypothesis(lane, hyp)
+        case.expect(lane, f"R=256 on port {107 + port}", 1, near_level=8 if near else None)
+
+    # Empty hypotheses use port 110, whose cover code cancels the port 109
+    # pilots of the level 8 candidates.
+    schedule = []
+    for lane, items in plan.items():
+        sf0 = start + 1 + lane
+        for index, (level, sent) in enumerate(items):
+            hyp = hyp_at(sf0 % m.SUBFRAME_COUNT, level=level, port=index % 2 if sent else 3,
+                         prb_mask=mask_of(2 * (index % 2), 2 * (index % 2) + 1), n_id=100 * lane + index)
+            schedule.append((sf0 - 1, lane, hyp, sent))
+            sf0 += (1 << level) + 2
+    schedule.sort(key=lambda item: item[0])
+    for _, lane, hyp, sent in schedule:
+        if sent:
+            case.transmit(hyp, hyp.sf0, strong, frequency_hz=80.0, drift_deg=5.0)
+
+    # commit each hypothesis one subframe before it starts
+    for item in schedule:
+        if item[0] < start + 1:
+            case.hypothesis(item[1], item[2])
+            case.expect(item[1], f"R={item[2].repetitions}", int(item[3]))
+    case.commit()
+    sent_until = start - 1
+    for due, lane, hyp, sent in schedule:
+        if due < start + 1:
+            continue
+        if due - sent_until > 0:
+            case.stream(due - sent_until)
+            sent_until = due
+        case.hypothesis(lane, hyp)
+        case.expect(lane, f"R={hyp.repetitions}", int(sent))
+        case.commit()
+    last = max([start + 257] + [hyp.sf0 + (1 << hyp.level) - 1 + (hyp.sf0 < start) * m.SUBFRAME_COUNT
+                                for _, _, hyp, _ in schedule])
+    case.stream(last + 1 - sent_until)
+    case.settle()
+
+
 def case_levels():
-    """Level 8 (256 repetitions, N_acc 4, -8 dB pilot SNR) on lane 0 across the number wrap,
-    while lanes 1 to 3 run levels 0 to 7."""
+    """Every lane at every level: level 8 (256 repetitions, -8 dB pilot SNR) on lanes 0 and 1
+    across the number wrap while lane 2 runs levels 0 to 7, then level 8 on lane 2 while lanes 0
+    and 1 run levels 0 to 7."""
     case = Case("levels", seed=10, noise=100.0)
     start = 10200
     weak = 40.0
@@ -820,48 +960,17 @@ def case_levels():
                     det={8: det_long, **{level: det_short for level in range(0, 8)}})
     case.load_number(start)
 
-    # 256 repetitions at -8 dB pilot SNR, N_acc 4, across the wrap of the number
-    long_hyp = hyp_at(start + 1, level=8, port=2, nacc4=1, prb_mask=0x3F, n_id=400)
-    case.transmit(long_hyp, start + 1, weak, frequency_hz=25.0, drift_deg=3.0)
-    case.hypothesis(0, long_hyp)
-    case.expect(0, "R=256 at -8 dB", 1)
+    # lanes 0 and 1 at level 8, lane 0 on port 109 with N_acc 4
+    plan = {2: [(7, True), (0, False), (6, True), (3, False), (5, True), (1, True), (4, True), (2, True)]}
+    level_phase(case, start, [(0, 2, 0x3F, weak, 400), (1, 0, mask_of(4, 5), 1.6 * weak, 401)], plan,
+                weak, strong, near=False)
 
-    # the other lanes run every shorter level meanwhile, on ports 107 and 108
-    plan = {1: [(0, True), (0, False), (0, True), (7, True), (5, True), (3, False)],
-            2: [(4, True), (6, True), (2, True), (1, True), (4, False)],
-            3: [(1, True), (3, True), (5, True), (6, False), (2, True), (0, True)]}
-    position = {lane: start + lane for lane in plan}
-    schedule = []
-    for lane, items in plan.items():
-        for index, (level, sent) in enumerate(items):
-            sf0 = position[lane]
-            # Empty hypotheses use port 110, whose cover code cancels the port 109
-            # pilots of lane 0's candidate.
-            hyp = hyp_at(sf0 % m.SUBFRAME_COUNT, level=level, port=index % 2 if sent else 3,
-                         prb_mask=mask_of(2 * lane - 2, 2 * lane - 1), n_id=100 * lane + index)
-            schedule.append((sf0 - 1, lane, hyp, sent))
-            position[lane] = sf0 + (1 << level) + 3
-    schedule.sort(key=lambda item: item[0])
-    for _, lane, hyp, sent in schedule:
-        if sent:
-            case.transmit(hyp, hyp.sf0, strong, frequency_hz=80.0, drift_deg=5.0)
-
-    # commit each hypothesis one subframe before it starts
-    pending = [item for item in schedule if item[0] >= start + 1]
-    for item in schedule:
-        if item[0] < start + 1:
-            case.hypothesis(item[1], item[2])
-            case.expect(item[1], f"R={item[2].repetitions}", int(item[3]))
-    case.commit()
-    sent_until = start - 1
-    for due, lane, hyp, sent in pending:
-        if due - sent_until > 0:
-            case.stream(due - sent_until)
-            sent_until = due
-        case.hypothesis(lane, hyp)
-        case.expect(lane, f"R={hyp.repetitions}", int(sent))
-        case.commit()
-    case.stream(start + 258 - sent_until)
+    # lane 2 at level 8, its threshold set within one step of its energy
+    case.thresholds(det={8: det_long})
+    plan = {0: [(7, True), (4, True), (2, True), (0, False)],
+            1: [(6, True), (5, True), (3, True), (1, False), (0, True)]}
+    level_phase(case, (case.number + 1) % m.SUBFRAME_COUNT, [(2, 2, 0x3F, weak, 402)], plan,
+                weak, strong, near=True)
     case.end()
     return case
 
@@ -889,14 +998,114 @@ def saturating_subframe(repetition, hyp):
     return overwrite
 
 
+def unstrip(xi, xq, qsel_value):
+    """Received RE that strips to (xi, xq)."""
+    if qsel_value == 0:
+        return xi, xq
+    if qsel_value == 1:
+        return -xq, xi
+    if qsel_value == 2:
+        return -xi, -xq
+    return xq, -xi
+
+
+def turning_subframe(repetition, turn, hyp):
+    """Pilots that strip to (2047, 2047), turned by 90 degrees at one repetition."""
+    def overwrite(i, q, number, nb_prb0):
+        seq = m.gold_seq(nb_prb0, number // 10, number % 10, hyp)
+        target = (-2047, 2047) if repetition == turn else (2047, 2047)
+        for n, _, prb, m_prime, _ in m.dmrs_positions(hyp.groups, hyp.prb_mask):
+            symbol, k = divmod(n, m.SUBCARRIERS)
+            i[symbol, k], q[symbol, k] = unstrip(*target, m.strip_select(seq, prb, m_prime))
+        return i, q
+    return overwrite
+
+
+def exact_sums(rng, count, target, limit=10500):
+    """count detector sums within limit whose squares add up to exactly target."""
+    spread = math.sqrt(target / count)
+    while True:
+        values = [int(v) for v in np.clip(np.round(rng.normal(0, spread, count - 2)), -limit, limit)]
+        rest = target - sum(v * v for v in values)
+        if not 0 < rest <= 2 * limit * limit:
+            continue
+        # complete the sum with two squares
+        first = min(math.isqrt(rest), limit)
+        while 2 * first * first >= rest:
+            second = math.isqrt(rest - first * first)
+            if second * second == rest - first * first:
+                return values + [int(first * rng.choice((-1, 1))), int(second * rng.choice((-1, 1)))]
+            first -= 1
+
+
+def exact_subframe(lanes, rng):
+    """Pilots of single-repetition lanes whose detector sums are given exactly.
+
+    lanes holds (hyp, sums) with one (I, Q) pair of sums, in units of input LSBs, for each PRB of
+    the mask and each slot. The lanes must not share a PRB in a CDM group. The stored pilot of a
+    first repetition is eight times the stripped RE, so the energy is 64 times the sum of the
+    squares."""
+    def overwrite(i, q, number, nb_prb0):
+        for hyp, sums in lanes:
+            seq = m.gold_seq(nb_prb0, number // 10, number % 10, hyp)
+            group = m.GROUP_A if hyp.port < 2 else m.GROUP_B
+            items = iter(sums)
+            for prb in range(6):
+                if not (hyp.prb_mask >> prb) & 1:
+                    continue
+                for slot in range(2):
+                    target = next(items)
+                    places = [(2 * slot + s, m_prime) for s in range(2) for m_prime in range(3)]
+                    weights = [m.cover_code(hyp.port, 0, index, m_prime, nb_prb0 + prb)
+                               for index, m_prime in places]
+                    # draw five REs around a sixth of the sum, and solve the sixth
+                    while True:
+                        values = [[w * (target[c] // 6 + int(rng.integers(-200, 200))) for c in range(2)]
+                                  for w in weights[:5]]
+                        last = [weights[5] * (target[c] - sum(w * v[c] for w, v in zip(weights, values)))
+                                for c in range(2)]
+                        if max(abs(v) for row in values + [last] for v in row) <= 2047:
+                            break
+                    for (index, m_prime), x in zip(places, values + [last]):
+                        symbol = m.DMRS_SYMBOLS[index]
+                        k = 12 * prb + group[m_prime]
+                        i[symbol, k], q[symbol, k] = unstrip(*x, m.strip_select(seq, prb, m_prime))
+        return i, q
+    return overwrite
+
+
+def exact_decisions(case, plan, threshold):
+    """Single repetitions on every lane, with energies at the threshold (pass) or 64 below (drop)."""
+    first = case.number + 2
+    lanes = []
+    for lane, port, prb_mask, passed in plan:
+        hyp = hyp_at(first, level=0, port=port, prb_mask=prb_mask, n_id=480 + 4 * lane + port)
+        count = 4 * bin(prb_mask).count("1")
+        values = exact_sums(case.rng, count, threshold * 4096 - (0 if passed else 1))
+        lanes.append((hyp, list(zip(values[0::2], values[1::2]))))
+        case.hypothesis(lane, hyp)
+        case.expect(lane, "R=1 with an energy exactly at the threshold" if passed
+                    else "R=1 with an energy 64 below the threshold", passed, exact=True)
+    case.thresholds(det={0: threshold})
+    case.commit()
+    case.stream(1)
+    case.stream(1, overwrite=exact_subframe(lanes, case.rng))
+    case.settle()
+    status = sum(passed << lane for lane, _, _, passed in plan)
+    case.read(m.ADDR_LANE_STATUS, expect=status)
+
+
 def case_saturation():
     """Full-scale input with -2048 at the first repetition, pilots turning 45 degrees so that the
-    stored sums saturate, thresholds 0 and 0xFFFFFF."""
+    stored sums saturate, thresholds 0 and 0xFFFFFF, a slot correlation above 2**33, and energies
+    exactly at the threshold and one step of 64 below it."""
     case = Case("saturation", seed=11, noise=30.0)
     start = 9000
     case.power_on()
     case.cfg(first_sym=0, nb_prb0=104)
-    case.thresholds(gate={3: 1, 1: 0}, det={0: 0xFFFFFF, 1: 0, 3: det_threshold(2047.0, 6, factor=0.2)})
+    full = det_threshold(2047.0, 6, groups=2, factor=0.2)
+    case.thresholds(gate={3: 1, 1: 0, 4: 1},
+                    det={0: 0xFFFFFF, 1: 0, 2: full, 3: det_threshold(2047.0, 6, factor=0.2), 4: full})
     case.load_number(start)
 
     # a full-scale candidate whose pilots turn by 45 degrees after the first repetition
@@ -912,13 +1121,38 @@ def case_saturation():
     for repetition in range(8):
         case.stream(1, overwrite=saturating_subframe(repetition, clipped))
     case.stream(2)
+
+    # Full-scale pilots of a distributed candidate on every PRB grow the stored
+    # pilots to about 30,700 by repetition 15. Turned by 90 degrees at
+    # repetition 16, they give slot sums of about +9.05e9 in quadrature, which
+    # the normalization shifts by 19 bits. Lanes 0 and 2 see the candidate
+    # through gates that never open, against slot sums of about 4.8e9.
+    case.thresholds(gate={2: 0xFFFFFF, 3: 0xFFFFFF})
+    turning = hyp_at(case.number + 2, level=4, distributed=1, prb_mask=0x3F, n_id=503)
+    for lane, level, label in ((1, 4, "R=16 turned by 90 degrees at full scale"),
+                               (0, 3, "R=8 at full scale, gate never opens"),
+                               (2, 2, "R=4 at full scale, gate never opens")):
+        case.hypothesis(lane, replace(turning, level=level))
+        case.expect(lane, label, 1)
+    case.commit()
+    case.stream(1)
+    for repetition in range(16):
+        case.stream(1, overwrite=turning_subframe(repetition, 15, turning))
+    case.settle()
+
+    # single repetitions whose energies lie exactly at the threshold or 64 below it
+    exact_decisions(case, [(0, 0, mask_of(0, 1), 0), (1, 1, mask_of(2, 3), 1), (2, 3, mask_of(4, 5), 0)],
+                    threshold=70000)
+    exact_decisions(case, [(0, 0, mask_of(0, 1, 2), 1), (1, 1, mask_of(3, 4, 5), 0), (2, 3, 0x3F, 1)],
+                    threshold=240000)
     case.end()
     return case
 
 
 def case_registers():
-    """Reset values, every block register with all ones, error responses, busy commit, clamped
-    first symbol and levels, interrupt enables and write-one-to-clear."""
+    """Reset values, every block register with all ones, error responses (also for the lanes at
+    or above LANES), a COMMIT write with bit 0 clear, busy commit, clamped first symbol and
+    levels, interrupt enables and write-one-to-clear followed by an event."""
     case = Case("registers", seed=12, noise=30.0)
     amplitude = 300.0
 
@@ -930,7 +1164,9 @@ def case_registers():
             [m.ADDR_GATE + 4 * k for k in range(m.LEVELS)] + [m.ADDR_DET + 4 * k for k in range(m.LEVELS)]
     for address in block + [m.ADDR_IRQ_STATUS, m.ADDR_IRQ_ENABLE, m.ADDR_LANE_STATUS, m.ADDR_SF_NOW]:
         case.read(address, expect=0)
-    unlisted = [0x010, 0x03C, 0x0A4, 0x0BC, 0x0E4, 0x0FC, 0x110, 0x200, 0x800, 0xFFC]
+    # HYP_A and HYP_B of the lanes at or above LANES are unmapped
+    reserved = [m.ADDR_HYP + 8 * m.LANES, m.ADDR_HYP + 8 * m.LANES + 4, m.ADDR_HYP + 0x3C]
+    unlisted = [0x010, 0x03C, 0x0A4, 0x0BC, 0x0E4, 0x0FC, 0x110, 0x200, 0x800, 0xFFC] + reserved
     for address in unlisted:
         case.read_error(address)
     for address in unlisted[::3]:
@@ -950,8 +1186,22 @@ def case_registers():
         case.read(address, expect=masks[address])
     for address in block:
         case.write(address, 0)
+    for address in reserved:
+        case.write(address, 0xFFFFFFFF, response=1)
     for address in block:
         case.read(address, expect=0x80000000 if address == m.ADDR_SF_LOAD else 0)
+
+    # a COMMIT write with bit 0 clear sends nothing
+    case.write(m.ADDR_IRQ_STATUS, 0xFFFFFFFF)
+    case.write(m.ADDR_COMMIT, 0xFFFFFFFE)
+    case.read(m.ADDR_COMMIT, expect=0)
+    case.idle(COMMIT_IDLE)
+    case.stream(1)
+    case.idle(ENGINE_SETTLE)
+    case.read(m.ADDR_COMMIT, expect=0)
+    case.read(m.ADDR_SF_LOAD, expect=0x80000000)
+    case.read(m.ADDR_SF_NOW, expect=0, mask=0x80000000)
+    case.read(m.ADDR_IRQ_STATUS, expect=0)
 
     # a committed block with a clamped first symbol and clamped levels
     start = 7070
@@ -964,10 +1214,11 @@ def case_registers():
     case.hypothesis(2, single)
     case.expect(2, "R=1", 1)
     case.hypothesis(1, hyp_at((start + 500) % m.SUBFRAME_COUNT, level=12, port=1, prb_mask=mask_of(2, 3), n_id=8))
-    case.hypothesis(3, hyp_at(start - 3, level=13, port=1, prb_mask=mask_of(2, 3), n_id=9))
+    case.hypothesis(0, hyp_at(start - 3, level=13, port=1, prb_mask=mask_of(2, 3), n_id=9))
     case.write(m.ADDR_IRQ_ENABLE, 0xFFFFFFFF)
     case.read(m.ADDR_IRQ_ENABLE, expect=m.IRQ_MASK)
     case.write(m.ADDR_IRQ_ENABLE, 0)
+    case.clear_before_event(m.IRQ_TAKEN | (1 << 8), even=True)
     case.write(m.ADDR_COMMIT, 1)
     case.busy = True
     case.read(m.ADDR_COMMIT, expect=0x1)
@@ -983,7 +1234,7 @@ def case_registers():
     case.read(m.ADDR_SF_LOAD, expect=((start // 10) << 4) | (start % 10))
     case.read(m.ADDR_SF_NOW, expect=(1 << 31) | ((start // 10) << 4) | (start % 10))
     case.read(m.ADDR_LANE_STATUS, expect=0x06000000)
-    case.read(m.ADDR_IRQ_STATUS, expect=m.IRQ_TAKEN | (1 << 11), mask=m.IRQ_MASK & ~m.IRQ_TAKEN | m.IRQ_TAKEN)
+    case.read(m.ADDR_IRQ_STATUS, expect=m.IRQ_TAKEN | (1 << 8), mask=m.IRQ_MASK & ~m.IRQ_TAKEN | m.IRQ_TAKEN)
 
     # interrupt enables and write-one-to-clear
     case.irq(0)
@@ -992,16 +1243,21 @@ def case_registers():
     case.write(m.ADDR_IRQ_ENABLE, m.IRQ_TAKEN | m.IRQ_LOST)
     case.irq(1)
     case.write(m.ADDR_IRQ_STATUS, m.IRQ_TAKEN)
-    case.read(m.ADDR_IRQ_STATUS, expect=1 << 11)
+    case.read(m.ADDR_IRQ_STATUS, expect=1 << 8)
+    case.irq(0)
+    case.write(m.ADDR_IRQ_ENABLE, 0xE00)
     case.irq(0)
     case.write(m.ADDR_IRQ_ENABLE, 0xF00)
     case.irq(1)
     case.write(m.ADDR_IRQ_STATUS, 0xFFFFF0FF)
     case.irq(1)
-    case.write(m.ADDR_IRQ_STATUS, 0x800)
+    case.write(m.ADDR_IRQ_STATUS, 0xE00)
+    case.irq(1)
+    case.write(m.ADDR_IRQ_STATUS, 0x100)
     case.irq(0)
     case.read(m.ADDR_IRQ_STATUS, expect=0)
     case.write(m.ADDR_IRQ_ENABLE, 0x4)
+    case.clear_before_event(0x4, even=False)
     case.stream(2)
     case.settle()
     case.irq(1)
@@ -1034,20 +1290,44 @@ def write_case(case, folder):
 
 def check_outcomes(case, model):
     problems = []
+    near = {(lane, index) for lane, index, _, _ in case.near}
+    for lane in sorted(set(case.outcomes) - set(range(m.LANES))):
+        problems.append(f"lane {lane}: decisions intended on a lane that does not exist")
     for lane in range(m.LANES):
         got = [d for d in model.decisions if d["lane"] == lane]
         wanted = case.outcomes.get(lane, [])
         if len(got) != len(wanted):
             problems.append(f"lane {lane}: {len(got)} decisions, intended {len(wanted)}")
             continue
-        for decision, (label, passed) in zip(got, wanted):
+        for index, (decision, (label, passed)) in enumerate(zip(got, wanted)):
             if decision["passed"] != passed:
                 problems.append(f"lane {lane} {label}: {'pass' if decision['passed'] else 'drop'}, "
                                 f"intended {'pass' if passed else 'drop'} (E/threshold {decision['ratio']:.3g})")
+            elif (lane, index) in near:
+                if abs(decision["energy"] - decision["threshold"]) >= 1 << 18:
+                    problems.append(f"lane {lane} {label}: E {decision['energy']} is not within one "
+                                    f"threshold step of {decision['threshold']}")
             elif passed and decision["ratio"] < 1.5 or not passed and decision["ratio"] > 0.67:
                 problems.append(f"lane {lane} {label}: E/threshold {decision['ratio']:.3g} is too "
                                 f"close to the threshold")
     return problems
+
+
+def tune_thresholds(case, model):
+    """Set DET_THR of a level so that one decision's energy lies within one threshold step of it.
+
+    The threshold does not change what the lanes combine, so the energies of a first model run
+    stay valid."""
+    for lane, index, level, passed in case.near:
+        if level is None:
+            continue
+        energy = [d for d in model.decisions if d["lane"] == lane][index]["energy"]
+        value = (energy >> 18) + (0 if passed else 1)
+        if not 0 < value <= 0xFFFFFF:
+            raise ValueError(f"{case.name}: no threshold of level {level} near E {energy}")
+        command = case.det_writes[level]
+        op, address, _, response = case.commands[command]
+        case.commands[command] = (op, address, value, response)
 
 
 def generate(builder, verbose=False):
@@ -1057,6 +1337,10 @@ def generate(builder, verbose=False):
     if os.path.isdir(folder):
         shutil.rmtree(folder)
     write_case(case, folder)
+    model, _ = m.run_case(folder, fill=True)
+    if any(level is not None for _, _, level, _ in case.near):
+        tune_thresholds(case, model)
+        write_case(case, folder)
     model, _ = m.run_case(folder, fill=True, log=print if verbose else None)
     problems = check_outcomes(case, model)
     filled = m.read_records(os.path.join(folder, "cmd.hex"))
@@ -1126,6 +1410,14 @@ readings.
   subframe start, and the ``dropped`` bit after a short symbol.
 * Writes to ``ID``, ``LANE_STATUS`` and ``SF_NOW`` have no specified response,
   so no case makes one.
+* Every decision lies at least 1.5 times above or below its threshold, except
+  a few that lie within one threshold step (2**18) of it. In the ``gate`` and
+  ``levels`` cases the generator sets ``DET_THR`` of levels 2, 3, 4 and 8 from
+  a first model run, so that the energy of the only decision at each level
+  lies just above the threshold for a pass and just below it for a drop. In
+  the ``saturation`` case two subframes of single repetitions, one on each
+  lane, have pilots built so that their energies are exactly the threshold
+  times 2**18, or 64 less.
 * Every commit is written at least 64 cycles before the subframe start that
   takes it, and every reset falls after the engine and the decoder stream have
   gone quiet. The model refuses a case that breaks a timing rule of

@@ -2,12 +2,24 @@
 
 import argparse
 import os
+import re
 import sys
 from dataclasses import dataclass, field
 
 import numpy as np
 
-LANES = 4
+
+# Read the lane count from the shared package so that the two cannot drift.
+def _package_lanes():
+    path = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "rtl", "rcs_pkg.sv")
+    with open(path) as handle:
+        found = re.search(r"localparam\s+int\s+LANES\s*=\s*(\d+)\s*;", handle.read())
+    if found is None:
+        raise RuntimeError(f"no LANES in {path}")
+    return int(found.group(1))
+
+
+LANES = _package_lanes()
 LEVELS = 9
 SYMBOLS = 14
 SUBCARRIERS = 72
@@ -554,7 +566,8 @@ ADDR_IRQ_ENABLE = 0x104
 ADDR_LANE_STATUS = 0x108
 ADDR_SF_NOW = 0x10C
 CORE_REGISTERS = (ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE, ADDR_LANE_STATUS, ADDR_SF_NOW)
-IRQ_MASK = 0x00070F0F
+LANE_BITS = (1 << LANES) - 1
+IRQ_MASK = 0x00070000 | (LANE_BITS << 8) | LANE_BITS
 IRQ_LOST = 1 << 16
 IRQ_DROPPED = 1 << 17
 IRQ_TAKEN = 1 << 18
@@ -779,8 +792,9 @@ class Screener:
                 self.recent.append((time, changed_irq, changed_lane))
         self.recent = [r for r in self.recent if r[0] > until - 2 * TIME_MARGIN]
 
-    def doubtful_bits(self, time):
-        irq = self.irq_uncertain
+    def doubtful_bits(self, time, settled_unknown=True):
+        # settled_unknown adds the interrupt bits that an event long ago may have set
+        irq = self.irq_uncertain if settled_unknown else 0
         lane_bits = 0
         for event_time, changed_irq, changed_lane in self.recent:
             if event_time > time - TIME_MARGIN:
@@ -935,7 +949,7 @@ class Screener:
             if self.core_in_reset:
                 return 1
             if address == ADDR_IRQ_STATUS:
-                doubt, _ = self.doubtful_bits(self.now)
+                doubt, _ = self.doubtful_bits(self.now, settled_unknown=False)
                 self.irq_status &= ~data & IRQ_MASK
                 self.irq_uncertain = (self.irq_uncertain & ~data) | (doubt & data & IRQ_MASK)
             else:

@@ -236,6 +236,12 @@ for trial in range(4):
     check("detector", m.detector_energy(pilots, hyp.port, hyp.distributed, hyp.prb_mask, 17)
           == m.lane_energy(memory, hyp, 17))
 
+section("lane count from the shared package")
+check("lanes", 1 <= m.LANES <= 8, str(m.LANES))
+check("lane registers", m.Screener.block_register(m.ADDR_HYP + 8 * m.LANES - 4)
+      and not m.Screener.block_register(m.ADDR_HYP + 8 * m.LANES))
+check("irq mask", m.IRQ_MASK == 0x70000 | ((1 << m.LANES) - 1) * 0x101, hex(m.IRQ_MASK))
+
 section("register images of a hypothesis")
 hyp = m.Hyp(valid=1, sfn0=1023, sfi0=9, level=8, port=3, distributed=1, nacc4=1, prb_mask=0x2A, n_id=503)
 check("hyp registers", m.Hyp.from_registers(hyp.hyp_a(), hyp.hyp_b()) == hyp)

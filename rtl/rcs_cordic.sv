@@ -33,6 +33,10 @@ module rcs_cordic #(
   };
   localparam logic [15:0] ATAN_LAST = ATAN_TABLE[16*(ITERATIONS-1) +: 16];
 
+  // Each kept copy of a sign bit extends this many bits of a shifted
+  // operand, at most about 12 pins over the two adders of a step.
+  localparam int SIGN_SLICE = 3;
+
   typedef struct packed {
     logic                   valid;
     logic                   rotate;
@@ -45,6 +49,8 @@ module rcs_cordic #(
   pipe_t                      mapped;
   pipe_t [CORDIC_LATENCY-1:0] stage_in;
   pipe_t [CORDIC_LATENCY-1:0] stage_out;
+  logic [XY_W-1:0]            x_sign [CORDIC_LATENCY];
+  logic [XY_W-1:0]            y_sign [CORDIC_LATENCY];
 
   logic [CORDIC_LATENCY:0] busy;
   logic                    gclk;
@@ -111,13 +117,22 @@ module rcs_cordic #(
   end
 
   assign stage_in[0] = mapped;
+  assign x_sign[0] = {XY_W{mapped.x[XY_W-1]}};
+  assign y_sign[0] = {XY_W{mapped.y[XY_W-1]}};
 
   // take the micro-rotations
   // Both directions are computed and then selected, so that the direction
   // bit, the sign of the last sum, is not in front of the next carry chain.
   // The select is written as AND-OR because synthesis folds a plain mux of
   // two adders back into one adder with a muxed operand.
-  function automatic pipe_t iterate(input pipe_t v, input int first, input int last);
+  // The first step of a stage takes the sign extension of its shifted
+  // operands from the sign copies, so that no sign register drives more than
+  // about a dozen pins.
+  function automatic pipe_t iterate(input pipe_t v, input int first, input int last,
+                                    input logic [XY_W-1:0] x_sign_bits,
+                                    input logic [XY_W-1:0] y_sign_bits);
+    logic signed [XY_W-1:0] x_shift;
+    logic signed [XY_W-1:0] y_shift;
     logic signed [XY_W-1:0] x_ccw;
     logic signed [XY_W-1:0] x_cw;
     logic signed [XY_W-1:0] y_ccw;
@@ -126,10 +141,19 @@ module rcs_cordic #(
     logic [15:0]            z_cw;
     logic                   ccw;
     for (int i = first; i <= last; i++) begin
-      x_ccw = v.x - (v.y >>> i);
-      x_cw = v.x + (v.y >>> i);
-      y_ccw = v.y + (v.x >>> i);
-      y_cw = v.y - (v.x >>> i);
+      x_shift = v.x >>> i;
+      y_shift = v.y >>> i;
+      if (i == first) begin
+        for (int j = XY_W - 1 - i; j < XY_W; j++) begin
+          x_shift[j] = x_sign_bits[j];
+          y_shift[j] = y_sign_bits[j];
+        end
+      end
+
+      x_ccw = v.x - y_shift;
+      x_cw = v.x + y_shift;
+      y_ccw = v.y + x_shift;
+      y_cw = v.y - x_shift;
       z_ccw = v.z - ATAN_TABLE[16*i +: 16];
       z_cw = v.z + ATAN_TABLE[16*i +: 16];
       ccw = v.rotate ? !v.z[15] : v.y[XY_W-1];
@@ -149,7 +173,7 @@ module rcs_cordic #(
     localparam int LAST = s == CORDIC_LATENCY - 1 ? ITERATIONS - 2
                                                   : ITERATIONS * (s + 1) / CORDIC_LATENCY - 1;
 
-    assign stage_out[s] = iterate(stage_in[s], FIRST, LAST);
+    assign stage_out[s] = iterate(stage_in[s], FIRST, LAST, x_sign[s], y_sign[s]);
 
     if (s < CORDIC_LATENCY - 1) begin : g_register
       pipe_t q;
@@ -164,6 +188,39 @@ module rcs_cordic #(
 
       assign stage_in[s+1] = q;
       assign busy[s+1] = q.valid;
+
+      // copy the sign bits for the first step of the next stage
+      // Synthesis merges the sign bit of q into copy 0, so that copy extends
+      // only the top bit and the others take SIGN_SLICE bits each.
+      localparam int NEXT_FIRST = ITERATIONS * (s + 1) / CORDIC_LATENCY;
+      localparam int COPIES = (NEXT_FIRST + SIGN_SLICE - 1) / SIGN_SLICE + 1;
+
+      logic x_copy [COPIES];
+      logic y_copy [COPIES];
+
+      (* keep *)
+      always_ff @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
+          for (int c = 0; c < COPIES; c++) begin
+            x_copy[c] <= 1'b0;
+            y_copy[c] <= 1'b0;
+          end
+        end else begin
+          for (int c = 0; c < COPIES; c++) begin
+            x_copy[c] <= stage_out[s].x[XY_W-1];
+            y_copy[c] <= stage_out[s].y[XY_W-1];
+          end
+        end
+      end
+
+      // spread the copies from the top bit down
+      for (genvar j = 0; j < XY_W; j++) begin : g_spread
+        localparam int GROUP = (XY_W - 1 - j + SIGN_SLICE - 1) / SIGN_SLICE;
+        localparam int COPY = GROUP < COPIES ? GROUP : COPIES - 1;
+
+        assign x_sign[s+1][j] = x_copy[COPY];
+        assign y_sign[s+1][j] = y_copy[COPY];
+      end
     end
   end
 

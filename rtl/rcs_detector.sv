@@ -39,6 +39,11 @@ module rcs_detector
   localparam int SQUARE_W = 36;
   localparam int ENERGY_W = 42;
 
+  // Each window cycle squares PAIRS item pairs. The eight cycles of a window
+  // hold four lanes at one pair per cycle, so more lanes take two.
+  localparam int PAIRS = (LANES + 3) / 4;
+  localparam int SQUARERS = 2 * PAIRS;
+
   // delay the broadcast to the lanes' sums
   // A lane's sum register holds an RE five cycles after its broadcast.
   logic       valid_at [5];
@@ -127,8 +132,9 @@ module rcs_detector
 
   // sum the current PRB and slot coherently
   // Items run lane by lane: A in-phase, A quadrature, B, B. In the window
-  // the sums rotate down by two items per cycle, so that each pair reaches
-  // the squarers as items 0 and 1.
+  // the sums rotate down by PAIRS pairs per cycle, so that each reaches the
+  // squarers as the first items of the ring. The ring is not back in order after
+  // the window, which does not matter because the next PRB loads every item.
   logic signed [ACC_W-1:0] acc [LANES][4];
   logic [5:0]              prb_mask [LANES];
   logic [23:0]             det_thr [LANES];
@@ -204,24 +210,37 @@ module rcs_detector
           acc[l][2] <= acc[l][2] + value_i;
           acc[l][3] <= acc[l][3] + value_q;
         end else if (window) begin
-          acc[l][0] <= acc[l][2];
-          acc[l][1] <= acc[l][3];
-          acc[l][2] <= acc[(l + 1) % LANES][0];
-          acc[l][3] <= acc[(l + 1) % LANES][1];
+          for (int k = 0; k < 4; k++) begin
+            acc[l][k] <= acc[((4 * l + k + SQUARERS) / 4) % LANES][(k + SQUARERS) % 4];
+          end
         end
       end
     end
   end
 
   // count only deciding lanes, their CDM groups and their PRBs
-  logic item_counts;
+  // Pair p of window cycle c is pair c*PAIRS + p of the ring, that is group
+  // A or B of lane (c*PAIRS + p)/2. A lane ends with its group B pair, and
+  // cycles past the last lane count nothing.
+  logic [PAIRS-1:0] pair_counts;
+  logic             lane_end_now;
 
   always_comb begin
-    item_counts = 1'b0;
+    for (int p = 0; p < PAIRS; p++) begin
+      pair_counts[p] = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        for (int g = 0; g < 2; g++) begin
+          if (32'(window_step) * PAIRS + p == 2 * l + g) begin
+            pair_counts[p] = lane_run[l] && lane_last[l] && prb_mask[l][prb_at[4]] &&
+                             (g == 1 ? lane_group_b[l] : lane_group_a[l]);
+          end
+        end
+      end
+    end
+    lane_end_now = 1'b0;
     for (int l = 0; l < LANES; l++) begin
-      if (window_step[2:1] == 2'(l)) begin
-        item_counts = lane_run[l] && lane_last[l] && prb_mask[l][prb_at[4]] &&
-                      (window_step[0] ? lane_group_b[l] : lane_group_a[l]);
+      if (32'(window_step) * PAIRS + PAIRS - 1 == 2 * l + 1) begin
+        lane_end_now = 1'b1;
       end
     end
   end
@@ -229,10 +248,10 @@ module rcs_detector
   // register the squarer inputs
   // Each squarer takes its item in two copies, which split the load of the
   // sign, and bit 0 in two more, which select the cross products of bit 0.
-  logic signed [ACC_W-1:0] square_in [2][2];
-  logic                    square_low [2][2];
+  // A pair that does not count enters as zero.
+  logic signed [ACC_W-1:0] square_in [SQUARERS][2];
+  logic                    square_low [SQUARERS][2];
   logic                    in_valid;
-  logic                    in_counts;
   logic                    in_lane_end;
   logic                    in_final;
   logic                    in_clear;
@@ -240,17 +259,17 @@ module rcs_detector
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 0; s < 2; s++) begin
+      for (int s = 0; s < SQUARERS; s++) begin
         for (int c = 0; c < 2; c++) begin
           square_in[s][c] <= '0;
           square_low[s][c] <= 1'b0;
         end
       end
     end else begin
-      for (int s = 0; s < 2; s++) begin
+      for (int s = 0; s < SQUARERS; s++) begin
         for (int c = 0; c < 2; c++) begin
-          square_in[s][c] <= acc[0][s];
-          square_low[s][c] <= acc[0][s][0];
+          square_in[s][c] <= (window_now && pair_counts[s / 2]) ? acc[s / 4][s % 4] : '0;
+          square_low[s][c] <= window_now && pair_counts[s / 2] && acc[s / 4][s % 4][0];
         end
       end
     end
@@ -259,14 +278,12 @@ module rcs_detector
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
-      in_counts <= 1'b0;
       in_lane_end <= 1'b0;
       in_final <= 1'b0;
       in_clear <= 1'b0;
     end else begin
       in_valid <= window_now;
-      in_counts <= window_now && item_counts;
-      in_lane_end <= window_now && window_step[0];
+      in_lane_end <= window_now && lane_end_now;
       in_final <= window_now && symbol_at[4] == 4'd13 && prb_at[4] == 3'd5 && window_step == 3'd7;
       in_clear <= first_now && symbol_at[4] == 4'd5 && prb_at[4] == 3'd0;
     end
@@ -286,10 +303,10 @@ module rcs_detector
   // squarer stage 1: sum the partial products in carry-save form
   // x*x is the diagonal x[i]*4**i plus each cross product x[i]*x[j], i < j,
   // once at twice its weight.
-  logic [SQUARE_W-1:0] tree_sum [2];
-  logic [SQUARE_W-1:0] tree_carry [2];
+  logic [SQUARE_W-1:0] tree_sum [SQUARERS];
+  logic [SQUARE_W-1:0] tree_carry [SQUARERS];
 
-  for (genvar s = 0; s < 2; s++) begin : g_square
+  for (genvar s = 0; s < SQUARERS; s++) begin : g_square
     logic [17:0]         magnitude;
     logic [SQUARE_W-1:0] rows [19];
     logic [SQUARE_W-1:0] level1 [13];
@@ -334,17 +351,16 @@ module rcs_detector
     end
   end
 
-  logic [SQUARE_W-1:0] square_sum [2];
-  logic [SQUARE_W-1:0] square_carry [2];
+  logic [SQUARE_W-1:0] square_sum [SQUARERS];
+  logic [SQUARE_W-1:0] square_carry [SQUARERS];
   logic                tree_valid;
-  logic                tree_counts [3];
   logic                tree_lane_end;
   logic                tree_final;
   logic                tree_clear;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 0; s < 2; s++) begin
+      for (int s = 0; s < SQUARERS; s++) begin
         square_sum[s] <= '0;
         square_carry[s] <= '0;
       end
@@ -353,7 +369,7 @@ module rcs_detector
       tree_final <= 1'b0;
       tree_clear <= 1'b0;
     end else begin
-      for (int s = 0; s < 2; s++) begin
+      for (int s = 0; s < SQUARERS; s++) begin
         square_sum[s] <= tree_sum[s];
         square_carry[s] <= tree_carry[s];
       end
@@ -364,26 +380,18 @@ module rcs_detector
     end
   end
 
-  // Copy the count flag, which clears all 37 bits of the pair's energy.
-  (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int c = 0; c < 3; c++) begin
-        tree_counts[c] <= 1'b0;
-      end
-    end else begin
-      for (int c = 0; c < 3; c++) begin
-        tree_counts[c] <= in_counts;
-      end
+  // squarer stage 2: add the squares of the cycle
+  localparam int PAIR_W = SQUARE_W + SQUARERS / 2;
+
+  logic [PAIR_W-1:0] pair_total;
+  logic [PAIR_W-1:0] pair_energy;
+
+  always_comb begin
+    pair_total = '0;
+    for (int s = 0; s < SQUARERS; s++) begin
+      pair_total = pair_total + PAIR_W'(square_sum[s]) + PAIR_W'(square_carry[s]);
     end
   end
-
-  // squarer stage 2: add both squares of the item pair
-  logic [SQUARE_W:0] pair_total;
-  logic [SQUARE_W:0] pair_energy;
-
-  assign pair_total = (SQUARE_W+1)'(square_sum[0]) + (SQUARE_W+1)'(square_carry[0]) +
-                      (SQUARE_W+1)'(square_sum[1]) + (SQUARE_W+1)'(square_carry[1]);
 
   logic              pair_valid;
   logic              pair_lane_end;
@@ -398,9 +406,7 @@ module rcs_detector
       pair_final <= 1'b0;
       pair_clear <= 1'b0;
     end else begin
-      for (int b = 0; b <= SQUARE_W; b++) begin
-        pair_energy[b] <= tree_counts[b / 13] & pair_total[b];
-      end
+      pair_energy <= pair_total;
       pair_valid <= tree_valid;
       pair_lane_end <= tree_lane_end;
       pair_final <= tree_final;

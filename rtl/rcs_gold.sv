@@ -69,12 +69,40 @@ module rcs_gold (
     return bits1 ^ bits2;
   endfunction
 
-  // sample the narrowband
+  // Each select of a 31-bit register below is kept in several copies, copy c
+  // serving the bits j with j mod copies = c, so that no copy drives more
+  // than about 12 pins.
+  localparam int ALIGN_COPIES = 6;
+  localparam int RUN_X1_COPIES = 3;
+  localparam int RUN_X2_COPIES = 6;
+  localparam int ALIGNING_COPIES = 4;
+
+  // sample while idle and on start
+  // The sample registers also load in every idle cycle, where nothing reads
+  // them. Start then drives one gate and not the enable of every sample
+  // flip-flop.
+  logic sample;
+
+  assign sample = ready || start;
+
+  // split the start offset, 1600 + 6*nb_prb0 = 32*count + 2*align
+  logic [3:0] align_x1;
+  logic [3:0] align_x2 [ALIGN_COPIES];
+
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prb <= '0;
-    end else if (start) begin
+      align_x1 <= '0;
+      for (int c = 0; c < ALIGN_COPIES; c++) begin
+        align_x2[c] <= '0;
+      end
+    end else if (sample) begin
       prb <= nb_prb0;
+      align_x1 <= 4'(nb_prb0[3:0] * 4'd3);
+      for (int c = 0; c < ALIGN_COPIES; c++) begin
+        align_x2[c] <= 4'(nb_prb0[3:0] * 4'd3);
+      end
     end
   end
 
@@ -92,7 +120,7 @@ module rcs_gold (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         key[i] <= '0;
-      end else if (start) begin
+      end else if (sample) begin
         key[i] <= {block, hyp[i].n_id};
       end
     end
@@ -107,82 +135,143 @@ module rcs_gold (
   assign factor = 14'(current.block + 4'd1) * 14'({current.n_id, 1'b1});
   assign c_init = {1'b0, factor, 16'd2};
 
-  // split the start offset, 1600 + 6*nb_prb0 = 32*count + 2*align
+  // align the registers by up to 30 even steps
   logic [8:0]  start_half;
-  logic [3:0]  align;
+  logic [6:0]  count_first;
   logic [30:0] x1_first;
   logic [30:0] x2_aligned;
+  logic [30:0] x2_advanced;
 
   assign start_half = 9'(prb) * 9'd3;
-  assign align = start_half[3:0];
+  assign count_first = 7'd50 + 7'(start_half[8:4]);
 
   always_comb begin
     x1_first = 31'd1;
     x2_aligned = x2;
-    if (align[0]) begin
-      x1_first = advance_x1(x1_first, 2);
-      x2_aligned = advance_x2(x2_aligned, 2);
-    end
-    if (align[1]) begin
-      x1_first = advance_x1(x1_first, 4);
-      x2_aligned = advance_x2(x2_aligned, 4);
-    end
-    if (align[2]) begin
-      x1_first = advance_x1(x1_first, 8);
-      x2_aligned = advance_x2(x2_aligned, 8);
-    end
-    if (align[3]) begin
-      x1_first = advance_x1(x1_first, 16);
-      x2_aligned = advance_x2(x2_aligned, 16);
+    for (int k = 0; k < 4; k++) begin
+      if (align_x1[k]) begin
+        x1_first = advance_x1(x1_first, 2 << k);
+      end
+      x2_advanced = advance_x2(x2_aligned, 2 << k);
+      for (int j = 0; j < 31; j++) begin
+        if (align_x2[j % ALIGN_COPIES][k]) begin
+          x2_aligned[j] = x2_advanced[j];
+        end
+      end
     end
   end
 
-  // step the registers, one lane after another
-  // x1 does not depend on the lane, so it is loaded already aligned.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ready <= 1'b1;
-      phase <= IDLE;
-      lane <= '0;
-      count <= '0;
-      x1 <= '0;
-      x2 <= '0;
-      seq <= '0;
-    end else if (start) begin
-      ready <= 1'b0;
-      phase <= LOAD;
-      lane <= '0;
+  // step the phases, one lane after another
+  phase_t phase_next;
+  logic   finish;
+
+  assign finish = phase == RUN && count == 0;
+
+  always_comb begin
+    phase_next = phase;
+    if (start) begin
+      phase_next = LOAD;
     end else begin
       case (phase)
         LOAD: begin
-          phase <= ALIGN;
-          x1 <= x1_first;
-          x2 <= c_init;
+          phase_next = ALIGN;
         end
         ALIGN: begin
-          phase <= RUN;
-          count <= 7'd50 + 7'(start_half[8:4]);
-          x2 <= x2_aligned;
+          phase_next = RUN;
         end
         RUN: begin
-          if (count != 0) begin
-            count <= count - 7'd1;
-            x1 <= advance_x1(x1, 32);
-            x2 <= advance_x2(x2, 32);
-          end else begin
-            seq[lane] <= output_bits(x1, x2);
-            if (lane == LANE_W'(LANES - 1)) begin
-              phase <= IDLE;
-              ready <= 1'b1;
-            end else begin
-              phase <= LOAD;
-              lane <= lane + 1'b1;
-            end
+          if (count == 0) begin
+            phase_next = lane == LANE_W'(LANES - 1) ? IDLE : LOAD;
           end
         end
         default: begin
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready <= 1'b1;
+      phase <= IDLE;
+      lane <= '0;
+      seq <= '0;
+    end else begin
+      phase <= phase_next;
+      if (start) begin
+        ready <= 1'b0;
+        lane <= '0;
+      end else if (finish) begin
+        seq[lane] <= output_bits(x1, x2);
+        if (lane == LANE_W'(LANES - 1)) begin
+          ready <= 1'b1;
+        end else begin
+          lane <= lane + 1'b1;
+        end
+      end
+    end
+  end
+
+  // copy the phase selects of the stepping registers
+  logic run_x1 [RUN_X1_COPIES];
+  logic run_x2 [RUN_X2_COPIES];
+  logic aligning [ALIGNING_COPIES];
+  logic run_count;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < RUN_X1_COPIES; c++) begin
+        run_x1[c] <= 1'b0;
+      end
+      for (int c = 0; c < RUN_X2_COPIES; c++) begin
+        run_x2[c] <= 1'b0;
+      end
+      for (int c = 0; c < ALIGNING_COPIES; c++) begin
+        aligning[c] <= 1'b0;
+      end
+      run_count <= 1'b0;
+    end else begin
+      for (int c = 0; c < RUN_X1_COPIES; c++) begin
+        run_x1[c] <= phase_next == RUN;
+      end
+      for (int c = 0; c < RUN_X2_COPIES; c++) begin
+        run_x2[c] <= phase_next == RUN;
+      end
+      for (int c = 0; c < ALIGNING_COPIES; c++) begin
+        aligning[c] <= phase_next == ALIGN;
+      end
+      run_count <= phase_next == RUN;
+    end
+  end
+
+  // step the registers
+  // Outside their own phase the registers are loaded regardless, because
+  // every value is loaded again before the next run reads it. x1 does not
+  // depend on the lane, so it is loaded already aligned.
+  logic [30:0] x1_advanced;
+  logic [30:0] x2_stepped;
+
+  assign x1_advanced = advance_x1(x1, 32);
+  assign x2_stepped = advance_x2(x2, 32);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+      x1 <= '0;
+      x2 <= '0;
+    end else begin
+      count <= run_count ? count - 7'd1 : count_first;
+      for (int j = 0; j < 31; j++) begin
+        x1[j] <= run_x1[j % RUN_X1_COPIES] ? x1_advanced[j] : x1_first[j];
+        if (run_x2[j % RUN_X2_COPIES]) begin
+          x2[j] <= x2_stepped[j];
+        end else if (aligning[j % ALIGNING_COPIES]) begin
+          x2[j] <= x2_aligned[j];
+        end else begin
+          x2[j] <= c_init[j];
+        end
+      end
     end
   end
 

@@ -354,8 +354,8 @@ module rcs_lane (
   end
 
   // register the multiplier inputs
-  logic [11:1]        x_i;
-  logic [11:1]        x_q;
+  logic [11:1]        x_i [2];
+  logic [11:1]        x_q [2];
   logic [3:0]         low_digit_i [LOW_COPIES];
   logic [3:0]         low_digit_q [LOW_COPIES];
   logic signed [16:0] operand_cos [OPERAND_COPIES];
@@ -368,21 +368,34 @@ module rcs_lane (
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      x_i <= '0;
-      x_q <= '0;
       valid1 <= 1'b0;
       pilot1 <= 1'b0;
       high1 <= 1'b0;
       addr1 <= '0;
       round_row <= '0;
     end else begin
-      x_i <= strip_i[11:1];
-      x_q <= strip_q[11:1];
       valid1 <= in_valid;
       pilot1 <= in_pilot[0];
       high1 <= in_high[0];
       addr1 <= in_addr;
       round_row <= in_pilot[COPIES-1] ? '0 : round_bit;
+    end
+  end
+
+  // Copy the RE per output, so that each Booth digit select drives the 18
+  // bits of one row and not two rows.
+  (* keep *)
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 2; k++) begin
+        x_i[k] <= '0;
+        x_q[k] <= '0;
+      end
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        x_i[k] <= strip_i[11:1];
+        x_q[k] <= strip_q[11:1];
+      end
     end
   end
 
@@ -423,8 +436,8 @@ module rcs_lane (
   // stage 1: sum the partial products in carry-save form
   // tI = xI*cos - xQ*sin and tQ = xI*sin + xQ*cos. Rows 0 to 5 come from
   // the digits of xI and rows 6 to 11 from those of xQ.
-  logic [3:0]           digit_i [1:DIGITS-1];
-  logic [3:0]           digit_q [1:DIGITS-1];
+  logic [3:0]           digit_i [2][1:DIGITS-1];
+  logic [3:0]           digit_q [2][1:DIGITS-1];
   logic [ROW_W-1:0]     low_row [2][2][2];
   logic [PRODUCT_W-1:0] rows [2][ROWS];
   logic [PRODUCT_W-1:0] level1 [2][10];
@@ -437,9 +450,11 @@ module rcs_lane (
   logic [PRODUCT_W-1:0] constant_row;
 
   always_comb begin
-    for (int j = 1; j < DIGITS; j++) begin
-      digit_i[j] = booth_digit(x_i[2*j-1 +: 3]);
-      digit_q[j] = booth_digit(x_q[2*j-1 +: 3]);
+    for (int k = 0; k < 2; k++) begin
+      for (int j = 1; j < DIGITS; j++) begin
+        digit_i[k][j] = booth_digit(x_i[k][2*j-1 +: 3]);
+        digit_q[k][j] = booth_digit(x_q[k][2*j-1 +: 3]);
+      end
     end
 
     constant_row = SIGN_OFFSET | (PRODUCT_W'(round_row) << 9);
@@ -469,16 +484,16 @@ module rcs_lane (
     // add digits 1 to 5
     for (int j = 1; j < DIGITS; j++) begin
       // in-phase: +xI*cos, -xQ*sin
-      rows[0][j] = PRODUCT_W'(booth_row(digit_i[j][0], digit_i[j][1], digit_i[j][2], operand_cos[j / 4])) << (2 * j);
-      rows[0][6+j] = PRODUCT_W'(booth_row(digit_q[j][0], digit_q[j][1], digit_q[j][3], operand_sin[j / 4])) << (2 * j);
-      rows[0][12][2*j] = digit_i[j][2];
-      rows[0][13][2*j] = digit_q[j][3];
+      rows[0][j] = PRODUCT_W'(booth_row(digit_i[0][j][0], digit_i[0][j][1], digit_i[0][j][2], operand_cos[j / 4])) << (2 * j);
+      rows[0][6+j] = PRODUCT_W'(booth_row(digit_q[0][j][0], digit_q[0][j][1], digit_q[0][j][3], operand_sin[j / 4])) << (2 * j);
+      rows[0][12][2*j] = digit_i[0][j][2];
+      rows[0][13][2*j] = digit_q[0][j][3];
 
       // quadrature: +xI*sin, +xQ*cos
-      rows[1][j] = PRODUCT_W'(booth_row(digit_i[j][0], digit_i[j][1], digit_i[j][2], operand_sin[(6 + j) / 4])) << (2 * j);
-      rows[1][6+j] = PRODUCT_W'(booth_row(digit_q[j][0], digit_q[j][1], digit_q[j][2], operand_cos[(6 + j) / 4])) << (2 * j);
-      rows[1][12][2*j] = digit_i[j][2];
-      rows[1][13][2*j] = digit_q[j][2];
+      rows[1][j] = PRODUCT_W'(booth_row(digit_i[1][j][0], digit_i[1][j][1], digit_i[1][j][2], operand_sin[(6 + j) / 4])) << (2 * j);
+      rows[1][6+j] = PRODUCT_W'(booth_row(digit_q[1][j][0], digit_q[1][j][1], digit_q[1][j][2], operand_cos[(6 + j) / 4])) << (2 * j);
+      rows[1][12][2*j] = digit_i[1][j][2];
+      rows[1][13][2*j] = digit_q[1][j][2];
     end
 
     for (int k = 0; k < 2; k++) begin

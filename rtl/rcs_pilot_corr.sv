@@ -186,11 +186,12 @@ module rcs_pilot_corr
   } phase_t;
 
   (* fsm_encoding = "none" *)
-  phase_t     phase;
-  logic [1:0] lane_index;
-  logic [1:0] lane_index_next;
-  logic [1:0] which;
-  logic [3:0] step;
+  phase_t            phase;
+  logic [LANE_W-1:0] lane_index;
+  logic [LANE_W-1:0] lane_index_next;
+  logic              lane_final;
+  logic [1:0]        which;
+  logic [3:0]        step;
 
   // pick the vectors: slot 0 sum, slot 1 sum, then both
   // The sum of both slots adds the two registered vectors before it, so
@@ -204,8 +205,8 @@ module rcs_pilot_corr
   logic                    pick_enable;
 
   // Copy the lane number, one copy per group of the 200 bits it selects.
-  logic [1:0]       lane_copy [4];
-  logic [LANES-1:0] lane_hot_copy [4];
+  logic [LANE_W-1:0] lane_copy [4];
+  logic [LANES-1:0]  lane_hot_copy [4];
 
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
@@ -229,7 +230,7 @@ module rcs_pilot_corr
     pick_enable = 1'b0;
     for (int l = 0; l < LANES; l++) begin
       for (int c = 0; c < 4; c++) begin
-        lane_hot_copy[c][l] = lane_copy[c] == 2'(l);
+        lane_hot_copy[c][l] = lane_copy[c] == LANE_W'(l);
       end
       lane_hot[l] = lane_hot_copy[3][l];
       pick0_i = pick0_i | (lane_hot_copy[0][l] ? slot0_i[l] : '0);
@@ -246,7 +247,7 @@ module rcs_pilot_corr
 
   logic                    vector_valid;
   logic                    vector_enable;
-  logic [1:0]              vector_lane;
+  logic [LANE_W-1:0]       vector_lane;
   logic [1:0]              vector_which;
   logic signed [SUM_W-1:0] vector_i;
   logic signed [SUM_W-1:0] vector_q;
@@ -336,7 +337,7 @@ module rcs_pilot_corr
 
   logic                    norm_valid;
   logic                    norm_enable;
-  logic [1:0]              norm_lane;
+  logic [LANE_W-1:0]       norm_lane;
   logic [1:0]              norm_which;
   logic                    norm_low;
   logic signed [SUM_W-1:0] norm_i;
@@ -397,6 +398,8 @@ module rcs_pilot_corr
   end
 
   // store the gate flags and CORDIC results per lane
+  // The tag carries the lane in bits 6:4, a vector's index in bits 1:0 and
+  // a rotation's step in bits 3:0.
   logic [2:0]  low [LANES];
   logic [15:0] angle [LANES][3];
 
@@ -411,10 +414,10 @@ module rcs_pilot_corr
     end else begin
       for (int l = 0; l < LANES; l++) begin
         for (int w = 0; w < 3; w++) begin
-          if (norm_valid && norm_lane == 2'(l) && norm_which == 2'(w)) begin
+          if (norm_valid && norm_lane == LANE_W'(l) && norm_which == 2'(w)) begin
             low[l][w] <= norm_low;
           end
-          if (cordic_out_valid && !cordic_out_tag[7] && cordic_out_tag[6:5] == 2'(l) && cordic_out_tag[1:0] == 2'(w)) begin
+          if (cordic_out_valid && !cordic_out_tag[7] && cordic_out_tag[6:4] == 3'(l) && cordic_out_tag[1:0] == 2'(w)) begin
             angle[l][w] <= cordic_out_angle;
           end
         end
@@ -554,7 +557,10 @@ module rcs_pilot_corr
 
   // advance the lane
   // A lane ends after its third vector, after a setup that finds no
-  // correction, and after its fourteenth rotation.
+  // correction, and after its fourteenth rotation. The count wraps after
+  // the last lane, so that the setups start again at lane 0.
+  assign lane_final = lane_index == LANE_W'(LANES - 1);
+
   always_comb begin
     lane_index_next = lane_index;
     if (phase == WAIT) begin
@@ -562,7 +568,7 @@ module rcs_pilot_corr
     end else if ((phase == SWEEP && which == 2'd2) ||
                  (phase == SETUP && step == 4'd0 && rotation_one[lane_index]) ||
                  (phase == ROTATE && step == 4'd13)) begin
-      lane_index_next = lane_index + 2'd1;
+      lane_index_next = lane_final ? '0 : lane_index + 1'b1;
     end
   end
 
@@ -596,7 +602,7 @@ module rcs_pilot_corr
         SWEEP: begin
           if (which == 2'd2) begin
             which <= '0;
-            if (lane_index == 2'(LANES - 1)) begin
+            if (lane_final) begin
               phase <= GATHER;
             end
           end else begin
@@ -618,7 +624,7 @@ module rcs_pilot_corr
           step <= step + 4'd1;
           if (step == 4'd0 && rotation_one[lane_index]) begin
             step <= '0;
-            if (lane_index == 2'(LANES - 1)) begin
+            if (lane_final) begin
               phase <= DRAIN;
             end
           end else if (step == 4'd3) begin
@@ -632,7 +638,7 @@ module rcs_pilot_corr
           step <= step + 4'd1;
           if (step == 4'd13) begin
             step <= '0;
-            if (lane_index == 2'(LANES - 1)) begin
+            if (lane_final) begin
               phase <= DRAIN;
             end else begin
               phase <= SETUP;
@@ -684,9 +690,9 @@ module rcs_pilot_corr
       cordic_y <= shifted[1][15:0];
       cordic_angle <= -phi;
       if (rotating) begin
-        cordic_tag <= {1'b1, lane_index, 1'b0, step};
+        cordic_tag <= {1'b1, 3'(lane_index), step};
       end else begin
-        cordic_tag <= {1'b0, norm_lane, 3'b000, norm_which};
+        cordic_tag <= {1'b0, 3'(norm_lane), 2'b00, norm_which};
       end
     end
   end
@@ -694,7 +700,7 @@ module rcs_pilot_corr
   // write the factors into the lanes
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      rot_write[l] = cordic_out_valid && cordic_out_tag[7] && cordic_out_tag[6:5] == 2'(l);
+      rot_write[l] = cordic_out_valid && cordic_out_tag[7] && cordic_out_tag[6:4] == 3'(l);
     end
   end
 

@@ -46,15 +46,15 @@ module rcs_sequencer
 
   // RE broadcast
   output logic                      bc_valid,
-  output logic [1:0]                bc_pilot,
-  output logic [1:0]                bc_high,
+  output logic [(LANES+1)/2-1:0]    bc_pilot,
+  output logic [(LANES+1)/2-1:0]    bc_high,
   output logic                      bc_dmrs,
   output logic [17:0]               bc_pair,
   output logic [11:0]               bc_re_i,
   output logic [11:0]               bc_re_q,
   output logic [8:0]                bc_addr,
   output logic                      bc_read,
-  output logic [1:0]                bc_rot_select,
+  output logic [(LANES+1)/2-1:0]    bc_rot_select,
   output logic                      bc_rot_shift,
   output logic [3:0]                bc_symbol,
   output logic [2:0]                bc_prb,
@@ -92,8 +92,8 @@ module rcs_sequencer
   } mode_t;
 
   state_t state;
-  logic [1:0] lane_index;
-  logic [1:0] lane_index_next;
+  logic [LANE_W-1:0] lane_index;
+  logic [LANE_W-1:0] lane_index_next;
   logic [LANES-1:0] entering_prepare;
 
   // number the engine's subframe
@@ -243,7 +243,7 @@ module rcs_sequencer
 
       // select thresholds and test starts, one lane per cycle
       PREPARE: begin
-        if (lane_index == 2'(LANES - 1)) begin
+        if (lane_index == LANE_W'(LANES - 1)) begin
           state_next = START;
         end
       end
@@ -288,7 +288,7 @@ module rcs_sequencer
 
   logic       run_load;
 
-  assign lane_index_next = (state == PREPARE) ? lane_index + 2'd1 : 2'd0;
+  assign lane_index_next = (state == PREPARE) ? lane_index + 1'b1 : '0;
 
   // Keep the pilot flag twice, once for the read issue and once for the
   // chunk counters.
@@ -332,10 +332,10 @@ module rcs_sequencer
   logic             entering_start;
 
   always_comb begin
-    entering_start = state == PREPARE && lane_index == 2'(LANES - 1);
+    entering_start = state == PREPARE && lane_index == LANE_W'(LANES - 1);
     for (int l = 0; l < LANES; l++) begin
       entering_prepare[l] = (state == IDLE && state_next == PREPARE && l == 0) ||
-                            (state == PREPARE && lane_index == 2'(l - 1) && l != 0);
+                            (state == PREPARE && lane_index == LANE_W'(l - 1) && l != 0);
     end
   end
 
@@ -805,8 +805,8 @@ module rcs_sequencer
   end
 
   // broadcast the RE
-  // Fields that each lane keeps in several copies go out twice, two lanes
-  // to a copy. The pilot pass sends the lanes' read address ahead of its
+  // Fields that each lane keeps in several copies go out in one copy per
+  // two lanes. The pilot pass sends the lanes' read address ahead of its
   // REs, the data pass the address of each RE.
   logic command_select [2];
 
@@ -853,20 +853,22 @@ module rcs_sequencer
     end
   end
 
-  logic pilot_copy [2];
-  logic high_copy [2];
-  logic select_copy [2];
+  localparam int BROADCAST_COPIES = (LANES + 1) / 2;
+
+  logic pilot_copy [BROADCAST_COPIES];
+  logic high_copy [BROADCAST_COPIES];
+  logic select_copy [BROADCAST_COPIES];
 
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int c = 0; c < 2; c++) begin
+      for (int c = 0; c < BROADCAST_COPIES; c++) begin
         pilot_copy[c] <= 1'b0;
         high_copy[c] <= 1'b0;
         select_copy[c] <= 1'b0;
       end
     end else begin
-      for (int c = 0; c < 2; c++) begin
+      for (int c = 0; c < BROADCAST_COPIES; c++) begin
         pilot_copy[c] <= out_read.pilot;
         high_copy[c] <= out_high;
         select_copy[c] <= out_select;
@@ -874,8 +876,10 @@ module rcs_sequencer
     end
   end
 
-  assign bc_pilot = {pilot_copy[1], pilot_copy[0]};
-  assign bc_high = {high_copy[1], high_copy[0]};
-  assign bc_rot_select = {select_copy[1], select_copy[0]};
+  for (genvar c = 0; c < BROADCAST_COPIES; c++) begin : g_broadcast_copy
+    assign bc_pilot[c] = pilot_copy[c];
+    assign bc_high[c] = high_copy[c];
+    assign bc_rot_select[c] = select_copy[c];
+  end
 
 endmodule

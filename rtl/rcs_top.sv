@@ -199,15 +199,15 @@ module rcs_top
   logic [6:0]              run_nb_prb0;
   logic [2:0]              run_first_sym;
   logic                    bc_valid;
-  logic [1:0]              bc_pilot;
-  logic [1:0]              bc_high;
+  logic [(LANES+1)/2-1:0]  bc_pilot;
+  logic [(LANES+1)/2-1:0]  bc_high;
   logic                    bc_dmrs;
   logic [17:0]             bc_pair;
   logic [11:0]             bc_re_i;
   logic [11:0]             bc_re_q;
   logic [8:0]              bc_addr;
   logic                    bc_read;
-  logic [1:0]              bc_rot_select;
+  logic [(LANES+1)/2-1:0]  bc_rot_select;
   logic                    bc_rot_shift;
   logic [3:0]              bc_symbol;
   logic [2:0]              bc_prb;
@@ -347,8 +347,9 @@ module rcs_top
   logic [8:0]             drain_rd_addr;
   logic [LANES-1:0][63:0] drain_rd_data;
 
-  // Lanes 0 and 1 take the first copy of the fields that each lane keeps
-  // in several copies, lanes 2 and 3 the second.
+  // Lane i takes copy i/2 of the fields that each lane keeps in several
+  // copies. The pilot correlator shares the first copy and the detector
+  // the last.
   rcs_lane u_lane0 (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
@@ -459,7 +460,7 @@ module rcs_top
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
     .bc_valid        (bc_valid),
-    .bc_pilot        (bc_pilot[1]),
+    .bc_pilot        (bc_pilot[(LANES-1)/2]),
     .bc_symbol       (bc_symbol),
     .bc_prb          (bc_prb),
     .bc_carrier      (bc_carrier),
