@@ -4,7 +4,7 @@ rcs_top interface
 This page gives what you see at the ports and registers of ``rcs_top``,
 fully enough to verify the block from. The arithmetic behind the combined
 REs and decisions is in the specification (``doc/specification.rst``).
-``LANES`` is 4.
+``LANES`` is 3.
 
 Ports
 -----

@@ -114,7 +114,8 @@ The reset windows of the interface are checked to the edge. After
 ``decision_valid`` and ``irq`` must be low at the first three ``core_clk``
 edges, and ``s_axis_tready`` must be high at the fourth, because nothing else
 holds it low after a core reset. After ``fab_rst_n`` rises, ``ahb_hreadyout``
-must be low at the first four ``fab_clk`` edges and high at the fifth.
+must be low at the first four ``fab_clk`` edges and high at the fifth, unless
+a transfer is then in its data phase.
 
 The bench also takes ``ahb_hrdata`` to hold its value except in the
 completion cycle of a read (and at a fab reset, which clears it). The

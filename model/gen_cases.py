@@ -1097,8 +1097,9 @@ def exact_decisions(case, plan, threshold):
 
 def case_saturation():
     """Full-scale input with -2048 at the first repetition, pilots turning 45 degrees so that the
-    stored sums saturate, thresholds 0 and 0xFFFFFF, a slot correlation above 2**33, and energies
-    exactly at the threshold and one step of 64 below it."""
+    stored sums saturate, thresholds 0 and 0xFFFFFF, a slot correlation above 2**33, gates that
+    never open against full-scale sums on every lane, and energies exactly at the threshold and
+    one step of 64 below it."""
     case = Case("saturation", seed=11, noise=30.0)
     start = 9000
     case.power_on()
@@ -1134,6 +1135,21 @@ def case_saturation():
                                (2, 2, "R=4 at full scale, gate never opens")):
         case.hypothesis(lane, replace(turning, level=level))
         case.expect(lane, label, 1)
+    case.commit()
+    case.stream(1)
+    for repetition in range(16):
+        case.stream(1, overwrite=turning_subframe(repetition, 15, turning))
+    case.settle()
+
+    # The same candidate again at level 4 on every lane with a gate that never
+    # opens. Without correction the stored pilots reach 30,705, and the sum of
+    # both slots at repetition 16 reaches about 1.81e10, above the top 22 bits
+    # of the gate.
+    case.thresholds(gate={4: 0xFFFFFF})
+    turning = hyp_at(case.number + 2, level=4, distributed=1, prb_mask=0x3F, n_id=499)
+    for lane in range(m.LANES):
+        case.hypothesis(lane, turning)
+        case.expect(lane, "R=16 at full scale, gate never opens", 1)
     case.commit()
     case.stream(1)
     for repetition in range(16):
