@@ -253,13 +253,13 @@ runs the phases below. The buffer is released when the engine is done.
    :header-rows: 1
 
    * - Phase
-     - Cycles (four lanes)
+     - Cycles (three lanes)
      - Work
    * - Pilot pass
      - 144 and pipeline
      - one DMRS RE per cycle to all lanes, correlation sums
    * - Correction
-     - up to about 70
+     - about 80 with every lane correcting
      - 3 vectorings per lane at repetition 2 or later, 14 rotations per
        lane whose rotation is not one, and the phase arithmetic
    * - Data pass
@@ -276,7 +276,7 @@ finished PRB sum while the rest of the chunk passes. Other symbols go in
 plain order. The order changes nothing in the combined values.
 
 The decision therefore comes about 1,150 to 1,300 cycles after a
-subframe's last RE (1,142 in the testbench's workload run), inside the
+subframe's last RE (1,120 in the testbench's workload run), inside the
 1,475-cycle bound, when the last REs of successive
 subframes are at least 1,330 cycles apart. The modem's 1 ms subframes are
 122,880 cycles apart. A stream sent back to back at one RE per cycle is
