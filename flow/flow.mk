@@ -118,3 +118,62 @@ flow-check-floorplan-fault: $(FLOW_BUILD)/3_place.odb
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/keys $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/1_synth.v
+
+# Clock trees, routing and final views
+FLOW_CTS_CLUSTER_SIZE ?= 8
+FLOW_CTS_CLUSTER_DIAMETER ?= 60
+FLOW_CTS_BUF_DISTANCE ?= 100
+FLOW_HOLD_MARGIN ?= 0.04
+FLOW_ROUTE_THREADS ?= 8
+FLOW_ROUTE_ITERATIONS ?= 64
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+FLOW_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+FLOW_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+
+FLOW_STAGE_VARS += FLOW_CTS_CLUSTER_SIZE FLOW_CTS_CLUSTER_DIAMETER FLOW_CTS_BUF_DISTANCE FLOW_HOLD_MARGIN \
+  FLOW_ROUTE_THREADS FLOW_ROUTE_ITERATIONS
+
+FLOW_KEY_3_2_scan_stitch := $(call flow_key,flow/scripts/load.tcl flow/scripts/scan_stitch.tcl,$(FLOW_KEY_3_place))
+FLOW_KEY_4_cts := $(call flow_key,flow/scripts/load.tcl flow/scripts/cts.tcl constraints/rcs_top.sdc,$(FLOW_KEY_3_2_scan_stitch) \
+  $(FLOW_CTS_CLUSTER_SIZE) $(FLOW_CTS_CLUSTER_DIAMETER) $(FLOW_CTS_BUF_DISTANCE) $(FLOW_SETUP_MARGIN) $(FLOW_HOLD_MARGIN))
+FLOW_KEY_5_1_global_route := $(call flow_key,flow/scripts/load.tcl flow/scripts/global_route.tcl,$(FLOW_KEY_4_cts) \
+  $(FLOW_MAX_ROUTING_LAYER))
+FLOW_KEY_5_route := $(call flow_key,flow/scripts/load.tcl flow/scripts/detail_route.tcl,$(FLOW_KEY_5_1_global_route) \
+  $(FLOW_ROUTE_THREADS) $(FLOW_ROUTE_ITERATIONS))
+FLOW_KEY_final := $(call flow_key,flow/scripts/load.tcl flow/scripts/final.tcl,$(FLOW_KEY_5_route))
+FLOW_KEY_eco := $(call flow_key,flow/scripts/load.tcl flow/scripts/eco.tcl,$(FLOW_KEY_final))
+
+.PHONY: flow-scan-stitch flow-cts flow-global-route flow-route flow-final flow-gds flow-eco flow-signoff
+flow-scan-stitch: $(FLOW_BUILD)/3_2_scan_stitch.odb
+flow-cts: $(FLOW_BUILD)/4_cts.odb
+flow-global-route: $(FLOW_BUILD)/5_1_global_route.odb
+flow-route: $(FLOW_BUILD)/5_route.odb
+flow-final: $(FLOW_BUILD)/final.odb
+flow-gds: $(FLOW_BUILD)/final.gds
+flow-eco: $(FLOW_BUILD)/eco.odb
+
+$(eval $(call flow_stage,3_2_scan_stitch,$(FLOW_BUILD)/3_place.odb,scan_stitch))
+$(eval $(call flow_stage,4_cts,$(FLOW_BUILD)/3_2_scan_stitch.odb,cts))
+$(eval $(call flow_stage,5_1_global_route,$(FLOW_BUILD)/4_cts.odb,global_route))
+$(eval $(call flow_stage,5_route,$(FLOW_BUILD)/5_1_global_route.odb,detail_route))
+$(eval $(call flow_stage,final,$(FLOW_BUILD)/5_route.odb,final))
+$(eval $(call flow_stage,eco,$(FLOW_BUILD)/final.odb,eco))
+
+# Stream the layout with the kit's cell and memory GDS
+# KLayout finds the LEFs named in its technology file relative to the DEF's folder, so the file is
+# written beside the DEF. FLOW_FINAL=eco streams the database of the ECO stage instead.
+FLOW_FINAL ?= final
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/$(FLOW_FINAL).odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/sg13g2.lyt \
+	  --output $(FLOW_BUILD)/klayout.lyt --reference-dir $(abspath $(FLOW_BUILD)) \
+	  --lef-files $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
+	  $(FLOW_SRAM_DIR)/lef/$(FLOW_SRAM).lef --map-files $(FLOW_PLATFORM)/sg13g2.map
+	klayout -zz -rd design_name=rcs_top -rd in_def=$(FLOW_BUILD)/$(FLOW_FINAL).def \
+	  -rd in_files="$(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds $(FLOW_SRAM_DIR)/gds/$(FLOW_SRAM).gds" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_BUILD)/logs/final_gds.log
+
+# Everything from the netlist to the GDS, then the sign-off run and the own checks on the routed design
+flow-signoff: $(FLOW_BUILD)/final.gds
+	signoff run signoff/rcs_top.toml -j $(FLOW_THREADS) 2>&1 | tee $(FLOW_BUILD)/logs/signoff.log
+	$(MAKE) checks DB=$(FLOW_BUILD)/final.odb

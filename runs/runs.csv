@@ -4,3 +4,8 @@ run,date,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells,note
 004,2026-12-20,ff8978e,3_place,-0.528,-21.833,,,,1214469,75965,second four-lane placement; supply pins connected; registers pinned at the memories; reset recovery after legalization led to a second repair round
 005,2026-12-20,c4c8fd9 with uncommitted RTL,3_place,0.004,0.000,-0.245,,,999088,61478,three lanes; flow check and floorplan check pass; early sign-off PARTIAL with no miss; hold not repaired (ideal clocks)
 006,2026-12-20,c4c8fd9 with uncommitted RTL,3_place,,,,,,,,floorplan check fails on a copy with u_lane0 flipped to MX (3 items)
+007,2026-12-20,796ae69 with working-tree rcs_cordic.sv and rcs_gold.sv,3_2_scan_stitch,-0.102,-0.161,,,,1015050,63489,eight chains stitched (7 x 1068 to 1069 on core_clk and 677 on fab_clk); port buffers; lane regions released after legalization moved buffers 290 um
+008,2026-12-20,796ae69 with working-tree rcs_cordic.sv and rcs_gold.sv,4_cts,-0.011,-0.011,0.029,,,1068785,65955,clock trees; memories stay on the balanced tree with delay cells at their inputs; 341 hold buffers; core_clk flop latency 1.09 to 2.93 ns at slow
+009,2026-12-20,796ae69 with working-tree rcs_cordic.sv and rcs_gold.sv,5_1_global_route,-0.167,-3.162,0.041,0,,1077108,67166,no overflow with Metal2 0.65 Metal3 0.5 above 0.15; 700 memory diodes and 209 repair diodes; misses only in the CORDIC output stage
+010,2026-12-20,796ae69 with working-tree rcs_cordic.sv and rcs_gold.sv,final,0.046,0.000,-0.013,0,0,1077374,67215,routed in 23 min to 0 violations; two antenna rounds (23 then 2 nets); fill without decap; GDS streamed; OpenRCX parasitics
+011,2026-12-20,5ef89e9 (RTL of 37aedcf),3_place,-0.048,-0.383,,,,1021206,63022,CI flow of the current RTL; second repair round without buffering after repair_timing strung 45 buffers on a CORDIC path (-0.901 before)

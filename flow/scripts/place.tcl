@@ -96,7 +96,8 @@ detailed_placement
 estimate_parasitics -placement
 report_stage 3_place_legal
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+# Size and swap only: rebuffering here strung chains of 45 buffers on CORDIC paths.
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffering
 detailed_placement
 optimize_mirroring
 check_placement -verbose

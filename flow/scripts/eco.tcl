@@ -1,0 +1,149 @@
+# Timing repair on the routed design
+
+source flow/scripts/load.tcl
+read_libraries
+read_db $build/final.odb
+set ::clock_tree_built 1
+set eco_sdc $sdc_file
+source $eco_sdc
+unset_case_analysis [get_ports scan_en]
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+set top_layer [flow_setting FLOW_MAX_ROUTING_LAYER Metal5]
+set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Read the sign-off parasitics, or extract
+# Each corner takes its own SPEF where sign-off left one.
+set spef_dir [flow_setting FLOW_ECO_SPEF_DIR build/signoff/rcs_top/parasitics]
+set slow_spef [lindex [glob -nocomplain $spef_dir/slow*.spef] 0]
+set fast_spef [lindex [glob -nocomplain $spef_dir/fast*.spef] 0]
+if {$slow_spef ne "" && $fast_spef ne ""} {
+  puts "flow: parasitics $slow_spef and $fast_spef"
+  read_spef -corner slow $slow_spef
+  read_spef -corner fast $fast_spef
+} else {
+  puts "flow: no sign-off parasitics, extracting"
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+}
+foreach corner {slow fast} {
+  puts [format "flow: eco start, %s corner: setup %.3f ns, hold %.3f ns" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+}
+
+# Note where every cell stands
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair on the routed design
+remove_fillers
+global_route -start_incremental
+set setup_margin [flow_setting FLOW_SETUP_MARGIN 0.05]
+set hold_margin [flow_setting FLOW_HOLD_MARGIN 0.04]
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+# Legalize with only new and resized cells free to move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Destroy the wires of every net whose pins changed or moved, and of their neighbours
+# The router cannot reach some pins beside a new cell through the old wires (DRT-1231, no access
+# point), even on nets that were not touched, so every net of a cell within 5 um of a changed
+# cell is routed again too.
+set changed_boxes {}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set reach [ord::microns_to_dbu 5]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  dict lappend changed_boxes $row [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+set changed_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  set near 0
+  foreach other_row [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+    if {![dict exists $changed_boxes $other_row]} {
+      continue
+    }
+    foreach area [dict get $changed_boxes $other_row] {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        set near 1
+        break
+      }
+    }
+    if {$near} {
+      break
+    }
+  }
+  if {!$near} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "flow: [dict size $changed_nets] nets to route again"
+global_route -end_incremental
+
+# Route the changed nets, repair antennas and fill
+repair_antennas -iterations 3 -ratio_margin 20
+set_thread_count [flow_setting FLOW_ROUTE_THREADS 8]
+if {[catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1} message]} {
+  puts "flow: detailed routing stopped ($message), routing every signal net again on its guides"
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_antennas -report_file $build/reports/eco_antenna.rpt
+
+write_db $build/eco.odb
+write_def $build/eco.def
+write_verilog $build/eco.v -remove_cells [list sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach corner {slow fast} {
+  puts [format "flow: eco end, %s corner: setup %.3f ns, hold %.3f ns" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+}
+report_stage eco

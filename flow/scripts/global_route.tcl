@@ -1,0 +1,92 @@
+# Global routing, antennas and repair
+
+source flow/scripts/load.tcl
+load_stage 4_cts
+set ::clock_tree_built 1
+set route_sdc $sdc_file
+source $route_sdc
+unset_case_analysis [get_ports scan_en]
+set block [ord::get_db_block]
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Protect the memory pins
+# The memory's LEF has no antenna values, so check_antennas cannot see the nets across its edge.
+# A diode goes beside each memory input and beside each gate that a memory output drives.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {iterm x y} {
+  set name "memory_diode_$::diodes"
+  set diode [odb::dbInst_create [ord::get_db_block] $::diode_master $name]
+  [$diode findITerm A] connect [$iterm getNet]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  incr ::diodes
+}
+foreach macro [macro_insts] {
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+        continue
+      }
+      set box [$iterm getBBox]
+      add_diode $iterm [$box xMin] [$box yMin]
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [$load getInst] ne $macro} {
+          lassign [[$load getInst] getLocation] x y
+          add_diode $load $x $y
+        }
+      }
+    }
+  }
+}
+puts "flow: $diodes diodes at the memory pins"
+detailed_placement
+global_connect
+
+# Set routing layers and capacity
+# Signals and clocks use Metal2 to Metal5. Holding back most of Metal2 and half of Metal3 keeps
+# detailed routing from crowding the pin layer.
+set top_layer [flow_setting FLOW_MAX_ROUTING_LAYER Metal5]
+set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$top_layer 0.15
+
+# Route globally
+global_route -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file $build/reports/5_1_congestion.rpt
+estimate_parasitics -global_routing
+report_stage 5_1_global_route_first
+
+# Repair timing on the global routes
+global_route -start_incremental
+set setup_margin [flow_setting FLOW_SETUP_MARGIN 0.05]
+set hold_margin [flow_setting FLOW_HOLD_MARGIN 0.04]
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_incremental.rpt
+
+# Repair antennas
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+
+write_db $build/5_1_global_route.odb
+report_stage 5_1_global_route
+foreach corner {slow fast} {
+  puts [format "flow: 5_1_global_route, %s corner: setup %.3f ns, hold %.3f ns" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+}
+report_checks -path_delay max -corner slow -group_path_count 10 -format summary > $build/reports/5_1_global_route_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -format summary >> $build/reports/5_1_global_route_paths.rpt
+report_checks -path_delay min -corner slow -group_path_count 10 -format summary >> $build/reports/5_1_global_route_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/5_1_global_route_electrical.rpt

@@ -2,27 +2,69 @@
 
 `rcs_top` is the screener of an NB-IoT/LTE-M modem's receiver. It takes the
 FFT's resource elements of a six-PRB narrowband, combines the repetitions of
-four MPDCCH candidates (one per lane) coherently, judges each candidate on
-its combined DMRS energy and streams the combined REs of the candidates
-that pass to the decoder. It is a hard macro on IHP SG13G2, clocked at
-122.88 MHz with a 48 MHz AHB-Lite register clock, with six 512x64 SRAM
-macros (two input buffers and one combining memory per lane).
+MPDCCH candidates coherently (one candidate per lane, three lanes), judges
+each candidate on its combined DMRS energy and streams the combined REs of
+the candidates that pass to the decoder. It is a hard macro on IHP SG13G2,
+clocked at 122.88 MHz, with a 48 MHz AHB-Lite register clock and five
+512x64 SRAM macros (two input buffers and one combining memory per lane).
+The lane count was set to three by the size rule of the plan (run 001).
 
 ![placed rcs_top](runs/img/place.png)
 
-The design is **not signed off**. The figures below come from commit
-`COMMIT` (RTL) and the runs named in the table.
+The design is **not signed off**: the full `signoff run` has not passed
+yet, and the open items below stand. RTL, testbench and checks are those of
+commit `5ef89e9` (its RTL equals that of `37aedcf`); the placement figures
+come from the CI flow run of that RTL (run 011), and the routed figures
+from run 010, whose RTL is older (commit `796ae69` with the CORDIC and Gold
+generator of a later working tree).
 
-| Item | Target | Measured | Run |
+| Item | Target | Measured | Source |
 |---|---|---|---|
-| core_clk | 8.138 ns at slow, 5% OCV | | |
-| fab_clk | 20.833 ns | | |
-| Decision latency | at most 1,475 cycles | | bench `workload` |
-| Throughput | 1 RE per cycle in the data pass | | bench `workload` |
-| Size | about 32,000 cells and six macros | | |
-| Outline | about 2:1, 53% utilization | | |
+| core_clk, placed | WNS no worse than -0.41 ns at slow, 5% OCV, 0.25 ns uncertainty | -0.048 ns WNS, -0.383 ns TNS (estimate, placement parasitics) | run 011 |
+| core_clk, routed | 8.138 ns at slow | +0.046 ns WNS, hold -0.013 ns at fast (flow's OpenRCX, older RTL) | run 010 |
+| fab_clk | 20.833 ns | +6.2 ns slack at placement | run 005 |
+| Decision latency | at most 1,475 cycles | 1,120 cycles | bench `workload` |
+| Throughput | 1 RE per cycle in the data pass | 1.000 | bench `workload` |
+| Bench | twelve runs pass | 12 of 12, 16 of 16 items | `make bench` |
+| Mutants | 26 of 30, 14 of 20 (control) | 29 of 30, 20 of 20 | `make mutants` |
+| Coverage | 90% lines and branches | 99.4% lines, 98.7% branches | `make mutants` |
+| Size | about 32,000 cells and six macros | 63,022 cells and five macros placed | runs 001, 011 |
+| Utilization | 53% of the core | 54.3% placed | run 011 |
+| Outline | about 2:1 | die 2,564.16 x 1,304.10 um (1.97:1) | run 011 |
+| Fanout | no core_clk register above 16 pins | 2 registers above (56 and 17 pins) | synthesis netlist |
+| Stage balance | 60 to 95% of the period | lanes 76 to 86% at placement, CORDIC 81 to 90% routed alone | `scripts/stage_balance.tcl` |
 
 ## What is closed and what is open
+
+Closed:
+
+- Specification, interface description, review table, integration notes
+  and verification plan in `doc/`.
+- The bit-exact reference model and the twelve generated test cases.
+- The RTL of every unit, at three lanes, with the bench passing all twelve
+  runs and the mutation and coverage bars met.
+- Constraints for the `func`, `shift` and `capture` modes, and the flow
+  through placement with its flow check, floorplan check and early sign-off
+  in CI.
+
+Open:
+
+- Sign-off. The full `signoff run signoff/rcs_top.toml` has not been run on
+  a routed database of the current RTL, so no check beyond the early ones
+  is claimed.
+- Size. At three lanes the block places at 63,022 cells, about twice the
+  required 32,000 cells, with five memories instead of six. Every unit is
+  larger than the plan's budget (run 001).
+- Fanout. `u_pilot_corr.cordic_rotate` reaches 56 pins inside the CORDIC
+  through its one-bit `in_rotate` port, and `u_sequencer.pilot_active` 17.
+- Data scrambling (review item R1). Data REs are combined as received, so
+  the combined data are valid only within one scrambling block.
+- Resets near a clock edge. A fabric reset that asserts at a `core_clk` edge
+  can load part of the configuration copy, because the crossing flops are
+  cleared asynchronously by the other domain's reset.
+- The RTL is not ready to freeze, because of the fanout items above and
+  because the routed timing, stage balance and fanout have not been
+  measured on the current RTL.
 
 ## Using the repository
 
@@ -36,23 +78,28 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs `signoff run signoff/rcs_top.toml --only lock,design,bench`, the
-mutation analysis and coverage, the flow through global placement with its
-checks, `signoff run --early` on the placed database and the floorplan
-check.
+mutation analysis and coverage, synthesis and the flow stages through
+global placement with the flow check and the floorplan check (including
+its fault case), and `signoff run --early` on the placed database. It
+takes about 30 minutes with 8 threads.
 
 | Target | What it does |
 |---|---|
 | `make bench` | lock, design description and the twelve testbench runs |
 | `make mutants` | mutation analysis and coverage of the testbench |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make place` | synthesis and the flow's stages through global placement |
+| `make place` | synthesis, floorplan, scan replacement, power grid and placement, with their checks |
+| `make early` | `signoff run --early` on the placed database |
 | `make ci` | all of the above that CI runs |
+| `make signoff` | every stage to GDS, the full sign-off run and the own checks |
+| `make checks DB=...` | the own checks on a database |
 
 ## Documents
 
-- `doc/specification.rst`: the design, its arithmetic and schedule
+- `doc/specification.rst`: the design, its arithmetic, schedule and floorplan
 - `doc/interface.rst`: ports, registers and the outcome where requests meet
 - `doc/design_review.rst`: review findings and what covers them
 - `doc/verification.rst`: the reference model, test cases and testbench runs
 - `doc/integration.rst`: integration notes
-- `runs/`: a table of the runs and a record of each run that decided something
+- `runs/`: a table of the runs (`runs.csv`) and a record of each run that
+  decided something
