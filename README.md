@@ -9,7 +9,7 @@ clocked at 122.88 MHz, with a 48 MHz AHB-Lite register clock and five
 512x64 SRAM macros (two input buffers and one combining memory per lane).
 The lane count was set to three by the size rule of the plan (run 001).
 
-![placed rcs_top](runs/img/place.png)
+![routed rcs_top, run 010](runs/img/route_small.png)
 
 The design is **not signed off**: the full `signoff run` has not passed
 yet, and the open items below stand. RTL, testbench and checks are those of
