@@ -168,4 +168,5 @@ or run that covers it. Bench runs are those of ``tb/rcs_tb.sv``
      - serious
      - A lost subframe is processed with all REs zero, so counts, scaling
        and the decision proceed.
-     - bench ``framing``
+     - bench ``framing`` (a four-repetition hypothesis whose last repetition
+       is cut by an early start)

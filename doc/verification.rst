@@ -182,8 +182,9 @@ so that a small error in the energy or the compare changes the decision.
        frequency, each branch on every lane, one slot weak on either side,
        and zero pilot sums under a zero gate threshold
    * - ``framing``
-     - first symbol 0 and 2, an early subframe start, an overlong subframe
-       and a short symbol
+     - first symbol 0 and 2, an early subframe start that cuts the last
+       repetition of a running hypothesis (decided on time, with that
+       repetition taken as zeros), an overlong subframe and a short symbol
    * - ``overlap``
      - a hypothesis written while the previous subframe is in the engine,
        a running hypothesis replaced, refusal while draining and refusal of
