@@ -9,3 +9,4 @@ run,date,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells,note
 009,2026-12-20,796ae69 with working-tree rcs_cordic.sv and rcs_gold.sv,5_1_global_route,-0.167,-3.162,0.041,0,,1077108,67166,no overflow with Metal2 0.65 Metal3 0.5 above 0.15; 700 memory diodes and 209 repair diodes; misses only in the CORDIC output stage
 010,2026-12-20,796ae69 with working-tree rcs_cordic.sv and rcs_gold.sv,final,0.046,0.000,-0.013,0,0,1077374,67215,routed in 23 min to 0 violations; two antenna rounds (23 then 2 nets); fill without decap; GDS streamed; OpenRCX parasitics
 011,2026-12-20,5ef89e9 (RTL of 37aedcf),3_place,-0.048,-0.383,,,,1021206,63022,CI flow of the current RTL; second repair round without buffering after repair_timing strung 45 buffers on a CORDIC path (-0.901 before)
+012,2026-12-20,796ae69 with later rcs_cordic.sv and rcs_gold.sv,final,,,,,,,,own checks on run 010: scan shift and four-state pass; utilization 56.57%; fanout 23 registers above 16; stage balance lane stage 1 at 96.3%
