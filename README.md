@@ -31,8 +31,12 @@ generator of a later working tree).
 | Size | about 32,000 cells and six macros | 63,022 cells and five macros placed | runs 001, 011 |
 | Utilization | 53% of the core | 54.3% placed | run 011 |
 | Outline | about 2:1 | die 2,564.16 x 1,304.10 um (1.97:1) | run 011 |
-| Fanout | no core_clk register above 16 pins | 2 registers above (56 and 17 pins) | synthesis netlist |
-| Stage balance | 60 to 95% of the period | lanes 76 to 86% at placement, CORDIC 81 to 90% routed alone | `scripts/stage_balance.tcl` |
+| Fanout | no core_clk register above 16 pins | 23 above on run 010 (older RTL); 2 above (56, 17) in the current RTL's synthesis | run 012 |
+| Stage balance | 60 to 95% of the period | lane stage 1 at 96.3% routed (older RTL), 76 to 86% placed (current); CORDIC 88 to 93% routed | runs 011, 012 |
+| Utilization, routed | 53% | 56.57% | run 012 |
+| Scan shift | every chain shifts through | 8 of 8 chains | run 012 |
+| Four-state check | no control output unknown after reset | none | run 012 |
+| Routing | clean, Metal1 to Metal5 | 0 router and 0 antenna violations | run 010 |
 
 ## What is closed and what is open
 
@@ -55,8 +59,10 @@ Open:
 - Size. At three lanes the block places at 63,022 cells, about twice the
   required 32,000 cells, with five memories instead of six. Every unit is
   larger than the plan's budget (run 001).
-- Fanout. `u_pilot_corr.cordic_rotate` reaches 56 pins inside the CORDIC
-  through its one-bit `in_rotate` port, and `u_sequencer.pilot_active` 17.
+- Fanout, stage balance and utilization after routing (run 012,
+  `signoff/pending`). In the current RTL `u_pilot_corr.cordic_rotate`
+  still reaches 56 pins inside the CORDIC through its one-bit `in_rotate`
+  port, and `u_sequencer.pilot_active` 17.
 - Data scrambling (review item R1). Data REs are combined as received, so
   the combined data are valid only within one scrambling block.
 - Resets near a clock edge. A fabric reset that asserts at a `core_clk` edge
