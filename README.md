@@ -70,7 +70,11 @@ Open:
   cleared asynchronously by the other domain's reset.
 - The RTL is not ready to freeze, because of the fanout items above and
   because the routed timing, stage balance and fanout have not been
-  measured on the current RTL.
+  measured on the current RTL. On run 010's routed area (1,077,374 um2 of
+  cells and 750,512 um2 of memories) cells and memories fill 53% of a core
+  of 2,544 x 1,356 um, a die of about 2,564 x 1,378 um (1.86:1, since the
+  width is set by the north row of memories). That outline is an estimate
+  for the freeze, to be taken again from the routed current RTL.
 
 ## Using the repository
 
