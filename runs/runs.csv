@@ -10,3 +10,4 @@ run,date,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells,note
 010,2026-12-20,796ae69 with working-tree rcs_cordic.sv and rcs_gold.sv,final,0.046,0.000,-0.013,0,0,1077374,67215,routed in 23 min to 0 violations; two antenna rounds (23 then 2 nets); fill without decap; GDS streamed; OpenRCX parasitics
 011,2026-12-20,5ef89e9 (RTL of 37aedcf),3_place,-0.048,-0.383,,,,1021206,63022,CI flow of the current RTL; second repair round without buffering after repair_timing strung 45 buffers on a CORDIC path (-0.901 before)
 012,2026-12-20,796ae69 with later rcs_cordic.sv and rcs_gold.sv,final,,,,,,,,own checks on run 010: scan shift and four-state pass; utilization 56.57%; fanout 23 registers above 16; stage balance lane stage 1 at 96.3%
+013,2026-12-20,796ae69 with later rcs_cordic.sv and rcs_gold.sv,final (sign-off),-0.302,,-0.029,0,,1077374,67215,full signoff run on run 010: routing lvs antenna grid macros clocks sdc constrained exceptions pass; slack electrical structure crossings equiv rtl gatesim fail; power and ir error; drc not in; ECO stage written

@@ -133,9 +133,14 @@ if {[catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1} me
   }
   detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
 }
+set rounds 0
+while {[check_antennas -report_file $build/reports/eco_antenna.rpt] && $rounds < 2} {
+  repair_antennas -iterations 5 -ratio_margin 20
+  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+  incr rounds
+}
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-check_antennas -report_file $build/reports/eco_antenna.rpt
 
 write_db $build/eco.odb
 write_def $build/eco.def
