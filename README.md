@@ -53,9 +53,14 @@ Closed:
 
 Open:
 
-- Sign-off. The full `signoff run signoff/rcs_top.toml` has not been run on
-  a routed database of the current RTL, so no check beyond the early ones
-  is claimed.
+- Sign-off. The full `signoff run signoff/rcs_top.toml` ran once, on the
+  routed database of run 010, whose RTL predates the three-lane detector
+  fix (run 013). Routing, LVS, antennas, grid, macros, clocks, parasitics,
+  corners and the constraint checks passed; slack (setup -0.302 ns and
+  hold -0.029 ns in func, recovery in the test modes), electrical,
+  structure, crossings, equivalence, RTL match and gate simulation failed,
+  power and IR drop could not run, and DRC was not finished. Each miss is
+  listed in `signoff/pending`. It has not been run on the current RTL.
 - Size. At three lanes the block places at 63,022 cells, about twice the
   required 32,000 cells, with five memories instead of six. Every unit is
   larger than the plan's budget (run 001).
