@@ -135,3 +135,50 @@ router stopped on a pin of an untouched net:
 With the neighbours' nets destroyed too (1,276 nets) it stopped again on
 two other ``SCD`` pins in ``u_lane0``. The stage then falls back to
 destroying every signal wire and routing again on the kept guides.
+
+The full routing converged (17,803, 3,010, 2,314, 35, 3, 3 and 0
+violations), and the run ended as follows:
+
+.. code-block:: text
+
+   [INFO ANT-0002] Found 8 net violations.
+   flow: eco end, slow corner: setup 0.058 ns, hold 0.175 ns
+   flow: eco end, fast corner: setup 2.822 ns, hold 0.040 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - ``final`` (run 010)
+     - ``eco``
+   * - Setup slow, sign-off SPEF
+     - -0.302 ns
+     - +0.058 ns after repair, before rerouting
+   * - Setup slow, OpenRCX after routing
+     - +0.046 ns
+     - +0.058 ns
+   * - Hold slow and fast, OpenRCX
+     - +0.051 ns, -0.013 ns
+     - +0.175 ns, +0.040 ns
+   * - Router violations
+     - 0
+     - 0
+   * - Antenna violations
+     - 0
+     - 8 nets
+   * - Cells
+     - 67,215
+     - 67,281
+
+That run had no antenna repair after routing, so its database is not
+used, and ``final.odb`` and ``final.gds`` remain those of run 010. The
+stage now repairs antennas after routing in up to two rounds, as
+``5_route`` does. That version has not run yet. The memory pin slews were
+not looked at after the ECO, and sign-off was not run on ``eco.odb``.
+
+The gate-simulation miss on lane 2 matches the detector fault of the RTL
+that this netlist was synthesized from: its 3-entry energy bank rotated
+four times per detection window at three lanes, which commit ``37aedcf``
+corrected in the RTL. The bench fails the same decisions on that RTL, so
+the netlist follows its RTL, and a layout of the current RTL is needed
+before ``gatesim``, ``rtl`` and ``power`` can be judged again.
