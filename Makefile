@@ -32,6 +32,9 @@ place: flow-place flow-check flow-check-floorplan flow-check-floorplan-fault
 # Continuous integration: RTL checks, mutants, flow to placement, early sign-off and the floorplan check
 ci: bench mutants place early
 
+# Every stage to GDS from the committed files, then the full sign-off run and the own checks
+signoff: flow-signoff
+
 clean:
 	rm -rf build/signoff
 

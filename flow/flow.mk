@@ -13,7 +13,7 @@ else
 endif
 
 # Floorplan
-FLOW_UTILIZATION ?= 53
+FLOW_UTILIZATION ?= 50
 FLOW_CORE_HEIGHT ?=
 FLOW_CORE_MARGIN ?= 10
 FLOW_MACRO_HALO ?= 10
@@ -123,7 +123,9 @@ flow-clean:
 FLOW_CTS_CLUSTER_SIZE ?= 8
 FLOW_CTS_CLUSTER_DIAMETER ?= 60
 FLOW_CTS_BUF_DISTANCE ?= 100
-FLOW_HOLD_MARGIN ?= 0.04
+FLOW_HOLD_MARGIN ?= 0.06
+FLOW_ROUTE_SETUP_MARGIN ?= 0.2
+FLOW_ELECTRICAL_MARGIN ?= 15
 FLOW_ROUTE_THREADS ?= 8
 FLOW_ROUTE_ITERATIONS ?= 64
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -131,13 +133,15 @@ FLOW_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 FLOW_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 
 FLOW_STAGE_VARS += FLOW_CTS_CLUSTER_SIZE FLOW_CTS_CLUSTER_DIAMETER FLOW_CTS_BUF_DISTANCE FLOW_HOLD_MARGIN \
+  FLOW_ROUTE_SETUP_MARGIN FLOW_ELECTRICAL_MARGIN \
   FLOW_ROUTE_THREADS FLOW_ROUTE_ITERATIONS
 
 FLOW_KEY_3_2_scan_stitch := $(call flow_key,flow/scripts/load.tcl flow/scripts/scan_stitch.tcl,$(FLOW_KEY_3_place))
 FLOW_KEY_4_cts := $(call flow_key,flow/scripts/load.tcl flow/scripts/cts.tcl constraints/rcs_top.sdc,$(FLOW_KEY_3_2_scan_stitch) \
-  $(FLOW_CTS_CLUSTER_SIZE) $(FLOW_CTS_CLUSTER_DIAMETER) $(FLOW_CTS_BUF_DISTANCE) $(FLOW_SETUP_MARGIN) $(FLOW_HOLD_MARGIN))
+  $(FLOW_CTS_CLUSTER_SIZE) $(FLOW_CTS_CLUSTER_DIAMETER) $(FLOW_CTS_BUF_DISTANCE) $(FLOW_ROUTE_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) \
+  $(FLOW_ELECTRICAL_MARGIN))
 FLOW_KEY_5_1_global_route := $(call flow_key,flow/scripts/load.tcl flow/scripts/global_route.tcl,$(FLOW_KEY_4_cts) \
-  $(FLOW_MAX_ROUTING_LAYER))
+  $(FLOW_MAX_ROUTING_LAYER) $(FLOW_ROUTE_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) $(FLOW_ELECTRICAL_MARGIN))
 FLOW_KEY_5_route := $(call flow_key,flow/scripts/load.tcl flow/scripts/detail_route.tcl,$(FLOW_KEY_5_1_global_route) \
   $(FLOW_ROUTE_THREADS) $(FLOW_ROUTE_ITERATIONS))
 FLOW_KEY_final := $(call flow_key,flow/scripts/load.tcl flow/scripts/final.tcl,$(FLOW_KEY_5_route))

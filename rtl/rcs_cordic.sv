@@ -1,12 +1,13 @@
 // Shared pipelined CORDIC
 module rcs_cordic #(
-  parameter int TAG_W = 8
+  parameter int TAG_W = 8,
+  parameter int ROTATE_COPIES = 6
 ) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
   input  logic               in_valid,
-  input  logic               in_rotate,
+  input  logic [ROTATE_COPIES-1:0] in_rotate,
   input  logic signed [15:0] in_x,
   input  logic signed [15:0] in_y,
   input  logic [15:0]        in_angle,
@@ -68,6 +69,18 @@ module rcs_cordic #(
   assign busy[0] = in_valid;
   assign busy[CORDIC_LATENCY] = out_valid;
 
+  // spread the operation flag
+  // The requester sends ROTATE_COPIES equal copies of the flag, each from a
+  // register of its own. The flag selects every bit of the mapped x, y and z,
+  // so each copy selects one slice of about nine bits.
+  localparam int ROTATE_SLICE = (2 * XY_W + 16 + ROTATE_COPIES - 1) / ROTATE_COPIES;
+
+  function automatic logic rotate_bit(input logic [ROTATE_COPIES-1:0] copies, input int index);
+    int copy;
+    copy = index / ROTATE_SLICE;
+    return copies[copy < ROTATE_COPIES ? copy : ROTATE_COPIES - 1];
+  endfunction
+
   // map to the right half plane and take the first micro-rotation
   // After the quarter turn the first direction is known from the input
   // signs, so x and y become sums and differences of the inputs, all four
@@ -82,37 +95,52 @@ module rcs_cordic #(
   assign neg_sum = XY_W'(~in_x) + XY_W'(~in_y) + XY_W'(2);
   assign neg_diff = XY_W'(in_y) - XY_W'(in_x);
 
+  logic signed [XY_W-1:0] vector_x;
+  logic signed [XY_W-1:0] vector_y;
+  logic [15:0]            vector_z;
+  logic signed [XY_W-1:0] rotate_x;
+  logic signed [XY_W-1:0] rotate_y;
+  logic [15:0]            rotate_z;
+
+  always_comb begin
+    case ({in_x[15], in_y[15]})
+      2'b00: begin
+        vector_x = sum;
+        vector_y = neg_diff;
+        vector_z = 16'd8192;
+      end
+      2'b01: begin
+        vector_x = diff;
+        vector_y = sum;
+        vector_z = 16'd57344;
+      end
+      2'b10: begin
+        vector_x = neg_diff;
+        vector_y = neg_sum;
+        vector_z = 16'd24576;
+      end
+      default: begin
+        vector_x = neg_sum;
+        vector_y = diff;
+        vector_z = 16'd40960;
+      end
+    endcase
+  end
+
+  assign rotate_x = in_angle[15] ^ in_angle[14] ? -X0 : X0;
+  assign rotate_y = in_angle[15] ? -X0 : X0;
+  assign rotate_z = {{3{!in_angle[13]}}, in_angle[12:0]};
+
   always_comb begin
     mapped.valid = in_valid;
-    mapped.rotate = in_rotate;
+    mapped.rotate = in_rotate[ROTATE_COPIES-1];
     mapped.tag = in_tag;
-    if (in_rotate) begin
-      mapped.x = in_angle[15] ^ in_angle[14] ? -X0 : X0;
-      mapped.y = in_angle[15] ? -X0 : X0;
-      mapped.z = {{3{!in_angle[13]}}, in_angle[12:0]};
-    end else begin
-      case ({in_x[15], in_y[15]})
-        2'b00: begin
-          mapped.x = sum;
-          mapped.y = neg_diff;
-          mapped.z = 16'd8192;
-        end
-        2'b01: begin
-          mapped.x = diff;
-          mapped.y = sum;
-          mapped.z = 16'd57344;
-        end
-        2'b10: begin
-          mapped.x = neg_diff;
-          mapped.y = neg_sum;
-          mapped.z = 16'd24576;
-        end
-        default: begin
-          mapped.x = neg_sum;
-          mapped.y = diff;
-          mapped.z = 16'd40960;
-        end
-      endcase
+    for (int j = 0; j < XY_W; j++) begin
+      mapped.x[j] = rotate_bit(in_rotate, j) ? rotate_x[j] : vector_x[j];
+      mapped.y[j] = rotate_bit(in_rotate, XY_W + j) ? rotate_y[j] : vector_y[j];
+    end
+    for (int j = 0; j < 16; j++) begin
+      mapped.z[j] = rotate_bit(in_rotate, 2 * XY_W + j) ? rotate_z[j] : vector_z[j];
     end
   end
 

@@ -27,7 +27,7 @@ module rcs_pilot_corr
 
   // CORDIC
   output logic                    cordic_valid,
-  output logic                    cordic_rotate,
+  output logic [CORDIC_ROTATE_COPIES-1:0] cordic_rotate,
   output logic signed [15:0]      cordic_x,
   output logic signed [15:0]      cordic_y,
   output logic [15:0]             cordic_angle,
@@ -678,14 +678,12 @@ module rcs_pilot_corr
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cordic_valid <= 1'b0;
-      cordic_rotate <= 1'b0;
       cordic_x <= '0;
       cordic_y <= '0;
       cordic_angle <= '0;
       cordic_tag <= '0;
     end else begin
       cordic_valid <= (norm_valid && norm_enable) || rotating;
-      cordic_rotate <= rotating;
       cordic_x <= shifted[0][15:0];
       cordic_y <= shifted[1][15:0];
       cordic_angle <= -phi;
@@ -694,6 +692,17 @@ module rcs_pilot_corr
       end else begin
         cordic_tag <= {1'b0, 3'(norm_lane), 2'b00, norm_which};
       end
+    end
+  end
+
+  // Each copy of the operation flag has its own register, so that no copy
+  // selects more than one slice of the CORDIC's first stage.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cordic_rotate <= '0;
+    end else begin
+      cordic_rotate <= {CORDIC_ROTATE_COPIES{rotating}};
     end
   end
 

@@ -5,6 +5,9 @@ package rcs_pkg;
   localparam int LANE_W = $clog2(LANES);
   localparam int LEVELS = 9;
   localparam int CORDIC_LATENCY = 7;
+  // register copies of the CORDIC's operation flag, one per slice of its
+  // first-stage select
+  localparam int CORDIC_ROTATE_COPIES = 6;
 
   // one lane hypothesis
   typedef struct packed {

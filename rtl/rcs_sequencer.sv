@@ -229,6 +229,7 @@ module rcs_sequencer
   logic   pilot_last;
   logic   data_last;
   logic   pilot_active;
+  logic   pilot_select;
   logic   pilot_counting;
   logic   data_active;
 
@@ -290,13 +291,14 @@ module rcs_sequencer
 
   assign lane_index_next = (state == PREPARE) ? lane_index + 1'b1 : '0;
 
-  // Keep the pilot flag twice, once for the read issue and once for the
-  // chunk counters.
+  // Keep the pilot flag three times: for the read issue, for the symbol of
+  // the read and its descriptor, and for the chunk counters.
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       pilot_active <= 1'b0;
+      pilot_select <= 1'b0;
       pilot_counting <= 1'b0;
       data_active <= 1'b0;
       lane_index <= '0;
@@ -306,6 +308,7 @@ module rcs_sequencer
     end else begin
       state <= state_next;
       pilot_active <= state_next == PILOT;
+      pilot_select <= state_next == PILOT;
       pilot_counting <= state_next == PILOT;
       data_active <= state_next == DATA;
       eng_start <= state_next == START && state == PREPARE;
@@ -571,7 +574,6 @@ module rcs_sequencer
     pair_entry = '0;
 
     if (pilot_active) begin
-      issue_symbol = dmrs_symbol(pilot_symbol);
       chunk_end = chunk_step == 4'd5;
       pilot_last = chunk_end && pilot_symbol == 2'd3 && chunk_prb == 3'd5;
       case (chunk_step)
@@ -608,6 +610,10 @@ module rcs_sequencer
         chunk_end = data_phase && chunk_step == 4'd5;
       end
       data_last = chunk_end && chunk_symbol == 4'd12 && chunk_prb == 3'd5;
+    end
+
+    if (pilot_select) begin
+      issue_symbol = dmrs_symbol(pilot_symbol);
     end
   end
 
@@ -688,7 +694,7 @@ module rcs_sequencer
       eng_rd_en <= issue;
       eng_rd_addr <= 9'(issue_symbol) * 9'd36 + 9'(chunk_prb) * 9'd6 + 9'(issue_word);
       read_issued.valid <= issue;
-      read_issued.pilot <= pilot_active;
+      read_issued.pilot <= pilot_select;
       read_issued.low <= issue_low;
       read_issued.high <= issue_high;
       read_issued.symbol <= issue_symbol;

@@ -277,7 +277,7 @@ module rcs_top
 
   // correct phase and frequency
   logic                   cordic_valid;
-  logic                   cordic_rotate;
+  logic [CORDIC_ROTATE_COPIES-1:0] cordic_rotate;
   logic signed [15:0]     cordic_x;
   logic signed [15:0]     cordic_y;
   logic [15:0]            cordic_angle;
@@ -323,7 +323,9 @@ module rcs_top
     .corr_done        (corr_done)
   );
 
-  rcs_cordic u_cordic (
+  rcs_cordic #(
+    .ROTATE_COPIES (CORDIC_ROTATE_COPIES)
+  ) u_cordic (
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
     .scan_en   (scan_en),

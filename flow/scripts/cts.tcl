@@ -70,9 +70,12 @@ foreach corner {slow fast} {
 report_stage 4_cts_tree
 
 # Repair setup, then hold at both corners
-set setup_margin [flow_setting FLOW_SETUP_MARGIN 0.05]
-set hold_margin [flow_setting FLOW_HOLD_MARGIN 0.04]
-repair_design
+# Sign-off extracts the slow corner at max RC (1.12 times the capacitance), so from the tree on the
+# repairs keep a larger setup margin and a slew and load margin than placement (run 013).
+set setup_margin [flow_setting FLOW_ROUTE_SETUP_MARGIN 0.2]
+set hold_margin [flow_setting FLOW_HOLD_MARGIN 0.06]
+set electrical_margin [flow_setting FLOW_ELECTRICAL_MARGIN 15]
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
