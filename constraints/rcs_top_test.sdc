@@ -68,12 +68,16 @@ set_input_delay {*}$fab_outside -max 12.0 -add_delay $both_clocks
 set_input_delay {*}$fab_outside -min 0.0 -add_delay $both_clocks
 
 # Crossings between core_clk and fab_clk
-# The clocks stay asynchronous under test. Crossings keep the functional bound of one core_clk
-# period, so that held data settles before the toggle that qualifies it.
-set_max_delay 8.138 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+# The clocks stay asynchronous under test. Crossings between registers keep the functional bound
+# of one core_clk period, so that held data settles before the toggle that qualifies it. The bound
+# names registers, not clocks, so that the tester's inputs, which carry delays from both clocks,
+# keep their 40 ns budget instead of the crossing bound.
+set_max_delay 8.138 -ignore_clock_latency -from [all_registers -clock fab_clk] \
+  -to [all_registers -clock core_clk]
 # The receiving synchronizer absorbs any skew, so no hold check applies across the clocks.
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 # Acknowledges, read data and the other domain's reset return under the same bound.
-set_max_delay 8.138 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_max_delay 8.138 -ignore_clock_latency -from [all_registers -clock core_clk] \
+  -to [all_registers -clock fab_clk]
 # The receiving synchronizer absorbs any skew, so no hold check applies across the clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]

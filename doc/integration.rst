@@ -65,8 +65,11 @@ pins.
 The block's drop is judged with feed points where the chip's TopMetal2
 straps are assumed to cross the block's TopMetal1 straps. The chip's
 straps are assumed to run west to east at a pitch of 200 um, VDD and VSS
-alternating, so each rail is fed every 400 um along each of its TopMetal1
-straps. A coarser chip grid must be checked again with the block's
+alternating, the first (VDD) 100 um above the core's south edge, so each
+rail is fed every 400 um along each of its TopMetal1 straps. The feed
+points are written from the routed database by
+``flow/scripts/power_sources.tcl`` into ``signoff/rcs_top.power.toml``,
+and ``make signoff`` stops if the committed file differs from the layout. A coarser chip grid must be checked again with the block's
 current map.
 
 Scan

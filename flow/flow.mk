@@ -177,7 +177,17 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/$(FLOW_FINAL).odb
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_BUILD)/logs/final_gds.log
 
+# Feed points of the supplies for sign-off's IR drop check, from the routed database
+# The committed signoff/rcs_top.power.toml must equal what the routed database gives.
+.PHONY: flow-power-sources
+flow-power-sources: $(FLOW_BUILD)/$(FLOW_FINAL).odb
+	$(FLOW_ENV) FLOW_POWER_SOURCES=$(FLOW_BUILD)/power_sources.toml \
+	  openroad -exit -no_init flow/scripts/power_sources.tcl > $(FLOW_BUILD)/logs/power_sources.log 2>&1 \
+	  || (tail -5 $(FLOW_BUILD)/logs/power_sources.log; exit 1)
+	@cmp -s $(FLOW_BUILD)/power_sources.toml signoff/rcs_top.power.toml || \
+	  (echo "flow: signoff/rcs_top.power.toml differs from $(FLOW_BUILD)/power_sources.toml"; exit 1)
+
 # Everything from the netlist to the GDS, then the sign-off run and the own checks on the routed design
-flow-signoff: $(FLOW_BUILD)/final.gds
+flow-signoff: $(FLOW_BUILD)/final.gds flow-power-sources
 	signoff run signoff/rcs_top.toml -j $(FLOW_THREADS) 2>&1 | tee $(FLOW_BUILD)/logs/signoff.log
 	$(MAKE) checks DB=$(FLOW_BUILD)/final.odb
