@@ -696,13 +696,27 @@ module rcs_pilot_corr
   end
 
   // Each copy of the operation flag has its own register, so that no copy
-  // selects more than one slice of the CORDIC's first stage.
+  // selects more than one slice of the CORDIC's first stage. The copies are
+  // an unpacked array so that each is a register of its own, which synthesis
+  // keeps; the bits of one packed vector would be merged.
+  logic rotate_copy [CORDIC_ROTATE_COPIES];
+
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cordic_rotate <= '0;
+      for (int c = 0; c < CORDIC_ROTATE_COPIES; c++) begin
+        rotate_copy[c] <= 1'b0;
+      end
     end else begin
-      cordic_rotate <= {CORDIC_ROTATE_COPIES{rotating}};
+      for (int c = 0; c < CORDIC_ROTATE_COPIES; c++) begin
+        rotate_copy[c] <= rotating;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < CORDIC_ROTATE_COPIES; c++) begin
+      cordic_rotate[c] = rotate_copy[c];
     end
   end
 
