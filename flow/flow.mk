@@ -161,13 +161,27 @@ $(eval $(call flow_stage,4_cts,$(FLOW_BUILD)/3_2_scan_stitch.odb,cts))
 $(eval $(call flow_stage,5_1_global_route,$(FLOW_BUILD)/4_cts.odb,global_route))
 $(eval $(call flow_stage,5_route,$(FLOW_BUILD)/5_1_global_route.odb,detail_route))
 $(eval $(call flow_stage,final,$(FLOW_BUILD)/5_route.odb,final))
-$(eval $(call flow_stage,eco,$(FLOW_BUILD)/final.odb,eco))
+
+# The ECO stage repairs the routed design on sign-off's own parasitics of final.odb
+FLOW_ECO_SPEF_DIR = build/signoff/eco_parasitics/parasitics
+$(FLOW_BUILD)/eco_parasitics.done: $(FLOW_BUILD)/final.odb
+	signoff run signoff/rcs_top.toml --only parasitics -D stage=final --out build/signoff/eco_parasitics \
+	  -j $(FLOW_THREADS) 2>&1 | tee $(FLOW_BUILD)/logs/eco_parasitics.log
+	ls $(FLOW_ECO_SPEF_DIR)/slow*.spef $(FLOW_ECO_SPEF_DIR)/fast*.spef
+	touch $@
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/keys/eco.key $(FLOW_BUILD)/eco_parasitics.done | $(FLOW_BUILD)/final.odb
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	@echo "flow: stage eco"
+	$(FLOW_ENV) FLOW_ECO_SPEF_DIR=$(FLOW_ECO_SPEF_DIR) \
+	  bash -o pipefail -c 'openroad -exit -no_init flow/scripts/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco.log'
 
 # Stream the layout with the kit's cell and memory GDS
 # KLayout finds the LEFs named in its technology file relative to the DEF's folder, so the file is
-# written beside the DEF. FLOW_FINAL=eco streams the database of the ECO stage instead.
-FLOW_FINAL ?= final
+# written beside the DEF. The database streamed is that of the ECO stage; FLOW_FINAL=final streams
+# the routed database without it.
+FLOW_FINAL ?= eco
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/$(FLOW_FINAL).odb
+	@mkdir -p $(FLOW_BUILD)/logs
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/sg13g2.lyt \
 	  --output $(FLOW_BUILD)/klayout.lyt --reference-dir $(abspath $(FLOW_BUILD)) \
 	  --lef-files $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -177,11 +191,11 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/$(FLOW_FINAL).odb
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_BUILD)/logs/final_gds.log
 
-# Feed points of the supplies for sign-off's IR drop check, from the routed database
+# Feed points of the supplies for sign-off's IR drop check, from the database streamed to GDS
 # The committed signoff/rcs_top.power.toml must equal what the routed database gives.
 .PHONY: flow-power-sources
 flow-power-sources: $(FLOW_BUILD)/$(FLOW_FINAL).odb
-	$(FLOW_ENV) FLOW_POWER_SOURCES=$(FLOW_BUILD)/power_sources.toml \
+	$(FLOW_ENV) FLOW_FINAL=$(FLOW_FINAL) FLOW_POWER_SOURCES=$(FLOW_BUILD)/power_sources.toml \
 	  openroad -exit -no_init flow/scripts/power_sources.tcl > $(FLOW_BUILD)/logs/power_sources.log 2>&1 \
 	  || (tail -5 $(FLOW_BUILD)/logs/power_sources.log; exit 1)
 	@cmp -s $(FLOW_BUILD)/power_sources.toml signoff/rcs_top.power.toml || \
@@ -189,5 +203,5 @@ flow-power-sources: $(FLOW_BUILD)/$(FLOW_FINAL).odb
 
 # Everything from the netlist to the GDS, then the sign-off run and the own checks on the routed design
 flow-signoff: $(FLOW_BUILD)/final.gds flow-power-sources
-	signoff run signoff/rcs_top.toml -j $(FLOW_THREADS) 2>&1 | tee $(FLOW_BUILD)/logs/signoff.log
-	$(MAKE) checks DB=$(FLOW_BUILD)/final.odb
+	signoff run signoff/rcs_top.toml -D stage=$(FLOW_FINAL) -j $(FLOW_THREADS) 2>&1 | tee $(FLOW_BUILD)/logs/signoff.log
+	$(MAKE) checks DB=$(FLOW_BUILD)/$(FLOW_FINAL).odb SPEF=build/signoff/rcs_top/parasitics/slow_1p08V_125C.spef

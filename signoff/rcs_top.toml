@@ -2,9 +2,13 @@ include = "signoff/rcs_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# The database judged: that of the ECO stage unless -D stage=final
+[vars]
+stage = "eco"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
+odb = "build/flow/$stage.odb"
 gds = "build/flow/final.gds"
 
 [[macro]]

@@ -133,8 +133,9 @@ if {[catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1} me
   }
   detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
 }
+# Rerouted long nets can break the antenna rule again, so the rounds go on up to four times.
 set rounds 0
-while {[check_antennas -report_file $build/reports/eco_antenna.rpt] && $rounds < 2} {
+while {[check_antennas -report_file $build/reports/eco_antenna.rpt] && $rounds < 4} {
   repair_antennas -iterations 5 -ratio_margin 20
   detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
   incr rounds
