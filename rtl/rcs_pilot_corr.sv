@@ -663,15 +663,19 @@ module rcs_pilot_corr
   end
 
   // request CORDIC operations
-  // Track the rotation phase in its own register, which selects the request
-  // fields.
+  // Track the rotation phase in registers of its own: one feeds the valid
+  // bit and the flag copies, the other selects the tag fields.
   logic rotating;
+  logic rotating_tag;
 
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rotating <= 1'b0;
+      rotating_tag <= 1'b0;
     end else begin
       rotating <= (phase == SETUP && step == 4'd3) || (phase == ROTATE && step != 4'd13);
+      rotating_tag <= (phase == SETUP && step == 4'd3) || (phase == ROTATE && step != 4'd13);
     end
   end
 
@@ -687,7 +691,7 @@ module rcs_pilot_corr
       cordic_x <= shifted[0][15:0];
       cordic_y <= shifted[1][15:0];
       cordic_angle <= -phi;
-      if (rotating) begin
+      if (rotating_tag) begin
         cordic_tag <= {1'b1, 3'(lane_index), step};
       end else begin
         cordic_tag <= {1'b0, 3'(norm_lane), 2'b00, norm_which};
