@@ -6,7 +6,7 @@ JOBS ?= 8
 
 include flow/flow.mk
 
-.PHONY: all cases bench mutants place early ci signoff clean
+.PHONY: all cases bench mutants place early ci signoff images clean
 
 all: bench
 
@@ -31,6 +31,15 @@ place: flow-place flow-check flow-check-floorplan flow-check-floorplan-fault
 
 # Continuous integration: RTL checks, mutants, flow to placement, early sign-off and the floorplan check
 ci: bench mutants place early
+
+# Pictures for the run records: the routed layout and the global router's congestion map
+PYTHON_EXE ?= python3
+images: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/5_1_global_route.odb
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(FLOW_BUILD) openroad -exit -no_init -gui flow/scripts/congestion.tcl \
+	  > $(FLOW_BUILD)/logs/congestion.log 2>&1 || (tail -5 $(FLOW_BUILD)/logs/congestion.log; exit 1)
+	python3 scripts/images.py congestion $(FLOW_BUILD)/reports/5_1_congestion.csv runs/img/congestion.png 1200
+	$(PYTHON_EXE) scripts/images.py layout $(FLOW_BUILD)/final.gds runs/img/route.png 1600
+	$(PYTHON_EXE) scripts/images.py layout $(FLOW_BUILD)/final.gds runs/img/route_small.png 800
 
 # Every stage to GDS from the committed files, then the full sign-off run and the own checks
 signoff: flow-signoff
