@@ -137,7 +137,7 @@ FLOW_STAGE_VARS += FLOW_CTS_CLUSTER_SIZE FLOW_CTS_CLUSTER_DIAMETER FLOW_CTS_BUF_
   FLOW_ROUTE_THREADS FLOW_ROUTE_ITERATIONS
 
 FLOW_KEY_3_2_scan_stitch := $(call flow_key,flow/scripts/load.tcl flow/scripts/scan_stitch.tcl,$(FLOW_KEY_3_place))
-FLOW_KEY_4_cts := $(call flow_key,flow/scripts/load.tcl flow/scripts/cts.tcl constraints/rcs_top.sdc,$(FLOW_KEY_3_2_scan_stitch) \
+FLOW_KEY_4_cts := $(call flow_key,flow/scripts/load.tcl flow/scripts/repair.tcl flow/scripts/cts.tcl constraints/rcs_top.sdc,$(FLOW_KEY_3_2_scan_stitch) \
   $(FLOW_CTS_CLUSTER_SIZE) $(FLOW_CTS_CLUSTER_DIAMETER) $(FLOW_CTS_BUF_DISTANCE) $(FLOW_ROUTE_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) \
   $(FLOW_ELECTRICAL_MARGIN))
 FLOW_KEY_5_1_global_route := $(call flow_key,flow/scripts/load.tcl flow/scripts/global_route.tcl,$(FLOW_KEY_4_cts) \

@@ -1,6 +1,7 @@
 # Clock trees and repair after the tree
 
 source flow/scripts/load.tcl
+source flow/scripts/repair.tcl
 load_stage 3_2_scan_stitch
 set block [ord::get_db_block]
 set top_layer [flow_setting FLOW_MAX_ROUTING_LAYER Metal5]
@@ -76,7 +77,7 @@ set setup_margin [flow_setting FLOW_ROUTE_SETUP_MARGIN 0.2]
 set hold_margin [flow_setting FLOW_HOLD_MARGIN 0.06]
 set electrical_margin [flow_setting FLOW_ELECTRICAL_MARGIN 15]
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_setup_without_chains $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring

@@ -1,6 +1,7 @@
 # Timing repair on the routed design
 
 source flow/scripts/load.tcl
+source flow/scripts/repair.tcl
 read_libraries
 read_db $build/final.odb
 set ::clock_tree_built 1
@@ -44,7 +45,7 @@ global_route -start_incremental
 set setup_margin [flow_setting FLOW_SETUP_MARGIN 0.05]
 set hold_margin [flow_setting FLOW_HOLD_MARGIN 0.04]
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_setup_without_chains $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 # Legalize with only new and resized cells free to move

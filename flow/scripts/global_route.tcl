@@ -1,6 +1,7 @@
 # Global routing, antennas and repair
 
 source flow/scripts/load.tcl
+source flow/scripts/repair.tcl
 load_stage 4_cts
 set ::clock_tree_built 1
 set route_sdc $sdc_file
@@ -72,7 +73,7 @@ set setup_margin [flow_setting FLOW_ROUTE_SETUP_MARGIN 0.2]
 set hold_margin [flow_setting FLOW_HOLD_MARGIN 0.06]
 set electrical_margin [flow_setting FLOW_ELECTRICAL_MARGIN 15]
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_setup_without_chains $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_incremental.rpt

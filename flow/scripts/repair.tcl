@@ -1,0 +1,65 @@
+# Setup repair without buffer chains
+#
+# repair_timing strings chains of single-fanout rebuffer* cells on some paths and then fails on
+# them: after the tree, 131 such cells stood on the CORDIC's output stage, and a path from a stage
+# register crossed 25 of them in a row (2.6 ns). After each setup repair every chain of three or
+# more rebuffer* cells that each drive only the next is removed, and setup is repaired again by
+# sizing and swapping alone.
+
+# Names of the cells in chains of at least min_length rebuffer* buffers that each drive one input
+proc rebuffer_chains {{min_length 3}} {
+  set next [dict create]
+  set has_previous [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match "*rebuffer*" [$inst getName]] || ![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    set out [$inst findITerm X]
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[$out getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    dict set next [$inst getName] ""
+    if {[llength $loads] == 1} {
+      set load [lindex $loads 0]
+      if {[string match "*rebuffer*" [$load getName]] && [string match "sg13g2_buf_*" [[$load getMaster] getName]]} {
+        dict set next [$inst getName] [$load getName]
+        dict set has_previous [$load getName] 1
+      }
+    }
+  }
+  set names {}
+  dict for {name following} $next {
+    if {[dict exists $has_previous $name]} {
+      continue
+    }
+    # walk the chain from its head
+    set chain [list $name]
+    set current $name
+    while {[dict exists $next $current] && [dict get $next $current] ne ""} {
+      set current [dict get $next $current]
+      lappend chain $current
+    }
+    if {[llength $chain] >= $min_length} {
+      lappend names {*}$chain
+    }
+  }
+  return $names
+}
+
+proc repair_setup_without_chains {setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+  set names [rebuffer_chains]
+  if {[llength $names] > 0} {
+    puts "flow: removing [llength $names] rebuffer cells in chains of three or more"
+    remove_buffers {*}$names
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffering
+  } else {
+    puts "flow: no rebuffer chains"
+  }
+}
