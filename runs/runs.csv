@@ -11,3 +11,5 @@ run,date,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells,note
 011,2026-12-20,5ef89e9 (RTL of 37aedcf),3_place,-0.048,-0.383,,,,1021206,63022,CI flow of the current RTL; second repair round without buffering after repair_timing strung 45 buffers on a CORDIC path (-0.901 before)
 012,2026-12-20,796ae69 with later rcs_cordic.sv and rcs_gold.sv,final,,,,,,,,own checks on run 010: scan shift and four-state pass; utilization 56.57%; fanout 23 registers above 16; stage balance lane stage 1 at 96.3%
 013,2026-12-20,796ae69 with later rcs_cordic.sv and rcs_gold.sv,final (sign-off),-0.302,,-0.029,0,,1077374,67215,full signoff run on run 010: routing lvs antenna grid macros clocks sdc constrained exceptions pass; slack electrical structure crossings equiv rtl gatesim fail; power and ir error; drc not in; ECO stage written
+014,2026-12-20,c5ebc00 a4f3135 82ac213,3_place,0.060,0.000,,,,1015766,62477,fanout copies: six CORDIC flag registers merged by synthesis at c5ebc00 (60 pins); rotation-phase register at 17 at a4f3135; fanout check passes at 82ac213 (largest 16)
+015,2026-12-20,82ac213,5_1_global_route,-0.891,-27.877,0.061,0,,,68698,back-end margins 0.2 setup 0.06 hold 15% electrical; tree -0.393 ns; 131 rebuffer cells after the tree and 691 at global route strung in chains on the CORDIC output stage; detailed routing stopped
