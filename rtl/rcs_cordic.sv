@@ -192,14 +192,29 @@ module rcs_cordic #(
     return v;
   endfunction
 
-  // spread the iterations evenly over the stages
-  // At a latency of 7 every stage holds two full-width steps. The first
-  // stage counts the merged quadrant step as one, and the last leaves its
-  // second step to the rounding.
+  // spread the iterations over the stages
+  // The first stage takes the merged quadrant step and micro-rotation 1,
+  // and every later stage two micro-rotations, up to micro-rotation 12.
+  // Micro-rotation 13 is folded into the rounding of the last stage. At a
+  // latency of 8 the last stage holds only the rounding, and the stage
+  // before it micro-rotation 12 alone.
+  function automatic int first_step(input int s);
+    if (s == 0) begin
+      return 1;
+    end
+    return 2 * s < ITERATIONS - 1 ? 2 * s : ITERATIONS - 1;
+  endfunction
+
+  function automatic int last_step(input int s);
+    if (s == CORDIC_LATENCY - 1) begin
+      return ITERATIONS - 2;
+    end
+    return first_step(s + 1) - 1;
+  endfunction
+
   for (genvar s = 0; s < CORDIC_LATENCY; s++) begin : g_stage
-    localparam int FIRST = s == 0 ? 1 : ITERATIONS * s / CORDIC_LATENCY;
-    localparam int LAST = s == CORDIC_LATENCY - 1 ? ITERATIONS - 2
-                                                  : ITERATIONS * (s + 1) / CORDIC_LATENCY - 1;
+    localparam int FIRST = first_step(s);
+    localparam int LAST = last_step(s);
 
     assign stage_out[s] = iterate(stage_in[s], FIRST, LAST, x_sign[s], y_sign[s]);
 
@@ -219,35 +234,42 @@ module rcs_cordic #(
 
       // copy the sign bits for the first step of the next stage
       // Synthesis merges the sign bit of q into copy 0, so that copy extends
-      // only the top bit and the others take SIGN_SLICE bits each.
-      localparam int NEXT_FIRST = ITERATIONS * (s + 1) / CORDIC_LATENCY;
-      localparam int COPIES = (NEXT_FIRST + SIGN_SLICE - 1) / SIGN_SLICE + 1;
+      // only the top bit and the others take SIGN_SLICE bits each. A next
+      // stage without a micro-rotation (the rounding stage) needs no copies.
+      localparam int NEXT_FIRST = first_step(s + 1);
 
-      logic x_copy [COPIES];
-      logic y_copy [COPIES];
+      if (NEXT_FIRST <= last_step(s + 1)) begin : g_sign_copies
+        localparam int COPIES = (NEXT_FIRST + SIGN_SLICE - 1) / SIGN_SLICE + 1;
 
-      (* keep *)
-      always_ff @(posedge gclk or negedge rst_n) begin
-        if (!rst_n) begin
-          for (int c = 0; c < COPIES; c++) begin
-            x_copy[c] <= 1'b0;
-            y_copy[c] <= 1'b0;
-          end
-        end else begin
-          for (int c = 0; c < COPIES; c++) begin
-            x_copy[c] <= stage_out[s].x[XY_W-1];
-            y_copy[c] <= stage_out[s].y[XY_W-1];
+        logic x_copy [COPIES];
+        logic y_copy [COPIES];
+
+        (* keep *)
+        always_ff @(posedge gclk or negedge rst_n) begin
+          if (!rst_n) begin
+            for (int c = 0; c < COPIES; c++) begin
+              x_copy[c] <= 1'b0;
+              y_copy[c] <= 1'b0;
+            end
+          end else begin
+            for (int c = 0; c < COPIES; c++) begin
+              x_copy[c] <= stage_out[s].x[XY_W-1];
+              y_copy[c] <= stage_out[s].y[XY_W-1];
+            end
           end
         end
-      end
 
-      // spread the copies from the top bit down
-      for (genvar j = 0; j < XY_W; j++) begin : g_spread
-        localparam int GROUP = (XY_W - 1 - j + SIGN_SLICE - 1) / SIGN_SLICE;
-        localparam int COPY = GROUP < COPIES ? GROUP : COPIES - 1;
+        // spread the copies from the top bit down
+        for (genvar j = 0; j < XY_W; j++) begin : g_spread
+          localparam int GROUP = (XY_W - 1 - j + SIGN_SLICE - 1) / SIGN_SLICE;
+          localparam int COPY = GROUP < COPIES ? GROUP : COPIES - 1;
 
-        assign x_sign[s+1][j] = x_copy[COPY];
-        assign y_sign[s+1][j] = y_copy[COPY];
+          assign x_sign[s+1][j] = x_copy[COPY];
+          assign y_sign[s+1][j] = y_copy[COPY];
+        end
+      end else begin : g_no_sign_copies
+        assign x_sign[s+1] = '0;
+        assign y_sign[s+1] = '0;
       end
     end
   end

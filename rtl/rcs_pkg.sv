@@ -4,7 +4,7 @@ package rcs_pkg;
   localparam int LANES = 3;
   localparam int LANE_W = $clog2(LANES);
   localparam int LEVELS = 9;
-  localparam int CORDIC_LATENCY = 7;
+  localparam int CORDIC_LATENCY = 8;
   // register copies of the CORDIC's operation flag, one per slice of its
   // first-stage select
   localparam int CORDIC_ROTATE_COPIES = 6;
