@@ -276,7 +276,7 @@ finished PRB sum while the rest of the chunk passes. Other symbols go in
 plain order. The order changes nothing in the combined values.
 
 The decision therefore comes about 1,150 to 1,300 cycles after a
-subframe's last RE (1,120 in the testbench's workload run), inside the
+subframe's last RE (1,122 in the testbench's workload run), inside the
 1,475-cycle bound, when the last REs of successive
 subframes are at least 1,330 cycles apart. The modem's 1 ms subframes are
 122,880 cycles apart. A stream sent back to back at one RE per cycle is
@@ -510,10 +510,14 @@ gain):
   z + atan[i])``;
 * ``cos = sat(rne(x, 2), 14)``, ``sin = sat(rne(y, 2), 14)``.
 
-The CORDIC is pipelined in seven stages, takes one operation a cycle in
-either mode and has a latency of seven cycles. The quadrant step is merged
-with micro-rotation 0, micro-rotations 1 to 12 run two per stage, and
-micro-rotation 13 is folded into the rounding. Each micro-rotation forms
+The CORDIC is pipelined in eight stages, takes one operation a cycle in
+either mode and has a latency of eight cycles. The quadrant step is merged
+with micro-rotation 0 and takes micro-rotation 1 in the first stage,
+micro-rotations 2 to 11 run two per stage, micro-rotation 12 has a stage
+of its own, and the last stage only rounds, with micro-rotation 13 folded
+into the rounding. At seven stages the last one chained micro-rotation
+12, its direction and the rounding adder, and missed the period by 0.9 ns
+at global routing (run 015). Each micro-rotation forms
 both directions and selects one (carry-select). The hardware keeps x and y
 in 18 bits and z in 16 bits. An exhaustive run over all 2**32 vectoring
 inputs bounds x and y at 76,313 and z at 34,565, so these widths give the
