@@ -1,4 +1,4 @@
-include = "signoff/rcs_top.limits.toml"
+include = ["signoff/rcs_top.limits.toml", "signoff/rcs_top.power.toml"]
 design = "design.json"
 patience = 4
 
