@@ -2,14 +2,16 @@ include = ["signoff/rcs_top.limits.toml", "signoff/rcs_top.power.toml"]
 design = "design.json"
 patience = 4
 
-# The database judged: that of the ECO stage unless -D stage=final
+# The database judged: that of the ECO stage unless -D stage=final; the GDS streamed from it
+# (build/flow/final.gds from make, another name with -D gds=NAME)
 [vars]
 stage = "eco"
+gds = "final"
 
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/$stage.odb"
-gds = "build/flow/final.gds"
+gds = "build/flow/$gds.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
