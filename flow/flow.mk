@@ -204,4 +204,4 @@ flow-power-sources: $(FLOW_BUILD)/$(FLOW_FINAL).odb
 # Everything from the netlist to the GDS, then the sign-off run and the own checks on the routed design
 flow-signoff: $(FLOW_BUILD)/final.gds flow-power-sources
 	signoff run signoff/rcs_top.toml -D stage=$(FLOW_FINAL) -j $(FLOW_THREADS) 2>&1 | tee $(FLOW_BUILD)/logs/signoff.log
-	$(MAKE) checks DB=$(FLOW_BUILD)/$(FLOW_FINAL).odb SPEF=build/signoff/rcs_top/parasitics/slow_1p08V_125C.spef
+	$(MAKE) -k checks DB=$(FLOW_BUILD)/$(FLOW_FINAL).odb SPEF=build/signoff/rcs_top/parasitics/slow_1p08V_125C.spef
