@@ -177,9 +177,9 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/keys/eco.key $(FLOW_BUILD)/eco_parasitics.d
 
 # Stream the layout with the kit's cell and memory GDS
 # KLayout finds the LEFs named in its technology file relative to the DEF's folder, so the file is
-# written beside the DEF. The database streamed is that of the ECO stage; FLOW_FINAL=final streams
-# the routed database without it.
-FLOW_FINAL ?= eco
+# written beside the DEF. The database streamed and judged is the routed one (final); FLOW_FINAL=eco
+# runs the ECO stage on sign-off's parasitics first and streams and judges its database instead.
+FLOW_FINAL ?= final
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/$(FLOW_FINAL).odb
 	@mkdir -p $(FLOW_BUILD)/logs
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/sg13g2.lyt \

@@ -2,10 +2,10 @@ include = ["signoff/rcs_top.limits.toml", "signoff/rcs_top.power.toml"]
 design = "design.json"
 patience = 4
 
-# The database judged: that of the ECO stage unless -D stage=final; the GDS streamed from it
-# (build/flow/final.gds from make, another name with -D gds=NAME)
+# The database judged: the routed one unless -D stage=eco (make signoff FLOW_FINAL=eco); the GDS
+# streamed from it (build/flow/final.gds from make, another name with -D gds=NAME)
 [vars]
-stage = "eco"
+stage = "final"
 gds = "final"
 
 [files]

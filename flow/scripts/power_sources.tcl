@@ -5,10 +5,10 @@
 # rail is then fed where one of its TopMetal1 straps crosses one of its chip straps: every 400 um
 # along each strap. The points are written as the [power] table of a sign-off configuration.
 #
-# Reads FLOW_BUILD/FLOW_FINAL.odb (default eco.odb) and writes FLOW_POWER_SOURCES (default FLOW_BUILD/power_sources.toml).
+# Reads FLOW_BUILD/FLOW_FINAL.odb (default final.odb) and writes FLOW_POWER_SOURCES (default FLOW_BUILD/power_sources.toml).
 
 source flow/scripts/load.tcl
-read_db $build/[flow_setting FLOW_FINAL eco].odb
+read_db $build/[flow_setting FLOW_FINAL final].odb
 set block [ord::get_db_block]
 set out_file [flow_setting FLOW_POWER_SOURCES $build/power_sources.toml]
 set chip_pitch 200.0
