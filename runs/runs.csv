@@ -14,3 +14,4 @@ run,date,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells,note
 014,2026-12-20,c5ebc00 a4f3135 82ac213,3_place,0.060,0.000,,,,1015766,62477,fanout copies: six CORDIC flag registers merged by synthesis at c5ebc00 (60 pins); rotation-phase register at 17 at a4f3135; fanout check passes at 82ac213 (largest 16)
 015,2026-12-20,82ac213,5_1_global_route,-0.891,-27.877,0.061,0,,,68698,back-end margins 0.2 setup 0.06 hold 15% electrical; tree -0.393 ns; 131 rebuffer cells after the tree and 691 at global route strung in chains on the CORDIC output stage; detailed routing stopped
 016,2026-12-21,e48f892 and a8c11e4,5_1_global_route,0.151,0.000,0.059,0,,1099675,68393,CORDIC output stage -0.901 ns at global route with seven stages (48 levels); eight stages (micro-rotation 12 alone then rounding) +0.151 ns; decision latency 1122 cycles
+017,2026-12-21,73bcbd0 (RTL of a8c11e4),final (sign-off),-0.180,,-0.039,0,0,1099871,68429,routed 0 violations; 1 antenna net left; full signoff on final.odb: slack electrical antenna fail; lvs routing power ir structure crossings equiv gatesim pass; own checks: utilization 53.30% stage balance scan shift xprop pass; fanout 5 registers; ECO +0.053/+0.060 flow extraction and 0 antenna nets
