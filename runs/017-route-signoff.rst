@@ -51,10 +51,15 @@ compare with; the lock check passes in the working tree.
      - structure (the 9 unread inputs listed), crossings (9 of 10 items,
        shift not searched), equiv (``scan_en`` held at 0, scan outputs
        not compared), gatesim (24 of 25), power (4 of 5), ir (2 of 3)
+   * - FAIL (open)
+     - slack, electrical, rtl (listed in ``signoff/pending`` during the
+       run, rows of run 013)
    * - FAIL
-     - antenna (1 net), and those below
-   * - @@PENDINGCHECKS@@
-     - @@PENDINGTEXT@@
+     - antenna (1 net, not listed during the run)
+   * - not finished
+     - drc: the front, back and well decks and three of the six extra
+       decks reported no marker; the other three extra decks were still
+       running after 90 minutes when this record was written
 
 Worst path per mode and corner (``timing/MODE/CORNER/setup.rpt`` and
 ``hold.rpt`` of the run):
@@ -129,7 +134,25 @@ The start figures read sign-off's parasitics of ``final.odb`` and equal
 sign-off's worst setup and hold. The end figures use the flow's
 extraction. The delay cells in front of the bypass gates do not reach the
 removal miss above, which is at the synchronizer's own flops.
-@@ECOCHECK@@
+
+A partial sign-off run on the ECO's database (``--only
+antenna,routing,parasitics,slack,electrical,clocks -D stage=eco``, its
+GDS streamed by ``make flow-gds``) passed antenna, routing, parasitics
+and clocks and left slack and electrical open:
+
+.. code-block:: text
+
+   fail recovery/func/slow: -0.320 ns, u_core_reset_sync/held to u_lane0/store[363]/RESET_B; 32 of 8381 endpoints
+   fail removal/shift/fast and capture/fast: -0.019 ns, fab_rst_n to u_regs/u_fab_reset_in_core/meta/RESET_B
+   fail slew/func/slow: 5 pins, worst u_lane1/u_mem/u_sram/A_DIN[44] 0.890 ns (at most 0.595)
+   fail capacitance/func/slow: u_sequencer/bc_re_q[10] 309.8 fF (at most 300)
+
+The ECO removed the data-path setup miss, the func hold misses and the
+antenna, but rerouting every signal net (after DRT-1231) lengthened the
+core reset tree into ``u_lane0/store`` and the data nets of ``u_lane1``'s
+memory. The routed database without the ECO stays the one judged in
+full, and ``make signoff`` judges it by default.
+
 
 Pictures: ``runs/img/route.png`` (every layer of the GDS of
 ``final.def``) and ``runs/img/congestion.png`` (the global router's usage

@@ -12,7 +12,7 @@ The lane count was set to three by the size rule of the plan (run 001).
 ![routed rcs_top, run 017](runs/img/route_small.png)
 
 The design is **not signed off**: the full `signoff run` of the routed
-block ends in SIGNOFF @@VERDICT@@, and the misses below stand in
+block ends in SIGNOFF FAIL, and the misses below stand in
 `signoff/pending`. The RTL is that of commit `a8c11e4`. The routed figures
 come from run 017: the flow stages of `make flow-gds` in a clean clone of
 commit `73bcbd0` (RTL of `a8c11e4`, 6 threads) up to `final.odb`, the GDS
@@ -26,7 +26,7 @@ stage, documents and records.
 | core_clk, sign-off | 8.138 ns at slow and fast, func | -0.180 ns setup in func at slow (four paths in `u_lane1`), by sign-off's max-RC extraction | run 017 |
 | Hold, sign-off | 0 ns at fast, every mode | -0.039 ns at fast in every mode (lane memory inputs); -0.021 ns removal of `fab_rst_n` in shift and capture | run 017 |
 | core_clk, flow | 8.138 ns | +0.168 ns setup, -0.008 ns hold at fast (flow's OpenRCX, nominal RC) | run 017 |
-| ECO stage | no setup, hold or antenna miss | +0.053 ns setup, +0.060 ns hold at fast (flow's OpenRCX), 0 antenna nets; @@ECOCHECK@@ | run 017 |
+| ECO stage | no setup, hold or antenna miss | +0.053 ns setup, +0.060 ns hold at fast (flow's OpenRCX), 0 antenna nets; a partial sign-off run on it (antenna, routing, parasitics, slack, electrical, clocks): antenna and routing pass, func hold met, but recovery -0.320 ns (core reset tree to `u_lane0/store`, 32 endpoints), removal -0.019 ns in the test modes, and 5 memory-pin slews up to 0.890 ns | run 017 |
 | Decision latency | at most 1,475 cycles | 1,122 cycles | bench `workload` |
 | Throughput | 1 RE per cycle in the data pass | 1.000 | bench `workload` |
 | Bench | twelve runs pass | 12 of 12, 16 of 16 items; the same on the synthesized and final netlists (gatesim) | `make bench`, run 017 |
@@ -42,7 +42,7 @@ stage, documents and records.
 | IR drop | 1% per rail | 0.08% on VDD and on VSS, fed at the assumed chip strap crossings | run 017 |
 | Routing | clean, Metal1 to Metal5 | 0 router violations; 1 antenna net at ratio 202.7 against 200 (`u_lane2/net12222`) | run 017 |
 | LVS | clean | 10 of 10 items | run 017 |
-| DRC | clean | @@DRC@@ | run 017 |
+| DRC | clean | not finished when this was written: the front, back and well decks and three of six extra decks reported no marker, three extra decks were still running after 90 minutes | run 017 |
 
 ## What is closed and what is open
 
@@ -60,11 +60,12 @@ Closed:
   repair after the tree and at global routing, detailed routing with
   antenna rounds, fill, GDS, and a scripted ECO stage on sign-off's
   parasitics.
-- In the full sign-off run of run 017: lock (in the working tree),
-  design, size, bench, gatesim, coverage, mutants, structure, crossings,
+- In the full sign-off run of run 017: design, size, bench, gatesim,
+  coverage, mutants, structure, crossings,
   equivalence (with `scan_en` held at 0), placement, grid, macros,
   parasitics, corners, routing, LVS, clocks, SDC, constraints, exceptions,
-  power and IR drop pass.
+  power and IR drop pass. The lock had nothing to compare in the clean
+  clone; `signoff run --only lock` passes in the working tree.
 - The own checks on the routed database: utilization, stage balance,
   scan shift and the four-state check pass.
 
@@ -78,10 +79,19 @@ Open (each in `signoff/pending`):
   up to 0.760 ns against 0.595 ns, one load of 318 fF against 300 fF) and
   antenna (one net at 202.7 against 200). The ECO stage repairs the first
   two kinds and the antenna on sign-off's parasitics (+0.053 ns setup and
-  +0.060 ns hold by the flow's extraction, no antenna net), but its
-  database has had only the partial sign-off run named in the table,
-  and the ECO does not reach the removal miss, whose path runs from the
-  port straight to the synchronizer's flops.
+  +0.060 ns hold by the flow's extraction, no antenna net), but sign-off
+  on its database (a partial run: antenna, routing, parasitics, slack,
+  electrical and clocks) reads the core reset's recovery into
+  `u_lane0/store` at -0.320 ns after the full reroute and the memory-pin
+  slews at up to 0.890 ns, so it is no better overall. The ECO does not
+  reach the removal miss, whose path runs from the port straight to the
+  synchronizer's flops.
+- RTL match. The `rtl` check, which compares the final netlist with the
+  RTL, leaves 172 RTL registers without a partner (for example
+  `u_lane1.operand_cos[16]`, merged by synthesis) and finds 820 of 8,282
+  next states and 6 of 1,420 memory inputs different. The final netlist
+  equals the synthesized one (`equiv` passes) and both pass the twelve
+  bench runs (`gatesim`); the cause has not been analysed yet.
 - Fanout. On the routed database the sign bits of the input samples
   (`u_ingress` `beat_i[11]`, `beat_q[11]`, `even_i[11]`, `even_q[11]`)
   reach 22 and 23 pins: each feeds four sign-extension bits of both input
