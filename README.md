@@ -12,14 +12,16 @@ The lane count was set to three by the size rule of the plan (run 001).
 ![routed rcs_top, run 017](runs/img/route_small.png)
 
 The design is **not signed off**: the full `signoff run` of the routed
-block ends in SIGNOFF FAIL, and the misses below stand in
-`signoff/pending`. The RTL is that of commit `a8c11e4`. The routed figures
+block (run 017) fails slack, electrical, antenna and the RTL match, its
+DRC had not finished when this was written, and the misses below stand
+in `signoff/pending`. The RTL is that of commit `a8c11e4`. The routed figures
 come from run 017: the flow stages of `make flow-gds` in a clean clone of
 commit `73bcbd0` (RTL of `a8c11e4`, 6 threads) up to `final.odb`, the GDS
 streamed from it with the flow's KLayout command, and the full
 `signoff run signoff/rcs_top.toml -D stage=final` with the configuration
 of commit `1887451`. Later commits change only the default of the judged
-stage, documents and records.
+stage, the stage-balance script (whose corrected figures are quoted),
+documents and records.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
@@ -69,7 +71,7 @@ Closed:
 - The own checks on the routed database: utilization, stage balance,
   scan shift and the four-state check pass.
 
-Open (each in `signoff/pending`):
+Open (the sign-off and own-check misses are in `signoff/pending`):
 
 - Sign-off. The full `signoff run` of run 017 on the routed database
   fails slack (setup -0.180 ns in func at slow in `u_lane1`; hold -0.039
@@ -77,8 +79,9 @@ Open (each in `signoff/pending`):
   ns of `fab_rst_n` at the first flops of `u_regs/u_fab_reset_in_core` in
   shift and capture), electrical (six `A_DIN` slews of `u_lane1`'s memory
   up to 0.760 ns against 0.595 ns, one load of 318 fF against 300 fF) and
-  antenna (one net at 202.7 against 200). The ECO stage repairs the first
-  two kinds and the antenna on sign-off's parasitics (+0.053 ns setup and
+  antenna (one net at 202.7 against 200). The ECO stage repairs the
+  data-path setup miss, the func hold misses and the antenna on
+  sign-off's parasitics (+0.053 ns setup and
   +0.060 ns hold by the flow's extraction, no antenna net), but sign-off
   on its database (a partial run: antenna, routing, parasitics, slack,
   electrical and clocks) reads the core reset's recovery into
