@@ -57,9 +57,9 @@ compare with; the lock check passes in the working tree.
    * - FAIL
      - antenna (1 net, not listed during the run)
    * - not finished
-     - drc: the front, back and well decks and three of the six extra
-       decks reported no marker; the other three extra decks were still
-       running after 90 minutes when this record was written
+     - drc: the front, back and well decks and five of the six extra
+       decks reported no marker; the sixth (``extra0.drc``) was still
+       running after 78 minutes when this record was written
 
 Worst path per mode and corner (``timing/MODE/CORNER/setup.rpt`` and
 ``hold.rpt`` of the run):

@@ -44,7 +44,7 @@ documents and records.
 | IR drop | 1% per rail | 0.08% on VDD and on VSS, fed at the assumed chip strap crossings | run 017 |
 | Routing | clean, Metal1 to Metal5 | 0 router violations; 1 antenna net at ratio 202.7 against 200 (`u_lane2/net12222`) | run 017 |
 | LVS | clean | 10 of 10 items | run 017 |
-| DRC | clean | not finished when this was written: the front, back and well decks and three of six extra decks reported no marker, three extra decks were still running after 90 minutes | run 017 |
+| DRC | clean | not finished when this was written: seven of its eight parts (front, back, wells and five of six extra decks) reported no marker; the sixth extra deck was still running after 78 minutes | run 017 |
 
 ## What is closed and what is open
 
