@@ -110,7 +110,7 @@ Own checks
 The stage-balance script first read the CORDIC's seventh stage on 10 of
 its 62 registers, because synthesis names the fields of the register in
 front of the rounding stage ``x_last``, ``y_last`` and ``z_last``; the
-script now counts them (commit after ``1887451``), and the figures above
+script now counts them (commit ``47eb9c0``), and the figures above
 are from the corrected script. The four input sign bits drive four
 sign-extension bits of both input buffers' words (ten memory pins), and
 each memory pin carries an antenna diode, so they reach 22 and 23 pins;
