@@ -115,7 +115,10 @@ subcarrier ``k``. Its PRB is ``p = k / 12`` and its subcarrier within the
 PRB is ``c = k % 12``. The REs of a subframe therefore lie at indices
 ``72*first_sym`` to 1007 in every memory, two REs to a 64-bit word: word
 ``n / 2`` holds RE ``n`` with even ``n`` in bits 31:0 and the odd RE in bits
-63:32. A subframe fills at most 504 of the 512 words.
+63:32. A subframe fills at most 504 of the 512 words. Each RE takes I in
+the low and Q in the high 16 bits of its half. The input buffer stores each
+12-bit component with four zero bits above it, and the engine sees the
+component sign-extended to 16 bits on the read side.
 
 The DMRS REs lie in symbols 5, 6, 12 and 13 at subcarriers ``c`` in {0, 1,
 5, 6, 10, 11} of every PRB, 144 REs in all (TS 36.211, section 6.10.3A.2,

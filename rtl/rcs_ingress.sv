@@ -320,9 +320,12 @@ module rcs_ingress (
   logic [63:0] mem_dout [2];
   logic [63:0] read_data [2];
 
+  // store each component in the low 12 bits of its field
+  // The top four bits are written as zeros and the sign is extended on the
+  // read side, because replicating the sign bits here made each sign
+  // register drive over twenty pins of the two macros.
   assign read_buf = eng_start ? fill_buf : engine_buf;
-  assign write_data = {{4{beat_q[11]}}, beat_q, {4{beat_i[11]}}, beat_i,
-                       {4{even_q[11]}}, even_q, {4{even_i[11]}}, even_i};
+  assign write_data = {4'b0, beat_q, 4'b0, beat_i, 4'b0, even_q, 4'b0, even_i};
 
   assign mem_wen[0] = store_odd && !fill_buf;
   assign mem_wen[1] = store_odd && fill_buf;
@@ -381,9 +384,14 @@ module rcs_ingress (
     end
   end
 
+  // select the half and extend each component's sign
   always_comb begin
-    for (int b = 0; b < 64; b++)
-      eng_rd_data[b] = read_sel_2[b / 8] ? read_data[1][b] : read_data[0][b];
+    for (int b = 0; b < 64; b++) begin
+      if (b % 16 < 12)
+        eng_rd_data[b] = read_sel_2[b / 8] ? read_data[1][b] : read_data[0][b];
+      else
+        eng_rd_data[b] = read_sel_2[b / 8] ? read_data[1][b - b % 16 + 11] : read_data[0][b - b % 16 + 11];
+    end
   end
 
 endmodule

@@ -243,7 +243,7 @@ module rcs_pilot_corr
   end
 
   // sweep stage 1: register the vector, its sign in copies
-  localparam int SIGN_COPIES = 4;
+  localparam int SIGN_COPIES = 6;
 
   logic                    vector_valid;
   logic                    vector_enable;
