@@ -13,8 +13,11 @@ else
 endif
 
 # Floorplan
+# The core height is fixed at the outline proposed for the freeze: 363 rows (1372.14 um), at which
+# cells and memories filled 53% of the core in run 017's routed database scaled to this height.
+# With FLOW_CORE_HEIGHT empty the height follows from FLOW_UTILIZATION of the synthesized netlist.
 FLOW_UTILIZATION ?= 50
-FLOW_CORE_HEIGHT ?=
+FLOW_CORE_HEIGHT ?= 1372.14
 FLOW_CORE_MARGIN ?= 10
 FLOW_MACRO_HALO ?= 10
 FLOW_PIN_CHANNEL ?= 150
@@ -123,9 +126,10 @@ flow-clean:
 FLOW_CTS_CLUSTER_SIZE ?= 8
 FLOW_CTS_CLUSTER_DIAMETER ?= 60
 FLOW_CTS_BUF_DISTANCE ?= 100
-FLOW_HOLD_MARGIN ?= 0.06
+FLOW_HOLD_MARGIN ?= 0.1
 FLOW_ROUTE_SETUP_MARGIN ?= 0.2
-FLOW_ELECTRICAL_MARGIN ?= 15
+FLOW_SLEW_MARGIN ?= 40
+FLOW_CAP_MARGIN ?= 25
 FLOW_ROUTE_THREADS ?= 8
 FLOW_ROUTE_ITERATIONS ?= 64
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -133,15 +137,15 @@ FLOW_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 FLOW_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 
 FLOW_STAGE_VARS += FLOW_CTS_CLUSTER_SIZE FLOW_CTS_CLUSTER_DIAMETER FLOW_CTS_BUF_DISTANCE FLOW_HOLD_MARGIN \
-  FLOW_ROUTE_SETUP_MARGIN FLOW_ELECTRICAL_MARGIN \
+  FLOW_ROUTE_SETUP_MARGIN FLOW_SLEW_MARGIN FLOW_CAP_MARGIN \
   FLOW_ROUTE_THREADS FLOW_ROUTE_ITERATIONS
 
 FLOW_KEY_3_2_scan_stitch := $(call flow_key,flow/scripts/load.tcl flow/scripts/scan_stitch.tcl,$(FLOW_KEY_3_place))
 FLOW_KEY_4_cts := $(call flow_key,flow/scripts/load.tcl flow/scripts/repair.tcl flow/scripts/cts.tcl constraints/rcs_top.sdc,$(FLOW_KEY_3_2_scan_stitch) \
   $(FLOW_CTS_CLUSTER_SIZE) $(FLOW_CTS_CLUSTER_DIAMETER) $(FLOW_CTS_BUF_DISTANCE) $(FLOW_ROUTE_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) \
-  $(FLOW_ELECTRICAL_MARGIN))
-FLOW_KEY_5_1_global_route := $(call flow_key,flow/scripts/load.tcl flow/scripts/global_route.tcl,$(FLOW_KEY_4_cts) \
-  $(FLOW_MAX_ROUTING_LAYER) $(FLOW_ROUTE_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) $(FLOW_ELECTRICAL_MARGIN))
+  $(FLOW_SLEW_MARGIN) $(FLOW_CAP_MARGIN))
+FLOW_KEY_5_1_global_route := $(call flow_key,flow/scripts/load.tcl flow/scripts/repair.tcl flow/scripts/global_route.tcl,$(FLOW_KEY_4_cts) \
+  $(FLOW_MAX_ROUTING_LAYER) $(FLOW_ROUTE_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) $(FLOW_SLEW_MARGIN) $(FLOW_CAP_MARGIN))
 FLOW_KEY_5_route := $(call flow_key,flow/scripts/load.tcl flow/scripts/detail_route.tcl,$(FLOW_KEY_5_1_global_route) \
   $(FLOW_ROUTE_THREADS) $(FLOW_ROUTE_ITERATIONS))
 FLOW_KEY_final := $(call flow_key,flow/scripts/load.tcl flow/scripts/final.tcl,$(FLOW_KEY_5_route))

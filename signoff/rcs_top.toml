@@ -16,6 +16,12 @@ gds = "build/flow/$gds.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The kit's extra DRC rules are left out, as at a release of a block of over 10,000 cells. On this
+# die one part of them ran for over 90 minutes without a result (run 017); they are run on their
+# own on the routed GDS (runs/018_signoff.rst).
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rcs_top.sdc"]

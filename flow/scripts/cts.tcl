@@ -72,13 +72,18 @@ report_stage 4_cts_tree
 
 # Repair setup, then hold at both corners
 # Sign-off extracts the slow corner at max RC (1.12 times the capacitance), so from the tree on the
-# repairs keep a larger setup margin and a slew and load margin than placement (run 013).
+# repairs keep a larger setup margin and a slew and load margin than placement (run 013). The
+# diodes at the memory pins and the routed detours add more, so the slew margin is wider still
+# (memory inputs at 0.760 ns against 0.595 in run 017, after a margin of 15%). Routing took up
+# to 0.07 ns from the hold slack at the memory inputs in run 017, hence the hold margin of 0.1 ns.
 set setup_margin [flow_setting FLOW_ROUTE_SETUP_MARGIN 0.2]
-set hold_margin [flow_setting FLOW_HOLD_MARGIN 0.06]
-set electrical_margin [flow_setting FLOW_ELECTRICAL_MARGIN 15]
-repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+set hold_margin [flow_setting FLOW_HOLD_MARGIN 0.1]
+set slew_margin [flow_setting FLOW_SLEW_MARGIN 40]
+set cap_margin [flow_setting FLOW_CAP_MARGIN 25]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_setup_without_chains $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+delay_reset_synchronizers [flow_setting FLOW_RESET_DELAY_CELL sg13g2_dlygate4sd3_1]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

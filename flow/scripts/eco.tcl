@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 set eco_sdc $sdc_file
 source $eco_sdc
 unset_case_analysis [get_ports scan_en]
-source $platform_dir/setRC.tcl
+set_corner_rc
 set block [ord::get_db_block]
 set top_layer [flow_setting FLOW_MAX_ROUTING_LAYER Metal5]
 set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
@@ -47,46 +47,6 @@ set hold_margin [flow_setting FLOW_HOLD_MARGIN 0.04]
 repair_design
 repair_setup_without_chains $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-
-# Delay the reset bypass of each reset synchronizer
-# In test mode each raw reset reaches its domain's clear pins through the synchronizer's bypass
-# gate. The functional repair never sees that path (test_mode is 0 there), and in shift mode its
-# removal check from the tester's reset missed by 0.033 ns at the fast corner (run 013). A delay
-# cell goes in front of the bypass gate's reset input only, so the functional paths, which leave
-# through the synchronizer's flops, keep their timing.
-set bypass_cell [flow_setting FLOW_BYPASS_DELAY_CELL sg13g2_dlygate4sd3_1]
-set bypass_count 0
-foreach path [synchronizer_paths {^rcs_reset_sync\M}] {
-  set raw ""
-  set gates {}
-  foreach inst [$block getInsts] {
-    if {[string first "$path/" [$inst getName]] != 0} {
-      continue
-    }
-    if {[is_flop $inst]} {
-      set raw [[$inst findITerm RESET_B] getNet]
-    }
-  }
-  if {$raw eq "" || $raw eq "NULL"} {
-    puts "flow: ERROR no raw reset found in $path"
-    exit 1
-  }
-  foreach iterm [$raw getITerms] {
-    set inst [$iterm getInst]
-    if {[string first "$path/" [$inst getName]] == 0 && ![is_flop $inst] && [$iterm isInputSignal]} {
-      lappend gates "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  if {[llength $gates] != 1} {
-    puts "flow: ERROR expected one bypass gate input on [$raw getName] in $path, found [llength $gates]"
-    exit 1
-  }
-  set name "reset_bypass_delay_$bypass_count"
-  insert_buffer -buffer_cell $bypass_cell -net [get_nets [$raw getName]] -load_pins [get_pins [lindex $gates 0]] \
-    -buffer_name $name -net_name "${name}_net"
-  puts "flow: $name in front of [lindex $gates 0]"
-  incr bypass_count
-}
 
 # Legalize with only new and resized cells free to move
 set locked {}

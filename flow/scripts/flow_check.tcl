@@ -32,7 +32,7 @@ read_sdc $sdc_file
 # Look for unconstrained endpoints in functional mode
 # Scan inputs stay undriven until the chains are stitched. They are counted apart, as sign-off's
 # early run does, and every other unconstrained endpoint fails.
-source $platform_dir/setRC.tcl
+set_corner_rc
 estimate_parasitics -placement
 set report [file join $build reports flow_check_setup.rpt]
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops > $report

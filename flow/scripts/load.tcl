@@ -23,12 +23,32 @@ proc read_libraries {} {
   read_liberty -corner fast $::sram_dir/lib/${::sram_master}_fast_1p32V_m55C.lib
 }
 
+# Set the wire parasitics of each corner
+# Sign-off extracts the slow corner at 1.12 and the fast corner at 0.88 times the nominal
+# capacitance, so the estimates scale the platform's layer capacitance the same way. With the
+# nominal values the routed slack read 0.35 ns better than sign-off on one lane path (run 017).
+proc set_corner_rc {} {
+  source $::platform_dir/setRC.tcl
+  set file [open $::platform_dir/setRC.tcl]
+  set lines [split [read $file] "\n"]
+  close $file
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    foreach line $lines {
+      if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer res cap]} {
+        set_layer_rc -corner $corner -layer $layer -resistance $res -capacitance [expr {$cap * $scale}]
+      } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind res cap]} {
+        set_wire_rc -corner $corner -$kind -resistance $res -capacitance [expr {$cap * $scale}]
+      }
+    }
+  }
+}
+
 # Read the database of a stage with its libraries and constraints
 proc load_stage {stage} {
   read_libraries
   read_db $::build/$stage.odb
   read_sdc $::sdc_file
-  source $::platform_dir/setRC.tcl
+  set_corner_rc
 }
 
 proc macro_insts {} {

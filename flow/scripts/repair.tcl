@@ -63,3 +63,44 @@ proc repair_setup_without_chains {setup_margin} {
     puts "flow: no rebuffer chains"
   }
 }
+
+# Delay the raw reset inside each reset synchronizer
+# In the test modes the raw reset is timed against the test clock at the synchronizer's flops and
+# at its bypass gate. The functional repair never sees those paths (test_mode is 0 there), and in
+# shift and capture the removal checks from the reset ports missed by up to 0.033 ns at the fast
+# corner (runs 013 and 017). One delay cell goes in front of every pin inside the synchronizer that
+# the raw reset reaches, so the paths that leave through the synchronizer's flops keep their timing.
+proc delay_reset_synchronizers {cell} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach path [synchronizer_paths {^rcs_reset_sync\M}] {
+    set raw_nets [dict create]
+    foreach inst [$block getInsts] {
+      if {[string first "$path/" [$inst getName]] == 0 && [is_flop $inst]} {
+        set net [[$inst findITerm RESET_B] getNet]
+        dict set raw_nets [$net getName] $net
+      }
+    }
+    set total 0
+    dict for {net_name net} $raw_nets {
+      set pins {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string first "$path/" [$inst getName]] == 0 && [$iterm isInputSignal]} {
+          lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+      set name "reset_sync_delay_$count"
+      insert_buffer -buffer_cell $cell -net [get_nets $net_name] -load_pins [get_pins $pins] \
+        -buffer_name $name -net_name "${name}_net"
+      puts "flow: $name in front of $pins"
+      incr count
+      incr total [llength $pins]
+    }
+    # expect both flops and the bypass gate
+    if {$total != 3} {
+      puts "flow: ERROR expected three raw reset pins in $path, found $total"
+      exit 1
+    }
+  }
+}
