@@ -110,7 +110,7 @@ set core_height [flow_setting FLOW_CORE_HEIGHT]
 if {$core_height eq ""} {
   set core_height [expr {($cell_area + $macro_area) / ($utilization / 100.0) / $core_width}]
 }
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
 puts [format "flow: cells %.0f um2 with scan, memories %.0f um2, core %.2f x %.2f um" \
   $cell_area $macro_area $core_width $core_height]
 
