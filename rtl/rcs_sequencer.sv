@@ -91,6 +91,10 @@ module rcs_sequencer
     LANE_RUNNING
   } mode_t;
 
+  // keep the state in its binary code
+  // One-hot, the START bit equals the kept start_load copies and synthesis
+  // merges it into one of them, which the RTL comparison cannot follow.
+  (* fsm_encoding = "none" *)
   state_t state;
   logic [LANE_W-1:0] lane_index;
   logic [LANE_W-1:0] lane_index_next;
