@@ -14,7 +14,7 @@ detailed_route -droute_end_iter [flow_setting FLOW_ROUTE_ITERATIONS 64] \
 # Repair antennas left on the routed wires, then route again
 # Each round reroutes only the nets that got a diode.
 set rounds 0
-while {[check_antennas -report_file $build/reports/5_2_antenna.rpt] && $rounds < 2} {
+while {[check_antennas -report_file $build/reports/5_2_antenna.rpt] && $rounds < 4} {
   repair_antennas -iterations 5 -ratio_margin 20
   detailed_route -output_drc $build/reports/5_2_route_drc.rpt -verbose 1
   incr rounds
