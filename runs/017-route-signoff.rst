@@ -59,7 +59,9 @@ compare with; the lock check passes in the working tree.
    * - not finished
      - drc: the front, back and well decks and five of the six extra
        decks reported no marker; the sixth (``extra0.drc``) was still
-       running after 78 minutes when this record was written
+       running after 78 minutes when this record was written. Run later
+       on its own on the same GDS with the script of this run, it took
+       1 h 44 min and reported no marker.
 
 Worst path per mode and corner (``timing/MODE/CORNER/setup.rpt`` and
 ``hold.rpt`` of the run):

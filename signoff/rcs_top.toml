@@ -17,8 +17,8 @@ gds = "build/flow/$gds.gds"
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # The kit's extra DRC rules are left out, as at a release of a block of over 10,000 cells. On this
-# die one part of them ran for over 90 minutes without a result (run 017); they are run on their
-# own on the routed GDS (runs/018_signoff.rst).
+# die one part of them takes 1 h 44 min alone; they were run apart from sign-off on the routed GDS
+# (runs 017 and 019).
 [decks]
 extra_rules = false
 

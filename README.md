@@ -9,42 +9,46 @@ clocked at 122.88 MHz, with a 48 MHz AHB-Lite register clock and five
 512x64 SRAM macros (two input buffers and one combining memory per lane).
 The lane count was set to three by the size rule of the plan (run 001).
 
-![routed rcs_top, run 017](runs/img/route_small.png)
+![routed rcs_top, run 019](runs/img/route_small.png)
 
-The design is **not signed off**: the full `signoff run` of the routed
-block (run 017) fails slack, electrical, antenna and the RTL match, its
-DRC had not finished when this was written, and the misses below stand
-in `signoff/pending`. The RTL is that of commit `a8c11e4`. The routed figures
-come from run 017: the flow stages of `make flow-gds` in a clean clone of
-commit `73bcbd0` (RTL of `a8c11e4`, 6 threads) up to `final.odb`, the GDS
-streamed from it with the flow's KLayout command, and the full
-`signoff run signoff/rcs_top.toml -D stage=final` with the configuration
-of commit `1887451`. Later commits change only the default of the judged
-stage, the stage-balance script (whose corrected figures are quoted),
-documents and records.
+The design is **signed off**: `signoff run signoff/rcs_top.toml` gave
+SIGNOFF PASS on the routed database of run 019, with 28 checks passed and
+lock, frozen, rebuilt, levels, faults and record not applicable (the lock
+has nothing to compare in the clean clone where the run was made, and
+`signoff run --only lock` passes in the working tree). The kit's extra
+DRC rules are left out, as a release run leaves them out on a block of
+over 10,000 cells; they were run on their own on run 017's GDS with no
+marker (see the open items). The figures come from run 019: `make
+signoff FLOW_THREADS=6` in a clean clone of commit `a9dd71c` (RTL of
+`4cdfffe`), which passed every check's items but failed on five stale
+rows of `signoff/pending` and on the record check, then the same database
+judged again with `--record` and an empty pending list, which wrote
+`runs/signoff.csv`. Later commits change only documents, records, the
+pending list and `runs/signoff.csv`.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
-| core_clk, sign-off | 8.138 ns at slow and fast, func | -0.180 ns setup in func at slow (four paths in `u_lane1`), by sign-off's max-RC extraction | run 017 |
-| Hold, sign-off | 0 ns at fast, every mode | -0.039 ns at fast in every mode (lane memory inputs); -0.021 ns removal of `fab_rst_n` in shift and capture | run 017 |
-| core_clk, flow | 8.138 ns | +0.168 ns setup, -0.008 ns hold at fast (flow's OpenRCX, nominal RC) | run 017 |
-| ECO stage | no setup, hold or antenna miss | +0.053 ns setup, +0.060 ns hold at fast (flow's OpenRCX), 0 antenna nets; a partial sign-off run on it (antenna, routing, parasitics, slack, electrical, clocks): antenna and routing pass, func hold met, but recovery -0.320 ns (core reset tree to `u_lane0/store`, 32 endpoints), removal -0.019 ns in the test modes, and 5 memory-pin slews up to 0.890 ns | run 017 |
+| core_clk, sign-off | 8.138 ns at slow and fast, every mode | +0.501 ns setup in func at slow (recovery of the core reset into `u_lane2`), +0.514 ns on data paths (`u_lane0`), by sign-off's max-RC extraction | run 019 |
+| Hold, sign-off | 0 ns at fast, every mode | +0.043 ns (`u_ingress` into an input buffer's `A_DIN`) in func, shift and capture | run 019 |
+| core_clk, flow | 8.138 ns | +0.593 ns setup, +0.053 ns hold at fast (flow's OpenRCX, nominal RC, an estimate) | run 019 |
 | Decision latency | at most 1,475 cycles | 1,122 cycles | bench `workload` |
 | Throughput | 1 RE per cycle in the data pass | 1.000 | bench `workload` |
-| Bench | twelve runs pass | 12 of 12, 16 of 16 items; the same on the synthesized and final netlists (gatesim) | `make bench`, run 017 |
-| Mutants | 26 of 30, 14 of 20 (control) | 29 of 30, 20 of 20 | `make mutants` |
-| Coverage | 90% lines and branches | 99.5% lines, 98.7% branches | `make mutants` |
-| Size | about 32,000 cells and six macros | 62,901 cells placed, 68,429 routed, five macros | runs 001, 016, 017 |
-| Utilization, routed | 53% (own bound 50 to 56%) | 53.30%: 1,099,871 um2 of cells and 750,512 um2 of memories in a core of 2,544.00 x 1,364.58 um | run 017 |
-| Outline | about 2:1 | die 2,564.16 x 1,387.26 um (1.85:1) | run 017 |
-| Fanout | no core_clk register above 16 pins | 5 above on the routed database (22 and 23 at the input sign bits, with the memory diodes; 17 at `u_pilot_corr/sign_q[3]`); none above 16 at placement | runs 014, 017 |
-| Stage balance | 60 to 95% of the period | lanes 80.1 to 92.6%, CORDIC 71.2 to 91.8% | run 017 |
-| Scan shift | every chain shifts through | 8 of 8 chains | run 017 |
-| Four-state check | no control output unknown after reset | none | run 017 |
-| IR drop | 1% per rail | 0.08% on VDD and on VSS, fed at the assumed chip strap crossings | run 017 |
-| Routing | clean, Metal1 to Metal5 | 0 router violations; 1 antenna net at ratio 202.7 against 200 (`u_lane2/net12222`) | run 017 |
-| LVS | clean | 10 of 10 items | run 017 |
-| DRC | clean | not finished when this was written: seven of its eight parts (front, back, wells and five of six extra decks) reported no marker; the sixth extra deck was still running after 78 minutes | run 017 |
+| Bench | twelve runs pass | 12 of 12, 16 of 16 items; the same on the synthesized and final netlists (gatesim 24 of 24) | run 019 |
+| Mutants | 26 of 30, 14 of 20 (control) | 29 of 30, 20 of 20 | run 019 |
+| Coverage | 90% lines and branches | 99.5% lines, 98.7% branches | run 019 |
+| RTL match | final netlist equals the RTL | proved but for 10 bits of `u_pilot_corr.phi`, which rest on 20,000 random cycles | run 019 |
+| Size | about 32,000 cells and six macros | 60,470 cells synthesized, 69,048 routed, five macros | runs 001, 019 |
+| Utilization, routed | 53% (own bound 50 to 56%) | 53.18%: 1,105,753 um2 of cells and 750,512 um2 of memories in a core of 2,544.00 x 1,372.14 um | run 019 |
+| Outline | about 2:1 | die 2,564.16 x 1,394.82 um (1.84:1) | run 019 |
+| Fanout | no core_clk register above 16 pins | 16 at most | run 019 |
+| Stage balance | 60 to 95% of the period | lanes 82.5 to 93.3%, CORDIC 67.6 to 89.0% | run 019 |
+| Scan shift | every chain shifts through | 8 of 8 chains | run 019 |
+| Four-state check | no control output unknown after reset | none | run 019 |
+| Power | no bar | 61.2 mW in the bench workload at the typical corner (clock tree 20.1 mW, memories 5.6 mW), an estimate from activity without cell delays | run 019 |
+| IR drop | 1% per rail | 0.08% (0.97 mV) on each rail, fed at the assumed chip strap crossings | run 019 |
+| Routing | clean, Metal1 to Metal5 | 0 router violations, 0 antenna nets | run 019 |
+| LVS | clean | 10 of 10 items | run 019 |
+| DRC | clean | 0 markers from the kit's main rules; the extra rules are left out, as at a release | run 019 |
 
 ## What is closed and what is open
 
@@ -54,53 +58,29 @@ Closed:
   and verification plan in `doc/`.
 - The bit-exact reference model and the twelve generated test cases.
 - The RTL of every unit, at three lanes, with the bench passing all twelve
-  runs, on the RTL and on the synthesized and routed netlists, and the
+  runs on the RTL and on the synthesized and routed netlists, and the
   mutation and coverage bars met (coverage is part of `make ci`).
 - Constraints for the `func`, `shift` and `capture` modes, and the flow
   from synthesis to GDS in the project's own stages: scan stitching by
-  placement (seven chains on `core_clk`, one on `fab_clk`), clock trees,
-  repair after the tree and at global routing, detailed routing with
-  antenna rounds, fill, GDS, and a scripted ECO stage on sign-off's
-  parasitics.
-- In the full sign-off run of run 017: design, size, bench, gatesim,
-  coverage, mutants, structure, crossings,
-  equivalence (with `scan_en` held at 0), placement, grid, macros,
-  parasitics, corners, routing, LVS, clocks, SDC, constraints, exceptions,
-  power and IR drop pass. The lock had nothing to compare in the clean
-  clone; `signoff run --only lock` passes in the working tree.
+  placement (seven chains on `core_clk`, one on `fab_clk`), clock trees
+  with delay cells on the reset synchronizers' raw resets, repair after
+  the tree and at global routing with corner-scaled wire estimates,
+  detailed routing with antenna rounds, fill, GDS, and a scripted ECO
+  stage on sign-off's parasitics (not needed by run 019).
+- `make signoff` from a clean checkout to GDS, the full sign-off run in
+  all three modes at the slow and fast corners, and the own checks
+  (run 019, 2 h 27 min at 6 threads).
 - The own checks on the routed database: utilization, stage balance,
-  scan shift and the four-state check pass.
+  fanout, scan shift and the four-state check pass.
 
-Open (the sign-off and own-check misses are in `signoff/pending`):
+Open:
 
-- Sign-off. The full `signoff run` of run 017 on the routed database
-  fails slack (setup -0.180 ns in func at slow in `u_lane1`; hold -0.039
-  ns at fast at the lane memories' inputs in every mode; removal -0.021
-  ns of `fab_rst_n` at the first flops of `u_regs/u_fab_reset_in_core` in
-  shift and capture), electrical (six `A_DIN` slews of `u_lane1`'s memory
-  up to 0.760 ns against 0.595 ns, one load of 318 fF against 300 fF) and
-  antenna (one net at 202.7 against 200). The ECO stage repairs the
-  data-path setup miss, the func hold misses and the antenna on
-  sign-off's parasitics (+0.053 ns setup and
-  +0.060 ns hold by the flow's extraction, no antenna net), but sign-off
-  on its database (a partial run: antenna, routing, parasitics, slack,
-  electrical and clocks) reads the core reset's recovery into
-  `u_lane0/store` at -0.320 ns after the full reroute and the memory-pin
-  slews at up to 0.890 ns, so it is no better overall. The ECO does not
-  reach the removal miss, whose path runs from the port straight to the
-  synchronizer's flops.
-- RTL match. The `rtl` check, which compares the final netlist with the
-  RTL, leaves 172 RTL registers without a partner (for example
-  `u_lane1.operand_cos[16]`, merged by synthesis) and finds 820 of 8,282
-  next states and 6 of 1,420 memory inputs different. The final netlist
-  equals the synthesized one (`equiv` passes) and both pass the twelve
-  bench runs (`gatesim`); the cause has not been analysed yet.
-- Fanout. On the routed database the sign bits of the input samples
-  (`u_ingress` `beat_i[11]`, `beat_q[11]`, `even_i[11]`, `even_q[11]`)
-  reach 22 and 23 pins: each feeds four sign-extension bits of both input
-  buffers' words, and each memory pin carries an antenna diode.
-  `u_pilot_corr/sign_q[3]` reaches 17. At placement none was above 16.
-- Size. At three lanes the block places at 62,901 cells, about twice the
+- DRC extra rules. The kit's extra rules are left out of sign-off
+  (`decks.extra_rules = false`), as a release leaves them out on a block
+  of over 10,000 cells. On run 017's GDS all six parts of them reported
+  no marker (the longest, run on its own with sign-off's script of that
+  run, took 1 h 44 min); on run 019's GDS they have not been run.
+- Size. At three lanes the block routes at 69,048 cells, about twice the
   required 32,000 cells, with five memories instead of six. Every unit is
   larger than the plan's budget (run 001).
 - Data scrambling (review item R1). Data REs are combined as received, so
@@ -108,24 +88,23 @@ Open (the sign-off and own-check misses are in `signoff/pending`):
 - Resets near a clock edge. A fabric reset that asserts at a `core_clk` edge
   can load part of the configuration copy, because the crossing flops are
   cleared asynchronously by the other domain's reset.
+- CORDIC first stage. Its inputs come from the pilot correlator, and its
+  share of the period moves with placement: 99.7% in run 018 against the
+  95% bound of the stage balance, 88.9% in run 019 with the same RTL.
+  Sign-off's setup slack stayed positive in both (+0.028 ns in run 018).
 
 ## Freeze
 
-The RTL of commit `a8c11e4` is ready to freeze as far as the timing,
-stage balance and utilization of the routed block go: the CORDIC's eighth
-stage closed the last long path (run 016), the stage balance is within 60
-to 95% everywhere, and the routed block fills 53.30% of its core. It is
-not frozen while the fanout of the input sign bits stays above 16 pins
-(see the open items), since that needs a change in `rcs_ingress`.
+The RTL of commit `4cdfffe` is ready to freeze: the routed block of run
+019 meets timing in every mode and corner at sign-off, the final netlist
+matches this RTL, no register drives more than 16 pins, and every
+pipeline stage lies within 60 to 95% of the period.
 
-The outline at which cells and memories fill 53% of the core on the
-routed database of run 017 (1,099,871 um2 of cells and 750,512 um2 of
-memories, 1,850,383 um2 in all) is a core of 2,544.00 x 1,372.4 um, a
-die of 2,564.16 x 1,395.1 um with the flow's 10 um margins: 1.84:1 west
-to east. The width is set by the north row of three memories and their
-channels, so the outline cannot reach 2:1 at 53% without leaving the
-width to the logic. Run 017's own die, 2,564.16 x 1,387.26 um, fills
-53.30%.
+The outline for the freeze is a die of 2,564.16 x 1,394.82 um, a core of
+2,544.00 x 1,372.14 um (363 rows) inside 10 um margins, at which cells
+and memories fill 53.18% of the core on run 019's routed database:
+1.84:1 west to east. The width is set by the north row of three memories
+and their channels, so a die of 2:1 would fill its core to about 58%.
 
 ## Using the repository
 
@@ -152,7 +131,7 @@ takes about 30 minutes (flow threads pinned at 6).
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement, with their checks |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci` | all of the above that CI runs |
-| `make signoff` | every stage to GDS, the full sign-off run on the routed database and the own checks (about 2.5 hours of flow and 1.5 of sign-off) |
+| `make signoff` | every stage to GDS, the full sign-off run on the routed database and the own checks (about 1.75 hours of flow, half an hour of sign-off and 10 minutes of own checks) |
 | `make signoff FLOW_FINAL=eco` | the same with the ECO stage on sign-off's parasitics before the GDS |
 | `make images` | the layout picture and the congestion map in `runs/img/` |
 | `make checks DB=...` | the own checks on a database |
