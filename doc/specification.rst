@@ -650,9 +650,10 @@ edge.
 The core width follows from the north row: three memories, the 150 um
 pin channel and the 40 um lane channel give 2,544 um. The core height is
 fixed at 363 rows, 1,372.14 um, at which cells and memories fill about
-53% of the core once the block is routed (53.18% in run 019). With the 10 um margins the die is 2,564.16 x
-1,394.82 um (1.84:1). The north row of three memories sets the width,
-so a die of 2:1 would fill its core to about 58%. Each
+53% of the core once the block is routed (53.18% in run 019). With the
+10 um margins the die is 2,564.16 x 1,394.82 um (1.84:1). The north row
+of three memories sets the width, so a die of 2:1 would fill its core to
+about 58%. Each
 lane's logic is kept in a strip 268.4 um deep along its memory's pin
 edge, and the 320 read-data registers are placed in the two rows under the
 memory pins that feed them.
