@@ -41,8 +41,41 @@ database wrote ``runs/signoff.csv``:
 
 .. code-block:: text
 
-   SIGNOFF PASS rcs_top: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         (no lock beside the clone, so nothing was compared)
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 26 s
+   PASS  structure    7 of 7 items passed, 61 s
+   PASS  bench        16 of 16 items passed, 72 s
+   PASS  antenna      1 of 1 items passed, 156 s
+   PASS  grid         7 of 7 items passed, 176 s
+   PASS  equiv        6 of 6 items passed, 220 s
+   PASS  crossings    9 of 9 items passed, 230 s
+   PASS  placement    3 of 3 items passed, 241 s
+   PASS  coverage     3 of 3 items passed, 248 s
+   PASS  parasitics   3 of 3 items passed, 445 s
+   PASS  electrical   28 of 28 items passed, 446 s
+   PASS  corners      15 of 15 items passed, 451 s
+   PASS  slack        63 of 63 items passed, 451 s
+   PASS  macros       7 of 7 items passed, 687 s
+   PASS  routing      6 of 6 items passed, 828 s
+   PASS  exceptions   3 of 3 items passed, 950 s
+   PASS  constrained  26 of 26 items passed, 950 s
+   PASS  clocks       24 of 24 items passed, 950 s
+   PASS  sdc          30 of 30 items passed, 951 s
+   PASS  power        4 of 4 items passed, 1308 s
+   PASS  lvs          10 of 10 items passed, 1337 s
+   PASS  drc          3 of 3 items passed, 1538 s
+   PASS  ir           2 of 2 items passed, 1598 s
+   PASS  gatesim      24 of 24 items passed, 1612 s
+   PASS  mutants      2 of 2 items passed, 1756 s
+   PASS  rtl          7 of 7 items passed, 1883 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
    N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rcs_top: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 The lock check is N/A in the clone (no lock beside it); ``signoff run
 --only lock`` passes in the working tree. The kit's extra DRC rules are
