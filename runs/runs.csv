@@ -17,3 +17,4 @@ run,date,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells,note
 017,2026-12-21,73bcbd0 (RTL of a8c11e4),final (sign-off),-0.180,,-0.039,0,0,1099871,68429,routed 0 violations; 1 antenna net left; full signoff on final.odb: slack electrical antenna fail; lvs routing power ir structure crossings equiv gatesim pass; own checks: utilization 53.30% stage balance scan shift xprop pass; fanout 5 registers; ECO +0.053/+0.060 flow extraction and 0 antenna nets
 018,2026-12-21,3b20cda,final (sign-off),0.028,0.000,0.055,0,0,1110914,69389,first make signoff from a clean checkout; corner-scaled wire RC; reset synchronizer delays; hold 0.1 slew 40% load 25%; fixed core height; setup hold electrical antenna drc pass; rtl 826 next states differ (one-hot state bit merged); CORDIC stage 1 at 99.7%
 019,2026-12-21,a9dd71c (RTL of 4cdfffe),final (sign-off),0.501,0.000,0.043,0,0,1105753,69048,make signoff with the sequencer state kept binary; every check's items pass; with --record and an empty pending list SIGNOFF PASS; own checks pass; utilization 53.18%
+020,2026-12-21,c3d52d8 with the CORDIC schedule change,final (sign-off),0.268,0.000,-0.036,0,0,1107564,69057,quadrant step alone in the CORDIC's first stage; CORDIC stages 83.9 to 89.8% (first stage 88.4%); hold -0.036 ns at one lane memory input at fast; record check off by setup slack; not adopted

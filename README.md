@@ -92,6 +92,15 @@ Open:
   share of the period moves with placement: 99.7% in run 018 against the
   95% bound of the stage balance, 88.9% in run 019 with the same RTL.
   Sign-off's setup slack stayed positive in both (+0.028 ns in run 018).
+  Moving micro-rotation 1 out of that stage (run 020) left it at 88.4%,
+  so the distance, not the logic, sets it; that run missed hold by 0.036
+  ns at one lane memory input and was not adopted.
+- Run-to-run spread. Sign-off's setup slack read +0.028, +0.501 and
+  +0.268 ns in runs 018 to 020 on nearly the same RTL and flow, and the
+  record check allows 2% of the period (0.163 ns) against run 019's
+  figures, so a `make signoff` whose database differs from run 019's can
+  fail that check without a timing miss. Whether a rerun at the default 6
+  threads reproduces run 019 exactly has not been tried.
 
 ## Freeze
 
