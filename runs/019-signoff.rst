@@ -80,7 +80,19 @@ database wrote ``runs/signoff.csv``:
 The lock check is N/A in the clone (no lock beside it); ``signoff run
 --only lock`` passes in the working tree. The kit's extra DRC rules are
 left out (``decks.extra_rules = false``), as a release run does on a block
-of over 10,000 cells; the drc check prints that note on every run.
+of over 10,000 cells; the drc check prints that note on every run. The
+six parts of the extra rules were run apart from sign-off on the GDS that
+sign-off checked (``drc/checked.gds``), each with sign-off's script of
+run 017 and one thread:
+
+.. code-block:: text
+
+   extra0  5,613 s  Number of DRC errors for maximum rule set: 0
+   extra1  1,004 s  Number of DRC errors for maximum rule set: 0
+   extra2  1,705 s  Number of DRC errors for maximum rule set: 0
+   extra3  1,608 s  Number of DRC errors for maximum rule set: 0
+   extra4  3,797 s  Number of DRC errors for maximum rule set: 0
+   extra5  1,105 s  Number of DRC errors for maximum rule set: 0
 
 Worst path per mode and corner (``timing/MODE/CORNER/setup.rpt`` and
 ``hold.rpt``):

@@ -17,7 +17,7 @@ lock, frozen, rebuilt, levels, faults and record not applicable (the lock
 has nothing to compare in the clean clone where the run was made, and
 `signoff run --only lock` passes in the working tree). The kit's extra
 DRC rules are left out, as a release run leaves them out on a block of
-over 10,000 cells; they were run on their own on run 017's GDS with no
+over 10,000 cells; run on their own on run 019's GDS they reported no
 marker (see the open items). The figures come from run 019: `make
 signoff FLOW_THREADS=6` in a clean clone of commit `a9dd71c` (RTL of
 `4cdfffe`), which passed every check's items but failed on five stale
@@ -48,7 +48,7 @@ pending list and `runs/signoff.csv`.
 | IR drop | 1% per rail | 0.08% (0.97 mV) on each rail, fed at the assumed chip strap crossings | run 019 |
 | Routing | clean, Metal1 to Metal5 | 0 router violations, 0 antenna nets | run 019 |
 | LVS | clean | 10 of 10 items | run 019 |
-| DRC | clean | 0 markers from the kit's main rules; the extra rules are left out, as at a release | run 019 |
+| DRC | clean | 0 markers from the kit's main rules in sign-off; 0 from the extra rules, run apart from sign-off | run 019 |
 
 ## What is closed and what is open
 
@@ -77,9 +77,10 @@ Open:
 
 - DRC extra rules. The kit's extra rules are left out of sign-off
   (`decks.extra_rules = false`), as a release leaves them out on a block
-  of over 10,000 cells. On run 017's GDS all six parts of them reported
-  no marker (the longest, run on its own with sign-off's script of that
-  run, took 1 h 44 min); on run 019's GDS they have not been run.
+  of over 10,000 cells. Run apart from sign-off with sign-off's scripts of
+  run 017, all six parts of them reported no marker on run 017's GDS and
+  on run 019's GDS (the longest part took 1 h 34 min). These runs are not
+  part of `make signoff`.
 - Size. At three lanes the block routes at 69,048 cells, about twice the
   required 32,000 cells, with five memories instead of six. Every unit is
   larger than the plan's budget (run 001).
