@@ -24,7 +24,7 @@ signoff FLOW_THREADS=6` in a clean clone of commit `a9dd71c` (RTL of
 rows of `signoff/pending` and on the record check, then the same database
 judged again with `--record` and an empty pending list, which wrote
 `runs/signoff.csv`. Later commits change only documents, records, the
-pending list and `runs/signoff.csv`.
+pending list, `runs/signoff.csv` and a comment in `signoff/rcs_top.toml`.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
