@@ -27,7 +27,7 @@ early: $(FLOW_BUILD)/3_place.odb
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/3_place.odb --out build/signoff/early -j $(JOBS)
 
 # Place the design and hold it to the flow and floorplan checks
-place: flow-place flow-check flow-check-floorplan flow-check-floorplan-fault
+place: flow-place flow-check flow-check-floorplan flow-check-floorplan-fault flow-check-floorplan-outline-fault
 
 # Continuous integration: RTL checks, mutants, flow to placement, early sign-off and the floorplan check
 ci: bench mutants place early

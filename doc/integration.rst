@@ -8,8 +8,8 @@ gives what you need to place it in the chip.
 Outline and pins
 ----------------
 
-The block is a rectangle of 2,564.16 x 1,394.82 um (1.84:1), long west
-to east. The FFT stream
+The block is a rectangle of 2,676.48 x 1,338.12 um (2.00:1, 3.58 mm2),
+long west to east. The FFT stream
 enters on the west edge and the decoder stream leaves on the east edge.
 The AHB-Lite port, ``fab_clk``, ``fab_rst_n``, the decisions and ``irq``
 are on the north edge, and ``core_clk``, ``core_rst_n`` and the test ports

@@ -647,13 +647,14 @@ the two north lane memories carries a soft placement blockage. The FFT
 stream enters on the west edge and the decoder stream leaves on the east
 edge.
 
-The core width follows from the north row: three memories, the 150 um
-pin channel and the 40 um lane channel give 2,544 um. The core height is
-fixed at 363 rows, 1,372.14 um, at which cells and memories fill about
-53% of the core once the block is routed (53.18% in run 019). With the
-10 um margins the die is 2,564.16 x 1,394.82 um (1.84:1). The north row
-of three memories sets the width, so a die of 2:1 would fill its core to
-about 58%. Each
+The outline is fixed at the RTL freeze. The core is 5,534 sites by 348
+rows, 2,656.32 x 1,315.44 um, and with the 10 um margins (10.08 um and
+11.34 um on the site and row grid) the die is 2,676.48 x 1,338.12 um,
+3.58 mm2 at 2.00:1. The frozen cells and memories (1,856,265 um2 in run
+019) fill about 53% of it. The north row (three memories, the 150 um pin
+channel and the 40 um lane channel) takes 2,544 um from the west edge, so
+the remaining 112 um lie at the east end, beside the egress, the detector
+and the decoder pins. Each
 lane's logic is kept in a strip 268.4 um deep along its memory's pin
 edge, and the 320 read-data registers are placed in the two rows under the
 memory pins that feed them.

@@ -13,11 +13,13 @@ else
 endif
 
 # Floorplan
-# The core height is fixed at the outline proposed for the freeze: 363 rows (1372.14 um), at which
-# cells and memories filled 53% of the core in run 017's routed database scaled to this height.
-# With FLOW_CORE_HEIGHT empty the height follows from FLOW_UTILIZATION of the synthesized netlist.
-FLOW_UTILIZATION ?= 50
-FLOW_CORE_HEIGHT ?= 1372.14
+# The outline is fixed at the RTL freeze. A die of 2:1 within the 3.6 mm2 of the limits holds the
+# frozen cells and memories (1,856,265 um2 routed) at 53% of a core of 5534 sites by 348 rows
+# (2656.32 x 1315.44 um). The memory rows take 2544.00 um from the west edge, so the 112 um
+# beyond them lie at the east end, beside the egress, the detector and the output pins.
+FLOW_CORE_WIDTH ?= 2656.32
+FLOW_CORE_HEIGHT ?= 1315.44
+FLOW_UTILIZATION ?= 53
 FLOW_CORE_MARGIN ?= 10
 FLOW_MACRO_HALO ?= 10
 FLOW_PIN_CHANNEL ?= 150
@@ -42,7 +44,7 @@ FLOW_PLACE_DENSITY ?= 0.62
 FLOW_SETUP_MARGIN ?= 0.05
 FLOW_MAX_ROUTING_LAYER ?= Metal5
 
-FLOW_STAGE_VARS = FLOW_UTILIZATION FLOW_CORE_HEIGHT FLOW_CORE_MARGIN FLOW_MACRO_HALO FLOW_PIN_CHANNEL \
+FLOW_STAGE_VARS = FLOW_UTILIZATION FLOW_CORE_WIDTH FLOW_CORE_HEIGHT FLOW_CORE_MARGIN FLOW_MACRO_HALO FLOW_PIN_CHANNEL \
   FLOW_LANE_CHANNEL FLOW_LANE_DENSITY FLOW_PINS_NORTH FLOW_PINS_SOUTH FLOW_PINS_WEST FLOW_PINS_EAST \
   FLOW_REMOVE_ABC_BUFFERS FLOW_STRAP_WIDTH FLOW_METAL5_PITCH FLOW_METAL5_OFFSET FLOW_TOPMETAL1_WIDTH \
   FLOW_TOPMETAL1_PITCH FLOW_PIN_EDGE_STRAP FLOW_PLACE_DENSITY FLOW_SETUP_MARGIN FLOW_MAX_ROUTING_LAYER
@@ -56,7 +58,7 @@ FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_NETLIST=$(
 flow_key = $(shell (cat $(1) | grep -v '^[[:space:]]*\#'; echo '$(2)') | sha256sum | cut -c1-16)
 FLOW_KEY_synth := $(call flow_key,flow/config.mk $(FLOW_VERILOG),)
 FLOW_KEY_2_1_floorplan := $(call flow_key,flow/scripts/load.tcl flow/scripts/floorplan.tcl,$(FLOW_KEY_synth) \
-  $(FLOW_UTILIZATION) $(FLOW_CORE_HEIGHT) $(FLOW_CORE_MARGIN) $(FLOW_MACRO_HALO) $(FLOW_PIN_CHANNEL) \
+  $(FLOW_UTILIZATION) $(FLOW_CORE_WIDTH) $(FLOW_CORE_HEIGHT) $(FLOW_CORE_MARGIN) $(FLOW_MACRO_HALO) $(FLOW_PIN_CHANNEL) \
   $(FLOW_LANE_CHANNEL) $(FLOW_LANE_DENSITY) $(FLOW_PINS_NORTH) $(FLOW_PINS_SOUTH) $(FLOW_PINS_WEST) \
   $(FLOW_PINS_EAST) $(FLOW_REMOVE_ABC_BUFFERS))
 FLOW_KEY_2_2_scan := $(call flow_key,flow/scripts/load.tcl flow/scripts/scan.tcl,$(FLOW_KEY_2_1_floorplan))
@@ -68,7 +70,7 @@ FLOW_KEY_3_place := $(call flow_key,flow/scripts/load.tcl flow/scripts/place.tcl
   $(FLOW_PLACE_DENSITY) $(FLOW_SETUP_MARGIN) $(FLOW_MAX_ROUTING_LAYER))
 
 .PHONY: flow-synth flow-floorplan flow-scan flow-tapcell flow-pdn flow-place flow-check flow-check-floorplan \
-  flow-check-floorplan-fault flow-clean FORCE_FLOW_KEY
+  flow-check-floorplan-fault flow-check-floorplan-outline-fault flow-clean FORCE_FLOW_KEY
 flow-synth: $(FLOW_BUILD)/1_synth.v
 flow-floorplan: $(FLOW_BUILD)/2_1_floorplan.odb
 flow-scan: $(FLOW_BUILD)/2_2_scan.odb
@@ -119,6 +121,14 @@ flow-check-floorplan-fault: $(FLOW_BUILD)/3_place.odb
 	  openroad -exit -no_init scripts/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_floorplan_fault.log 2>&1
 	grep FAIL $(FLOW_BUILD)/logs/check_floorplan_fault.log
 
+# Cut the die to its core on the east side in a copy of the placed design; the check must then fail
+flow-check-floorplan-outline-fault: $(FLOW_BUILD)/3_place.odb
+	$(FLOW_ENV) FLOW_CHECK_DB=$< FLOW_FAULT_DB=$(FLOW_BUILD)/fault_outline.odb \
+	  openroad -exit -no_init flow/scripts/shrink_die.tcl > $(FLOW_BUILD)/logs/shrink_die.log 2>&1
+	! $(FLOW_ENV) FLOW_CHECK_DB=$(FLOW_BUILD)/fault_outline.odb \
+	  openroad -exit -no_init scripts/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_floorplan_outline_fault.log 2>&1
+	grep "FAIL die" $(FLOW_BUILD)/logs/check_floorplan_outline_fault.log
+
 flow-clean:
 	rm -rf $(FLOW_BUILD)/keys $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/1_synth.v
 
@@ -127,6 +137,8 @@ FLOW_CTS_CLUSTER_SIZE ?= 8
 FLOW_CTS_CLUSTER_DIAMETER ?= 60
 FLOW_CTS_BUF_DISTANCE ?= 100
 FLOW_HOLD_MARGIN ?= 0.1
+FLOW_MEMORY_HOLD_MARGIN ?= 0.15
+FLOW_STAGE_SETUP_MARGIN ?= 0.4
 FLOW_ROUTE_SETUP_MARGIN ?= 0.2
 FLOW_SLEW_MARGIN ?= 40
 FLOW_CAP_MARGIN ?= 25
@@ -136,20 +148,22 @@ FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 FLOW_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 FLOW_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 
-FLOW_STAGE_VARS += FLOW_CTS_CLUSTER_SIZE FLOW_CTS_CLUSTER_DIAMETER FLOW_CTS_BUF_DISTANCE FLOW_HOLD_MARGIN \
+FLOW_STAGE_VARS += FLOW_CTS_CLUSTER_SIZE FLOW_CTS_CLUSTER_DIAMETER FLOW_CTS_BUF_DISTANCE FLOW_HOLD_MARGIN FLOW_MEMORY_HOLD_MARGIN FLOW_STAGE_SETUP_MARGIN \
   FLOW_ROUTE_SETUP_MARGIN FLOW_SLEW_MARGIN FLOW_CAP_MARGIN \
   FLOW_ROUTE_THREADS FLOW_ROUTE_ITERATIONS
 
 FLOW_KEY_3_2_scan_stitch := $(call flow_key,flow/scripts/load.tcl flow/scripts/scan_stitch.tcl,$(FLOW_KEY_3_place))
 FLOW_KEY_4_cts := $(call flow_key,flow/scripts/load.tcl flow/scripts/repair.tcl flow/scripts/cts.tcl constraints/rcs_top.sdc,$(FLOW_KEY_3_2_scan_stitch) \
   $(FLOW_CTS_CLUSTER_SIZE) $(FLOW_CTS_CLUSTER_DIAMETER) $(FLOW_CTS_BUF_DISTANCE) $(FLOW_ROUTE_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) \
+  $(FLOW_MEMORY_HOLD_MARGIN) $(FLOW_STAGE_SETUP_MARGIN) \
   $(FLOW_SLEW_MARGIN) $(FLOW_CAP_MARGIN))
 FLOW_KEY_5_1_global_route := $(call flow_key,flow/scripts/load.tcl flow/scripts/repair.tcl flow/scripts/global_route.tcl,$(FLOW_KEY_4_cts) \
-  $(FLOW_MAX_ROUTING_LAYER) $(FLOW_ROUTE_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) $(FLOW_SLEW_MARGIN) $(FLOW_CAP_MARGIN))
+  $(FLOW_MAX_ROUTING_LAYER) $(FLOW_ROUTE_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) $(FLOW_MEMORY_HOLD_MARGIN) $(FLOW_STAGE_SETUP_MARGIN) $(FLOW_SLEW_MARGIN) \
+  $(FLOW_CAP_MARGIN))
 FLOW_KEY_5_route := $(call flow_key,flow/scripts/load.tcl flow/scripts/detail_route.tcl,$(FLOW_KEY_5_1_global_route) \
   $(FLOW_ROUTE_THREADS) $(FLOW_ROUTE_ITERATIONS))
 FLOW_KEY_final := $(call flow_key,flow/scripts/load.tcl flow/scripts/final.tcl,$(FLOW_KEY_5_route))
-FLOW_KEY_eco := $(call flow_key,flow/scripts/load.tcl flow/scripts/eco.tcl,$(FLOW_KEY_final))
+FLOW_KEY_eco := $(call flow_key,flow/scripts/load.tcl flow/scripts/repair.tcl flow/scripts/eco.tcl,$(FLOW_KEY_final))
 
 .PHONY: flow-scan-stitch flow-cts flow-global-route flow-route flow-final flow-gds flow-eco flow-signoff
 flow-scan-stitch: $(FLOW_BUILD)/3_2_scan_stitch.odb
@@ -166,7 +180,8 @@ $(eval $(call flow_stage,5_1_global_route,$(FLOW_BUILD)/4_cts.odb,global_route))
 $(eval $(call flow_stage,5_route,$(FLOW_BUILD)/5_1_global_route.odb,detail_route))
 $(eval $(call flow_stage,final,$(FLOW_BUILD)/5_route.odb,final))
 
-# The ECO stage repairs the routed design on sign-off's own parasitics of final.odb
+# The ECO stage repairs the routed design on sign-off's own parasitics of final.odb, where a setup
+# or hold violation is left
 FLOW_ECO_SPEF_DIR = build/signoff/eco_parasitics/parasitics
 $(FLOW_BUILD)/eco_parasitics.done: $(FLOW_BUILD)/final.odb
 	signoff run signoff/rcs_top.toml --only parasitics -D stage=final --out build/signoff/eco_parasitics \
@@ -181,9 +196,10 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/keys/eco.key $(FLOW_BUILD)/eco_parasitics.d
 
 # Stream the layout with the kit's cell and memory GDS
 # KLayout finds the LEFs named in its technology file relative to the DEF's folder, so the file is
-# written beside the DEF. The database streamed and judged is the routed one (final); FLOW_FINAL=eco
-# runs the ECO stage on sign-off's parasitics first and streams and judges its database instead.
-FLOW_FINAL ?= final
+# written beside the DEF. The database streamed and judged is the ECO stage's, which repairs the
+# routed design on sign-off's parasitics where anything is left and is otherwise a copy of it.
+# FLOW_FINAL=final streams and judges the routed database directly.
+FLOW_FINAL ?= eco
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/$(FLOW_FINAL).odb
 	@mkdir -p $(FLOW_BUILD)/logs
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/sg13g2.lyt \
@@ -206,6 +222,11 @@ flow-power-sources: $(FLOW_BUILD)/$(FLOW_FINAL).odb
 	  (echo "flow: signoff/rcs_top.power.toml differs from $(FLOW_BUILD)/power_sources.toml"; exit 1)
 
 # Everything from the netlist to the GDS, then the sign-off run and the own checks on the routed design
+# The own checks run whatever the verdict, and the target fails if either failed.
 flow-signoff: $(FLOW_BUILD)/final.gds flow-power-sources
-	signoff run signoff/rcs_top.toml -D stage=$(FLOW_FINAL) -j $(FLOW_THREADS) 2>&1 | tee $(FLOW_BUILD)/logs/signoff.log
-	$(MAKE) -k checks DB=$(FLOW_BUILD)/$(FLOW_FINAL).odb SPEF=build/signoff/rcs_top/parasitics/slow_1p08V_125C.spef
+	set -o pipefail; status=0; \
+	signoff run signoff/rcs_top.toml -D stage=$(FLOW_FINAL) -j $(FLOW_THREADS) 2>&1 | tee $(FLOW_BUILD)/logs/signoff.log \
+	  || status=1; \
+	$(MAKE) -k checks DB=$(FLOW_BUILD)/$(FLOW_FINAL).odb SPEF=build/signoff/rcs_top/parasitics/slow_1p08V_125C.spef \
+	  || status=1; \
+	exit $$status

@@ -36,6 +36,24 @@ if {abs($utilization - $target) > $tolerance} {
   pass [format "utilization %.1f%% (target %s%%)" $utilization $target]
 }
 
+# Outline at the frozen figures
+# The die is held to the outline fixed at the RTL freeze, and to 2:1 within 3%.
+set frozen_width 2676.48
+set frozen_height 1338.12
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set aspect [expr {$die_width / $die_height}]
+if {abs($die_width - $frozen_width) > 0.005 || abs($die_height - $frozen_height) > 0.005} {
+  fail [format "die %.2f x %.2f um, frozen outline %.2f x %.2f um" $die_width $die_height $frozen_width $frozen_height]
+} else {
+  pass [format "die %.2f x %.2f um (%.0f um2), the frozen outline" $die_width $die_height [expr {$die_width * $die_height}]]
+}
+if {abs($aspect - 2.0) > 0.06} {
+  fail [format "aspect ratio %.3f:1 is not within 3%% of 2:1" $aspect]
+} else {
+  pass [format "aspect ratio %.3f:1" $aspect]
+}
+
 # Memory orientation and pin edges
 # A memory in the upper half must be R0 with its pins on its lower edge, and one in the lower
 # half MX with its pins on its upper edge, so that both face the logic band.

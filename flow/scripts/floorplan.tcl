@@ -73,7 +73,7 @@ set lane_channel [flow_setting FLOW_LANE_CHANNEL 40]
 set halo [flow_setting FLOW_MACRO_HALO 10]
 
 # Lay out each row from the west edge of the core, every memory on the site grid
-set core_width 0
+set rows_width 0
 foreach row {north south} {
   set x 0.0
   set gap $pin_channel
@@ -81,7 +81,7 @@ foreach row {north south} {
     set x [expr {ceil($x / $site_width) * $site_width}]
     dict set offsets [$inst getName] $x
     set x [expr {$x + $macro_width}]
-    set core_width [expr {max($core_width, ceil($x / $site_width) * $site_width)}]
+    set rows_width [expr {max($rows_width, ceil($x / $site_width) * $site_width)}]
     set x [expr {$x + $gap}]
     set gap $lane_channel
   }
@@ -105,14 +105,18 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [scan_area $inst]}]
   }
 }
-set utilization [flow_setting FLOW_UTILIZATION 53]
-set core_height [flow_setting FLOW_CORE_HEIGHT]
-if {$core_height eq ""} {
-  set core_height [expr {($cell_area + $macro_area) / ($utilization / 100.0) / $core_width}]
+
+# Take the frozen core size
+# Both sides snap to the site and row grid. The memory rows must fit in the width.
+set core_width [expr {round([flow_setting FLOW_CORE_WIDTH] / $site_width) * $site_width}]
+set core_height [expr {round([flow_setting FLOW_CORE_HEIGHT] / $row_height) * $row_height}]
+if {$rows_width > $core_width} {
+  error [format "memory rows need %.2f um, the core is %.2f um wide" $rows_width $core_width]
 }
-set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
-puts [format "flow: cells %.0f um2 with scan, memories %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "flow: cells %.0f um2 with scan, memories %.0f um2, core %.2f x %.2f um, %.1f%% filled" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "flow: memory rows %.2f um wide, %.2f um free at the east end" $rows_width [expr {$core_width - $rows_width}]]
 
 # Keep the core on the site and row grid, which lies on the Metal1 to Metal5 tracks.
 set margin [flow_setting FLOW_CORE_MARGIN 10]
