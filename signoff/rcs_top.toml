@@ -2,10 +2,11 @@ include = ["signoff/rcs_top.limits.toml", "signoff/rcs_top.power.toml"]
 design = "design.json"
 patience = 4
 
-# The database judged: the routed one unless -D stage=eco (make signoff FLOW_FINAL=eco); the GDS
-# streamed from it (build/flow/final.gds from make, another name with -D gds=NAME)
+# The database judged: the ECO stage's, which is the routed one where nothing was left to repair
+# (-D stage=final judges the routed one); the GDS streamed from it (build/flow/final.gds from make,
+# another name with -D gds=NAME)
 [vars]
-stage = "final"
+stage = "eco"
 gds = "final"
 
 [files]

@@ -28,9 +28,24 @@ if {$slow_spef ne "" && $fast_spef ne ""} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 }
+set worst 0.0
 foreach corner {slow fast} {
-  puts [format "flow: eco start, %s corner: setup %.3f ns, hold %.3f ns" $corner \
-    [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+  set setup [sta::worst_slack -max -corner $corner]
+  set hold [sta::worst_slack -min -corner $corner]
+  puts [format "flow: eco start, %s corner: setup %.3f ns, hold %.3f ns" $corner $setup $hold]
+  set worst [expr {min($worst, $setup, $hold)}]
+}
+
+# Keep the routed design where nothing is left to repair
+# The database, DEF and netlist are then copies of the routed ones, so the GDS and sign-off judge
+# exactly what routing gave.
+if {$worst >= 0.0} {
+  puts "flow: eco, no setup or hold violation on the sign-off parasitics, routed design kept"
+  foreach extension {odb def v} {
+    file copy -force $build/final.$extension $build/eco.$extension
+  }
+  report_stage eco
+  exit 0
 }
 
 # Note where every cell stands

@@ -77,8 +77,8 @@ set hold_margin [flow_setting FLOW_HOLD_MARGIN 0.1]
 set slew_margin [flow_setting FLOW_SLEW_MARGIN 40]
 set cap_margin [flow_setting FLOW_CAP_MARGIN 25]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_setup_without_chains $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_setup_stages $setup_margin [flow_setting FLOW_STAGE_SETUP_MARGIN 0.4]
+repair_hold $hold_margin $setup_margin [flow_setting FLOW_MEMORY_HOLD_MARGIN 0.15]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_incremental.rpt
 

@@ -104,3 +104,67 @@ proc delay_reset_synchronizers {cell} {
     }
   }
 }
+
+# Hold repair with a wider margin at the memory inputs
+#
+# The memories need about 0.41 ns of hold at their inputs at the fast corner, against short paths
+# from the lane and ingress registers. Between the flow's estimate and sign-off their slack fell by
+# up to 0.14 ns (runs 013, 017, 019 and 020), where the flops' hold moved by a few ps, so sign-off
+# missed or met it by chance. During hold repair the memory clock pins carry a larger hold
+# uncertainty, which OpenSTA uses in place of the clock's own, so those paths get their delay
+# cells with margin_extra more than the rest. The clock's value is taken from the SDC.
+proc repair_hold {hold_margin setup_margin margin_extra} {
+  set sdc [open $::sdc_file]
+  set text [read $sdc]
+  close $sdc
+  if {![regexp {set_clock_uncertainty -hold ([0-9.]+) \[get_clocks core_clk\]} $text -> base]} {
+    error "no hold uncertainty of core_clk in $::sdc_file"
+  }
+  set pins {}
+  foreach inst [macro_insts] {
+    lappend pins {*}[get_pins [$inst getName]/A_CLK]
+  }
+  set_clock_uncertainty -hold [expr {$base + $margin_extra}] $pins
+  puts [format "flow: hold repair with %.3f ns more at %d memory clock pins" $margin_extra [llength $pins]]
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  unset_clock_uncertainty -hold $pins
+}
+
+# Setup margin of the balanced pipeline stages
+#
+# Every lane multiplier stage and CORDIC stage must stay within 95% of the period on sign-off's
+# parasitics. The CORDIC's first stage met the period in runs 018 and 019 with the same RTL, yet
+# filled 99.7% and 88.9% of it: its register stood 232 to 299 um from the weak gate that drives it,
+# a distance that the placer chooses and repair ignores while the path has slack. During setup
+# repair the clock pins of these stage registers carry a larger setup uncertainty, which OpenSTA uses
+# in place of the clock's own, so repair works each stage down to the bound with margin_extra to
+# spare. The names are those that the stage balance check times.
+proc stage_clock_pins {} {
+  set pins {}
+  foreach cell [all_registers -clock core_clk -edge_triggered -cells] {
+    set name [get_full_name $cell]
+    if {[regexp {^u_lane\d+/(cs_sum|cs_carry|product(_i|_q)?)\[} $name]
+        || [regexp {^u_cordic/(g_stage\[\d+\]\.g_register\.q|[xyz]_last|busy)\[} $name]
+        || [regexp {^u_cordic/out_(valid|angle|cos|sin|tag)\M} $name]} {
+      lappend pins {*}[get_pins -of_objects $cell -filter "name == CLK"]
+    }
+  }
+  return $pins
+}
+
+proc repair_setup_stages {setup_margin margin_extra} {
+  set sdc [open $::sdc_file]
+  set text [read $sdc]
+  close $sdc
+  if {![regexp {set_clock_uncertainty -setup ([0-9.]+) \[get_clocks core_clk\]} $text -> base]} {
+    error "no setup uncertainty of core_clk in $::sdc_file"
+  }
+  set pins [stage_clock_pins]
+  if {[llength $pins] == 0} {
+    error "no stage registers found"
+  }
+  set_clock_uncertainty -setup [expr {$base + $margin_extra}] $pins
+  puts [format "flow: setup repair with %.3f ns more at %d stage registers" $margin_extra [llength $pins]]
+  repair_setup_without_chains $setup_margin
+  unset_clock_uncertainty -setup $pins
+}
