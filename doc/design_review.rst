@@ -58,9 +58,10 @@ or run that covers it. Bench runs are those of ``tb/rcs_tb.sv``
      - A reset of one domain alone looks like a transfer to the toggle
        crossings, and a write during a core reset can be lost.
      - serious
-     - Crossing flip-flops are also cleared by the other domain's
-       synchronized reset, receivers load their edge registers from the
-       synchronized level, and the block is sent again after a core reset.
+     - The core reset, taken into ``fab_clk``, also clears the fabric side
+       of each toggle crossing (the fab reset does not, see L6), receivers
+       load their edge registers from the synchronized level, and the block
+       is sent again after a core reset.
      - bench ``core_reset``, ``fab_reset``
    * - L2
      - An AHB access in the first cycle after ``fab_rst_n`` rises is
@@ -88,6 +89,22 @@ or run that covers it. Bench runs are those of ``tb/rcs_tb.sv``
      - Each buffer carries its subframe's number and block. A block
        applies from the subframe whose start took it.
      - bench ``overlap``
+   * - L6
+     - A fabric reset that asserts at a ``core_clk`` edge while the core
+       takes the block loads part of the configuration copy, because it
+       cleared the core side of the crossing and the block registers
+       asynchronously, and a fabric reset with a commit in flight lets the
+       core take a cleared block, neither the old block nor the new one.
+       The register access crossing had the same fault in both directions.
+     - serious
+     - No reset of one domain clears a flip-flop that the other loads. The
+       fab reset leaves the toggles, their receivers, the held access and
+       the block registers alone, and clears the block registers at a
+       ``fab_clk`` edge once no commit is in flight: a commit in flight is
+       completed, and ``COMMIT`` reads busy and block writes get ERROR
+       until the core has taken it. The core reset no longer clears the
+       held read data.
+     - bench ``fab_reset``, ``fab_reset_phase``
    * - B1
      - The count rule would choose three lanes and break the six-macro
        floorplan.

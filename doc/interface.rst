@@ -334,11 +334,22 @@ registers are writable at once. Lanes stay idle until software
 loads the subframe number and writes the hypotheses again.
 
 ``fab_rst_n`` alone resets the ``fab_clk`` domain: the configuration
-registers return to 0 and a commit in flight is abandoned. The core keeps
-the block that it has taken and goes on running. While the register file
-is in reset and for four ``fab_clk`` edges after ``fab_rst_n`` rises,
-``ahb_hreadyout`` is low, so an access in the first cycle after the reset
-ends waits and then completes normally. A core-backed access in flight
-when ``fab_rst_n`` falls is dropped.
+registers return to 0. The core keeps the block that it has taken and goes
+on running. A commit in flight when ``fab_rst_n`` falls is completed: the
+core takes the whole committed block at its next subframe start and sets
+``IRQ_STATUS`` bit 18. Until then the configuration registers keep that
+block, ``COMMIT`` reads busy, and block writes and a commit complete with
+an ERROR response; once the core has taken it the registers return to 0.
+A commit is in flight from one ``fab_clk`` cycle after its write
+completes. One that a fab reset meets earlier, or that a core reset holds
+back, is dropped with the registers, and a core reset during the wait
+ends the transfer in the same way, without a resend. While the register
+file is in reset and for four ``fab_clk`` edges after ``fab_rst_n``
+rises, ``ahb_hreadyout`` is low, so an access in the first cycle after the
+reset ends waits and then completes normally. A core-backed access in
+flight when ``fab_rst_n`` falls loses its response. The core still carries
+it out if its request had left, one ``fab_clk`` cycle into the access's
+wait, and the first core-backed access after the reset waits until the
+core has answered it.
 
 No port accepts a transfer while the logic behind it is in reset.

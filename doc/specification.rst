@@ -603,11 +603,19 @@ directly.
 The configuration block crosses from ``fab_clk`` to ``core_clk`` as held
 data qualified by one commit toggle, and an acknowledge toggle returns.
 Accesses to the core-backed registers cross as a request toggle with held
-address and data, and an acknowledge toggle with held read data. Each
-crossing's flip-flops on both sides are also cleared by the other
-domain's reset, taken in through a synchronizer. After either reset a
-receiver loads its edge register from the synchronized level, so that a
-reset is never taken as a transfer.
+address and data, and an acknowledge toggle with held read data. No reset
+of one domain clears a flip-flop that the other domain loads. The core
+reset, taken into ``fab_clk`` through a reset synchronizer, clears the
+toggles and edge registers on both sides of each crossing together, and
+the held address and data. After it a receiver loads its edge register
+from the synchronized level, so that the reset is never taken as a
+transfer. The fab reset reaches neither side of a handshake, nor the held
+address and data, nor the block registers. It clears the block registers
+at a ``fab_clk`` edge, from a two-stage copy of itself, and only once no
+commit is in flight, so the core copy is always a whole block, old or new.
+The held read data have no reset. A request toggle is sent one
+``fab_clk`` cycle after the ``COMMIT`` write or the access that makes it,
+so a fab reset that cuts either sends nothing.
 
 The lanes and the CORDIC each have a clock gate (``sg13g2_slgcp_1``), and
 a third kind captures the core copy of the configuration block when a

@@ -164,8 +164,10 @@ so that a small error in the energy or the compare changes the decision.
      - core reset alone in mid-traffic, configuration write and commit
        during the reset, stream beat in the first cycle after it ends
    * - ``fab_reset``
-     - fabric reset alone in mid-traffic, AHB access in the first cycle
-       after it ends, the core going on with its block
+     - fabric reset alone in mid-traffic with a commit in flight, which the
+       core still takes whole while the registers keep it and refuse
+       writes, AHB access in the first cycle after it ends, the core going
+       on with its block
    * - ``ports``
      - one hypothesis on each of ports 107 to 110 (107 beside 108, 110
        beside 109 on the same PRBs) and distributed candidates seen as

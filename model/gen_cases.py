@@ -617,8 +617,9 @@ def case_core_reset():
 
 
 def case_fab_reset():
-    """Fab reset during the stream with a commit in flight, lanes deciding on the core's block,
-    then an 8-cycle fab reset with a write in the first cycle after it."""
+    """Fab reset during the stream with a commit in flight, which the core still takes whole,
+    lanes deciding through it, then an 8-cycle fab reset with a write in the first cycle after
+    it."""
     case = Case("fab_reset", seed=4, noise=45.0)
     amplitude = 260.0
     start = 8888
@@ -628,40 +629,50 @@ def case_fab_reset():
     case.cfg(first_sym=4, nb_prb0=50)
     case.thresholds(gate={2: gate, 3: gate}, det={0: det, 2: det, 3: det})
     case.load_number(start)
-    lanes = [(0, hyp_at(start + 1, level=3, port=0, prb_mask=mask_of(0, 1), n_id=111), True, "R=8 port 107"),
+    # Lane 0's candidate is sent, but the commit in flight at the fab reset
+    # replaces its hypothesis before it decides.
+    lanes = [(0, hyp_at(start + 1, level=3, port=0, prb_mask=mask_of(0, 1), n_id=111), True, None),
              (1, hyp_at(start + 1, level=2, port=2, prb_mask=mask_of(2, 3), n_id=112), True, "R=4 port 109"),
              (2, hyp_at(start + 1, level=3, port=3, prb_mask=mask_of(4, 5), n_id=113), False, "R=8 port 110, no candidate")]
     for lane, hyp, sent, label in lanes:
         if sent:
             case.transmit(hyp, start + 1, amplitude, frequency_hz=-110.0, drift_deg=6.0)
         case.hypothesis(lane, hyp)
-        case.expect(lane, label, int(sent))
+        if label:
+            case.expect(lane, label, int(sent))
     case.commit()
     case.stream(3)
 
-    # a commit in flight that the fab reset abandons in mid-traffic
+    # a commit in flight when the fab reset falls in mid-traffic: the registers
+    # keep the block and refuse writes until the core has taken it whole, with
+    # lane 0's invalid hypothesis, at the next subframe start
     first, count = case.prepare()
     case.send(first, 300)
     case.write(m.ADDR_HYP + 8 * 0, 0)
     case.write(m.ADDR_COMMIT, 1)
+    case.busy = True
     case.read(m.ADDR_COMMIT, expect=0x1)
     case.op(m.OP_FAB_RESET, 20, 60)
     case.send(first + 300, count - 300)
+    case.read(m.ADDR_COMMIT, expect=0x1)
+    case.read(m.ADDR_CFG, expect=(50 << 8) | 4)
+    case.read(m.ADDR_HYP + 8 * 0, expect=0)
+    case.read(m.ADDR_DET + 4 * 3, expect=det)
+    case.write(m.ADDR_DET + 4 * 3, 0, response=1)
+    case.write(m.ADDR_COMMIT, 1, response=1)
+    case.stream(5)
     case.fab_first_sym = 0
     case.fab_nb_prb0 = 0
-    case.busy = False
     case.read(m.ADDR_COMMIT, expect=0)
     case.read(m.ADDR_CFG, expect=0)
-    case.read(m.ADDR_HYP + 8 * 0, expect=0)
     case.read(m.ADDR_DET + 4 * 3, expect=0)
-    case.stream(5)
 
     # an access in the first cycle after a short fab reset
     case.op(m.OP_FIRST_CYCLE, 1, m.ADDR_GATE + 4 * 5, 0x00ABCDEF)
     case.read(m.ADDR_GATE + 4 * 5, expect=0x00ABCDEF)
     case.settle()
-    case.read(m.ADDR_IRQ_STATUS, expect=m.IRQ_TAKEN | 0x7)
-    case.read(m.ADDR_LANE_STATUS, expect=0x3)
+    case.read(m.ADDR_IRQ_STATUS, expect=m.IRQ_TAKEN | 0x6)
+    case.read(m.ADDR_LANE_STATUS, expect=0x2)
 
     # the core still counts subframes, so a new block needs no number
     case.cfg(first_sym=3, nb_prb0=51)

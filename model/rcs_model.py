@@ -531,13 +531,17 @@ def lane_energy(memory, hyp, nb_prb0):
 # no block register may be written before it.
 POWER_ON_RESEND_UNKNOWN = True
 
-# A core reset alone always makes the fabric side send the block again, with
-# the load request and new marks that the core had not taken.
+# A core reset alone makes the fabric side send the block again, with the
+# load request and new marks that the core had not taken, once a block has
+# been committed since the last fab reset.
 CORE_RESET_RESENDS_BLOCK = True
 
-# A fab reset abandons a commit in flight on both sides of the crossing, so the
-# core never takes it, even if its toggle had already crossed (see
-# fab_reset_fall).
+# A fab reset completes a commit in flight: the core takes the whole block at
+# its next subframe start, COMMIT reads busy and the registers keep the block
+# until then, and they return to 0 once it is taken (see fab_reset_fall and
+# start_subframe). A commit held back by a core reset is dropped with the
+# registers. The hardware sends a commit one fab_clk cycle after its write,
+# so a case keeps a fab reset a few cycles away from a commit.
 
 # After a symbol start cuts a symbol short, whether the beats up to the next
 # subframe start set the dropped bit is unknown.
@@ -595,6 +599,7 @@ ENGINE_OVERHEAD = 292
 DRAIN_LATENCY = 6
 READY_AFTER_RESET = 2
 COMMIT_LEAD = 50
+FAB_RESET_COMMIT_GAP = 4 * CORE_PER_FAB
 TIME_MARGIN = 400
 
 
@@ -720,6 +725,8 @@ class Screener:
         self.commit_pending = False
         self.commit_time = None
         self.commit_floor = None
+        self.committed = False
+        self.clear_owed = False
 
     def fab_block(self):
         return Block(first_sym=min(self.reg_cfg & 7, 4), nb_prb0=(self.reg_cfg >> 8) & 0x7F,
@@ -839,6 +846,10 @@ class Screener:
 
     def core_reset_fall(self, time):
         self.apply_events(time)
+        if self.clear_owed:
+            # The core drops the commit in flight, so the fabric side clears the
+            # registers that a fab reset left to it.
+            self.fab_reset_state()
         busy = [s for s in self.closed if s.engine_done > time]
         if busy or self.drain_free_time > time:
             self.fail(f"core reset at {time:.0f} while the engine or a drain is busy")
@@ -856,7 +867,7 @@ class Screener:
         self.core_ready_time = time + READY_AFTER_RESET + 1
         self.engine_free = time
         # The fabric side sends the block again when the core comes out of reset.
-        if CORE_RESET_RESENDS_BLOCK and not self.fab_in_reset:
+        if CORE_RESET_RESENDS_BLOCK and not self.fab_in_reset and self.committed:
             self.commit_pending = True
             self.commit_time = time
             self.commit_floor = None
@@ -864,8 +875,17 @@ class Screener:
     def fab_reset_fall(self, time):
         self.log(f"  fab reset at {time:.0f}")
         self.fab_in_reset = True
-        # drop a commit in flight along with the registers
-        self.fab_reset_state()
+        if self.commit_pending and time - self.commit_time < FAB_RESET_COMMIT_GAP:
+            self.fail(f"fab reset at {time:.0f} right after a commit")
+        if self.commit_pending and not self.core_in_reset:
+            # The commit has been sent: the core takes the whole block, and the
+            # registers keep it until then.
+            self.log("  the commit in flight goes on")
+            self.committed = False
+            self.clear_owed = True
+        else:
+            # drop a commit held back by a core reset along with the registers
+            self.fab_reset_state()
         self.notes.append(f"fab reset at about cycle {time:.0f}")
 
     def fab_reset_rise(self, time):
@@ -924,6 +944,7 @@ class Screener:
             self.commit_pending = True
             self.commit_time = self.now
             self.commit_floor = self.floor
+            self.committed = True
             return 0
         if self.block_register(address):
             if not self.block_writable():
@@ -1094,6 +1115,9 @@ class Screener:
             self.commit_pending = False
             taken = True
             self.schedule(self.now, "irq", IRQ_TAKEN)
+            if self.clear_owed:
+                # the clear that a fab reset left until the block was taken
+                self.fab_reset_state()
         self.power_on_doubt = False
         self.started_since_reset = True
         self.cut_short = False

@@ -4,6 +4,7 @@ module rcs_cdc_cfg (
   input  logic          fab_rst_n,
   input  logic          fab_cross_rst_n,
   input  logic          core_down,
+  input  logic          fab_down,
   input  logic [5:0]    index,
   input  logic          write,
   input  logic [31:0]   wdata,
@@ -13,7 +14,6 @@ module rcs_cdc_cfg (
   output logic          busy,
   input  logic          core_clk,
   input  logic          core_rst_n,
-  input  logic          core_cross_rst_n,
   input  logic          scan_en,
   output rcs_pkg::cfg_t cfg,
   input  logic          cfg_take,
@@ -63,16 +63,22 @@ module rcs_cdc_cfg (
   logic [LEVELS-1:0][23:0] det_thr;
 
   logic acknowledge;
+  logic clear;
 
-  always_ff @(posedge fab_clk or negedge fab_rst_n) begin
-    if (!fab_rst_n) begin
+  // No reset reaches these registers asynchronously, because core_clk loads
+  // them. A fab reset clears them at a fab_clk edge once no transfer is in
+  // flight (clear, below). A write in the last cycle of the clear, which the
+  // register file can take as the reset ends, keeps its value.
+  always_ff @(posedge fab_clk) begin
+    if (clear) begin
       first_sym <= '0;
       nb_prb0 <= '0;
       sfn_load <= '0;
       sfi_load <= '0;
       gate_thr <= '0;
       det_thr <= '0;
-    end else if (write) begin
+    end
+    if (write) begin
       if (is_cfg) begin
         first_sym <= wdata[2:0];
         nb_prb0 <= wdata[14:8];
@@ -97,10 +103,10 @@ module rcs_cdc_cfg (
 
     assign write_lane = write && is_hyp && hyp_lane == LANE_W'(lane);
 
-    always_ff @(posedge fab_clk or negedge fab_rst_n) begin
-      if (!fab_rst_n) begin
+    always_ff @(posedge fab_clk) begin
+      if (clear)
         hyp[lane] <= '0;
-      end else if (write_lane) begin
+      if (write_lane) begin
         if (!hyp_offset[0]) begin
           hyp[lane].sfi0 <= wdata[3:0];
           hyp[lane].sfn0 <= wdata[13:4];
@@ -118,22 +124,22 @@ module rcs_cdc_cfg (
   end
 
   // mark what the core has not taken
-  // A write in the cycle of the acknowledge keeps its mark.
-  always_ff @(posedge fab_clk or negedge fab_rst_n) begin
-    if (!fab_rst_n) begin
+  // A write in the cycle of the acknowledge keeps its mark, and so does one
+  // in the last cycle of the clear.
+  always_ff @(posedge fab_clk) begin
+    if (clear) begin
       load_request <= 1'b0;
       marks <= '0;
-    end else begin
-      if (write && is_load)
-        load_request <= 1'b1;
+    end
+    if (write && is_load)
+      load_request <= 1'b1;
+    else if (acknowledge)
+      load_request <= 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (write && is_hyp && hyp_lane == LANE_W'(lane))
+        marks[lane] <= 1'b1;
       else if (acknowledge)
-        load_request <= 1'b0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (write && is_hyp && hyp_lane == LANE_W'(lane))
-          marks[lane] <= 1'b1;
-        else if (acknowledge)
-          marks[lane] <= 1'b0;
-      end
+        marks[lane] <= 1'b0;
     end
   end
 
@@ -186,7 +192,8 @@ module rcs_cdc_cfg (
   // A core reset sets the commit again once a block has been committed, so
   // the block goes out once more with every mark that the core had not
   // taken. Before the first commit there is nothing to send, and the
-  // registers stay writable after power-on.
+  // registers stay writable after power-on. A fab reset drops a commit that
+  // has not been sent; one that has been sent goes on (clear_owed).
   logic pending;
   logic request_toggle;
   logic acknowledge_level;
@@ -195,10 +202,11 @@ module rcs_cdc_cfg (
   logic in_flight;
   logic send;
   logic acknowledge_toggle;
+  logic clear_owed;
 
   assign in_flight = request_toggle != acknowledge_seen;
   assign send = pending && !core_down && !in_flight;
-  assign busy = pending && !core_down;
+  assign busy = (pending && !core_down) || clear_owed;
 
   always_ff @(posedge fab_clk or negedge fab_rst_n) begin
     if (!fab_rst_n)
@@ -212,6 +220,10 @@ module rcs_cdc_cfg (
   end
 
   // send the commit toggle
+  // The toggle and the registers that detect the acknowledge are cleared by
+  // the core reset alone (fab_cross_rst_n, taken into fab_clk), together with
+  // the core side, so a fab reset never moves them and the two sides stay
+  // aligned through it.
   always_ff @(posedge fab_clk or negedge fab_cross_rst_n) begin
     if (!fab_cross_rst_n)
       request_toggle <= 1'b0;
@@ -240,7 +252,25 @@ module rcs_cdc_cfg (
 
   assign acknowledge = fab_armed && acknowledge_level != acknowledge_seen;
 
+  // clear the block after a fab reset
+  // fab_down is the fab reset taken at fab_clk edges. The clear waits while a
+  // commit is in flight, so that the core takes the whole block, and is owed
+  // until then. It looks at a registered copy of in_flight, which a core
+  // reset can change only at a clock edge.
+  logic flight_seen;
+  logic clear_due;
+
+  assign clear_due = fab_down || clear_owed;
+  assign clear = clear_due && !flight_seen;
+
+  always_ff @(posedge fab_clk) begin
+    flight_seen <= in_flight;
+    clear_owed <= clear_due && flight_seen;
+  end
+
   // detect the commit in the core domain
+  // Only the core reset clears the core side, so the core takes a commit in
+  // flight whatever the fab side does.
   logic request_level;
   logic request_seen;
   logic core_armed;
@@ -249,15 +279,15 @@ module rcs_cdc_cfg (
 
   rcs_sync u_request_sync (
     .clk   (core_clk),
-    .rst_n (core_cross_rst_n),
+    .rst_n (core_rst_n),
     .d     (request_toggle),
     .q     (request_level)
   );
 
   assign take_block = cfg_take && block_pending;
 
-  always_ff @(posedge core_clk or negedge core_cross_rst_n) begin
-    if (!core_cross_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       core_armed <= 1'b0;
       request_seen <= 1'b0;
       block_pending <= 1'b0;

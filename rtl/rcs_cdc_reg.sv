@@ -2,10 +2,12 @@
 module rcs_cdc_reg (
   input  logic        fab_clk,
   input  logic        fab_rst_n,
+  input  logic        fab_cross_rst_n,
   input  logic        request,
   input  logic [1:0]  request_index,
   input  logic        request_write,
   input  logic [31:0] request_wdata,
+  output logic        free,
   output logic        reply,
   output logic [31:0] reply_rdata,
   input  logic        core_clk,
@@ -18,22 +20,38 @@ module rcs_cdc_reg (
 );
 
   // fabric side: launch the request
+  // The held access is loaded with the request and the toggle follows one
+  // cycle later, so a fab reset that cuts a request sends no toggle. The
+  // toggle and the held access are cleared by the core reset alone
+  // (fab_cross_rst_n, taken into fab_clk), together with the core side: the
+  // core loads them, so a fab reset never moves them.
+  logic        launch;
   logic        request_toggle;
   logic [1:0]  held_index;
   logic        held_write;
   logic [31:0] held_wdata;
 
   always_ff @(posedge fab_clk or negedge fab_rst_n) begin
-    if (!fab_rst_n) begin
+    if (!fab_rst_n)
+      launch <= 1'b0;
+    else
+      launch <= request;
+  end
+
+  always_ff @(posedge fab_clk or negedge fab_cross_rst_n) begin
+    if (!fab_cross_rst_n) begin
       request_toggle <= 1'b0;
       held_index <= '0;
       held_write <= 1'b0;
       held_wdata <= '0;
-    end else if (request) begin
-      request_toggle <= !request_toggle;
-      held_index <= request_index;
-      held_write <= request_write;
-      held_wdata <= request_wdata;
+    end else begin
+      if (launch)
+        request_toggle <= !request_toggle;
+      if (request) begin
+        held_index <= request_index;
+        held_write <= request_write;
+        held_wdata <= request_wdata;
+      end
     end
   end
 
@@ -50,8 +68,8 @@ module rcs_cdc_reg (
   );
 
   // load the edge register from the synchronized level
-  // The first cycle after a reset only loads, so a reset of either side is
-  // never taken as a request.
+  // The first cycle after a core reset only loads, so the reset is never
+  // taken as a request.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_armed <= 1'b0;
@@ -68,33 +86,40 @@ module rcs_cdc_reg (
   assign access_wdata = held_wdata;
 
   // core side: return the read data
+  // The read data have no reset: fab_clk takes them when the reply arrives,
+  // so a core reset must not clear them.
   logic        reply_toggle;
   logic [31:0] held_rdata;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n)
       reply_toggle <= 1'b0;
-      held_rdata <= '0;
-    end else if (access) begin
+    else if (access)
       reply_toggle <= !reply_toggle;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (access)
       held_rdata <= access_rdata;
-    end
   end
 
   // fabric side: detect the reply
+  // These registers are cleared with the toggles by the core reset alone, so
+  // after a fab reset the reply of an access in flight still arrives, and the
+  // next request waits for it (free).
   logic reply_level;
   logic reply_seen;
   logic fab_armed;
 
   rcs_sync u_reply_sync (
     .clk   (fab_clk),
-    .rst_n (fab_rst_n),
+    .rst_n (fab_cross_rst_n),
     .d     (reply_toggle),
     .q     (reply_level)
   );
 
-  always_ff @(posedge fab_clk or negedge fab_rst_n) begin
-    if (!fab_rst_n) begin
+  always_ff @(posedge fab_clk or negedge fab_cross_rst_n) begin
+    if (!fab_cross_rst_n) begin
       fab_armed <= 1'b0;
       reply_seen <= 1'b0;
     end else begin
@@ -105,5 +130,6 @@ module rcs_cdc_reg (
 
   assign reply = fab_armed && reply_level != reply_seen;
   assign reply_rdata = held_rdata;
+  assign free = !launch && request_toggle == reply_seen;
 
 endmodule

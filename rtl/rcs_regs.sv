@@ -4,7 +4,6 @@ module rcs_regs (
   input  logic                      fab_rst_n,
   input  logic                      core_clk,
   input  logic                      core_rst_n,
-  input  logic                      fab_rst_async_n,
   input  logic                      core_rst_async_n,
   input  logic                      test_mode,
   input  logic                      scan_en,
@@ -41,11 +40,11 @@ module rcs_regs (
   localparam logic [5:0] COMMIT_INDEX = 6'h01;
   localparam logic [3:0] CORE_PAGE = 4'h1;
 
-  // bring each reset into the other domain
+  // bring the core reset into the fab_clk domain
+  // It clears the fab_clk side of both crossings together with the core side.
+  // The fab reset stays in its own domain: no core_clk register and nothing
+  // that core_clk loads is cleared by it.
   logic core_seen_n;
-  logic fab_seen_n;
-  logic fab_cross_rst_n;
-  logic core_cross_rst_n;
 
   rcs_reset_sync u_core_reset_in_fab (
     .clk        (fab_clk),
@@ -53,16 +52,6 @@ module rcs_regs (
     .test_mode  (test_mode),
     .rst_n_sync (core_seen_n)
   );
-
-  rcs_reset_sync u_fab_reset_in_core (
-    .clk        (core_clk),
-    .rst_n      (fab_rst_async_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (fab_seen_n)
-  );
-
-  assign fab_cross_rst_n = fab_rst_n & core_seen_n;
-  assign core_cross_rst_n = core_rst_n & fab_seen_n;
 
   // see the core reset as a level on fab_clk
   // The reset synchronizer stretches a short core reset to at least two
@@ -74,6 +63,20 @@ module rcs_regs (
     .rst_n (fab_rst_n),
     .d     (!core_seen_n),
     .q     (core_down)
+  );
+
+  // see the fab reset as a level that changes only at fab_clk edges
+  // The reset asserts at any time, so the registers that core_clk loads are
+  // cleared from this copy, which has no reset of its own. Its two stages put
+  // the clear at least two edges after the last commit that the reset can
+  // let out, so the clear sees that commit in flight.
+  logic fab_down;
+
+  rcs_sync u_fab_down_sync (
+    .clk   (fab_clk),
+    .rst_n (1'b1),
+    .d     (!fab_rst_n),
+    .q     (fab_down)
   );
 
   // AHB-Lite slave
@@ -138,6 +141,7 @@ module rcs_regs (
   logic request;
   logic reply;
   logic [31:0] reply_rdata;
+  logic link_free;
   logic refuse;
 
   assign commit_bit = ahb_hwdata[0];
@@ -147,7 +151,7 @@ module rcs_regs (
                || (is_core && core_down);
   assign block_write = state == DATA && is_block && access_write && !busy;
   assign commit = state == DATA && is_commit && access_write && commit_bit && !busy;
-  assign request = state == DATA && is_core && !core_down;
+  assign request = state == DATA && is_core && !core_down && link_free;
 
   always_comb begin
     state_next = state;
@@ -171,9 +175,9 @@ module rcs_regs (
       DATA: begin
         if (refuse)
           state_next = ERROR_1;
-        else if (is_core)
+        else if (is_core && link_free)
           state_next = CORE_WAIT;
-        else
+        else if (!is_core)
           state_next = IDLE;
       end
       CORE_WAIT: begin
@@ -226,8 +230,9 @@ module rcs_regs (
   rcs_cdc_cfg u_cdc_cfg (
     .fab_clk          (fab_clk),
     .fab_rst_n        (fab_rst_n),
-    .fab_cross_rst_n  (fab_cross_rst_n),
+    .fab_cross_rst_n  (core_seen_n),
     .core_down        (core_down),
+    .fab_down         (fab_down),
     .index            (index),
     .write            (block_write),
     .wdata            (ahb_hwdata),
@@ -237,7 +242,6 @@ module rcs_regs (
     .busy             (busy),
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
-    .core_cross_rst_n (core_cross_rst_n),
     .scan_en          (scan_en),
     .cfg              (cfg),
     .cfg_take         (cfg_take),
@@ -251,22 +255,26 @@ module rcs_regs (
   logic [31:0] core_wdata;
   logic [31:0] core_rdata;
 
+  // A core-backed access waits in its data phase until the reply of one cut
+  // by a fab reset has returned (link_free).
   rcs_cdc_reg u_cdc_reg (
-    .fab_clk       (fab_clk),
-    .fab_rst_n     (fab_cross_rst_n),
-    .request       (request),
-    .request_index (index[1:0]),
-    .request_write (access_write),
-    .request_wdata (ahb_hwdata),
-    .reply         (reply),
-    .reply_rdata   (reply_rdata),
-    .core_clk      (core_clk),
-    .core_rst_n    (core_cross_rst_n),
-    .access        (core_access),
-    .access_index  (core_index),
-    .access_write  (core_write),
-    .access_wdata  (core_wdata),
-    .access_rdata  (core_rdata)
+    .fab_clk         (fab_clk),
+    .fab_rst_n       (fab_rst_n),
+    .fab_cross_rst_n (core_seen_n),
+    .request         (request),
+    .request_index   (index[1:0]),
+    .request_write   (access_write),
+    .request_wdata   (ahb_hwdata),
+    .free            (link_free),
+    .reply           (reply),
+    .reply_rdata     (reply_rdata),
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .access          (core_access),
+    .access_index    (core_index),
+    .access_write    (core_write),
+    .access_wdata    (core_wdata),
+    .access_rdata    (core_rdata)
   );
 
   rcs_irq u_irq (

@@ -89,7 +89,6 @@ module rcs_top
     .fab_rst_n        (fab_rst_sync_n),
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_sync_n),
-    .fab_rst_async_n  (fab_rst_n),
     .core_rst_async_n (core_rst_n),
     .test_mode        (test_mode),
     .scan_en          (scan_en),

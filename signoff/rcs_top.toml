@@ -34,35 +34,35 @@ sdc = ["constraints/rcs_top_shift.sdc"]
 name = "capture"
 sdc = ["constraints/rcs_top_capture.sdc"]
 
-# Clock-domain crossings (interface description, Clocks and resets)
+# Clock-domain crossings (specification, Clocks, resets and modes)
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.u_cdc_cfg.request_toggle", "u_regs.u_cdc_cfg.acknowledge_toggle",
         "u_regs.u_cdc_reg.request_toggle", "u_regs.u_cdc_reg.reply_toggle"]
-reason = "toggle handshakes of the configuration block and of the register access, each into a two-stage synchronizer"
+reason = "toggle handshakes of the configuration block and of the register access, each into a two-stage synchronizer; each toggle, its synchronizer and the edge register behind it are cleared together by the core reset (taken into fab_clk for the fab_clk side) and never by the fab reset, so a reset of either domain is not taken as a transfer"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
 modes = ["func"]
-reason = "each raw reset clears its own domain's synchronizer and the other domain's copy of it, released through two stages"
+reason = "each raw reset clears only reset synchronizers, released through two stages: core_rst_n its own domain's and the fab_clk copy that clears the fab_clk side of the handshakes, fab_rst_n its own domain's alone, so that no reset of one domain clears a flop that the other domain loads"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_cdc_cfg.first_sym", "u_regs.u_cdc_cfg.nb_prb0", "u_regs.u_cdc_cfg.sfn_load",
         "u_regs.u_cdc_cfg.sfi_load", "u_regs.u_cdc_cfg.load_request", "u_regs.u_cdc_cfg.marks",
         "u_regs.u_cdc_cfg.hyp", "u_regs.u_cdc_cfg.block"]
-reason = "the configuration block is held in fab_clk registers from the commit until the acknowledge returns; core_clk takes it through a clock gate opened by the synchronized request toggle"
+reason = "the configuration block is held in fab_clk registers without asynchronous reset from the commit until the acknowledge returns, and a fab reset clears them at a fab_clk edge only once no commit is in flight; core_clk takes it through a clock gate opened by the synchronized request toggle"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_cdc_reg.access_index", "u_regs.u_cdc_reg.access_wdata", "u_regs.u_cdc_reg.access_write"]
-reason = "a register access is held in fab_clk registers until its reply returns; core_clk uses it only in the cycle after the synchronized request toggle changes"
+reason = "a register access is held in fab_clk registers that only the core reset clears, from the request until its reply returns, and its toggle follows one cycle after them; core_clk uses them only in the cycle after the synchronized request toggle changes"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_cdc_reg.reply_rdata"]
-reason = "read data are held in core_clk registers until the next request; fab_clk takes them when the synchronized reply toggle changes"
+reason = "read data are held in core_clk registers without reset until the next request, so a core reset cannot change them under the take; fab_clk takes them when the synchronized reply toggle changes"
 
 # Scan is stitched after synthesis; the functional comparison holds the shift enable low
 [[inserted]]

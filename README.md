@@ -24,7 +24,9 @@ signoff FLOW_THREADS=6` in a clean clone of commit `a9dd71c` (RTL of
 rows of `signoff/pending` and on the record check, then the same database
 judged again with `--record` and an empty pending list, which wrote
 `runs/signoff.csv`. Later commits change only documents, records, the
-pending list, `runs/signoff.csv` and a comment in `signoff/rcs_top.toml`.
+pending list, `runs/signoff.csv` and a comment in `signoff/rcs_top.toml`,
+except the reset fix of review item L6 (RTL, model, the `fab_reset` case
+and the crossing entries), which has not been through the flow.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
@@ -86,9 +88,14 @@ Open:
   larger than the plan's budget (run 001).
 - Data scrambling (review item R1). Data REs are combined as received, so
   the combined data are valid only within one scrambling block.
-- Resets near a clock edge. A fabric reset that asserts at a `core_clk` edge
-  can load part of the configuration copy, because the crossing flops are
-  cleared asynchronously by the other domain's reset.
+- Resets near a clock edge (review item L6). A fabric reset that asserted
+  at a `core_clk` edge could load part of the configuration copy, because
+  the crossing flops were cleared asynchronously by the other domain's
+  reset. The RTL after run 019 fixes it: no reset of one domain clears a
+  flop that the other loads, and a commit in flight at a fabric reset is
+  completed. The bench, mutants and coverage pass on it; the flow and
+  sign-off (crossings, timing, the four-state check) have not been run on
+  it yet, and the directed run `fab_reset_phase` is being written.
 - CORDIC first stage. Its inputs come from the pilot correlator, and its
   share of the period moves with placement: 99.7% in run 018 against the
   95% bound of the stage balance, 88.9% in run 019 with the same RTL.
