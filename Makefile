@@ -6,7 +6,7 @@ JOBS ?= 8
 
 include flow/flow.mk
 
-.PHONY: all cases bench mutants place early ci signoff images clean
+.PHONY: all cases bench reset-phase mutants place early ci signoff images clean
 
 all: bench
 
@@ -14,9 +14,14 @@ all: bench
 cases:
 	python3 model/gen_cases.py
 
-# RTL checks: lock, design description and testbench
+# RTL checks: lock, design description and testbench, then the fab reset phase run
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(JOBS)
+	scripts/reset_phase.sh
+
+# Fab reset at offsets around a core_clk edge, on its own testbench
+reset-phase:
+	scripts/reset_phase.sh
 
 # Mutation analysis and coverage of the testbench
 mutants:
