@@ -203,3 +203,77 @@ so that a small error in the energy or the compare changes the decision.
        lanes at or above ``LANES``), a ``COMMIT`` write with bit 0 clear,
        interrupt enables and W1C, including an event just after a W1C of its
        own bit
+
+Fab reset phase run
+-------------------
+
+A fab reset leaves the core with the block that it has taken (interface
+description, Resets). The crossing registers of the block are cleared
+asynchronously by ``fab_rst_n``, so a reset that falls near the ``core_clk``
+edge at which the core takes a block is the case to check. The testbench
+``tb/rcs_reset_phase_tb.sv`` sweeps that case. It reads the core's copy of
+the block (``u_regs.u_cdc_cfg.cfg``) inside the design, which a run of the
+sign-off bench may not do, so it is a testbench of its own and not one of
+the twelve runs. You run it with::
+
+    scripts/reset_phase.sh
+
+``make reset-phase`` does the same, and ``make bench`` runs it after the
+twelve runs. The script builds the testbench with Verilator and the kit's
+cell and memory models, runs it, and fails unless its last line is
+``BENCH PASS``. Its header shows how to see it fail on a faulty copy of the
+crossing. The build takes under a minute and the run about 2 s.
+
+The run first loads a level-8 hypothesis on every lane, so that every lane
+runs through the whole sweep and none can decide in it. It then takes one
+step for each reset offset and situation, 76 in all. A step writes a block
+whose ``nb_prb0`` and 18 thresholds differ from the copy's, presents a
+subframe start so that the edge at which the core takes a block is known in
+advance, and drops ``fab_rst_n`` for six ``fab_clk`` cycles at an offset
+from an anchor edge. The offsets are -4000, -3000, -2000, -1000, -500,
+-100, -10, -3, -1, 0, 1, 3, 10, 100, 500, 1000, 2000, 3000 and 4000 ps,
+placed at the testbench's 1 ps resolution. ``fab_clk`` runs free, so its
+phase differs from step to step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Situation
+     - State at the reset
+     - Anchor edge
+     - Copy after the step
+   * - commit in flight, before the take
+     - committed, request in the core
+     - four ``core_clk`` edges before the take
+     - old or new block
+   * - commit in flight, at the take
+     - committed, request in the core
+     - the take
+     - old or new block
+   * - commit acknowledged
+     - taken, acknowledge on its way back
+     - two edges after the take
+     - new block
+   * - idle
+     - written, not committed
+     - the take
+     - old block
+
+A step fails on any of these:
+
+* The copy is neither the old block nor the new one at a rising
+  ``core_clk`` edge or at a change, for example a mix of the two or a
+  cleared block. The message names each field of the copy by the block it
+  came from.
+* The copy returns to the old block after it has held the new one.
+* The copy at the reset does not match the situation, or the copy after the
+  step is not one that the table allows.
+* ``COMMIT`` still reads busy after three more subframe starts. While it
+  reads busy the testbench sends subframes, so a commit that is completed
+  at a later subframe start passes.
+* ``LANE_STATUS`` does not show every lane running, ``SF_NOW`` does not
+  count on from the last number, or a decision arrives.
+
+Each step prints its offset, situation and outcome, and the run ends with a
+count of the steps that kept the old block, took the new one or held
+neither.

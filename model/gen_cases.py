@@ -1406,6 +1406,12 @@ adds its own settling time at the end.
 """
 
 README_TAIL = """
+The fab reset phase run (rcs_top verification, Fab reset phase run) has no
+folder here. It places ``fab_rst_n`` to the picosecond around a subframe
+start, which no command of ``cmd.hex`` can do, and after its resets either
+block may be right, which the model does not decide. Its blocks and reset
+offsets are written in its own testbench.
+
 Conventions of the cases
 ------------------------
 

@@ -24,7 +24,8 @@ signoff FLOW_THREADS=6` in a clean clone of commit `a9dd71c` (RTL of
 rows of `signoff/pending` and on the record check, then the same database
 judged again with `--record` and an empty pending list, which wrote
 `runs/signoff.csv`. Later commits change only documents, records, the
-pending list, `runs/signoff.csv` and a comment in `signoff/rcs_top.toml`.
+pending list, `runs/signoff.csv` and a comment in `signoff/rcs_top.toml`,
+and add the fab reset phase run, a testbench of its own outside sign-off.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
@@ -128,14 +129,15 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs `signoff run signoff/rcs_top.toml --only lock,design,bench`, the
-mutation analysis and coverage, synthesis and the flow stages through
-global placement with the flow check and the floorplan check (including
-its fault case), and `signoff run --early` on the placed database. It
-takes about 30 minutes (flow threads pinned at 6).
+fab reset phase run, the mutation analysis and coverage, synthesis and the
+flow stages through global placement with the flow check and the floorplan
+check (including its fault case), and `signoff run --early` on the placed
+database. It takes about 30 minutes (flow threads pinned at 6).
 
 | Target | What it does |
 |---|---|
-| `make bench` | lock, design description and the twelve testbench runs |
+| `make bench` | lock, design description, the twelve testbench runs and the fab reset phase run |
+| `make reset-phase` | the fab reset phase run alone |
 | `make mutants` | mutation analysis and coverage of the testbench |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement, with their checks |
