@@ -210,9 +210,9 @@ Fab reset phase run
 -------------------
 
 A fab reset leaves the core with the block that it has taken (interface
-description, Resets). The crossing registers of the block are cleared
-asynchronously by ``fab_rst_n``, so a reset that falls near the ``core_clk``
-edge at which the core takes a block is the case to check. The testbench
+description, Resets). A reset that falls near the ``core_clk`` edge at which
+the core takes a block, or while a commit is in flight, is the case to
+check. The testbench
 ``tb/rcs_reset_phase_tb.sv`` sweeps that case. It reads the core's copy of
 the block (``u_regs.u_cdc_cfg.cfg``) inside the design, which a run of the
 sign-off bench may not do, so it is a testbench of its own and not one of
@@ -224,11 +224,12 @@ the twelve runs. You run it with::
 twelve runs. The script builds the testbench with Verilator and the kit's
 cell and memory models, runs it, and fails unless its last line is
 ``BENCH PASS``. Its header shows how to see it fail on a faulty copy of the
-crossing. The build takes under a minute and the run about 2 s.
+crossing, and sign-off plants the same fault (``clear_in_flight``, a clear
+of the block registers that does not wait for the commit in flight). The build takes under a minute and the run about 2 s.
 
 The run first loads a level-8 hypothesis on every lane, so that every lane
 runs through the whole sweep and none can decide in it. It then takes one
-step for each reset offset and situation, 76 in all. A step writes a block
+step for each reset offset and situation, 95 in all. A step writes a block
 whose ``nb_prb0`` and 18 thresholds differ from the copy's, presents a
 subframe start so that the edge at which the core takes a block is known in
 advance, and drops ``fab_rst_n`` for six ``fab_clk`` cycles at an offset
@@ -247,6 +248,11 @@ phase differs from step to step.
    * - commit in flight, before the take
      - committed, request in the core
      - four ``core_clk`` edges before the take
+     - old or new block
+   * - commit in flight, long before the take
+     - committed, request in the core
+     - 40 ``core_clk`` edges before the take, after a start beat presented
+       48 edges ahead
      - old or new block
    * - commit in flight, at the take
      - committed, request in the core

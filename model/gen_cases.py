@@ -1423,6 +1423,10 @@ start, which no command of ``cmd.hex`` can do, and after its resets either
 block may be right, which the model does not decide. Its blocks and reset
 offsets are written in its own testbench.
 
+The folder ``faults`` holds the deliberate faults that sign-off plants in a
+copy of the project (``[[fault]]`` in ``signoff/rcs_top.toml``). It is
+written by hand, and the generator leaves it alone.
+
 Conventions of the cases
 ------------------------
 

@@ -1,11 +1,11 @@
 #!/bin/sh
 # Fab reset phase run
-# To see it fail, let only the core reset clear the core side of the commit handshake in a copy of
-# the crossing, so that a fab reset leaves a request pending, and run the bench on that copy:
-#   mkdir -p build/reset_phase
-#   sed '/negedge core_cross_rst_n) begin/,/end else begin/s/core_cross_rst_n/core_rst_n/' \
-#     rtl/rcs_cdc_cfg.sv > build/reset_phase/rcs_cdc_cfg.sv
-#   scripts/reset_phase.sh build/reset_phase/rcs_cdc_cfg.sv
+# To see it fail, let a fab reset clear the block registers at once, with a commit in flight, in a
+# copy of the crossing, and run the bench on that copy (sign-off plants the same fault, see
+# [[fault]] in signoff/rcs_top.toml):
+#   mkdir -p build/reset_phase_fault && cp rtl/rcs_cdc_cfg.sv build/reset_phase_fault/
+#   patch build/reset_phase_fault/rcs_cdc_cfg.sv tests/cases/faults/clear_in_flight.patch
+#   scripts/reset_phase.sh build/reset_phase_fault/rcs_cdc_cfg.sv
 # Run it from the project root as scripts/reset_phase.sh [RTL files that stand in for their namesakes].
 
 set -u

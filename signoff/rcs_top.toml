@@ -78,3 +78,10 @@ what = "unread_input"
 names = ["ahb_htrans[0]", "s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]",
          "s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]"]
 reason = "an AHB-Lite slave needs only htrans[1] to tell NONSEQ and SEQ from IDLE and BUSY; an RE carries I in bits 11:0 and Q in bits 27:16, and the other bits are ignored (interface description, Ports)"
+
+# A fab reset that clears the block under a commit in flight must fail the fab reset phase run
+[[fault]]
+name = "clear_in_flight"
+patch = "tests/cases/faults/clear_in_flight.patch"
+command = "scripts/reset_phase.sh"
+says = "reset_phase: FAIL"
