@@ -74,3 +74,4 @@ check-utilization:
 	scripts/utilization.tcl $(DB)
 
 checks: check-utilization check-fanout check-stage-balance check-xprop check-scan-shift
+include flow/handoff.mk
