@@ -104,7 +104,7 @@ or run that covers it. Bench runs are those of ``tb/rcs_tb.sv``
        completed, and ``COMMIT`` reads busy and block writes get ERROR
        until the core has taken it. The core reset no longer clears the
        held read data.
-     - bench ``fab_reset``, ``fab_reset_phase``
+     - bench ``fab_reset``, the fab reset phase run (run 021)
    * - B1
      - The count rule would choose three lanes and break the six-macro
        floorplan.
