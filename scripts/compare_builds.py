@@ -3,6 +3,7 @@
 
 import hashlib
 import json
+import re
 import sys
 from pathlib import Path
 
@@ -12,7 +13,11 @@ REPORT = "signoff/rcs_top/report.json"
 
 
 def digest(path):
-    return hashlib.sha256(path.read_bytes()).hexdigest()[:16]
+    # synthesis notes each cell's source file, whose path names the checkout
+    text = path.read_bytes()
+    if path.suffix == ".v":
+        text = re.sub(rb'\(\* src = "[^"]*" \*\)', b"", text)
+    return hashlib.sha256(text).hexdigest()[:16]
 
 
 def figures(path):
