@@ -139,6 +139,7 @@ FLOW_CTS_BUF_DISTANCE ?= 100
 FLOW_HOLD_MARGIN ?= 0.1
 FLOW_MEMORY_HOLD_MARGIN ?= 0.15
 FLOW_STAGE_SETUP_MARGIN ?= 0.4
+FLOW_ECO_MEMORY_HOLD_MARGIN ?= 0.05
 FLOW_ROUTE_SETUP_MARGIN ?= 0.2
 FLOW_SLEW_MARGIN ?= 40
 FLOW_CAP_MARGIN ?= 25
@@ -149,7 +150,7 @@ FLOW_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 FLOW_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 
 FLOW_STAGE_VARS += FLOW_CTS_CLUSTER_SIZE FLOW_CTS_CLUSTER_DIAMETER FLOW_CTS_BUF_DISTANCE FLOW_HOLD_MARGIN FLOW_MEMORY_HOLD_MARGIN FLOW_STAGE_SETUP_MARGIN \
-  FLOW_ROUTE_SETUP_MARGIN FLOW_SLEW_MARGIN FLOW_CAP_MARGIN \
+  FLOW_ROUTE_SETUP_MARGIN FLOW_SLEW_MARGIN FLOW_CAP_MARGIN FLOW_ECO_MEMORY_HOLD_MARGIN \
   FLOW_ROUTE_THREADS FLOW_ROUTE_ITERATIONS
 
 FLOW_KEY_3_2_scan_stitch := $(call flow_key,flow/scripts/load.tcl flow/scripts/scan_stitch.tcl,$(FLOW_KEY_3_place))
@@ -163,7 +164,8 @@ FLOW_KEY_5_1_global_route := $(call flow_key,flow/scripts/load.tcl flow/scripts/
 FLOW_KEY_5_route := $(call flow_key,flow/scripts/load.tcl flow/scripts/detail_route.tcl,$(FLOW_KEY_5_1_global_route) \
   $(FLOW_ROUTE_THREADS) $(FLOW_ROUTE_ITERATIONS))
 FLOW_KEY_final := $(call flow_key,flow/scripts/load.tcl flow/scripts/final.tcl,$(FLOW_KEY_5_route))
-FLOW_KEY_eco := $(call flow_key,flow/scripts/load.tcl flow/scripts/repair.tcl flow/scripts/eco.tcl,$(FLOW_KEY_final))
+FLOW_KEY_eco := $(call flow_key,flow/scripts/load.tcl flow/scripts/repair.tcl flow/scripts/eco.tcl,$(FLOW_KEY_final) \
+  $(FLOW_ECO_MEMORY_HOLD_MARGIN))
 
 .PHONY: flow-scan-stitch flow-cts flow-global-route flow-route flow-final flow-gds flow-eco flow-signoff
 flow-scan-stitch: $(FLOW_BUILD)/3_2_scan_stitch.odb

@@ -50,18 +50,49 @@ if {$worst >= 0.0} {
 
 # Note where every cell stands
 set before [dict create]
+set before_boxes [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  set box [$inst getBBox]
+  dict set before_boxes [$inst getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+
+# Take the delay cells off the failing setup paths
+# Hold repair before routing put up to three delay cells on a lane's accumulate path into a memory
+# input, which also has a short path to hold (run 022). On sign-off's parasitics they cost more than
+# the setup slack, so every delay cell on a path that misses setup becomes a plain buffer (removing
+# it in the incremental global route stops with GRT-0703), and hold is repaired again below with
+# sign-off's parasitics and a setup margin.
+set delay_cells [dict create]
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set inst [[get_property $point pin] instance]
+    if {[string match sg13g2_dlygate* [get_property $inst ref_name]]} {
+      dict set delay_cells [get_full_name $inst] 1
+    }
+  }
+}
+set delay_nets {}
+dict for {name unused} $delay_cells {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend delay_nets [[$iterm getNet] getName]
+    }
+  }
+}
+puts "flow: [dict size $delay_cells] delay cells on failing setup paths"
 
 # Repair on the routed design
 remove_fillers
 global_route -start_incremental
+dict for {name unused} $delay_cells {
+  replace_cell [get_cells $name] sg13g2_buf_1
+}
 set setup_margin [flow_setting FLOW_SETUP_MARGIN 0.05]
 set hold_margin [flow_setting FLOW_HOLD_MARGIN 0.04]
 repair_design
 repair_setup_without_chains $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_hold $hold_margin $setup_margin [flow_setting FLOW_ECO_MEMORY_HOLD_MARGIN 0.05]
 
 # Legalize with only new and resized cells free to move
 set locked {}
@@ -95,7 +126,20 @@ foreach inst [$block getInsts] {
   dict lappend changed_boxes $row [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
     [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
 }
+dict for {name box} $before_boxes {
+  if {[$block findInst $name] eq "NULL"} {
+    lassign $box x0 y0 x1 y1
+    dict lappend changed_boxes [expr {$y0 / $row_height}] [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] \
+      [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+  }
+}
 set changed_nets {}
+foreach name $delay_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set changed_nets $name $net
+  }
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     continue
