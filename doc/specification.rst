@@ -596,30 +596,39 @@ Clocks, resets and modes
      - the tester drives both ports
 
 The two clocks are asynchronous. Each reset is asserted asynchronously and
-released through a two-stage synchronizer in its own domain. In test mode
+released through a two-stage synchronizer in its own domain, and the core
+reset also through one in the ``fab_clk`` domain. In test mode
 (``test_mode`` high) the synchronizers are bypassed and the reset ports act
 directly.
 
 The configuration block crosses from ``fab_clk`` to ``core_clk`` as held
-data qualified by one commit toggle, and an acknowledge toggle returns.
-Accesses to the core-backed registers cross as a request toggle with held
-address and data, and an acknowledge toggle with held read data. No reset
-of one domain clears a flip-flop that the other domain loads. The core
-reset, taken into ``fab_clk`` through a reset synchronizer, clears the
-toggles and edge registers on both sides of each crossing together, and
-the held address and data. After it a receiver loads its edge register
-from the synchronized level, so that the reset is never taken as a
-transfer. The fab reset reaches neither side of a handshake, nor the held
-address and data, nor the block registers. It clears the block registers
-at a ``fab_clk`` edge, from a two-stage copy of itself, and only once no
-commit is in flight, so the core copy is always a whole block, old or new.
-The held read data have no reset. A request toggle is sent one
-``fab_clk`` cycle after the ``COMMIT`` write or the access that makes it,
-so a fab reset that cuts either sends nothing.
+data qualified by a commit toggle, and an acknowledge toggle returns. An
+access to a core-backed register crosses as a request toggle with the held
+index, direction and write data, and a reply toggle returns with held read
+data. Each toggle passes a two-stage synchronizer into an edge register.
+After a reset the receiver's first edge only loads that register from the
+synchronized level, so that the reset is never taken as a transfer.
+
+No reset of one domain clears a flip-flop that the other domain loads. The
+core reset clears the core side of both crossings. Taken into ``fab_clk``,
+it also clears the ``fab_clk`` side: the request toggles, the synchronizers
+and edge registers that detect the acknowledge and the reply, and the held
+access. The fab reset reaches none of these. It clears the AHB slave, the
+read data on the bus, and the logic in front of each request toggle (the
+pending commit and the access launch).
+
+The block registers have no asynchronous reset. A two-stage copy of the
+fab reset (``fab_down``) clears them at a ``fab_clk`` edge, and only once
+no commit is in flight. A commit in flight at a fab reset is therefore
+completed, and the core's copy is always a whole block, old or new. The
+request toggle of a commit or an access goes out one ``fab_clk`` cycle
+after the write or access that makes it, so a fab reset that cuts the
+write or access sends nothing. The held read data have no reset, because
+``fab_clk`` takes them when the reply arrives.
 
 The lanes and the CORDIC each have a clock gate (``sg13g2_slgcp_1``), and
 a third kind captures the core copy of the configuration block when a
-block is taken, so that its 600 flip-flops need no load-enable mux. In scan
+block is taken, so that its 574 flip-flops need no load-enable mux. In scan
 shift, ``scan_en`` opens every gate through its SCE pin.
 
 Modes: ``func`` holds ``test_mode`` and ``scan_en`` at 0. ``shift`` holds
