@@ -664,17 +664,32 @@ the two north lane memories carries a soft placement blockage. The FFT
 stream enters on the west edge and the decoder stream leaves on the east
 edge.
 
-The outline is fixed at the RTL freeze. The core is 5,534 sites by 348
-rows, 2,656.32 x 1,315.44 um, and with the 10 um margins (10.08 um and
-11.34 um on the site and row grid) the die is 2,676.48 x 1,338.12 um,
-3.58 mm2 at 2.00:1. The frozen cells and memories (1,856,265 um2 in run
-019) fill about 53% of it. The north row (three memories, the 150 um pin
-channel and the 40 um lane channel) takes 2,544 um from the west edge, so
-the remaining 112 um lie at the east end, beside the egress, the detector
-and the decoder pins. Each
-lane's logic is kept in a strip 268.4 um deep along its memory's pin
-edge, and the 320 read-data registers are placed in the two rows under the
-memory pins that feed them.
+The outline is fixed at the RTL freeze and set in the floorplan, not
+derived from the cell area. The core is 5,534 sites by 348 rows,
+2,656.32 x 1,315.44 um (``FLOW_CORE_WIDTH`` and ``FLOW_CORE_HEIGHT``), and
+with the 10 um margins (10.08 um and 11.34 um on the site and row grid) the
+die is 2,676.48 x 1,338.12 um, 3.58 mm2 at 2.00:1. The north row (three
+memories, the 150 um pin channel and the 40 um lane channel) takes
+2,544.00 um from the west edge, so the remaining 112.32 um lie at the east
+end, beside the egress, the detector and the decoder pins. The cells and
+memories of run 019 (1,856,265 um2, RTL before the L6 fix) would fill
+53.1% of this core. Those of the release RTL fill |TBD-utilization| in run
+|TBD-closing-run|.
+
+During placement each lane's logic is kept in a strip along its memory's
+pin edge, deep enough for the lane's cells with scan at 60% density
+(268.4 um in run 005). The strips are released at scan stitching
+(run 007). The 320 read-data registers are placed in the two rows under
+the memory pins that feed them.
+
+The floorplan check holds the placed design to this floorplan. It fails
+unless the die is 2,676.48 x 1,338.12 um and within 3% of 2:1, the
+utilization is within 3 points of 53%, every memory faces the logic band
+with its halo and channels clear, every read-data register lies within
+50 um of its memory pin, and every port is on its edge. Two copies of the
+placed design must fail it: one with a lane memory flipped
+(``make flow-check-floorplan-fault``, run 006) and one whose die is cut to
+its core on the east side (``make flow-check-floorplan-outline-fault``).
 
 Power and routing
 -----------------
