@@ -646,9 +646,10 @@ Metal4), each behind ``rcs_sram_512x64``: ``u_ingress/u_ibuf0`` and
 ``u_ingress/u_ibuf1`` hold the ping-pong input buffer, and ``u_lane<i>/u_mem``
 the combined REs of lane ``i``. ``A_DLY`` is tied to 1, the BIST port is
 tied off and the bit mask is all ones. A subframe fills 504 of the 512
-words. The memories' input hold time is about 1.0 ns at the slow corner
-and 0.4 ns at the fast corner, so the clock tree must give each memory
-an earlier clock or its inputs enough delay.
+words. In the kit's timing models the memories need about 1.0 ns of input
+hold at the slow corner and 0.4 ns at the fast corner. The memories stay
+on the balanced clock tree (run 008), so hold repair puts delay cells at
+their inputs (see Timing repair).
 
 Floorplan
 ---------
@@ -701,5 +702,38 @@ straps west to east over each memory, which cross the memories' Metal4
 supply pins. Most of a memory's VDD pins lie within 38.8 um of its signal
 edge, so one Metal5 VDD strap of each memory lies in that band. Metal5
 straps are not drawn across the logic, because there they would cover
-whole Metal1 rails of the other net (run 002); the rails connect to
+whole Metal1 rails of the other net (run 002). The rails connect to
 TopMetal1 directly. ``VDDARRAY`` joins VDD. TopMetal2 is left to the chip.
+
+Timing repair
+-------------
+
+After the clock trees and again after global routing, the design is
+repaired at the slow and fast corners with 0.2 ns of setup margin
+(``FLOW_ROUTE_SETUP_MARGIN``), 0.1 ns of hold margin (``FLOW_HOLD_MARGIN``)
+and 40% of slew and 25% of load margin. Two groups of endpoints get more.
+
+The lane multiplier stages and the CORDIC stages are balanced pipeline
+stages, and each must stay within 95% of the period on sign-off's
+parasitics (the stage balance check). A stage fed from far away moves with
+placement. The CORDIC's first stage, fed from the pilot correlator, used
+99.7% of the period in run 018 and 88.9% in run 019 with the same RTL.
+During setup repair the clock pins of these stage registers therefore
+carry 0.4 ns more setup uncertainty than the clock
+(``FLOW_STAGE_SETUP_MARGIN``), so that repair brings each stage under the
+bound with that much to spare.
+
+The memory inputs need about 0.41 ns of hold at the fast corner, against
+short paths from the lane and ingress registers, and their slack falls
+between the flow's estimate and sign-off. Sign-off missed hold at a lane
+memory input by 0.039 ns in run 017 and by 0.036 ns in run 020. During
+hold repair the memory clock pins therefore carry more hold uncertainty
+than the clock, by ``FLOW_MEMORY_HOLD_MARGIN``, which is set in
+``flow/flow.mk``, so those paths get their delay cells with that margin.
+
+``make signoff`` judges the database of the ECO stage, which repairs the
+routed design on sign-off's own parasitics. Where these show no setup or
+hold violation, the routed design is kept as it is. Otherwise every delay
+cell on a path that misses setup becomes a plain buffer, setup is repaired
+again, hold is repaired again with 0.05 ns more at the memory clock pins
+(``FLOW_ECO_MEMORY_HOLD_MARGIN``), and the changed nets are routed again.
