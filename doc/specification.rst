@@ -11,16 +11,15 @@ energy, and streams the combined REs of each candidate that passes to the
 decoder. A candidate that fails is dropped without waking the decoder.
 
 ``LANES`` is 3. The plan's four lanes were counted at the first synthesis
-and placement, and the lane count was then set by the size rule (run 001
-in ``runs/``): three lanes come nearest the required placed area of
-32,000 cells at the measured mean cell area plus six macros. Each lane
-brings its own combining memory, so the block has five SRAM macros. Every
-figure below is for three lanes unless a formula is given.
+and placement, and the lane count was then set by the size rule (run 001):
+three lanes come nearest the required placed area of 32,000 cells at the
+measured mean cell area plus six macros. Each lane brings its own combining
+memory, so the block has five SRAM macros. Every figure below is for three
+lanes unless a formula is given.
 
-This document describes the design as built. The port and register
-behaviour that verification needs is in the interface description
-(``doc/interface.rst``). The findings of the design reviews are listed in
-``doc/design_review.rst``.
+The behaviour at the ports and registers is given in the interface
+description, and the findings of the plan's review in Design review
+findings.
 
 Data flow
 ---------
@@ -278,15 +277,17 @@ subcarriers 2, 3, 8 and 9) last, so that the detector can square each
 finished PRB sum while the rest of the chunk passes. Other symbols go in
 plain order. The order changes nothing in the combined values.
 
-The decision therefore comes about 1,150 to 1,300 cycles after a
-subframe's last RE (1,122 in the testbench's workload run), inside the
-1,475-cycle bound, when the last REs of successive
-subframes are at least 1,330 cycles apart. The modem's 1 ms subframes are
-122,880 cycles apart. A stream sent back to back at one RE per cycle is
-back-pressured at ``s_axis_tready`` while both buffers are full, and its
-subframes wait for the engine, so their decisions come later than the
-bound. The throughput figure of the testbench counts REs per cycle over
-the data passes, which is one.
+The engine takes 1,265 cycles for a subframe from symbol 0 and 977 for one
+from symbol 4, and its data pass moves 1.000 RE per cycle (bench and mutant
+runs on commit ``79e1baf``). A free engine therefore decides about one
+engine time after a subframe's last RE. In the same runs the workload
+(first symbol 2) decided at most 1,122 cycles after the last RE, inside the
+1,475-cycle bound. The bound holds when the last REs of successive
+subframes are at least 1,330 cycles apart, which is more than the engine
+takes for any first symbol. The modem's 1 ms subframes are 122,880 cycles
+apart. A stream sent back to back at one RE per cycle is back-pressured at
+``s_axis_tready`` while both buffers are full, and its subframes wait for
+the engine, so their decisions come later than the bound.
 
 Gold generator
 --------------
@@ -408,7 +409,8 @@ The accumulate loop
 
 The combining memory is single-port, so the lane alternates read and
 write slots. Word ``w`` is read at an even edge, and the memory's
-clock-to-output of 6.4 to 6.6 ns at the slow corner leaves room only to
+clock-to-output of 6.3 to 6.6 ns at the slow corner (the kit's timing
+model) leaves room only to
 capture ``A_DOUT`` in a read-data register at the next edge. The sum of the
 low RE is registered one cycle later. The sum of the high RE goes from the
 read-data register through the optional halving, the add and the
@@ -520,10 +522,11 @@ micro-rotations 2 to 11 run two per stage, micro-rotation 12 has a stage
 of its own, and the last stage only rounds, with micro-rotation 13 folded
 into the rounding. At seven stages the last one chained micro-rotation
 12, its direction and the rounding adder, and missed the period by 0.9 ns
-at global routing (run 015). Each micro-rotation forms
-both directions and selects one (carry-select). The hardware keeps x and y
-in 18 bits and z in 16 bits. An exhaustive run over all 2**32 vectoring
-inputs bounds x and y at 76,313 and z at 34,565, so these widths give the
+at global routing (run 016, an estimate on the flow's parasitics). Each
+micro-rotation forms both directions and selects one (carry-select). The
+hardware keeps x and y in 18 bits and z in 16 bits. Over all 2**32
+vectoring inputs the arithmetic above keeps x and y within 76,313 and z
+within 34,565 in magnitude (an exhaustive check), so these widths give the
 same results as the wider ones above. The CORDIC is shared by all lanes,
 and the pilot correlator issues the vectorings and then the rotations of
 every lane.
