@@ -254,7 +254,7 @@ low) for a handshake across the clocks, about 10 ``fab_clk`` cycles.
 Bits of lanes at or above ``LANES`` are reserved. Fields read back as
 written, and when a block is committed ``first_sym`` values 5 to 7 are
 taken as 4 and levels 9 to 15 as 8. All registers reset to 0 except
-``ID``.
+``ID``, the configuration registers at a ``fab_clk`` edge (see Resets).
 
 Configuration block and commit
 ------------------------------
@@ -333,23 +333,29 @@ been committed since the last ``fab_rst_n``, so after power-on the
 registers are writable at once. Lanes stay idle until software
 loads the subframe number and writes the hypotheses again.
 
-``fab_rst_n`` alone resets the ``fab_clk`` domain: the configuration
-registers return to 0. The core keeps the block that it has taken and goes
-on running. A commit in flight when ``fab_rst_n`` falls is completed: the
-core takes the whole committed block at its next subframe start and sets
-``IRQ_STATUS`` bit 18. Until then the configuration registers keep that
-block, ``COMMIT`` reads busy, and block writes and a commit complete with
-an ERROR response; once the core has taken it the registers return to 0.
-A commit is in flight from one ``fab_clk`` cycle after its write
-completes. One that a fab reset meets earlier, or that a core reset holds
-back, is dropped with the registers, and a core reset during the wait
-ends the transfer in the same way, without a resend. While the register
-file is in reset and for four ``fab_clk`` edges after ``fab_rst_n``
-rises, ``ahb_hreadyout`` is low, so an access in the first cycle after the
-reset ends waits and then completes normally. A core-backed access in
-flight when ``fab_rst_n`` falls loses its response. The core still carries
-it out if its request had left, one ``fab_clk`` cycle into the access's
-wait, and the first core-backed access after the reset waits until the
-core has answered it.
+``fab_rst_n`` alone resets the ``fab_clk`` domain. The core keeps the block
+that it has taken and goes on running. The configuration registers return
+to 0 at the third rising edge of ``fab_clk`` after ``fab_rst_n`` falls, so
+``fab_clk`` must run through the reset. A commit in flight when
+``fab_rst_n`` falls is completed: the core takes the whole committed block
+at its next subframe start and sets ``IRQ_STATUS`` bit 18. Until then the
+configuration registers keep that block, ``COMMIT`` reads busy, and block
+writes and a commit complete with an ERROR response. Once the core has
+taken the block the registers return to 0. A commit is in flight from the
+``fab_clk`` edge that completes its write. One whose write a fab reset
+cuts, or that a core reset holds back, is dropped with the registers, and a
+core reset during the wait ends the transfer in the same way, without a
+resend. While the register file is in reset and for four ``fab_clk`` edges
+after ``fab_rst_n`` rises, ``ahb_hreadyout`` is low, so an access in the
+first cycle after the reset ends waits and then completes normally. A
+core-backed access in flight when ``fab_rst_n`` falls loses its response.
+The core still carries it out if its request had left, one ``fab_clk``
+cycle into the access's wait, and the first core-backed access after the
+reset waits until the core has answered it.
 
 No port accepts a transfer while the logic behind it is in reset.
+
+At power-on both resets must be applied, with ``fab_clk`` running. The
+``fab_clk`` side of the handshakes is cleared only by the core reset, and
+the configuration registers only at ``fab_clk`` edges. After both resets
+no block is in flight and none is sent again.
