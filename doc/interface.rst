@@ -2,9 +2,8 @@ rcs_top interface
 =================
 
 This page gives what you see at the ports and registers of ``rcs_top``,
-fully enough to verify the block from. The arithmetic behind the combined
-REs and decisions is in the specification (``doc/specification.rst``).
-``LANES`` is 3.
+fully enough to build a testbench from. The arithmetic behind the combined
+REs and decisions is in the rcs_top specification. ``LANES`` is 3.
 
 Ports
 -----
@@ -145,7 +144,8 @@ and excess REs are dropped. Each sets a status bit.
 edges after ``core_rst_n`` rises, while no input buffer is free at a
 subframe start, while a closed or lost subframe waits for the engine, and
 for one cycle after each subframe-start beat. A stream sent back to back is
-therefore back-pressured for about 300 cycles per subframe.
+therefore back-pressured for 257 cycles per subframe, the engine's time
+less one cycle per RE (bench and mutant runs on commit ``79e1baf``).
 
 Decoder stream
 --------------
@@ -187,7 +187,8 @@ registers, and a ``COMMIT`` write with bit 0 clear, complete with OKAY and
 change nothing. Every access takes one wait state. The configuration
 registers live on ``fab_clk``. The core-backed registers live in the
 ``core_clk`` domain, and each access to them waits (``ahb_hreadyout``
-low) for a handshake across the clocks, about 10 ``fab_clk`` cycles.
+low) for a handshake across the clocks, through two synchronizer stages
+in each direction.
 
 .. list-table::
    :header-rows: 1
