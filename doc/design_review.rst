@@ -1,12 +1,14 @@
 Design review findings
 ======================
 
-The plan of ``rcs_top`` was reviewed before design work in three readings:
-ordinary operation (O), limits, errors and mode changes (L), and budgets
-(B). A second reading of the plan against the requirements followed (R).
-Each row gives the failing case, its severity, what was done and the test
-or run that covers it. Bench runs are those of ``tb/rcs_tb.sv``
-(``+test=NAME``), and their status is in the README.
+These findings come from readings of the plan of ``rcs_top`` before
+design work, in three parts: ordinary operation (O), limits, errors and
+mode changes (L), and budgets (B). A second reading of the plan against the
+requirements followed (R). Row L6 concerns the RTL and was added with its
+fix. Each row gives the failing case, its severity, the fix and the test or
+run that exercises it. Bench runs are runs of the self-checking testbench
+(``+test=NAME``). Their results on the release RTL, and those of the fab
+reset phase run, are given in rcs_top verification, Results.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +18,7 @@ or run that covers it. Bench runs are those of ``tb/rcs_tb.sv``
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - O1
      - The DMRS sequence is reinitialized every ``N_acc`` subframes, so a
        hypothesis with ``R = 8`` and ``N_acc = 4`` correlates its second
@@ -90,38 +92,49 @@ or run that covers it. Bench runs are those of ``tb/rcs_tb.sv``
        applies from the subframe whose start took it.
      - bench ``overlap``
    * - L6
-     - A fabric reset that asserts at a ``core_clk`` edge while the core
-       takes the block loads part of the configuration copy, because it
-       cleared the core side of the crossing and the block registers
-       asynchronously, and a fabric reset with a commit in flight lets the
-       core take a cleared block, neither the old block nor the new one.
-       The register access crossing had the same fault in both directions.
+     - A fabric reset that asserts at a ``core_clk`` edge at which the core
+       takes the block can load part of the configuration copy, because
+       it cleared the core side of the commit handshake and the block
+       registers asynchronously while ``core_clk`` loaded the copy from
+       them. A fabric reset with a commit in flight lets the core take a
+       cleared block, neither the old block nor the new one. The register
+       access crossing had the same fault in both directions.
      - serious
      - No reset of one domain clears a flip-flop that the other loads. The
-       fab reset leaves the toggles, their receivers, the held access and
-       the block registers alone, and clears the block registers at a
-       ``fab_clk`` edge once no commit is in flight: a commit in flight is
+       core side of both crossings is reset by ``core_rst_n`` alone, and
+       the request toggles and the fabric side's acknowledge and reply
+       detection by the core reset taken into ``fab_clk``. The block
+       registers have no asynchronous reset. A two-stage copy of the fab
+       reset (``fab_down``) clears them at a ``fab_clk`` edge once no
+       commit is in flight. A commit in flight at a fab reset is
        completed, and ``COMMIT`` reads busy and block writes get ERROR
-       until the core has taken it. The core reset no longer clears the
-       held read data.
-     - bench ``fab_reset``, the fab reset phase run (run 021)
+       until the core has taken it. A register access is sent one cycle
+       after it is held, and its read data have no reset.
+     - bench ``fab_reset``. The fab reset phase run, 95 resets around the
+       take in five situations (run 021, and the bench run on commit
+       ``79e1baf``). The planted fault
+       ``tests/cases/faults/clear_in_flight.patch``, a clear that does not
+       wait for the commit in flight, which the phase run must fail
+       (run 021). Crossing and timing checks of a layout of this RTL:
+       run |TBD-closing-run|.
    * - B1
      - The count rule would choose three lanes and break the six-macro
        floorplan.
      - serious
      - ``LANES`` is chosen by placed area of cells and macros against the
        required size.
-     - first synthesis and placement run in ``runs/``
+     - first synthesis and placement (run 001)
    * - B2
      - Synthesis merges fanout copies, and copies of 16 sinks get buffered
        anyway.
      - serious
      - Pass select on the operand register, lane enable on the clock gate,
        rotation-factor copies with keep and at most eight loads.
-     - copy count after synthesis and the fanout report in ``runs/``
+     - copy count after synthesis (run 014), own fanout check (run 019,
+       |TBD-closing-run| for the release RTL)
    * - B3
      - At full input rate a subframe waits for the engine, and the decision
-       comes 1,556 to 1,596 cycles after its last RE.
+       comes 1,556 to 1,596 cycles after its last RE (the plan's estimate).
      - serious
      - The bound is specified for paced subframes, the workload paces them,
        and throughput is taken over the data passes.
@@ -132,7 +145,8 @@ or run that covers it. Bench runs are those of ``tb/rcs_tb.sv``
      - serious
      - The block takes 1%, judged with feed points at the assumed chip
        strap crossings.
-     - sign-off ``ir`` check
+     - sign-off ``ir`` check (run 019, |TBD-closing-run| for the release
+       RTL)
    * - B5
      - ``m_axis_tid`` had no width.
      - minor
@@ -148,7 +162,8 @@ or run that covers it. Bench runs are those of ``tb/rcs_tb.sv``
        missed by a regular strap pitch.
      - serious
      - A Metal5 VDD strap in that band on every macro.
-     - floorplan check, sign-off ``grid`` and ``ir``
+     - floorplan check, sign-off ``grid`` and ``ir`` (run 019,
+       |TBD-closing-run| for the release RTL)
    * - R1
      - Data scrambling changes per ``N_acc`` block, and descrambling by
        sign with a channel phase cancels about half the data REs.
@@ -157,7 +172,8 @@ or run that covers it. Bench runs are those of ``tb/rcs_tb.sv``
        REs, which the screener does not have. Data are combined as
        received and are valid only within one scrambling block. The pilots
        and decisions are not affected.
-     - listed in the README as open
+     - open (specification, Data scrambling). Bench ``nacc`` checks
+       that data REs across two scrambling blocks are combined as received.
    * - R2
      - A configuration taken at engine start is too late for the ingress
        (first symbol) and the Gold generator, so the block can hang.
