@@ -1,7 +1,7 @@
 rcs_top verification
 ====================
 
-The block is verified against a bit-exact reference model
+The block is checked against a bit-exact reference model
 (``model/rcs_model.py``). The model reads a test case, works out every
 combined RE, decision and status bit that the ports should show, and writes
 them beside the case. The self-checking testbench (``tb/rcs_tb.sv``) drives
@@ -141,8 +141,8 @@ Runs
 ----
 
 The testbench has at most twelve runs, chosen by ``+test=NAME``, each
-ending in ``BENCH PASS`` or ``BENCH FAIL``. All runs together take under 40
-seconds. The cases are written for ``LANES`` = 3.
+ending in ``BENCH PASS`` or ``BENCH FAIL``. The cases are written for
+``LANES`` = 3.
 
 In the ``gate``, ``levels`` and ``saturation`` runs some decisions have an
 energy within one threshold step (2**18) of their threshold, on either side,
@@ -152,7 +152,7 @@ so that a small error in the energy or the compare changes the decision.
    :header-rows: 1
 
    * - Run
-     - What it covers
+     - What it exercises
    * - ``workload``
      - paced subframes (last REs 1,400 cycles apart), all three lanes at
        levels 0 to 3 on every port kind, random data with a channel; prints
@@ -220,12 +220,12 @@ the twelve runs. You run it with::
 
     scripts/reset_phase.sh
 
-``make reset-phase`` does the same, and ``make bench`` runs it after the
-twelve runs. The script builds the testbench with Verilator and the kit's
-cell and memory models, runs it, and fails unless its last line is
-``BENCH PASS``. Its header shows how to see it fail on a faulty copy of the
-crossing, and sign-off plants the same fault (``clear_in_flight``, a clear
-of the block registers that does not wait for the commit in flight). The build takes under a minute and the run about 2 s.
+``make reset-phase`` does the same. The script builds the testbench with
+Verilator and the kit's cell and memory models, runs it, and fails unless
+its last line is ``BENCH PASS``. Its header shows how to see it fail on a
+faulty copy of the crossing, and sign-off plants the same fault
+(``clear_in_flight``, a clear of the block registers that does not wait for
+the commit in flight).
 
 The run first loads a level-8 hypothesis on every lane, so that every lane
 runs through the whole sweep and none can decide in it. It then takes one
