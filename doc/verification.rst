@@ -285,3 +285,54 @@ A step fails on any of these:
 Each step prints its offset, situation and outcome, and the run ends with a
 count of the steps that kept the old block, took the new one or held
 neither.
+
+Results
+-------
+
+``make bench`` runs the twelve runs and the fab reset phase run, and
+``make mutants`` the mutation analysis and the line and branch coverage of
+the twelve runs. The figures below come from the bench and mutant runs on
+commit ``79e1baf``, whose RTL is the release RTL, unless a run is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Twelve runs
+     - 12 of 12 pass, and the bench check passes 16 of 16 items in 24 s
+       with its build (10.8 s of simulation)
+   * - Decision latency, ``workload``
+     - at most 1,122 cycles after the last RE, against 1,475
+   * - Data-pass throughput, ``workload``
+     - 1.000 RE per cycle
+   * - Engine time per subframe, back to back
+     - 1,265 cycles from symbol 0, 977 from symbol 4
+   * - Fab reset phase run
+     - 95 steps, 19 ending with the old block, 76 with the new, none with
+       neither, none failed (1.7 s of simulation)
+   * - Planted fault ``clear_in_flight``
+     - the phase run fails (run 021). On a patched copy of commit
+       ``79e1baf`` 19 of 95 steps fail, every one 40 edges before the take.
+   * - Mutants
+     - 29 of 30 caught (at least 85% required) and 3 more proved
+       equivalent. The survivor holds ``u_gold.phase[0]`` at 1.
+   * - Control mutants
+     - 20 of 20 caught (at least 70% required)
+   * - Coverage
+     - 99.45% of lines (2,007 of 2,018) and 98.56% of branches (683 of
+       693), against at least 90% of each
+   * - Bench on the synthesized and routed netlists
+     - 24 of 24 items in run 019, RTL before the L6 fix. On the release
+       RTL |TBD-gatesim| (run |TBD-closing-run|).
+
+The runs leave ten points unreached. Two are behaviour that the interface
+description gives and no run exercises: a core-backed access that waits
+for the reply of one cut by a fab reset, and a core reset during the wait
+of a core-backed access. Three are address phases that the testbench's bus
+never presents: in the two cycles after a reset, which needs another slave
+on the bus, and in the last cycle of an error response. The others are the
+test-mode bypass of the reset synchronizers, which the scan shift check on
+the routed netlist exercises (run 019), the sequencer's clamp of levels
+above 8, which the commit already clamps, and the default branches of two
+state machines.
