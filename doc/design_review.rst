@@ -131,7 +131,7 @@ reset phase run, are given in rcs_top verification, Results.
      - Pass select on the operand register, lane enable on the clock gate,
        rotation-factor copies with keep and at most eight loads.
      - copy count after synthesis (run 014), own fanout check (run 019,
-       |TBD-closing-run| for the release RTL)
+       and run |TBD-closing-run| for the release RTL)
    * - B3
      - At full input rate a subframe waits for the engine, and the decision
        comes 1,556 to 1,596 cycles after its last RE (the plan's estimate).
@@ -145,8 +145,8 @@ reset phase run, are given in rcs_top verification, Results.
      - serious
      - The block takes 1%, judged with feed points at the assumed chip
        strap crossings.
-     - sign-off ``ir`` check (run 019, |TBD-closing-run| for the release
-       RTL)
+     - sign-off ``ir`` check (run 019, and run |TBD-closing-run| for the
+       release RTL)
    * - B5
      - ``m_axis_tid`` had no width.
      - minor
@@ -163,7 +163,7 @@ reset phase run, are given in rcs_top verification, Results.
      - serious
      - A Metal5 VDD strap in that band on every macro.
      - floorplan check, sign-off ``grid`` and ``ir`` (run 019,
-       |TBD-closing-run| for the release RTL)
+       and run |TBD-closing-run| for the release RTL)
    * - R1
      - Data scrambling changes per ``N_acc`` block, and descrambling by
        sign with a channel phase cancels about half the data REs.

@@ -298,8 +298,8 @@ Where requests meet
      - applies from the subframe that took the block, never to the one in
        the engine
    * - Decoder back-pressure during a drain
-     - the drain waits, the engine goes on; other passing lanes queue
-       behind it
+     - the drain waits and the engine goes on. Other passing lanes queue
+       behind it.
    * - A subframe start before the current subframe closes (early start)
      - the open subframe is lost (processed as zeros) and ``lost`` is set.
        The start beat waits until the engine has taken the lost subframe,

@@ -601,7 +601,7 @@ Clocks, resets and modes
 The two clocks are asynchronous. Each reset is asserted asynchronously and
 released through a two-stage synchronizer in its own domain, and the core
 reset also through one in the ``fab_clk`` domain. In test mode
-(``test_mode`` high) the synchronizers are bypassed and the reset ports act
+(``test_mode`` high) the reset synchronizers are bypassed and the reset ports act
 directly.
 
 The configuration block crosses from ``fab_clk`` to ``core_clk`` as held

@@ -44,11 +44,12 @@ Commands
    * - 1
      - write
      - ``a`` address, ``b`` data, ``c`` expected ``hresp``
-     - one AHB write; check the response
+     - one AHB write, whose response is checked
    * - 2
      - read
      - ``a`` address, ``b`` expected data, ``c`` mask
-     - one AHB read; check ``(rdata & c) == (b & c)`` and an OKAY response
+     - one AHB read, which must give ``(rdata & c) == (b & c)`` and an
+       OKAY response
    * - 3
      - read error
      - ``a`` address
@@ -75,15 +76,15 @@ Commands
      - drain wait
      - ``a`` decisions, ``b`` decoder beats
      - wait until ``a`` decisions and ``b`` decoder beats have arrived since
-       the start of the case; with both zero, wait until the block is quiet
-       (watchdog applies)
+       the start of the case. With both zero, wait until the block is quiet
+       (the watchdog applies).
    * - 9
      - back-pressure
      - ``a`` mode, ``b`` parameter
      - ``m_axis_tready`` for the drains of decisions made after this
-       command: mode 0 always high; mode 1 low with probability ``b``/256
-       in each cycle; mode 2 low for the first ``b`` cycles of each drain,
-       then high
+       command. Mode 0 holds it high, mode 1 drops it with probability
+       ``b``/256 in each cycle, and mode 2 holds it low for the first ``b``
+       cycles of each drain, then high.
    * - A
      - pace
      - ``a`` cycles
@@ -95,11 +96,11 @@ Commands
      - check ``irq`` three ``core_clk`` edges after the command
    * - C
      - first-cycle access
-     - ``a`` 0 for ``core_rst_n``, 1 for ``fab_rst_n``; ``b`` address;
+     - ``a`` 0 for ``core_rst_n`` or 1 for ``fab_rst_n``, ``b`` address,
        ``c`` data
      - start a reset pulse of 8 cycles and, in the first cycle after it
        ends, present an AHB write of ``c`` to ``b`` (``a`` = 1) or the next
-       stream beat (``a`` = 0); check that it completes correctly
+       stream beat (``a`` = 0), which must complete correctly
    * - F
      - end
      - none
@@ -155,8 +156,9 @@ so that a small error in the energy or the compare changes the decision.
      - What it exercises
    * - ``workload``
      - paced subframes (last REs 1,400 cycles apart), all three lanes at
-       levels 0 to 3 on every port kind, random data with a channel; prints
-       ``FIGURE decision_latency_cycles`` and ``FIGURE data_re_per_cycle``
+       levels 0 to 3 on every port kind, random data with a channel. It
+       prints ``FIGURE decision_latency_cycles`` and
+       ``FIGURE data_re_per_cycle``.
    * - ``backpressure``
      - back-to-back stream with decoder back-pressure during drains, three
        drains queued by one subframe
