@@ -726,13 +726,13 @@ carry 0.4 ns more setup uncertainty than the clock
 (``FLOW_STAGE_SETUP_MARGIN``), so that repair brings each stage under the
 bound with that much to spare.
 
-The memory inputs need about 0.41 ns of hold at the fast corner, against
-short paths from the lane and ingress registers, and their slack falls
-between the flow's estimate and sign-off. Sign-off missed hold at a lane
-memory input by 0.039 ns in run 017 and by 0.036 ns in run 020. During
-hold repair the memory clock pins therefore carry more hold uncertainty
-than the clock, by ``FLOW_MEMORY_HOLD_MARGIN``, which is set in
-``flow/flow.mk``, so those paths get their delay cells with that margin.
+The memory inputs need their hold time (see Memories) against short paths
+from the lane and ingress registers, and their slack falls between the
+flow's estimate and sign-off. Sign-off missed hold at a lane memory input
+by 0.039 ns in run 017 and by 0.036 ns in run 020. During hold repair the
+memory clock pins therefore carry more hold uncertainty than the clock, by
+``FLOW_MEMORY_HOLD_MARGIN``, which is set in ``flow/flow.mk``, so those
+paths get their delay cells with that margin.
 
 ``make signoff`` judges the database of the ECO stage, which repairs the
 routed design on sign-off's own parasitics. Where these show no setup or
