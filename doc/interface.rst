@@ -2,9 +2,8 @@ rcs_top interface
 =================
 
 This page gives what you see at the ports and registers of ``rcs_top``,
-fully enough to verify the block from. The arithmetic behind the combined
-REs and decisions is in the specification (``doc/specification.rst``).
-``LANES`` is 3.
+fully enough to build a testbench from. The arithmetic behind the combined
+REs and decisions is in the rcs_top specification. ``LANES`` is 3.
 
 Ports
 -----
@@ -145,7 +144,8 @@ and excess REs are dropped. Each sets a status bit.
 edges after ``core_rst_n`` rises, while no input buffer is free at a
 subframe start, while a closed or lost subframe waits for the engine, and
 for one cycle after each subframe-start beat. A stream sent back to back is
-therefore back-pressured for about 300 cycles per subframe.
+therefore back-pressured for 257 cycles per subframe, the engine's time
+less one cycle per RE (bench and mutant runs on commit ``79e1baf``).
 
 Decoder stream
 --------------
@@ -187,7 +187,8 @@ registers, and a ``COMMIT`` write with bit 0 clear, complete with OKAY and
 change nothing. Every access takes one wait state. The configuration
 registers live on ``fab_clk``. The core-backed registers live in the
 ``core_clk`` domain, and each access to them waits (``ahb_hreadyout``
-low) for a handshake across the clocks, about 10 ``fab_clk`` cycles.
+low) for a handshake across the clocks, through two synchronizer stages
+in each direction.
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +255,7 @@ low) for a handshake across the clocks, about 10 ``fab_clk`` cycles.
 Bits of lanes at or above ``LANES`` are reserved. Fields read back as
 written, and when a block is committed ``first_sym`` values 5 to 7 are
 taken as 4 and levels 9 to 15 as 8. All registers reset to 0 except
-``ID``.
+``ID``, the configuration registers at a ``fab_clk`` edge (see Resets).
 
 Configuration block and commit
 ------------------------------
@@ -297,8 +298,8 @@ Where requests meet
      - applies from the subframe that took the block, never to the one in
        the engine
    * - Decoder back-pressure during a drain
-     - the drain waits, the engine goes on; other passing lanes queue
-       behind it
+     - the drain waits and the engine goes on. Other passing lanes queue
+       behind it.
    * - A subframe start before the current subframe closes (early start)
      - the open subframe is lost (processed as zeros) and ``lost`` is set.
        The start beat waits until the engine has taken the lost subframe,
@@ -333,23 +334,29 @@ been committed since the last ``fab_rst_n``, so after power-on the
 registers are writable at once. Lanes stay idle until software
 loads the subframe number and writes the hypotheses again.
 
-``fab_rst_n`` alone resets the ``fab_clk`` domain: the configuration
-registers return to 0. The core keeps the block that it has taken and goes
-on running. A commit in flight when ``fab_rst_n`` falls is completed: the
-core takes the whole committed block at its next subframe start and sets
-``IRQ_STATUS`` bit 18. Until then the configuration registers keep that
-block, ``COMMIT`` reads busy, and block writes and a commit complete with
-an ERROR response; once the core has taken it the registers return to 0.
-A commit is in flight from one ``fab_clk`` cycle after its write
-completes. One that a fab reset meets earlier, or that a core reset holds
-back, is dropped with the registers, and a core reset during the wait
-ends the transfer in the same way, without a resend. While the register
-file is in reset and for four ``fab_clk`` edges after ``fab_rst_n``
-rises, ``ahb_hreadyout`` is low, so an access in the first cycle after the
-reset ends waits and then completes normally. A core-backed access in
-flight when ``fab_rst_n`` falls loses its response. The core still carries
-it out if its request had left, one ``fab_clk`` cycle into the access's
-wait, and the first core-backed access after the reset waits until the
-core has answered it.
+``fab_rst_n`` alone resets the ``fab_clk`` domain. The core keeps the block
+that it has taken and goes on running. The configuration registers return
+to 0 at the third rising edge of ``fab_clk`` after ``fab_rst_n`` falls, so
+``fab_clk`` must run through the reset. A commit in flight when
+``fab_rst_n`` falls is completed: the core takes the whole committed block
+at its next subframe start and sets ``IRQ_STATUS`` bit 18. Until then the
+configuration registers keep that block, ``COMMIT`` reads busy, and block
+writes and a commit complete with an ERROR response. Once the core has
+taken the block the registers return to 0. A commit is in flight from the
+``fab_clk`` edge that completes its write. One whose write a fab reset
+cuts, or that a core reset holds back, is dropped with the registers, and a
+core reset during the wait ends the transfer in the same way, without a
+resend. While the register file is in reset and for four ``fab_clk`` edges
+after ``fab_rst_n`` rises, ``ahb_hreadyout`` is low, so an access in the
+first cycle after the reset ends waits and then completes normally. A
+core-backed access in flight when ``fab_rst_n`` falls loses its response.
+The core still carries it out if its request had left, one ``fab_clk``
+cycle into the access's wait, and the first core-backed access after the
+reset waits until the core has answered it.
 
 No port accepts a transfer while the logic behind it is in reset.
+
+At power-on both resets must be applied, with ``fab_clk`` running. The
+``fab_clk`` side of the handshakes is cleared only by the core reset, and
+the configuration registers only at ``fab_clk`` edges. After both resets
+no block is in flight and none is sent again.

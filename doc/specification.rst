@@ -11,16 +11,15 @@ energy, and streams the combined REs of each candidate that passes to the
 decoder. A candidate that fails is dropped without waking the decoder.
 
 ``LANES`` is 3. The plan's four lanes were counted at the first synthesis
-and placement, and the lane count was then set by the size rule (run 001
-in ``runs/``): three lanes come nearest the required placed area of
-32,000 cells at the measured mean cell area plus six macros. Each lane
-brings its own combining memory, so the block has five SRAM macros. Every
-figure below is for three lanes unless a formula is given.
+and placement, and the lane count was then set by the size rule (run 001):
+three lanes come nearest the required placed area of 32,000 cells at the
+measured mean cell area plus six macros. Each lane brings its own combining
+memory, so the block has five SRAM macros. Every figure below is for three
+lanes unless a formula is given.
 
-This document describes the design as built. The port and register
-behaviour that verification needs is in the interface description
-(``doc/interface.rst``). The findings of the design reviews are listed in
-``doc/design_review.rst``.
+The behaviour at the ports and registers is given in the interface
+description, and the findings of the plan's review in Design review
+findings.
 
 Data flow
 ---------
@@ -278,15 +277,17 @@ subcarriers 2, 3, 8 and 9) last, so that the detector can square each
 finished PRB sum while the rest of the chunk passes. Other symbols go in
 plain order. The order changes nothing in the combined values.
 
-The decision therefore comes about 1,150 to 1,300 cycles after a
-subframe's last RE (1,122 in the testbench's workload run), inside the
-1,475-cycle bound, when the last REs of successive
-subframes are at least 1,330 cycles apart. The modem's 1 ms subframes are
-122,880 cycles apart. A stream sent back to back at one RE per cycle is
-back-pressured at ``s_axis_tready`` while both buffers are full, and its
-subframes wait for the engine, so their decisions come later than the
-bound. The throughput figure of the testbench counts REs per cycle over
-the data passes, which is one.
+The engine takes 1,265 cycles for a subframe from symbol 0 and 977 for one
+from symbol 4, and its data pass moves 1.000 RE per cycle (bench and mutant
+runs on commit ``79e1baf``). A free engine therefore decides about one
+engine time after a subframe's last RE. In the same runs the workload
+(first symbol 2) decided at most 1,122 cycles after the last RE, inside the
+1,475-cycle bound. The bound holds when the last REs of successive
+subframes are at least 1,330 cycles apart, which is more than the engine
+takes for any first symbol. The modem's 1 ms subframes are 122,880 cycles
+apart. A stream sent back to back at one RE per cycle is back-pressured at
+``s_axis_tready`` while both buffers are full, and its subframes wait for
+the engine, so their decisions come later than the bound.
 
 Gold generator
 --------------
@@ -408,7 +409,8 @@ The accumulate loop
 
 The combining memory is single-port, so the lane alternates read and
 write slots. Word ``w`` is read at an even edge, and the memory's
-clock-to-output of 6.4 to 6.6 ns at the slow corner leaves room only to
+clock-to-output of 6.3 to 6.6 ns at the slow corner (the kit's timing
+model) leaves room only to
 capture ``A_DOUT`` in a read-data register at the next edge. The sum of the
 low RE is registered one cycle later. The sum of the high RE goes from the
 read-data register through the optional halving, the add and the
@@ -520,10 +522,11 @@ micro-rotations 2 to 11 run two per stage, micro-rotation 12 has a stage
 of its own, and the last stage only rounds, with micro-rotation 13 folded
 into the rounding. At seven stages the last one chained micro-rotation
 12, its direction and the rounding adder, and missed the period by 0.9 ns
-at global routing (run 015). Each micro-rotation forms
-both directions and selects one (carry-select). The hardware keeps x and y
-in 18 bits and z in 16 bits. An exhaustive run over all 2**32 vectoring
-inputs bounds x and y at 76,313 and z at 34,565, so these widths give the
+at global routing (run 016, an estimate on the flow's parasitics). Each
+micro-rotation forms both directions and selects one (carry-select). The
+hardware keeps x and y in 18 bits and z in 16 bits. Over all 2**32
+vectoring inputs the arithmetic above keeps x and y within 76,313 and z
+within 34,565 in magnitude (an exhaustive check), so these widths give the
 same results as the wider ones above. The CORDIC is shared by all lanes,
 and the pilot correlator issues the vectorings and then the rotations of
 every lane.
@@ -596,30 +599,39 @@ Clocks, resets and modes
      - the tester drives both ports
 
 The two clocks are asynchronous. Each reset is asserted asynchronously and
-released through a two-stage synchronizer in its own domain. In test mode
-(``test_mode`` high) the synchronizers are bypassed and the reset ports act
+released through a two-stage synchronizer in its own domain, and the core
+reset also through one in the ``fab_clk`` domain. In test mode
+(``test_mode`` high) the reset synchronizers are bypassed and the reset ports act
 directly.
 
 The configuration block crosses from ``fab_clk`` to ``core_clk`` as held
-data qualified by one commit toggle, and an acknowledge toggle returns.
-Accesses to the core-backed registers cross as a request toggle with held
-address and data, and an acknowledge toggle with held read data. No reset
-of one domain clears a flip-flop that the other domain loads. The core
-reset, taken into ``fab_clk`` through a reset synchronizer, clears the
-toggles and edge registers on both sides of each crossing together, and
-the held address and data. After it a receiver loads its edge register
-from the synchronized level, so that the reset is never taken as a
-transfer. The fab reset reaches neither side of a handshake, nor the held
-address and data, nor the block registers. It clears the block registers
-at a ``fab_clk`` edge, from a two-stage copy of itself, and only once no
-commit is in flight, so the core copy is always a whole block, old or new.
-The held read data have no reset. A request toggle is sent one
-``fab_clk`` cycle after the ``COMMIT`` write or the access that makes it,
-so a fab reset that cuts either sends nothing.
+data qualified by a commit toggle, and an acknowledge toggle returns. An
+access to a core-backed register crosses as a request toggle with the held
+index, direction and write data, and a reply toggle returns with held read
+data. Each toggle passes a two-stage synchronizer into an edge register.
+After a reset the receiver's first edge only loads that register from the
+synchronized level, so that the reset is never taken as a transfer.
+
+No reset of one domain clears a flip-flop that the other domain loads. The
+core reset clears the core side of both crossings. Taken into ``fab_clk``,
+it also clears the ``fab_clk`` side: the request toggles, the synchronizers
+and edge registers that detect the acknowledge and the reply, and the held
+access. The fab reset reaches none of these. It clears the AHB slave, the
+read data on the bus, and the logic in front of each request toggle (the
+pending commit and the access launch).
+
+The block registers have no asynchronous reset. A two-stage copy of the
+fab reset (``fab_down``) clears them at a ``fab_clk`` edge, and only once
+no commit is in flight. A commit in flight at a fab reset is therefore
+completed, and the core's copy is always a whole block, old or new. The
+request toggle of a commit or an access goes out one ``fab_clk`` cycle
+after the write or access that makes it, so a fab reset that cuts the
+write or access sends nothing. The held read data have no reset, because
+``fab_clk`` takes them when the reply arrives.
 
 The lanes and the CORDIC each have a clock gate (``sg13g2_slgcp_1``), and
 a third kind captures the core copy of the configuration block when a
-block is taken, so that its 600 flip-flops need no load-enable mux. In scan
+block is taken, so that its 574 flip-flops need no load-enable mux. In scan
 shift, ``scan_en`` opens every gate through its SCE pin.
 
 Modes: ``func`` holds ``test_mode`` and ``scan_en`` at 0. ``shift`` holds
@@ -637,9 +649,10 @@ Metal4), each behind ``rcs_sram_512x64``: ``u_ingress/u_ibuf0`` and
 ``u_ingress/u_ibuf1`` hold the ping-pong input buffer, and ``u_lane<i>/u_mem``
 the combined REs of lane ``i``. ``A_DLY`` is tied to 1, the BIST port is
 tied off and the bit mask is all ones. A subframe fills 504 of the 512
-words. The memories' input hold time is about 1.0 ns at the slow corner
-and 0.4 ns at the fast corner, so the clock tree must give each memory
-an earlier clock or its inputs enough delay.
+words. In the kit's timing models the memories need about 1.0 ns of input
+hold at the slow corner and 0.4 ns at the fast corner. The memories stay
+on the balanced clock tree (run 008), so hold repair puts delay cells at
+their inputs (see Timing repair).
 
 Floorplan
 ---------
@@ -655,17 +668,32 @@ the two north lane memories carries a soft placement blockage. The FFT
 stream enters on the west edge and the decoder stream leaves on the east
 edge.
 
-The outline is fixed at the RTL freeze. The core is 5,534 sites by 348
-rows, 2,656.32 x 1,315.44 um, and with the 10 um margins (10.08 um and
-11.34 um on the site and row grid) the die is 2,676.48 x 1,338.12 um,
-3.58 mm2 at 2.00:1. The frozen cells and memories (1,856,265 um2 in run
-019) fill about 53% of it. The north row (three memories, the 150 um pin
-channel and the 40 um lane channel) takes 2,544 um from the west edge, so
-the remaining 112 um lie at the east end, beside the egress, the detector
-and the decoder pins. Each
-lane's logic is kept in a strip 268.4 um deep along its memory's pin
-edge, and the 320 read-data registers are placed in the two rows under the
-memory pins that feed them.
+The outline is fixed at the RTL freeze and set in the floorplan, not
+derived from the cell area. The core is 5,534 sites by 348 rows,
+2,656.32 x 1,315.44 um (``FLOW_CORE_WIDTH`` and ``FLOW_CORE_HEIGHT``), and
+with the 10 um margins (10.08 um and 11.34 um on the site and row grid) the
+die is 2,676.48 x 1,338.12 um, 3.58 mm2 at 2.00:1. The north row (three
+memories, the 150 um pin channel and the 40 um lane channel) takes
+2,544.00 um from the west edge, so the remaining 112.32 um lie at the east
+end, beside the egress, the detector and the decoder pins. The cells and
+memories of run 019 (1,856,265 um2, RTL before the L6 fix) would fill
+53.1% of this core. Those of the release RTL fill |TBD-utilization| in run
+|TBD-closing-run|.
+
+During placement each lane's logic is kept in a strip along its memory's
+pin edge, deep enough for the lane's cells with scan at 60% density
+(268.4 um in run 005). The strips are released at scan stitching
+(run 007). The 320 read-data registers are placed in the two rows under
+the memory pins that feed them.
+
+The floorplan check holds the placed design to this floorplan. It fails
+unless the die is 2,676.48 x 1,338.12 um and within 3% of 2:1, the
+utilization is within 3 points of 53%, every memory faces the logic band
+with its halo and channels clear, every read-data register lies within
+50 um of its memory pin, and every port is on its edge. Two copies of the
+placed design must fail it: one with a lane memory flipped
+(``make flow-check-floorplan-fault``, run 006) and one whose die is cut to
+its core on the east side (``make flow-check-floorplan-outline-fault``).
 
 Power and routing
 -----------------
@@ -677,5 +705,38 @@ straps west to east over each memory, which cross the memories' Metal4
 supply pins. Most of a memory's VDD pins lie within 38.8 um of its signal
 edge, so one Metal5 VDD strap of each memory lies in that band. Metal5
 straps are not drawn across the logic, because there they would cover
-whole Metal1 rails of the other net (run 002); the rails connect to
+whole Metal1 rails of the other net (run 002). The rails connect to
 TopMetal1 directly. ``VDDARRAY`` joins VDD. TopMetal2 is left to the chip.
+
+Timing repair
+-------------
+
+After the clock trees and again after global routing, the design is
+repaired at the slow and fast corners with 0.2 ns of setup margin
+(``FLOW_ROUTE_SETUP_MARGIN``), 0.1 ns of hold margin (``FLOW_HOLD_MARGIN``)
+and 40% of slew and 25% of load margin. Two groups of endpoints get more.
+
+The lane multiplier stages and the CORDIC stages are balanced pipeline
+stages, and each must stay within 95% of the period on sign-off's
+parasitics (the stage balance check). A stage fed from far away moves with
+placement. The CORDIC's first stage, fed from the pilot correlator, used
+99.7% of the period in run 018 and 88.9% in run 019 with the same RTL.
+During setup repair the clock pins of these stage registers therefore
+carry 0.4 ns more setup uncertainty than the clock
+(``FLOW_STAGE_SETUP_MARGIN``), so that repair brings each stage under the
+bound with that much to spare.
+
+The memory inputs need their hold time (see Memories) against short paths
+from the lane and ingress registers, and their slack falls between the
+flow's estimate and sign-off. Sign-off missed hold at a lane memory input
+by 0.039 ns in run 017 and by 0.036 ns in run 020. During hold repair the
+memory clock pins therefore carry more hold uncertainty than the clock, by
+``FLOW_MEMORY_HOLD_MARGIN``, which is set in ``flow/flow.mk``, so those
+paths get their delay cells with that margin.
+
+``make signoff`` judges the database of the ECO stage, which repairs the
+routed design on sign-off's own parasitics. Where these show no setup or
+hold violation, the routed design is kept as it is. Otherwise every delay
+cell on a path that misses setup becomes a plain buffer, setup is repaired
+again, hold is repaired again with 0.05 ns more at the memory clock pins
+(``FLOW_ECO_MEMORY_HOLD_MARGIN``), and the changed nets are routed again.

@@ -1,7 +1,7 @@
 rcs_top verification
 ====================
 
-The block is verified against a bit-exact reference model
+The block is checked against a bit-exact reference model
 (``model/rcs_model.py``). The model reads a test case, works out every
 combined RE, decision and status bit that the ports should show, and writes
 them beside the case. The self-checking testbench (``tb/rcs_tb.sv``) drives
@@ -44,11 +44,12 @@ Commands
    * - 1
      - write
      - ``a`` address, ``b`` data, ``c`` expected ``hresp``
-     - one AHB write; check the response
+     - one AHB write, whose response is checked
    * - 2
      - read
      - ``a`` address, ``b`` expected data, ``c`` mask
-     - one AHB read; check ``(rdata & c) == (b & c)`` and an OKAY response
+     - one AHB read, which must give ``(rdata & c) == (b & c)`` and an
+       OKAY response
    * - 3
      - read error
      - ``a`` address
@@ -75,15 +76,15 @@ Commands
      - drain wait
      - ``a`` decisions, ``b`` decoder beats
      - wait until ``a`` decisions and ``b`` decoder beats have arrived since
-       the start of the case; with both zero, wait until the block is quiet
-       (watchdog applies)
+       the start of the case. With both zero, wait until the block is quiet
+       (the watchdog applies).
    * - 9
      - back-pressure
      - ``a`` mode, ``b`` parameter
      - ``m_axis_tready`` for the drains of decisions made after this
-       command: mode 0 always high; mode 1 low with probability ``b``/256
-       in each cycle; mode 2 low for the first ``b`` cycles of each drain,
-       then high
+       command. Mode 0 holds it high, mode 1 drops it with probability
+       ``b``/256 in each cycle, and mode 2 holds it low for the first ``b``
+       cycles of each drain, then high.
    * - A
      - pace
      - ``a`` cycles
@@ -95,11 +96,11 @@ Commands
      - check ``irq`` three ``core_clk`` edges after the command
    * - C
      - first-cycle access
-     - ``a`` 0 for ``core_rst_n``, 1 for ``fab_rst_n``; ``b`` address;
+     - ``a`` 0 for ``core_rst_n`` or 1 for ``fab_rst_n``, ``b`` address,
        ``c`` data
      - start a reset pulse of 8 cycles and, in the first cycle after it
        ends, present an AHB write of ``c`` to ``b`` (``a`` = 1) or the next
-       stream beat (``a`` = 0); check that it completes correctly
+       stream beat (``a`` = 0), which must complete correctly
    * - F
      - end
      - none
@@ -141,8 +142,8 @@ Runs
 ----
 
 The testbench has at most twelve runs, chosen by ``+test=NAME``, each
-ending in ``BENCH PASS`` or ``BENCH FAIL``. All runs together take under 40
-seconds. The cases are written for ``LANES`` = 3.
+ending in ``BENCH PASS`` or ``BENCH FAIL``. The cases are written for
+``LANES`` = 3.
 
 In the ``gate``, ``levels`` and ``saturation`` runs some decisions have an
 energy within one threshold step (2**18) of their threshold, on either side,
@@ -152,11 +153,12 @@ so that a small error in the energy or the compare changes the decision.
    :header-rows: 1
 
    * - Run
-     - What it covers
+     - What it exercises
    * - ``workload``
      - paced subframes (last REs 1,400 cycles apart), all three lanes at
-       levels 0 to 3 on every port kind, random data with a channel; prints
-       ``FIGURE decision_latency_cycles`` and ``FIGURE data_re_per_cycle``
+       levels 0 to 3 on every port kind, random data with a channel. It
+       prints ``FIGURE decision_latency_cycles`` and
+       ``FIGURE data_re_per_cycle``.
    * - ``backpressure``
      - back-to-back stream with decoder back-pressure during drains, three
        drains queued by one subframe
@@ -220,12 +222,12 @@ the twelve runs. You run it with::
 
     scripts/reset_phase.sh
 
-``make reset-phase`` does the same, and ``make bench`` runs it after the
-twelve runs. The script builds the testbench with Verilator and the kit's
-cell and memory models, runs it, and fails unless its last line is
-``BENCH PASS``. Its header shows how to see it fail on a faulty copy of the
-crossing, and sign-off plants the same fault (``clear_in_flight``, a clear
-of the block registers that does not wait for the commit in flight). The build takes under a minute and the run about 2 s.
+``make reset-phase`` does the same. The script builds the testbench with
+Verilator and the kit's cell and memory models, runs it, and fails unless
+its last line is ``BENCH PASS``. Its header shows how to see it fail on a
+faulty copy of the crossing, and sign-off plants the same fault
+(``clear_in_flight``, a clear of the block registers that does not wait for
+the commit in flight).
 
 The run first loads a level-8 hypothesis on every lane, so that every lane
 runs through the whole sweep and none can decide in it. It then takes one
@@ -285,3 +287,54 @@ A step fails on any of these:
 Each step prints its offset, situation and outcome, and the run ends with a
 count of the steps that kept the old block, took the new one or held
 neither.
+
+Results
+-------
+
+``make bench`` runs the twelve runs and the fab reset phase run, and
+``make mutants`` the mutation analysis and the line and branch coverage of
+the twelve runs. The figures below come from the bench and mutant runs on
+commit ``79e1baf``, whose RTL is the release RTL, unless a run is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Twelve runs
+     - 12 of 12 pass, and the bench check passes 16 of 16 items in 24 s
+       with its build (10.8 s of simulation)
+   * - Decision latency, ``workload``
+     - at most 1,122 cycles after the last RE, against 1,475
+   * - Data-pass throughput, ``workload``
+     - 1.000 RE per cycle
+   * - Engine time per subframe, back to back
+     - 1,265 cycles from symbol 0, 977 from symbol 4
+   * - Fab reset phase run
+     - 95 steps, 19 ending with the old block, 76 with the new, none with
+       neither, none failed (1.7 s of simulation)
+   * - Planted fault ``clear_in_flight``
+     - the phase run fails (run 021). On a patched copy of commit
+       ``79e1baf`` 19 of 95 steps fail, every one 40 edges before the take.
+   * - Mutants
+     - 29 of 30 caught (at least 85% required) and 3 more proved
+       equivalent. The survivor holds ``u_gold.phase[0]`` at 1.
+   * - Control mutants
+     - 20 of 20 caught (at least 70% required)
+   * - Coverage
+     - 99.45% of lines (2,007 of 2,018) and 98.56% of branches (683 of
+       693), against at least 90% of each
+   * - Bench on the synthesized and routed netlists
+     - 24 of 24 items in run 019, RTL before the L6 fix. On the release
+       RTL |TBD-gatesim| (run |TBD-closing-run|).
+
+The runs leave ten points unreached. Two are behaviour that the interface
+description gives and no run exercises: a core-backed access that waits
+for the reply of one cut by a fab reset, and a core reset during the wait
+of a core-backed access. Three are address phases that the testbench's bus
+never presents: in the two cycles after a reset, which needs another slave
+on the bus, and in the last cycle of an error response. The others are the
+test-mode bypass of the reset synchronizers, which the scan shift check on
+the routed netlist exercises (run 019), the sequencer's clamp of levels
+above 8, which the commit already clamps, and the default branches of two
+state machines.
