@@ -137,7 +137,11 @@ FLOW_CTS_CLUSTER_SIZE ?= 8
 FLOW_CTS_CLUSTER_DIAMETER ?= 60
 FLOW_CTS_BUF_DISTANCE ?= 100
 FLOW_HOLD_MARGIN ?= 0.1
-FLOW_MEMORY_HOLD_MARGIN ?= 0.15
+# Extra hold margin at the memory inputs: between the flow's estimate and sign-off their slack fell
+# by up to 0.14 ns (runs 013 to 020), so 0.1 + 0.08 leaves about 0.04 ns. An extra 0.15 ns put up
+# to three delay cells (2.5 ns at the slow corner) on accumulate paths that also bind setup, which
+# missed by 0.66 ns on sign-off's parasitics (run 022).
+FLOW_MEMORY_HOLD_MARGIN ?= 0.08
 FLOW_STAGE_SETUP_MARGIN ?= 0.4
 FLOW_ECO_MEMORY_HOLD_MARGIN ?= 0.05
 FLOW_ROUTE_SETUP_MARGIN ?= 0.2
