@@ -184,7 +184,9 @@ All registers are 32 bits wide and are accessed with ``ahb_hsize`` = 2
 (word). Other sizes, and addresses not listed, complete with an ERROR
 response and change nothing. Reserved bits read 0. Writes to read-only
 registers, and a ``COMMIT`` write with bit 0 clear, complete with OKAY and
-change nothing. Every access takes one wait state. The configuration
+change nothing. Field values outside the ranges given below are not
+checked. The block stores them as written, and the outcome is not
+specified. Every access takes one wait state. The configuration
 registers live on ``fab_clk``. The core-backed registers live in the
 ``core_clk`` domain, and each access to them waits (``ahb_hreadyout``
 low) for a handshake across the clocks, through two synchronizer stages
