@@ -1445,8 +1445,8 @@ readings.
   model works out only to within 400 cycles, or on a point that the documents
   leave open: ``SF_NOW`` bits 13:0 while the number is invalid after a
   subframe start, and the ``dropped`` bit after a short symbol.
-* Writes to ``ID``, ``LANE_STATUS`` and ``SF_NOW`` have no specified response,
-  so no case makes one.
+* Writes to ``ID``, ``LANE_STATUS`` and ``SF_NOW`` complete with OKAY and
+  change nothing (interface description, Registers). No case makes one.
 * Every decision lies at least 1.5 times above or below its threshold, except
   a few that lie within one threshold step (2**18) of it. In the ``gate`` and
   ``levels`` cases the generator sets ``DET_THR`` of levels 2, 3, 4 and 8 from
