@@ -52,7 +52,11 @@ if {$worst >= 0.0} {
 set before [dict create]
 set before_boxes [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  set master [[$inst getMaster] getName]
+  dict set before [$inst getName] [list [$inst getLocation] $master]
+  if {[string match sg13g2_fill_* $master]} {
+    continue
+  }
   set box [$inst getBBox]
   dict set before_boxes [$inst getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
@@ -126,6 +130,7 @@ foreach inst [$block getInsts] {
   dict lappend changed_boxes $row [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
     [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
 }
+# Fill cells are all removed above and are no change
 dict for {name box} $before_boxes {
   if {[$block findInst $name] eq "NULL"} {
     lassign $box x0 y0 x1 y1
