@@ -38,11 +38,13 @@ handoff-views: $(HANDOFF_VIEWS)
 
 handoff-summary: $(HANDOFF_DIR)/reports/signoff.txt
 
-# Replace the committed views by the ones just built
+# Replace the committed views and the integration notes' pin and strap tables by the ones just built
 HANDOFF_COMMITTED = rcs_top.lef $(foreach corner,$(HANDOFF_CORNERS),lib/rcs_top_$(corner).lib)
-handoff-copy-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED))
+handoff-copy-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) $(HANDOFF_DIR)/pins.rst $(HANDOFF_DIR)/power.rst
 	@mkdir -p views
-	cp $^ views/
+	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) views/
+	cp $(HANDOFF_DIR)/pins.rst doc/integration_pins.rst
+	cp $(HANDOFF_DIR)/power.rst doc/integration_power.rst
 
 # Refuse parasitics older than the database
 # Sign-off writes them after the database. Before a sign-off run, make handoff-parasitics extracts
