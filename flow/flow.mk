@@ -197,8 +197,15 @@ $(FLOW_BUILD)/eco_parasitics.done: $(FLOW_BUILD)/final.odb
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/keys/eco.key $(FLOW_BUILD)/eco_parasitics.done | $(FLOW_BUILD)/final.odb
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	@echo "flow: stage eco"
-	$(FLOW_ENV) FLOW_ECO_SPEF_DIR=$(FLOW_ECO_SPEF_DIR) \
-	  bash -o pipefail -c 'openroad -exit -no_init flow/scripts/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco.log'
+	rm -f $(FLOW_BUILD)/logs/eco_attempt_*.log
+	for attempt in 1 2 3 4; do \
+	  $(FLOW_ENV) FLOW_ECO_SPEF_DIR=$(FLOW_ECO_SPEF_DIR) bash -o pipefail -c \
+	    "openroad -exit -no_init flow/scripts/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_attempt_$$attempt.log"; \
+	  status=$$?; \
+	  cp $(FLOW_BUILD)/logs/eco_attempt_$$attempt.log $(FLOW_BUILD)/logs/eco.log; \
+	  test $$status -eq 3 || exit $$status; \
+	done; \
+	echo "flow: eco routing found pins without access in four attempts"; exit 1
 
 # Stream the layout with the kit's cell and memory GDS
 # KLayout finds the LEFs named in its technology file relative to the DEF's folder, so the file is

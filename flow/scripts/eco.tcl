@@ -177,6 +177,48 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Add the nets around every pin that an earlier attempt found without access (DRT-1231)
+# Each attempt starts again from the routed database, so the repair repeats exactly, and the logs
+# of the failed attempts name the pins.
+set blocked {}
+foreach log [glob -nocomplain $build/logs/eco_attempt_*.log] {
+  set file [open $log]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      lappend blocked [string map {\\ {}} [file dirname $pin]]
+    }
+  }
+  close $file
+}
+set blocked_reach [ord::microns_to_dbu 20]
+foreach name [lsort -unique $blocked] {
+  set blocked_inst [$block findInst $name]
+  if {$blocked_inst eq "NULL"} {
+    puts "flow: ERROR $name from an earlier DRT-1231 is not in the design"
+    exit 1
+  }
+  set area [$blocked_inst getBBox]
+  set x0 [expr {[$area xMin] - $blocked_reach}]
+  set y0 [expr {[$area yMin] - $blocked_reach}]
+  set x1 [expr {[$area xMax] + $blocked_reach}]
+  set y1 [expr {[$area yMax] + $blocked_reach}]
+  set count 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] || [$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set changed_nets [$net getName] $net
+        incr count
+      }
+    }
+  }
+  puts "flow: routing again the nets of $count pins within 20 um of $name, whose pin had no access"
+}
+
 dict for {name net} $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -189,14 +231,14 @@ global_route -end_incremental
 # Route the changed nets, repair antennas and fill
 repair_antennas -iterations 3 -ratio_margin 20
 set_thread_count [flow_setting FLOW_ROUTE_THREADS 8]
+# Stop at a pin without access, for another attempt
+# The router can find no access to a pin beside the changed cells through wires that were kept
+# (DRT-1231). Routing every net again in the same session left 24,210 violations that no
+# iteration reduced (run 024), so the next attempt starts afresh with the nets around that pin
+# destroyed as well.
 if {[catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1} message]} {
-  puts "flow: detailed routing stopped ($message), routing every signal net again on its guides"
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+  puts "flow: detailed routing stopped ($message)"
+  exit 3
 }
 # Rerouted long nets can break the antenna rule again, so the rounds go on up to four times.
 set rounds 0
