@@ -98,16 +98,47 @@ repair_design
 repair_setup_without_chains $setup_margin
 repair_hold $hold_margin $setup_margin [flow_setting FLOW_ECO_MEMORY_HOLD_MARGIN 0.05]
 
+# Read the pins that earlier attempts found without access (DRT-1231)
+# Each attempt starts again from the routed database, so the repair repeats exactly, and the logs
+# of the failed attempts name the pins.
+set blocked {}
+foreach log [glob -nocomplain $build/logs/eco_attempt_*.log] {
+  set file [open $log]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      lappend blocked [string map {\\ {}} [file dirname $pin]]
+    }
+  }
+  close $file
+}
+
 # Legalize with only new and resized cells free to move
+# A new cell that abuts another can leave the neighbour's pin without access for the router
+# (DRT-1231 at u_lane1/_06999_/Y in run 024, whatever wires were removed), so new and resized
+# cells, and every cell named by an earlier attempt, keep one site free on each side.
 set locked {}
+set padded 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
+    dpl::set_padding_inst $inst 1 1
+    incr padded
   }
 }
+foreach name [lsort -unique $blocked] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    puts "flow: ERROR $name from an earlier DRT-1231 is not in the design"
+    exit 1
+  }
+  dpl::set_padding_inst $inst 1 1
+  incr padded
+}
+puts "flow: $padded cells padded by one site on each side"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -177,19 +208,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# Add the nets around every pin that an earlier attempt found without access (DRT-1231)
-# Each attempt starts again from the routed database, so the repair repeats exactly, and the logs
-# of the failed attempts name the pins.
-set blocked {}
-foreach log [glob -nocomplain $build/logs/eco_attempt_*.log] {
-  set file [open $log]
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-      lappend blocked [string map {\\ {}} [file dirname $pin]]
-    }
-  }
-  close $file
-}
+# Route again the nets around every pin that an earlier attempt found without access
 set blocked_reach [ord::microns_to_dbu 20]
 foreach name [lsort -unique $blocked] {
   set blocked_inst [$block findInst $name]
