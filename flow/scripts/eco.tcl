@@ -113,15 +113,24 @@ foreach log [glob -nocomplain $build/logs/eco_attempt_*.log] {
 }
 
 # Legalize with only new and resized cells free to move
-# A new cell that abuts another can leave the neighbour's pin without access for the router
-# (DRT-1231 at u_lane1/_06999_/Y in run 024, whatever wires were removed), so new and resized
-# cells, and every cell named by an earlier attempt, keep one site free on each side.
+# The router found no access to a pin of an unchanged cell between two abutting neighbours
+# (DRT-1231 at u_lane1/_06999_/Y in run 024), whatever wires around it were removed. Every cell
+# that an earlier attempt named is therefore free to move too, and it and the new and resized
+# cells keep one site free on each side.
+set blocked_names [dict create]
+foreach name $blocked {
+  if {[$block findInst $name] eq "NULL"} {
+    puts "flow: ERROR $name from an earlier DRT-1231 is not in the design"
+    exit 1
+  }
+  dict set blocked_names $name 1
+}
 set locked {}
 set padded 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+      && [$inst getPlacementStatus] eq "PLACED" && ![dict exists $blocked_names $name]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   } elseif {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -129,16 +138,7 @@ foreach inst [$block getInsts] {
     incr padded
   }
 }
-foreach name [lsort -unique $blocked] {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    puts "flow: ERROR $name from an earlier DRT-1231 is not in the design"
-    exit 1
-  }
-  dpl::set_padding_inst $inst 1 1
-  incr padded
-}
-puts "flow: $padded cells padded by one site on each side"
+puts "flow: $padded cells free to move, padded by one site on each side"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
