@@ -86,9 +86,45 @@ dict for {name unused} $delay_cells {
 }
 puts "flow: [dict size $delay_cells] delay cells on failing setup paths"
 
+# Read the pins that earlier attempts found without access (DRT-1231)
+# Each attempt starts again from the routed database, so the repair repeats exactly, and the logs
+# of the failed attempts name the pins. After three failed attempts every signal net is routed
+# again, globally and in detail, as in the route stage.
+set blocked {}
+set failed_attempts 0
+foreach log [glob -nocomplain $build/logs/eco_attempt_*.log] {
+  set file [open $log]
+  set text [read $file]
+  close $file
+  if {[string first "DRT-1231" $text] >= 0} {
+    incr failed_attempts
+  }
+  foreach line [split $text "\n"] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      lappend blocked [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    }
+  }
+}
+set full_route [expr {$failed_attempts >= 3}]
+
+# Find a cell by the name that the router printed
+proc find_printed_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {\\ {}} $name]]
+  }
+  if {$inst eq "NULL"} {
+    puts "flow: ERROR $name from an earlier DRT-1231 is not in the design"
+    exit 1
+  }
+  return $inst
+}
+
 # Repair on the routed design
 remove_fillers
-global_route -start_incremental
+if {!$full_route} {
+  global_route -start_incremental
+}
 dict for {name unused} $delay_cells {
   replace_cell [get_cells $name] sg13g2_buf_1
 }
@@ -98,20 +134,6 @@ repair_design
 repair_setup_without_chains $setup_margin
 repair_hold $hold_margin $setup_margin [flow_setting FLOW_ECO_MEMORY_HOLD_MARGIN 0.05]
 
-# Read the pins that earlier attempts found without access (DRT-1231)
-# Each attempt starts again from the routed database, so the repair repeats exactly, and the logs
-# of the failed attempts name the pins.
-set blocked {}
-foreach log [glob -nocomplain $build/logs/eco_attempt_*.log] {
-  set file [open $log]
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-      lappend blocked [string map {\\ {}} [file dirname $pin]]
-    }
-  }
-  close $file
-}
-
 # Legalize with only new and resized cells free to move
 # The router found no access to a pin of an unchanged cell between two abutting neighbours
 # (DRT-1231 at u_lane1/_06999_/Y in run 024), whatever wires around it were removed. Every cell
@@ -119,11 +141,7 @@ foreach log [glob -nocomplain $build/logs/eco_attempt_*.log] {
 # cells keep one site free on each side.
 set blocked_names [dict create]
 foreach name $blocked {
-  if {[$block findInst $name] eq "NULL"} {
-    puts "flow: ERROR $name from an earlier DRT-1231 is not in the design"
-    exit 1
-  }
-  dict set blocked_names $name 1
+  dict set blocked_names [[find_printed_inst $name] getName] 1
 }
 set locked {}
 set padded 0
@@ -211,11 +229,7 @@ foreach inst [$block getInsts] {
 # Route again the nets around every pin that an earlier attempt found without access
 set blocked_reach [ord::microns_to_dbu 20]
 foreach name [lsort -unique $blocked] {
-  set blocked_inst [$block findInst $name]
-  if {$blocked_inst eq "NULL"} {
-    puts "flow: ERROR $name from an earlier DRT-1231 is not in the design"
-    exit 1
-  }
+  set blocked_inst [find_printed_inst $name]
   set area [$blocked_inst getBBox]
   set x0 [expr {[$area xMin] - $blocked_reach}]
   set y0 [expr {[$area yMin] - $blocked_reach}]
@@ -244,8 +258,21 @@ dict for {name net} $changed_nets {
     odb::dbWire_destroy $wire
   }
 }
-puts "flow: [dict size $changed_nets] nets to route again"
-global_route -end_incremental
+if {$full_route} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4-$top_layer 0.15
+  global_route -congestion_iterations 50 -allow_congestion -verbose
+  puts "flow: every signal net routed again"
+} else {
+  puts "flow: [dict size $changed_nets] nets to route again"
+  global_route -end_incremental
+}
 
 # Route the changed nets, repair antennas and fill
 repair_antennas -iterations 3 -ratio_margin 20
