@@ -275,7 +275,8 @@ if {$full_route} {
 }
 
 # Route the changed nets, repair antennas and fill
-repair_antennas -iterations 3 -ratio_margin 20
+# Diodes put in ahead of detailed routing left a pin beside them without access (DRT-1231 at
+# u_lane1/_06999_/Y in run 024, in every attempt), so antennas are repaired on the routed wires.
 set_thread_count [flow_setting FLOW_ROUTE_THREADS 8]
 # Stop at a pin without access, for another attempt
 # The router can find no access to a pin beside the changed cells through wires that were kept
