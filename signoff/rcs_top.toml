@@ -85,3 +85,20 @@ name = "clear_in_flight"
 patch = "tests/cases/faults/clear_in_flight.patch"
 command = "scripts/reset_phase.sh"
 says = "reset_phase: FAIL"
+
+# Hand-off views, built by make handoff from the database judged here (flow/handoff.mk)
+[[rebuilt]]
+committed = "views/rcs_top.lef"
+built = "build/handoff/rcs_top.lef"
+
+[[rebuilt]]
+committed = "views/rcs_top_slow_1p08V_125C.lib"
+built = "build/handoff/lib/rcs_top_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/rcs_top_fast_1p32V_m40C.lib"
+built = "build/handoff/lib/rcs_top_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "views/rcs_top_typ_1p20V_25C.lib"
+built = "build/handoff/lib/rcs_top_typ_1p20V_25C.lib"
