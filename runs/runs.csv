@@ -18,3 +18,7 @@ run,date,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells,note
 018,2026-12-21,3b20cda,final (sign-off),0.028,0.000,0.055,0,0,1110914,69389,first make signoff from a clean checkout; corner-scaled wire RC; reset synchronizer delays; hold 0.1 slew 40% load 25%; fixed core height; setup hold electrical antenna drc pass; rtl 826 next states differ (one-hot state bit merged); CORDIC stage 1 at 99.7%
 019,2026-12-21,a9dd71c (RTL of 4cdfffe),final (sign-off),0.501,0.000,0.043,0,0,1105753,69048,make signoff with the sequencer state kept binary; every check's items pass; with --record and an empty pending list SIGNOFF PASS; own checks pass; utilization 53.18%
 020,2026-12-21,c3d52d8 with the CORDIC schedule change,final (sign-off),0.268,0.000,-0.036,0,0,1107564,69057,quadrant step alone in the CORDIC's first stage; CORDIC stages 83.9 to 89.8% (first stage 88.4%); hold -0.036 ns at one lane memory input at fast; record check off by setup slack; not adopted
+021,2026-12-21,e1e49aa (RTL of 4266bd4),bench (fab reset phase run),,,,,,,,old RTL passes in zero delay (95 steps); with a 0.4 ns reset skew model it fails 4 steps with a mixed copy; fixed RTL passes 95 steps (19 old/76 new); planted clear_in_flight fault fails it
+022,2026-12-21,e1e49aa,final (flow) and sign-off parasitics,-0.663,,-0.001,,,,70314,2:1 outline fixed; floorplan check passes and fails on a shrunk die; stage setup margin 0.4 ns; memory hold margin 0.15 ns put three delay cells on an accumulate path: GR setup -0.142; routed -0.252 (flow); -0.663 on sign-off's parasitics; old ECO left -0.168 (RSZ-0062)
+023,2026-12-21,e1e49aa,final (flow) twice,-0.252,,0.011,,,,70314,two clean clones at 6 threads: 3_place 5_1_global_route 5_route odb and final def and v identical byte for byte
+024,2026-12-21,f9b0755 (routed from a clean clone of 04b583d),eco (sign-off),0.005,0.000,0.100,,0,1119898,70165,"memory hold margin 0.08 ns; routed -0.641 ns setup on sign-off parasitics (delay cells on accumulate paths), ECO turned 6 delay cells into buffers and added 11 hold buffers; SIGNOFF PASS 30 checks with the lock compared; data paths +0.187 ns; own checks pass; utilization 53.53%; CORDIC stage 1 at 83.5%; views check 0.9 ps"
