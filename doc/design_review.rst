@@ -116,7 +116,7 @@ reset phase run, are given in rcs_top verification, Results.
        ``tests/cases/faults/clear_in_flight.patch``, a clear that does not
        wait for the commit in flight, which the phase run must fail
        (run 021). Crossing and timing checks of a layout of this RTL:
-       run |TBD-closing-run|.
+       run 024.
    * - B1
      - The count rule would choose three lanes and break the six-macro
        floorplan.
@@ -131,7 +131,7 @@ reset phase run, are given in rcs_top verification, Results.
      - Pass select on the operand register, lane enable on the clock gate,
        rotation-factor copies with keep and at most eight loads.
      - copy count after synthesis (run 014), own fanout check (run 019,
-       and run |TBD-closing-run| for the release RTL)
+       and run 024 for the release RTL)
    * - B3
      - At full input rate a subframe waits for the engine, and the decision
        comes 1,556 to 1,596 cycles after its last RE (the plan's estimate).
@@ -145,7 +145,7 @@ reset phase run, are given in rcs_top verification, Results.
      - serious
      - The block takes 1%, judged with feed points at the assumed chip
        strap crossings.
-     - sign-off ``ir`` check (run 019, and run |TBD-closing-run| for the
+     - sign-off ``ir`` check (run 019, and run 024 for the
        release RTL)
    * - B5
      - ``m_axis_tid`` had no width.
@@ -163,7 +163,7 @@ reset phase run, are given in rcs_top verification, Results.
      - serious
      - A Metal5 VDD strap in that band on every macro.
      - floorplan check, sign-off ``grid`` and ``ir`` (run 019,
-       and run |TBD-closing-run| for the release RTL)
+       and run 024 for the release RTL)
    * - R1
      - Data scrambling changes per ``N_acc`` block, and descrambling by
        sign with a channel phase cancels about half the data REs.

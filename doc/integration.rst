@@ -1,20 +1,58 @@
 Integration notes
 =================
 
-``rcs_top`` is delivered as a hard macro with its GDS, LEF, a Liberty model
-per corner, the final netlist, SPEF and the SDC of each mode. This page
-gives what you need to place it in the chip.
+``rcs_top`` is delivered as a hard macro: GDS, a LEF abstract, a Liberty
+timing model at each corner, the final netlist with and without supply
+pins, SPEF for the maximum and minimum RC corners, and the SDC of each
+mode. ``make handoff`` writes them into ``build/handoff/`` from the routed
+database that sign-off judged. The LEF and the three functional Liberty
+models are also committed in ``views/``. Every figure on this page comes
+from run 024 (commit ``f9b0755``) unless another run is named.
 
 Outline and pins
 ----------------
 
 The block is a rectangle of 2,676.48 x 1,338.12 um (2.00:1, 3.58 mm2),
-long west to east. The FFT stream
-enters on the west edge and the decoder stream leaves on the east edge.
-The AHB-Lite port, ``fab_clk``, ``fab_rst_n``, the decisions and ``irq``
-are on the north edge, and ``core_clk``, ``core_rst_n`` and the test ports
-are on the south edge, each in the channel between the input buffer and the
-first lane memory. All signal pins are on Metal2 to Metal5.
+long west to east, with its origin at the south-west corner. The core
+of 2,656.32 x 1,315.44 um sits inside it with 10 um margins.
+
+The FFT stream enters on the west edge and the decoder stream leaves on
+the east edge. The AHB-Lite port, ``fab_clk``, ``fab_rst_n``, the
+decisions and ``irq`` are on the north edge, and ``core_clk``,
+``core_rst_n`` and the test ports are on the south edge. Pins on the north
+and south edges are on Metal2, those on the west and east edges on Metal3.
+Metal1 to Metal5 and TopMetal1 are obstructed over the whole block except
+at the pins. TopMetal2 is free for the chip.
+
+The table is written by ``make handoff`` from the routed database.
+
+.. include:: integration_pins.rst
+
+Power
+-----
+
+The block's supplies are VDD and VSS at 1.2 V. Both come up on TopMetal1
+straps that run south to north over the whole core. Each supply has 27
+straps, 4 um wide at a pitch of 100 um. The VDD straps are centred at
+x = 43.2 um to 2,643.2 um and each VSS strap lies 8 um east of a VDD
+strap. The table is written by ``make handoff`` from the routed database.
+
+.. include:: integration_power.rst
+
+Connect them from TopMetal2 straps that run west to east. The block's
+static IR drop was judged with feed points where such straps are assumed
+to cross its TopMetal1 straps: a pitch of 200 um, VDD and VSS
+alternating, the first (VDD) 100 um above the core's south edge, so each
+rail is fed every 400 um along each strap. The feed points are written
+from the routed database by ``flow/scripts/power_sources.tcl`` into
+``signoff/rcs_top.power.toml``. With them the drop inside the block is
+0.08% (0.93 mV) of the supply on each rail, of the 3% that the requirement allows
+from the chip's supply to the cells. A coarser chip grid must be checked
+again with the block's current map.
+
+At the bench workload the block draws 61.8 mW at the typical corner
+(about 51 mA per rail). This is an estimate from the workload's switching
+activity without cell delays.
 
 Clocks and budgets
 ------------------
@@ -22,9 +60,111 @@ Clocks and budgets
 .. list-table::
    :header-rows: 1
 
+   * - Clock
+     - Period (func)
+     - Period (shift, capture)
+   * - ``core_clk``
+     - 8.138 ns (122.88 MHz)
+     - 40 ns
+   * - ``fab_clk``
+     - 20.833 ns (48 MHz)
+     - 40 ns
+
+The two clocks are asynchronous to each other and every crossing is
+inside the block. The clock insertion delay from each clock pin to the
+register clock pins, measured on the routed database with sign-off's
+parasitics (``scripts/handoff/insertion.tcl``, one corner in each
+session, no derating), is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Sinks
+     - Count
+     - Min (ns)
+     - Mean (ns)
+     - Max (ns)
+   * - slow, 1.08 V, 125 C
+     - ``core_clk``
+     - registers
+     - 7,665
+     - 2.014
+     - 2.244
+     - 2.445
+   * - slow, 1.08 V, 125 C
+     - ``core_clk``
+     - memories
+     - 5
+     - 2.028
+     - 2.185
+     - 2.399
+   * - slow, 1.08 V, 125 C
+     - ``fab_clk``
+     - registers
+     - 687
+     - 0.860
+     - 1.000
+     - 1.034
+   * - fast, 1.32 V, -40 C
+     - ``core_clk``
+     - registers
+     - 7,665
+     - 0.876
+     - 0.977
+     - 1.064
+   * - fast, 1.32 V, -40 C
+     - ``core_clk``
+     - memories
+     - 5
+     - 0.911
+     - 0.974
+     - 1.065
+   * - fast, 1.32 V, -40 C
+     - ``fab_clk``
+     - registers
+     - 687
+     - 0.381
+     - 0.439
+     - 0.451
+   * - typical, 1.2 V, 25 C
+     - ``core_clk``
+     - registers
+     - 7,665
+     - 1.288
+     - 1.429
+     - 1.548
+   * - typical, 1.2 V, 25 C
+     - ``core_clk``
+     - memories
+     - 5
+     - 1.313
+     - 1.406
+     - 1.534
+   * - typical, 1.2 V, 25 C
+     - ``fab_clk``
+     - registers
+     - 687
+     - 0.550
+     - 0.637
+     - 0.657
+
+Balance the chip's tree to the mean at the registers. The memories' clock
+pins lie within the registers' spread, and that is inside the block's own
+timing.
+
+Every port is registered inside the block. Budgets count from the mean
+clock arrival at the block's registers, which is how the Liberty models
+state them: an input's setup and hold arcs and an output's clock-to-output
+arcs are the block's own delays from the clock at its pin.
+
+.. list-table::
+   :header-rows: 1
+
    * - Interface
      - Clock
-     - Budget at the block's pins (func)
+     - Budget outside the block (func)
    * - FFT stream, west
      - ``core_clk``
      - inputs and ``s_axis_tready`` 3.3 ns
@@ -37,46 +177,98 @@ Clocks and budgets
    * - AHB-Lite, north
      - ``fab_clk``
      - inputs and outputs 10.4 ns
-   * - Test ports, south
+   * - Scan ports, south
      - both
-     - 30% of the 40 ns test period
+     - 2.45 ns on ``core_clk`` chains, 6.25 ns on the ``fab_clk`` chain,
+       at the 40 ns test period
 
-Budgets count from the mean clock arrival at the block's registers. Every
-port is registered inside the block. The inputs are timed with an
-``sg13g2_buf_4`` driver and the outputs with a 10 fF load. ``core_clk`` and
-``fab_clk`` are asynchronous to each other, and every crossing is inside
-the block. Both clocks are driven at 25 MHz in the test modes.
+The inputs are timed with an ``sg13g2_buf_4`` driver and the outputs
+with a 10 fF load. Each Liberty model comes with a ``_min`` twin that
+holds the earliest clock-to-output arrivals, which the normal model
+replaces by the latest ones. Use the twin for hold at the chip's
+registers. The shift and capture models differ only in the scan ports'
+arcs.
+
+The check of the views (``make check-views``) reads the block's boundary
+through its Liberty model and through the routed netlist with its SPEF at
+each corner. They agreed within 0.9 ps at every port with a budget, 173 to 176 ports in each mode and corner (tolerance 5 ps).
 
 Resets
 ------
 
-Both resets are active low and may be asserted at any time. The block
-synchronizes their release in its own domains. The interface description
-gives what each reset alone does at the ports.
+Both resets are active low, may be asserted at any time, and are released
+through synchronizers inside the block. At power-on apply both, with
+``fab_clk`` running.
 
-Power
------
+* ``core_rst_n`` alone resets the ``core_clk`` domain. The lanes go idle
+  and the input buffers empty. ``s_axis_tready``, ``m_axis_tvalid``,
+  ``decision_valid`` and ``irq`` are low while it is asserted and for
+  three ``core_clk`` edges after it rises. The configuration registers
+  keep their values and are sent to the core again once it is out of
+  reset.
+* ``fab_rst_n`` alone resets the AHB-Lite slave and the configuration
+  registers, which return to 0 at the third ``fab_clk`` edge. The core
+  keeps the block that it has taken and goes on running. A commit in
+  flight is completed first. ``ahb_hreadyout`` is low during the reset
+  and for four ``fab_clk`` edges after it.
 
-The block's supplies are VDD and VSS, both on TopMetal1 straps that run
-south to north. TopMetal2 is left to the chip. The requirement allows a
-static IR drop of 3% per rail from the chip's supply to the cells. The
-block takes 1% of it, and the chip takes 2% down to the block's TopMetal1
-pins.
+The interface description, Resets, gives the details.
 
-The block's drop is judged with feed points where the chip's TopMetal2
-straps are assumed to cross the block's TopMetal1 straps. The chip's
-straps are assumed to run west to east at a pitch of 200 um, VDD and VSS
-alternating, the first (VDD) 100 um above the core's south edge, so each
-rail is fed every 400 um along each of its TopMetal1 straps. The feed
-points are written from the routed database by
-``flow/scripts/power_sources.tcl`` into ``signoff/rcs_top.power.toml``,
-and ``make signoff`` stops if the committed file differs from the layout. A coarser chip grid must be checked again with the block's
-current map.
-
-Scan
-----
+Scan and test
+-------------
 
 There are eight chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6
-are clocked by ``core_clk`` and chain 7 by ``fab_clk``. ``test_mode`` must
-be held high in both test modes and ``scan_en`` high during shift. In test
-mode the reset ports act directly on the flip-flops.
+are clocked by ``core_clk`` and chain 7 by ``fab_clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops per chain
+   * - 0 to 6
+     - ``core_clk``
+     - 1,094 or 1,095
+   * - 7
+     - ``fab_clk``
+     - 681
+
+Both test modes run the clocks at 25 MHz. Hold ``test_mode`` high in
+both, and ``scan_en`` high during shift and low in capture. In test mode
+the reset ports act directly on the flip-flops, without the
+synchronizers. Every flip-flop is on a chain except the first stage of
+each synchronizer.
+
+What the decoder must know
+--------------------------
+
+* The combined DMRS REs in each packet carry the channel turned by +45
+  degrees relative to the combined data. Turn them back by 45 degrees
+  (multiply by ``exp(-j*pi/4)``) before using them as a channel estimate.
+* ``m_axis_tid`` gives the lane, and the packets of different lanes never
+  interleave. They come in the order of the decisions.
+* Data REs are combined as received, without descrambling, so the
+  combined data are valid only where every repetition lies within one
+  scrambling block (for example ``N_acc = 4`` with at most four
+  repetitions from the block's start). See the specification, Data
+  scrambling.
+* A decision comes within 1,475 ``core_clk`` cycles of the accepted last
+  RE of the subframe that holds the candidate's last repetition, when the
+  last REs of successive subframes are at least 1,330 cycles apart. The
+  modem's 1 ms subframes are 122,880 cycles apart. The bench workload
+  decided at most 1,122 cycles after the last RE.
+
+Open items
+----------
+
+* Size. The block holds 70,165 cells and five memories, against the
+  required 32,000 cells and six memories.
+* Data scrambling (review item R1). Combined data are valid only within
+  one scrambling block, as above.
+* The kit's extra DRC rules are not part of sign-off and were not run on
+  this GDS. They reported no marker on two earlier layouts of the block.
+* The recovery of the core reset into ``u_lane2`` meets setup by 0.005 ns
+  at sign-off. Hold meets with 0.100 ns in every mode.
+* A core-backed register access whose wait a fabric reset cuts, and a
+  core reset during such a wait, are described in the interface
+  description, Resets, but no bench run makes them.

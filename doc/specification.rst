@@ -677,8 +677,8 @@ memories, the 150 um pin channel and the 40 um lane channel) takes
 2,544.00 um from the west edge, so the remaining 112.32 um lie at the east
 end, beside the egress, the detector and the decoder pins. The cells and
 memories of run 019 (1,856,265 um2, RTL before the L6 fix) would fill
-53.1% of this core. Those of the release RTL fill |TBD-utilization| in run
-|TBD-closing-run|.
+53.1% of this core. Those of the release RTL fill 53.53% in run
+024.
 
 During placement each lane's logic is kept in a strip along its memory's
 pin edge, deep enough for the lane's cells with scan at 60% density

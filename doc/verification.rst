@@ -326,7 +326,7 @@ commit ``79e1baf``, whose RTL is the release RTL, unless a run is named.
        693), against at least 90% of each
    * - Bench on the synthesized and routed netlists
      - 24 of 24 items in run 019, RTL before the L6 fix. On the release
-       RTL |TBD-gatesim| (run |TBD-closing-run|).
+       RTL 24 of 24 items (run 024).
 
 The runs leave ten points unreached. Two are behaviour that the interface
 description gives and no run exercises: a core-backed access that waits

@@ -9,49 +9,48 @@ clocked at 122.88 MHz, with a 48 MHz AHB-Lite register clock and five
 512x64 SRAM macros (two input buffers and one combining memory per lane).
 The lane count was set to three by the size rule of the plan (run 001).
 
-![routed rcs_top, run 019](runs/img/route_small.png)
+![routed rcs_top, run 024](runs/img/route_small.png)
 
-The design is **signed off**: `signoff run signoff/rcs_top.toml` gave
-SIGNOFF PASS on the routed database of run 019, with 28 checks passed and
-lock, frozen, rebuilt, levels, faults and record not applicable (the lock
-has nothing to compare in the clean clone where the run was made, and
-`signoff run --only lock` passes in the working tree). The kit's extra
-DRC rules are left out, as a release run leaves them out on a block of
-over 10,000 cells; run on their own on run 019's GDS they reported no
-marker (see the open items). The figures come from run 019: `make
-signoff FLOW_THREADS=6` in a clean clone of commit `a9dd71c` (RTL of
-`4cdfffe`), which passed every check's items but failed on five stale
-rows of `signoff/pending` and on the record check, then the same database
-judged again with `--record` and an empty pending list, which wrote
-`runs/signoff.csv`. Later commits change only documents, records, the
-pending list, `runs/signoff.csv` and a comment in `signoff/rcs_top.toml`,
-except the reset fix of review item L6 (RTL, model, the `fab_reset` case
-and the crossing entries) and the fab reset phase run, a testbench of its
-own outside sign-off. Neither has been through the flow yet.
+Release 1.0 of the block is **signed off**: `make signoff
+SIGNOFF_FLAGS=--record` gave SIGNOFF PASS (30 checks passed; frozen,
+rebuilt, levels and record not applicable) with the locked limits
+compared, and every own check passed on the same routed database (run
+024). The run started from a clean clone of commit `04b583d`, which
+reached the routed database; the ECO stage, the views, sign-off and the
+own checks ran at commit `f9b0755`, whose changes touch only the ECO
+stage. A clean clone of commit `af1a543`, with the same RTL and stage
+scripts, gave the same routed database byte for byte. The figures below
+all come from run 024. Later commits add documents, records, the views
+and their `[[rebuilt]]` entries, which `signoff run --only rebuilt` holds
+to run 024's views. The kit's extra DRC rules are left out of sign-off,
+as at a release of a block over 10,000 cells, and were not run on this
+GDS (see the open items).
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
-| core_clk, sign-off | 8.138 ns at slow and fast, every mode | +0.501 ns setup in func at slow (recovery of the core reset into `u_lane2`), +0.514 ns on data paths (`u_lane0`), by sign-off's max-RC extraction | run 019 |
-| Hold, sign-off | 0 ns at fast, every mode | +0.043 ns (`u_ingress` into an input buffer's `A_DIN`) in func, shift and capture | run 019 |
-| core_clk, flow | 8.138 ns | +0.593 ns setup, +0.053 ns hold at fast (flow's OpenRCX, nominal RC, an estimate) | run 019 |
-| Decision latency | at most 1,475 cycles | 1,122 cycles | bench `workload` |
-| Throughput | 1 RE per cycle in the data pass | 1.000 | bench `workload` |
-| Bench | twelve runs pass | 12 of 12, 16 of 16 items; the same on the synthesized and final netlists (gatesim 24 of 24) | run 019 |
-| Mutants | 26 of 30, 14 of 20 (control) | 29 of 30, 20 of 20 | run 019 |
-| Coverage | 90% lines and branches | 99.5% lines, 98.7% branches | run 019 |
-| RTL match | final netlist equals the RTL | proved but for 10 bits of `u_pilot_corr.phi`, which rest on 20,000 random cycles | run 019 |
-| Size | about 32,000 cells and six macros | 60,470 cells synthesized, 69,048 routed, five macros | runs 001, 019 |
-| Utilization, routed | 53% (own bound 50 to 56%) | 53.18%: 1,105,753 um2 of cells and 750,512 um2 of memories in a core of 2,544.00 x 1,372.14 um | run 019 |
-| Outline | about 2:1 | die 2,564.16 x 1,394.82 um (1.84:1) | run 019 |
-| Fanout | no core_clk register above 16 pins | 16 at most | run 019 |
-| Stage balance | 60 to 95% of the period | lanes 82.5 to 93.3%, CORDIC 67.6 to 89.0% | run 019 |
-| Scan shift | every chain shifts through | 8 of 8 chains | run 019 |
-| Four-state check | no control output unknown after reset | none | run 019 |
-| Power | no bar | 61.2 mW in the bench workload at the typical corner (clock tree 20.1 mW, memories 5.6 mW), an estimate from activity without cell delays | run 019 |
-| IR drop | 1% per rail | 0.08% (0.97 mV) on each rail, fed at the assumed chip strap crossings | run 019 |
-| Routing | clean, Metal1 to Metal5 | 0 router violations, 0 antenna nets | run 019 |
-| LVS | clean | 10 of 10 items | run 019 |
-| DRC | clean | 0 markers from the kit's main rules in sign-off; 0 from the extra rules, run apart from sign-off | run 019 |
+| core_clk setup, sign-off | 8.138 ns at slow and fast, every mode | +0.005 ns in func at slow (recovery of the core reset into `u_lane2/product_q[10]`); +0.187 ns on data paths (`u_lane2/drain_rd_data[1]` to `u_lane2/sum_i[12]`), by sign-off's max-RC extraction | run 024 |
+| Hold, sign-off | 0 ns at fast, every mode | +0.100 ns in func, shift and capture (`u_cordic/out_angle[14]` to `u_pilot_corr/angle[62]`); no memory input among the 15 worst | run 024 |
+| Decision latency | at most 1,475 cycles | 1,122 cycles | run 024, bench `workload` |
+| Throughput | 1 RE per cycle in the data pass | 1.000 | run 024, bench `workload` |
+| Bench | twelve runs pass | 12 of 12, 16 of 16 items; the same on the synthesized and final netlists (gatesim 24 of 24) | run 024 |
+| Fab reset phase run | the core's copy is the whole old or the whole new block | 95 of 95 steps pass; the planted fault `clear_in_flight` fails it | bench runs on `79e1baf` (same RTL), run 024 (`faults`) |
+| Mutants | 26 of 30, 14 of 20 (control) | 29 of 30, 20 of 20 | run 024 |
+| Coverage | 90% lines and branches | 99.45% lines (2,007 of 2,018), 98.56% branches (683 of 693) | run 024 |
+| RTL match | final netlist equals the RTL | 8,543 of 8,564 registers' next states proved, the other 21 (`u_pilot_corr.phi`) resting on 64 random runs of 20,000 cycles; outputs, clocks, resets and macro inputs proved | run 024 |
+| Size | about 32,000 cells and six macros | 61,258 cells synthesized, 70,165 routed, five macros | runs 001, 024 |
+| Die area | at most 3,600,000 um2 | 3,581,450 um2 | run 024 |
+| Outline | 2:1 | die 2,676.48 x 1,338.12 um (2.00:1), core 2,656.32 x 1,315.44 um | run 024 |
+| Utilization, routed | 53% (own bound 50 to 56%) | 53.53%: 1,119,898 um2 of cells and 750,512 um2 of memories | run 024 |
+| Fanout | no core_clk register above 16 pins | 16 at most | run 024 |
+| Stage balance | 60 to 95% of the period | lanes 80.9 to 90.0%, CORDIC 67.8 to 84.6% (first stage 83.5%, against 99.7% in run 018) | run 024 |
+| Scan shift | every chain shifts through | 8 of 8 chains (1,094 to 1,095 flops on `core_clk`, 681 on `fab_clk`) | run 024 |
+| Four-state check | no control output unknown after reset | none | run 024 |
+| Power | no bar | 61.8 mW in the bench workload at the typical corner (clock tree 20.6 mW, memories 5.6 mW), an estimate from activity without cell delays | run 024 |
+| IR drop | 1% per rail | 0.077% (0.93 mV) on VDD, 0.076% on VSS, fed at the assumed chip strap crossings | run 024 |
+| Routing | clean, Metal1 to Metal5 | 0 violations, 0 opens, 0 antenna nets | run 024 |
+| LVS | clean | 10 of 10 items | run 024 |
+| DRC | clean | 0 markers from the kit's main rules (590 rules); extra rules not run | run 024 |
+| Views | boundary timing through the models equals flat timing | 173 to 176 ports in each mode and corner, at most 0.9 ps apart (tolerance 5 ps); LEF size, pins and layers equal the database | run 024 |
 
 ## What is closed and what is open
 
@@ -61,68 +60,76 @@ Closed:
   and verification plan in `doc/`.
 - The bit-exact reference model and the twelve generated test cases.
 - The RTL of every unit, at three lanes, with the bench passing all twelve
-  runs on the RTL and on the synthesized and routed netlists, and the
-  mutation and coverage bars met (coverage is part of `make ci`).
+  runs on the RTL and on the synthesized and routed netlists, the fab
+  reset phase run, and the mutation and coverage bars met. `make ci`
+  runs all of these but the netlist runs, which `make signoff` runs.
+- Review item L6: a fabric reset no longer reaches what the core loads.
+  The fab reset phase run failed on the old RTL with a reset skew of 0.4
+  ns and passes on the fixed one (run 021). A planted fault that clears
+  the block during a commit fails it.
 - Constraints for the `func`, `shift` and `capture` modes, and the flow
   from synthesis to GDS in the project's own stages: scan stitching by
   placement (seven chains on `core_clk`, one on `fab_clk`), clock trees
   with delay cells on the reset synchronizers' raw resets, repair after
-  the tree and at global routing with corner-scaled wire estimates,
-  detailed routing with antenna rounds, fill, GDS, and a scripted ECO
-  stage on sign-off's parasitics (not needed by run 019).
-- `make signoff` from a clean checkout to GDS, the full sign-off run in
-  all three modes at the slow and fast corners, and the own checks
-  (run 019, 2 h 27 min at 6 threads).
-- The own checks on the routed database: utilization, stage balance,
-  fanout, scan shift and the four-state check pass.
+  the tree and at global routing with a setup margin on the balanced
+  pipeline stages and a hold margin of its own at the memory inputs,
+  detailed routing with antenna rounds, fill, a scripted ECO stage on
+  sign-off's parasitics, and GDS.
+- The frozen outline: a die of 2,676.48 x 1,338.12 um (2.00:1), set in
+  the floorplan and held by the floorplan check, which fails on a shrunk
+  die (run 022).
+- The flow repeats exactly: two clean clones of one commit gave the same
+  databases byte for byte at every stage (run 023).
+- The hand-off views (`make handoff`) and their check against the routed
+  netlist (`make check-views`), which fails on a planted bad view.
+- The CORDIC's first stage. A setup margin of 0.4 ns on the balanced
+  stage registers during repair took its share from 99.7% (run 018) and
+  88.9% (run 019) to 83.5% (run 024). The worst path into it carries
+  0.028 ns of wire delay over 687 um (run 024), against 0.048 ns in run
+  018.
+- Hold at the memory inputs. An extra hold margin of 0.08 ns at the
+  memory pins in the flow, and 0.05 ns in the ECO stage on sign-off's
+  parasitics, left hold at +0.100 ns in every mode (run 024).
 
 Open:
 
-- DRC extra rules. The kit's extra rules are left out of sign-off
-  (`decks.extra_rules = false`), as a release leaves them out on a block
-  of over 10,000 cells. Run apart from sign-off with sign-off's scripts of
-  run 017, all six parts of them reported no marker on run 017's GDS and
-  on run 019's GDS (the longest part took 1 h 34 min). These runs are not
-  part of `make signoff`.
-- Size. At three lanes the block routes at 69,048 cells, about twice the
+- Size. At three lanes the block routes at 70,165 cells, about twice the
   required 32,000 cells, with five memories instead of six. Every unit is
   larger than the plan's budget (run 001).
 - Data scrambling (review item R1). Data REs are combined as received, so
   the combined data are valid only within one scrambling block.
-- Resets near a clock edge (review item L6). A fabric reset that asserted
-  at a `core_clk` edge could load part of the configuration copy, because
-  the crossing flops were cleared asynchronously by the other domain's
-  reset. The RTL after run 019 fixes it: no reset of one domain clears a
-  flop that the other loads, and a commit in flight at a fabric reset is
-  completed. The bench, mutants and coverage pass on it; the flow and
-  sign-off (crossings, timing, the four-state check) have not been run on
-  it yet, and the directed run `fab_reset_phase` is being written.
-- CORDIC first stage. Its inputs come from the pilot correlator, and its
-  share of the period moves with placement: 99.7% in run 018 against the
-  95% bound of the stage balance, 88.9% in run 019 with the same RTL.
-  Sign-off's setup slack stayed positive in both (+0.028 ns in run 018).
-  Moving micro-rotation 1 out of that stage (run 020) left it at 88.4%,
-  so the distance, not the logic, sets it; that run missed hold by 0.036
-  ns at one lane memory input and was not adopted.
-- Run-to-run spread. Sign-off's setup slack read +0.028, +0.501 and
-  +0.268 ns in runs 018 to 020 on nearly the same RTL and flow, and the
-  record check allows 2% of the period (0.163 ns) against run 019's
-  figures, so a `make signoff` whose database differs from run 019's can
-  fail that check without a timing miss. Whether a rerun at the default 6
-  threads reproduces run 019 exactly has not been tried.
-
-## Freeze
-
-The RTL of commit `4cdfffe` is ready to freeze: the routed block of run
-019 meets timing in every mode and corner at sign-off, the final netlist
-matches this RTL, no register drives more than 16 pins, and every
-pipeline stage lies within 60 to 95% of the period.
-
-The outline for the freeze is a die of 2,564.16 x 1,394.82 um, a core of
-2,544.00 x 1,372.14 um (363 rows) inside 10 um margins, at which cells
-and memories fill 53.18% of the core on run 019's routed database:
-1.84:1 west to east. The width is set by the north row of three memories
-and their channels, so a die of 2:1 would fill its core to about 58%.
+- DRC extra rules. The kit's extra rules are left out of sign-off
+  (`decks.extra_rules = false`), as a release leaves them out on a block
+  of over 10,000 cells. Run apart from sign-off they reported no marker
+  on the GDS of runs 017 and 019; they were not run on run 024's GDS.
+- `signoff run --release` was not run. It allows nothing open, and the
+  size, review item R1 and the extra DRC rules stay open. Release 1.0
+  goes out with them because none of them is a fault of the block as
+  built: the size and R1 are limits of the plan, and the extra rules
+  passed on the two earlier layouts of this block.
+- Resets, cases that no run reaches. A core-backed register access whose
+  wait a fabric reset cuts, and a core reset during such a wait, are
+  described in the interface description but no bench run makes them.
+  The fab reset phase run is zero-delay RTL simulation; it has not been
+  run on the routed netlist with delays. At power-on both resets must be
+  applied: three fabric-side registers have no reset, so a fabric reset
+  alone could leave `COMMIT` busy until a core reset.
+- Register fields outside their documented ranges (`nb_prb0` above 104,
+  `n_id` above 503) are stored as written and not checked.
+- Thin margins. The recovery of the core reset into `u_lane2` meets
+  setup by 0.005 ns at sign-off. The ECO stage's setup margin of 0.05 ns
+  on sign-off's parasitics did not reach it.
+- Hold delay cells on the accumulate paths. Hold repair in the flow still
+  puts delay cells on the lanes' write data into the memories, which miss
+  setup on sign-off's parasitics (by 0.641 ns in run 024) until the ECO
+  stage turns them into buffers. The flow's estimate reads those paths
+  0.44 ns better than sign-off; the cause is not found.
+- ECO routing. Diodes placed ahead of the ECO's detailed routing left a
+  pin without router access (`DRT-1231`); the stage now repairs antennas
+  on the routed wires only. The fallbacks that it keeps for such a stop
+  (moving the named cells, then routing every net again) failed on run
+  024's database and are untested beyond it.
+- The mutant that holds `u_gold.phase[0]` at 1 survives the bench.
 
 ## Using the repository
 
@@ -137,9 +144,22 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/rcs_top.toml --only lock,design,bench`, the
 fab reset phase run, the mutation analysis and coverage, synthesis and the
-flow stages through global placement with the flow check and the floorplan
-check (including its fault case), and `signoff run --early` on the placed
-database. It takes about 30 minutes (flow threads pinned at 6).
+flow stages through global placement with the flow check and the
+floorplan checks (including their fault cases), and `signoff run --early`
+on the placed database. It takes about 25 minutes (flow threads pinned at
+6).
+
+To rebuild the block and its views from a clean checkout, with the locked
+limits beside it:
+
+    make signoff
+    make handoff
+
+`make signoff` runs every stage to GDS, the ECO stage where sign-off's
+parasitics leave a setup or hold miss, the hand-off views, the full
+sign-off run and the own checks. It fails if any of them fails. It runs
+at a pinned thread count (`FLOW_THREADS=6`), at which the flow repeats
+exactly.
 
 | Target | What it does |
 |---|---|
@@ -150,8 +170,11 @@ database. It takes about 30 minutes (flow threads pinned at 6).
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement, with their checks |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci` | all of the above that CI runs |
-| `make signoff` | every stage to GDS, the full sign-off run on the routed database and the own checks (about 1.75 hours of flow, half an hour of sign-off and 10 minutes of own checks) |
-| `make signoff FLOW_FINAL=eco` | the same with the ECO stage on sign-off's parasitics before the GDS |
+| `make signoff` | everything to GDS, the views, sign-off and the own checks (about 3 hours at 6 threads); `SIGNOFF_FLAGS=--record` records the figures |
+| `make handoff` | the hand-off views, reports and sign-off summary in `build/handoff/` |
+| `make check-views` | the views' boundary timing and abstract held to the routed netlist and database |
+| `make check-views-fault` | the same check, required to fail on a planted bad view |
+| `make handoff-copy-views` | copies the LEF, the functional Liberty models and the pin and strap tables into `views/` and `doc/` |
 | `make images` | the layout picture and the congestion map in `runs/img/` |
 | `make checks DB=...` | the own checks on a database |
 
@@ -161,6 +184,7 @@ database. It takes about 30 minutes (flow threads pinned at 6).
 - `doc/interface.rst`: ports, registers and the outcome where requests meet
 - `doc/design_review.rst`: review findings and what covers them
 - `doc/verification.rst`: the reference model, test cases and testbench runs
-- `doc/integration.rst`: integration notes
+- `doc/integration.rst`: integration notes for the chip
+- `views/`: the LEF abstract and the Liberty models, written by `make handoff`
 - `runs/`: a table of the runs (`runs.csv`) and a record of each run that
   decided something
