@@ -740,3 +740,6 @@ hold violation, the routed design is kept as it is. Otherwise every delay
 cell on a path that misses setup becomes a plain buffer, setup is repaired
 again, hold is repaired again with 0.05 ns more at the memory clock pins
 (``FLOW_ECO_MEMORY_HOLD_MARGIN``), and the changed nets are routed again.
+Antennas are repaired only after that routing. In run 024 six delay cells
+became buffers and 11 hold buffers went in, which took sign-off from
+-0.641 ns of setup and -0.006 ns of hold to +0.005 ns and +0.100 ns.
