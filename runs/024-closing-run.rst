@@ -160,6 +160,16 @@ Worst path per mode and corner (``timing/MODE/CORNER/setup.rpt`` and
    capture  fast  setup  +7.010  (as shift)
    capture  fast  hold   +0.100  (as func)
 
+With the views and their ``[[rebuilt]]`` entries committed (commit
+``b01d8c9``), a second sign-off run on the same database compared the
+recorded figures and the views too:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rcs_top: 32 passed; not applicable: frozen, levels
+
 The die of 3,581,450 um2 meets the goal of at most 3,600,000 um2. IR drop
 is 0.077% on VDD and 0.076% on VSS, and power in the bench workload 61.75
 mW at the typical corner (an estimate from activity without cell delays).
@@ -222,7 +232,9 @@ parasitics, and ``make check-views`` passed:
    check_views: PASS
 
 The largest difference between the models and flat timing was 0.9 ps.
-The LEF and the three functional models are committed in ``views/``.
+``make check-views-fault`` failed the check, as required, on a planted
+wrong arc and on a moved pin (``s_axis_tvalid shapes differ``). The LEF
+and the three functional models are committed in ``views/``.
 
 Not checked
 -----------

@@ -21,8 +21,12 @@ own checks ran at commit `f9b0755`, whose changes touch only the ECO
 stage. A clean clone of commit `af1a543`, with the same RTL and stage
 scripts, gave the same routed database byte for byte. The figures below
 all come from run 024. Later commits add documents, records, the views
-and their `[[rebuilt]]` entries, which `signoff run --only rebuilt` holds
-to run 024's views. The kit's extra DRC rules are left out of sign-off,
+and their `[[rebuilt]]` entries. With those committed (commit `b01d8c9`),
+`signoff run signoff/rcs_top.toml -D stage=eco` on run 024's database
+gave SIGNOFF PASS with 32 checks passed, the lock, the rebuilt views and
+the recorded figures compared (frozen and levels not applicable).
+Release 1.0 is the commit that carries this README. Its RTL, constraints
+and flow scripts are those of commit `f9b0755`. The kit's extra DRC rules are left out of sign-off,
 as at a release of a block over 10,000 cells, and were not run on this
 GDS (see the open items).
 
