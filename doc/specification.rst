@@ -579,6 +579,43 @@ free for a subframe start, and while a closed subframe waits for the
 engine. The last rule keeps the block taken at the next subframe start
 from reaching the engine's subframe before it.
 
+FFT timing
+~~~~~~~~~~
+
+In use the FFT delivers one subframe per millisecond, 122,880 ``core_clk``
+cycles at 122.88 MHz. The figures below are those of a normal cyclic prefix
+in TS 36.211. The sampling period is Ts = 1/(15000 x 2048) s (section 4),
+and at 122.88 MHz one Ts is exactly four ``core_clk`` cycles. Each symbol
+has a useful part of 2048 Ts. The first symbol of each slot has a cyclic
+prefix of 160 Ts and the other six have 144 Ts (section 6.12, Table 6.12-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbols
+     - Cyclic prefix
+     - Length
+   * - 0 and 7
+     - 160 Ts
+     - 2208 Ts, 8,832 cycles
+   * - 1 to 6 and 8 to 13
+     - 144 Ts
+     - 2192 Ts, 8,768 cycles
+   * - Slot
+     -
+     - 15360 Ts, 61,440 cycles
+
+Symbol ``l`` therefore ends ``61440*floor(l/7) + 8832 + 8768*(l mod 7)``
+cycles after the start of its subframe. The block's integration assumes
+that the FFT sends the 72 REs of a symbol, subcarriers 0 to 71 in order, as
+one burst at one RE per cycle, starting a fixed latency after the symbol's
+last sample. This latency is an assumption of the integration and not a
+figure of the standard. The testbench's modem pace takes it as one useful
+symbol, 2048 Ts or 8,192 cycles. Only symbols ``first_sym`` to 13 are
+sent. The burst of symbol 13, which closes the subframe, then ends 8,264
+cycles after the subframe's air time. The engine needs at most 1,265 cycles
+of the 122,880, so the block is idle about 99% of the time.
+
 Clocks, resets and modes
 ------------------------
 

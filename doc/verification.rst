@@ -89,7 +89,8 @@ Commands
      - pace
      - ``a`` cycles
      - from now on, start a subframe's last beat no sooner than ``a`` cycles
-       after the previous subframe's last beat (0 ends pacing)
+       after the previous subframe's last beat (0 ends pacing). Under
+       ``+pace=modem`` a nonzero ``a`` starts the modem pace instead.
    * - B
      - irq
      - ``a`` expected level
@@ -207,6 +208,31 @@ so that a small error in the energy or the compare changes the decision.
        lanes at or above ``LANES``), a ``COMMIT`` write with bit 0 clear,
        interrupt enables and W1C, including an event just after a W1C of its
        own bit
+
+Modem pace run
+--------------
+
+The ``modem`` case is not one of the twelve runs. You run it from the
+project root with ``+test=modem +pace=modem`` on the bench binary that
+``make bench`` builds (``build/signoff/bench/bench/obj/bench``), with
+``+period_ns=8.138`` as the bench check adds it.
+
+The plusarg ``+pace=modem`` sends the subframes after the case's pace
+command at the modem's rate. The first subframe start after that command
+fixes the timeline, and each later start comes exactly 122,880 cycles
+after the one before. Within a subframe each symbol's burst of 72 REs
+starts at its time in the specification (FFT timing), and a burst that
+cannot start on time is an error. The case runs every lane at level 2 from
+the first paced subframe, so all three lanes combine for three subframe
+periods before they decide.
+
+The run prints ``FIGURE modem_window_start_ns`` at the second paced
+subframe start and ``FIGURE modem_window_end_ns`` exactly 122,880 cycles
+later. You can take the power of one whole subframe period from this
+window. It holds one subframe's REs and engine pass with every lane
+running. The run takes about 471,000 cycles (3.83 ms) and ends with
+``BENCH PASS`` after every decision and decoder beat has been checked
+against the model, as the other runs do.
 
 Fab reset phase run
 -------------------

@@ -482,6 +482,43 @@ def case_workload():
     return case
 
 
+def case_modem():
+    """Three lanes at level 2 (four repetitions) from the first paced subframe, two passes and a
+    drop, first symbol 2, subframes paced 1,400 cycles apart, or 1 ms apart under the modem
+    pace."""
+    case = Case("modem", seed=13, noise=60.0)
+    amplitude = 250.0
+    start = 6130
+    case.power_on()
+    case.cfg(first_sym=2, nb_prb0=36)
+    case.thresholds(gate={2: gate_threshold(amplitude, 2)}, det={2: det_threshold(amplitude, 2)})
+    case.load_number(start)
+
+    # Under +pace=modem the bench starts its 1 ms timeline at the first subframe after this
+    # command, so the setup above runs at full speed.
+    case.pace(1400)
+
+    # every lane runs from the subframe that takes the block
+    lanes = [
+        (hyp_at(start, level=2, port=0, nacc4=1, prb_mask=mask_of(0, 1), n_id=71), "R=4 port 107", True),
+        (hyp_at(start, level=2, distributed=1, nacc4=1, prb_mask=mask_of(3, 4), n_id=72),
+         "R=4 distributed", True),
+        (hyp_at(start, level=2, port=2, prb_mask=mask_of(0, 1), n_id=73), "R=4 port 109, no candidate",
+         False),
+    ]
+    for lane, (hyp, label, sent) in enumerate(lanes):
+        if sent:
+            case.transmit(hyp, start, amplitude, frequency_hz=110.0, drift_deg=8.0)
+        case.hypothesis(lane, hyp)
+        case.expect(lane, label, int(sent))
+    case.commit()
+    case.stream(3)
+    case.read(m.ADDR_LANE_STATUS, expect=0x00000700, mask=0x0000FF00)
+    case.stream(1)
+    case.end()
+    return case
+
+
 def case_backpressure():
     """Back-to-back stream, three drains queued by one subframe under random decoder back-
     pressure, then a 3,000-cycle stall."""
@@ -1306,7 +1343,10 @@ def case_registers():
 
 CASE_BUILDERS = [case_workload, case_backpressure, case_core_reset, case_fab_reset, case_ports,
                  case_nacc, case_gate, case_framing, case_overlap, case_levels, case_saturation,
-                 case_registers]
+                 case_registers, case_modem]
+
+# cases that are not among the twelve bench runs
+EXTRA_CASES = {"modem"}
 
 
 def write_case(case, folder):
@@ -1417,6 +1457,12 @@ adds its own settling time at the end.
 """
 
 README_TAIL = """
+The ``modem`` case is not one of the twelve bench runs, and its count is for
+its 1,400-cycle pace. With ``+pace=modem`` the testbench sends its four
+paced subframes 122,880 cycles apart, each symbol at its time in the modem
+(rcs_top verification, Modem pace run), and the run then takes about
+471,000 cycles.
+
 The fab reset phase run (rcs_top verification, Fab reset phase run) has no
 folder here. It places ``fab_rst_n`` to the picosecond around a subframe
 start, which no command of ``cmd.hex`` can do, and after its resets either
@@ -1475,7 +1521,8 @@ def write_readme(rows, total):
         handle.write(README_HEAD)
         for row in rows:
             handle.write(row)
-        handle.write(f"\nAll twelve cases together take about {round(total, -3):,.0f} cycles.\n")
+        handle.write(f"\nThe twelve cases of the bench runs together take about {round(total, -3):,.0f} "
+                     f"cycles.\n")
         handle.write(README_TAIL)
 
 
@@ -1499,9 +1546,10 @@ def main():
         for problem in problems:
             print(f"case {name}: PROBLEM {problem}")
         failed |= bool(problems)
-        total += model.now
+        if name not in EXTRA_CASES:
+            total += model.now
         rows.append(readme_row(case, model))
-    print(f"all cases: about {total:.0f} core_clk cycles")
+    print(f"bench cases: about {total:.0f} core_clk cycles")
     if not args.names:
         write_readme(rows, total)
     sys.exit(1 if failed else 0)

@@ -1454,6 +1454,9 @@ def main():
         if not os.path.isdir(folder):
             continue
         name = os.path.basename(os.path.normpath(folder))
+        if not os.path.isfile(os.path.join(folder, "cmd.hex")):
+            print(f"case {name}: no cmd.hex, skipped")
+            continue
         print(f"case {name}")
         model, same = run_case(folder, fill=args.write, log=print if args.verbose else None)
         print(model.summary())
