@@ -6,7 +6,7 @@ JOBS ?= 8
 
 include flow/flow.mk
 
-.PHONY: all cases bench reset-phase mutants place early ci signoff images clean
+.PHONY: all cases bench reset-phase reset-phase-netlist mutants place early ci signoff images clean
 
 all: bench
 
@@ -22,6 +22,11 @@ bench:
 # Fab reset at offsets around a core_clk edge, on its own testbench
 reset-phase:
 	scripts/reset_phase.sh
+
+# The same run on the netlist of a database, by default the ECO stage's
+# DB defaults to the routed database for the own checks below, so pass it on only when it is given.
+reset-phase-netlist:
+	scripts/reset_phase_netlist.sh $(if $(filter command line environment,$(origin DB)),$(DB))
 
 # Mutation analysis and coverage of the testbench
 mutants:

@@ -288,6 +288,42 @@ Each step prints its offset, situation and outcome, and the run ends with a
 count of the steps that kept the old block, took the new one or held
 neither.
 
+On the routed netlist
+~~~~~~~~~~~~~~~~~~~~~
+
+You run the same testbench on the netlist of the database that sign-off
+judges, the ECO stage's, with::
+
+    scripts/reset_phase_netlist.sh build/flow/eco.odb
+
+``make reset-phase-netlist`` does the same, and takes another database as
+``DB=``. The script writes the netlist of the database with OpenROAD and
+builds the testbench on it with Verilator and the kit's cell and memory
+models, so the run covers synthesis, scan insertion and the ECO stage. The
+testbench holds ``test_mode``, ``scan_en`` and ``scan_in`` at zero, their
+functional values.
+
+In the netlist the copy is 574 flip-flops, each named after its bit of the
+register (``cfg[0]`` to ``cfg[573]``). The script finds them in the
+database and generates the file that gathers the copy from their outputs,
+so the netlist run checks every bit that the RTL run checks. It fails if a
+bit has no flip-flop or more than one, as it would where synthesis had
+removed or merged a bit.
+
+The run is zero delay. Cell and wire delays are not simulated, so the run
+shows the logic of the reset path and not its timing. The flip-flops and
+memories alone have an output delay of 0.1 ns, so that a flip-flop late in
+a clock tree does not take the new value of one early in it, and the copy
+therefore changes 0.1 ns after the take edge. The script's copy of the cell
+models leaves out their timing checks, because Verilator drives the
+delayed inputs of a cell only from its setup and hold checks and would
+hold the flip-flops in reset.
+
+The script's header shows how to see it fail on a copy of the netlist in
+which the register that notes a commit in flight (``flight_seen``) is held
+at zero. A fab reset then clears the block registers with a commit in
+flight, the netlist counterpart of ``clear_in_flight``.
+
 Results
 -------
 

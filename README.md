@@ -181,6 +181,7 @@ exactly.
 | `make handoff-copy-views` | copies the LEF, the functional Liberty models and the pin and strap tables into `views/` and `doc/` |
 | `make images` | the layout picture and the congestion map in `runs/img/` |
 | `make checks DB=...` | the own checks on a database |
+| `make reset-phase-netlist DB=...` | the fab reset phase run on the netlist of a database, by default `build/flow/eco.odb`, at zero delay |
 
 ## Documents
 
