@@ -50,9 +50,15 @@ from the routed database by ``flow/scripts/power_sources.tcl`` into
 from the chip's supply to the cells. A coarser chip grid must be checked
 again with the block's current map.
 
-At the bench workload the block draws 61.8 mW at the typical corner
-(about 51 mA per rail). This is an estimate from the workload's switching
-activity without cell delays.
+At the bench workload, a subframe every 1,400 cycles, the block draws
+61.8 mW at the typical corner (about 51 mA per rail). At the modem's
+rate, a subframe every 1 ms with each symbol's REs at its FFT time and
+all three lanes running, it draws 34.05 mW (about 28 mA per rail), which
+is 34.05 uJ per subframe period (run 025). In that case the block idles
+99% of the time, and nearly all of the power goes to the clock tree and
+to the registers of the units that have no clock gate. Both figures are
+estimates from switching activity without cell delays. Size the rails
+for the bench workload, the higher of the two.
 
 Clocks and budgets
 ------------------
@@ -265,8 +271,8 @@ Open items
   required 32,000 cells and six memories.
 * Data scrambling (review item R1). Combined data are valid only within
   one scrambling block, as above.
-* The kit's extra DRC rules are not part of sign-off and were not run on
-  this GDS. They reported no marker on two earlier layouts of the block.
+* The kit's extra DRC rules are not part of sign-off. Run apart on this
+  GDS, they reported no marker (run 025).
 * The recovery of the core reset into ``u_lane2`` meets setup by 0.005 ns
   at sign-off. Hold meets with 0.100 ns in every mode.
 * A core-backed register access whose wait a fabric reset cuts, and a

@@ -234,6 +234,16 @@ running. The run takes about 471,000 cycles (3.83 ms) and ends with
 ``BENCH PASS`` after every decision and decoder beat has been checked
 against the model, as the other runs do.
 
+Sign-off's power check takes this run as its workload through
+``signoff/rcs_top_modem.toml``, which includes the release configuration
+and sets the workload and the window::
+
+    signoff run signoff/rcs_top_modem.toml --only power --out build/signoff/modem
+
+On the release database it gave 34.05 mW and 34.05 uJ per subframe
+period, with all pins annotated (run 025). ``scripts/power_units.py``
+splits that run's ``power/instances.tsv`` by unit.
+
 Fab reset phase run
 -------------------
 
