@@ -115,8 +115,9 @@ reset phase run, are given in rcs_top verification, Results.
        ``79e1baf``). The planted fault
        ``tests/cases/faults/clear_in_flight.patch``, a clear that does not
        wait for the commit in flight, which the phase run must fail
-       (run 021). Crossing and timing checks of a layout of this RTL:
-       run 024.
+       (run 021). The same run on the routed netlist at zero delay, with
+       a netlist counterpart of that fault (run 025). Crossing and timing
+       checks of a layout of this RTL: runs 024 and 025.
    * - B1
      - The count rule would choose three lanes and break the six-macro
        floorplan.

@@ -388,6 +388,14 @@ commit ``79e1baf``, whose RTL is the release RTL, unless a run is named.
    * - Planted fault ``clear_in_flight``
      - the phase run fails (run 021). On a patched copy of commit
        ``79e1baf`` 19 of 95 steps fail, every one 40 edges before the take.
+   * - Fab reset phase run on the routed netlist
+     - 95 steps, 19 ending with the old block, 76 with the new, none
+       failed, all 574 bits of the copy found and checked, at zero delay
+       (run 025, 1,049 s). With ``flight_seen`` tied low in a copy of the
+       netlist 19 of 95 steps fail.
+   * - Power at the modem's rate, ``+test=modem +pace=modem``
+     - 34.05 mW and 34.05 uJ per subframe period over the second period,
+       at the typical corner (run 025, an estimate)
    * - Mutants
      - 29 of 30 caught (at least 85% required) and 3 more proved
        equivalent. The survivor holds ``u_gold.phase[0]`` at 1.
@@ -398,7 +406,7 @@ commit ``79e1baf``, whose RTL is the release RTL, unless a run is named.
        693), against at least 90% of each
    * - Bench on the synthesized and routed netlists
      - 24 of 24 items in run 019, RTL before the L6 fix. On the release
-       RTL 24 of 24 items (run 024).
+       RTL 24 of 24 items (runs 024 and 025).
 
 The runs leave ten points unreached. Two are behaviour that the interface
 description gives and no run exercises: a core-backed access that waits
