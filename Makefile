@@ -6,7 +6,7 @@ JOBS ?= 8
 
 include flow/flow.mk
 
-.PHONY: all cases bench reset-phase mutants place early ci signoff images clean
+.PHONY: all cases bench reset-phase prove-gold-phase mutants place early ci signoff images clean
 
 all: bench
 
@@ -22,6 +22,10 @@ bench:
 # Fab reset at offsets around a core_clk edge, on its own testbench
 reset-phase:
 	scripts/reset_phase.sh
+
+# Proofs that the surviving mutant of the Gold phase register changes no output
+prove-gold-phase:
+	scripts/prove_gold_phase.sh
 
 # Mutation analysis and coverage of the testbench
 mutants:

@@ -338,3 +338,91 @@ test-mode bypass of the reset synchronizers, which the scan shift check on
 the routed netlist exercises (run 019), the sequencer's clamp of levels
 above 8, which the commit already clamps, and the default branches of two
 state machines.
+
+Surviving mutant of the Gold phase register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The one survivor of the mutation analysis holds bit 0 of ``u_gold.phase``
+at 1 for every reader (``rcs_gold.sv`` line 193, pin Q of the phase
+register). The sign-off tool's own equivalence proof of it was undecided in
+its time limit. With the bit held, IDLE reads as LOAD and ALIGN as RUN, so
+while ``ready`` is high the mutant keeps running its last lane again and
+rewrites ``seq`` from the inputs of that moment. The sequencer reads
+``gold_seq`` only when it loads ``start_bits`` at engine start. The proofs
+below are to show that the rewrite never reaches an output of ``rcs_top``.
+You run them with::
+
+    scripts/prove_gold_phase.sh
+
+``make prove-gold-phase`` does the same. The script runs each proof with
+SymbiYosys under a time-out and prints ``prove_gold_phase: PASS`` only when
+every proof passes. A time-out, an undecided induction or a missing tool
+fails it. ``scripts/prove_gold_phase.sh scan`` runs the crossing proof with
+the shift enable left free, and it fails, as it should, because the clock
+gate then loads the core copy at every edge.
+
+The generator, sequencer and top-level proofs start from a core reset
+asserted in their first step, and the crossing proof from any state. A state
+that no reset reaches, such as the all-zero start of the sign-off tool's own
+proof, is not covered. ``scan_en`` is held at 0, as in the ``func`` mode, and
+``test_mode`` is free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Claim
+     - Model
+     - Result
+   * - ``cfg_take.sby``
+     - The core copy of the block changes only at a ``core_clk`` edge after
+       a cycle with a take, or under the core reset.
+     - ``rcs_cdc_cfg`` alone with both clocks free (``multiclock on``) and a
+       model of the clock gate cell: a latch open while the clock is low,
+       and the gated clock.
+     - PASS by 4-step induction in 5 s
+   * - ``seq_load.sby``
+     - Two sequencers with the same inputs, whose ``gold_seq`` agree only in
+       engine start cycles, show the same outputs in every cycle.
+     - two copies of ``rcs_sequencer``, every register asserted equal,
+       every ``start_load`` copy asserted equal to ``eng_start``
+     - PASS by 1-step induction in 18 s
+   * - ``top_start.sby``
+     - At every engine start the Gold generator is ready and its inputs
+       have not changed in any cycle since its last start.
+     - ``rcs_top`` with the register file, lanes, pilot correlator, CORDIC,
+       detector, egress and input buffer macros cut out, so their outputs
+       are free in every cycle. The core copy of the block is free too and
+       may change only after a take, as ``cfg_take.sby`` shows.
+     - PASS by 1-step induction in 2 s
+   * - ``gold_miter.sby``
+     - ``done`` of the generator and its mutant agree always, and ``seq``
+       agrees while ``ready`` is high and the inputs have not changed since
+       the last start.
+     - ``rcs_gold`` and a copy mutated by Yosys's ``mutate`` at proof time,
+       with shared inputs. Lemmas tie the two in lockstep during a run and
+       hold the mutant's runs after it against a record of the last lane's
+       run in the original.
+     - not proved. The base case passes, but the induction step was
+       still undecided when its time-out stopped it (see below). The
+       bounded task ``bmc`` found no failing property or lemma in the
+       first 53 cycles from reset before its own 20-minute time-out.
+
+Together the four claims would carry the equivalence to the ports of
+``rcs_top``. A difference could reach an output only through ``gold_seq`` at an engine
+start, where the top-level proof gives a ready generator with unchanged
+inputs, and there the generator proof gives the same ``seq``. The watch of
+the inputs is one module (``gold_watch.sv``), used by both proofs.
+
+What is not covered:
+
+* the generator proof itself. Its induction step, with smtbmc and yices
+  on one thread, had not finished after 50 minutes, and
+  ``scripts/prove_gold_phase.sh`` therefore fails at that proof. Until it
+  passes, the mutant is not shown to be equivalent and remains a survivor;
+* starts from a state that no reset reaches;
+* ``scan_en`` high outside the test modes, where the clock gate loads the
+  core copy in every cycle and the proofs say nothing;
+* the units that ``top_start.sby`` cuts out, which only widen what the proof
+  allows, and the clock gate, which is proved on a model of the cell and not
+  on the kit's own model.
