@@ -403,23 +403,55 @@ proof, is not covered. ``scan_en`` is held at 0, as in the ``func`` mode, and
        with shared inputs. Lemmas tie the two in lockstep during a run and
        hold the mutant's runs after it against a record of the last lane's
        run in the original.
-     - not proved. The base case passes, but the induction step was
-       still undecided when its time-out stopped it (see below). The
-       bounded task ``bmc`` found no failing property or lemma in the
-       first 53 cycles from reset before its own 20-minute time-out.
+     - not proved, see the next table
+
+The lemmas of ``gold_miter.sby`` are split into groups, one task each. A
+task asserts its own group and assumes every lemma of the cycle before,
+which is sound, because a trace on which every lemma held up to the last
+cycle then has each group hold in this one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Lemmas
+     - Result
+   * - ``main``
+     - the two properties, and the lemmas on phase copies, counts, samples
+       and ``ready``
+     - PASS by 1-step induction in 28 s
+   * - ``lockstep``
+     - the two generators in step from a start to ``ready``
+     - PASS by 1-step induction in 7 s
+   * - ``mutant``
+     - the mutant's states in its runs after ``ready``
+     - PASS by 1-step induction in 6 s
+   * - ``original``, ``rerun``
+     - the first state of the last lane's run, the record and the lanes
+       written before
+     - undecided: stopped after 17 minutes
+   * - ``original_chain_0`` to ``_3``, ``rerun_chain_0`` to ``_3``
+     - one step of the record to the next, 19 counts per task
+     - undecided: ``rerun_chain_0`` and ``_1`` stopped after 8 minutes, the
+       others not run
+
+Each base case that ran passes. A bounded run of the same lemmas, before
+they were split, found no failing property or lemma in the first 53 cycles
+from reset before its 20-minute time-out. So ``scripts/prove_gold_phase.sh``
+fails at ``gold_miter_original`` today, and the mutant is not shown to be
+equivalent. It stays a survivor.
 
 Together the four claims would carry the equivalence to the ports of
-``rcs_top``. A difference could reach an output only through ``gold_seq`` at an engine
-start, where the top-level proof gives a ready generator with unchanged
+``rcs_top``. A difference could reach an output only through ``gold_seq``
+at an engine start, where the top-level proof gives a ready generator with unchanged
 inputs, and there the generator proof gives the same ``seq``. The watch of
 the inputs is one module (``gold_watch.sv``), used by both proofs.
 
 What is not covered:
 
-* the generator proof itself. Its induction step, with smtbmc and yices
-  on one thread, had not finished after 50 minutes, and
-  ``scripts/prove_gold_phase.sh`` therefore fails at that proof. Until it
-  passes, the mutant is not shown to be equivalent and remains a survivor;
+* the generator proof's record lemmas, which did not finish. The same
+  lemmas in one task, with smtbmc and yices on one thread, had not finished
+  after 50 minutes either;
 * starts from a state that no reset reaches;
 * ``scan_en`` high outside the test modes, where the clock gate loads the
   core copy in every cycle and the proofs say nothing;

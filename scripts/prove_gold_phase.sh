@@ -59,7 +59,13 @@ case "${1:-}" in
     prove cfg_take cfg_take.sby prove 600
     prove seq_load seq_load.sby prove 900
     prove top_start top_start.sby prove 900
-    prove gold_miter gold_miter.sby prove 5400
+    # Each task of the generator proof asserts one group of lemmas and assumes them all in the
+    # cycle before, so that the groups run apart.
+    for task in main lockstep mutant original rerun original_chain_0 original_chain_1 \
+                original_chain_2 original_chain_3 rerun_chain_0 rerun_chain_1 rerun_chain_2 \
+                rerun_chain_3; do
+      prove gold_miter_$task gold_miter.sby $task 1800
+    done
     ;;
   scan)
     prove cfg_take_scan cfg_take.sby scan 600

@@ -73,12 +73,52 @@ module gold_miter
     end
   end
 
+  // split the lemmas into groups
+  // A group task asserts its own group and assumes every lemma of the cycle
+  // before (ok_before). This is sound: on a trace where every lemma held up
+  // to the last cycle, each task shows its group in this one, so together
+  // they show every lemma in every cycle.
+`ifndef GROUP
+  `define GROUP 0
+`endif
+`define CHECKED(g) (`GROUP == 0 || `GROUP == (g))
+
+  logic             ok_main;
+  logic             ok_phase;
+  logic             ok_samples;
+  logic             ok_held;
+  logic [LANES-1:0] ok_key;
+  logic             ok_lockstep;
+  logic             ok_original;
+  logic             ok_rerun;
+  logic             ok_before = 1'b1;
+
+  always_ff @(posedge clk) begin
+    ok_before <= ok_main && ok_phase && ok_samples && ok_held && &ok_key && ok_lockstep &&
+                 ok_original && ok_rerun;
+  end
+
+  always_comb begin
+    assume (ok_before);
+  end
+
   // main properties
   always_comb begin
+    ok_main = 1'b1;
     if (rst_n) begin
-      assert (done_original == done_mutant);
+      if (!(done_original == done_mutant)) begin
+        ok_main = 1'b0;
+      end
+      if (`CHECKED(1)) begin
+        assert (done_original == done_mutant);
+      end
       if (u_original.ready && held) begin
-        assert (seq_original == seq_mutant);
+        if (!(seq_original == seq_mutant)) begin
+          ok_main = 1'b0;
+        end
+        if (`CHECKED(1)) begin
+          assert (seq_original == seq_mutant);
+        end
       end
     end
   end
@@ -185,89 +225,249 @@ module gold_miter
 
   // phase copies and counts of each generator
   always_comb begin
+    ok_phase = 1'b1;
     if (rst_n && !first) begin
       for (int c = 0; c < 3; c++) begin
-        assert (u_original.run_x1[c] == (u_original.phase == RUN));
-        assert (u_mutant.run_x1[c] == (phase_mutant == RUN));
+        if (!(u_original.run_x1[c] == (u_original.phase == RUN))) begin
+          ok_phase = 1'b0;
+        end
+        if (`CHECKED(1)) begin
+          assert (u_original.run_x1[c] == (u_original.phase == RUN));
+        end
+        if (!(u_mutant.run_x1[c] == (phase_mutant == RUN))) begin
+          ok_phase = 1'b0;
+        end
+        if (`CHECKED(1)) begin
+          assert (u_mutant.run_x1[c] == (phase_mutant == RUN));
+        end
       end
       for (int c = 0; c < 6; c++) begin
-        assert (u_original.run_x2[c] == (u_original.phase == RUN));
-        assert (u_mutant.run_x2[c] == (phase_mutant == RUN));
+        if (!(u_original.run_x2[c] == (u_original.phase == RUN))) begin
+          ok_phase = 1'b0;
+        end
+        if (`CHECKED(1)) begin
+          assert (u_original.run_x2[c] == (u_original.phase == RUN));
+        end
+        if (!(u_mutant.run_x2[c] == (phase_mutant == RUN))) begin
+          ok_phase = 1'b0;
+        end
+        if (`CHECKED(1)) begin
+          assert (u_mutant.run_x2[c] == (phase_mutant == RUN));
+        end
       end
       for (int c = 0; c < 4; c++) begin
-        assert (u_original.aligning[c] == (u_original.phase == ALIGN));
-        assert (u_mutant.aligning[c] == (phase_mutant == ALIGN));
+        if (!(u_original.aligning[c] == (u_original.phase == ALIGN))) begin
+          ok_phase = 1'b0;
+        end
+        if (`CHECKED(1)) begin
+          assert (u_original.aligning[c] == (u_original.phase == ALIGN));
+        end
+        if (!(u_mutant.aligning[c] == (phase_mutant == ALIGN))) begin
+          ok_phase = 1'b0;
+        end
+        if (`CHECKED(1)) begin
+          assert (u_mutant.aligning[c] == (phase_mutant == ALIGN));
+        end
       end
-      assert (phase_mutant[1] == u_mutant.phase[1]);
-      assert (u_original.run_count == (u_original.phase == RUN));
-      assert (u_mutant.run_count == (phase_mutant == RUN));
-      assert (u_original.lane <= 2'(LAST));
-      assert (u_mutant.lane <= 2'(LAST));
+      if (!(phase_mutant[1] == u_mutant.phase[1])) begin
+        ok_phase = 1'b0;
+      end
+      if (`CHECKED(1)) begin
+        assert (phase_mutant[1] == u_mutant.phase[1]);
+      end
+      if (!(u_original.run_count == (u_original.phase == RUN))) begin
+        ok_phase = 1'b0;
+      end
+      if (`CHECKED(1)) begin
+        assert (u_original.run_count == (u_original.phase == RUN));
+      end
+      if (!(u_mutant.run_count == (phase_mutant == RUN))) begin
+        ok_phase = 1'b0;
+      end
+      if (`CHECKED(1)) begin
+        assert (u_mutant.run_count == (phase_mutant == RUN));
+      end
+      if (!(u_original.lane <= 2'(LAST))) begin
+        ok_phase = 1'b0;
+      end
+      if (`CHECKED(1)) begin
+        assert (u_original.lane <= 2'(LAST));
+      end
+      if (!(u_mutant.lane <= 2'(LAST))) begin
+        ok_phase = 1'b0;
+      end
+      if (`CHECKED(1)) begin
+        assert (u_mutant.lane <= 2'(LAST));
+      end
       if (u_original.phase == ALIGN) begin
-        assert (u_original.count >= 7'd50);
+        if (!(u_original.count >= 7'd50)) begin
+          ok_phase = 1'b0;
+        end
+        if (`CHECKED(1)) begin
+          assert (u_original.count >= 7'd50);
+        end
       end
       if (phase_mutant == ALIGN) begin
-        assert (u_mutant.count >= 7'd50);
+        if (!(u_mutant.count >= 7'd50)) begin
+          ok_phase = 1'b0;
+        end
+        if (`CHECKED(1)) begin
+          assert (u_mutant.count >= 7'd50);
+        end
       end
     end
   end
 
   // samples and ready agree
   always_comb begin
+    ok_samples = 1'b1;
     if (rst_n && !first) begin
-      assert (u_original.ready == u_mutant.ready);
-      assert (u_original.prb == u_mutant.prb);
-      assert (u_original.align_x1 == u_mutant.align_x1);
+      if (!(u_original.ready == u_mutant.ready)) begin
+        ok_samples = 1'b0;
+      end
+      if (`CHECKED(1)) begin
+        assert (u_original.ready == u_mutant.ready);
+      end
+      if (!(u_original.prb == u_mutant.prb)) begin
+        ok_samples = 1'b0;
+      end
+      if (`CHECKED(1)) begin
+        assert (u_original.prb == u_mutant.prb);
+      end
+      if (!(u_original.align_x1 == u_mutant.align_x1)) begin
+        ok_samples = 1'b0;
+      end
+      if (`CHECKED(1)) begin
+        assert (u_original.align_x1 == u_mutant.align_x1);
+      end
       for (int c = 0; c < 6; c++) begin
-        assert (u_original.align_x2[c] == u_mutant.align_x2[c]);
+        if (!(u_original.align_x2[c] == u_mutant.align_x2[c])) begin
+          ok_samples = 1'b0;
+        end
+        if (`CHECKED(1)) begin
+          assert (u_original.align_x2[c] == u_mutant.align_x2[c]);
+        end
       end
       for (int l = 0; l < LANES; l++) begin
-        assert (u_original.key[l] == u_mutant.key[l]);
+        if (!(u_original.key[l] == u_mutant.key[l])) begin
+          ok_samples = 1'b0;
+        end
+        if (`CHECKED(1)) begin
+          assert (u_original.key[l] == u_mutant.key[l]);
+        end
       end
       if (ready) begin
-        assert (u_original.phase == IDLE);
+        if (!(u_original.phase == IDLE)) begin
+          ok_samples = 1'b0;
+        end
+        if (`CHECKED(1)) begin
+          assert (u_original.phase == IDLE);
+        end
       end
     end
   end
 
   // hold the samples of the inputs that the watch holds
   always_comb begin
+    ok_held = 1'b1;
     if (rst_n && !first && held) begin
-      assert (u_original.prb == nb_prb0);
-      assert (u_original.align_x1 == 4'(nb_prb0[3:0] * 4'd3));
+      if (!(u_original.prb == nb_prb0)) begin
+        ok_held = 1'b0;
+      end
+      if (`CHECKED(1)) begin
+        assert (u_original.prb == nb_prb0);
+      end
+      if (!(u_original.align_x1 == 4'(nb_prb0[3:0] * 4'd3))) begin
+        ok_held = 1'b0;
+      end
+      if (`CHECKED(1)) begin
+        assert (u_original.align_x1 == 4'(nb_prb0[3:0] * 4'd3));
+      end
       for (int c = 0; c < 6; c++) begin
-        assert (u_original.align_x2[c] == 4'(nb_prb0[3:0] * 4'd3));
+        if (!(u_original.align_x2[c] == 4'(nb_prb0[3:0] * 4'd3))) begin
+          ok_held = 1'b0;
+        end
+        if (`CHECKED(1)) begin
+          assert (u_original.align_x2[c] == 4'(nb_prb0[3:0] * 4'd3));
+        end
       end
     end
   end
 
   for (genvar i = 0; i < LANES; i++) begin : g_key
     always_comb begin
+      ok_key[i] = 1'b1;
       if (rst_n && !first && held) begin
-        assert (u_original.key[i] == {u_original.g_key[i].block, hyp[i].n_id});
+        if (!(u_original.key[i] == {u_original.g_key[i].block, hyp[i].n_id})) begin
+          ok_key[i] = 1'b0;
+        end
+        if (`CHECKED(1)) begin
+          assert (u_original.key[i] == {u_original.g_key[i].block, hyp[i].n_id});
+        end
       end
     end
   end
 
   // run in lockstep after a start
   always_comb begin
+    ok_lockstep = 1'b1;
     if (rst_n && !first && !ready) begin
-      assert (u_original.phase != IDLE);
-      assert (phase_mutant == u_original.phase);
-      assert (u_mutant.lane == u_original.lane);
+      if (!(u_original.phase != IDLE)) begin
+        ok_lockstep = 1'b0;
+      end
+      if (`CHECKED(2)) begin
+        assert (u_original.phase != IDLE);
+      end
+      if (!(phase_mutant == u_original.phase)) begin
+        ok_lockstep = 1'b0;
+      end
+      if (`CHECKED(2)) begin
+        assert (phase_mutant == u_original.phase);
+      end
+      if (!(u_mutant.lane == u_original.lane)) begin
+        ok_lockstep = 1'b0;
+      end
+      if (`CHECKED(2)) begin
+        assert (u_mutant.lane == u_original.lane);
+      end
       if (u_original.phase != LOAD) begin
-        assert (state_mutant == state_original);
-        assert (u_mutant.count == u_original.count);
+        if (!(state_mutant == state_original)) begin
+          ok_lockstep = 1'b0;
+        end
+        if (`CHECKED(2)) begin
+          assert (state_mutant == state_original);
+        end
+        if (!(u_mutant.count == u_original.count)) begin
+          ok_lockstep = 1'b0;
+        end
+        if (`CHECKED(2)) begin
+          assert (u_mutant.count == u_original.count);
+        end
       end
       if (u_original.phase == ALIGN) begin
-        assert (u_original.count == count_first);
+        if (!(u_original.count == count_first)) begin
+          ok_lockstep = 1'b0;
+        end
+        if (`CHECKED(2)) begin
+          assert (u_original.count == count_first);
+        end
       end
       if (u_original.phase == RUN) begin
-        assert (u_original.count <= count_first);
+        if (!(u_original.count <= count_first)) begin
+          ok_lockstep = 1'b0;
+        end
+        if (`CHECKED(2)) begin
+          assert (u_original.count <= count_first);
+        end
       end
       for (int l = 0; l < LANES; l++) begin
         if (2'(l) < u_original.lane) begin
-          assert (seq_mutant[l] == seq_original[l]);
+          if (!(seq_mutant[l] == seq_original[l])) begin
+            ok_lockstep = 1'b0;
+          end
+          if (`CHECKED(2)) begin
+            assert (seq_mutant[l] == seq_original[l]);
+          end
         end
       end
     end
@@ -275,24 +475,55 @@ module gold_miter
 
   // run the last lane of the original against the trace
   always_comb begin
+    ok_original = 1'b1;
     if (rst_n && !first && !ready && u_original.lane == 2'(LAST)) begin
       if (u_original.phase == ALIGN) begin
-        assert (u_original.x1 == u_original.x1_first);
-        assert (u_original.x2 == u_original.c_init);
+        if (!(u_original.x1 == u_original.x1_first)) begin
+          ok_original = 1'b0;
+        end
+        if (`CHECKED(3)) begin
+          assert (u_original.x1 == u_original.x1_first);
+        end
+        if (!(u_original.x2 == u_original.c_init)) begin
+          ok_original = 1'b0;
+        end
+        if (`CHECKED(3)) begin
+          assert (u_original.x2 == u_original.c_init);
+        end
       end
       if (u_original.phase == RUN) begin
         if (u_original.count == count_first) begin
-          assert (state_original == first_state);
+          if (!(state_original == first_state)) begin
+            ok_original = 1'b0;
+          end
+          if (`CHECKED(3)) begin
+            assert (state_original == first_state);
+          end
         end else begin
-          assert (trace[count_first] == first_state);
+          if (!(trace[count_first] == first_state)) begin
+            ok_original = 1'b0;
+          end
+          if (`CHECKED(3)) begin
+            assert (trace[count_first] == first_state);
+          end
           for (int k = 1; k < STEPS - 1; k++) begin
             if (7'(k) > u_original.count && 7'(k) < count_first) begin
-              assert (trace[k] == stepped[k]);
+              if (!(trace[k] == stepped[k])) begin
+                ok_original = 1'b0;
+              end
+              if (`CHECKED(30 + k / 19)) begin
+                assert (trace[k] == stepped[k]);
+              end
             end
           end
           for (int k = 0; k < STEPS - 1; k++) begin
             if (7'(k) == u_original.count) begin
-              assert (state_original == stepped[k]);
+              if (!(state_original == stepped[k])) begin
+                ok_original = 1'b0;
+              end
+              if (`CHECKED(30 + k / 19)) begin
+                assert (state_original == stepped[k]);
+              end
             end
           end
         end
@@ -302,29 +533,85 @@ module gold_miter
 
   // rerun the last lane in the mutant while the inputs hold
   always_comb begin
+    ok_rerun = 1'b1;
     if (rst_n && !first && ready && held) begin
-      assert (u_original.lane == 2'(LAST));
-      assert (u_mutant.lane == 2'(LAST));
-      for (int l = 0; l < LAST; l++) begin
-        assert (seq_mutant[l] == seq_original[l]);
+      if (!(u_original.lane == 2'(LAST))) begin
+        ok_rerun = 1'b0;
       end
-      assert (trace[count_first] == first_state);
-      for (int k = 0; k < STEPS - 1; k++) begin
-        if (7'(k) < count_first) begin
-          assert (trace[k] == stepped[k]);
+      if (`CHECKED(4)) begin
+        assert (u_original.lane == 2'(LAST));
+      end
+      if (!(u_mutant.lane == 2'(LAST))) begin
+        ok_rerun = 1'b0;
+      end
+      if (`CHECKED(4)) begin
+        assert (u_mutant.lane == 2'(LAST));
+      end
+      for (int l = 0; l < LAST; l++) begin
+        if (!(seq_mutant[l] == seq_original[l])) begin
+          ok_rerun = 1'b0;
+        end
+        if (`CHECKED(4)) begin
+          assert (seq_mutant[l] == seq_original[l]);
         end
       end
-      assert (output_bits(trace[0]) == seq_original[LAST]);
+      if (!(trace[count_first] == first_state)) begin
+        ok_rerun = 1'b0;
+      end
+      if (`CHECKED(4)) begin
+        assert (trace[count_first] == first_state);
+      end
+      for (int k = 0; k < STEPS - 1; k++) begin
+        if (7'(k) < count_first) begin
+          if (!(trace[k] == stepped[k])) begin
+            ok_rerun = 1'b0;
+          end
+          if (`CHECKED(40 + k / 19)) begin
+            assert (trace[k] == stepped[k]);
+          end
+        end
+      end
+      if (!(output_bits(trace[0]) == seq_original[LAST])) begin
+        ok_rerun = 1'b0;
+      end
+      if (`CHECKED(4)) begin
+        assert (output_bits(trace[0]) == seq_original[LAST]);
+      end
       if (phase_mutant == ALIGN) begin
-        assert (u_mutant.x1 == u_mutant.x1_first);
-        assert (u_mutant.x2 == u_mutant.c_init);
-        assert (u_mutant.count == count_first);
+        if (!(u_mutant.x1 == u_mutant.x1_first)) begin
+          ok_rerun = 1'b0;
+        end
+        if (`CHECKED(5)) begin
+          assert (u_mutant.x1 == u_mutant.x1_first);
+        end
+        if (!(u_mutant.x2 == u_mutant.c_init)) begin
+          ok_rerun = 1'b0;
+        end
+        if (`CHECKED(5)) begin
+          assert (u_mutant.x2 == u_mutant.c_init);
+        end
+        if (!(u_mutant.count == count_first)) begin
+          ok_rerun = 1'b0;
+        end
+        if (`CHECKED(5)) begin
+          assert (u_mutant.count == count_first);
+        end
       end
       if (phase_mutant == RUN) begin
-        assert (u_mutant.count <= count_first);
+        if (!(u_mutant.count <= count_first)) begin
+          ok_rerun = 1'b0;
+        end
+        if (`CHECKED(5)) begin
+          assert (u_mutant.count <= count_first);
+        end
         for (int k = 0; k < STEPS; k++) begin
           if (7'(k) == u_mutant.count) begin
-            assert (state_mutant == trace[k]);
+            if (!(state_mutant == trace[k])) begin
+              ok_rerun = 1'b0;
+            end
+            if (`CHECKED(4)) begin
+              assert (state_mutant == trace[k]);
+            end
           end
         end
       end
