@@ -344,28 +344,28 @@ Surviving mutant of the Gold phase register
 
 The one survivor of the mutation analysis holds bit 0 of ``u_gold.phase``
 at 1 for every reader (``rcs_gold.sv`` line 193, pin Q of the phase
-register). The sign-off tool's own equivalence proof of it was undecided in
-its time limit. With the bit held, IDLE reads as LOAD and ALIGN as RUN, so
-while ``ready`` is high the mutant keeps running its last lane again and
-rewrites ``seq`` from the inputs of that moment. The sequencer reads
-``gold_seq`` only when it loads ``start_bits`` at engine start. The proofs
-below are to show that the rewrite never reaches an output of ``rcs_top``.
-You run them with::
+register). The sign-off tool's own equivalence proof of it was undecided
+in its time limit. With the bit held, IDLE reads as LOAD and ALIGN as RUN.
+During a run the mutant steps exactly as the original, because the count
+is never zero in the ALIGN cycle. While ``ready`` is high it keeps running
+its last lane again and rewrites that lane's ``seq`` from the inputs of
+the moment. The sequencer reads ``gold_seq`` only when it loads
+``start_bits`` at engine start, so the rewrite can reach an output only if
+the inputs change between a start and the next engine start. No bench run
+can catch the mutant in the ``func`` mode, and the proofs below show that
+no input sequence can. You run them with::
 
     scripts/prove_gold_phase.sh
 
 ``make prove-gold-phase`` does the same. The script runs each proof with
-SymbiYosys under a time-out and prints ``prove_gold_phase: PASS`` only when
-every proof passes. A time-out, an undecided induction or a missing tool
-fails it. ``scripts/prove_gold_phase.sh scan`` runs the crossing proof with
-the shift enable left free, and it fails, as it should, because the clock
-gate then loads the core copy at every edge.
-
-The generator, sequencer and top-level proofs start from a core reset
-asserted in their first step, and the crossing proof from any state. A state
-that no reset reaches, such as the all-zero start of the sign-off tool's own
-proof, is not covered. ``scan_en`` is held at 0, as in the ``func`` mode, and
-``test_mode`` is free.
+SymbiYosys and yices under a time-out and prints ``prove_gold_phase:
+PASS`` only when every proof passes. A time-out, a failed or undecided
+induction, or a missing tool fails it. Two fault cases show it failing:
+``scripts/prove_gold_phase.sh scan`` runs the crossing proof with the
+shift enable left free, where the clock gate loads the core copy at every
+edge, and ``scripts/prove_gold_phase.sh datapath`` gives the mutant a
+second fault (bit 5 of its ``x2`` register stuck at 0), which fails both
+generator segment proofs.
 
 .. list-table::
    :header-rows: 1
@@ -378,83 +378,83 @@ proof, is not covered. ``scan_en`` is held at 0, as in the ``func`` mode, and
      - The core copy of the block changes only at a ``core_clk`` edge after
        a cycle with a take, or under the core reset.
      - ``rcs_cdc_cfg`` alone with both clocks free (``multiclock on``) and a
-       model of the clock gate cell: a latch open while the clock is low,
-       and the gated clock.
-     - PASS by 4-step induction in 5 s
+       model of the clock gate cell (a latch open while the clock is low,
+       and the gated clock), ``scan_en`` at 0, from any state
+     - PASS by 4-step induction in 10 s
    * - ``seq_load.sby``
      - Two sequencers with the same inputs, whose ``gold_seq`` agree only in
        engine start cycles, show the same outputs in every cycle.
-     - two copies of ``rcs_sequencer``, every register asserted equal,
-       every ``start_load`` copy asserted equal to ``eng_start``
-     - PASS by 1-step induction in 18 s
+     - two copies of ``rcs_sequencer`` from a core reset, every register
+       asserted equal, every ``start_load`` copy asserted equal to
+       ``eng_start``
+     - PASS by 1-step induction in 20 s
    * - ``top_start.sby``
      - At every engine start the Gold generator is ready and its inputs
-       have not changed in any cycle since its last start.
-     - ``rcs_top`` with the register file, lanes, pilot correlator, CORDIC,
-       detector, egress and input buffer macros cut out, so their outputs
-       are free in every cycle. The core copy of the block is free too and
-       may change only after a take, as ``cfg_take.sby`` shows.
-     - PASS by 1-step induction in 2 s
-   * - ``gold_miter.sby``
-     - ``done`` of the generator and its mutant agree always, and ``seq``
-       agrees while ``ready`` is high and the inputs have not changed since
-       the last start.
+       have not changed in any cycle since its last start, which came
+       after the last core reset.
+     - ``rcs_top`` from a core reset, with the register file, lanes, pilot
+       correlator, CORDIC, detector, egress and input buffer macros cut
+       out, so their outputs are free in every cycle. The core copy of the
+       block is free too and may change only after a take, as
+       ``cfg_take.sby`` shows.
+     - PASS by 1-step induction in 4 s
+   * - ``gold_segment.sby``, task ``run``
+     - From a start, the generator and its mutant step together through
+       the run of every lane (``ready``, ``done``, lane, counts, samples,
+       phase selects and stepping registers equal, the phase equal or
+       ALIGN read as RUN). After the last lane's finish both have the same
+       ``seq``, and the mutant is idle on the last lane with its phase
+       selects clear.
      - ``rcs_gold`` and a copy mutated by Yosys's ``mutate`` at proof time,
-       with shared inputs. Lemmas tie the two in lockstep during a run and
-       hold the mutant's runs after it against a record of the last lane's
-       run in the original.
-     - not proved, see the next table
+       shared inputs, free in every cycle after the start. Every register
+       of both is free in the start cycle.
+     - PASS by 4-step induction in 3 s
+   * - ``gold_segment.sby``, task ``loop``
+     - A rerun of the last lane in the idle mutant steps with a run of that
+       lane in the original from its LOAD cycle with the same samples, and
+       both finish with the same ``x1`` and ``x2``, so they write the same
+       ``seq``. Afterwards the mutant is idle on the last lane again, with
+       its samples unchanged.
+     - the same pair. The mutant's inputs hold and give it the same
+       samples; the original has inputs of its own, free in every cycle.
+       Counts, stepping registers and ``seq`` are free at the start.
+     - PASS by 4-step induction in 1 s
+   * - ``gold_segment.sby``, task ``step``
+     - Without a start, ``ready`` never falls, an idle original keeps its
+       phase and ``seq``, and a mutant on the last lane keeps its lane and
+       the other lanes' ``seq``.
+     - the same pair, one step from any state
+     - PASS in 1 s
 
-The lemmas of ``gold_miter.sby`` are split into groups, one task each. A
-task asserts its own group and assumes every lemma of the cycle before,
-which is sound, because a trace on which every lemma held up to the last
-cycle then has each group hold in this one.
+The claims join as follows. ``ready`` is 1 after a core reset in both
+generators and stays so until a start (``step``), falls in both at a
+start and rises in both at the last finish (``run``), so ``gold_done`` is
+the same in every cycle. At an engine start the generator is ready and
+its inputs have held since the last start (``top_start``). That start's
+run leaves both with the same ``seq`` and the mutant idle on the last
+lane (``run``). Each rerun after it writes the value that the original's
+own run of that lane wrote, because that run started from a LOAD cycle
+with the same samples and does not depend on the inputs, and each rerun
+leaves the mutant idle on the last lane again (``loop``). Neither
+generator writes another lane's ``seq`` while idle, and the original
+writes none (``step``). So ``gold_seq`` is the same at every engine start,
+and the sequencer's outputs are the same in every cycle (``seq_load``).
+Only the sequencer reads ``gold_done`` and ``gold_seq`` in ``rcs_top``.
+No output of ``rcs_top`` can therefore differ between the design and the
+mutant, in any input sequence that begins with a core reset and holds
+``scan_en`` at 0.
 
-.. list-table::
-   :header-rows: 1
+The mutant stays a survivor in the sign-off tool's count (29 of 30),
+since its own proof did not decide it. What the proofs do not cover:
 
-   * - Task
-     - Lemmas
-     - Result
-   * - ``main``
-     - the two properties, and the lemmas on phase copies, counts, samples
-       and ``ready``
-     - PASS by 1-step induction in 28 s
-   * - ``lockstep``
-     - the two generators in step from a start to ``ready``
-     - PASS by 1-step induction in 7 s
-   * - ``mutant``
-     - the mutant's states in its runs after ``ready``
-     - PASS by 1-step induction in 6 s
-   * - ``original``, ``rerun``
-     - the first state of the last lane's run, the record and the lanes
-       written before
-     - undecided: stopped after 17 minutes
-   * - ``original_chain_0`` to ``_3``, ``rerun_chain_0`` to ``_3``
-     - one step of the record to the next, 19 counts per task
-     - undecided: ``rerun_chain_0`` and ``_1`` stopped after 8 minutes, the
-       others not run
-
-Each base case that ran passes. A bounded run of the same lemmas, before
-they were split, found no failing property or lemma in the first 53 cycles
-from reset before its 20-minute time-out. So ``scripts/prove_gold_phase.sh``
-fails at ``gold_miter_original`` today, and the mutant is not shown to be
-equivalent. It stays a survivor.
-
-Together the four claims would carry the equivalence to the ports of
-``rcs_top``. A difference could reach an output only through ``gold_seq``
-at an engine start, where the top-level proof gives a ready generator with unchanged
-inputs, and there the generator proof gives the same ``seq``. The watch of
-the inputs is one module (``gold_watch.sv``), used by both proofs.
-
-What is not covered:
-
-* the generator proof's record lemmas, which did not finish. The same
-  lemmas in one task, with smtbmc and yices on one thread, had not finished
-  after 50 minutes either;
-* starts from a state that no reset reaches;
-* ``scan_en`` high outside the test modes, where the clock gate loads the
-  core copy in every cycle and the proofs say nothing;
-* the units that ``top_start.sby`` cuts out, which only widen what the proof
-  allows, and the clock gate, which is proved on a model of the cell and not
-  on the kit's own model.
+* ``scan_en`` high outside the test modes. The clock gate then loads the
+  core copy of the block at every edge, so the generator's inputs can
+  change while it idles, and the proofs say nothing about the outputs.
+* starts from a state that no core reset reaches, such as the all-zero
+  start of the sign-off tool's own proof. The generator segment proofs
+  hold from any state, the others from a core reset.
+* the units that ``top_start.sby`` cuts out, which only widen what the
+  proof allows, and the clock gate, which is proved on a model of the
+  cell and not on the kit's own model.
+* the joining of the claims above, which is the reasoning of this section
+  and not a proof of its own.

@@ -1,9 +1,11 @@
 #!/bin/sh
 # Gold phase mutant proofs
 # To see it fail, leave the shift enable free in the proof of the configuration crossing, so that
-# the clock gate loads the core copy at every core_clk edge:
+# the clock gate loads the core copy at every core_clk edge, or give the mutant a second fault, a
+# stuck bit in its x2 register:
 #   scripts/prove_gold_phase.sh scan
-# Run it from the project root as scripts/prove_gold_phase.sh [scan].
+#   scripts/prove_gold_phase.sh datapath
+# Run it from the project root as scripts/prove_gold_phase.sh [scan | datapath].
 
 set -u
 root=$(pwd)
@@ -59,16 +61,22 @@ case "${1:-}" in
     prove cfg_take cfg_take.sby prove 600
     prove seq_load seq_load.sby prove 900
     prove top_start top_start.sby prove 900
-    # Each task of the generator proof asserts one group of lemmas and assumes them all in the
-    # cycle before, so that the groups run apart.
-    for task in main lockstep mutant original rerun original_chain_0 original_chain_1 \
-                original_chain_2 original_chain_3 rerun_chain_0 rerun_chain_1 rerun_chain_2 \
-                rerun_chain_3; do
-      prove gold_miter_$task gold_miter.sby $task 1800
+    for task in run loop step; do
+      prove gold_$task gold_segment.sby $task 900
     done
     ;;
   scan)
     prove cfg_take_scan cfg_take.sby scan 600
+    ;;
+  datapath)
+    # plant the second fault in a copy of the generator proof
+    sed 's/^mutate -mode const1 .*$/&\nmutate -mode const0 -module gold_segment -cell $driver$u_mutant.x2 -port Q -portbit 5/' \
+      $proofs/gold_segment.sby > $proofs/gold_segment_datapath.sby
+    grep -q 'u_mutant.x2' $proofs/gold_segment_datapath.sby || fail "second fault not planted"
+    for task in run loop; do
+      prove gold_${task}_datapath gold_segment_datapath.sby $task 900
+    done
+    rm -f $proofs/gold_segment_datapath.sby
     ;;
   *)
     fail "unknown argument $1"
