@@ -6,7 +6,7 @@ JOBS ?= 8
 
 include flow/flow.mk
 
-.PHONY: all cases bench reset-phase reset-phase-netlist mutants place early ci signoff images clean
+.PHONY: all cases bench reset-phase reset-phase-netlist prove-gold-phase mutants place early ci signoff images clean
 
 all: bench
 
@@ -27,6 +27,10 @@ reset-phase:
 # DB defaults to the routed database for the own checks below, so pass it on only when it is given.
 reset-phase-netlist:
 	scripts/reset_phase_netlist.sh $(if $(filter command line environment,$(origin DB)),$(DB))
+
+# Proofs that the surviving mutant of the Gold phase register changes no output
+prove-gold-phase:
+	scripts/prove_gold_phase.sh
 
 # Mutation analysis and coverage of the testbench
 mutants:
