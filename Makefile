@@ -43,8 +43,8 @@ early: $(FLOW_BUILD)/3_place.odb
 # Place the design and hold it to the flow and floorplan checks
 place: flow-place flow-check flow-check-floorplan flow-check-floorplan-fault flow-check-floorplan-outline-fault
 
-# Continuous integration: RTL checks, mutants, flow to placement, early sign-off and the floorplan check
-ci: bench mutants place early
+# Continuous integration: RTL checks, mutants and the proofs of the survivor, flow to placement, early sign-off and the floorplan check
+ci: bench mutants prove-gold-phase place early
 
 # Pictures for the run records: the routed layout and the global router's congestion map
 PYTHON_EXE ?= python3

@@ -398,7 +398,9 @@ commit ``79e1baf``, whose RTL is the release RTL, unless a run is named.
        at the typical corner (run 025, an estimate)
    * - Mutants
      - 29 of 30 caught (at least 85% required) and 3 more proved
-       equivalent. The survivor holds ``u_gold.phase[0]`` at 1.
+       equivalent. The survivor holds ``u_gold.phase[0]`` at 1, and the
+       proofs of ``make prove-gold-phase`` show that it changes no output
+       (see Surviving mutant of the Gold phase register).
    * - Control mutants
      - 20 of 20 caught (at least 70% required)
    * - Coverage

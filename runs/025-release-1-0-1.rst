@@ -4,8 +4,8 @@ Run 025: release 1.0.1
 Release 1.0.1 keeps the layout of release 1.0. No RTL, constraint or
 stage script changed, so ``make signoff`` rebuilds run 024's database.
 This run rebuilt it in one piece and judged what release 1.0 left
-unchecked: the kit's extra DRC rules, ``signoff run --release``, the fab
-reset phase run on the routed netlist, the surviving mutant, and the
+unchecked: the surviving mutant, ``signoff run --release``, the kit's
+extra DRC rules, the fab reset phase run on the routed netlist, and the
 power at the modem's rate.
 
 Rebuild from a clean clone
@@ -44,6 +44,47 @@ The figures are run 024's: setup +0.0047 ns, hold +0.100 ns, 70,165
 cells, 61.75 mW in the bench workload. The databases of items 2 to 5
 below are this run's, or run 024's where the MD5 sums show them to be the
 same file.
+
+Surviving mutant
+----------------
+
+The mutant that holds ``u_gold.phase[0]`` at 1 survives every bench run
+because no output can differ. It reads IDLE as LOAD and ALIGN as RUN. In
+a run it steps exactly as the generator. While idle it reruns the last
+lane and rewrites that lane's ``seq`` from the inputs of the moment, but
+the sequencer takes ``gold_seq`` only at engine start, and from one start
+to the next engine start the inputs hold. ``make prove-gold-phase`` proves
+this in six parts (verification plan, Surviving mutant of the Gold phase
+register):
+
+.. code-block:: text
+
+   prove_gold_phase: cfg_take PASS in 7 s
+   prove_gold_phase: seq_load PASS in 18 s
+   prove_gold_phase: top_start PASS in 2 s
+   prove_gold_phase: gold_run PASS in 2 s
+   prove_gold_phase: gold_loop PASS in 1 s
+   prove_gold_phase: gold_step PASS in 0 s
+   prove_gold_phase: PASS
+
+Each induction ends with ``successful proof by k-induction`` and ``DONE
+(PASS, rc=0)``. The proofs hold from a core reset with ``scan_en`` at 0.
+Both fault cases fail them:
+
+.. code-block:: text
+
+   scripts/prove_gold_phase.sh datapath
+   gold_run_datapath] summary:   failed assertion gold_segment._witness_.check_1502 at gold_segment.sv:187.7-187.45 step 3
+   gold_loop_datapath] summary:   failed assertion gold_segment._witness_.check_1522 at gold_segment.sv:282.7-282.45 step 2
+   prove_gold_phase: FAIL
+   scripts/prove_gold_phase.sh scan
+   cfg_take_scan] summary:   failed assertion cfg_guard._witness_.check_253 at cfg_guard.sv:96.7-96.79 step 1
+   prove_gold_phase: FAIL
+
+A first form of the generator proof, one induction over a recorded trace
+of the last lane's run, did not finish within 50 minutes and was replaced
+by the segment proofs. Sign-off still counts the mutant as a survivor (29
+of 30), since its own proof is undecided within its time limit.
 
 Release bars
 ------------

@@ -22,4 +22,4 @@ run,date,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells,note
 022,2026-12-21,e1e49aa,final (flow) and sign-off parasitics,-0.663,,-0.001,,,,70314,2:1 outline fixed; floorplan check passes and fails on a shrunk die; stage setup margin 0.4 ns; memory hold margin 0.15 ns put three delay cells on an accumulate path: GR setup -0.142; routed -0.252 (flow); -0.663 on sign-off's parasitics; old ECO left -0.168 (RSZ-0062)
 023,2026-12-21,e1e49aa,final (flow) twice,-0.252,,0.011,,,,70314,two clean clones at 6 threads: 3_place 5_1_global_route 5_route odb and final def and v identical byte for byte
 024,2026-12-21,f9b0755 (routed from a clean clone of 04b583d),eco (sign-off),0.005,0.000,0.100,,0,1119898,70165,"memory hold margin 0.08 ns; routed -0.641 ns setup on sign-off parasitics (delay cells on accumulate paths), ECO turned 6 delay cells into buffers and added 11 hold buffers; SIGNOFF PASS 30 checks with the lock compared; data paths +0.187 ns; own checks pass; utilization 53.53%; CORDIC stage 1 at 83.5%; views check 0.9 ps"
-025,2026-12-21,a10b9ac (clean clone; items at the release 1.0.1 commit),eco (sign-off and --release),0.005,0.000,0.100,,0,1119898,70165,"make signoff from a clean clone in 82 min: SIGNOFF PASS 32 checks, databases equal to run 024 by MD5; --release SIGNOFF PASS 32; extra DRC rules 0 markers in 6 parts; fab reset phase run on the routed netlist 95 of 95 steps, fault fails; power at the modem rate 34.05 mW, 34.05 uJ per subframe"
+025,2026-12-21,a10b9ac (clean clone; items at the release 1.0.1 commit),eco (sign-off and --release),0.005,0.000,0.100,,0,1119898,70165,"make signoff from a clean clone in 82 min: SIGNOFF PASS 32 checks, databases equal to run 024 by MD5; --release SIGNOFF PASS 32; extra DRC rules 0 markers in 6 parts; fab reset phase run on the routed netlist 95 of 95 steps, fault fails; power at the modem rate 34.05 mW, 34.05 uJ per subframe; surviving mutant proved to change no output (six proofs, 30 s)"

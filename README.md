@@ -11,54 +11,64 @@ The lane count was set to three by the size rule of the plan (run 001).
 
 ![routed rcs_top, run 024](runs/img/route_small.png)
 
-Release 1.0 of the block is **signed off**: `make signoff
-SIGNOFF_FLAGS=--record` gave SIGNOFF PASS (30 checks passed; frozen,
-rebuilt, levels and record not applicable) with the locked limits
-compared, and every own check passed on the same routed database (run
-024). The run started from a clean clone of commit `04b583d`, which
-reached the routed database; the ECO stage, the views, sign-off and the
-own checks ran at commit `f9b0755`, whose changes touch only the ECO
-stage. A clean clone of commit `af1a543`, with the same RTL and stage
-scripts, gave the same routed database byte for byte. The figures below
-all come from run 024. Later commits add documents, records, the views
-and their `[[rebuilt]]` entries. With those committed (commit `b01d8c9`),
-`signoff run signoff/rcs_top.toml -D stage=eco` on run 024's database
-gave SIGNOFF PASS with 32 checks passed, the lock, the rebuilt views and
-the recorded figures compared (frozen and levels not applicable).
-Release 1.0 is the commit that carries this README. Its RTL, constraints
-and flow scripts are those of commit `f9b0755`. The kit's extra DRC rules are left out of sign-off,
-as at a release of a block over 10,000 cells, and were not run on this
-GDS (see the open items).
+Release 1.0.1 of the block is **signed off**. It keeps the layout of
+release 1.0 (run 024): the RTL, constraints and stage scripts are those
+of commit `f9b0755`, and `make signoff` rebuilds run 024's database. In
+run 025 a clean clone of commit `a10b9ac` (release 1.0) with the locked
+limits beside it ran `make signoff` without a break in 82 minutes at 6
+threads. It gave SIGNOFF PASS with 32 checks passed (frozen and levels
+not applicable), the lock, the rebuilt views and the recorded figures
+compared, every own check passed, and the same databases and netlists
+as run 024 by MD5. On that database `signoff run --release` also gave
+SIGNOFF PASS with 32 checks. The kit's extra DRC rules, which sign-off
+leaves out on a block of over 10,000 cells, were run apart on the same
+GDS and reported no marker. Release 1.0.1 adds the modem-paced testbench
+run and the power at the modem's rate, the fab reset phase run on the
+routed netlist, and proofs that the one surviving mutant changes no
+output. The figures below come from runs 024 and
+025 on that one database; the testbench, scripts and configuration of
+release 1.0.1 are those of the commit that carries this README.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
-| core_clk setup, sign-off | 8.138 ns at slow and fast, every mode | +0.005 ns in func at slow (recovery of the core reset into `u_lane2/product_q[10]`); +0.187 ns on data paths (`u_lane2/drain_rd_data[1]` to `u_lane2/sum_i[12]`), by sign-off's max-RC extraction | run 024 |
-| Hold, sign-off | 0 ns at fast, every mode | +0.100 ns in func, shift and capture (`u_cordic/out_angle[14]` to `u_pilot_corr/angle[62]`); no memory input among the 15 worst | run 024 |
-| Decision latency | at most 1,475 cycles | 1,122 cycles | run 024, bench `workload` |
-| Throughput | 1 RE per cycle in the data pass | 1.000 | run 024, bench `workload` |
-| Bench | twelve runs pass | 12 of 12, 16 of 16 items; the same on the synthesized and final netlists (gatesim 24 of 24) | run 024 |
-| Fab reset phase run | the core's copy is the whole old or the whole new block | 95 of 95 steps pass; the planted fault `clear_in_flight` fails it | bench runs on `79e1baf` (same RTL), run 024 (`faults`) |
-| Mutants | 26 of 30, 14 of 20 (control) | 29 of 30, 20 of 20 | run 024 |
-| Coverage | 90% lines and branches | 99.45% lines (2,007 of 2,018), 98.56% branches (683 of 693) | run 024 |
-| RTL match | final netlist equals the RTL | 8,543 of 8,564 registers' next states proved, the other 21 (`u_pilot_corr.phi`) resting on 64 random runs of 20,000 cycles; outputs, clocks, resets and macro inputs proved | run 024 |
+| core_clk setup, sign-off | 8.138 ns at slow and fast, every mode | +0.005 ns in func at slow (recovery of the core reset into `u_lane2/product_q[10]`); +0.187 ns on data paths (`u_lane2/drain_rd_data[1]` to `u_lane2/sum_i[12]`), by sign-off's max-RC extraction | runs 024, 025 |
+| Hold, sign-off | 0 ns at fast, every mode | +0.100 ns in func, shift and capture (`u_cordic/out_angle[14]` to `u_pilot_corr/angle[62]`); no memory input among the 15 worst | runs 024, 025 |
+| Decision latency | at most 1,475 cycles | 1,122 cycles | runs 024, 025, bench `workload` |
+| Throughput | 1 RE per cycle in the data pass | 1.000 | runs 024, 025, bench `workload` |
+| Bench | twelve runs pass | 12 of 12, 16 of 16 items; the same on the synthesized and final netlists (gatesim 24 of 24) | runs 024, 025 |
+| Fab reset phase run | the core's copy is the whole old or the whole new block | 95 of 95 steps pass on the RTL and on the routed netlist (zero delay, all 574 bits of the copy); a planted fault fails each | RTL: bench runs on `79e1baf` (same RTL), runs 024, 025 (`faults`); netlist: run 025 |
+| Mutants | 26 of 30, 14 of 20 (control) | 29 of 30, 20 of 20; the survivor (`u_gold.phase[0]` held at 1) proved to change no output from a core reset with `scan_en` at 0 | runs 024, 025 |
+| Coverage | 90% lines and branches | 99.45% lines (2,007 of 2,018), 98.56% branches (683 of 693) | runs 024, 025 |
+| RTL match | final netlist equals the RTL | 8,543 of 8,564 registers' next states proved, the other 21 (`u_pilot_corr.phi`) resting on 64 random runs of 20,000 cycles; outputs, clocks, resets and macro inputs proved | runs 024, 025 |
 | Size | about 32,000 cells and six macros | 61,258 cells synthesized, 70,165 routed, five macros | runs 001, 024 |
-| Die area | at most 3,600,000 um2 | 3,581,450 um2 | run 024 |
-| Outline | 2:1 | die 2,676.48 x 1,338.12 um (2.00:1), core 2,656.32 x 1,315.44 um | run 024 |
-| Utilization, routed | 53% (own bound 50 to 56%) | 53.53%: 1,119,898 um2 of cells and 750,512 um2 of memories | run 024 |
-| Fanout | no core_clk register above 16 pins | 16 at most | run 024 |
-| Stage balance | 60 to 95% of the period | lanes 80.9 to 90.0%, CORDIC 67.8 to 84.6% (first stage 83.5%, against 99.7% in run 018) | run 024 |
-| Scan shift | every chain shifts through | 8 of 8 chains (1,094 to 1,095 flops on `core_clk`, 681 on `fab_clk`) | run 024 |
-| Four-state check | no control output unknown after reset | none | run 024 |
-| Power | no bar | 61.8 mW in the bench workload at the typical corner (clock tree 20.6 mW, memories 5.6 mW), an estimate from activity without cell delays | run 024 |
-| IR drop | 1% per rail | 0.077% (0.93 mV) on VDD, 0.076% on VSS, fed at the assumed chip strap crossings | run 024 |
-| Routing | clean, Metal1 to Metal5 | 0 violations, 0 opens, 0 antenna nets | run 024 |
-| LVS | clean | 10 of 10 items | run 024 |
-| DRC | clean | 0 markers from the kit's main rules (590 rules); extra rules not run | run 024 |
-| Views | boundary timing through the models equals flat timing | 173 to 176 ports in each mode and corner, at most 0.9 ps apart (tolerance 5 ps); LEF size, pins and layers equal the database | run 024 |
+| Die area | at most 3,600,000 um2 | 3,581,450 um2 | runs 024, 025 |
+| Outline | 2:1 | die 2,676.48 x 1,338.12 um (2.00:1), core 2,656.32 x 1,315.44 um | runs 024, 025 |
+| Utilization, routed | 53% (own bound 50 to 56%) | 53.53%: 1,119,898 um2 of cells and 750,512 um2 of memories | runs 024, 025 |
+| Fanout | no core_clk register above 16 pins | 16 at most | runs 024, 025 |
+| Stage balance | 60 to 95% of the period | lanes 80.9 to 90.0%, CORDIC 67.8 to 84.6% (first stage 83.5%, against 99.7% in run 018) | runs 024, 025 |
+| Scan shift | every chain shifts through | 8 of 8 chains (1,094 to 1,095 flops on `core_clk`, 681 on `fab_clk`) | runs 024, 025 |
+| Four-state check | no control output unknown after reset | none | runs 024, 025 |
+| Power | no bar | 61.8 mW in the bench workload at the typical corner (clock tree 20.6 mW, memories 5.6 mW), an estimate from activity without cell delays | runs 024, 025 |
+| Power at the modem's rate | none yet (baseline of the next release) | 34.05 mW, 34.05 uJ per 1 ms subframe period, all three lanes running: clock tree 14.63 mW, registers 19.28 mW, logic 0.12 mW, memories 0.02 mW, an estimate at the typical corner | run 025 |
+| IR drop | 1% per rail | 0.077% (0.93 mV) on VDD, 0.076% on VSS, fed at the assumed chip strap crossings | runs 024, 025 |
+| Routing | clean, Metal1 to Metal5 | 0 violations, 0 opens, 0 antenna nets | runs 024, 025 |
+| LVS | clean | 10 of 10 items | runs 024, 025 |
+| DRC | clean | 0 markers from the kit's main rules (590 rules) in sign-off; 0 from the extra rules, run apart on the same GDS (862 rules with the main ones) | runs 024, 025 |
+| Views | boundary timing through the models equals flat timing | 173 to 176 ports in each mode and corner, at most 0.9 ps apart (tolerance 5 ps); LEF size, pins and layers equal the database | runs 024, 025 |
+| Release bars | `signoff run --release` passes with nothing open | SIGNOFF PASS, 32 checks passed (frozen and levels not applicable) | run 025 |
 
 ## What is closed and what is open
 
 Closed:
+
+- The kit's extra DRC rules on the release GDS: no marker in any of their
+  six parts (run 025). They stay outside sign-off, which leaves them out
+  on a block of over 10,000 cells, at a release too.
+- `signoff run --release` on the release database: SIGNOFF PASS with
+  nothing open (run 025). The project's own open items below, such as
+  the size and review item R1, are not sign-off items.
+- The fab reset phase run on the routed netlist (zero delay), with its
+  planted fault (run 025).
 
 - Specification, interface description, review table, integration notes
   and verification plan in `doc/`.
@@ -102,20 +112,17 @@ Open:
   larger than the plan's budget (run 001).
 - Data scrambling (review item R1). Data REs are combined as received, so
   the combined data are valid only within one scrambling block.
-- DRC extra rules. The kit's extra rules are left out of sign-off
-  (`decks.extra_rules = false`), as a release leaves them out on a block
-  of over 10,000 cells. Run apart from sign-off they reported no marker
-  on the GDS of runs 017 and 019; they were not run on run 024's GDS.
-- `signoff run --release` was not run. It allows nothing open, and the
-  size, review item R1 and the extra DRC rules stay open. Release 1.0
-  goes out with them because none of them is a fault of the block as
-  built: the size and R1 are limits of the plan, and the extra rules
-  passed on the two earlier layouts of this block.
+- Power at the modem's rate has no target yet. At 34.05 mW the block
+  spends nearly all of it on the clock while it idles 99% of the time:
+  the lanes and the CORDIC are clock-gated, but the pilot correlator,
+  sequencer, detector, register file, egress, Gold generator and ingress
+  are not, and their flip-flops draw 19.06 mW (run 025).
 - Resets, cases that no run reaches. A core-backed register access whose
   wait a fabric reset cuts, and a core reset during such a wait, are
   described in the interface description but no bench run makes them.
-  The fab reset phase run is zero-delay RTL simulation; it has not been
-  run on the routed netlist with delays. At power-on both resets must be
+  The fab reset phase run passes on the RTL and on the routed netlist,
+  both at zero delay; it has not been run with cell and wire delays. At
+  power-on both resets must be
   applied: three fabric-side registers have no reset, so a fabric reset
   alone could leave `COMMIT` busy until a core reset.
 - Register fields outside their documented ranges (`nb_prb0` above 104,
@@ -133,22 +140,28 @@ Open:
   on the routed wires only. The fallbacks that it keeps for such a stop
   (moving the named cells, then routing every net again) failed on run
   024's database and are untested beyond it.
-- The mutant that holds `u_gold.phase[0]` at 1 survives the bench.
+- The surviving mutant (`u_gold.phase[0]` held at 1) cannot be caught by
+  any bench run: `make prove-gold-phase` proves that no output differs
+  from a core reset with `scan_en` at 0 (run 025). Sign-off still counts
+  it as a survivor, since its own proof is undecided, and the joining of
+  the six proofs is reasoning written in the verification plan, not a
+  proof of its own. With `scan_en` high outside the test modes nothing is
+  proved.
 
 ## Using the repository
 
 The project needs these tools on the machine: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys,
-Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2
-PDK in `$PDK_ROOT`.
+SymbiYosys with yices, Verilator, Icarus Verilog, KLayout (with
+`strmcmp`), Python 3 with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 The test command, which CI runs through `.ci/run`:
 
     make ci
 
 It runs `signoff run signoff/rcs_top.toml --only lock,design,bench`, the
-fab reset phase run, the mutation analysis and coverage, synthesis and the
-flow stages through global placement with the flow check and the
+fab reset phase run, the mutation analysis and coverage, the proofs of
+the surviving mutant, synthesis and the flow stages through global placement with the flow check and the
 floorplan checks (including their fault cases), and `signoff run --early`
 on the placed database. It takes about 25 minutes (flow threads pinned at
 6).
@@ -169,11 +182,12 @@ exactly.
 |---|---|
 | `make bench` | lock, design description, the twelve testbench runs and the fab reset phase run |
 | `make reset-phase` | the fab reset phase run alone |
+| `make prove-gold-phase` | the proofs that the surviving mutant changes no output (about 30 s) |
 | `make mutants` | mutation analysis and coverage of the testbench |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement, with their checks |
 | `make early` | `signoff run --early` on the placed database |
-| `make ci` | all of the above that CI runs |
+| `make ci` | bench, mutants, the proofs of the survivor, placement and early sign-off, as CI runs them |
 | `make signoff` | everything to GDS, the views, sign-off and the own checks (about 3 hours at 6 threads); `SIGNOFF_FLAGS=--record` records the figures |
 | `make handoff` | the hand-off views, reports and sign-off summary in `build/handoff/` |
 | `make check-views` | the views' boundary timing and abstract held to the routed netlist and database |
