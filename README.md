@@ -122,9 +122,9 @@ Open:
   described in the interface description but no bench run makes them.
   The fab reset phase run passes on the RTL and on the routed netlist,
   both at zero delay; it has not been run with cell and wire delays. At
-  power-on both resets must be
-  applied: three fabric-side registers have no reset, so a fabric reset
-  alone could leave `COMMIT` busy until a core reset.
+  power-on both resets must be applied: three fabric-side registers have
+  no reset, so a fabric reset alone could leave `COMMIT` busy until a
+  core reset.
 - Register fields outside their documented ranges (`nb_prb0` above 104,
   `n_id` above 503) are stored as written and not checked.
 - Thin margins. The recovery of the core reset into `u_lane2` meets
