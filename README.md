@@ -163,8 +163,8 @@ It runs `signoff run signoff/rcs_top.toml --only lock,design,bench`, the
 fab reset phase run, the mutation analysis and coverage, the proofs of
 the surviving mutant, synthesis and the flow stages through global placement with the flow check and the
 floorplan checks (including their fault cases), and `signoff run --early`
-on the placed database. It takes about 25 minutes (flow threads pinned at
-6).
+on the placed database. It took 10 minutes in a rehearsal of commit
+`455316a` on a clean clone with an empty home (flow threads pinned at 6).
 
 To rebuild the block and its views from a clean checkout, with the locked
 limits beside it:
