@@ -1,0 +1,143 @@
+#!/bin/sh
+# Clock-gate proofs: each gated unit against itself with every gate held open
+#
+# For a unit, the script builds two copies from the RTL: "gold" with the kit's clock gate cell
+# held open (tests/formal/clock_gates/cell_open.sv: GCLK is CLK) and "gate" with the cell's latch
+# model (cell_latch.sv). Every register of both copies is made an output, and SymbiYosys proves by
+# k-induction that the two copies agree on every register at every step, with the clocks, resets,
+# scan_en and every input free. The induction step starts from any two equal states, reachable
+# or not, so the proof shows that no gate in the unit drops an edge that would change a register
+# of the ungated unit. Memories stay outside: a unit whose macro is in the proof lists it below,
+# and its read data become an input shared by both copies while its inputs are compared.
+#
+# Fault case: "scripts/prove_clock_gates.sh fault UNIT" gives the gated copy a cell that opens
+# only in shift (GATE ignored), and must fail.
+#
+# Run it from the project root as scripts/prove_clock_gates.sh [UNIT ... | fault UNIT].
+
+set -u
+root=$(pwd)
+cells=$root/tests/formal/clock_gates
+work=$root/build/formal/clock_gates
+report=$work/run.log
+failed=0
+
+mkdir -p $work
+: > $report
+
+say() {
+  echo "$1" | tee -a $report
+}
+
+fail() {
+  say "prove_clock_gates: FAIL ($1)"
+  exit 1
+}
+
+for tool in sby yosys yosys-smtbmc yices-smt2 timeout python3; do
+  command -v $tool > /dev/null || fail "$tool not found"
+done
+test -f $cells/cell_open.sv || fail "$cells/cell_open.sv not found, run from the project root"
+
+# The configuration copy's gate in rcs_cdc_cfg is its load enable, not a saving on an enable that
+# the ungated copy has, so it is not listed: the proof of its take is in tests/formal/gold_phase.
+# Units: name, top module, RTL files after the package, k-induction depth, time-out in seconds
+# and extra yosys commands run on each copy after flattening (one line, may be empty).
+units() {
+  cat <<'UNITS'
+UNITS
+}
+
+# Prove one unit; the latch model of the gated copy is the second argument.
+prove() {
+  line=$(units | grep "^$1|") || fail "unknown unit $1"
+  name=$1
+  latch=$2
+  tag=$3
+  top=$(echo "$line" | cut -d'|' -f2)
+  files=$(echo "$line" | cut -d'|' -f3)
+  depth=$(echo "$line" | cut -d'|' -f4)
+  limit=$(echo "$line" | cut -d'|' -f5)
+  extra=$(echo "$line" | cut -d'|' -f6)
+  sby_file=$work/$name$tag.sby
+  {
+    echo "[options]"
+    echo "mode prove"
+    echo "depth $depth"
+    echo "multiclock on"
+    echo
+    echo "[engines]"
+    echo "smtbmc yices"
+    echo
+    echo "[script]"
+    echo "read_slang rcs_pkg.sv cell_open.sv $files --top $top"
+    echo "prep -top $top"
+    echo "flatten"
+    test -n "$extra" && echo "$extra"
+    echo "rename $top gold"
+    echo "design -stash gold"
+    echo "read_slang rcs_pkg.sv $latch $files --top $top"
+    echo "prep -top $top"
+    echo "flatten"
+    test -n "$extra" && echo "$extra"
+    echo "rename $top gate"
+    # The latch starts open, as the open copy does; from the first low phase it follows GATE or SCE.
+    echo "setattr -set init 1'1 w:*u_cell.enable"
+    echo "design -stash gate"
+    echo "design -copy-from gold -as gold gold"
+    echo "design -copy-from gate -as gate gate"
+    echo "expose -dff -shared gold gate"
+    echo "miter -equiv -flatten -make_assert gold gate miter"
+    echo "hierarchy -top miter"
+    echo "setundef -init -zero"
+    echo
+    echo "[files]"
+    echo "$root/rtl/rcs_pkg.sv"
+    for f in $files; do
+      echo "$root/rtl/$f"
+    done
+    echo "$cells/cell_open.sv"
+    echo "$cells/$latch"
+  } > $sby_file
+  log=$work/$name$tag.log
+  say "prove_clock_gates: $name$tag ($top, depth $depth, time-out ${limit} s)"
+  start=$(date +%s)
+  (cd $work && timeout $limit sby -f $sby_file) > $log 2>&1
+  status=$?
+  seconds=$(( $(date +%s) - start ))
+  grep -E "summary: (engine|successful|counterexample|  failed)|DONE" $log | sed 's/^SBY [0-9:]* //' | tee -a $report
+  if [ $status -eq 124 ]; then
+    say "prove_clock_gates: $name$tag TIMEOUT after ${seconds} s"
+    failed=1
+  elif [ $status -ne 0 ] || ! tail -n 1 $log | grep -q "DONE (PASS, rc=0)"; then
+    say "prove_clock_gates: $name$tag FAIL after ${seconds} s (exit $status), see $log"
+    failed=1
+  else
+    say "prove_clock_gates: $name$tag PASS in ${seconds} s"
+  fi
+}
+
+test -n "$(units)" || fail "no unit listed"
+
+case "${1:-}" in
+  "")
+    for name in $(units | cut -d'|' -f1); do
+      prove $name cell_latch.sv ""
+    done
+    ;;
+  fault)
+    test -n "${2:-}" || fail "fault needs a unit"
+    prove $2 cell_fault.sv _fault
+    ;;
+  *)
+    for name in "$@"; do
+      prove $name cell_latch.sv ""
+    done
+    ;;
+esac
+
+if [ $failed -ne 0 ]; then
+  say "prove_clock_gates: FAIL"
+  exit 1
+fi
+say "prove_clock_gates: PASS"
