@@ -65,11 +65,21 @@ module rcs_cdc_cfg (
   logic acknowledge;
   logic clear;
 
+  // open the block's clock for a write, a clear or an acknowledge
+  logic block_clk;
+
+  rcs_clock_gate u_block_gate (
+    .clk     (fab_clk),
+    .enable  (write || clear || acknowledge),
+    .scan_en (scan_en),
+    .gclk    (block_clk)
+  );
+
   // No reset reaches these registers asynchronously, because core_clk loads
   // them. A fab reset clears them at a fab_clk edge once no transfer is in
   // flight (clear, below). A write in the last cycle of the clear, which the
   // register file can take as the reset ends, keeps its value.
-  always_ff @(posedge fab_clk) begin
+  always_ff @(posedge block_clk) begin
     if (clear) begin
       first_sym <= '0;
       nb_prb0 <= '0;
@@ -103,7 +113,7 @@ module rcs_cdc_cfg (
 
     assign write_lane = write && is_hyp && hyp_lane == LANE_W'(lane);
 
-    always_ff @(posedge fab_clk) begin
+    always_ff @(posedge block_clk) begin
       if (clear)
         hyp[lane] <= '0;
       if (write_lane) begin
@@ -126,7 +136,7 @@ module rcs_cdc_cfg (
   // mark what the core has not taken
   // A write in the cycle of the acknowledge keeps its mark, and so does one
   // in the last cycle of the clear.
-  always_ff @(posedge fab_clk) begin
+  always_ff @(posedge block_clk) begin
     if (clear) begin
       load_request <= 1'b0;
       marks <= '0;

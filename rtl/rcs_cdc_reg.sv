@@ -12,6 +12,7 @@ module rcs_cdc_reg (
   output logic [31:0] reply_rdata,
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   output logic        access,
   output logic [1:0]  access_index,
   output logic        access_write,
@@ -39,19 +40,31 @@ module rcs_cdc_reg (
   end
 
   always_ff @(posedge fab_clk or negedge fab_cross_rst_n) begin
-    if (!fab_cross_rst_n) begin
+    if (!fab_cross_rst_n)
       request_toggle <= 1'b0;
+    else if (launch)
+      request_toggle <= !request_toggle;
+  end
+
+  // hold the access for the core
+  logic request_clk;
+
+  rcs_clock_gate u_request_gate (
+    .clk     (fab_clk),
+    .enable  (request),
+    .scan_en (scan_en),
+    .gclk    (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge fab_cross_rst_n) begin
+    if (!fab_cross_rst_n) begin
       held_index <= '0;
       held_write <= 1'b0;
       held_wdata <= '0;
-    end else begin
-      if (launch)
-        request_toggle <= !request_toggle;
-      if (request) begin
-        held_index <= request_index;
-        held_write <= request_write;
-        held_wdata <= request_wdata;
-      end
+    end else if (request) begin
+      held_index <= request_index;
+      held_write <= request_write;
+      held_wdata <= request_wdata;
     end
   end
 
@@ -98,7 +111,17 @@ module rcs_cdc_reg (
       reply_toggle <= !reply_toggle;
   end
 
-  always_ff @(posedge core_clk) begin
+  // hold the read data for the fabric
+  logic reply_clk;
+
+  rcs_clock_gate u_reply_gate (
+    .clk     (core_clk),
+    .enable  (access),
+    .scan_en (scan_en),
+    .gclk    (reply_clk)
+  );
+
+  always_ff @(posedge reply_clk) begin
     if (access)
       held_rdata <= access_rdata;
   end

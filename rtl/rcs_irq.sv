@@ -2,6 +2,7 @@
 module rcs_irq (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      access,
   input  logic [1:0]                access_index,
   input  logic                      access_write,
@@ -67,11 +68,20 @@ module rcs_irq (
   assign clear_status = access && access_write && access_index == IRQ_STATUS;
   assign write_enable = access && access_write && access_index == IRQ_ENABLE;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // open the clock for an event or an access
+  logic event_clk;
+
+  rcs_clock_gate u_event_gate (
+    .clk     (clk),
+    .enable  (access || events != '0),
+    .scan_en (scan_en),
+    .gclk    (event_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       status <= '0;
       enable <= '0;
-      irq <= 1'b0;
     end else begin
       if (clear_status)
         status <= (status & ~access_wdata) | events;
@@ -79,12 +89,20 @@ module rcs_irq (
         status <= status | events;
       if (write_enable)
         enable <= access_wdata & implemented;
-      irq <= (status & enable) != '0;
     end
   end
 
-  // keep the result of each lane's last decision
+  // raise the interrupt on the free clock
+  // It follows the status one edge after an event, when the gate is closed again.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      irq <= 1'b0;
+    else
+      irq <= (status & enable) != '0;
+  end
+
+  // keep the result of each lane's last decision
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       passed <= '0;
     end else begin

@@ -101,8 +101,19 @@ module rcs_regs (
   assign address_open = state == START_0 || state == START_1 || state == IDLE || state == ERROR_2;
   assign accept = address_open && ahb_hsel && ahb_hready && ahb_htrans[1];
 
+  // open the access clock for an address or data phase
+  logic reply;
+  logic access_clk;
+
+  rcs_clock_gate u_access_gate (
+    .clk     (fab_clk),
+    .enable  (accept || state == DATA || reply),
+    .scan_en (scan_en),
+    .gclk    (access_clk)
+  );
+
   // sample the address phase
-  always_ff @(posedge fab_clk or negedge fab_rst_n) begin
+  always_ff @(posedge access_clk or negedge fab_rst_n) begin
     if (!fab_rst_n) begin
       access_write <= 1'b0;
       access_addr <= '0;
@@ -139,7 +150,6 @@ module rcs_regs (
   logic block_write;
   logic commit;
   logic request;
-  logic reply;
   logic [31:0] reply_rdata;
   logic link_free;
   logic refuse;
@@ -211,7 +221,7 @@ module rcs_regs (
   end
 
   // return the read data
-  always_ff @(posedge fab_clk or negedge fab_rst_n) begin
+  always_ff @(posedge access_clk or negedge fab_rst_n) begin
     if (!fab_rst_n) begin
       ahb_hrdata <= '0;
     end else if (state == DATA && !access_write && !refuse && !is_core) begin
@@ -270,6 +280,7 @@ module rcs_regs (
     .reply_rdata     (reply_rdata),
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
+    .scan_en         (scan_en),
     .access          (core_access),
     .access_index    (core_index),
     .access_write    (core_write),
@@ -280,6 +291,7 @@ module rcs_regs (
   rcs_irq u_irq (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .access        (core_access),
     .access_index  (core_index),
     .access_write  (core_write),

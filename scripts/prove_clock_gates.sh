@@ -11,9 +11,11 @@
 # and its read data become an input shared by both copies while its inputs are compared.
 #
 # Fault case: "scripts/prove_clock_gates.sh fault UNIT" gives the gated copy a cell that opens
-# only in shift (GATE ignored), and must fail.
+# only in shift (GATE ignored), and must fail. "scripts/prove_clock_gates.sh enable FAULT" proves
+# the unit of a fault listed in faults() from a copy of the RTL with one term of an enable
+# dropped, and must fail too.
 #
-# Run it from the project root as scripts/prove_clock_gates.sh [UNIT ... | fault UNIT].
+# Run it from the project root as scripts/prove_clock_gates.sh [UNIT ... | fault UNIT | enable FAULT].
 
 set -u
 root=$(pwd)
@@ -45,10 +47,20 @@ test -f $cells/cell_open.sv || fail "$cells/cell_open.sv not found, run from the
 # and extra yosys commands run on each copy after flattening (one line, may be empty).
 units() {
   cat <<'UNITS'
+regs|rcs_regs|rcs_sync.sv rcs_reset_sync.sv rcs_clock_gate.sv rcs_cdc_cfg.sv rcs_cdc_reg.sv rcs_irq.sv rcs_regs.sv|4|600|select -assert-min 1 w:u_cdc_cfg.cfg %ci1 t:$aldff %i; delete w:u_cdc_cfg.cfg %ci1 t:$aldff %i; setundef -undriven -zero
 UNITS
 }
 
-# Prove one unit; the latch model of the gated copy is the second argument.
+# Enable faults: name, unit, RTL file and the sed expression that drops one term of an enable.
+faults() {
+  cat <<'FAULTS'
+regs_clear|regs|rcs_cdc_cfg.sv|s/\.enable  (write || clear || acknowledge)/.enable  (write || acknowledge)/
+regs_reply|regs|rcs_regs.sv|s/\.enable  (accept || state == DATA || reply)/.enable  (accept || state == DATA)/
+FAULTS
+}
+
+# Prove one unit; the latch model of the gated copy is the second argument, the RTL folder the
+# fourth (default rtl).
 prove() {
   line=$(units | grep "^$1|") || fail "unknown unit $1"
   name=$1
@@ -59,6 +71,7 @@ prove() {
   depth=$(echo "$line" | cut -d'|' -f4)
   limit=$(echo "$line" | cut -d'|' -f5)
   extra=$(echo "$line" | cut -d'|' -f6)
+  rtl=${4:-$root/rtl}
   sby_file=$work/$name$tag.sby
   {
     echo "[options]"
@@ -92,9 +105,9 @@ prove() {
     echo "setundef -init -zero"
     echo
     echo "[files]"
-    echo "$root/rtl/rcs_pkg.sv"
+    echo "$rtl/rcs_pkg.sv"
     for f in $files; do
-      echo "$root/rtl/$f"
+      echo "$rtl/$f"
     done
     echo "$cells/cell_open.sv"
     echo "$cells/$latch"
@@ -128,6 +141,23 @@ case "${1:-}" in
   fault)
     test -n "${2:-}" || fail "fault needs a unit"
     prove $2 cell_fault.sv _fault
+    ;;
+  enable)
+    test -n "${2:-}" || fail "enable needs a fault"
+    line=$(faults | grep "^$2|") || fail "unknown enable fault $2"
+    unit=$(echo "$line" | cut -d'|' -f2)
+    file=$(echo "$line" | cut -d'|' -f3)
+    expression=$(echo "$line" | cut -d'|' -f4-)
+
+    # plant the fault in a copy of the RTL
+    faulty=$work/rtl_$2
+    rm -rf $faulty
+    mkdir -p $faulty
+    cp $root/rtl/*.sv $faulty/
+    sed -i "$expression" $faulty/$file
+    cmp -s $root/rtl/$file $faulty/$file && fail "fault $2 not planted in $file"
+    say "prove_clock_gates: fault $2 planted in $file"
+    prove $unit cell_latch.sv _${2#${unit}_} $faulty
     ;;
   *)
     for name in "$@"; do
