@@ -677,6 +677,71 @@ test modes run the clocks at 25 MHz. Every flip-flop is on a scan chain
 except the first stage of each synchronizer. Chains 0 to 6 are on
 ``core_clk`` and balanced by length, and chain 7 is on ``fab_clk``.
 
+Clock gating
+~~~~~~~~~~~~
+
+Every gate is an ``rcs_clock_gate`` whose enable is the condition under
+which the registers behind it load. Those registers keep that condition in
+their own logic, so the gate changes no value and ``scan_en`` still opens
+it in shift and capture. The registers that watch for the next access or
+event while the block idles stay on the free clock. Asynchronous resets act
+on gated registers without a clock edge, and a gated register then holds
+its reset value until its enable rises.
+
+The register file and its crossings have five gates. The core copy of the
+configuration block keeps its own gate on the take.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Registers
+     - Enable
+   * - ``u_regs/u_access_gate``
+     - ``fab_clk``
+     - address phase and ``ahb_hrdata``, 46 flip-flops
+     - ``accept || state == DATA || reply``
+   * - ``u_regs/u_cdc_cfg/u_block_gate``
+     - ``fab_clk``
+     - configuration block, load request and marks, 574 flip-flops
+     - ``write || clear || acknowledge``
+   * - ``u_regs/u_cdc_reg/u_request_gate``
+     - ``fab_clk``
+     - held access to a core-backed register, 35 flip-flops
+     - ``request``
+   * - ``u_regs/u_cdc_reg/u_reply_gate``
+     - ``core_clk``
+     - held read data, 32 flip-flops
+     - ``access``
+   * - ``u_regs/u_irq/u_event_gate``
+     - ``core_clk``
+     - ``IRQ_STATUS``, ``IRQ_ENABLE`` and the lane pass results
+     - ``access`` or any event of ``IRQ_STATUS``
+
+The access gate opens when the AHB slave accepts an address phase, in
+every data phase, and when the reply of a core-backed access arrives. The
+slave's state, ``ahb_hreadyout`` and ``ahb_hresp`` stay on the free clock,
+because they watch for the next transfer and count out the ready-low edges
+after a fab reset.
+
+The block gate opens for a block write in a data phase, for the
+acknowledge that drops the marks of a taken block, and for the clear after
+a fab reset. The clear can come many edges after the reset ends, because
+it waits for a commit in flight, so the enable takes the clear itself and
+not the reset.
+
+The request gate opens in the data phase that launches a core-backed
+access, and the reply gate in the ``core_clk`` cycle in which the core
+answers it. The toggles, their synchronizers and the edge registers stay
+on the free clocks. The reply of an access that a fab reset cuts therefore
+still arrives, and a core reset clears both sides without a clock.
+
+The event gate opens for every core-backed access and in every cycle with a
+decision, a refusal, a lost or dropped subframe or a taken block. ``irq``
+stays on the free clock, because it follows the status one edge after the
+event.
+
 Memories
 --------
 

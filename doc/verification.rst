@@ -540,3 +540,26 @@ since its own proof did not decide it. What the proofs do not cover:
   cell and not on the kit's own model.
 * the joining of the claims above, which is the reasoning of this section
   and not a proof of its own.
+
+Clock-gate proofs
+~~~~~~~~~~~~~~~~~
+
+``scripts/prove_clock_gates.sh`` proves for each gated unit that every
+register agrees, at every step, with a copy of the unit whose gates are
+held open. You run the proof of one unit by naming it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Command
+     - Model
+     - Faults that must fail
+   * - ``regs``
+     - ``scripts/prove_clock_gates.sh regs``
+     - ``rcs_regs`` with both crossings and ``rcs_irq``, 4-step induction.
+       The core copy of the configuration block is cut out, because its
+       gate is its load enable.
+     - ``fault regs``, ``enable regs_clear`` (the clear dropped from the
+       block gate) and ``enable regs_reply`` (the reply dropped from the
+       access gate)
