@@ -700,19 +700,19 @@ configuration block keeps its own gate on the take.
      - Enable
    * - ``u_regs/u_access_gate``
      - ``fab_clk``
-     - address phase and ``ahb_hrdata``, 46 flip-flops
+     - address phase and ``ahb_hrdata``
      - ``accept || state == DATA || reply``
    * - ``u_regs/u_cdc_cfg/u_block_gate``
      - ``fab_clk``
-     - configuration block, load request and marks, 574 flip-flops
+     - configuration block, load request and marks
      - ``write || clear || acknowledge``
    * - ``u_regs/u_cdc_reg/u_request_gate``
      - ``fab_clk``
-     - held access to a core-backed register, 35 flip-flops
+     - held access to a core-backed register
      - ``request``
    * - ``u_regs/u_cdc_reg/u_reply_gate``
      - ``core_clk``
-     - held read data, 32 flip-flops
+     - held read data
      - ``access``
    * - ``u_regs/u_irq/u_event_gate``
      - ``core_clk``

@@ -546,7 +546,10 @@ Clock-gate proofs
 
 ``scripts/prove_clock_gates.sh`` proves for each gated unit that every
 register agrees, at every step, with a copy of the unit whose gates are
-held open. You run the proof of one unit by naming it.
+held open. You run the proof of one unit by naming it, the fault case
+that ignores every gate's enable with ``fault UNIT``, and a fault that
+drops one term of an enable with ``enable FAULT``. Every fault case must
+fail.
 
 .. list-table::
    :header-rows: 1
@@ -561,5 +564,6 @@ held open. You run the proof of one unit by naming it.
        The core copy of the configuration block is cut out, because its
        gate is its load enable.
      - ``fault regs``, ``enable regs_clear`` (the clear dropped from the
-       block gate) and ``enable regs_reply`` (the reply dropped from the
-       access gate)
+       block gate), ``enable regs_reply`` (the reply dropped from the
+       access gate) and ``enable regs_event`` (the events dropped from the
+       event gate)

@@ -56,6 +56,7 @@ faults() {
   cat <<'FAULTS'
 regs_clear|regs|rcs_cdc_cfg.sv|s/\.enable  (write || clear || acknowledge)/.enable  (write || acknowledge)/
 regs_reply|regs|rcs_regs.sv|s/\.enable  (accept || state == DATA || reply)/.enable  (accept || state == DATA)/
+regs_event|regs|rcs_irq.sv|s/\.enable  (access || events != '0)/.enable  (access)/
 FAULTS
 }
 
