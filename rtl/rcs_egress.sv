@@ -2,6 +2,7 @@
 module rcs_egress (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
   input  logic [rcs_pkg::LANES-1:0]         drain_req,
   input  logic [2:0]                        drain_first_sym,
   output logic [rcs_pkg::LANES-1:0]         drain_done,
@@ -33,6 +34,9 @@ module rcs_egress (
   localparam int SLICE = 11;
   localparam int TAKE_COPIES = (64 + SLICE - 1) / SLICE;
   localparam int SEND_COPIES = (32 + SLICE - 1) / SLICE;
+
+  // gated unit clock
+  logic gclk;
 
   // queue the requests of each decision cycle as one group
   logic [LANES-1:0]   group_mask [GROUPS];
@@ -66,7 +70,7 @@ module rcs_egress (
   assign head_empty = head_left == '0;
   assign begin_drain = !reading && group_count != '0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       for (int group = 0; group < GROUPS; group++) begin
         group_mask[group] <= '0;
@@ -103,17 +107,30 @@ module rcs_egress (
   logic               beat_out;
   logic               word_out;
   logic               issue;
+  logic [LANE_W-1:0]  stage_lane [3];
+  logic [2:0]         stage_valid;
+  logic [2:0]         stage_last;
 
   assign beat_out = m_axis_tvalid && m_axis_tready;
   assign word_out = beat_out && high_half;
   assign issue = reading && (credits != 2'(WORDS) || word_out);
 
-  // read one word for two beats
-  logic [LANE_W-1:0]  stage_lane [3];
-  logic [2:0]         stage_valid;
-  logic [2:0]         stage_last;
+  // gate the unit clock
+  // The gate opens for a request, a queued or running drain, a read or word
+  // in flight, a done pulse to clear and a beat taken. Under back-pressure
+  // with nothing in flight it stays closed, and the held word and its valid
+  // are registers that keep their value.
+  rcs_clock_gate u_clock_gate (
+    .clk     (clk),
+    .enable  (drain_req != '0 || group_count != '0 || reading || stage_valid != '0 || stage_last != '0 ||
+              drain_rd_en != '0 || drain_done != '0 || beat_out),
+    .scan_en (scan_en),
+    .gclk    (gclk)
+  );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // read one word for two beats
+
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       reading <= 1'b0;
       read_lane <= '0;
@@ -139,30 +156,33 @@ module rcs_egress (
   end
 
   // follow each read to its data
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
       stage_last <= '0;
-      for (int stage = 0; stage < 3; stage++)
-        stage_lane[stage] <= '0;
     end else begin
       stage_valid <= {stage_valid[1:0], issue};
       stage_last <= {stage_last[1:0], issue && read_addr == LAST_WORD};
-      stage_lane[0] <= read_lane;
-      stage_lane[1] <= stage_lane[0];
-      stage_lane[2] <= stage_lane[1];
     end
+  end
+
+  // move each lane number with its valid bit
+  // A lane number is read only in a valid stage, so it needs no reset.
+  always_ff @(posedge gclk) begin
+    if (issue)
+      stage_lane[0] <= read_lane;
+    if (stage_valid[0])
+      stage_lane[1] <= stage_lane[0];
+    if (stage_valid[1])
+      stage_lane[2] <= stage_lane[1];
   end
 
   // copy the lane select of the returning word
   logic [LANES-1:0] take_lane [TAKE_COPIES];
 
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int c = 0; c < TAKE_COPIES; c++)
-        take_lane[c] <= '0;
-    end else begin
+  always_ff @(posedge gclk) begin
+    if (stage_valid[1]) begin
       for (int c = 0; c < TAKE_COPIES; c++)
         take_lane[c] <= LANES'(1) << stage_lane[1];
     end
@@ -183,20 +203,26 @@ module rcs_egress (
   end
 
   // store the returning word
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       for (int word = 0; word < WORDS; word++) begin
-        word_data[word] <= '0;
         word_lane[word] <= '0;
         word_last[word] <= 1'b0;
       end
       word_tail <= '0;
     end else if (stage_valid[2]) begin
-      word_data[word_tail] <= take_data;
       word_lane[word_tail] <= stage_lane[2];
       word_last[word_tail] <= stage_last[2];
       word_tail <= word_tail == 2'(WORDS - 1) ? 2'd0 : word_tail + 2'd1;
     end
+  end
+
+  // store the word's data without reset
+  // The decoder reads the data only with m_axis_tvalid, which follows the
+  // word count, so a word is always written before it is sent.
+  always_ff @(posedge gclk) begin
+    if (stage_valid[2])
+      word_data[word_tail] <= take_data;
   end
 
   // send the low half, then the high half
@@ -206,7 +232,7 @@ module rcs_egress (
   assign next_high = beat_out ? !high_half : high_half;
   assign next_head = !word_out ? word_head : word_head == 2'(WORDS - 1) ? 2'd0 : word_head + 2'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       word_head <= '0;
       word_count <= '0;
@@ -223,14 +249,19 @@ module rcs_egress (
   // copy the half select of the word being sent, one bit per word and half
   logic [2*WORDS-1:0] send_half [SEND_COPIES];
 
+  // Load the select only with a beat taken, since only a beat moves the word
+  // head or the half. Bit 0, the first word's low half, is kept inverted so
+  // that the select of the reset state is all zeros. A simulation that starts
+  // with the reset already low gives no reset edge, and behind a closed gate
+  // the registers keep their initial zeros.
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < SEND_COPIES; c++)
         send_half[c] <= '0;
-    end else begin
+    end else if (beat_out) begin
       for (int c = 0; c < SEND_COPIES; c++)
-        send_half[c] <= (2*WORDS)'(1) << {next_head, next_high};
+        send_half[c] <= ((2*WORDS)'(1) << {next_head, next_high}) ^ (2*WORDS)'(1);
     end
   end
 
@@ -239,7 +270,7 @@ module rcs_egress (
     for (int b = 0; b < 32; b++) begin
       for (int word = 0; word < WORDS; word++) begin
         m_axis_tdata[b] = m_axis_tdata[b]
-                        | (send_half[b / SLICE][2*word] & word_data[word][b])
+                        | ((send_half[b / SLICE][2*word] ^ (word == 0)) & word_data[word][b])
                         | (send_half[b / SLICE][2*word + 1] & word_data[word][b + 32]);
       end
     end

@@ -2,6 +2,7 @@
 module rcs_ingress (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           scan_en,
   input  logic           s_axis_tvalid,
   output logic           s_axis_tready,
   input  logic [31:0]    s_axis_tdata,
@@ -94,27 +95,46 @@ module rcs_ingress (
 
   assign cfg_take = take;
 
+  // gate the framing clock
+  // The gate opens for a beat offered or held, a start copy or event output
+  // still set, and the engine's start and done. The ready register stays on
+  // the free clock, so it still sees every beat and engine start.
+  logic control_clk;
+
+  rcs_clock_gate u_control_gate (
+    .clk     (clk),
+    .enable  (accept || beat_valid || fresh || fresh_symbol || fresh_word[0] || fresh_word[1] ||
+              sf_begin || ev_lost || ev_dropped || eng_start || eng_done),
+    .scan_en (scan_en),
+    .gclk    (control_clk)
+  );
+
   // hold the beat until it is taken
   // Only a subframe start waits here, until no subframe waits for the engine.
   // An early start therefore closes the open subframe as lost and takes its
   // block only after the engine has started the lost one. Ready drops for
   // every start beat, so nothing arrives behind a waiting start, and the
   // cycle after a start has no beat while the new block settles.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
       beat_start <= 1'b0;
       beat_symbol <= 1'b0;
-      beat_i <= '0;
-      beat_q <= '0;
     end else if (accept) begin
       beat_valid <= 1'b1;
       beat_start <= s_axis_tuser[1];
       beat_symbol <= s_axis_tuser[0];
-      beat_i <= s_axis_tdata[11:0];
-      beat_q <= s_axis_tdata[27:16];
     end else if (!stall) begin
       beat_valid <= 1'b0;
+    end
+  end
+
+  // take the RE without reset
+  // Its fields are read only while the beat is valid.
+  always_ff @(posedge control_clk) begin
+    if (accept) begin
+      beat_i <= s_axis_tdata[11:0];
+      beat_q <= s_axis_tdata[27:16];
     end
   end
 
@@ -133,7 +153,7 @@ module rcs_ingress (
   end
 
   // track the open subframe
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       open <= 1'b0;
       waiting <= 1'b0;
@@ -155,7 +175,7 @@ module rcs_ingress (
   // copy the subframe start for each group of loads
   // The word address takes two copies, split between bits 4 and 5.
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       fresh <= 1'b0;
       fresh_symbol <= 1'b0;
@@ -176,7 +196,7 @@ module rcs_ingress (
   assign start_word = {1'b0, cfg.first_sym, 5'd0} + {4'd0, cfg.first_sym, 2'd0};
   assign next_word = word_addr + 9'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       first_sym <= '0;
       taken <= 1'b0;
@@ -209,11 +229,10 @@ module rcs_ingress (
   end
 
   // keep the even RE of each pair
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      even_i <= '0;
-      even_q <= '0;
-    end else if (take || next_symbol || (in_symbol && !re_count[0])) begin
+  // Each pair's even RE is written before its odd RE stores the word, so it
+  // needs no reset.
+  always_ff @(posedge control_clk) begin
+    if (take || next_symbol || (in_symbol && !re_count[0])) begin
       even_i <= beat_i;
       even_q <= beat_q;
     end
@@ -227,7 +246,7 @@ module rcs_ingress (
   assign load_number = fresh && cfg_taken && cfg.sf_load;
   assign step_number = fresh && number_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       number_valid <= 1'b0;
       number_sfn <= '0;
@@ -249,7 +268,7 @@ module rcs_ingress (
   // Both carry keep, because synthesis merges a plain register into an
   // identical kept one.
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       number_sfi <= '0;
       now_sfi <= '0;
@@ -272,7 +291,7 @@ module rcs_ingress (
   assign sf_sfi = now_sfi;
 
   // report framing errors
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       ev_lost <= 1'b0;
       ev_dropped <= 1'b0;
@@ -294,7 +313,7 @@ module rcs_ingress (
   assign buf_taken = taken;
 
   // assign the buffers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_buf <= 1'b0;
       engine_busy <= 1'b0;
@@ -358,27 +377,64 @@ module rcs_ingress (
   // that no copy drives more than a byte of the mux.
   localparam int SELECT_COPIES = 8;
 
+  logic read_pending;
   logic read_sel_1;
   logic read_sel_2 [SELECT_COPIES];
+  logic read_clk;
+  logic bank_load [2];
+
+  assign bank_load[0] = read_pending && !read_sel_1;
+  assign bank_load[1] = read_pending && read_sel_1;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_data[0] <= '0;
-      read_data[1] <= '0;
-      read_sel_1 <= 1'b0;
-    end else begin
-      read_data[0] <= mem_dout[0];
-      read_data[1] <= mem_dout[1];
-      read_sel_1 <= read_buf;
+    if (!rst_n)
+      read_pending <= 1'b0;
+    else
+      read_pending <= eng_rd_en;
+  end
+
+  // gate the select and each macro's data register
+  rcs_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (eng_rd_en || read_pending),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  // The engine takes a word only in the second cycle after its read, so each
+  // data register loads only from the macro that was read and needs no reset.
+  for (genvar m = 0; m < 2; m++) begin : g_bank
+    logic        bank_clk;
+    logic [63:0] data;
+
+    rcs_clock_gate u_bank_gate (
+      .clk     (clk),
+      .enable  (bank_load[m]),
+      .scan_en (scan_en),
+      .gclk    (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      if (bank_load[m])
+        data <= mem_dout[m];
     end
+
+    assign read_data[m] = data;
+  end
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n)
+      read_sel_1 <= 1'b0;
+    else if (eng_rd_en)
+      read_sel_1 <= read_buf;
   end
 
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < SELECT_COPIES; c++)
         read_sel_2[c] <= 1'b0;
-    end else begin
+    end else if (read_pending) begin
       for (int c = 0; c < SELECT_COPIES; c++)
         read_sel_2[c] <= read_sel_1;
     end

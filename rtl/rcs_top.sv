@@ -137,6 +137,7 @@ module rcs_top
   rcs_ingress u_ingress (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
     .s_axis_tdata  (s_axis_tdata),
@@ -487,6 +488,7 @@ module rcs_top
   rcs_egress u_egress (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
+    .scan_en         (scan_en),
     .drain_req       (drain_req),
     .drain_first_sym (drain_first_sym),
     .drain_done      (drain_done),

@@ -11,7 +11,8 @@
 # and its read data become an input shared by both copies while its inputs are compared.
 #
 # Fault case: "scripts/prove_clock_gates.sh fault UNIT" gives the gated copy a cell that opens
-# only in shift (GATE ignored), and must fail.
+# only in shift (GATE ignored), and must fail. "scripts/prove_clock_gates.sh enable UNIT" drops
+# one term of a gate enable in a copy of the unit's RTL (see enable_fault), and must fail too.
 #
 # Run it from the project root as scripts/prove_clock_gates.sh [UNIT ... | fault UNIT].
 
@@ -20,6 +21,7 @@ root=$(pwd)
 cells=$root/tests/formal/clock_gates
 work=$root/build/formal/clock_gates
 report=$work/run.log
+rtl=$root/rtl
 failed=0
 
 mkdir -p $work
@@ -45,7 +47,19 @@ test -f $cells/cell_open.sv || fail "$cells/cell_open.sv not found, run from the
 # and extra yosys commands run on each copy after flattening (one line, may be empty).
 units() {
   cat <<'UNITS'
+ingress|rcs_ingress|rcs_clock_gate.sv sram_cut.sv rcs_ingress.sv|4|300|memory_map; expose -input w:u_ibuf0.dout w:u_ibuf1.dout; expose w:u_ibuf0.wen w:u_ibuf0.ren w:u_ibuf0.addr w:u_ibuf0.din w:u_ibuf1.wen w:u_ibuf1.ren w:u_ibuf1.addr w:u_ibuf1.din
+egress|rcs_egress|rcs_clock_gate.sv rcs_egress.sv|4|300|memory_map
 UNITS
+}
+
+# Enable faults: the unit's RTL file and a sed expression that drops one enable term.
+# ingress: the engine's done, so the busy flag would miss its clear.
+# egress: the beat taken, so a held word would not move when the decoder takes it.
+enable_fault() {
+  case "$1" in
+    ingress) echo "rcs_ingress.sv|s/ || eng_start || eng_done),/ || eng_start),/" ;;
+    egress) echo "rcs_egress.sv|s/ || drain_done != '0 || beat_out),/ || drain_done != '0),/" ;;
+  esac
 }
 
 # Prove one unit; the latch model of the gated copy is the second argument.
@@ -94,7 +108,11 @@ prove() {
     echo "[files]"
     echo "$root/rtl/rcs_pkg.sv"
     for f in $files; do
-      echo "$root/rtl/$f"
+      if [ -f $cells/$f ]; then
+        echo "$cells/$f"
+      else
+        echo "$rtl/$f"
+      fi
     done
     echo "$cells/cell_open.sv"
     echo "$cells/$latch"
@@ -128,6 +146,20 @@ case "${1:-}" in
   fault)
     test -n "${2:-}" || fail "fault needs a unit"
     prove $2 cell_fault.sv _fault
+    ;;
+  enable)
+    test -n "${2:-}" || fail "enable needs a unit"
+    fault=$(enable_fault $2)
+    test -n "$fault" || fail "no enable fault for $2"
+    file=$(echo "$fault" | cut -d'|' -f1)
+    rtl=$work/rtl_enable
+    rm -rf $rtl
+    mkdir -p $rtl
+    cp $root/rtl/*.sv $rtl/
+    sed -i "$(echo "$fault" | cut -d'|' -f2-)" $rtl/$file
+    cmp -s $root/rtl/$file $rtl/$file && fail "enable fault not planted in $file"
+    say "prove_clock_gates: $2 with one enable term dropped in $file"
+    prove $2 cell_latch.sv _enable
     ;;
   *)
     for name in "$@"; do
