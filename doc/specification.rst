@@ -677,6 +677,62 @@ test modes run the clocks at 25 MHz. Every flip-flop is on a scan chain
 except the first stage of each synchronizer. Chains 0 to 6 are on
 ``core_clk`` and balanced by length, and chain 7 is on ``fab_clk``.
 
+Clock gating
+~~~~~~~~~~~~
+
+Each gate below is an ``rcs_clock_gate`` on ``core_clk``, and ``scan_en``
+opens it in shift and capture. A register behind a gate loads only in a
+cycle in which its gate's enable is high, so the gate never drops an edge
+that would change it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable
+   * - ``u_ingress/u_control_gate``
+     - beat, framing, counts, subframe number, events, buffer assignment
+     - ``accept``, ``beat_valid``, the four start copies, ``sf_begin``,
+       ``ev_lost``, ``ev_dropped``, ``eng_start``, ``eng_done``
+   * - ``u_ingress/u_read_gate``
+     - read half selects
+     - ``eng_rd_en`` or ``read_pending``
+   * - ``u_ingress/g_bank[m].u_bank_gate``
+     - read data of input buffer half ``m``
+     - ``read_pending`` and ``read_sel_1`` naming half ``m``
+   * - ``u_egress/u_clock_gate``
+     - the whole egress
+     - ``drain_req``, a queued group, ``reading``, ``stage_valid``,
+       ``stage_last``, ``drain_rd_en``, ``drain_done``, a beat taken
+
+The ingress framing gate watches for the next AXI beat through ``accept``
+and opens while a beat is held, so a start beat that waits for the engine
+keeps it open. It also opens while a start copy, ``sf_begin`` or a framing
+event is still set, so that each clears one cycle later, and at the
+engine's start and done, which move ``waiting`` and the buffer assignment.
+``s_axis_tready`` stays on the free clock, so its value and timing are
+those of the ungated unit, and so does ``read_pending``, which marks the
+cycle after an engine read.
+
+The ingress read gates open only around an engine read. The half select
+loads with the read, and the cycle after it the select copies and the read
+data register of the half that was read take the macro output. The engine
+takes ``eng_rd_data`` only in the second cycle after its read, which is
+when the data register holds that word.
+
+The egress gate opens while a drain is requested, queued or being read,
+while a read is on its way back from a lane memory, while a done pulse or
+read enable must clear, and in a cycle in which the decoder takes a beat.
+Under back-pressure with nothing in flight it is closed, and the held
+word, its lane, ``m_axis_tvalid`` and the half select are registers that
+keep their value, so the AXI stream stays stable until the handshake.
+
+The RE fields of the held beat and of the even RE, the read data of each
+input buffer half, and the egress word data, lane stages and lane select
+copies have no reset. Each is written before it is read, and none of them
+reaches a control output.
+
 Memories
 --------
 

@@ -540,3 +540,37 @@ since its own proof did not decide it. What the proofs do not cover:
   cell and not on the kit's own model.
 * the joining of the claims above, which is the reasoning of this section
   and not a proof of its own.
+
+Clock-gate proofs
+-----------------
+
+``scripts/prove_clock_gates.sh`` builds two copies of a unit, one with
+every gate held open and one with the latch model of the gate cell, and
+proves by induction that every register of the two copies agrees at every
+step, with the clocks, resets, ``scan_en`` and every input free. You run
+one unit with ``scripts/prove_clock_gates.sh UNIT``. The script fails for
+a unit that times out or whose induction is undecided.
+``scripts/prove_clock_gates.sh fault UNIT`` gives the gated copy a cell
+that opens only in shift, and ``scripts/prove_clock_gates.sh enable UNIT``
+drops one term of an enable in a copy of the unit's RTL. Both must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Command
+     - Model
+     - Result
+   * - ``ingress``
+     - ``scripts/prove_clock_gates.sh ingress``
+     - ``rcs_ingress`` with the input buffer macros cut, so their read data
+       are an input shared by both copies and their inputs are compared
+     - PASS by 4-step induction in 1 s. The cell fault and the enable fault
+       (``eng_done`` dropped) fail in the base case.
+   * - ``egress``
+     - ``scripts/prove_clock_gates.sh egress``
+     - ``rcs_egress``, the lane read data an input
+     - PASS by 4-step induction in 3 s. The cell fault fails in the base
+       case, and the enable fault (the beat taken dropped) fails the
+       induction step.
+

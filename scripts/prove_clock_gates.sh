@@ -44,7 +44,10 @@ test -f $cells/cell_open.sv || fail "$cells/cell_open.sv not found, run from the
 # The configuration copy's gate in rcs_cdc_cfg is its load enable, not a saving on an enable that
 # the ungated copy has, so it is not listed: the proof of its take is in tests/formal/gold_phase.
 # Units: name, top module, RTL files after the package, k-induction depth, time-out in seconds
-# and extra yosys commands run on each copy after flattening (one line, may be empty).
+# and extra yosys commands run on each copy after flattening (one line, may be empty). A file that
+# tests/formal/clock_gates holds, such as the macro stub sram_cut.sv, is taken from there.
+# Both units map their register arrays with memory_map, so that expose compares every entry
+# and the base case starts them at zero like every other register.
 units() {
   cat <<'UNITS'
 ingress|rcs_ingress|rcs_clock_gate.sv sram_cut.sv rcs_ingress.sv|4|300|memory_map; expose -input w:u_ibuf0.dout w:u_ibuf1.dout; expose w:u_ibuf0.wen w:u_ibuf0.ren w:u_ibuf0.addr w:u_ibuf0.din w:u_ibuf1.wen w:u_ibuf1.ren w:u_ibuf1.addr w:u_ibuf1.din
