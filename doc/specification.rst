@@ -729,9 +729,10 @@ word, its lane, ``m_axis_tvalid`` and the half select are registers that
 keep their value, so the AXI stream stays stable until the handshake.
 
 The RE fields of the held beat and of the even RE, the read data of each
-input buffer half, and the egress word data, lane stages and lane select
-copies have no reset. Each is written before it is read, and none of them
-reaches a control output.
+input buffer half, and the egress word data and lane stages have no reset.
+Each is written before it is read, and none of them reaches a control
+output. The egress lane select copies keep their reset, because without it
+synthesis merges the copies into one register.
 
 Memories
 --------

@@ -570,7 +570,7 @@ drops one term of an enable in a copy of the unit's RTL. Both must fail.
    * - ``egress``
      - ``scripts/prove_clock_gates.sh egress``
      - ``rcs_egress``, the lane read data an input
-     - PASS by 4-step induction in 3 s. The cell fault fails in the base
+     - PASS by 4-step induction in 4 s. The cell fault fails in the base
        case, and the enable fault (the beat taken dropped) fails the
        induction step.
 

@@ -181,8 +181,11 @@ module rcs_egress (
   logic [LANES-1:0] take_lane [TAKE_COPIES];
 
   (* keep *)
-  always_ff @(posedge gclk) begin
-    if (stage_valid[1]) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < TAKE_COPIES; c++)
+        take_lane[c] <= '0;
+    end else if (stage_valid[1]) begin
       for (int c = 0; c < TAKE_COPIES; c++)
         take_lane[c] <= LANES'(1) << stage_lane[1];
     end
