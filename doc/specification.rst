@@ -688,7 +688,7 @@ event while the block idles stay on the free clock. Asynchronous resets act
 on gated registers without a clock edge, and a gated register then holds
 its reset value until its enable rises.
 
-The register file and its crossings have five gates. The core copy of the
+The register file and its crossings have five gates, the ingress four and the egress one. The core copy of the
 configuration block keeps its own gate on the take.
 
 .. list-table::
@@ -718,6 +718,24 @@ configuration block keeps its own gate on the take.
      - ``core_clk``
      - ``IRQ_STATUS``, ``IRQ_ENABLE`` and the lane pass results
      - ``access`` or any event of ``IRQ_STATUS``
+   * - ``u_ingress/u_control_gate``
+     - ``core_clk``
+     - beat, framing, counts, subframe number, events, buffer assignment
+     - ``accept``, ``beat_valid``, the four start copies, ``sf_begin``,
+       ``ev_lost``, ``ev_dropped``, ``eng_start``, ``eng_done``
+   * - ``u_ingress/u_read_gate``
+     - ``core_clk``
+     - read half selects
+     - ``eng_rd_en`` or ``read_pending``
+   * - ``u_ingress/g_bank[m].u_bank_gate``
+     - ``core_clk``
+     - read data of input buffer half ``m``
+     - ``read_pending`` and ``read_sel_1`` naming half ``m``
+   * - ``u_egress/u_clock_gate``
+     - ``core_clk``
+     - the whole egress
+     - ``drain_req``, a queued group, ``reading``, ``stage_valid``,
+       ``stage_last``, ``drain_rd_en``, ``drain_done``, a beat taken
 
 The access gate opens when the AHB slave accepts an address phase, in
 every data phase, and when the reply of a core-backed access arrives. The
@@ -741,6 +759,34 @@ The event gate opens for every core-backed access and in every cycle with a
 decision, a refusal, a lost or dropped subframe or a taken block. ``irq``
 stays on the free clock, because it follows the status one edge after the
 event.
+
+The ingress framing gate watches for the next AXI beat through ``accept``
+and opens while a beat is held, so a start beat that waits for the engine
+keeps it open. It also opens while a start copy, ``sf_begin`` or a framing
+event is still set, so that each clears one cycle later, and at the
+engine's start and done, which move ``waiting`` and the buffer assignment.
+``s_axis_tready`` stays on the free clock, so its value and timing are
+those of the ungated unit, and so does ``read_pending``, which marks the
+cycle after an engine read.
+
+The ingress read gates open only around an engine read. The half select
+loads with the read, and the cycle after it the select copies and the read
+data register of the half that was read take the macro output. The engine
+takes ``eng_rd_data`` only in the second cycle after its read, which is
+when the data register holds that word.
+
+The egress gate opens while a drain is requested, queued or being read,
+while a read is on its way back from a lane memory, while a done pulse or
+read enable must clear, and in a cycle in which the decoder takes a beat.
+Under back-pressure with nothing in flight it is closed, and the held
+word, its lane, ``m_axis_tvalid`` and the half select are registers that
+keep their value, so the AXI stream stays stable until the handshake.
+
+The RE fields of the held beat and of the even RE, the read data of each
+input buffer half, and the egress word data and lane stages have no reset.
+Each is written before it is read, and none of them reaches a control
+output. The egress lane select copies keep their reset, because without it
+synthesis merges the copies into one register.
 
 Memories
 --------

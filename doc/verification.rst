@@ -544,12 +544,15 @@ since its own proof did not decide it. What the proofs do not cover:
 Clock-gate proofs
 ~~~~~~~~~~~~~~~~~
 
-``scripts/prove_clock_gates.sh`` proves for each gated unit that every
-register agrees, at every step, with a copy of the unit whose gates are
-held open. You run the proof of one unit by naming it, the fault case
-that ignores every gate's enable with ``fault UNIT``, and a fault that
-drops one term of an enable with ``enable FAULT``. Every fault case must
-fail.
+``scripts/prove_clock_gates.sh`` builds two copies of a unit, one with
+every gate held open and one with the latch model of the gate cell, and
+proves by induction that every register of the two copies agrees at every
+step, with the clocks, resets, ``scan_en`` and every input free. You run
+one unit with ``scripts/prove_clock_gates.sh UNIT``. The script fails for
+a unit that times out or whose induction is undecided.
+``scripts/prove_clock_gates.sh fault UNIT`` gives the gated copy a cell
+that opens only in shift, and ``scripts/prove_clock_gates.sh enable FAULT``
+drops one term of an enable in a copy of the unit's RTL. Both must fail.
 
 .. list-table::
    :header-rows: 1
@@ -567,3 +570,15 @@ fail.
        block gate), ``enable regs_reply`` (the reply dropped from the
        access gate) and ``enable regs_event`` (the events dropped from the
        event gate)
+   * - ``ingress``
+     - ``scripts/prove_clock_gates.sh ingress``
+     - ``rcs_ingress`` with the input buffer macros cut, so their read data
+       are an input shared by both copies and their inputs are compared,
+       4-step induction
+     - ``fault ingress``, ``enable ingress_done`` (``eng_done`` dropped
+       from the framing gate)
+   * - ``egress``
+     - ``scripts/prove_clock_gates.sh egress``
+     - ``rcs_egress``, the lane read data an input, 4-step induction
+     - ``fault egress``, ``enable egress_beat`` (the beat taken dropped),
+       which fails the induction step only

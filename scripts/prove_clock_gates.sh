@@ -44,10 +44,15 @@ test -f $cells/cell_open.sv || fail "$cells/cell_open.sv not found, run from the
 # The configuration copy's gate in rcs_cdc_cfg is its load enable, not a saving on an enable that
 # the ungated copy has, so it is not listed: the proof of its take is in tests/formal/gold_phase.
 # Units: name, top module, RTL files after the package, k-induction depth, time-out in seconds
-# and extra yosys commands run on each copy after flattening (one line, may be empty).
+# and extra yosys commands run on each copy after flattening (one line, may be empty). A file that
+# tests/formal/clock_gates holds, such as the macro stub sram_cut.sv, is taken from there.
+# The ingress and egress map their register arrays with memory_map, so that expose compares every
+# entry and the base case starts them at zero like every other register.
 units() {
   cat <<'UNITS'
 regs|rcs_regs|rcs_sync.sv rcs_reset_sync.sv rcs_clock_gate.sv rcs_cdc_cfg.sv rcs_cdc_reg.sv rcs_irq.sv rcs_regs.sv|4|600|select -assert-min 1 w:u_cdc_cfg.cfg %ci1 t:$aldff %i; delete w:u_cdc_cfg.cfg %ci1 t:$aldff %i; setundef -undriven -zero
+ingress|rcs_ingress|rcs_clock_gate.sv sram_cut.sv rcs_ingress.sv|4|300|memory_map; expose -input w:u_ibuf0.dout w:u_ibuf1.dout; expose w:u_ibuf0.wen w:u_ibuf0.ren w:u_ibuf0.addr w:u_ibuf0.din w:u_ibuf1.wen w:u_ibuf1.ren w:u_ibuf1.addr w:u_ibuf1.din
+egress|rcs_egress|rcs_clock_gate.sv rcs_egress.sv|4|300|memory_map
 UNITS
 }
 
@@ -57,6 +62,8 @@ faults() {
 regs_clear|regs|rcs_cdc_cfg.sv|s/\.enable  (write || clear || acknowledge)/.enable  (write || acknowledge)/
 regs_reply|regs|rcs_regs.sv|s/\.enable  (accept || state == DATA || reply)/.enable  (accept || state == DATA)/
 regs_event|regs|rcs_irq.sv|s/\.enable  (access || events != '0)/.enable  (access)/
+ingress_done|ingress|rcs_ingress.sv|s/ || eng_start || eng_done),/ || eng_start),/
+egress_beat|egress|rcs_egress.sv|s/ || drain_done != '0 || beat_out),/ || drain_done != '0),/
 FAULTS
 }
 
@@ -108,7 +115,11 @@ prove() {
     echo "[files]"
     echo "$rtl/rcs_pkg.sv"
     for f in $files; do
-      echo "$rtl/$f"
+      if [ -f $cells/$f ]; then
+        echo "$cells/$f"
+      else
+        echo "$rtl/$f"
+      fi
     done
     echo "$cells/cell_open.sv"
     echo "$cells/$latch"
