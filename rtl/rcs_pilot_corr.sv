@@ -4,6 +4,7 @@ module rcs_pilot_corr
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // RE broadcast
   input  logic                    bc_valid,
@@ -45,6 +46,10 @@ module rcs_pilot_corr
   localparam int SUM_W = 36;
   localparam int SHIFT_COPIES = 10;
 
+  logic             gclk;
+  logic             busy;
+  logic [LANES-1:0] held_busy;
+
   // delay the broadcast to the lanes' products
   // A lane's product register holds an RE four cycles after its broadcast.
   logic       valid_at [4];
@@ -53,23 +58,30 @@ module rcs_pilot_corr
   logic [2:0] prb_at [4];
   logic [3:0] carrier_at [4];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       for (int d = 0; d < 4; d++) begin
         valid_at[d] <= 1'b0;
-        pilot_at[d] <= 1'b0;
-        symbol_at[d] <= '0;
-        prb_at[d] <= '0;
-        carrier_at[d] <= '0;
       end
     end else begin
       valid_at[0] <= bc_valid;
+      for (int d = 1; d < 4; d++) begin
+        valid_at[d] <= valid_at[d-1];
+      end
+    end
+  end
+
+  // The position fields have no reset. Each stage loads only behind a valid
+  // bit, and every reader below is qualified by that bit.
+  always_ff @(posedge gclk) begin
+    if (bc_valid) begin
       pilot_at[0] <= bc_pilot;
       symbol_at[0] <= bc_symbol;
       prb_at[0] <= bc_prb;
       carrier_at[0] <= bc_carrier;
-      for (int d = 1; d < 4; d++) begin
-        valid_at[d] <= valid_at[d-1];
+    end
+    for (int d = 1; d < 4; d++) begin
+      if (valid_at[d-1]) begin
         pilot_at[d] <= pilot_at[d-1];
         symbol_at[d] <= symbol_at[d-1];
         prb_at[d] <= prb_at[d-1];
@@ -135,7 +147,7 @@ module rcs_pilot_corr
                           ((ahead_group_a && lane_group_a[l]) || (ahead_group_b && lane_group_b[l]));
 
     (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin
         held_counts <= 1'b0;
         held_slot <= 1'b0;
@@ -143,12 +155,15 @@ module rcs_pilot_corr
         held_valid <= 1'b0;
       end else begin
         held_valid <= valid_at[2];
-        held_counts <= ahead_counts;
-        held_slot <= ahead_slot;
-        held_restart <= ahead_restart;
+        if (valid_at[2]) begin
+          held_counts <= ahead_counts;
+          held_slot <= ahead_slot;
+          held_restart <= ahead_restart;
+        end
       end
     end
 
+    assign held_busy[l] = held_valid;
     assign counts = held_valid && held_counts;
     assign slot_first = held_valid && held_slot;
     assign restart = held_valid && held_restart;
@@ -156,7 +171,7 @@ module rcs_pilot_corr
     assign term_q = counts ? SUM_W'(signed'(product_q[l])) : '0;
     assign gate_thr[l] = lane_gate_thr[l];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin
         sum_i[l] <= '0;
         sum_q[l] <= '0;
@@ -192,6 +207,8 @@ module rcs_pilot_corr
   logic              lane_final;
   logic [1:0]        which;
   logic [3:0]        step;
+  logic              rotating;
+  logic              rotating_tag;
 
   // pick the vectors: slot 0 sum, slot 1 sum, then both
   // The sum of both slots adds the two registered vectors before it, so
@@ -209,7 +226,7 @@ module rcs_pilot_corr
   logic [LANES-1:0]  lane_hot_copy [4];
 
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < 4; c++) begin
         lane_copy[c] <= '0;
@@ -272,19 +289,19 @@ module rcs_pilot_corr
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       vector_valid <= 1'b0;
-      vector_enable <= 1'b0;
-      vector_lane <= '0;
-      vector_which <= '0;
-      vector_i <= '0;
-      vector_q <= '0;
-      hold_i <= '0;
-      hold_q <= '0;
-      vector_gate <= '0;
     end else begin
       vector_valid <= phase == SWEEP;
+    end
+  end
+
+  // The vector stage has no reset. It loads only in the sweep, and the
+  // sum of both slots reads the hold registers after two loads.
+  (* keep *)
+  always_ff @(posedge gclk) begin
+    if (phase == SWEEP) begin
       vector_enable <= pick_enable;
       vector_lane <= lane_index;
       vector_which <= which;
@@ -293,17 +310,6 @@ module rcs_pilot_corr
       hold_i <= vector_i;
       hold_q <= vector_q;
       vector_gate <= SUM_W'(pick_thr) << 12;
-    end
-  end
-
-  (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int c = 0; c < SIGN_COPIES; c++) begin
-        sign_i[c] <= 1'b0;
-        sign_q[c] <= 1'b0;
-      end
-    end else begin
       for (int c = 0; c < SIGN_COPIES; c++) begin
         sign_i[c] <= next_i[SUM_W-1];
         sign_q[c] <= next_q[SUM_W-1];
@@ -344,17 +350,17 @@ module rcs_pilot_corr
   logic signed [SUM_W-1:0] norm_q;
   logic [4:0]              norm_exponent [SHIFT_COPIES];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       norm_valid <= 1'b0;
-      norm_enable <= 1'b0;
-      norm_lane <= '0;
-      norm_which <= '0;
-      norm_low <= 1'b0;
-      norm_i <= '0;
-      norm_q <= '0;
     end else begin
       norm_valid <= vector_valid;
+    end
+  end
+
+  // The normalize stage has no reset and loads only behind a valid vector.
+  always_ff @(posedge gclk) begin
+    if (vector_valid) begin
       norm_enable <= vector_enable;
       norm_lane <= vector_lane;
       norm_which <= vector_which;
@@ -366,12 +372,8 @@ module rcs_pilot_corr
 
   // Copy the exponent, whose bits select up to 62 shifter bits each.
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int c = 0; c < SHIFT_COPIES; c++) begin
-        norm_exponent[c] <= '0;
-      end
-    end else begin
+  always_ff @(posedge gclk) begin
+    if (vector_valid) begin
       for (int c = 0; c < SHIFT_COPIES; c++) begin
         norm_exponent[c] <= exponent;
       end
@@ -403,7 +405,7 @@ module rcs_pilot_corr
   logic [2:0]  low [LANES];
   logic [15:0] angle [LANES][3];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       for (int l = 0; l < LANES; l++) begin
         low[l] <= '0;
@@ -493,14 +495,12 @@ module rcs_pilot_corr
     end
   end
 
-  // Follow the lane under setup on every cycle. Only the phase and its step
-  // need a load.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      setup_th0 <= '0;
-      biased <= '0;
-      scaled_q <= '0;
-    end else begin
+  // Follow the lane under setup on every setup cycle. The setup registers
+  // have no reset, as the third setup cycle reads only what the first two
+  // loaded.
+  (* keep *)
+  always_ff @(posedge gclk) begin
+    if (phase == SETUP) begin
       if (pick_phase_only) begin
         setup_th0 <= pick_both;
         biased <= 16'h8000;
@@ -509,24 +509,20 @@ module rcs_pilot_corr
         biased <= (pick_th1 - pick_th0) ^ 16'h8000;
       end
       scaled_q <= scaled;
-    end
-  end
-
-  (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      per_symbol <= '0;
-      for (int c = 0; c < 6; c++) begin
-        first_copy[c] <= '0;
-      end
-      for (int c = 0; c < STEP_COPIES; c++) begin
-        phi_load[c] <= 1'b0;
-      end
-    end else begin
       per_symbol <= rounded;
       for (int c = 0; c < 6; c++) begin
         first_copy[c] <= run_first_sym;
       end
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < STEP_COPIES; c++) begin
+        phi_load[c] <= 1'b0;
+      end
+    end else begin
       for (int c = 0; c < STEP_COPIES; c++) begin
         phi_load[c] <= phase == SETUP && step == 4'd2;
       end
@@ -537,20 +533,17 @@ module rcs_pilot_corr
   assign phi_next = phi + phi_step;
   assign step_next = 16'(per_symbol) << 1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      phi <= '0;
-      phi_step <= '0;
-    end else begin
-      for (int b = 0; b < 16; b++) begin
-        if (phi_load[b / 6]) begin
-          phi[b] <= phi_start[b];
-        end else begin
-          phi[b] <= phi_next[b];
-        end
-        if (phi_load[3 + b / 6]) begin
-          phi_step[b] <= step_next[b];
-        end
+  // Advance the phase only while rotating. It has no reset, as every
+  // rotation follows its load in the last setup cycle.
+  always_ff @(posedge gclk) begin
+    for (int b = 0; b < 16; b++) begin
+      if (phi_load[b / 6]) begin
+        phi[b] <= phi_start[b];
+      end else if (rotating) begin
+        phi[b] <= phi_next[b];
+      end
+      if (phi_load[3 + b / 6]) begin
+        phi_step[b] <= step_next[b];
       end
     end
   end
@@ -572,7 +565,7 @@ module rcs_pilot_corr
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       lane_index <= '0;
     end else begin
@@ -581,7 +574,7 @@ module rcs_pilot_corr
   end
 
   // sweep, set up and rotate
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= WAIT;
       which <= '0;
@@ -665,11 +658,8 @@ module rcs_pilot_corr
   // request CORDIC operations
   // Track the rotation phase in registers of its own: one feeds the valid
   // bit and the flag copies, the other selects the tag fields.
-  logic rotating;
-  logic rotating_tag;
-
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       rotating <= 1'b0;
       rotating_tag <= 1'b0;
@@ -679,23 +669,29 @@ module rcs_pilot_corr
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       cordic_valid <= 1'b0;
-      cordic_x <= '0;
-      cordic_y <= '0;
-      cordic_angle <= '0;
       cordic_tag <= '0;
     end else begin
       cordic_valid <= (norm_valid && norm_enable) || rotating;
-      cordic_x <= shifted[0][15:0];
-      cordic_y <= shifted[1][15:0];
-      cordic_angle <= -phi;
       if (rotating_tag) begin
         cordic_tag <= {1'b1, 3'(lane_index), step};
-      end else begin
+      end else if (norm_valid) begin
         cordic_tag <= {1'b0, 3'(norm_lane), 2'b00, norm_which};
       end
+    end
+  end
+
+  // The operands have no reset. The CORDIC reads the vector only in
+  // vectoring and the angle only in rotation, each loaded with its request.
+  always_ff @(posedge gclk) begin
+    if (norm_valid) begin
+      cordic_x <= shifted[0][15:0];
+      cordic_y <= shifted[1][15:0];
+    end
+    if (rotating) begin
+      cordic_angle <= -phi;
     end
   end
 
@@ -706,7 +702,7 @@ module rcs_pilot_corr
   logic rotate_copy [CORDIC_ROTATE_COPIES];
 
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < CORDIC_ROTATE_COPIES; c++) begin
         rotate_copy[c] <= 1'b0;
@@ -723,6 +719,37 @@ module rcs_pilot_corr
       cordic_rotate[c] = rotate_copy[c];
     end
   end
+
+  // gate the clock
+  // The gate stays open while a broadcast RE, a pending decode, a sweep, a
+  // CORDIC request or result, or the done pulse is in flight. The lane
+  // index, its copies, the step counters and the load flags also hold it
+  // open until they settle, so that no register changes behind a closed
+  // gate from any state.
+  always_comb begin
+    busy = bc_valid || cordic_out_valid || held_busy != '0 || phase != WAIT || which != '0 ||
+           step != '0 || lane_index != '0 || vector_valid || norm_valid || rotating ||
+           rotating_tag || cordic_valid || corr_done;
+    for (int d = 0; d < 4; d++) begin
+      busy = busy || valid_at[d];
+    end
+    for (int c = 0; c < 4; c++) begin
+      busy = busy || lane_copy[c] != '0;
+    end
+    for (int c = 0; c < STEP_COPIES; c++) begin
+      busy = busy || phi_load[c];
+    end
+    for (int c = 0; c < CORDIC_ROTATE_COPIES; c++) begin
+      busy = busy || rotate_copy[c];
+    end
+  end
+
+  rcs_clock_gate u_clock_gate (
+    .clk     (clk),
+    .enable  (busy),
+    .scan_en (scan_en),
+    .gclk    (gclk)
+  );
 
   // write the factors into the lanes
   always_comb begin

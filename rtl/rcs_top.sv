@@ -294,6 +294,7 @@ module rcs_top
   rcs_pilot_corr u_pilot_corr (
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
+    .scan_en          (scan_en),
     .bc_valid         (bc_valid),
     .bc_pilot         (bc_pilot[0]),
     .bc_symbol        (bc_symbol),

@@ -11,9 +11,10 @@
 # and its read data become an input shared by both copies while its inputs are compared.
 #
 # Fault case: "scripts/prove_clock_gates.sh fault UNIT" gives the gated copy a cell that opens
-# only in shift (GATE ignored), and must fail.
+# only in shift (GATE ignored), and must fail. "scripts/prove_clock_gates.sh drop NAME" drops one
+# term of a unit's gate enable in a copy of its RTL (see drops below), and must fail too.
 #
-# Run it from the project root as scripts/prove_clock_gates.sh [UNIT ... | fault UNIT].
+# Run it from the project root as scripts/prove_clock_gates.sh [UNIT ... | fault UNIT | drop NAME].
 
 set -u
 root=$(pwd)
@@ -21,6 +22,7 @@ cells=$root/tests/formal/clock_gates
 work=$root/build/formal/clock_gates
 report=$work/run.log
 failed=0
+rtl=$root/rtl
 
 mkdir -p $work
 : > $report
@@ -45,7 +47,15 @@ test -f $cells/cell_open.sv || fail "$cells/cell_open.sv not found, run from the
 # and extra yosys commands run on each copy after flattening (one line, may be empty).
 units() {
   cat <<'UNITS'
+pilot_corr|rcs_pilot_corr|rcs_clock_gate.sv rcs_pilot_corr.sv|2|300|memory_map; opt_clean
 UNITS
+}
+
+# Enable faults: name, unit, RTL file and the sed expression that drops one term of its enable.
+drops() {
+  cat <<'DROPS'
+corr_result|pilot_corr|rcs_pilot_corr.sv|s/busy = bc_valid || cordic_out_valid || /busy = bc_valid || /
+DROPS
 }
 
 # Prove one unit; the latch model of the gated copy is the second argument.
@@ -94,7 +104,7 @@ prove() {
     echo "[files]"
     echo "$root/rtl/rcs_pkg.sv"
     for f in $files; do
-      echo "$root/rtl/$f"
+      echo "$rtl/$f"
     done
     echo "$cells/cell_open.sv"
     echo "$cells/$latch"
@@ -128,6 +138,23 @@ case "${1:-}" in
   fault)
     test -n "${2:-}" || fail "fault needs a unit"
     prove $2 cell_fault.sv _fault
+    ;;
+  drop)
+    test -n "${2:-}" || fail "drop needs a name"
+    line=$(drops | grep "^$2|") || fail "unknown drop $2"
+    unit=$(echo "$line" | cut -d'|' -f2)
+    file=$(echo "$line" | cut -d'|' -f3)
+    expression=$(echo "$line" | cut -d'|' -f4-)
+
+    # plant the fault in a copy of the RTL
+    rtl=$work/drop_$2
+    rm -rf $rtl
+    mkdir -p $rtl
+    cp $root/rtl/*.sv $rtl/
+    sed "$expression" $root/rtl/$file > $rtl/$file
+    cmp -s $root/rtl/$file $rtl/$file && fail "drop $2 not planted in $file"
+    say "prove_clock_gates: drop $2 planted in $file"
+    prove $unit cell_latch.sv _$2
     ;;
   *)
     for name in "$@"; do
