@@ -4,6 +4,7 @@ module rcs_detector
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // RE broadcast
   input  logic                    bc_valid,
@@ -44,6 +45,10 @@ module rcs_detector
   localparam int PAIRS = (LANES + 3) / 4;
   localparam int SQUARERS = 2 * PAIRS;
 
+  logic             gclk;
+  logic             busy;
+  logic [LANES-1:0] held_busy;
+
   // delay the broadcast to the lanes' sums
   // A lane's sum register holds an RE five cycles after its broadcast.
   logic       valid_at [5];
@@ -52,23 +57,30 @@ module rcs_detector
   logic [2:0] prb_at [5];
   logic [3:0] carrier_at [5];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       for (int d = 0; d < 5; d++) begin
         valid_at[d] <= 1'b0;
-        pilot_at[d] <= 1'b0;
-        symbol_at[d] <= '0;
-        prb_at[d] <= '0;
-        carrier_at[d] <= '0;
       end
     end else begin
       valid_at[0] <= bc_valid;
+      for (int d = 1; d < 5; d++) begin
+        valid_at[d] <= valid_at[d-1];
+      end
+    end
+  end
+
+  // The position fields have no reset. Each stage loads only behind a valid
+  // bit, and every reader below is qualified by that bit.
+  always_ff @(posedge gclk) begin
+    if (bc_valid) begin
       pilot_at[0] <= bc_pilot;
       symbol_at[0] <= bc_symbol;
       prb_at[0] <= bc_prb;
       carrier_at[0] <= bc_carrier;
-      for (int d = 1; d < 5; d++) begin
-        valid_at[d] <= valid_at[d-1];
+    end
+    for (int d = 1; d < 5; d++) begin
+      if (valid_at[d-1]) begin
         pilot_at[d] <= pilot_at[d-1];
         symbol_at[d] <= symbol_at[d-1];
         prb_at[d] <= prb_at[d-1];
@@ -113,11 +125,11 @@ module rcs_detector
   logic held_window_now;
   logic held_first_now;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       held_window_now <= 1'b0;
       held_first_now <= 1'b0;
-    end else begin
+    end else if (valid_at[3]) begin
       held_window_now <= ahead_window;
       held_first_now <= ahead_first;
     end
@@ -155,7 +167,7 @@ module rcs_detector
     logic signed [ACC_W-1:0] value_q;
 
     (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin
         held_first <= 1'b0;
         held_add_a <= 1'b0;
@@ -165,13 +177,17 @@ module rcs_detector
         held_valid <= 1'b0;
       end else begin
         held_valid <= valid_at[3];
-        held_first <= ahead_first;
-        held_add_a <= ahead_add_a;
-        held_add_b <= ahead_add_b;
-        held_window <= ahead_window;
-        held_flip <= ahead_flip;
+        if (valid_at[3]) begin
+          held_first <= ahead_first;
+          held_add_a <= ahead_add_a;
+          held_add_b <= ahead_add_b;
+          held_window <= ahead_window;
+          held_flip <= ahead_flip;
+        end
       end
     end
+
+    assign held_busy[l] = held_valid;
 
     assign pair_first = held_valid && held_first;
     assign add_a = held_valid && held_add_a;
@@ -192,7 +208,7 @@ module rcs_detector
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin
         for (int k = 0; k < 4; k++) begin
           acc[l][k] <= '0;
@@ -256,26 +272,21 @@ module rcs_detector
   logic                    in_final;
   logic                    in_clear;
 
+  // The squarer inputs have no reset. They load only in the window, and the
+  // squares reach the energies only behind the window's valid bit.
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge gclk) begin
+    if (window_now) begin
       for (int s = 0; s < SQUARERS; s++) begin
         for (int c = 0; c < 2; c++) begin
-          square_in[s][c] <= '0;
-          square_low[s][c] <= 1'b0;
-        end
-      end
-    end else begin
-      for (int s = 0; s < SQUARERS; s++) begin
-        for (int c = 0; c < 2; c++) begin
-          square_in[s][c] <= (window_now && pair_counts[s / 2]) ? acc[s / 4][s % 4] : '0;
-          square_low[s][c] <= window_now && pair_counts[s / 2] && acc[s / 4][s % 4][0];
+          square_in[s][c] <= pair_counts[s / 2] ? acc[s / 4][s % 4] : '0;
+          square_low[s][c] <= pair_counts[s / 2] && acc[s / 4][s % 4][0];
         end
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
       in_lane_end <= 1'b0;
@@ -358,21 +369,22 @@ module rcs_detector
   logic                tree_final;
   logic                tree_clear;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge gclk) begin
+    if (in_valid) begin
       for (int s = 0; s < SQUARERS; s++) begin
-        square_sum[s] <= '0;
-        square_carry[s] <= '0;
+        square_sum[s] <= tree_sum[s];
+        square_carry[s] <= tree_carry[s];
       end
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
       tree_valid <= 1'b0;
       tree_lane_end <= 1'b0;
       tree_final <= 1'b0;
       tree_clear <= 1'b0;
     end else begin
-      for (int s = 0; s < SQUARERS; s++) begin
-        square_sum[s] <= tree_sum[s];
-        square_carry[s] <= tree_carry[s];
-      end
       tree_valid <= in_valid;
       tree_lane_end <= in_lane_end;
       tree_final <= in_final;
@@ -398,15 +410,19 @@ module rcs_detector
   logic              pair_final;
   logic              pair_clear;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk) begin
+    if (tree_valid) begin
+      pair_energy <= pair_total;
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      pair_energy <= '0;
       pair_valid <= 1'b0;
       pair_lane_end <= 1'b0;
       pair_final <= 1'b0;
       pair_clear <= 1'b0;
     end else begin
-      pair_energy <= pair_total;
       pair_valid <= tree_valid;
       pair_lane_end <= tree_lane_end;
       pair_final <= tree_final;
@@ -423,7 +439,7 @@ module rcs_detector
 
   assign energy_next = energy[0] + ENERGY_W'(pair_energy);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       for (int l = 0; l < LANES; l++) begin
         energy[l] <= '0;
@@ -446,9 +462,31 @@ module rcs_detector
     end
   end
 
+  // gate the clock
+  // The gate stays open while a broadcast RE, a pending decode, a squarer
+  // stage flag, the decision or a drain request is in flight.
+  always_comb begin
+    busy = bc_valid || held_busy != '0 || in_valid || in_lane_end || in_final || in_clear ||
+           tree_valid || tree_lane_end || tree_final || tree_clear || pair_valid ||
+           pair_lane_end || pair_final || pair_clear || decide || det_done ||
+           decision_valid != '0 || drain_req != '0;
+    for (int d = 0; d < 5; d++) begin
+      busy = busy || valid_at[d];
+    end
+  end
+
+  rcs_clock_gate u_clock_gate (
+    .clk     (clk),
+    .enable  (busy),
+    .scan_en (scan_en),
+    .gclk    (gclk)
+  );
+
   // decide
   // E >= DET_THR * 2**18 compares the top 24 bits of E with the threshold.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The drain's first symbol loads with the decision, as the egress reads it
+  // only with a drain request.
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       decision_valid <= '0;
       decision_pass <= '0;
@@ -457,7 +495,9 @@ module rcs_detector
       det_done <= 1'b0;
     end else begin
       det_done <= decide;
-      drain_first_sym <= run_first_sym;
+      if (decide) begin
+        drain_first_sym <= run_first_sym;
+      end
       for (int l = 0; l < LANES; l++) begin
         decision_valid[l] <= decide && lane_run[l] && lane_last[l];
         drain_req[l] <= decide && lane_run[l] && lane_last[l] && energy[l][ENERGY_W-1:18] >= det_thr[l];

@@ -461,6 +461,7 @@ module rcs_top
   rcs_detector u_detector (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
+    .scan_en         (scan_en),
     .bc_valid        (bc_valid),
     .bc_pilot        (bc_pilot[(LANES-1)/2]),
     .bc_symbol       (bc_symbol),

@@ -48,6 +48,7 @@ test -f $cells/cell_open.sv || fail "$cells/cell_open.sv not found, run from the
 units() {
   cat <<'UNITS'
 pilot_corr|rcs_pilot_corr|rcs_clock_gate.sv rcs_pilot_corr.sv|2|300|memory_map; opt_clean
+detector|rcs_detector|rcs_clock_gate.sv rcs_detector.sv|2|300|memory_map; expose -input w:tree_sum w:tree_carry; opt_clean
 UNITS
 }
 
@@ -55,6 +56,7 @@ UNITS
 drops() {
   cat <<'DROPS'
 corr_result|pilot_corr|rcs_pilot_corr.sv|s/busy = bc_valid || cordic_out_valid || /busy = bc_valid || /
+detector_decide|detector|rcs_detector.sv|s/pair_clear || decide || det_done/pair_clear || det_done/
 DROPS
 }
 
