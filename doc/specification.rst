@@ -671,6 +671,53 @@ a third kind captures the core copy of the configuration block when a
 block is taken, so that its 574 flip-flops need no load-enable mux. In scan
 shift, ``scan_en`` opens every gate through its SCE pin.
 
+Clock gating
+~~~~~~~~~~~~
+
+Each unit in the table below sits behind one ``rcs_clock_gate`` on
+``core_clk``. Its enable is the OR of the signals listed, and ``scan_en``
+opens it in shift and capture as for every other gate. The asynchronous
+core reset still clears the unit's registers while the gate is closed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flip-flops
+     - Enable
+   * - ``u_pilot_corr``
+     - 1,097
+     - ``bc_valid``, ``cordic_out_valid``, the delay-line and held valid
+       bits, the correction phase out of wait, a nonzero sweep index, step
+       counter, lane index or lane copy, the vector and normalize valid
+       bits, the rotation flags and their copies, the phase load flags,
+       ``cordic_valid`` and ``corr_done``
+   * - ``u_detector``
+     - 700
+     - ``bc_valid``, the delay-line and held valid bits, the flags of the
+       squarer, pair and decision stages, ``det_done``, ``decision_valid``
+       and ``drain_req``
+
+The pilot correlator's gate opens when the sequencer broadcasts an RE and
+stays open while the RE or its decoded product is in flight. After the
+last pilot of a hypothesis it stays open through the sweep, the setups and
+the rotations, and through the CORDIC results that come back. It closes
+only once the lane index, its copies and the step counters are back at
+zero, so that the wait phase has nothing left to clear behind a closed
+gate.
+
+The detector's gate opens for the same broadcast and stays open while an
+RE, a sum being squared or a pair energy is in flight. It also stays open
+for the cycle of the decision and for the pulses that follow it, so that
+``decision_valid``, ``drain_req`` and ``det_done`` fall before the clock
+stops.
+
+In both units the position fields of the delay line and the datapath
+stages load only behind their valid bits, and they have no reset because
+nothing reads them before they are loaded. The detector loads
+``drain_first_sym`` with each decision, and the egress takes it only with
+a drain request.
+
 Modes: ``func`` holds ``test_mode`` and ``scan_en`` at 0. ``shift`` holds
 both at 1. ``capture`` holds ``test_mode`` at 1 and times ``scan_en``. Both
 test modes run the clocks at 25 MHz. Every flip-flop is on a scan chain

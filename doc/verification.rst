@@ -360,6 +360,36 @@ which the register that notes a commit in flight (``flight_seen``) is held
 at zero. A fab reset then clears the block registers with a commit in
 flight, the netlist counterpart of ``clear_in_flight``.
 
+Clock-gate proofs
+-----------------
+
+``scripts/prove_clock_gates.sh`` proves that a gated unit keeps every
+register equal to a copy of itself with the gates held open, at every step
+and from any pair of equal states. Run it from the project root with the
+unit's name. A proof ends with ``prove_clock_gates: PASS``, and each fault
+case must end with ``prove_clock_gates: FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Proof
+     - Fault cases
+   * - ``u_pilot_corr``
+     - ``scripts/prove_clock_gates.sh pilot_corr``
+     - ``fault pilot_corr``, ``drop corr_result``
+   * - ``u_detector``
+     - ``scripts/prove_clock_gates.sh detector``
+     - ``fault detector``, ``drop detector_decide``
+
+A ``drop`` case removes one term from the unit's enable in a copy of its
+RTL. The detector's proof takes the outputs of its squarer trees as inputs
+shared by both copies. They are the same function of registers that the
+proof compares, and with the trees in place the solver did not finish the
+induction step within 300 s. At depth 2 the pilot correlator's proof
+passed in 28 s and the detector's in 3 s, and all four fault cases
+failed.
+
 Results
 -------
 

@@ -45,6 +45,9 @@ test -f $cells/cell_open.sv || fail "$cells/cell_open.sv not found, run from the
 # the ungated copy has, so it is not listed: the proof of its take is in tests/formal/gold_phase.
 # Units: name, top module, RTL files after the package, k-induction depth, time-out in seconds
 # and extra yosys commands run on each copy after flattening (one line, may be empty).
+# Both units map their reset-less arrays to flip-flops, so that expose compares them. The
+# detector's squarer trees become inputs shared by both copies: they are the same function of
+# registers that the proof compares, and with them in place the induction step does not finish.
 units() {
   cat <<'UNITS'
 pilot_corr|rcs_pilot_corr|rcs_clock_gate.sv rcs_pilot_corr.sv|2|300|memory_map; opt_clean
