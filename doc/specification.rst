@@ -714,7 +714,9 @@ stops.
 
 In both units the position fields of the delay line and the datapath
 stages load only behind their valid bits, and they have no reset because
-nothing reads them before they are loaded. The detector loads
+nothing reads them before they are loaded. The register copies that split
+a fanout keep their reset, because synthesis merges copies without one.
+The detector loads
 ``drain_first_sym`` with each decision, and the egress takes it only with
 a drain request.
 

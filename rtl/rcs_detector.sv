@@ -272,11 +272,18 @@ module rcs_detector
   logic                    in_final;
   logic                    in_clear;
 
-  // The squarer inputs have no reset. They load only in the window, and the
-  // squares reach the energies only behind the window's valid bit.
+  // Keep the reset on the squarer inputs, as synthesis drops the keep of
+  // copies without one and merges them.
   (* keep *)
-  always_ff @(posedge gclk) begin
-    if (window_now) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < SQUARERS; s++) begin
+        for (int c = 0; c < 2; c++) begin
+          square_in[s][c] <= '0;
+          square_low[s][c] <= 1'b0;
+        end
+      end
+    end else if (window_now) begin
       for (int s = 0; s < SQUARERS; s++) begin
         for (int c = 0; c < 2; c++) begin
           square_in[s][c] <= pair_counts[s / 2] ? acc[s / 4][s % 4] : '0;
@@ -369,6 +376,8 @@ module rcs_detector
   logic                tree_final;
   logic                tree_clear;
 
+  // The squares and the pair energy have no reset. Each loads only behind
+  // its stage's valid bit, and the energies take them only behind theirs.
   always_ff @(posedge gclk) begin
     if (in_valid) begin
       for (int s = 0; s < SQUARERS; s++) begin

@@ -268,8 +268,8 @@ module rcs_pilot_corr
   logic [1:0]              vector_which;
   logic signed [SUM_W-1:0] vector_i;
   logic signed [SUM_W-1:0] vector_q;
-  logic signed [SUM_W-1:0] hold_i;
-  logic signed [SUM_W-1:0] hold_q;
+  logic signed [SUM_W-1:0] norm_i;
+  logic signed [SUM_W-1:0] norm_q;
   logic [SUM_W-1:0]        vector_gate;
   logic                    sign_i [SIGN_COPIES];
   logic                    sign_q [SIGN_COPIES];
@@ -278,8 +278,8 @@ module rcs_pilot_corr
 
   always_comb begin
     if (phase == SWEEP && which == 2'd2) begin
-      next_i = hold_i + vector_i;
-      next_q = hold_q + vector_q;
+      next_i = norm_i + vector_i;
+      next_q = norm_q + vector_q;
     end else if (which == 2'd0) begin
       next_i = pick0_i;
       next_q = pick0_q;
@@ -297,9 +297,7 @@ module rcs_pilot_corr
     end
   end
 
-  // The vector stage has no reset. It loads only in the sweep, and the
-  // sum of both slots reads the hold registers after two loads.
-  (* keep *)
+  // The vector stage has no reset and loads only in the sweep.
   always_ff @(posedge gclk) begin
     if (phase == SWEEP) begin
       vector_enable <= pick_enable;
@@ -307,9 +305,20 @@ module rcs_pilot_corr
       vector_which <= which;
       vector_i <= next_i;
       vector_q <= next_q;
-      hold_i <= vector_i;
-      hold_q <= vector_q;
       vector_gate <= SUM_W'(pick_thr) << 12;
+    end
+  end
+
+  // Keep the reset on every copy register below, as synthesis drops the
+  // keep of copies without one and merges them.
+  (* keep *)
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < SIGN_COPIES; c++) begin
+        sign_i[c] <= 1'b0;
+        sign_q[c] <= 1'b0;
+      end
+    end else if (phase == SWEEP) begin
       for (int c = 0; c < SIGN_COPIES; c++) begin
         sign_i[c] <= next_i[SUM_W-1];
         sign_q[c] <= next_q[SUM_W-1];
@@ -346,8 +355,6 @@ module rcs_pilot_corr
   logic [LANE_W-1:0]       norm_lane;
   logic [1:0]              norm_which;
   logic                    norm_low;
-  logic signed [SUM_W-1:0] norm_i;
-  logic signed [SUM_W-1:0] norm_q;
   logic [4:0]              norm_exponent [SHIFT_COPIES];
 
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -359,6 +366,7 @@ module rcs_pilot_corr
   end
 
   // The normalize stage has no reset and loads only behind a valid vector.
+  // Its vector also serves the sweep as the slot 0 sum.
   always_ff @(posedge gclk) begin
     if (vector_valid) begin
       norm_enable <= vector_enable;
@@ -372,8 +380,12 @@ module rcs_pilot_corr
 
   // Copy the exponent, whose bits select up to 62 shifter bits each.
   (* keep *)
-  always_ff @(posedge gclk) begin
-    if (vector_valid) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < SHIFT_COPIES; c++) begin
+        norm_exponent[c] <= '0;
+      end
+    end else if (vector_valid) begin
       for (int c = 0; c < SHIFT_COPIES; c++) begin
         norm_exponent[c] <= exponent;
       end
@@ -496,9 +508,8 @@ module rcs_pilot_corr
   end
 
   // Follow the lane under setup on every setup cycle. The setup registers
-  // have no reset, as the third setup cycle reads only what the first two
-  // loaded.
-  (* keep *)
+  // have no reset, as the last setup cycle reads only what the ones before
+  // it loaded.
   always_ff @(posedge gclk) begin
     if (phase == SETUP) begin
       if (pick_phase_only) begin
@@ -510,6 +521,16 @@ module rcs_pilot_corr
       end
       scaled_q <= scaled;
       per_symbol <= rounded;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 6; c++) begin
+        first_copy[c] <= '0;
+      end
+    end else if (phase == SETUP) begin
       for (int c = 0; c < 6; c++) begin
         first_copy[c] <= run_first_sym;
       end
