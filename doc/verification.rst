@@ -387,7 +387,7 @@ RTL. The detector's proof takes the outputs of its squarer trees as inputs
 shared by both copies. They are the same function of registers that the
 proof compares, and with the trees in place the solver did not finish the
 induction step within 300 s. At depth 2 the pilot correlator's proof
-passed in 28 s and the detector's in 3 s, and all four fault cases
+passed in 26 s and the detector's in 14 s, and all four fault cases
 failed.
 
 Results
