@@ -582,3 +582,16 @@ drops one term of an enable in a copy of the unit's RTL. Both must fail.
      - ``rcs_egress``, the lane read data an input, 4-step induction
      - ``fault egress``, ``enable egress_beat`` (the beat taken dropped),
        which fails the induction step only
+   * - ``pilot_corr``
+     - ``scripts/prove_clock_gates.sh pilot_corr``
+     - ``rcs_pilot_corr``, 2-step induction
+     - ``fault pilot_corr``, ``enable corr_result`` (the CORDIC result
+       dropped from the enable)
+   * - ``detector``
+     - ``scripts/prove_clock_gates.sh detector``
+     - ``rcs_detector``, 2-step induction. The outputs of the squarer
+       trees are inputs shared by both copies. They are the same function
+       of registers that the proof compares, and with the trees in place
+       the solver did not finish the induction step within 300 s.
+     - ``fault detector``, ``enable detector_decide`` (the decision dropped
+       from the enable), which fails the induction step

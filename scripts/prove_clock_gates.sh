@@ -47,12 +47,17 @@ test -f $cells/cell_open.sv || fail "$cells/cell_open.sv not found, run from the
 # and extra yosys commands run on each copy after flattening (one line, may be empty). A file that
 # tests/formal/clock_gates holds, such as the macro stub sram_cut.sv, is taken from there.
 # The ingress and egress map their register arrays with memory_map, so that expose compares every
-# entry and the base case starts them at zero like every other register.
+# entry and the base case starts them at zero like every other register, and so do the pilot
+# correlator and the detector for their arrays without reset. The detector's squarer trees become
+# inputs shared by both copies: they are the same function of registers that the proof compares,
+# and with them in place the induction step does not finish.
 units() {
   cat <<'UNITS'
 regs|rcs_regs|rcs_sync.sv rcs_reset_sync.sv rcs_clock_gate.sv rcs_cdc_cfg.sv rcs_cdc_reg.sv rcs_irq.sv rcs_regs.sv|4|600|select -assert-min 1 w:u_cdc_cfg.cfg %ci1 t:$aldff %i; delete w:u_cdc_cfg.cfg %ci1 t:$aldff %i; setundef -undriven -zero
 ingress|rcs_ingress|rcs_clock_gate.sv sram_cut.sv rcs_ingress.sv|4|300|memory_map; expose -input w:u_ibuf0.dout w:u_ibuf1.dout; expose w:u_ibuf0.wen w:u_ibuf0.ren w:u_ibuf0.addr w:u_ibuf0.din w:u_ibuf1.wen w:u_ibuf1.ren w:u_ibuf1.addr w:u_ibuf1.din
 egress|rcs_egress|rcs_clock_gate.sv rcs_egress.sv|4|300|memory_map
+pilot_corr|rcs_pilot_corr|rcs_clock_gate.sv rcs_pilot_corr.sv|2|300|memory_map; opt_clean
+detector|rcs_detector|rcs_clock_gate.sv rcs_detector.sv|2|300|memory_map; expose -input w:tree_sum w:tree_carry; opt_clean
 UNITS
 }
 
@@ -64,6 +69,8 @@ regs_reply|regs|rcs_regs.sv|s/\.enable  (accept || state == DATA || reply)/.enab
 regs_event|regs|rcs_irq.sv|s/\.enable  (access || events != '0)/.enable  (access)/
 ingress_done|ingress|rcs_ingress.sv|s/ || eng_start || eng_done),/ || eng_start),/
 egress_beat|egress|rcs_egress.sv|s/ || drain_done != '0 || beat_out),/ || drain_done != '0),/
+corr_result|pilot_corr|rcs_pilot_corr.sv|s/busy = bc_valid || cordic_out_valid || /busy = bc_valid || /
+detector_decide|detector|rcs_detector.sv|s/pair_clear || decide || det_done/pair_clear || det_done/
 FAULTS
 }
 
