@@ -219,14 +219,32 @@ module rcs_cordic #(
     assign stage_out[s] = iterate(stage_in[s], FIRST, LAST, x_sign[s], y_sign[s]);
 
     if (s < CORDIC_LATENCY - 1) begin : g_register
-      pipe_t q;
+      pipe_t            q;
+      pipe_t            data;
+      logic             valid;
+      logic [TAG_W-1:0] tag;
 
       always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
-          q <= '0;
+          valid <= 1'b0;
+          tag <= '0;
         end else begin
-          q <= stage_out[s];
+          valid <= stage_out[s].valid;
+          tag <= stage_out[s].tag;
         end
+      end
+
+      // The operands load in every pipeline cycle and go on only beside
+      // their valid bit, so they have no reset. The tag keeps its reset
+      // because it routes the result to a lane.
+      always_ff @(posedge gclk) begin
+        data <= stage_out[s];
+      end
+
+      always_comb begin
+        q = data;
+        q.valid = valid;
+        q.tag = tag;
       end
 
       assign stage_in[s+1] = q;
@@ -244,19 +262,21 @@ module rcs_cordic #(
         logic x_copy [COPIES];
         logic y_copy [COPIES];
 
-        (* keep *)
-        always_ff @(posedge gclk or negedge rst_n) begin
-          if (!rst_n) begin
-            for (int c = 0; c < COPIES; c++) begin
-              x_copy[c] <= 1'b0;
-              y_copy[c] <= 1'b0;
-            end
-          end else begin
-            for (int c = 0; c < COPIES; c++) begin
-              x_copy[c] <= stage_out[s].x[XY_W-1];
-              y_copy[c] <= stage_out[s].y[XY_W-1];
-            end
+        // Each copy is a register of its own in a generate block. Synthesis
+        // reads an unpacked array without reset as a memory and merges equal
+        // copies.
+        for (genvar c = 0; c < COPIES; c++) begin : g_copy
+          logic x_bit;
+          logic y_bit;
+
+          (* keep *)
+          always_ff @(posedge gclk) begin
+            x_bit <= stage_out[s].x[XY_W-1];
+            y_bit <= stage_out[s].y[XY_W-1];
           end
+
+          assign x_copy[c] = x_bit;
+          assign y_copy[c] = y_bit;
         end
 
         // spread the copies from the top bit down
@@ -319,17 +339,17 @@ module rcs_cordic #(
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_angle <= '0;
-      out_cos <= '0;
-      out_sin <= '0;
       out_tag <= '0;
     end else begin
       out_valid <= stage_out[CORDIC_LATENCY-1].valid;
-      out_angle <= z_next;
-      out_cos <= round_last(x_last, step_x);
-      out_sin <= round_last(y_last, step_y);
       out_tag <= stage_out[CORDIC_LATENCY-1].tag;
     end
+  end
+
+  always_ff @(posedge gclk) begin
+    out_angle <= z_next;
+    out_cos <= round_last(x_last, step_x);
+    out_sin <= round_last(y_last, step_y);
   end
 
 endmodule
