@@ -6,7 +6,7 @@ JOBS ?= 8
 
 include flow/flow.mk
 
-.PHONY: all cases bench reset-phase reset-phase-netlist prove-gold-phase mutants place early ci signoff images clean
+.PHONY: all cases bench reset-phase random-start reset-phase-netlist prove-gold-phase mutants place early ci signoff images clean
 
 all: bench
 
@@ -22,6 +22,10 @@ bench:
 # Fab reset at offsets around a core_clk edge, on its own testbench
 reset-phase:
 	scripts/reset_phase.sh
+
+# The twelve runs from random register values, outputs compared with the runs from zeros
+random-start:
+	scripts/random_start.sh
 
 # The same run on the netlist of a database, by default the ECO stage's
 # DB defaults to the routed database for the own checks below, so pass it on only when it is given.

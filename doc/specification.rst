@@ -666,6 +666,38 @@ after the write or access that makes it, so a fab reset that cuts the
 write or access sends nothing. The held read data have no reset, because
 ``fab_clk`` takes them when the reply arrives.
 
+Most registers of the lanes and the CORDIC have no reset, which keeps them
+off the core reset tree. Each of them loads at every edge of its unit's
+gated clock, or at every shift of the rotation store, before any valid use
+of its value. The registers in the table keep the core reset, because they
+decide what is valid, what the memory does or where a result goes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - With the core reset
+     - Without reset
+   * - ``rcs_lane``
+     - settings (run, first, halve, rotation one, shift and its masks),
+       valid, pass, half and address bits of the broadcast and the three
+       stages, read, shift and write requests
+     - RE and sequence fields, operand and Booth digit copies, rounding
+       row, carry-save sums, products, sums, read data, rotation data and
+       the 14-entry rotation store
+   * - ``rcs_cordic``
+     - valid bits and tags of every stage and of the output
+     - operation flag, x, y and z of every stage, sign copies, output
+       angle, cosine and sine
+
+A lane's sums reach the memory only with the high RE of a pair, whose low
+RE wrote the sum register the cycle before, and its products reach the
+pilot correlator only in cycles that the correlator's own pipeline marks
+valid. The rotation store is read only in the data pass of a lane whose
+rotation is not one, and such a lane has received all 14 factors in the
+correction before. The CORDIC's results are taken only with their valid
+bit.
+
 The lanes and the CORDIC each have a clock gate (``sg13g2_slgcp_1``), and
 a third kind captures the core copy of the configuration block when a
 block is taken, so that its 574 flip-flops need no load-enable mux. In scan

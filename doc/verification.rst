@@ -360,6 +360,28 @@ which the register that notes a commit in flight (``flight_seen``) is held
 at zero. A fab reset then clears the block registers with a commit in
 flight, the netlist counterpart of ``clear_in_flight``.
 
+Runs from random register values
+--------------------------------
+
+Registers without reset start at any value, so the block's outputs after
+its resets must not depend on their start. You check this with::
+
+    scripts/random_start.sh
+
+``make random-start`` does the same. The script builds the bench with
+Verilator, the kit's cell and memory models and an output monitor, and
+runs each of the twelve runs four times: from all registers at zero
+(``+verilator+rand+reset+0``) and from random values at seeds 1 to 3
+(``+verilator+rand+reset+2``). The monitor prints every output of
+``rcs_top`` at each falling ``core_clk`` edge once both resets have been
+low. The script fails unless every run ends with ``BENCH PASS`` and every
+random start gives the same outputs as the start from zeros, cycle by
+cycle. It takes about a minute.
+
+Its header shows how to see it fail on a copy of the egress in which the
+word pointer has no reset. With that copy the runs from seed 2 fail and
+their outputs differ from the runs from zeros.
+
 Results
 -------
 
@@ -388,6 +410,16 @@ commit ``79e1baf``, whose RTL is the release RTL, unless a run is named.
    * - Planted fault ``clear_in_flight``
      - the phase run fails (run 021). On a patched copy of commit
        ``79e1baf`` 19 of 95 steps fail, every one 40 edges before the take.
+   * - Runs from random register values
+     - 12 of 12 runs pass from zeros and from seeds 1 to 3, with the same
+       outputs in every cycle after the resets (lane and CORDIC datapath
+       without reset, commit 681f5ed)
+   * - Four-state reset check, ``scripts/xprop.sh`` on the synthesized
+       netlist
+     - 416 samples after the resets, none with an unknown control output
+       (commit 681f5ed). The check drives no traffic and the lanes stay
+       idle, so it passes also with every reset of ``u_lane0`` or of
+       ``u_cordic`` removed.
    * - Fab reset phase run on the routed netlist
      - 95 steps, 19 ending with the old block, 76 with the new, none
        failed, all 574 bits of the copy found and checked, at zero delay
