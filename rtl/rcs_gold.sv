@@ -2,6 +2,7 @@
 module rcs_gold (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
   input  logic                               start,
   input  logic [6:0]                         nb_prb0,
   input  logic [9:0]                         sfn,
@@ -77,27 +78,32 @@ module rcs_gold (
   localparam int RUN_X2_COPIES = 6;
   localparam int ALIGNING_COPIES = 4;
 
-  // sample while idle and on start
-  // The sample registers also load in every idle cycle, where nothing reads
-  // them. Start then drives one gate and not the enable of every sample
-  // flip-flop.
-  logic sample;
+  // gate the clock from start to the last lane's finish
+  // The phase register stays on the free clock. Every gated register also
+  // holds while idle, so that it keeps its value in the ungated unit
+  // whenever the gate is closed.
+  phase_t phase_next;
+  logic   active;
+  logic   gold_clk;
 
-  assign sample = ready || start;
+  assign active = phase != IDLE || start;
+
+  rcs_clock_gate u_gate (
+    .clk     (clk),
+    .enable  (active),
+    .scan_en (scan_en),
+    .gclk    (gold_clk)
+  );
 
   // split the start offset, 1600 + 6*nb_prb0 = 32*count + 2*align
   logic [3:0] align_x1;
   logic [3:0] align_x2 [ALIGN_COPIES];
 
+  // Start loads the samples before any phase reads them, so they need no
+  // reset.
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      prb <= '0;
-      align_x1 <= '0;
-      for (int c = 0; c < ALIGN_COPIES; c++) begin
-        align_x2[c] <= '0;
-      end
-    end else if (sample) begin
+  always_ff @(posedge gold_clk) begin
+    if (start) begin
       prb <= nb_prb0;
       align_x1 <= 4'(nb_prb0[3:0] * 4'd3);
       for (int c = 0; c < ALIGN_COPIES; c++) begin
@@ -117,10 +123,8 @@ module rcs_gold (
     assign back = sfi - 4'(offset);
     assign block = !hyp[i].nacc4 ? sfi : sfi < 4'(offset) ? back + 4'd10 : back;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        key[i] <= '0;
-      end else if (sample) begin
+    always_ff @(posedge gold_clk) begin
+      if (start) begin
         key[i] <= {block, hyp[i].n_id};
       end
     end
@@ -162,8 +166,7 @@ module rcs_gold (
   end
 
   // step the phases, one lane after another
-  phase_t phase_next;
-  logic   finish;
+  logic finish;
 
   assign finish = phase == RUN && count == 0;
 
@@ -192,12 +195,18 @@ module rcs_gold (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ready <= 1'b1;
       phase <= IDLE;
+    end else begin
+      phase <= phase_next;
+    end
+  end
+
+  always_ff @(posedge gold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready <= 1'b1;
       lane <= '0;
       seq <= '0;
     end else begin
-      phase <= phase_next;
       if (start) begin
         ready <= 1'b0;
         lane <= '0;
@@ -219,7 +228,7 @@ module rcs_gold (
   logic run_count;
 
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gold_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < RUN_X1_COPIES; c++) begin
         run_x1[c] <= 1'b0;
@@ -231,7 +240,7 @@ module rcs_gold (
         aligning[c] <= 1'b0;
       end
       run_count <= 1'b0;
-    end else begin
+    end else if (active) begin
       for (int c = 0; c < RUN_X1_COPIES; c++) begin
         run_x1[c] <= phase_next == RUN;
       end
@@ -246,21 +255,19 @@ module rcs_gold (
   end
 
   // step the registers
-  // Outside their own phase the registers are loaded regardless, because
-  // every value is loaded again before the next run reads it. x1 does not
-  // depend on the lane, so it is loaded already aligned.
+  // Outside their own phase a running generator loads the registers
+  // regardless, because every value is loaded again before the next run
+  // reads it. x1 does not depend on the lane, so it is loaded already
+  // aligned. LOAD writes all three before ALIGN or RUN reads them, so they
+  // hold while idle and need no reset.
   logic [30:0] x1_advanced;
   logic [30:0] x2_stepped;
 
   assign x1_advanced = advance_x1(x1, 32);
   assign x2_stepped = advance_x2(x2, 32);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      count <= '0;
-      x1 <= '0;
-      x2 <= '0;
-    end else begin
+  always_ff @(posedge gold_clk) begin
+    if (phase != IDLE) begin
       count <= run_count ? count - 7'd1 : count_first;
       for (int j = 0; j < 31; j++) begin
         x1[j] <= run_x1[j % RUN_X1_COPIES] ? x1_advanced[j] : x1_first[j];

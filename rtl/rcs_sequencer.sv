@@ -4,6 +4,7 @@ module rcs_sequencer
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   // configuration
   input  cfg_t                      cfg,
@@ -99,6 +100,8 @@ module rcs_sequencer
   logic [LANE_W-1:0] lane_index;
   logic [LANE_W-1:0] lane_index_next;
   logic [LANES-1:0] entering_prepare;
+  logic             engine_busy;
+  logic             engine_clk;
 
   // number the engine's subframe
   // The subframe waits at the ingress until engine start, so its fields hold
@@ -199,12 +202,12 @@ module rcs_sequencer
   end
 
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < PICK_COPIES; c++) begin
         pick[c] <= '0;
       end
-    end else begin
+    end else if (engine_busy) begin
       for (int c = 0; c < PICK_COPIES; c++) begin
         pick[c] <= entering_prepare;
       end
@@ -295,12 +298,47 @@ module rcs_sequencer
 
   assign lane_index_next = (state == PREPARE) ? lane_index + 1'b1 : '0;
 
-  // Keep the pilot flag three times: for the read issue, for the symbol of
-  // the read and its descriptor, and for the chunk counters.
-  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  // gate the engine's clock
+  // The engine clock runs through a run and for ENGINE_DRAIN cycles after it
+  // or after a reset, until the read pipeline and the broadcast have settled
+  // at their idle values. Each gated register also holds without
+  // engine_busy, so that it keeps its value in the ungated unit too.
+  localparam logic [3:0] ENGINE_DRAIN = 4'd8;
+
+  logic [3:0] engine_idle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_idle <= '0;
+    end else if (state != IDLE) begin
+      engine_idle <= '0;
+    end else if (engine_idle != ENGINE_DRAIN) begin
+      engine_idle <= engine_idle + 4'd1;
+    end
+  end
+
+  assign engine_busy = state != IDLE || state_next != IDLE || engine_idle != ENGINE_DRAIN;
+
+  rcs_clock_gate u_engine_gate (
+    .clk     (clk),
+    .enable  (engine_busy),
+    .scan_en (scan_en),
+    .gclk    (engine_clk)
+  );
+
+  // Keep the pilot flag three times: for the read issue, for the symbol of
+  // the read and its descriptor, and for the chunk counters.
+  (* keep *)
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pilot_active <= 1'b0;
       pilot_select <= 1'b0;
       pilot_counting <= 1'b0;
@@ -309,8 +347,7 @@ module rcs_sequencer
       eng_start <= 1'b0;
       eng_done <= 1'b0;
       run_load <= 1'b0;
-    end else begin
-      state <= state_next;
+    end else if (engine_busy) begin
       pilot_active <= state_next == PILOT;
       pilot_select <= state_next == PILOT;
       pilot_counting <= state_next == PILOT;
@@ -323,12 +360,12 @@ module rcs_sequencer
   end
 
   // hold the subframe's fields for the run
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       lost_q <= 1'b0;
       run_nb_prb0 <= '0;
       run_first_sym <= '0;
-    end else if (run_load) begin
+    end else if (engine_busy && run_load) begin
       lost_q <= buf_lost;
       run_nb_prb0 <= cfg.nb_prb0;
       run_first_sym <= buf_first_sym;
@@ -404,7 +441,7 @@ module rcs_sequencer
     logic [3:0]           held_shift;
 
     (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge engine_clk or negedge rst_n) begin
       if (!rst_n) begin
         for (int c = 0; c < PREPARE_COPIES; c++) begin
           prepare_load[c] <= 1'b0;
@@ -412,7 +449,7 @@ module rcs_sequencer
         for (int c = 0; c < START_COPIES; c++) begin
           start_load[c] <= 1'b0;
         end
-      end else begin
+      end else if (engine_busy) begin
         for (int c = 0; c < PREPARE_COPIES; c++) begin
           prepare_load[c] <= entering_prepare[l];
         end
@@ -436,16 +473,22 @@ module rcs_sequencer
     assign hyp[l] = held_hyp;
     assign lane_shift[l] = held_shift;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        prepare_bits <= '0;
-        start_bits <= '0;
-      end else begin
+    // Every PREPARE loads all lanes' thresholds and start tests before the
+    // START that reads them, so they need no reset.
+    always_ff @(posedge engine_clk) begin
+      if (engine_busy) begin
         for (int b = 0; b < PREPARE_W; b++) begin
           if (prepare_load[b / 6]) begin
             prepare_bits[b] <= prepare_next[b];
           end
         end
+      end
+    end
+
+    always_ff @(posedge engine_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        start_bits <= '0;
+      end else if (engine_busy) begin
         for (int b = 0; b < START_W; b++) begin
           if (start_load[b / 6]) begin
             start_bits[b] <= start_next[b];
@@ -636,14 +679,14 @@ module rcs_sequencer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       chunk_symbol <= '0;
       chunk_prb <= '0;
       chunk_step <= '0;
       pilot_symbol <= '0;
       data_phase <= 1'b0;
-    end else begin
+    end else if (engine_busy) begin
       if (pilot_counting) begin
         chunk_step <= chunk_end ? 4'd0 : chunk_step + 4'd1;
         if (chunk_end) begin
@@ -687,14 +730,14 @@ module rcs_sequencer
   read_t read_wait;
   read_t read_back;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       eng_rd_en <= 1'b0;
       eng_rd_addr <= '0;
       read_issued <= '0;
       read_wait <= '0;
       read_back <= '0;
-    end else begin
+    end else if (engine_busy) begin
       eng_rd_en <= issue;
       eng_rd_addr <= 9'(issue_symbol) * 9'd36 + 9'(chunk_prb) * 9'd6 + 9'(issue_word);
       read_issued.valid <= issue;
@@ -724,11 +767,10 @@ module rcs_sequencer
   logic        out_high;
   logic [23:0] out_re;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       held <= '0;
-      held_re <= '0;
-    end else begin
+    end else if (engine_busy) begin
       held.valid <= read_back.valid && read_back.low && read_back.high;
       held.pilot <= read_back.pilot;
       held.low <= 1'b0;
@@ -736,12 +778,19 @@ module rcs_sequencer
       held.symbol <= read_back.symbol;
       held.prb <= read_back.prb;
       held.word <= read_back.word;
+    end
+  end
+
+  // Take the high RE only for a word that pick_held sends in the next cycle,
+  // so that it needs no reset.
+  always_ff @(posedge engine_clk) begin
+    if (engine_busy && read_back.valid && read_back.low && read_back.high) begin
       held_re <= {eng_rd_data[59:48], eng_rd_data[43:32]};
     end
   end
 
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < SELECT_COPIES; c++) begin
         pick_low[c] <= 1'b0;
@@ -751,7 +800,7 @@ module rcs_sequencer
       for (int c = 0; c < 4; c++) begin
         back_valid[c] <= 1'b0;
       end
-    end else begin
+    end else if (engine_busy) begin
       for (int c = 0; c < SELECT_COPIES; c++) begin
         pick_low[c] <= !lost_q && read_wait.valid && read_wait.low;
         pick_high[c] <= !lost_q && read_wait.valid && !read_wait.low;
@@ -821,19 +870,19 @@ module rcs_sequencer
   logic command_select [2];
 
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < 2; c++) begin
         command_select[c] <= 1'b0;
       end
-    end else begin
+    end else if (engine_busy) begin
       for (int c = 0; c < 2; c++) begin
         command_select[c] <= state == SETTLE || state == PILOT;
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       bc_valid <= 1'b0;
       bc_dmrs <= 1'b0;
@@ -846,7 +895,7 @@ module rcs_sequencer
       bc_symbol <= '0;
       bc_prb <= '0;
       bc_carrier <= '0;
-    end else begin
+    end else if (engine_busy) begin
       bc_valid <= out_read.valid;
       bc_dmrs <= out_dmrs;
       bc_pair <= out_pair;
@@ -870,14 +919,14 @@ module rcs_sequencer
   logic select_copy [BROADCAST_COPIES];
 
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < BROADCAST_COPIES; c++) begin
         pilot_copy[c] <= 1'b0;
         high_copy[c] <= 1'b0;
         select_copy[c] <= 1'b0;
       end
-    end else begin
+    end else if (engine_busy) begin
       for (int c = 0; c < BROADCAST_COPIES; c++) begin
         pilot_copy[c] <= out_read.pilot;
         high_copy[c] <= out_high;

@@ -172,6 +172,7 @@ module rcs_top
   rcs_gold u_gold (
     .clk     (core_clk),
     .rst_n   (core_rst_sync_n),
+    .scan_en (scan_en),
     .start   (sf_begin),
     .nb_prb0 (cfg.nb_prb0),
     .sfn     (sf_sfn),
@@ -218,6 +219,7 @@ module rcs_top
   rcs_sequencer u_sequencer (
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
+    .scan_en        (scan_en),
     .cfg            (cfg),
     .buf_ready      (buf_ready),
     .buf_sf_valid   (buf_sf_valid),

@@ -4,6 +4,7 @@ module gold_segment
 (
   input logic             clk,
   input logic             rst_n,
+  input logic             scan_en,
   input logic             start,
   input logic [6:0]       nb_prb0,
   input logic [9:0]       sfn,
@@ -50,6 +51,7 @@ module gold_segment
   rcs_gold u_original (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .start   (start),
     .nb_prb0 (original_nb_prb0),
     .sfn     (original_sfn),
@@ -62,6 +64,7 @@ module gold_segment
   rcs_gold u_mutant (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .start   (start),
     .nb_prb0 (nb_prb0),
     .sfn     (sfn),

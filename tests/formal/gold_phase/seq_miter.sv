@@ -4,6 +4,7 @@ module seq_miter
 (
   input logic                   clk,
   input logic                   rst_n,
+  input logic                   scan_en,
   input cfg_t                   cfg,
   input logic                   buf_ready,
   input logic                   buf_sf_valid,
@@ -71,6 +72,7 @@ module seq_miter
     rcs_sequencer u_sequencer (
       .clk            (clk),
       .rst_n          (rst_n),
+      .scan_en        (scan_en),
       .cfg            (cfg),
       .buf_ready      (buf_ready),
       .buf_sf_valid   (buf_sf_valid),
@@ -141,6 +143,13 @@ module seq_miter
     end
   end
 
+  // start the registers without reset equal
+  always_comb begin
+    if (first) begin
+      assume (g_copy[0].u_sequencer.held_re == g_copy[1].u_sequencer.held_re);
+    end
+  end
+
   // give both copies the same sequences at engine start
   always_comb begin
     if (out[0].eng_start) begin
@@ -162,6 +171,7 @@ module seq_miter
       `SAME(eng_start);
       `SAME(eng_done);
       `SAME(run_load);
+      `SAME(engine_idle);
       `SAME(lost_q);
       `SAME(run_nb_prb0);
       `SAME(run_first_sym);
@@ -209,6 +219,12 @@ module seq_miter
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
+    always_comb begin
+      if (first) begin
+        assume (g_copy[0].u_sequencer.g_lane[l].prepare_bits == g_copy[1].u_sequencer.g_lane[l].prepare_bits);
+      end
+    end
+
     always_comb begin
       if (!first) begin
         `SAME(g_lane[l].finished);
