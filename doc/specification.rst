@@ -677,6 +677,55 @@ test modes run the clocks at 25 MHz. Every flip-flop is on a scan chain
 except the first stage of each synchronizer. Chains 0 to 6 are on
 ``core_clk`` and balanced by length, and chain 7 is on ``fab_clk``.
 
+Clock gating
+~~~~~~~~~~~~
+
+Every gate is an ``rcs_clock_gate`` (the kit's ``sg13g2_slgcp_1``), and
+``scan_en`` opens it in shift and capture. The duty is the share of
+``core_clk`` edges that the gate passes over the modem-rate power window
+(1.011 ms to 2.011 ms of ``+test=modem +pace=modem``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable
+     - Registers behind it
+     - Duty
+   * - ``u_sequencer/u_engine_gate``
+     - ``engine_busy``, high while the engine is out of IDLE, in the cycle
+       it leaves IDLE, and for 8 idle cycles after a run or a reset
+     - 729 of 748
+     - 0.90% (1,112 of 122,880)
+   * - ``u_gold/u_gate``
+     - ``active``, high at ``start`` and while the phase is not IDLE
+     - 248 of 250
+     - 0.14% (178 of 122,880)
+
+The sequencer's engine gate opens in the cycle in which a ready buffer and
+a done Gold generator take the engine out of IDLE, and it closes eight
+cycles after the engine returns, once the read pipeline and the RE
+broadcast have settled to their idle values. The state register, the idle
+count and each lane's ``finished``, ``draining``, ``ev_refused`` and
+``lane_enable`` stay on the free clock. So the sequencer still sees a new
+buffer, a drain done and the decisions while it idles, and the lane status
+that the register file reads keeps its value. The lanes' hypotheses,
+thresholds and start tests load only in PREPARE and START, behind the
+gate. Each gated register also holds while ``engine_busy`` is low, which
+changes nothing, because the engine has settled by then.
+
+The Gold generator's gate opens at ``start`` (``sf_begin``) and stays open
+until the phase returns to IDLE after the last lane's finish. The phase
+register stays on the free clock. The samples load at ``start`` only, and
+``x1``, ``x2`` and the count hold while the generator idles.
+
+A register that is always written before it is read has no reset. In the
+sequencer these are each lane's thresholds and start tests, which every
+PREPARE loads before START reads them, and the held high RE, which is taken
+only for the word that ``pick_held`` sends in the next cycle. In the Gold
+generator they are the samples, which ``start`` loads, and ``x1``, ``x2``
+and the count, which LOAD writes before ALIGN and RUN read them.
+
 Memories
 --------
 

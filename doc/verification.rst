@@ -425,17 +425,17 @@ Surviving mutant of the Gold phase register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The one survivor of the mutation analysis holds bit 0 of ``u_gold.phase``
-at 1 for every reader (``rcs_gold.sv`` line 193, pin Q of the phase
+at 1 for every reader (``rcs_gold.sv`` line 196, pin Q of the phase
 register). The sign-off tool's own equivalence proof of it was undecided
 in its time limit. With the bit held, IDLE reads as LOAD and ALIGN as RUN.
 During a run the mutant steps exactly as the original, because the count
 is never zero in the ALIGN cycle. While ``ready`` is high it keeps running
-its last lane again and rewrites that lane's ``seq`` from the inputs of
-the moment. The sequencer reads ``gold_seq`` only when it loads
-``start_bits`` at engine start, so the rewrite can reach an output only if
-the inputs change between a start and the next engine start. No bench run
-can catch the mutant in the ``func`` mode, and the proofs below show that
-no input sequence can. You run them with::
+its last lane again and rewrites that lane's ``seq`` from the samples of
+the last start. The sequencer reads ``gold_seq`` only when it loads
+``start_bits`` at engine start, so the rewrite could reach an output only
+if the samples changed between a start and the next engine start. No
+bench run can catch the mutant in the ``func`` mode, and the proofs below
+show that no input sequence can. You run them with::
 
     scripts/prove_gold_phase.sh
 
@@ -448,6 +448,12 @@ shift enable left free, where the clock gate loads the core copy at every
 edge, and ``scripts/prove_gold_phase.sh datapath`` gives the mutant a
 second fault (bit 5 of its ``x2`` register stuck at 0), which fails both
 generator segment proofs.
+
+The sequencer and the Gold generator have clock gates of their own. The
+proofs other than ``cfg_take.sby`` hold those gates open
+(``tests/formal/clock_gates/cell_open.sv``), and the clock-gate proofs
+show that each gated unit agrees with its open copy on every register at
+every step, so the claims carry over to the gated units.
 
 .. list-table::
    :header-rows: 1
@@ -540,3 +546,52 @@ since its own proof did not decide it. What the proofs do not cover:
   cell and not on the kit's own model.
 * the joining of the claims above, which is the reasoning of this section
   and not a proof of its own.
+
+Clock-gate proofs
+-----------------
+
+Each gated unit is proved against a copy of itself with every gate held
+open, by k-induction from any pair of equal states with all inputs free.
+You run every proof with ``scripts/prove_clock_gates.sh``, or one unit with
+``scripts/prove_clock_gates.sh UNIT``. The script prints
+``prove_clock_gates: PASS`` only when every proof passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Claim
+     - Result
+   * - ``sequencer``
+     - Every register of ``rcs_sequencer`` agrees with the open copy at
+       every step.
+     - PASS by 4-step induction in 18 s
+   * - ``sequencer_hold``
+     - A copy of ``rcs_sequencer`` without the holds on ``engine_busy``
+       agrees with the unit on every register at every clock step, from a
+       reset. So the holds never act, and eight idle cycles settle the
+       engine before the gate closes.
+     - PASS by 12-step induction in 36 s
+   * - ``gold``
+     - Every register of ``rcs_gold`` agrees with the open copy at every
+       step.
+     - PASS by 6-step induction in 4 s
+
+These fault cases must fail. Each fails in the base case, the drain fault
+at step 3 and the others at step 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Fault
+   * - ``scripts/prove_clock_gates.sh fault sequencer``
+     - the gate cell opens only in shift
+   * - ``scripts/prove_clock_gates.sh fault gold``
+     - the gate cell opens only in shift
+   * - ``scripts/prove_clock_gates.sh engine``
+     - the engine gate opens only outside IDLE
+   * - ``scripts/prove_clock_gates.sh drain``
+     - the engine drains for two idle cycles instead of eight
+   * - ``scripts/prove_clock_gates.sh start``
+     - the Gold generator's gate ignores ``start``
