@@ -698,60 +698,6 @@ rotation is not one, and such a lane has received all 14 factors in the
 correction before. The CORDIC's results are taken only with their valid
 bit.
 
-The lanes and the CORDIC each have a clock gate (``sg13g2_slgcp_1``), and
-a third kind captures the core copy of the configuration block when a
-block is taken, so that its 574 flip-flops need no load-enable mux. In scan
-shift, ``scan_en`` opens every gate through its SCE pin.
-
-Clock gating
-~~~~~~~~~~~~
-
-Each unit in the table below sits behind one ``rcs_clock_gate`` on
-``core_clk``. Its enable is the OR of the signals listed, and ``scan_en``
-opens it in shift and capture as for every other gate. The asynchronous
-core reset still clears the unit's registers while the gate is closed.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - Flip-flops
-     - Enable
-   * - ``u_pilot_corr``
-     - 1,097
-     - ``bc_valid``, ``cordic_out_valid``, the delay-line and held valid
-       bits, the correction phase out of wait, a nonzero sweep index, step
-       counter, lane index or lane copy, the vector and normalize valid
-       bits, the rotation flags and their copies, the phase load flags,
-       ``cordic_valid`` and ``corr_done``
-   * - ``u_detector``
-     - 700
-     - ``bc_valid``, the delay-line and held valid bits, the flags of the
-       squarer, pair and decision stages, ``det_done``, ``decision_valid``
-       and ``drain_req``
-
-The pilot correlator's gate opens when the sequencer broadcasts an RE and
-stays open while the RE or its decoded product is in flight. After the
-last pilot of a hypothesis it stays open through the sweep, the setups and
-the rotations, and through the CORDIC results that come back. It closes
-only once the lane index, its copies and the step counters are back at
-zero, so that the wait phase has nothing left to clear behind a closed
-gate.
-
-The detector's gate opens for the same broadcast and stays open while an
-RE, a sum being squared or a pair energy is in flight. It also stays open
-for the cycle of the decision and for the pulses that follow it, so that
-``decision_valid``, ``drain_req`` and ``det_done`` fall before the clock
-stops.
-
-In both units the position fields of the delay line and the datapath
-stages load only behind their valid bits, and they have no reset because
-nothing reads them before they are loaded. The register copies that split
-a fanout keep their reset, because synthesis merges copies without one.
-The detector loads
-``drain_first_sym`` with each decision, and the egress takes it only with
-a drain request.
-
 Modes: ``func`` holds ``test_mode`` and ``scan_en`` at 0. ``shift`` holds
 both at 1. ``capture`` holds ``test_mode`` at 1 and times ``scan_en``. Both
 test modes run the clocks at 25 MHz. Every flip-flop is on a scan chain
@@ -761,16 +707,15 @@ except the first stage of each synchronizer. Chains 0 to 6 are on
 Clock gating
 ~~~~~~~~~~~~
 
-Every gate is an ``rcs_clock_gate`` whose enable is the condition under
-which the registers behind it load. Those registers keep that condition in
-their own logic, so the gate changes no value and ``scan_en`` still opens
-it in shift and capture. The registers that watch for the next access or
+Every gate is an ``rcs_clock_gate`` (the kit's ``sg13g2_slgcp_1``), and
+``scan_en`` opens it through its SCE pin in shift and capture. Except for
+the gate of the configuration copy, which is that copy's load enable, the
+enable of a gate is the condition under which the registers behind it
+load. Those registers keep that condition in their own logic, so the gate
+changes no value. The registers that watch for the next beat, access or
 event while the block idles stay on the free clock. Asynchronous resets act
 on gated registers without a clock edge, and a gated register then holds
 its reset value until its enable rises.
-
-The register file and its crossings have five gates, the ingress four and the egress one. The core copy of the
-configuration block keeps its own gate on the take.
 
 .. list-table::
    :header-rows: 1
@@ -817,6 +762,41 @@ configuration block keeps its own gate on the take.
      - the whole egress
      - ``drain_req``, a queued group, ``reading``, ``stage_valid``,
        ``stage_last``, ``drain_rd_en``, ``drain_done``, a beat taken
+   * - ``u_pilot_corr/u_clock_gate``
+     - ``core_clk``
+     - the whole correlator (1,097 flip-flops)
+     - ``bc_valid``, ``cordic_out_valid``, the delay-line and held valid
+       bits, the correction phase out of wait, a nonzero sweep index, step
+       counter, lane index or lane copy, the vector and normalize valid
+       bits, the rotation flags and their copies, the phase load flags,
+       ``cordic_valid`` and ``corr_done``
+   * - ``u_detector/u_clock_gate``
+     - ``core_clk``
+     - the whole detector (700 flip-flops)
+     - ``bc_valid``, the delay-line and held valid bits, the flags of the
+       squarer, pair and decision stages, ``det_done``, ``decision_valid``
+       and ``drain_req``
+   * - ``u_sequencer/u_engine_gate``
+     - ``core_clk``
+     - 729 of the sequencer's 748 flip-flops
+     - ``engine_busy``, high while the engine is out of IDLE, in the cycle
+       it leaves IDLE, and for 8 idle cycles after a run or a reset
+   * - ``u_gold/u_gate``
+     - ``core_clk``
+     - 248 of the generator's 250 flip-flops
+     - ``active``, high at ``start`` and while the phase is not IDLE
+   * - ``u_laneN/u_clock_gate``
+     - ``core_clk``
+     - the whole lane
+     - ``lane_enable``, high while the lane runs or drains
+   * - ``u_cordic/u_clock_gate``
+     - ``core_clk``
+     - the whole CORDIC
+     - any valid bit of the pipeline, its input and output included
+   * - ``u_regs/u_cdc_cfg/u_clock_gate``
+     - ``core_clk``
+     - core copy of the configuration block (574 flip-flops)
+     - ``take_block``, so that the copy needs no load-enable mux
 
 The access gate opens when the AHB slave accepts an address phase, in
 every data phase, and when the reply of a core-backed access arrives. The
@@ -868,6 +848,52 @@ input buffer half, and the egress word data and lane stages have no reset.
 Each is written before it is read, and none of them reaches a control
 output. The egress lane select copies keep their reset, because without it
 synthesis merges the copies into one register.
+
+The pilot correlator's gate opens when the sequencer broadcasts an RE and
+stays open while the RE or its decoded product is in flight. After the
+last pilot of a hypothesis it stays open through the sweep, the setups and
+the rotations, and through the CORDIC results that come back. It closes
+only once the lane index, its copies and the step counters are back at
+zero, so that the wait phase has nothing left to clear behind a closed
+gate.
+
+The detector's gate opens for the same broadcast and stays open while an
+RE, a sum being squared or a pair energy is in flight. It also stays open
+for the cycle of the decision and for the pulses that follow it, so that
+``decision_valid``, ``drain_req`` and ``det_done`` fall before the clock
+stops.
+
+In both units the position fields of the delay line and the datapath
+stages load only behind their valid bits, and they have no reset because
+nothing reads them before they are loaded. The register copies that split
+a fanout keep their reset, because synthesis merges copies without one.
+The detector loads
+``drain_first_sym`` with each decision, and the egress takes it only with
+a drain request.
+
+The sequencer's engine gate opens in the cycle in which a ready buffer and
+a done Gold generator take the engine out of IDLE, and it closes eight
+cycles after the engine returns, once the read pipeline and the RE
+broadcast have settled to their idle values. The state register, the idle
+count and each lane's ``finished``, ``draining``, ``ev_refused`` and
+``lane_enable`` stay on the free clock. So the sequencer still sees a new
+buffer, a drain done and the decisions while it idles, and the lane status
+that the register file reads keeps its value. The lanes' hypotheses,
+thresholds and start tests load only in PREPARE and START, behind the
+gate. Each gated register also holds while ``engine_busy`` is low, which
+changes nothing, because the engine has settled by then.
+
+The Gold generator's gate opens at ``start`` (``sf_begin``) and stays open
+until the phase returns to IDLE after the last lane's finish. The phase
+register stays on the free clock. The samples load at ``start`` only, and
+``x1``, ``x2`` and the count hold while the generator idles.
+
+A register that is always written before it is read has no reset. In the
+sequencer these are each lane's thresholds and start tests, which every
+PREPARE loads before START reads them, and the held high RE, which is taken
+only for the word that ``pick_held`` sends in the next cycle. In the Gold
+generator they are the samples, which ``start`` loads, and ``x1``, ``x2``
+and the count, which LOAD writes before ALIGN and RUN read them.
 
 Memories
 --------

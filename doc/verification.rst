@@ -457,17 +457,17 @@ Surviving mutant of the Gold phase register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The one survivor of the mutation analysis holds bit 0 of ``u_gold.phase``
-at 1 for every reader (``rcs_gold.sv`` line 193, pin Q of the phase
+at 1 for every reader (``rcs_gold.sv`` line 196, pin Q of the phase
 register). The sign-off tool's own equivalence proof of it was undecided
 in its time limit. With the bit held, IDLE reads as LOAD and ALIGN as RUN.
 During a run the mutant steps exactly as the original, because the count
 is never zero in the ALIGN cycle. While ``ready`` is high it keeps running
-its last lane again and rewrites that lane's ``seq`` from the inputs of
-the moment. The sequencer reads ``gold_seq`` only when it loads
-``start_bits`` at engine start, so the rewrite can reach an output only if
-the inputs change between a start and the next engine start. No bench run
-can catch the mutant in the ``func`` mode, and the proofs below show that
-no input sequence can. You run them with::
+its last lane again and rewrites that lane's ``seq`` from the samples of
+the last start. The sequencer reads ``gold_seq`` only when it loads
+``start_bits`` at engine start, so the rewrite could reach an output only
+if the samples changed between a start and the next engine start. No
+bench run can catch the mutant in the ``func`` mode, and the proofs below
+show that no input sequence can. You run them with::
 
     scripts/prove_gold_phase.sh
 
@@ -480,6 +480,12 @@ shift enable left free, where the clock gate loads the core copy at every
 edge, and ``scripts/prove_gold_phase.sh datapath`` gives the mutant a
 second fault (bit 5 of its ``x2`` register stuck at 0), which fails both
 generator segment proofs.
+
+The sequencer and the Gold generator have clock gates of their own. The
+proofs other than ``cfg_take.sby`` hold those gates open
+(``tests/formal/clock_gates/cell_open.sv``), and the clock-gate proofs
+show that each gated unit agrees with its open copy on every register at
+every step, so the claims carry over to the gated units.
 
 .. list-table::
    :header-rows: 1
@@ -627,3 +633,17 @@ drops one term of an enable in a copy of the unit's RTL. Both must fail.
        the solver did not finish the induction step within 300 s.
      - ``fault detector``, ``enable detector_decide`` (the decision dropped
        from the enable), which fails the induction step
+   * - ``sequencer``
+     - ``scripts/prove_clock_gates.sh sequencer``
+     - ``rcs_sequencer``, 4-step induction, and the hold proof
+       ``sequencer_hold``: a copy without the holds on ``engine_busy``
+       agrees with the unit on every register at every clock step from a
+       reset (12-step induction), so the holds never act and eight idle
+       cycles settle the engine before the gate closes
+     - ``fault sequencer``, ``enable sequencer_engine`` (the gate opens only
+       outside IDLE), ``enable sequencer_drain`` (two idle cycles instead
+       of eight, judged by the hold proof)
+   * - ``gold``
+     - ``scripts/prove_clock_gates.sh gold``
+     - ``rcs_gold``, 6-step induction
+     - ``fault gold``, ``enable gold_start`` (the gate ignores ``start``)

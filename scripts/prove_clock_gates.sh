@@ -10,6 +10,12 @@
 # of the ungated unit. Memories stay outside: a unit whose macro is in the proof lists it below,
 # and its read data become an input shared by both copies while its inputs are compared.
 #
+# The sequencer's engine registers also hold while engine_busy is low. A second proof,
+# "sequencer_hold", shows that the holds change nothing. A copy with the holds taken out by sed
+# agrees with the unit on every register at every step, from the idle count's zero (a reset) and
+# by induction over single clock steps, so the ENGINE_DRAIN idle cycles are enough for the engine
+# to settle before the gate closes.
+#
 # Fault case: "scripts/prove_clock_gates.sh fault UNIT" gives the gated copy a cell that opens
 # only in shift (GATE ignored), and must fail. "scripts/prove_clock_gates.sh enable FAULT" proves
 # the unit of a fault listed in faults() from a copy of the RTL with one term of an enable
@@ -58,10 +64,14 @@ ingress|rcs_ingress|rcs_clock_gate.sv sram_cut.sv rcs_ingress.sv|4|300|memory_ma
 egress|rcs_egress|rcs_clock_gate.sv rcs_egress.sv|4|300|memory_map
 pilot_corr|rcs_pilot_corr|rcs_clock_gate.sv rcs_pilot_corr.sv|2|300|memory_map; opt_clean
 detector|rcs_detector|rcs_clock_gate.sv rcs_detector.sv|2|300|memory_map; expose -input w:tree_sum w:tree_carry; opt_clean
+sequencer|rcs_sequencer|rcs_clock_gate.sv rcs_sequencer.sv|4|300|memory_map
+gold|rcs_gold|rcs_clock_gate.sv rcs_gold.sv|6|300|memory_map
 UNITS
 }
 
 # Enable faults: name, unit, RTL file and the sed expression that drops one term of an enable.
+# sequencer_drain shortens the sequencer's drain to two idle cycles, too few for its read
+# pipeline, and is judged by the hold proof.
 faults() {
   cat <<'FAULTS'
 regs_clear|regs|rcs_cdc_cfg.sv|s/\.enable  (write || clear || acknowledge)/.enable  (write || acknowledge)/
@@ -71,6 +81,9 @@ ingress_done|ingress|rcs_ingress.sv|s/ || eng_start || eng_done),/ || eng_start)
 egress_beat|egress|rcs_egress.sv|s/ || drain_done != '0 || beat_out),/ || drain_done != '0),/
 corr_result|pilot_corr|rcs_pilot_corr.sv|s/busy = bc_valid || cordic_out_valid || /busy = bc_valid || /
 detector_decide|detector|rcs_detector.sv|s/pair_clear || decide || det_done/pair_clear || det_done/
+sequencer_engine|sequencer|rcs_sequencer.sv|s/\.enable  (engine_busy)/.enable  (state != IDLE)/
+sequencer_drain|sequencer_hold|rcs_sequencer.sv|s/ENGINE_DRAIN = 4'd8;/ENGINE_DRAIN = 4'd2;/
+gold_start|gold|rcs_gold.sv|s/assign active = phase != IDLE || start;/assign active = phase != IDLE;/
 FAULTS
 }
 
@@ -149,6 +162,87 @@ prove() {
   fi
 }
 
+# Run the sby file of a proof and accept only its PASS; the arguments are the proof's name and
+# its time-out in seconds.
+run() {
+  log=$work/$1.log
+  start=$(date +%s)
+  (cd $work && timeout $2 sby -f $work/$1.sby) > $log 2>&1
+  status=$?
+  seconds=$(( $(date +%s) - start ))
+  grep -E "summary: (engine|successful|counterexample|  failed)|DONE" $log | sed 's/^SBY [0-9:]* //' | tee -a $report
+  if [ $status -eq 124 ]; then
+    say "prove_clock_gates: $1 TIMEOUT after ${seconds} s"
+    failed=1
+  elif [ $status -ne 0 ] || ! tail -n 1 $log | grep -q "DONE (PASS, rc=0)"; then
+    say "prove_clock_gates: $1 FAIL after ${seconds} s (exit $status), see $log"
+    failed=1
+  else
+    say "prove_clock_gates: $1 PASS in ${seconds} s"
+  fi
+}
+
+# Prove that the sequencer's holds change nothing, against a copy without them.
+prove_hold() {
+  tag=$1
+  source=${2:-$root/rtl}
+  loose=$work/sequencer_loose
+  mkdir -p $loose
+  cp $source/rcs_clock_gate.sv $loose/rcs_clock_gate.sv
+  sed -e 's/end else if (engine_busy) begin/end else begin/' \
+      -e 's/end else if (engine_busy \&\& run_load) begin/end else if (run_load) begin/' \
+      -e 's/if (engine_busy \&\& read_back.valid/if (read_back.valid/' \
+      -e 's/^      if (engine_busy) begin$/      begin/' \
+      $source/rcs_sequencer.sv > $loose/rcs_sequencer.sv
+  grep -q "if (engine_busy" $source/rcs_sequencer.sv || fail "no hold on engine_busy found"
+  grep -q "if (engine_busy" $loose/rcs_sequencer.sv && fail "holds not all taken out"
+  # Nothing reads held.low and held.high. Prep removes them from the loose copy, and only their
+  # hold loop keeps them in the unit, so they are taken out of the unit too and tied to zero in
+  # both.
+  sby_file=$work/sequencer_hold$tag.sby
+  {
+    echo "[options]"
+    echo "mode prove"
+    echo "depth 12"
+    echo
+    echo "[engines]"
+    echo "smtbmc yices"
+    echo
+    echo "[script]"
+    echo "read_slang rcs_pkg.sv cell_open.sv loose/rcs_clock_gate.sv loose/rcs_sequencer.sv --top rcs_sequencer"
+    echo "prep -top rcs_sequencer"
+    echo "flatten"
+    echo "memory_map"
+    echo "setundef -undriven -zero"
+    echo "rename rcs_sequencer gold"
+    echo "design -stash gold"
+    echo "read_slang rcs_pkg.sv cell_open.sv rcs_clock_gate.sv rcs_sequencer.sv --top rcs_sequencer"
+    echo "prep -top rcs_sequencer"
+    echo "flatten"
+    echo "memory_map"
+    echo "delete n:\$driver\$held.low n:\$driver\$held.high"
+    echo "setundef -undriven -zero"
+    echo "rename rcs_sequencer gate"
+    echo "design -stash gate"
+    echo "design -copy-from gold -as gold gold"
+    echo "design -copy-from gate -as gate gate"
+    echo "expose -dff -shared gold gate"
+    echo "miter -equiv -flatten -make_assert gold gate miter"
+    echo "hierarchy -top miter"
+    echo "setundef -init -zero"
+    echo
+    echo "[files]"
+    echo "$root/rtl/rcs_pkg.sv"
+    echo "$source/rcs_clock_gate.sv"
+    echo "$source/rcs_sequencer.sv"
+    echo "loose/rcs_clock_gate.sv $loose/rcs_clock_gate.sv"
+    echo "loose/rcs_sequencer.sv $loose/rcs_sequencer.sv"
+    echo "$cells/cell_open.sv"
+  } > $sby_file
+  say "prove_clock_gates: sequencer_hold$tag (rcs_sequencer without its holds, depth 12, time-out 300 s)"
+  run sequencer_hold$tag 300
+}
+
 test -n "$(units)" || fail "no unit listed"
 
 case "${1:-}" in
@@ -156,6 +250,7 @@ case "${1:-}" in
     for name in $(units | cut -d'|' -f1); do
       prove $name cell_latch.sv ""
     done
+    prove_hold ""
     ;;
   fault)
     test -n "${2:-}" || fail "fault needs a unit"
@@ -176,11 +271,16 @@ case "${1:-}" in
     sed -i "$expression" $faulty/$file
     cmp -s $root/rtl/$file $faulty/$file && fail "fault $2 not planted in $file"
     say "prove_clock_gates: fault $2 planted in $file"
-    prove $unit cell_latch.sv _${2#${unit}_} $faulty
+    if [ $unit = sequencer_hold ]; then
+      prove_hold _${2#sequencer_} $faulty
+    else
+      prove $unit cell_latch.sv _${2#${unit}_} $faulty
+    fi
     ;;
   *)
     for name in "$@"; do
       prove $name cell_latch.sv ""
+      test $name = sequencer && prove_hold ""
     done
     ;;
 esac
