@@ -25,8 +25,7 @@ if {$slow_spef ne "" && $fast_spef ne ""} {
   read_spef -corner fast $fast_spef
 } else {
   puts "flow: no sign-off parasitics, extracting"
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_corners eco_start
 }
 set worst 0.0
 foreach corner {slow fast} {
@@ -300,8 +299,7 @@ global_connect
 write_db $build/eco.odb
 write_def $build/eco.def
 write_verilog $build/eco.v -remove_cells [list sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_corners eco
 foreach corner {slow fast} {
   puts [format "flow: eco end, %s corner: setup %.3f ns, hold %.3f ns" $corner \
     [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]

@@ -18,10 +18,7 @@ write_def $build/final.def
 write_verilog $build/final.v -remove_cells [list sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8]
 
 # Extract and time both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
+extract_corners final
 report_stage final
 foreach corner {slow fast} {
   puts [format "flow: final, %s corner: setup %.3f ns, hold %.3f ns" $corner \
@@ -32,4 +29,12 @@ report_checks -path_delay min -corner fast -group_path_count 10 -format summary 
 report_checks -path_delay min -corner slow -group_path_count 10 -format summary >> $build/reports/final_paths.rpt
 report_checks -path_delay max -corner slow -group_path_count 1 > $build/reports/final_worst.rpt
 report_clock_skew > $build/reports/final_skew.rpt
+
+# List the worst core_clk endpoints for scripts/compare_slack.py
+set endpoints [open $build/reports/final_endpoints.rpt w]
+foreach path [find_timing_paths -path_delay max -corner slow -path_group core_clk -group_path_count 1000 \
+    -endpoint_path_count 1] {
+  puts $endpoints [format "%.4f %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+close $endpoints
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/final_electrical.rpt

@@ -23,16 +23,20 @@ proc read_libraries {} {
   read_liberty -corner fast $::sram_dir/lib/${::sram_master}_fast_1p32V_m55C.lib
 }
 
+# Capacitance scale of each corner
+# Sign-off extracts once with the kit's rules and scales the capacitance of the slow corner by
+# 1.12 and of the fast corner by 0.88 (max and min RC). The estimates and the flow's own extraction
+# use the same factors. Reading one nominal SPEF for both corners left the routed slack 0.44 ns
+# better than sign-off on a lane's accumulate path into its memory (run 026).
+set corner_cap_scale {slow 1.12 fast 0.88}
+
 # Set the wire parasitics of each corner
-# Sign-off extracts the slow corner at 1.12 and the fast corner at 0.88 times the nominal
-# capacitance, so the estimates scale the platform's layer capacitance the same way. With the
-# nominal values the routed slack read 0.35 ns better than sign-off on one lane path (run 017).
 proc set_corner_rc {} {
   source $::platform_dir/setRC.tcl
   set file [open $::platform_dir/setRC.tcl]
   set lines [split [read $file] "\n"]
   close $file
-  foreach {corner scale} {slow 1.12 fast 0.88} {
+  dict for {corner scale} $::corner_cap_scale {
     foreach line $lines {
       if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer res cap]} {
         set_layer_rc -corner $corner -layer $layer -resistance $res -capacitance [expr {$cap * $scale}]
@@ -40,6 +44,29 @@ proc set_corner_rc {} {
         set_wire_rc -corner $corner -$kind -resistance $res -capacitance [expr {$cap * $scale}]
       }
     }
+  }
+}
+
+# Extract the routed design and read one SPEF a corner
+# The nominal SPEF is written as extracted, and each corner's copy differs from it only in its
+# capacitance unit, as sign-off's do.
+proc extract_corners {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::build/$name.spef
+  set file [open $::build/$name.spef]
+  set text [read $file]
+  close $file
+  dict for {corner scale} $::corner_cap_scale {
+    set scaled [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+    if {$scaled eq $text} {
+      error "no *C_UNIT 1 PF in $::build/$name.spef"
+    }
+    set file [open $::build/${name}_$corner.spef w]
+    puts -nonewline $file $scaled
+    close $file
+    read_spef -corner $corner $::build/${name}_$corner.spef
+    puts "flow: $name parasitics of the $corner corner with capacitance times $scale"
   }
 }
 
