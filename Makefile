@@ -65,7 +65,7 @@ clean:
 DB ?= build/flow/final.odb
 SPEF ?=
 
-.PHONY: checks check-stage-balance check-fanout check-scan-shift check-xprop check-utilization
+.PHONY: checks check-stage-balance check-fanout check-scan-shift check-xprop check-utilization check-hold-cells
 
 check-stage-balance:
 	scripts/stage_balance.tcl $(DB) $(SPEF)
@@ -82,5 +82,8 @@ check-xprop:
 check-utilization:
 	scripts/utilization.tcl $(DB)
 
-checks: check-utilization check-fanout check-stage-balance check-xprop check-scan-shift
+check-hold-cells:
+	scripts/check_hold_cells.tcl $(DB) $(SPEF)
+
+checks: check-utilization check-fanout check-stage-balance check-xprop check-scan-shift check-hold-cells
 include flow/handoff.mk

@@ -144,6 +144,16 @@ FLOW_HOLD_MARGIN ?= 0.1
 FLOW_MEMORY_HOLD_MARGIN ?= 0.08
 FLOW_STAGE_SETUP_MARGIN ?= 0.4
 FLOW_ECO_MEMORY_HOLD_MARGIN ?= 0.05
+# Setup slack that hold repair leaves on a path, and more at the memory inputs
+# No hold cell may sit on a path with less than 0.1 ns of setup slack at sign-off. Global routing's
+# estimate read a lane's accumulate path into its memory 0.84 ns better than sign-off, and its
+# accumulate paths into the sum registers up to 0.14 ns better (run 026). The ECO stage repairs on
+# sign-off's own parasitics, with 0.05 ns for its routing.
+FLOW_HOLD_SETUP_MARGIN ?= 0.3
+FLOW_MEMORY_LOOP_MARGIN ?= 0.7
+FLOW_ECO_HOLD_SETUP_MARGIN ?= 0.15
+# Largest slew at the loads of the reset trees, on the estimates
+FLOW_RESET_MAX_SLEW ?= 0.4
 FLOW_ROUTE_SETUP_MARGIN ?= 0.2
 FLOW_SLEW_MARGIN ?= 40
 FLOW_CAP_MARGIN ?= 25
@@ -155,21 +165,22 @@ FLOW_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 
 FLOW_STAGE_VARS += FLOW_CTS_CLUSTER_SIZE FLOW_CTS_CLUSTER_DIAMETER FLOW_CTS_BUF_DISTANCE FLOW_HOLD_MARGIN FLOW_MEMORY_HOLD_MARGIN FLOW_STAGE_SETUP_MARGIN \
   FLOW_ROUTE_SETUP_MARGIN FLOW_SLEW_MARGIN FLOW_CAP_MARGIN FLOW_ECO_MEMORY_HOLD_MARGIN \
-  FLOW_ROUTE_THREADS FLOW_ROUTE_ITERATIONS
+  FLOW_ROUTE_THREADS FLOW_ROUTE_ITERATIONS FLOW_HOLD_SETUP_MARGIN FLOW_MEMORY_LOOP_MARGIN FLOW_ECO_HOLD_SETUP_MARGIN FLOW_RESET_MAX_SLEW
 
 FLOW_KEY_3_2_scan_stitch := $(call flow_key,flow/scripts/load.tcl flow/scripts/scan_stitch.tcl,$(FLOW_KEY_3_place))
 FLOW_KEY_4_cts := $(call flow_key,flow/scripts/load.tcl flow/scripts/repair.tcl flow/scripts/cts.tcl constraints/rcs_top.sdc,$(FLOW_KEY_3_2_scan_stitch) \
   $(FLOW_CTS_CLUSTER_SIZE) $(FLOW_CTS_CLUSTER_DIAMETER) $(FLOW_CTS_BUF_DISTANCE) $(FLOW_ROUTE_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) \
   $(FLOW_MEMORY_HOLD_MARGIN) $(FLOW_STAGE_SETUP_MARGIN) \
-  $(FLOW_SLEW_MARGIN) $(FLOW_CAP_MARGIN))
+  $(FLOW_SLEW_MARGIN) $(FLOW_CAP_MARGIN) $(FLOW_HOLD_SETUP_MARGIN) $(FLOW_MEMORY_LOOP_MARGIN) $(FLOW_RESET_MAX_SLEW))
 FLOW_KEY_5_1_global_route := $(call flow_key,flow/scripts/load.tcl flow/scripts/repair.tcl flow/scripts/global_route.tcl,$(FLOW_KEY_4_cts) \
   $(FLOW_MAX_ROUTING_LAYER) $(FLOW_ROUTE_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) $(FLOW_MEMORY_HOLD_MARGIN) $(FLOW_STAGE_SETUP_MARGIN) $(FLOW_SLEW_MARGIN) \
-  $(FLOW_CAP_MARGIN))
+  $(FLOW_CAP_MARGIN) $(FLOW_HOLD_SETUP_MARGIN) $(FLOW_MEMORY_LOOP_MARGIN) $(FLOW_RESET_MAX_SLEW))
 FLOW_KEY_5_route := $(call flow_key,flow/scripts/load.tcl flow/scripts/detail_route.tcl,$(FLOW_KEY_5_1_global_route) \
   $(FLOW_ROUTE_THREADS) $(FLOW_ROUTE_ITERATIONS))
 FLOW_KEY_final := $(call flow_key,flow/scripts/load.tcl flow/scripts/final.tcl,$(FLOW_KEY_5_route))
 FLOW_KEY_eco := $(call flow_key,flow/scripts/load.tcl flow/scripts/repair.tcl flow/scripts/eco.tcl,$(FLOW_KEY_final) \
-  $(FLOW_ECO_MEMORY_HOLD_MARGIN))
+  $(FLOW_ECO_MEMORY_HOLD_MARGIN) $(FLOW_ECO_HOLD_SETUP_MARGIN) $(FLOW_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) \
+  $(FLOW_SLEW_MARGIN) $(FLOW_CAP_MARGIN) $(FLOW_RESET_MAX_SLEW))
 
 .PHONY: flow-scan-stitch flow-cts flow-global-route flow-route flow-final flow-gds flow-eco flow-signoff
 flow-scan-stitch: $(FLOW_BUILD)/3_2_scan_stitch.odb
@@ -194,6 +205,12 @@ $(FLOW_BUILD)/eco_parasitics.done: $(FLOW_BUILD)/final.odb
 	  -j $(FLOW_THREADS) 2>&1 | tee $(FLOW_BUILD)/logs/eco_parasitics.log
 	ls $(FLOW_ECO_SPEF_DIR)/slow*.spef $(FLOW_ECO_SPEF_DIR)/fast*.spef
 	touch $@
+# Compare the routed slack of the flow with sign-off's on the same database
+.PHONY: flow-compare-slack
+flow-compare-slack: $(FLOW_BUILD)/eco_parasitics.done
+	scripts/compare_slack.py $(FLOW_BUILD)/reports/final_endpoints.rpt \
+	  build/signoff/eco_parasitics/timing/func/slow_1p08V_125C/sta.tsv
+
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/keys/eco.key $(FLOW_BUILD)/eco_parasitics.done | $(FLOW_BUILD)/final.odb
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	@echo "flow: stage eco"

@@ -81,8 +81,10 @@ set hold_margin [flow_setting FLOW_HOLD_MARGIN 0.1]
 set slew_margin [flow_setting FLOW_SLEW_MARGIN 40]
 set cap_margin [flow_setting FLOW_CAP_MARGIN 25]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_reset_slew [flow_setting FLOW_RESET_MAX_SLEW 0.4]
 repair_setup_stages $setup_margin [flow_setting FLOW_STAGE_SETUP_MARGIN 0.4]
-repair_hold $hold_margin $setup_margin [flow_setting FLOW_MEMORY_HOLD_MARGIN 0.15]
+repair_hold $hold_margin [flow_setting FLOW_HOLD_SETUP_MARGIN 0.3] [flow_setting FLOW_MEMORY_HOLD_MARGIN 0.15] \
+  [flow_setting FLOW_MEMORY_LOOP_MARGIN 0.7]
 delay_reset_synchronizers [flow_setting FLOW_RESET_DELAY_CELL sg13g2_dlygate4sd3_1]
 detailed_placement
 optimize_mirroring

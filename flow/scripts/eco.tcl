@@ -129,9 +129,13 @@ dict for {name unused} $delay_cells {
 }
 set setup_margin [flow_setting FLOW_SETUP_MARGIN 0.05]
 set hold_margin [flow_setting FLOW_HOLD_MARGIN 0.04]
-repair_design
+# Keep the margins of the earlier stages, or the fanout repair splits a reset net with an
+# sg13g2_buf_1 (1.4 ns of slew at sign-off, and 0.005 ns of recovery slack left in run 024).
+repair_design -slew_margin [flow_setting FLOW_SLEW_MARGIN 40] -cap_margin [flow_setting FLOW_CAP_MARGIN 25]
+repair_reset_slew [flow_setting FLOW_RESET_MAX_SLEW 0.4]
 repair_setup_without_chains $setup_margin
-repair_hold $hold_margin $setup_margin [flow_setting FLOW_ECO_MEMORY_HOLD_MARGIN 0.05]
+repair_hold $hold_margin [flow_setting FLOW_ECO_HOLD_SETUP_MARGIN 0.15] \
+  [flow_setting FLOW_ECO_MEMORY_HOLD_MARGIN 0.05] 0.0
 
 # Legalize with only new and resized cells free to move
 # The router found no access to a pin of an unchanged cell between two abutting neighbours

@@ -77,8 +77,10 @@ set hold_margin [flow_setting FLOW_HOLD_MARGIN 0.1]
 set slew_margin [flow_setting FLOW_SLEW_MARGIN 40]
 set cap_margin [flow_setting FLOW_CAP_MARGIN 25]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_reset_slew [flow_setting FLOW_RESET_MAX_SLEW 0.4]
 repair_setup_stages $setup_margin [flow_setting FLOW_STAGE_SETUP_MARGIN 0.4]
-repair_hold $hold_margin $setup_margin [flow_setting FLOW_MEMORY_HOLD_MARGIN 0.15]
+repair_hold $hold_margin [flow_setting FLOW_HOLD_SETUP_MARGIN 0.3] [flow_setting FLOW_MEMORY_HOLD_MARGIN 0.15] \
+  [flow_setting FLOW_MEMORY_LOOP_MARGIN 0.7]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_incremental.rpt
 

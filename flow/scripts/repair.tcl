@@ -105,6 +105,17 @@ proc delay_reset_synchronizers {cell} {
   }
 }
 
+# Read an uncertainty of core_clk from the SDC
+proc sdc_clock_uncertainty {kind} {
+  set sdc [open $::sdc_file]
+  set text [read $sdc]
+  close $sdc
+  if {![regexp [format {set_clock_uncertainty -%s ([0-9.]+) \[get_clocks core_clk\]} $kind] $text -> value]} {
+    error "no $kind uncertainty of core_clk in $::sdc_file"
+  }
+  return $value
+}
+
 # Hold repair with a wider margin at the memory inputs
 #
 # The memories need about 0.41 ns of hold at their inputs at the fast corner, against short paths
@@ -113,21 +124,106 @@ proc delay_reset_synchronizers {cell} {
 # missed or met it by chance. During hold repair the memory clock pins carry a larger hold
 # uncertainty, which OpenSTA uses in place of the clock's own, so those paths get their delay
 # cells with margin_extra more than the rest. The clock's value is taken from the SDC.
-proc repair_hold {hold_margin setup_margin margin_extra} {
-  set sdc [open $::sdc_file]
-  set text [read $sdc]
-  close $sdc
-  if {![regexp {set_clock_uncertainty -hold ([0-9.]+) \[get_clocks core_clk\]} $text -> base]} {
-    error "no hold uncertainty of core_clk in $::sdc_file"
-  }
+#
+# The same pins carry loop_margin more setup uncertainty while hold is repaired. A lane's write
+# data is also the end of its accumulate loop, and the resizer puts a delay cell only where the
+# setup slack of the pin, less the setup margin, exceeds the cell's delay. With the extra
+# uncertainty it keeps its cells off the loop's pins and delays the short branches further back,
+# where the loop does not pass (run 026).
+proc repair_hold {hold_margin setup_margin margin_extra loop_margin} {
   set pins {}
   foreach inst [macro_insts] {
     lappend pins {*}[get_pins [$inst getName]/A_CLK]
   }
-  set_clock_uncertainty -hold [expr {$base + $margin_extra}] $pins
-  puts [format "flow: hold repair with %.3f ns more at %d memory clock pins" $margin_extra [llength $pins]]
+  set_clock_uncertainty -hold [expr {[sdc_clock_uncertainty hold] + $margin_extra}] $pins
+  set_clock_uncertainty -setup [expr {[sdc_clock_uncertainty setup] + $loop_margin}] $pins
+  puts [format "flow: hold repair with %.3f ns more hold and %.3f ns more setup at %d memory clock pins" \
+    $margin_extra $loop_margin [llength $pins]]
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
   unset_clock_uncertainty -hold $pins
+  unset_clock_uncertainty -setup $pins
+}
+
+# Size up the reset trees
+#
+# The synchronized resets reach thousands of flops through trees that repair_design keeps within
+# Liberty's slew limit, partly with sg13g2_buf_1 chains. Sign-off read slews up to 1.4 ns there,
+# and a recovery check at a lane came within 0.005 ns (run 024). Every buffer and inverter of the
+# trees whose loads see more than max_slew is sized up one step a pass, until none is left.
+proc reset_tree_drivers {} {
+  set drivers {}
+  set pending [reset_nets]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set source [$net getFirstOutput]
+    if {$source ne "NULL"} {
+      lappend drivers [$source getInst]
+    }
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {![$load isInputSignal] || ![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $drivers]
+}
+
+proc worst_load_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+  }
+  return $worst
+}
+
+proc repair_reset_slew {max_slew} {
+  set sizes {1 2 4 8 16}
+  set resized 0
+  for {set pass 0} {$pass < 5} {incr pass} {
+    set changed 0
+    foreach inst [reset_tree_drivers] {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(sg13g2_(buf|inv))_(\d+)$} $master -> family kind size]} {
+        continue
+      }
+      set next [lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
+      if {$next eq "" || [worst_load_slew $inst] <= $max_slew} {
+        continue
+      }
+      replace_cell [get_cells [$inst getName]] ${family}_$next
+      incr changed
+    }
+    incr resized $changed
+    if {$changed == 0} {
+      break
+    }
+  }
+  set worst 0.0
+  set drivers [reset_tree_drivers]
+  foreach inst $drivers {
+    set worst [expr {max($worst, [worst_load_slew $inst])}]
+  }
+  puts [format "flow: reset trees, %d drivers, %d size steps, worst load slew %.3f ns (limit %.3f)" \
+    [llength $drivers] $resized $worst $max_slew]
 }
 
 # Setup margin of the balanced pipeline stages
@@ -153,12 +249,7 @@ proc stage_clock_pins {} {
 }
 
 proc repair_setup_stages {setup_margin margin_extra} {
-  set sdc [open $::sdc_file]
-  set text [read $sdc]
-  close $sdc
-  if {![regexp {set_clock_uncertainty -setup ([0-9.]+) \[get_clocks core_clk\]} $text -> base]} {
-    error "no setup uncertainty of core_clk in $::sdc_file"
-  }
+  set base [sdc_clock_uncertainty setup]
   set pins [stage_clock_pins]
   if {[llength $pins] == 0} {
     error "no stage registers found"
