@@ -25,8 +25,7 @@ if {$slow_spef ne "" && $fast_spef ne ""} {
   read_spef -corner fast $fast_spef
 } else {
   puts "flow: no sign-off parasitics, extracting"
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_corners eco_start
 }
 set worst 0.0
 foreach corner {slow fast} {
@@ -130,9 +129,13 @@ dict for {name unused} $delay_cells {
 }
 set setup_margin [flow_setting FLOW_SETUP_MARGIN 0.05]
 set hold_margin [flow_setting FLOW_HOLD_MARGIN 0.04]
-repair_design
+# Keep the margins of the earlier stages, or the fanout repair splits a reset net with an
+# sg13g2_buf_1 (1.4 ns of slew at sign-off, and 0.005 ns of recovery slack left in run 024).
+repair_design -slew_margin [flow_setting FLOW_SLEW_MARGIN 40] -cap_margin [flow_setting FLOW_CAP_MARGIN 25]
+repair_reset_slew [flow_setting FLOW_RESET_MAX_SLEW 0.4]
 repair_setup_without_chains $setup_margin
-repair_hold $hold_margin $setup_margin [flow_setting FLOW_ECO_MEMORY_HOLD_MARGIN 0.05]
+repair_hold $hold_margin [flow_setting FLOW_ECO_HOLD_SETUP_MARGIN 0.15] \
+  [flow_setting FLOW_ECO_MEMORY_HOLD_MARGIN 0.05] 0.0
 
 # Legalize with only new and resized cells free to move
 # The router found no access to a pin of an unchanged cell between two abutting neighbours
@@ -300,8 +303,7 @@ global_connect
 write_db $build/eco.odb
 write_def $build/eco.def
 write_verilog $build/eco.v -remove_cells [list sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_corners eco
 foreach corner {slow fast} {
   puts [format "flow: eco end, %s corner: setup %.3f ns, hold %.3f ns" $corner \
     [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
