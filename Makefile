@@ -65,7 +65,7 @@ clean:
 DB ?= build/flow/final.odb
 SPEF ?=
 
-.PHONY: checks check-stage-balance check-fanout check-scan-shift check-xprop check-utilization
+.PHONY: checks check-stage-balance check-fanout check-scan-shift check-xprop check-utilization check-spares
 
 check-stage-balance:
 	scripts/stage_balance.tcl $(DB) $(SPEF)
@@ -82,5 +82,9 @@ check-xprop:
 check-utilization:
 	scripts/utilization.tcl $(DB)
 
-checks: check-utilization check-fanout check-stage-balance check-xprop check-scan-shift
+# Spares by group and cell type, with the table of the integration notes in build/checks/spare_cells.rst
+check-spares:
+	scripts/spare_cells.tcl $(DB)
+
+checks: check-utilization check-fanout check-stage-balance check-xprop check-scan-shift check-spares
 include flow/handoff.mk

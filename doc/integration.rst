@@ -245,6 +245,67 @@ the reset ports act directly on the flip-flops, without the
 synchronizers. Every flip-flop is on a chain except the first stage of
 each synchronizer.
 
+Spare cells
+-----------
+
+The flow adds spare cells for later metal-only changes after global
+placement and before the scan chains are stitched
+(``flow/scripts/spares.tcl``). About 1% of the placed cells are spares,
+in one group beside each lane, the CORDIC, the sequencer and the register
+file. Each group has enough for a small state machine or a compare:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per group
+     - Inputs
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 20 each
+     - tied low
+   * - ``sg13g2_inv_1``
+     - 16
+     - tied low
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``
+     - 10 each
+     - tied low
+   * - ``sg13g2_sdfrbpq_1``
+     - 10
+     - D, SCD and SCE tied low, RESET_B tied high
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - GATE tied low, SCE on ``scan_en``, CLK on ``core_clk``
+
+A spare is named ``spare_GROUP_KIND_N``, for example
+``spare_lane0_nand2_3``, and its tie cell stands beside it with ``_low``
+or ``_high`` added to the name. Every spare has a tie cell of its own,
+so you can free one spare without touching the others. The gates and the
+tie cells are dont_touch, so no repair resizes, rewires or removes them. The flip-flops and the clock gate stay free, because the
+clock tree builder has to reconnect their clock pins.
+
+The spare flip-flops of a group are clocked through the group's spare
+clock gate. With GATE low they stand still in function and capture. They
+are the only flip-flops off the scan chains besides the synchronizers'
+first stages (specification, Clocks, resets and modes), so the chains
+keep their lengths.
+
+To use spares in a metal-only change, disconnect the inputs that you
+need from the tie net, route them to the new logic, and leave the tie
+cell in place. For a spare flip-flop, connect its D and drive the group's
+clock gate GATE from the new enable, or from the flip-flop's ``_high``
+tie for a free-running clock. Its scan pins stay tied, so it stays off
+the chains.
+
+``scripts/spare_cells.tcl DB RST`` counts the spares of a database by
+group and cell type and writes the table below. It fails on a database
+without spares and on a spare input that no tie cell drives, clock
+inputs and the clock gates' SCE aside. The table comes from release 1.0's
+placed database taken through the spare step, the scan stitch and the
+clock tree stage. A centre is the mean of the spares' centres in the
+group, in um from the block's origin.
+
+.. include:: integration_spares.rst
+
 What the decoder must know
 --------------------------
 

@@ -674,8 +674,17 @@ shift, ``scan_en`` opens every gate through its SCE pin.
 Modes: ``func`` holds ``test_mode`` and ``scan_en`` at 0. ``shift`` holds
 both at 1. ``capture`` holds ``test_mode`` at 1 and times ``scan_en``. Both
 test modes run the clocks at 25 MHz. Every flip-flop is on a scan chain
-except the first stage of each synchronizer. Chains 0 to 6 are on
-``core_clk`` and balanced by length, and chain 7 is on ``fab_clk``.
+except the first stage of each synchronizer and the spare flip-flops.
+Chains 0 to 6 are on ``core_clk`` and balanced by length, and chain 7 is
+on ``fab_clk``.
+
+The spare cells for metal-only changes are named ``spare_*``. Their
+flip-flops are scan flip-flops with every input tied, clocked from
+``core_clk`` through a spare clock gate whose GATE is tied low and whose
+SCE is ``scan_en``. They stay off the chains, because the timer ignores
+SCE and takes their clock as constant, so on a chain they would leave the
+next flip-flop's scan input unconstrained in every mode. The floorplan
+check and the scan shift check exempt them by name.
 
 Memories
 --------

@@ -149,15 +149,20 @@ FLOW_SLEW_MARGIN ?= 40
 FLOW_CAP_MARGIN ?= 25
 FLOW_ROUTE_THREADS ?= 8
 FLOW_ROUTE_ITERATIONS ?= 64
+# Spare cells for metal-only changes, about 1% of the placed cells, in a group beside each unit
+FLOW_SPARE_PERCENT ?= 1
+FLOW_SPARE_UNITS ?= u_lane* u_cordic u_sequencer u_regs
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 FLOW_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 FLOW_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 
 FLOW_STAGE_VARS += FLOW_CTS_CLUSTER_SIZE FLOW_CTS_CLUSTER_DIAMETER FLOW_CTS_BUF_DISTANCE FLOW_HOLD_MARGIN FLOW_MEMORY_HOLD_MARGIN FLOW_STAGE_SETUP_MARGIN \
   FLOW_ROUTE_SETUP_MARGIN FLOW_SLEW_MARGIN FLOW_CAP_MARGIN FLOW_ECO_MEMORY_HOLD_MARGIN \
-  FLOW_ROUTE_THREADS FLOW_ROUTE_ITERATIONS
+  FLOW_ROUTE_THREADS FLOW_ROUTE_ITERATIONS FLOW_SPARE_PERCENT FLOW_SPARE_UNITS
 
-FLOW_KEY_3_2_scan_stitch := $(call flow_key,flow/scripts/load.tcl flow/scripts/scan_stitch.tcl,$(FLOW_KEY_3_place))
+FLOW_KEY_3_1_spares := $(call flow_key,flow/scripts/load.tcl flow/scripts/spares.tcl,$(FLOW_KEY_3_place) \
+  $(FLOW_SPARE_PERCENT) $(FLOW_SPARE_UNITS))
+FLOW_KEY_3_2_scan_stitch := $(call flow_key,flow/scripts/load.tcl flow/scripts/scan_stitch.tcl,$(FLOW_KEY_3_1_spares))
 FLOW_KEY_4_cts := $(call flow_key,flow/scripts/load.tcl flow/scripts/repair.tcl flow/scripts/cts.tcl constraints/rcs_top.sdc,$(FLOW_KEY_3_2_scan_stitch) \
   $(FLOW_CTS_CLUSTER_SIZE) $(FLOW_CTS_CLUSTER_DIAMETER) $(FLOW_CTS_BUF_DISTANCE) $(FLOW_ROUTE_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) \
   $(FLOW_MEMORY_HOLD_MARGIN) $(FLOW_STAGE_SETUP_MARGIN) \
@@ -171,7 +176,8 @@ FLOW_KEY_final := $(call flow_key,flow/scripts/load.tcl flow/scripts/final.tcl,$
 FLOW_KEY_eco := $(call flow_key,flow/scripts/load.tcl flow/scripts/repair.tcl flow/scripts/eco.tcl,$(FLOW_KEY_final) \
   $(FLOW_ECO_MEMORY_HOLD_MARGIN))
 
-.PHONY: flow-scan-stitch flow-cts flow-global-route flow-route flow-final flow-gds flow-eco flow-signoff
+.PHONY: flow-spares flow-scan-stitch flow-cts flow-global-route flow-route flow-final flow-gds flow-eco flow-signoff
+flow-spares: $(FLOW_BUILD)/3_1_spares.odb
 flow-scan-stitch: $(FLOW_BUILD)/3_2_scan_stitch.odb
 flow-cts: $(FLOW_BUILD)/4_cts.odb
 flow-global-route: $(FLOW_BUILD)/5_1_global_route.odb
@@ -180,7 +186,8 @@ flow-final: $(FLOW_BUILD)/final.odb
 flow-gds: $(FLOW_BUILD)/final.gds
 flow-eco: $(FLOW_BUILD)/eco.odb
 
-$(eval $(call flow_stage,3_2_scan_stitch,$(FLOW_BUILD)/3_place.odb,scan_stitch))
+$(eval $(call flow_stage,3_1_spares,$(FLOW_BUILD)/3_place.odb,spares))
+$(eval $(call flow_stage,3_2_scan_stitch,$(FLOW_BUILD)/3_1_spares.odb,scan_stitch))
 $(eval $(call flow_stage,4_cts,$(FLOW_BUILD)/3_2_scan_stitch.odb,cts))
 $(eval $(call flow_stage,5_1_global_route,$(FLOW_BUILD)/4_cts.odb,global_route))
 $(eval $(call flow_stage,5_route,$(FLOW_BUILD)/5_1_global_route.odb,detail_route))

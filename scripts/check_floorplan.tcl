@@ -328,15 +328,19 @@ if {$high_pins} {
 }
 
 # Scan flops
-# Every flop but the first stage of a synchronizer must be a scan flop.
+# Every flop but the first stage of a synchronizer and the spare flops (spare_*) must be a scan
+# flop (specification, Clocks, resets and modes).
 set first_stages [synchronizer_first_stages]
 set plain {}
 set scan 0
+set spares 0
 foreach inst [$block getInsts] {
   if {![is_flop $inst]} {
     continue
   }
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+  } elseif {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     incr scan
   } elseif {$inst ni $first_stages} {
     lappend plain [$inst getName]
@@ -347,7 +351,7 @@ if {$scan == 0} {
 } elseif {[llength $plain]} {
   fail "[llength $plain] flops without scan, such as [lindex $plain 0]"
 } else {
-  pass "$scan scan flops, [llength $first_stages] synchronizer first stages kept plain"
+  pass "$scan scan flops, [llength $first_stages] synchronizer first stages kept plain, $spares spare flops left out"
 }
 
 if {$failures} {

@@ -138,9 +138,15 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 
 # Find scan flops that no chain reaches
+# Spare flops (spare_*) are left off the chains (specification, Clocks, resets and modes).
 set missing 0
+set spares 0
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![dict exists $chain_of [$inst getName]]} {
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+      continue
+    }
     incr missing
     if {$missing <= 5} {
       puts $out "problem scan flop [string map {\\ ""} [$inst getName]] is on no chain"
@@ -150,6 +156,7 @@ foreach inst [$block getInsts] {
 if {$missing} {
   puts $out "problem $missing scan flops are on no chain"
 }
+puts $out "spares $spares"
 
 # Compare with the chains that the database records
 set number 0
@@ -199,6 +206,7 @@ if [ "$problems" -gt 0 ]; then
   fail "$problems problems in the chains of $db"
 fi
 test "$(grep -c '^chain' $work/chains.txt)" -eq 8 || fail "not all 8 chains traced"
+say "spare scan flops off the chains: $(sed -n 's/^spares //p' $work/chains.txt)"
 
 # List the chains
 plusargs=""

@@ -1,7 +1,7 @@
 # Scan chain stitching
 
 source flow/scripts/load.tcl
-load_stage 3_place
+load_stage 3_1_spares
 set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 
@@ -42,9 +42,11 @@ proc clock_port {net} {
 }
 
 # Sort the scan flops by clock
+# Spare flops (spare_*) stay off the chains, with their scan pins tied (specification, Clocks,
+# resets and modes).
 set flops [dict create core_clk {} fab_clk {}]
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set clock [clock_port [[$inst findITerm CLK] getNet]]
