@@ -244,6 +244,22 @@ On the release database it gave 34.05 mW and 34.05 uJ per subframe
 period, with all pins annotated (run 025). ``scripts/power_units.py``
 splits that run's ``power/instances.tsv`` by unit.
 
+The configuration holds the block to the target at the modem's rate:
+``power_mw`` at most 6.81 and ``workload_energy_nj`` at most 6,810. Over
+the window of one 1 ms subframe period the two bounds are the same
+figure. ``make signoff`` runs it on the database that it builds, with the
+checks that its goals need, since the included limits also set goals on
+the bench and the die::
+
+    signoff run signoff/rcs_top_modem.toml -D stage=eco --only bench,placement,power,goals \
+      --out build/signoff/rcs_top_modem
+
+Its failure fails the target. ``scripts/power_split.py`` then writes the
+run's split by group and by unit to ``build/flow/reports/modem_power.rpt``.
+``make flow-signoff-modem`` runs these two steps alone on the database in
+the build. On the release database it failed on the two power goals
+(34.051 mW and 34,051 nJ) and passed the bench and die goals.
+
 Fab reset phase run
 -------------------
 

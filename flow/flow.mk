@@ -241,16 +241,31 @@ flow-power-sources: $(FLOW_BUILD)/$(FLOW_FINAL).odb
 	@cmp -s $(FLOW_BUILD)/power_sources.toml signoff/rcs_top.power.toml || \
 	  (echo "flow: signoff/rcs_top.power.toml differs from $(FLOW_BUILD)/power_sources.toml"; exit 1)
 
-# Everything from the netlist to the GDS, the hand-off views, then the sign-off run and the own checks
+# Sign-off at the modem's rate, on the database judged
+# The run judges the power goals of its configuration, and also the goals on the bench and the die
+# that the included limits set, so it needs bench and placement beside power. The power split goes
+# to the reports whatever the verdict, and the target fails if either step failed. It builds
+# nothing, so it can judge a database copied into the build.
+FLOW_MODEM_CHECKS = bench,placement,power,goals
+.PHONY: flow-signoff-modem
+flow-signoff-modem:
+	set -o pipefail; status=0; \
+	signoff run signoff/rcs_top_modem.toml -D stage=$(FLOW_FINAL) --only $(FLOW_MODEM_CHECKS) \
+	  --out build/signoff/rcs_top_modem -j $(FLOW_THREADS) 2>&1 | tee $(FLOW_BUILD)/logs/signoff_modem.log || status=1; \
+	scripts/power_split.py build/signoff/rcs_top_modem 2>&1 | tee $(FLOW_BUILD)/reports/modem_power.rpt || status=1; \
+	exit $$status
+
+# Everything from the netlist to the GDS, the hand-off views, then the sign-off runs and the own checks
 # The views are written before the sign-off run, which holds the committed ones to them ([[rebuilt]]),
 # from parasitics extracted by sign-off's own rules. The own checks run whatever the verdict, and the
-# target fails if sign-off, the views or an own check failed.
+# target fails if a sign-off run, the views or an own check failed.
 FLOW_HANDOFF_SPEF = build/signoff/handoff_parasitics/parasitics
 flow-signoff: $(FLOW_BUILD)/final.gds flow-power-sources
 	set -o pipefail; status=0; \
 	$(MAKE) handoff-parasitics && $(MAKE) handoff-views HANDOFF_SPEF=$(FLOW_HANDOFF_SPEF) || status=1; \
 	signoff run signoff/rcs_top.toml -D stage=$(FLOW_FINAL) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) 2>&1 \
 	  | tee $(FLOW_BUILD)/logs/signoff.log || status=1; \
+	$(MAKE) flow-signoff-modem || status=1; \
 	$(MAKE) handoff check-views HANDOFF_SPEF=$(FLOW_HANDOFF_SPEF) || status=1; \
 	$(MAKE) -k checks DB=$(FLOW_BUILD)/$(FLOW_FINAL).odb SPEF=build/signoff/rcs_top/parasitics/slow_1p08V_125C.spef \
 	  || status=1; \
