@@ -205,8 +205,8 @@ dict for {unit cells} $unit_cells {
 
     # Tie the inputs
     # A flop's reset is tied high, and its data and scan pins low. The clock gate is closed in
-    # function and capture, and opens with scan_en in shift. The flops stay off the chains: the
-    # timer takes the gated clock as constant, since it ignores SCE, so on a chain they would leave
+    # function and capture, and opens with scan_en in shift. The flops stay off the chains, because
+    # the timer ignores SCE and takes the gated clock as constant, so on a chain they would leave
     # the next flop's scan input unconstrained in every mode.
     if {$kind eq "clock_gate"} {
       [$inst findITerm SCE] connect $scan_en
@@ -259,8 +259,9 @@ check_placement -verbose
 global_connect
 
 # Hold the spare logic and ties
-# The flops and clock gates stay free: the tree builder reconnects their clock pins, and stops on
-# a dont_touch instance (ODB-0370). global_connect skips dont_touch instances, so it runs first.
+# The flops and clock gates stay free, because the tree builder reconnects their clock pins and
+# stops on a dont_touch instance (ODB-0370). global_connect skips dont_touch instances, so it
+# runs first.
 set_dont_touch [get_cells [lmap inst $fixed {$inst getName}]]
 estimate_parasitics -placement
 
