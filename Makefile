@@ -69,7 +69,7 @@ clean:
 DB ?= build/flow/final.odb
 SPEF ?=
 
-.PHONY: checks check-stage-balance check-fanout check-scan-shift check-xprop check-utilization check-hold-cells
+.PHONY: checks check-stage-balance check-fanout check-scan-shift check-xprop check-utilization check-hold-cells check-spares
 
 check-stage-balance:
 	scripts/stage_balance.tcl $(DB) $(SPEF)
@@ -89,5 +89,9 @@ check-utilization:
 check-hold-cells:
 	scripts/check_hold_cells.tcl $(DB) $(SPEF)
 
-checks: check-utilization check-fanout check-stage-balance check-xprop check-scan-shift check-hold-cells
+# Spares by group and cell type, with the table of the integration notes in build/checks/spare_cells.rst
+check-spares:
+	scripts/spare_cells.tcl $(DB)
+
+checks: check-utilization check-fanout check-stage-balance check-xprop check-scan-shift check-hold-cells check-spares
 include flow/handoff.mk

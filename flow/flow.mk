@@ -159,15 +159,20 @@ FLOW_SLEW_MARGIN ?= 40
 FLOW_CAP_MARGIN ?= 25
 FLOW_ROUTE_THREADS ?= 8
 FLOW_ROUTE_ITERATIONS ?= 64
+# Spare cells for metal-only changes, about 1% of the placed cells, in a group beside each unit
+FLOW_SPARE_PERCENT ?= 1
+FLOW_SPARE_UNITS ?= u_lane* u_cordic u_sequencer u_regs
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 FLOW_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 FLOW_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 
 FLOW_STAGE_VARS += FLOW_CTS_CLUSTER_SIZE FLOW_CTS_CLUSTER_DIAMETER FLOW_CTS_BUF_DISTANCE FLOW_HOLD_MARGIN FLOW_MEMORY_HOLD_MARGIN FLOW_STAGE_SETUP_MARGIN \
   FLOW_ROUTE_SETUP_MARGIN FLOW_SLEW_MARGIN FLOW_CAP_MARGIN FLOW_ECO_MEMORY_HOLD_MARGIN \
-  FLOW_ROUTE_THREADS FLOW_ROUTE_ITERATIONS FLOW_HOLD_SETUP_MARGIN FLOW_MEMORY_LOOP_MARGIN FLOW_ECO_HOLD_SETUP_MARGIN FLOW_RESET_MAX_SLEW
+  FLOW_ROUTE_THREADS FLOW_ROUTE_ITERATIONS FLOW_HOLD_SETUP_MARGIN FLOW_MEMORY_LOOP_MARGIN FLOW_ECO_HOLD_SETUP_MARGIN FLOW_RESET_MAX_SLEW FLOW_SPARE_PERCENT FLOW_SPARE_UNITS
 
-FLOW_KEY_3_2_scan_stitch := $(call flow_key,flow/scripts/load.tcl flow/scripts/scan_stitch.tcl,$(FLOW_KEY_3_place))
+FLOW_KEY_3_1_spares := $(call flow_key,flow/scripts/load.tcl flow/scripts/spares.tcl,$(FLOW_KEY_3_place) \
+  $(FLOW_SPARE_PERCENT) $(FLOW_SPARE_UNITS))
+FLOW_KEY_3_2_scan_stitch := $(call flow_key,flow/scripts/load.tcl flow/scripts/scan_stitch.tcl,$(FLOW_KEY_3_1_spares))
 FLOW_KEY_4_cts := $(call flow_key,flow/scripts/load.tcl flow/scripts/repair.tcl flow/scripts/cts.tcl constraints/rcs_top.sdc,$(FLOW_KEY_3_2_scan_stitch) \
   $(FLOW_CTS_CLUSTER_SIZE) $(FLOW_CTS_CLUSTER_DIAMETER) $(FLOW_CTS_BUF_DISTANCE) $(FLOW_ROUTE_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) \
   $(FLOW_MEMORY_HOLD_MARGIN) $(FLOW_STAGE_SETUP_MARGIN) \
@@ -182,7 +187,8 @@ FLOW_KEY_eco := $(call flow_key,flow/scripts/load.tcl flow/scripts/repair.tcl fl
   $(FLOW_ECO_MEMORY_HOLD_MARGIN) $(FLOW_ECO_HOLD_SETUP_MARGIN) $(FLOW_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) \
   $(FLOW_SLEW_MARGIN) $(FLOW_CAP_MARGIN) $(FLOW_RESET_MAX_SLEW))
 
-.PHONY: flow-scan-stitch flow-cts flow-global-route flow-route flow-final flow-gds flow-eco flow-signoff
+.PHONY: flow-spares flow-scan-stitch flow-cts flow-global-route flow-route flow-final flow-gds flow-eco flow-signoff
+flow-spares: $(FLOW_BUILD)/3_1_spares.odb
 flow-scan-stitch: $(FLOW_BUILD)/3_2_scan_stitch.odb
 flow-cts: $(FLOW_BUILD)/4_cts.odb
 flow-global-route: $(FLOW_BUILD)/5_1_global_route.odb
@@ -191,7 +197,8 @@ flow-final: $(FLOW_BUILD)/final.odb
 flow-gds: $(FLOW_BUILD)/final.gds
 flow-eco: $(FLOW_BUILD)/eco.odb
 
-$(eval $(call flow_stage,3_2_scan_stitch,$(FLOW_BUILD)/3_place.odb,scan_stitch))
+$(eval $(call flow_stage,3_1_spares,$(FLOW_BUILD)/3_place.odb,spares))
+$(eval $(call flow_stage,3_2_scan_stitch,$(FLOW_BUILD)/3_1_spares.odb,scan_stitch))
 $(eval $(call flow_stage,4_cts,$(FLOW_BUILD)/3_2_scan_stitch.odb,cts))
 $(eval $(call flow_stage,5_1_global_route,$(FLOW_BUILD)/4_cts.odb,global_route))
 $(eval $(call flow_stage,5_route,$(FLOW_BUILD)/5_1_global_route.odb,detail_route))
@@ -251,16 +258,31 @@ flow-power-sources: $(FLOW_BUILD)/$(FLOW_FINAL).odb
 	@cmp -s $(FLOW_BUILD)/power_sources.toml signoff/rcs_top.power.toml || \
 	  (echo "flow: signoff/rcs_top.power.toml differs from $(FLOW_BUILD)/power_sources.toml"; exit 1)
 
-# Everything from the netlist to the GDS, the hand-off views, then the sign-off run and the own checks
+# Sign-off at the modem's rate, on the database judged
+# The run judges the power goals of its configuration, and also the goals on the bench and the die
+# that the included limits set, so it needs bench and placement beside power. The power split goes
+# to the reports whatever the verdict, and the target fails if either step failed. It builds
+# nothing, so it can judge a database copied into the build.
+FLOW_MODEM_CHECKS = bench,placement,power,goals
+.PHONY: flow-signoff-modem
+flow-signoff-modem:
+	set -o pipefail; status=0; \
+	signoff run signoff/rcs_top_modem.toml -D stage=$(FLOW_FINAL) --only $(FLOW_MODEM_CHECKS) \
+	  --out build/signoff/rcs_top_modem -j $(FLOW_THREADS) 2>&1 | tee $(FLOW_BUILD)/logs/signoff_modem.log || status=1; \
+	scripts/power_split.py build/signoff/rcs_top_modem 2>&1 | tee $(FLOW_BUILD)/reports/modem_power.rpt || status=1; \
+	exit $$status
+
+# Everything from the netlist to the GDS, the hand-off views, then the sign-off runs and the own checks
 # The views are written before the sign-off run, which holds the committed ones to them ([[rebuilt]]),
 # from parasitics extracted by sign-off's own rules. The own checks run whatever the verdict, and the
-# target fails if sign-off, the views or an own check failed.
+# target fails if a sign-off run, the views or an own check failed.
 FLOW_HANDOFF_SPEF = build/signoff/handoff_parasitics/parasitics
 flow-signoff: $(FLOW_BUILD)/final.gds flow-power-sources
 	set -o pipefail; status=0; \
 	$(MAKE) handoff-parasitics && $(MAKE) handoff-views HANDOFF_SPEF=$(FLOW_HANDOFF_SPEF) || status=1; \
 	signoff run signoff/rcs_top.toml -D stage=$(FLOW_FINAL) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) 2>&1 \
 	  | tee $(FLOW_BUILD)/logs/signoff.log || status=1; \
+	$(MAKE) flow-signoff-modem || status=1; \
 	$(MAKE) handoff check-views HANDOFF_SPEF=$(FLOW_HANDOFF_SPEF) || status=1; \
 	$(MAKE) -k checks DB=$(FLOW_BUILD)/$(FLOW_FINAL).odb SPEF=build/signoff/rcs_top/parasitics/slow_1p08V_125C.spef \
 	  || status=1; \
