@@ -6,7 +6,7 @@ JOBS ?= 8
 
 include flow/flow.mk
 
-.PHONY: all cases bench reset-phase random-start reset-phase-netlist prove-gold-phase mutants place early ci signoff images clean
+.PHONY: all cases bench reset-phase random-start reset-phase-netlist prove-gold-phase prove-clock-gates mutants place early ci signoff images clean
 
 all: bench
 
@@ -36,6 +36,10 @@ reset-phase-netlist:
 prove-gold-phase:
 	scripts/prove_gold_phase.sh
 
+# Proofs that no clock gate drops an edge that a register of its unit would use
+prove-clock-gates:
+	scripts/prove_clock_gates.sh
+
 # Mutation analysis and coverage of the testbench
 mutants:
 	signoff run $(CONFIG) --only mutants,coverage --out build/signoff/mutants -j $(JOBS)
@@ -48,7 +52,7 @@ early: $(FLOW_BUILD)/3_place.odb
 place: flow-place flow-check flow-check-floorplan flow-check-floorplan-fault flow-check-floorplan-outline-fault
 
 # Continuous integration: RTL checks, mutants and the proofs of the survivor, flow to placement, early sign-off and the floorplan check
-ci: bench mutants prove-gold-phase place early
+ci: bench mutants prove-gold-phase prove-clock-gates place early
 
 # Pictures for the run records: the routed layout and the global router's congestion map
 PYTHON_EXE ?= python3

@@ -272,7 +272,8 @@ flow-signoff-modem:
 	scripts/power_split.py build/signoff/rcs_top_modem 2>&1 | tee $(FLOW_BUILD)/reports/modem_power.rpt || status=1; \
 	exit $$status
 
-# Everything from the netlist to the GDS, the hand-off views, then the sign-off runs and the own checks
+# Everything from the netlist to the GDS, the hand-off views, then the sign-off runs, the own checks of
+# the layout, and the RTL runs and proofs that sign-off does not make
 # The views are written before the sign-off run, which holds the committed ones to them ([[rebuilt]]),
 # from parasitics extracted by sign-off's own rules. The own checks run whatever the verdict, and the
 # target fails if a sign-off run, the views or an own check failed.
@@ -286,4 +287,6 @@ flow-signoff: $(FLOW_BUILD)/final.gds flow-power-sources
 	$(MAKE) handoff check-views HANDOFF_SPEF=$(FLOW_HANDOFF_SPEF) || status=1; \
 	$(MAKE) -k checks DB=$(FLOW_BUILD)/$(FLOW_FINAL).odb SPEF=build/signoff/rcs_top/parasitics/slow_1p08V_125C.spef \
 	  || status=1; \
+	$(MAKE) -k reset-phase random-start prove-gold-phase prove-clock-gates || status=1; \
+	$(MAKE) reset-phase-netlist DB=$(FLOW_BUILD)/$(FLOW_FINAL).odb || status=1; \
 	exit $$status
