@@ -5,7 +5,8 @@ These findings come from readings of the plan of ``rcs_top`` before
 design work, in three parts: ordinary operation (O), limits, errors and
 mode changes (L), and budgets (B). A second reading of the plan against the
 requirements followed (R). Row L6 concerns the RTL and was added with its
-fix. Each row gives the failing case, its severity, the fix and the test or
+fix. The plan of release 1.1 (clock gating, margins and spare cells) had a
+reading of its own (P). Each row gives the failing case, its severity, the fix and the test or
 run that exercises it. Bench runs are runs of the self-checking testbench
 (``+test=NAME``). Their results on the release RTL, and those of the fab
 reset phase run, are given in rcs_top verification, Results.
@@ -204,3 +205,51 @@ reset phase run, are given in rcs_top verification, Results.
        and the decision proceed.
      - bench ``framing`` (a four-repetition hypothesis whose last repetition
        is cut by an early start)
+   * - P1
+     - Spare flip-flops off the scan chains, or with a tied clock, fail the
+       scan checks of the project and sign-off's constrained check.
+     - serious
+     - The spare flip-flops sit behind their group's spare clock gate
+       (GATE tied low, SCE on ``scan_en``) with D, SCD and SCE tied low.
+       Stitched into the chains they left scan inputs unconstrained, so
+       they stay off the chains, and the specification,
+       ``scripts/scan_shift.sh``, ``scripts/check_floorplan.tcl`` and the
+       stitcher exempt ``spare_*`` by name. Each script fails on a flop
+       outside the exemption.
+     - sign-off ``constrained`` and the own checks ``scan_shift`` and
+       ``check_floorplan`` (run 026), their fault cases
+   * - P2
+     - A power goal in the main configuration would bind the bench
+       workload, and a goal on the setup margin would turn a miss into an
+       open verdict over a figure that the requirements do not set.
+     - minor
+     - The power goals (6.81 mW, 6,810 nJ) stand in the modem
+       configuration only, which ``make signoff`` runs on the database it
+       builds. The +0.10 ns setup margin is the project's own target, in
+       the README and, if missed, in ``signoff/pending`` under a key
+       without a colon.
+     - modem sign-off run of ``make signoff`` (run 026)
+   * - P3
+     - A ban on every delay cell at the memory data pins conflicts with the
+       setup margin, because the pins need up to 1.06 ns of hold at the
+       slow corner and 0.41 ns at the fast.
+     - serious
+     - Hold repair keeps its delay cells off paths with less than the
+       setup margin, so the accumulate loop gets none. Bits of the write
+       data without a loop path may keep delay cells.
+     - ``scripts/check_hold_cells.tcl`` on the routed database (run 026)
+   * - P4
+     - Sign-off's early run and power check cannot judge a placed database
+       for clock power or slack.
+     - minor
+     - Clock gating and the trees are judged after the tree with the
+       flow's figures, and only routed databases go to sign-off's power
+       and slack checks.
+     - run 026
+   * - P5
+     - The locked bench holds ``test_mode`` and ``scan_en`` at 0, so it
+       cannot reach idle events with a reset or mode term.
+     - serious
+     - Every gate is proved against its unit with the gates held open,
+       with clocks, resets, ``scan_en`` and every input free.
+     - ``scripts/prove_clock_gates.sh`` and its fault cases
