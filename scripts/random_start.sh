@@ -69,10 +69,14 @@ module output_monitor (
   logic core_seen = 1'b0;
   logic fab_seen = 1'b0;
 
+  // Data without their valid bit are not defined, so they print as zero: the decoder beat without
+  // m_axis_tvalid and a pass bit without its decision_valid.
   always @(negedge core_clk) begin
     if (core_seen && fab_seen) begin
-      $display("OUTPUTS %0t %b %b %h %b %b %b %b %b %b %b %h", $time, s_axis_tready, m_axis_tvalid, m_axis_tdata,
-               m_axis_tid, m_axis_tlast, decision_valid, decision_pass, irq, ahb_hreadyout, ahb_hresp, ahb_hrdata);
+      $display("OUTPUTS %0t %b %b %h %b %b %b %b %b %b %b %h", $time, s_axis_tready, m_axis_tvalid,
+               m_axis_tvalid ? m_axis_tdata : 32'h0, m_axis_tvalid ? m_axis_tid : 2'b0,
+               m_axis_tvalid & m_axis_tlast, decision_valid, decision_valid & decision_pass, irq, ahb_hreadyout,
+               ahb_hresp, ahb_hrdata);
     end
     core_seen = core_seen || !core_rst_n;
     fab_seen = fab_seen || !fab_rst_n;
