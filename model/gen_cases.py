@@ -1213,6 +1213,55 @@ def case_saturation():
     return case
 
 
+def exact_energies(case, plan, threshold):
+    """Single repetitions on every lane, each with its own exact energy in units of 64."""
+    first = case.number + 2
+    lanes = []
+    for lane, port, prb_mask, energy, label in plan:
+        hyp = hyp_at(first, level=0, port=port, prb_mask=prb_mask, n_id=470 + 4 * lane + port)
+        values = exact_sums(case.rng, 4 * bin(prb_mask).count("1"), energy)
+        lanes.append((hyp, list(zip(values[0::2], values[1::2]))))
+        case.hypothesis(lane, hyp)
+        case.expect(lane, label, energy >= threshold * 4096, exact=energy < 2 * threshold * 4096)
+    case.thresholds(det={0: threshold})
+    case.commit()
+    case.stream(1)
+    case.stream(1, overwrite=exact_subframe(lanes, case.rng))
+    case.settle()
+
+
+def case_neighbours():
+    """Single repetitions whose counted PRB follows a PRB with strong pilots of another lane: a
+    weak lane 64 below the threshold behind sums about 50 times the threshold, on lane 0 and on
+    the other lanes in turn."""
+    case = Case("neighbours", seed=17, noise=30.0)
+    case.power_on()
+    case.cfg(first_sym=0, nb_prb0=20)
+    case.load_number(4000)
+    case.commit()
+    case.stream(1)
+
+    # Each subframe puts the weak lane on PRB 1 or 4 and the strong sums of
+    # both other lanes on the PRB before it, one in each CDM group, so that
+    # whichever lane's sums the detector ring holds ahead of the weak lane
+    # are large.
+    threshold = 2000
+    weak = threshold * 4096 - 1
+    strong = 400_000_000
+    rounds = [
+        ((0, 0, mask_of(1), weak), (1, 1, mask_of(0), strong), (2, 2, mask_of(0), strong)),
+        ((1, 0, mask_of(4), weak), (2, 1, mask_of(3), strong), (0, 2, mask_of(3), strong)),
+        ((2, 3, mask_of(1), weak), (0, 1, mask_of(0), strong), (1, 2, mask_of(0), strong)),
+    ]
+    for plan in rounds:
+        exact_energies(case, [(lane, port, prb_mask, energy,
+                               "R=1 64 below the threshold behind strong sums" if energy == weak
+                               else "R=1 at about 50 times the threshold")
+                              for lane, port, prb_mask, energy in plan], threshold)
+    case.end()
+    return case
+
+
 def case_registers():
     """Reset values, every block register with all ones, error responses (also for the lanes at
     or above LANES), a COMMIT write with bit 0 clear, busy commit, clamped first symbol and
@@ -1343,10 +1392,10 @@ def case_registers():
 
 CASE_BUILDERS = [case_workload, case_backpressure, case_core_reset, case_fab_reset, case_ports,
                  case_nacc, case_gate, case_framing, case_overlap, case_levels, case_saturation,
-                 case_registers, case_modem]
+                 case_registers, case_modem, case_neighbours]
 
 # cases that are not among the twelve bench runs
-EXTRA_CASES = {"modem"}
+EXTRA_CASES = {"modem", "neighbours"}
 
 
 def write_case(case, folder):

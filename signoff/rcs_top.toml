@@ -65,6 +65,13 @@ scheme = "qualified"
 from = ["u_regs.u_cdc_reg.reply_rdata"]
 reason = "read data are held in core_clk registers without reset until the next request, so a core reset cannot change them under the take; fab_clk takes them when the synchronized reply toggle changes"
 
+# The design's bench holds the tool's limit of twelve runs, so the detector ring case runs as a
+# second bench of the same testbench
+[[extra_bench]]
+top = "rcs_tb"
+files = ["tb/rcs_tb.sv"]
+plusargs = ["+test=neighbours"]
+
 # Scan is stitched after synthesis; the functional comparison holds the shift enable low
 [[inserted]]
 hold = { scan_en = 0 }
