@@ -52,7 +52,7 @@ early: $(FLOW_BUILD)/3_place.odb
 place: flow-place flow-check flow-check-floorplan flow-check-floorplan-fault flow-check-floorplan-outline-fault
 
 # Continuous integration: RTL checks, mutants and the proofs of the survivor, flow to placement, early sign-off and the floorplan check
-ci: bench mutants prove-gold-phase prove-clock-gates place early
+ci: bench random-start mutants prove-gold-phase prove-clock-gates place early
 
 # Pictures for the run records: the routed layout and the global router's congestion map
 PYTHON_EXE ?= python3

@@ -10,7 +10,7 @@ work=build/random_start
 report=$work/run.log
 kit=${PDK_ROOT:-}/ihp-sg13g2/libs.ref
 sram=RM_IHPSG13_1P_512x64_c2_bm_bist
-runs="backpressure core_reset fab_reset framing gate levels nacc overlap ports registers saturation workload"
+runs="backpressure core_reset fab_reset framing gate levels nacc neighbours overlap ports registers saturation workload"
 seeds="1 2 3"
 
 mkdir -p $work
