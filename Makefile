@@ -23,7 +23,7 @@ bench:
 reset-phase:
 	scripts/reset_phase.sh
 
-# The twelve runs from random register values, outputs compared with the runs from zeros
+# The bench runs and the neighbours case from random register values, outputs compared with the runs from zeros
 random-start:
 	scripts/random_start.sh
 
