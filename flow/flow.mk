@@ -152,6 +152,10 @@ FLOW_ECO_MEMORY_HOLD_MARGIN ?= 0.05
 FLOW_HOLD_SETUP_MARGIN ?= 0.3
 FLOW_MEMORY_LOOP_MARGIN ?= 0.7
 FLOW_ECO_HOLD_SETUP_MARGIN ?= 0.15
+# Setup slack that every path group keeps at sign-off, and the ECO stage's setup margin on
+# sign-off's parasitics, with 0.05 ns for its routing
+FLOW_ECO_LEAST_SETUP ?= 0.1
+FLOW_ECO_SETUP_MARGIN ?= 0.15
 # Largest slew at the loads of the reset trees, on the estimates
 FLOW_RESET_MAX_SLEW ?= 0.4
 FLOW_ROUTE_SETUP_MARGIN ?= 0.2
@@ -165,7 +169,7 @@ FLOW_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 
 FLOW_STAGE_VARS += FLOW_CTS_CLUSTER_SIZE FLOW_CTS_CLUSTER_DIAMETER FLOW_CTS_BUF_DISTANCE FLOW_HOLD_MARGIN FLOW_MEMORY_HOLD_MARGIN FLOW_STAGE_SETUP_MARGIN \
   FLOW_ROUTE_SETUP_MARGIN FLOW_SLEW_MARGIN FLOW_CAP_MARGIN FLOW_ECO_MEMORY_HOLD_MARGIN \
-  FLOW_ROUTE_THREADS FLOW_ROUTE_ITERATIONS FLOW_HOLD_SETUP_MARGIN FLOW_MEMORY_LOOP_MARGIN FLOW_ECO_HOLD_SETUP_MARGIN FLOW_RESET_MAX_SLEW
+  FLOW_ROUTE_THREADS FLOW_ROUTE_ITERATIONS FLOW_HOLD_SETUP_MARGIN FLOW_MEMORY_LOOP_MARGIN FLOW_ECO_HOLD_SETUP_MARGIN FLOW_RESET_MAX_SLEW FLOW_ECO_LEAST_SETUP FLOW_ECO_SETUP_MARGIN
 
 FLOW_KEY_3_2_scan_stitch := $(call flow_key,flow/scripts/load.tcl flow/scripts/scan_stitch.tcl,$(FLOW_KEY_3_place))
 FLOW_KEY_4_cts := $(call flow_key,flow/scripts/load.tcl flow/scripts/repair.tcl flow/scripts/cts.tcl constraints/rcs_top.sdc,$(FLOW_KEY_3_2_scan_stitch) \
@@ -179,8 +183,8 @@ FLOW_KEY_5_route := $(call flow_key,flow/scripts/load.tcl flow/scripts/detail_ro
   $(FLOW_ROUTE_THREADS) $(FLOW_ROUTE_ITERATIONS))
 FLOW_KEY_final := $(call flow_key,flow/scripts/load.tcl flow/scripts/final.tcl,$(FLOW_KEY_5_route))
 FLOW_KEY_eco := $(call flow_key,flow/scripts/load.tcl flow/scripts/repair.tcl flow/scripts/eco.tcl,$(FLOW_KEY_final) \
-  $(FLOW_ECO_MEMORY_HOLD_MARGIN) $(FLOW_ECO_HOLD_SETUP_MARGIN) $(FLOW_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) \
-  $(FLOW_SLEW_MARGIN) $(FLOW_CAP_MARGIN) $(FLOW_RESET_MAX_SLEW))
+  $(FLOW_ECO_MEMORY_HOLD_MARGIN) $(FLOW_ECO_HOLD_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) \
+  $(FLOW_SLEW_MARGIN) $(FLOW_CAP_MARGIN) $(FLOW_RESET_MAX_SLEW) $(FLOW_ECO_LEAST_SETUP) $(FLOW_ECO_SETUP_MARGIN))
 
 .PHONY: flow-scan-stitch flow-cts flow-global-route flow-route flow-final flow-gds flow-eco flow-signoff
 flow-scan-stitch: $(FLOW_BUILD)/3_2_scan_stitch.odb

@@ -27,19 +27,22 @@ if {$slow_spef ne "" && $fast_spef ne ""} {
   puts "flow: no sign-off parasitics, extracting"
   extract_corners eco_start
 }
-set worst 0.0
+set least_setup [flow_setting FLOW_ECO_LEAST_SETUP 0.1]
+set worst_setup 1e9
+set worst_hold 1e9
 foreach corner {slow fast} {
   set setup [sta::worst_slack -max -corner $corner]
   set hold [sta::worst_slack -min -corner $corner]
   puts [format "flow: eco start, %s corner: setup %.3f ns, hold %.3f ns" $corner $setup $hold]
-  set worst [expr {min($worst, $setup, $hold)}]
+  set worst_setup [expr {min($worst_setup, $setup)}]
+  set worst_hold [expr {min($worst_hold, $hold)}]
 }
 
 # Keep the routed design where nothing is left to repair
 # The database, DEF and netlist are then copies of the routed ones, so the GDS and sign-off judge
-# exactly what routing gave.
-if {$worst >= 0.0} {
-  puts "flow: eco, no setup or hold violation on the sign-off parasitics, routed design kept"
+# exactly what routing gave. Every path group must keep least_setup of setup slack at sign-off.
+if {$worst_setup >= $least_setup && $worst_hold >= 0.0} {
+  puts "flow: eco, setup and hold met on the sign-off parasitics, routed design kept"
   foreach extension {odb def v} {
     file copy -force $build/final.$extension $build/eco.$extension
   }
@@ -127,7 +130,7 @@ if {!$full_route} {
 dict for {name unused} $delay_cells {
   replace_cell [get_cells $name] sg13g2_buf_1
 }
-set setup_margin [flow_setting FLOW_SETUP_MARGIN 0.05]
+set setup_margin [flow_setting FLOW_ECO_SETUP_MARGIN 0.15]
 set hold_margin [flow_setting FLOW_HOLD_MARGIN 0.04]
 # Keep the margins of the earlier stages, or the fanout repair splits a reset net with an
 # sg13g2_buf_1 (1.4 ns of slew at sign-off, and 0.005 ns of recovery slack left in run 024).
