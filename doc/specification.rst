@@ -771,12 +771,52 @@ memory clock pins therefore carry more hold uncertainty than the clock, by
 ``FLOW_MEMORY_HOLD_MARGIN``, which is set in ``flow/flow.mk``, so those
 paths get their delay cells with that margin.
 
+A hold delay cell must not sit on a path that then has less than 0.1 ns
+of setup slack at sign-off. The write data of a lane memory is the end of
+the accumulate loop (see The accumulate loop), whose long path from the
+read-data register and the short paths from the lane's other registers
+meet in the last gates before ``A_DIN``. A delay cell there or at the pin
+delays the loop too, and in release 1.0 two such cells left the loop
+0.641 ns short on sign-off's parasitics. The resizer puts a hold cell only
+where the setup slack at the pin, less its setup margin, exceeds the
+cell's delay. Hold repair therefore keeps 0.3 ns of setup slack
+(``FLOW_HOLD_SETUP_MARGIN``), and during hold repair the memory clock pins
+carry 0.7 ns more setup uncertainty than the clock
+(``FLOW_MEMORY_LOOP_MARGIN``). Global routing's estimate read the loop into
+a lane memory up to 0.84 ns better than sign-off, because the routed write
+data nets carried more than twice the capacitance of their global routes,
+and the
+paths into the sum registers up to 0.14 ns better. With these margins the
+memory's hold is met without a cell on the loop, and the write data bits
+without a loop path keep their cells at the pin. The ECO stage repairs
+hold on sign-off's own parasitics and keeps 0.15 ns
+(``FLOW_ECO_HOLD_SETUP_MARGIN``). ``scripts/check_hold_cells.tcl`` lists
+every hold cell with the setup slack of its worst path and fails below
+0.1 ns.
+
+The synchronized resets reach every flop of their domain through buffer
+trees. Repair keeps them within Liberty's slew limit, which let chains of
+``sg13g2_buf_1`` carry slews up to 1.4 ns, and the recovery check of a lane
+register kept only 0.005 ns in release 1.0. After each ``repair_design``,
+every buffer and inverter of the reset trees whose loads see more than
+0.4 ns of slew on the estimate is sized up (``FLOW_RESET_MAX_SLEW``).
+
+The flow's own timing of the routed design extracts with the kit's rules,
+as sign-off does, and reads one SPEF a corner with the capacitance scaled
+by 1.12 at the slow corner and 0.88 at the fast corner, as sign-off's are.
+The same factors scale the estimates. ``make flow-compare-slack`` compares
+the 100 worst ``core_clk`` endpoints of the flow's report with sign-off's
+timing of the same database and fails where they differ by more than
+0.05 ns.
+
 ``make signoff`` judges the database of the ECO stage, which repairs the
-routed design on sign-off's own parasitics. Where these show no setup or
-hold violation, the routed design is kept as it is. Otherwise every delay
-cell on a path that misses setup becomes a plain buffer, setup is repaired
-again, hold is repaired again with 0.05 ns more at the memory clock pins
-(``FLOW_ECO_MEMORY_HOLD_MARGIN``), and the changed nets are routed again.
-Antennas are repaired only after that routing. In run 024 six delay cells
-became buffers and 11 hold buffers went in, which took sign-off from
--0.641 ns of setup and -0.006 ns of hold to +0.005 ns and +0.100 ns.
+routed design on sign-off's own parasitics. Where every path group keeps
+0.1 ns of setup slack (``FLOW_ECO_LEAST_SETUP``) and hold is met, the routed
+design is kept as it is. Otherwise every delay cell on a path that misses
+setup becomes a plain buffer, setup is repaired again with 0.15 ns of
+margin (``FLOW_ECO_SETUP_MARGIN``), hold is repaired again with 0.05 ns more
+at the memory clock pins (``FLOW_ECO_MEMORY_HOLD_MARGIN``), and the changed
+nets are routed again. Antennas are repaired only after that routing. In
+run 024 six delay cells became buffers and 11 hold buffers went in, which
+took sign-off from -0.641 ns of setup and -0.006 ns of hold to +0.005 ns
+and +0.100 ns.
