@@ -300,9 +300,10 @@ the chains.
 group and cell type and writes the table below. It fails on a database
 without spares and on a spare input that no tie cell drives, clock
 inputs and the clock gates' SCE aside. The table comes from release 1.0's
-placed database taken through the spare step, the scan stitch and the
-clock tree stage. A centre is the mean of the spares' centres in the
-group, in um from the block's origin.
+placed database taken through the spare step and the flow to detailed
+routing, where every spare net was routed to its tie and sign-off's
+routing and antenna checks passed. A centre is the mean of the spares'
+centres in the group, in um from the block's origin.
 
 .. include:: integration_spares.rst
 
