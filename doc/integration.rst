@@ -307,6 +307,12 @@ centres in the group, in um from the block's origin.
 
 .. include:: integration_spares.rst
 
+The spares cost clock power. In that test the tree builder's latency
+balancing inserted 142 delay buffers on ``core_clk``, where release 1.0's
+tree had 47, and the power at the modem's rate rose from 34.05 to
+36.19 mW, nearly all of it in the clock tree. The spare cells themselves
+drew 0.01 mW.
+
 What the decoder must know
 --------------------------
 
