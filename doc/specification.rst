@@ -666,37 +666,20 @@ after the write or access that makes it, so a fab reset that cuts the
 write or access sends nothing. The held read data have no reset, because
 ``fab_clk`` takes them when the reply arrives.
 
-Most registers of the lanes and the CORDIC have no reset, which keeps them
-off the core reset tree. Each of them loads at every edge of its unit's
-gated clock, or at every shift of the rotation store, before any valid use
-of its value. The registers in the table keep the core reset, because they
-decide what is valid, what the memory does or where a result goes.
+Most registers of the CORDIC have no reset, which keeps them off the core
+reset tree. Each of them loads at every edge of the CORDIC's gated clock
+before any valid use of its value. Its valid bits and tags keep the core
+reset, because they decide what is valid and where a result goes. The
+operation flag, x, y and z of every stage, the sign copies and the output
+angle, cosine and sine have none, and the CORDIC's results are taken only
+with their valid bit.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - With the core reset
-     - Without reset
-   * - ``rcs_lane``
-     - settings (run, first, halve, rotation one, shift and its masks),
-       valid, pass, half and address bits of the broadcast and the three
-       stages, read, shift and write requests
-     - RE and sequence fields, operand and Booth digit copies, rounding
-       row, carry-save sums, products, sums, read data, rotation data and
-       the 14-entry rotation store
-   * - ``rcs_cordic``
-     - valid bits and tags of every stage and of the output
-     - operation flag, x, y and z of every stage, sign copies, output
-       angle, cosine and sine
-
-A lane's sums reach the memory only with the high RE of a pair, whose low
-RE wrote the sum register the cycle before, and its products reach the
-pilot correlator only in cycles that the correlator's own pipeline marks
-valid. The rotation store is read only in the data pass of a lane whose
-rotation is not one, and such a lane has received all 14 factors in the
-correction before. The CORDIC's results are taken only with their valid
-bit.
+The lanes keep the core reset on every register. Without it, synthesis
+reads the lanes' unpacked arrays (the rotation store, the carry-save sums
+and products) as memories and merges the operand copies, so that the
+netlist's registers no longer match the RTL's by name and sign-off's
+comparison of the two fails (run 027). The recovery margin of the core
+reset comes from the reset tree instead (see Timing repair).
 
 Modes: ``func`` holds ``test_mode`` and ``scan_en`` at 0. ``shift`` holds
 both at 1. ``capture`` holds ``test_mode`` at 1 and times ``scan_en``. Both
@@ -874,7 +857,10 @@ stops.
 
 In both units the position fields of the delay line and the datapath
 stages load only behind their valid bits, and they have no reset because
-nothing reads them before they are loaded. The register copies that split
+nothing reads them before they are loaded. The detector's squares and pair
+energy keep their reset, because without it synthesis reads the squares'
+unpacked arrays as memories, and sign-off's comparison of the netlist with
+the RTL fails (run 027). The register copies that split
 a fanout keep their reset, because synthesis merges copies without one.
 The detector loads
 ``drain_first_sym`` with each decision, and the egress takes it only with

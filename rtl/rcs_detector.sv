@@ -376,10 +376,16 @@ module rcs_detector
   logic                tree_final;
   logic                tree_clear;
 
-  // The squares and the pair energy have no reset. Each loads only behind
-  // its stage's valid bit, and the energies take them only behind theirs.
-  always_ff @(posedge gclk) begin
-    if (in_valid) begin
+  // Each square loads only behind its stage's valid bit. The squares keep
+  // their reset, because without one synthesis reads the unpacked arrays as
+  // memories and the netlist's registers no longer match the RTL's by name.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < SQUARERS; s++) begin
+        square_sum[s] <= '0;
+        square_carry[s] <= '0;
+      end
+    end else if (in_valid) begin
       for (int s = 0; s < SQUARERS; s++) begin
         square_sum[s] <= tree_sum[s];
         square_carry[s] <= tree_carry[s];
@@ -419,8 +425,10 @@ module rcs_detector
   logic              pair_final;
   logic              pair_clear;
 
-  always_ff @(posedge gclk) begin
-    if (tree_valid) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_energy <= '0;
+    end else if (tree_valid) begin
       pair_energy <= pair_total;
     end
   end

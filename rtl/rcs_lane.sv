@@ -174,24 +174,23 @@ module rcs_lane (
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
+      in_dmrs <= 1'b0;
+      in_pair <= '0;
+      in_re_i <= '0;
+      in_re_q <= '0;
       in_addr <= '0;
       in_read <= 1'b0;
       in_rot_shift <= 1'b0;
     end else begin
       in_valid <= bc_valid;
+      in_dmrs <= bc_dmrs;
+      in_pair <= bc_pair;
+      in_re_i <= bc_re_i;
+      in_re_q <= bc_re_q;
       in_addr <= bc_addr;
       in_read <= bc_read;
       in_rot_shift <= bc_rot_shift;
     end
-  end
-
-  // The RE and its sequence fields load in every lane cycle and reach only
-  // the multiplier, so they go without reset.
-  always_ff @(posedge gclk) begin
-    in_dmrs <= bc_dmrs;
-    in_pair <= bc_pair;
-    in_re_i <= bc_re_i;
-    in_re_q <= bc_re_q;
   end
 
   (* keep *)
@@ -215,8 +214,12 @@ module rcs_lane (
   logic [63:0] mem_dout;
   logic [63:0] rd;
 
-  always_ff @(posedge gclk) begin
-    rd <= mem_dout;
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd <= '0;
+    end else begin
+      rd <= mem_dout;
+    end
   end
 
   assign drain_rd_data = rd;
@@ -231,8 +234,12 @@ module rcs_lane (
   logic              store_shift;
   logic [27:0]       store_tail;
 
-  always_ff @(posedge gclk) begin
-    rot_data <= {rot_cos, rot_sin};
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      rot_data <= '0;
+    end else begin
+      rot_data <= {rot_cos, rot_sin};
+    end
   end
 
   (* keep *)
@@ -256,11 +263,12 @@ module rcs_lane (
     end
   end
 
-  // The store has no reset. A lane whose rotation is not one gets all 14
-  // factors in the correction before its data pass reads the store, and a
-  // lane at rotation one never reads it.
-  always_ff @(posedge gclk) begin
-    if (store_shift) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int e = 0; e < STORE_DEPTH; e++) begin
+        store[e] <= '0;
+      end
+    end else if (store_shift) begin
       for (int e = 0; e < STORE_DEPTH - 1; e++) begin
         store[e] <= store[e+1];
       end
@@ -364,69 +372,65 @@ module rcs_lane (
       pilot1 <= 1'b0;
       high1 <= 1'b0;
       addr1 <= '0;
+      round_row <= '0;
     end else begin
       valid1 <= in_valid;
       pilot1 <= in_pilot[0];
       high1 <= in_high[0];
       addr1 <= in_addr;
+      round_row <= in_pilot[COPIES-1] ? '0 : round_bit;
     end
-  end
-
-  // Operands and partial products from here to the sums load in every lane
-  // cycle and go without reset. Only the valid, pass and address bits that
-  // travel beside them are reset.
-  always_ff @(posedge gclk) begin
-    round_row <= in_pilot[COPIES-1] ? '0 : round_bit;
   end
 
   // Copy the RE per output, so that each Booth digit select drives the 18
   // bits of one row and not two rows.
-  // Each copy is a register of its own in a generate block. Synthesis reads
-  // an unpacked array without reset as a memory and merges equal copies.
-  for (genvar k = 0; k < 2; k++) begin : g_re_copy
-    logic [11:1] copy_i;
-    logic [11:1] copy_q;
-
-    (* keep *)
-    always_ff @(posedge gclk) begin
-      copy_i <= strip_i[11:1];
-      copy_q <= strip_q[11:1];
+  (* keep *)
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 2; k++) begin
+        x_i[k] <= '0;
+        x_q[k] <= '0;
+      end
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        x_i[k] <= strip_i[11:1];
+        x_q[k] <= strip_q[11:1];
+      end
     end
-
-    assign x_i[k] = copy_i;
-    assign x_q[k] = copy_q;
   end
 
   // Copy the operand, one copy to four Booth rows, so that each drives
   // eight pins.
-  for (genvar c = 0; c < OPERAND_COPIES; c++) begin : g_operand_copy
-    logic signed [16:0] copy_cos;
-    logic signed [16:0] copy_sin;
-
-    (* keep *)
-    always_ff @(posedge gclk) begin
-      copy_cos <= next_cos;
-      copy_sin <= next_sin;
+  (* keep *)
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < OPERAND_COPIES; c++) begin
+        operand_cos[c] <= '0;
+        operand_sin[c] <= '0;
+      end
+    end else begin
+      for (int c = 0; c < OPERAND_COPIES; c++) begin
+        operand_cos[c] <= next_cos;
+        operand_sin[c] <= next_sin;
+      end
     end
-
-    assign operand_cos[c] = copy_cos;
-    assign operand_sin[c] = copy_sin;
   end
 
   // Encode the lowest Booth digit ahead, in one copy per half row. Its
   // selects would otherwise be plain register bits that drive whole rows.
-  for (genvar c = 0; c < LOW_COPIES; c++) begin : g_low_copy
-    logic [3:0] copy_i;
-    logic [3:0] copy_q;
-
-    (* keep *)
-    always_ff @(posedge gclk) begin
-      copy_i <= booth_digit({strip_i[1:0], 1'b0});
-      copy_q <= booth_digit({strip_q[1:0], 1'b0});
+  (* keep *)
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < LOW_COPIES; c++) begin
+        low_digit_i[c] <= '0;
+        low_digit_q[c] <= '0;
+      end
+    end else begin
+      for (int c = 0; c < LOW_COPIES; c++) begin
+        low_digit_i[c] <= booth_digit({strip_i[1:0], 1'b0});
+        low_digit_q[c] <= booth_digit({strip_q[1:0], 1'b0});
+      end
     end
-
-    assign low_digit_i[c] = copy_i;
-    assign low_digit_q[c] = copy_q;
   end
 
   // stage 1: sum the partial products in carry-save form
@@ -533,20 +537,21 @@ module rcs_lane (
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
+      for (int k = 0; k < 2; k++) begin
+        cs_sum[k] <= '0;
+        cs_carry[k] <= '0;
+      end
       valid2 <= 1'b0;
       high2 <= 1'b0;
       addr2 <= '0;
     end else begin
+      for (int k = 0; k < 2; k++) begin
+        cs_sum[k] <= tree_sum[k];
+        cs_carry[k] <= tree_carry[k];
+      end
       valid2 <= valid1;
       high2 <= high1;
       addr2 <= addr1;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    for (int k = 0; k < 2; k++) begin
-      cs_sum[k] <= tree_sum[k];
-      cs_carry[k] <= tree_carry[k];
     end
   end
 
@@ -614,21 +619,18 @@ module rcs_lane (
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
+      product[0] <= '0;
+      product[1] <= '0;
       valid3 <= 1'b0;
       pilot3 <= 1'b0;
       addr3 <= '0;
     end else begin
+      product[0] <= product_next[0];
+      product[1] <= product_next[1];
       valid3 <= valid2;
       pilot3 <= pilot2[0];
       addr3 <= addr2;
     end
-  end
-
-  // The pilot correlator adds a product only in a cycle that its own
-  // pipeline marks valid, so the products go without reset.
-  always_ff @(posedge gclk) begin
-    product[0] <= product_next[0];
-    product[1] <= product_next[1];
   end
 
   assign product_i = product[0];
@@ -687,11 +689,14 @@ module rcs_lane (
     end
   end
 
-  // The sums go without reset. The memory writes one only with the high
-  // RE of its pair, and the detector adds one only in cycles it marks.
-  always_ff @(posedge gclk) begin
-    sum_i <= sum_next[0];
-    sum_q <= sum_next[1];
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_i <= '0;
+      sum_q <= '0;
+    end else begin
+      sum_i <= sum_next[0];
+      sum_q <= sum_next[1];
+    end
   end
 
   // access the combining memory

@@ -27,6 +27,13 @@ if {$slow_spef ne "" && $fast_spef ne ""} {
   puts "flow: no sign-off parasitics, extracting"
   extract_corners eco_start
 }
+
+# Set the port budgets again on the extracted clock tree
+# The SDC picks each port budget's reference register from the clock arrivals of the moment.
+# Read before the parasitics, it picked another register than sign-off does, and the budget of
+# m_axis_tready read 0.116 ns better than sign-off (run 027).
+source $eco_sdc
+unset_case_analysis [get_ports scan_en]
 set least_setup [flow_setting FLOW_ECO_LEAST_SETUP 0.1]
 set worst_setup 1e9
 set worst_hold 1e9
@@ -307,6 +314,8 @@ write_db $build/eco.odb
 write_def $build/eco.def
 write_verilog $build/eco.v -remove_cells [list sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8]
 extract_corners eco
+source $eco_sdc
+unset_case_analysis [get_ports scan_en]
 foreach corner {slow fast} {
   puts [format "flow: eco end, %s corner: setup %.3f ns, hold %.3f ns" $corner \
     [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]

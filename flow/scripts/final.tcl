@@ -19,6 +19,12 @@ write_verilog $build/final.v -remove_cells [list sg13g2_fill_1 sg13g2_fill_2 sg1
 
 # Extract and time both corners
 extract_corners final
+
+# Set the port budgets again on the extracted clock tree
+# The SDC picks each port budget's reference register from the clock arrivals of the moment.
+# Read before the parasitics, it picked another register than sign-off does, and the budget of
+# m_axis_tready read 0.116 ns better than sign-off (run 027).
+source $final_sdc
 report_stage final
 foreach corner {slow fast} {
   puts [format "flow: final, %s corner: setup %.3f ns, hold %.3f ns" $corner \

@@ -63,6 +63,13 @@ set_global_routing_layer_adjustment Metal4-$top_layer 0.15
 global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $build/reports/5_1_congestion.rpt
 estimate_parasitics -global_routing
+
+# Set the port budgets again on the routed clock tree
+# The SDC picks each port budget's reference register from the clock arrivals of the moment.
+# Read before the parasitics, it picked another register than sign-off does, and the budget of
+# m_axis_tready read 0.116 ns better than sign-off (run 027).
+source $route_sdc
+unset_case_analysis [get_ports scan_en]
 report_stage 5_1_global_route_first
 
 # Repair timing on the global routes

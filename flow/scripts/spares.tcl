@@ -120,7 +120,6 @@ proc tie_inputs {inst tie_name master_name pin x y} {
   return $tie
 }
 
-set scan_en [[$block findBTerm scan_en] getNet]
 set core_clk [[$block findBTerm core_clk] getNet]
 set fixed {}
 set flops {}
@@ -204,12 +203,12 @@ dict for {unit cells} $unit_cells {
     set tie_x [expr {$x + $cell_width}]
 
     # Tie the inputs
-    # A flop's reset is tied high, and its data and scan pins low. The clock gate is closed in
-    # function and capture, and opens with scan_en in shift. The flops stay off the chains, because
-    # the timer ignores SCE and takes the gated clock as constant, so on a chain they would leave
-    # the next flop's scan input unconstrained in every mode.
+    # A flop's reset is tied high, and its data and scan pins low. The clock gate's GATE and SCE
+    # are tied low, so it is closed in every mode. With SCE on scan_en, the spare gate's SCE missed
+    # hold in capture at the fast corner (run 027). The flops stay off the chains, because the
+    # timer takes the gated clock as constant, so on a chain they would leave the next flop's scan
+    # input unconstrained in every mode.
     if {$kind eq "clock_gate"} {
-      [$inst findITerm SCE] connect $scan_en
       [$inst findITerm CLK] connect $core_clk
       [$inst findITerm GCLK] connect $gated_clock
       set tie [tie_inputs $inst ${name}_low sg13g2_tielo L_LO $tie_x $y]
