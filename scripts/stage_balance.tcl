@@ -92,7 +92,8 @@ say [format "core_clk period %.3f ns, shares of %.3f ns, limits %.0f to %.0f%%" 
 # Sort the stage registers by name
 # The multiplier ends its partial-product tree in cs_sum and cs_carry and its final add in
 # product, which synthesis names product_i and product_q after the ports. The CORDIC stage s
-# register is g_stage[s].g_register.q, whose valid bit synthesis names busy[s+1], and the last
+# register is g_stage[s].g_register.q, whose valid bit synthesis names busy[s+1], or, since the
+# datapath fields lost their reset, its fields data, tag, valid and the sign copies, and the last
 # stage ends in the out_* registers. When the last stage only rounds, synthesis names the x, y and
 # z fields of the register in front of it x_last, y_last and z_last after the wires they drive.
 set stages [dict create]
@@ -103,7 +104,7 @@ foreach cell [all_registers -clock core_clk -edge_triggered -cells] {
     set key [list $unit 1]
   } elseif {[regexp {^(u_lane\d+)/product(_i|_q)?\[} $name -> unit]} {
     set key [list $unit 2]
-  } elseif {[regexp {^u_cordic/g_stage\[(\d+)\]\.g_register\.q\[} $name -> index]} {
+  } elseif {[regexp {^u_cordic/g_stage\[(\d+)\]\.g_register\.(q|data|tag|valid|g_sign_copies)\M} $name -> index]} {
     set key [list u_cordic [expr {$index + 1}]]
   } elseif {[regexp {^u_cordic/[xyz]_last\[} $name]} {
     set key [list u_cordic [expr {$latency - 1}]]
