@@ -23,3 +23,4 @@ run,date,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells,note
 023,2026-12-21,e1e49aa,final (flow) twice,-0.252,,0.011,,,,70314,two clean clones at 6 threads: 3_place 5_1_global_route 5_route odb and final def and v identical byte for byte
 024,2026-12-21,f9b0755 (routed from a clean clone of 04b583d),eco (sign-off),0.005,0.000,0.100,,0,1119898,70165,"memory hold margin 0.08 ns; routed -0.641 ns setup on sign-off parasitics (delay cells on accumulate paths), ECO turned 6 delay cells into buffers and added 11 hold buffers; SIGNOFF PASS 30 checks with the lock compared; data paths +0.187 ns; own checks pass; utilization 53.53%; CORDIC stage 1 at 83.5%; views check 0.9 ps"
 025,2026-12-21,a10b9ac (clean clone; items at the release 1.0.1 commit),eco (sign-off and --release),0.005,0.000,0.100,,0,1119898,70165,"make signoff from a clean clone in 82 min: SIGNOFF PASS 32 checks, databases equal to run 024 by MD5; --release SIGNOFF PASS 32; extra DRC rules 0 markers in 6 parts; fab reset phase run on the routed netlist 95 of 95 steps, fault fails; power at the modem rate 34.05 mW, 34.05 uJ per subframe; surviving mutant proved to change no output (six proofs, 30 s)"
+027,2026-12-22,f55c731 (clean clone),eco (sign-off),0.041,0.000,-0.043,0,0,1198224,77918,"first clock-gated build: modem-rate power 6.28 mW (goal 6.81) and 6275 nJ, bench workload 53.53 mW; recovery +1.348 ns; SIGNOFF FAIL: rtl (816 registers, reset-less arrays read as memories), hold -0.043 ns capture at a spare gate SCE, rebuilt and record; flow read m_axis_tready 0.116 ns better than sign-off (port budget reference picked before parasitics); fanout 22 registers above 16"
