@@ -24,7 +24,7 @@ HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_pair,$(corner)
 HANDOFF_VIEWS = $(HANDOFF_DIR)/rcs_top.gds $(HANDOFF_DIR)/rcs_top.lef $(HANDOFF_DIR)/verilog/rcs_top.v $(HANDOFF_LIBS) \
   $(HANDOFF_DIR)/spef/rcs_top_max.spef $(HANDOFF_DIR)/spef/rcs_top_min.spef \
   $(foreach name,$(HANDOFF_SDC),$(HANDOFF_DIR)/sdc/$(name).sdc) \
-  $(HANDOFF_DIR)/pins.rst $(HANDOFF_DIR)/reports/insertion.rpt \
+  $(HANDOFF_DIR)/pins.rst $(HANDOFF_DIR)/gates.rst $(HANDOFF_DIR)/reports/insertion.rpt \
   $(HANDOFF_DIR)/reports/stage_balance.rpt $(HANDOFF_DIR)/reports/fanout.rpt
 
 .PHONY: handoff handoff-views handoff-summary handoff-parasitics handoff-copy-views check-views check-views-fault
@@ -40,11 +40,13 @@ handoff-summary: $(HANDOFF_DIR)/reports/signoff.txt
 
 # Replace the committed views and the integration notes' pin and strap tables by the ones just built
 HANDOFF_COMMITTED = rcs_top.lef $(foreach corner,$(HANDOFF_CORNERS),lib/rcs_top_$(corner).lib)
-handoff-copy-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) $(HANDOFF_DIR)/pins.rst $(HANDOFF_DIR)/power.rst
+handoff-copy-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) $(HANDOFF_DIR)/pins.rst $(HANDOFF_DIR)/power.rst \
+  $(HANDOFF_DIR)/gates.rst
 	@mkdir -p views
 	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) views/
 	cp $(HANDOFF_DIR)/pins.rst doc/integration_pins.rst
 	cp $(HANDOFF_DIR)/power.rst doc/integration_power.rst
+	cp $(HANDOFF_DIR)/gates.rst doc/integration_gates.rst
 
 # Refuse parasitics older than the database
 # Sign-off writes them after the database. Before a sign-off run, make handoff-parasitics extracts
@@ -124,6 +126,15 @@ $(HANDOFF_WORK)/insertion_%.txt: $(HANDOFF_DB) $(HANDOFF_SPEF)/%.spef $(HANDOFF_
 	  $(HANDOFF_OPENROAD) scripts/handoff/insertion.tcl > $(HANDOFF_WORK)/insertion_$*.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/insertion_$*.log; exit 1)
 	@grep '^insertion:' $(HANDOFF_WORK)/insertion_$*.log
+
+# Clock gates, their places and the latency below them, at the slow corner
+$(HANDOFF_DIR)/gates.rst: $(HANDOFF_DB) $(HANDOFF_SPEF)/slow_1p08V_125C.spef $(HANDOFF_WORK)/sdc/rcs_top.sdc \
+  scripts/handoff/gates.tcl scripts/handoff/common.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	$(HANDOFF_ENV) HANDOFF_CORNER=slow_1p08V_125C HANDOFF_SDC=$(HANDOFF_WORK)/sdc/rcs_top.sdc HANDOFF_OUT=$@ \
+	  $(HANDOFF_OPENROAD) scripts/handoff/gates.tcl > $(HANDOFF_WORK)/gates.log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/gates.log; exit 1)
+	@grep -c '^gates:' $(HANDOFF_WORK)/gates.log
 
 $(HANDOFF_DIR)/reports/insertion.rpt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/insertion_$(corner).txt)
 	@mkdir -p $(@D)

@@ -120,7 +120,6 @@ proc tie_inputs {inst tie_name master_name pin x y} {
   return $tie
 }
 
-set core_clk [[$block findBTerm core_clk] getNet]
 set fixed {}
 set flops {}
 set spares 0
@@ -203,15 +202,19 @@ dict for {unit cells} $unit_cells {
     set tie_x [expr {$x + $cell_width}]
 
     # Tie the inputs
-    # A flop's reset is tied high, and its data and scan pins low. The clock gate's GATE and SCE
-    # are tied low, so it is closed in every mode. With SCE on scan_en, the spare gate's SCE missed
-    # hold in capture at the fast corner (run 027). The flops stay off the chains, because the
-    # timer takes the gated clock as constant, so on a chain they would leave the next flop's scan
-    # input unconstrained in every mode.
+    # A flop's reset is tied high, and its data and scan pins low. Every input of the clock gate,
+    # CLK included, is tied low, so it is closed in every mode and no sink of the tree: on
+    # core_clk the tree builder put its CLK 4.2 to 4.5 ns late behind delay buffers that toggled
+    # at every edge (4.36 mW at the modem's rate), and with SCE on scan_en it missed hold in
+    # capture (run 027). A metal-only change joins CLK to the nearest clock net. The flops stay off
+    # the chains, because their gated clock is constant, so on a chain they would leave the next
+    # flop's scan input unconstrained in every mode.
     if {$kind eq "clock_gate"} {
-      [$inst findITerm CLK] connect $core_clk
       [$inst findITerm GCLK] connect $gated_clock
       set tie [tie_inputs $inst ${name}_low sg13g2_tielo L_LO $tie_x $y]
+      if {[[$inst findITerm CLK] getNet] eq "NULL"} {
+        [$inst findITerm CLK] connect [[$tie findITerm L_LO] getNet]
+      }
       lappend added $tie
       lappend fixed $tie
       incr ties
