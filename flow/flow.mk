@@ -184,7 +184,7 @@ FLOW_KEY_5_route := $(call flow_key,flow/scripts/load.tcl flow/scripts/detail_ro
 FLOW_KEY_final := $(call flow_key,flow/scripts/load.tcl flow/scripts/final.tcl,$(FLOW_KEY_5_route))
 FLOW_KEY_eco := $(call flow_key,flow/scripts/load.tcl flow/scripts/repair.tcl flow/scripts/eco.tcl,$(FLOW_KEY_final) \
   $(FLOW_ECO_MEMORY_HOLD_MARGIN) $(FLOW_ECO_HOLD_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) \
-  $(FLOW_SLEW_MARGIN) $(FLOW_CAP_MARGIN) $(FLOW_RESET_MAX_SLEW) $(FLOW_ECO_LEAST_SETUP) $(FLOW_ECO_SETUP_MARGIN))
+  $(FLOW_RESET_MAX_SLEW) $(FLOW_ECO_LEAST_SETUP) $(FLOW_ECO_SETUP_MARGIN))
 
 .PHONY: flow-scan-stitch flow-cts flow-global-route flow-route flow-final flow-gds flow-eco flow-signoff
 flow-scan-stitch: $(FLOW_BUILD)/3_2_scan_stitch.odb

@@ -132,9 +132,11 @@ dict for {name unused} $delay_cells {
 }
 set setup_margin [flow_setting FLOW_ECO_SETUP_MARGIN 0.15]
 set hold_margin [flow_setting FLOW_HOLD_MARGIN 0.04]
-# Keep the margins of the earlier stages, or the fanout repair splits a reset net with an
-# sg13g2_buf_1 (1.4 ns of slew at sign-off, and 0.005 ns of recovery slack left in run 024).
-repair_design -slew_margin [flow_setting FLOW_SLEW_MARGIN 40] -cap_margin [flow_setting FLOW_CAP_MARGIN 25]
+# Repair the electrical limits without margins
+# The resizer times the nets that it adds here without wires (EST-0027). With the earlier stages'
+# slew margin it put an sg13g2_buf_1 on a sum register's path, which read -0.474 ns once routed
+# (run 026), so only the limits that sign-off sees are repaired.
+repair_design
 repair_reset_slew [flow_setting FLOW_RESET_MAX_SLEW 0.4]
 repair_setup_without_chains $setup_margin
 repair_hold $hold_margin [flow_setting FLOW_ECO_HOLD_SETUP_MARGIN 0.15] \
