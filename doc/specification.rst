@@ -786,9 +786,12 @@ carry 0.7 ns more setup uncertainty than the clock
 a lane memory up to 0.84 ns better than sign-off, because the routed write
 data nets carried more than twice the capacitance of their global routes,
 and the
-paths into the sum registers up to 0.14 ns better. With these margins the
-memory's hold is met without a cell on the loop, and the write data bits
-without a loop path keep their cells at the pin. The ECO stage repairs
+paths into the sum registers, which share the adder's output, up to
+0.41 ns better. With these margins the memory's hold is met without a cell
+on the loop into the memory, and the write data bits without a loop path
+keep their cells at the pin. The general margin does not cover the sum
+registers, and in run 026 one hold cell on a path into a sum register kept
+only 0.05 ns of setup at sign-off. The ECO stage repairs
 hold on sign-off's own parasitics and keeps 0.15 ns
 (``FLOW_ECO_HOLD_SETUP_MARGIN``). ``scripts/check_hold_cells.tcl`` lists
 every hold cell with the setup slack of its worst path and fails below

@@ -147,8 +147,8 @@ FLOW_ECO_MEMORY_HOLD_MARGIN ?= 0.05
 # Setup slack that hold repair leaves on a path, and more at the memory inputs
 # No hold cell may sit on a path with less than 0.1 ns of setup slack at sign-off. Global routing's
 # estimate read a lane's accumulate path into its memory 0.84 ns better than sign-off, and its
-# accumulate paths into the sum registers up to 0.14 ns better (run 026). The ECO stage repairs on
-# sign-off's own parasitics, with 0.05 ns for its routing.
+# paths into the sum registers up to 0.41 ns better, which the general margin does not cover
+# (run 026). The ECO stage repairs on sign-off's own parasitics, with 0.05 ns for its routing.
 FLOW_HOLD_SETUP_MARGIN ?= 0.3
 FLOW_MEMORY_LOOP_MARGIN ?= 0.7
 FLOW_ECO_HOLD_SETUP_MARGIN ?= 0.15

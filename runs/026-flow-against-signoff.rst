@@ -105,10 +105,11 @@ the nets into the memory:
      - 0.074 pF
      - 0.096 pF
 
-On the paths into the sum registers the estimate read up to 0.14 ns
-better than sign-off. Hold repair now keeps 0.3 ns of setup slack, and
-0.7 ns more at the memory clock pins (see Timing repair in the
-specification).
+On release 1.0's paths into the sum registers the estimate read up to
+0.08 ns better or 0.17 ns worse than sign-off. Hold repair now keeps 0.3 ns
+of setup slack, and 0.7 ns more at the memory clock pins (see Timing
+repair in the specification). On this run's database a path into a sum
+register read 0.41 ns better (see ECO stage).
 
 Stages
 ------
@@ -186,18 +187,81 @@ write data keep at least +1.154 ns of setup. The hold miss is at a scan
 input (``scan_in[6]`` to ``u_pilot_corr/angle[60]``, pin SCD), as in
 release 1.0. In release 1.0 the recovery slack fell from +0.484 ns to
 +0.005 ns in the ECO stage, whose bare ``repair_design`` split a reset net
-with an ``sg13g2_buf_1``. The stage now repairs with the earlier stages'
-margins and sizes the reset trees like them.
+with an ``sg13g2_buf_1``. The stage now sizes the reset trees after its
+``repair_design``, as the earlier stages do.
+
+ECO stage
+---------
+
+The ECO stage read sign-off's parasitics of the routed database and
+repaired it, since setup stood below 0.1 ns and hold below zero. With the
+earlier stages' slew and load margins, ``repair_design`` buffered 27 nets
+that sign-off had found within their limits. The resizer timed the new
+nets without wires (``EST-0027``), so setup read +0.150 ns as repaired and
+-0.474 ns once routed, on the flow's extraction and on sign-off's alike:
+an ``sg13g2_buf_1`` now drove the path into ``u_lane1/sum_q[4]``. The
+stage's ``repair_design`` runs without margins again (commit ``7191577``),
+and the ECO stage was run once more on the same routed database.
+
+The second run inserted seven buffers for the five fanout violations,
+sized two cells for setup and added 11 hold buffers, then routed 502 nets
+and repaired four antennas with no violation left. ``signoff run
+signoff/rcs_top.toml --only parasitics -D stage=eco`` timed the result in
+every mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 024)
+     - This run
+   * - setup, data paths (func, slow)
+     - +0.187 ns
+     - +0.239 ns
+   * - recovery (func, slow)
+     - +0.005 ns
+     - +1.530 ns
+   * - hold (func, fast)
+     - +0.100 ns
+     - +0.101 ns
+   * - setup, shift and capture (slow)
+     - +5.134 ns
+     - +5.186 ns
+   * - hold cells below 0.1 ns of setup
+     - not run
+     - none (worst +0.239 ns)
+
+The flow's own extraction read the same +0.239 ns and +0.101 ns. Slew and
+load show no violation at sign-off, and one register drives nine loads
+against the limit of eight (``u_sequencer/g_lane[0].start_bits[6]``),
+where release 1.0's report listed two lines as well.
+
+The sum registers share the adder's output with the memory's write data,
+so the hold cell ``u_lane1/hold17371``, put in before routing between
+``_07051_`` and ``_07052_``, sits on the loop into ``u_lane1/sum_q[4]``.
+Its path read +0.532 ns on the global-route estimate and +0.121 ns at
+sign-off. The extra setup uncertainty during hold repair covers only the
+memory clock pins, not the sum registers.
 
 Commands
 --------
 
+Each stage ran as ``openroad -exit -no_init flow/scripts/STAGE.tcl`` with
+the environment that ``flow/flow.mk`` passes, in the order ``cts``,
+``global_route``, ``detail_route``, ``final`` and ``eco``. The checks:
+
 .. code-block:: text
 
+   signoff run signoff/rcs_top.toml --only parasitics -D stage=final \
+     --out build/signoff/eco_parasitics -j 4
    scripts/compare_slack.py build/flow/reports/final_endpoints.rpt \
      build/signoff/eco_parasitics/timing/func/slow_1p08V_125C/sta.tsv
    scripts/check_hold_cells.tcl build/flow/final.odb \
      build/signoff/eco_parasitics/parasitics/slow_1p08V_125C.spef
+   signoff run signoff/rcs_top.toml --only parasitics -D stage=eco \
+     --out build/signoff/eco_check -j 4
+   scripts/check_hold_cells.tcl build/flow/eco.odb \
+     build/signoff/eco_check/parasitics/slow_1p08V_125C.spef
 
 The hold cell check failed on release 1.0's ``final.odb`` with sign-off's
 parasitics of it, as required.
@@ -205,7 +269,8 @@ parasitics of it, as required.
 Not checked
 -----------
 
-* The full sign-off run (``make signoff``) on this run's databases.
+* The full sign-off run (``make signoff``) on this run's ECO database,
+  with its electrical, DRC, LVS and other checks.
 * A clean run from synthesis; the clock tree stage started from release
   1.0's ``3_2_scan_stitch.odb``.
 * The margins on the new RTL with clock gates in most units.

@@ -23,3 +23,4 @@ run,date,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells,note
 023,2026-12-21,e1e49aa,final (flow) twice,-0.252,,0.011,,,,70314,two clean clones at 6 threads: 3_place 5_1_global_route 5_route odb and final def and v identical byte for byte
 024,2026-12-21,f9b0755 (routed from a clean clone of 04b583d),eco (sign-off),0.005,0.000,0.100,,0,1119898,70165,"memory hold margin 0.08 ns; routed -0.641 ns setup on sign-off parasitics (delay cells on accumulate paths), ECO turned 6 delay cells into buffers and added 11 hold buffers; SIGNOFF PASS 30 checks with the lock compared; data paths +0.187 ns; own checks pass; utilization 53.53%; CORDIC stage 1 at 83.5%; views check 0.9 ps"
 025,2026-12-21,a10b9ac (clean clone; items at the release 1.0.1 commit),eco (sign-off and --release),0.005,0.000,0.100,,0,1119898,70165,"make signoff from a clean clone in 82 min: SIGNOFF PASS 32 checks, databases equal to run 024 by MD5; --release SIGNOFF PASS 32; extra DRC rules 0 markers in 6 parts; fab reset phase run on the routed netlist 95 of 95 steps, fault fails; power at the modem rate 34.05 mW, 34.05 uJ per subframe; surviving mutant proved to change no output (six proofs, 30 s)"
+026,2026-12-22,7191577 (tree to ECO rerun from release 1.0's 3_2_scan_stitch.odb at 4 threads),eco (sign-off timing only),0.239,0.000,0.101,,0,1121052,70178,"flow extraction one SPEF a corner (x1.12 slow, x0.88 fast): 100 worst core_clk endpoints equal to sign-off (0.000 ns; 0.440 ns with the old reading on release 1.0); hold repair keeps 0.3 ns setup, 0.7 ns more at the memory clocks: upper write data hold cells 28 to 6, none below 0.1 ns setup at sign-off after ECO; reset trees sized to 0.4 ns slew: recovery +1.530 ns (release +0.005); ECO repair_design without margins again"
