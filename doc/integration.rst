@@ -280,38 +280,39 @@ A spare is named ``spare_GROUP_KIND_N``, for example
 ``spare_lane0_nand2_3``, and its tie cell stands beside it with ``_low``
 or ``_high`` added to the name. Every spare has a tie cell of its own,
 so you can free one spare without touching the others. The gates and the
-tie cells are dont_touch, so no repair resizes, rewires or removes them. The flip-flops and the clock gate stay free, because the
-clock tree builder has to reconnect their clock pins.
+tie cells are dont_touch, so no repair resizes, rewires or removes them.
+The flip-flops and the clock gate are not dont_touch, because the clock
+tree builder stops on a dont_touch flip-flop.
 
 The spare flip-flops of a group are clocked through the group's spare
-clock gate. With GATE low they stand still in function and capture. They
-are the only flip-flops off the scan chains besides the synchronizers'
-first stages (specification, Clocks, resets and modes), so the chains
-keep their lengths.
+clock gate, whose inputs, CLK included, are tied low. The gate is
+therefore no sink of the clock tree, and the spare flip-flops stand still
+in every mode. They are the only flip-flops off the scan chains besides
+the synchronizers' first stages (specification, Clocks, resets and
+modes), so the chains keep their lengths.
 
 To use spares in a metal-only change, disconnect the inputs that you
 need from the tie net, route them to the new logic, and leave the tie
-cell in place. For a spare flip-flop, connect its D and drive the group's
-clock gate GATE from the new enable, or from the flip-flop's ``_high``
-tie for a free-running clock. Its scan pins stay tied, so it stays off
-the chains.
+cell in place. For a spare flip-flop, connect its D, join the group's
+clock gate CLK to the nearest ``core_clk`` net of the tree, and drive its
+GATE from the new enable, or from the flip-flop's ``_high`` tie for a
+free-running clock. Time the joined branch again, since the tree was not
+balanced for it. The flip-flop's scan pins stay tied, so it stays off the
+chains.
 
 ``scripts/spare_cells.tcl DB RST`` counts the spares of a database by
 group and cell type and writes the table below. It fails on a database
 without spares and on a spare input that no tie cell drives, clock
-inputs and the clock gates' SCE aside. The table comes from release 1.0's
-placed database taken through the spare step and the flow to detailed
-routing, where every spare net was routed to its tie and sign-off's
-routing and antenna checks passed. A centre is the mean of the spares'
+inputs and the clock gates' SCE aside. The table comes from the release
+database (run 028). A centre is the mean of the spares'
 centres in the group, in um from the block's origin.
 
 .. include:: integration_spares.rst
 
-The spares cost clock power. In that test the tree builder's latency
-balancing inserted 142 delay buffers on ``core_clk``, where release 1.0's
-tree had 47, and the power at the modem's rate rose from 34.05 to
-36.19 mW, nearly all of it in the clock tree. The spare cells themselves
-drew 0.01 mW.
+The spares cost no clock power. With their clock gates on ``core_clk``,
+as first built, the tree builder put those gates 4.2 to 4.5 ns late behind
+222 delay buffers that drew 4.36 mW of the block's 6.28 mW at the modem's
+rate (run 027). With every input tied the gates are no sinks of the tree.
 
 What the decoder must know
 --------------------------

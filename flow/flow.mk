@@ -1,7 +1,7 @@
 # rcs_top physical flow through placement
 
 FLOW_BUILD ?= build/flow
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 8
 FLOW_ORFS = $(abspath $(FLOW_BUILD))/orfs
 FLOW_NETLIST = $(FLOW_BUILD)/1_synth.v
 
