@@ -137,6 +137,109 @@ if {!$full_route} {
 dict for {name unused} $delay_cells {
   replace_cell [get_cells $name] sg13g2_buf_1
 }
+
+# Delay the gated clocks that take memory read data
+# A memory runs on the free tree, while the registers that take its read data can sit behind a
+# clock gate whose branch the tree builder clocked earlier. In run 028 the input buffer's read data
+# registers took their clock 0.42 ns before the memory and missed setup by 0.093 ns, with 5.9 ns
+# to spare on their own paths. Such a gate gets clock buffers after its output, as many as the
+# setup slack of the failing registers' own paths and the hold slack of the paths into them
+# allow.
+proc find_printed_inst_or_null {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {\\ {}} $name]]
+  }
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]]
+  }
+  return $inst
+}
+proc driving_clock_gate {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1"} {
+      return $driver
+    }
+    if {![regexp {^sg13g2_buf_} $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+set skew_nets {}
+set skew_gates [dict create]
+set skew_registers [dict create]
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max $least_setup -group_path_count 500 \
+    -endpoint_path_count 1] {
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  if {[string last / $start] < 0 || [string last / $end] < 0} {
+    continue
+  }
+  set memory [find_printed_inst_or_null [string range $start 0 [expr {[string last / $start] - 1}]]]
+  set flop [find_printed_inst_or_null [string range $end 0 [expr {[string last / $end] - 1}]]]
+  if {$memory eq "NULL" || [[$memory getMaster] getName] ne $::sram_master} {
+    continue
+  }
+  if {$flop eq "NULL" || [$flop findITerm CLK] eq "NULL"} {
+    continue
+  }
+  set gate [driving_clock_gate [[$flop findITerm CLK] getNet]]
+  if {$gate eq ""} {
+    continue
+  }
+  set slack [get_property $path slack]
+  dict lappend skew_registers [$gate getName] [get_property $path endpoint]
+  if {![dict exists $skew_gates [$gate getName]] || $slack < [dict get $skew_gates [$gate getName]]} {
+    dict set skew_gates [$gate getName] $slack
+  }
+}
+set skew_step [flow_setting FLOW_ECO_SKEW_STEP 0.1]
+dict for {name worst} $skew_gates {
+  set gate [$block findInst $name]
+  set gclk [[$gate findITerm GCLK] getNet]
+  set inputs [dict get $skew_registers $name]
+  set outputs {}
+  foreach pin $inputs {
+    lappend outputs {*}[get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+  }
+  # Read each slack before the next search, which frees the paths of the one before
+  set paths [find_timing_paths -path_delay max -corner slow -through $outputs -group_path_count 1]
+  set room_setup [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+  set paths [find_timing_paths -path_delay min -corner fast -to $inputs -group_path_count 1]
+  set room_hold [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+  set need [expr {$least_setup + $setup_margin - $worst}]
+  set count [expr {int(ceil($need / $skew_step))}]
+  if {$need + $least_setup + $setup_margin > $room_setup || $count * $skew_step * 0.5 > $room_hold} {
+    puts [format "flow: clock gate %s left as it is: %.3f ns needed, %.3f ns of setup and %.3f ns of hold to spare" \
+      $name $need $room_setup $room_hold]
+    continue
+  }
+  lassign [$gate getLocation] x y
+  set net $gclk
+  lappend skew_nets [$net getName]
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer_name [format "clock_skew_%s_%d" [regsub -all {[^A-Za-z0-9]+} $name _] $index]
+    # insert_buffer names the cell and net inside the gate's module and appends a number
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -buffer_name $buffer_name \
+      -net_name ${buffer_name}_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+    set net [[[sta::sta_to_db_inst $buffer] findITerm X] getNet]
+    lappend skew_nets [[[[sta::sta_to_db_inst $buffer] findITerm A] getNet] getName]
+  }
+  puts [format "flow: clock gate %s delayed by %d buffers: %.3f ns of setup at its registers' inputs, %.3f ns on their outputs" \
+    $name $count $worst $room_setup]
+}
 set setup_margin [flow_setting FLOW_ECO_SETUP_MARGIN 0.15]
 set hold_margin [flow_setting FLOW_HOLD_MARGIN 0.04]
 # Repair the electrical limits without margins
@@ -203,7 +306,7 @@ dict for {name box} $before_boxes {
   }
 }
 set changed_nets {}
-foreach name $delay_nets {
+foreach name [concat $delay_nets $skew_nets] {
   set net [$block findNet $name]
   if {$net ne "NULL"} {
     dict set changed_nets $name $net
