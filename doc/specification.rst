@@ -1020,7 +1020,12 @@ every buffer and inverter of the reset trees whose loads see more than
 The flow's own timing of the routed design extracts with the kit's rules,
 as sign-off does, and reads one SPEF a corner with the capacitance scaled
 by 1.12 at the slow corner and 0.88 at the fast corner, as sign-off's are.
-The same factors scale the estimates. ``make flow-compare-slack`` compares
+The same factors scale the estimates. The SDC sets each port budget
+against the register whose clock arrival lies nearest the mean, and picks
+that register when it is read, so the global routing, final and ECO stages
+read it again once the parasitics are in. Read before them, it picked
+another register than sign-off, and the budget of ``m_axis_tready`` read
+0.116 ns better than sign-off (run 027). ``make flow-compare-slack`` compares
 the 100 worst ``core_clk`` endpoints of the flow's report with sign-off's
 timing of the same database and fails where they differ by more than
 0.05 ns.
@@ -1036,3 +1041,15 @@ nets are routed again. Antennas are repaired only after that routing. In
 run 024 six delay cells became buffers and 11 hold buffers went in, which
 took sign-off from -0.641 ns of setup and -0.006 ns of hold to +0.005 ns
 and +0.100 ns.
+
+The memories run on the free clock tree, while the registers that take
+their read data can sit behind a clock gate, whose branch the tree builder
+may clock earlier than the memory. The input buffer's read data registers
+took their clock 0.42 ns before the memory in run 028 and missed setup by
+0.093 ns, with over 5 ns to spare on their own paths. Resizing cannot
+shorten a memory's clock-to-output, so before its repair the ECO stage
+delays such a gate's branch: a gate whose registers take memory read data
+and miss ``FLOW_ECO_LEAST_SETUP`` gets clock buffers (``sg13g2_buf_8``, one
+for each 0.1 ns needed with the ECO's setup margin) after its output,
+provided the setup slack of those registers' own paths and the hold slack
+into them allow it.
