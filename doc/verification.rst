@@ -413,8 +413,9 @@ Results
 
 ``make bench`` runs the twelve runs and the fab reset phase run, and
 ``make mutants`` the mutation analysis and the line and branch coverage of
-the twelve runs. The figures below come from the bench and mutant runs on
-commit ``79e1baf``, whose RTL is the release RTL, unless a run is named.
+the twelve runs and the ``neighbours`` case. The figures below come from
+the bench, mutant and proof runs on commit ``32182b0``, whose RTL is the
+release 1.1 RTL, unless a run is named.
 
 .. list-table::
    :header-rows: 1
@@ -422,51 +423,42 @@ commit ``79e1baf``, whose RTL is the release RTL, unless a run is named.
    * - Check
      - Result
    * - Twelve runs
-     - 12 of 12 pass, and the bench check passes 16 of 16 items in 24 s
-       with its build (10.8 s of simulation)
+     - 12 of 12 pass, and the bench check passes 16 of 16 items
    * - Decision latency, ``workload``
      - at most 1,122 cycles after the last RE, against 1,475
    * - Data-pass throughput, ``workload``
      - 1.000 RE per cycle
-   * - Engine time per subframe, back to back
-     - 1,265 cycles from symbol 0, 977 from symbol 4
    * - Fab reset phase run
-     - 95 steps, 19 ending with the old block, 76 with the new, none with
-       neither, none failed (1.7 s of simulation)
+     - 95 steps, none failed
    * - Planted fault ``clear_in_flight``
-     - the phase run fails (run 021). On a patched copy of commit
-       ``79e1baf`` 19 of 95 steps fail, every one 40 edges before the take.
+     - the phase run fails (run 021 and every release since)
    * - Runs from random register values
-     - 12 of 12 runs pass from zeros and from seeds 1 to 3, with the same
-       outputs in every cycle after the resets (lane and CORDIC datapath
-       without reset, commit 681f5ed)
-   * - Four-state reset check, ``scripts/xprop.sh`` on the synthesized
-       netlist
-     - 416 samples after the resets, none with an unknown control output
-       (commit 681f5ed). The check drives no traffic and the lanes stay
-       idle, so it passes also with every reset of ``u_lane0`` or of
-       ``u_cordic`` removed.
+     - the twelve runs and ``neighbours`` pass from zeros and from seeds 1
+       to 3, with the same outputs in every cycle after the resets, the
+       decoder beat compared only with ``m_axis_tvalid`` and a pass bit
+       only with its ``decision_valid``. With the reset taken off the
+       egress word pointer in a copy, the check fails.
+   * - Clock-gate proofs
+     - every unit passes (register file 15 s, ingress 1 s, egress 4 s,
+       pilot correlator 28 s, detector 11 s, sequencer 17 s and its hold
+       proof 39 s, Gold generator 4 s), and each fault case fails
    * - Fab reset phase run on the routed netlist
-     - 95 steps, 19 ending with the old block, 76 with the new, none
-       failed, all 574 bits of the copy found and checked, at zero delay
-       (run 025, 1,049 s). With ``flight_seen`` tied low in a copy of the
-       netlist 19 of 95 steps fail.
+     - see the run record of the release (run 028)
    * - Power at the modem's rate, ``+test=modem +pace=modem``
-     - 34.05 mW and 34.05 uJ per subframe period over the second period,
-       at the typical corner (run 025, an estimate)
+     - see the run record of the release (run 028); 6.28 mW in run 027
    * - Mutants
-     - 29 of 30 caught (at least 85% required) and 3 more proved
-       equivalent. The survivor holds ``u_gold.phase[0]`` at 1, and the
-       proofs of ``make prove-gold-phase`` show that it changes no output
-       (see Surviving mutant of the Gold phase register).
+     - 28 of 30 caught (at least 85% required). The survivors are
+       ``u_gold.phase[0]`` held at 1, which the proofs of ``make
+       prove-gold-phase`` show to change no output, and ``u_gold.ready``
+       never reset (see Survivors of the clock-gated RTL).
    * - Control mutants
-     - 20 of 20 caught (at least 70% required)
+     - 20 of 20 caught with the ``neighbours`` case, 19 of 20 by the
+       twelve runs alone (at least 70% required)
    * - Coverage
-     - 99.45% of lines (2,007 of 2,018) and 98.56% of branches (683 of
-       693), against at least 90% of each
+     - 99.46% of lines and 96.61% of branches, against at least 90% of
+       each
    * - Bench on the synthesized and routed netlists
-     - 24 of 24 items in run 019, RTL before the L6 fix. On the release
-       RTL 24 of 24 items (runs 024 and 025).
+     - 24 of 24 items (runs 027 and 028)
 
 The runs leave ten points unreached. Two are behaviour that the interface
 description gives and no run exercises: a core-backed access that waits
@@ -608,8 +600,14 @@ since its own proof did not decide it. What the proofs do not cover:
 Survivors of the clock-gated RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock gates and the removed datapath resets left five survivors in the
-mutation analysis: three of 30 in the draw over all modules (27 caught) and
+On the release RTL (commit ``32182b0``) two mutants survive in the draw
+over all modules, ``u_gold.phase[0]`` held at 1 and ``u_gold.ready``
+without reset (28 of 30 caught), and the ``neighbours`` run catches the
+one control survivor (20 of 20, 19 of 20 by the twelve runs alone). The
+rest of this section was written for the RTL of commit ``cf718b9``, in
+which the lanes had lost their datapath resets, and the lanes' rows apply
+to that RTL only. There, the clock gates and the removed datapath resets
+left five survivors in the mutation analysis: three of 30 in the draw over all modules (27 caught) and
 two of 20 in the control draw (18 caught). The mutant bench starts every
 register at ones, so a lost reset shows only where the reset value is 0 or
 where a core reset comes in mid-run. The table gives the status of each.
