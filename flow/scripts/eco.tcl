@@ -138,6 +138,8 @@ dict for {name unused} $delay_cells {
   replace_cell [get_cells $name] sg13g2_buf_1
 }
 
+set setup_margin [flow_setting FLOW_ECO_SETUP_MARGIN 0.15]
+
 # Delay the gated clocks that take memory read data
 # A memory runs on the free tree, while the registers that take its read data can sit behind a
 # clock gate whose branch the tree builder clocked earlier. In run 028 the input buffer's read data
@@ -240,7 +242,6 @@ dict for {name worst} $skew_gates {
   puts [format "flow: clock gate %s delayed by %d buffers: %.3f ns of setup at its registers' inputs, %.3f ns on their outputs" \
     $name $count $worst $room_setup]
 }
-set setup_margin [flow_setting FLOW_ECO_SETUP_MARGIN 0.15]
 set hold_margin [flow_setting FLOW_HOLD_MARGIN 0.04]
 # Repair the electrical limits without margins
 # The resizer times the nets that it adds here without wires (EST-0027). With the earlier stages'
