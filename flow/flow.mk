@@ -291,6 +291,7 @@ flow-signoff: $(FLOW_BUILD)/final.gds flow-power-sources
 	$(MAKE) handoff check-views HANDOFF_SPEF=$(FLOW_HANDOFF_SPEF) || status=1; \
 	$(MAKE) -k checks DB=$(FLOW_BUILD)/$(FLOW_FINAL).odb SPEF=build/signoff/rcs_top/parasitics/slow_1p08V_125C.spef \
 	  || status=1; \
+	$(MAKE) flow-compare-slack || status=1; \
 	$(MAKE) -k reset-phase random-start prove-gold-phase prove-clock-gates || status=1; \
 	$(MAKE) reset-phase-netlist DB=$(FLOW_BUILD)/$(FLOW_FINAL).odb || status=1; \
 	exit $$status
