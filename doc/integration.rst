@@ -199,6 +199,16 @@ The check of the views (``make check-views``) reads the block's boundary
 through its Liberty model and through the routed netlist with its SPEF at
 each corner. They agreed within 0.9 ps at every port with a budget, 173 to 176 ports in each mode and corner (tolerance 5 ps).
 
+Every clock gate of the block is an ``sg13g2_slgcp_1`` placed near the
+registers that it clocks, and the tree builder builds a branch below each.
+The table gives each gate's place, the arrival at its clock pin and the
+first and last arrival at the registers and memories that it clocks,
+measured on the routed database at the slow corner with sign-off's
+parasitics (``scripts/handoff/gates.tcl``, written by ``make handoff``). The
+spare clock gates have every input tied low and clock nothing.
+
+.. include:: integration_gates.rst
+
 Resets
 ------
 
