@@ -48,7 +48,22 @@ foreach corner {slow fast} {
 # Keep the routed design where nothing is left to repair
 # The database, DEF and netlist are then copies of the routed ones, so the GDS and sign-off judge
 # exactly what routing gave. Every path group must keep least_setup of setup slack at sign-off.
-if {$worst_setup >= $least_setup && $worst_hold >= 0.0} {
+proc slow_clock_pins {limit} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max_rise]
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $slew] && $slew > $limit && [string is double -strict $arrival]
+        && abs($arrival) < 1e6} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set clock_slew_limit [flow_setting FLOW_ECO_CLOCK_SLEW 0.19]
+set slow_clock_count [llength [slow_clock_pins $clock_slew_limit]]
+puts "flow: eco start, $slow_clock_count register clock pins above $clock_slew_limit ns of slew"
+if {$worst_setup >= $least_setup && $worst_hold >= 0.0 && $slow_clock_count == 0} {
   puts "flow: eco, setup and hold met on the sign-off parasitics, routed design kept"
   foreach extension {odb def v} {
     file copy -force $build/final.$extension $build/eco.$extension
@@ -243,6 +258,25 @@ dict for {name worst} $skew_gates {
     $name $count $worst $room_setup]
 }
 set hold_margin [flow_setting FLOW_HOLD_MARGIN 0.04]
+# Buffer the register clock pins with a slow edge
+# Sign-off bounds the slew at every register clock pin at the typical corner (150 ps). A leaf net of
+# the register tree reached u_sequencer/lane_enable[1] over a long wire, at 154 ps typical and
+# 0.223 ns slow, after the ECO stage of run 028. A clock pin above FLOW_ECO_CLOCK_SLEW at the slow
+# corner gets a buffer of its own beside it. Pins without a clock arrival, such as those of the
+# spare flip-flops, are left out.
+foreach pin [slow_clock_pins $clock_slew_limit] {
+  set db_pin [sta::sta_to_db_pin $pin]
+  set net [$db_pin getNet]
+  lassign [[$db_pin getInst] getLocation] x y
+  set buffer_name [format "clock_slew_%s" [regsub -all {[^A-Za-z0-9]+} [[$db_pin getInst] getName] _]]
+  lappend skew_nets [$net getName]
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $pin \
+    -buffer_name $buffer_name -net_name ${buffer_name}_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+  lappend skew_nets [[[[sta::sta_to_db_inst $buffer] findITerm X] getNet] getName]
+  puts [format "flow: clock pin %s at %.3f ns of slew gets a buffer of its own" [get_full_name $pin] \
+    [get_property $pin slew_max_rise]]
+}
+
 # Repair the electrical limits without margins
 # The resizer times the nets that it adds here without wires (EST-0027). With the earlier stages'
 # slew margin it put an sg13g2_buf_1 on a sum register's path, which read -0.474 ns once routed
