@@ -217,7 +217,7 @@ reset phase run, are given in rcs_top verification, Results.
        stitcher exempt ``spare_*`` by name. Each script fails on a flop
        outside the exemption.
      - sign-off ``constrained`` and the own checks ``scan_shift`` and
-       ``check_floorplan`` (run 026), their fault cases
+       ``check_floorplan`` (run 028), and their fault cases
    * - P2
      - A power goal in the main configuration would bind the bench
        workload, and a goal on the setup margin would turn a miss into an
@@ -228,7 +228,7 @@ reset phase run, are given in rcs_top verification, Results.
        builds. The +0.10 ns setup margin is the project's own target, in
        the README and, if missed, in ``signoff/pending`` under a key
        without a colon.
-     - modem sign-off run of ``make signoff`` (run 026)
+     - modem sign-off run of ``make signoff`` (run 028)
    * - P3
      - A ban on every delay cell at the memory data pins conflicts with the
        setup margin, because the pins need up to 1.06 ns of hold at the
@@ -237,15 +237,17 @@ reset phase run, are given in rcs_top verification, Results.
      - Hold repair keeps its delay cells off paths with less than the
        setup margin, so the accumulate loop gets none. Bits of the write
        data without a loop path may keep delay cells.
-     - ``scripts/check_hold_cells.tcl`` on the routed database (run 026)
+     - ``scripts/check_hold_cells.tcl`` on the routed database (runs 026
+       and 028)
    * - P4
      - Sign-off's early run and power check cannot judge a placed database
        for clock power or slack.
      - minor
-     - Clock gating and the trees are judged after the tree with the
-       flow's figures, and only routed databases go to sign-off's power
-       and slack checks.
-     - run 026
+     - Each gate was first judged by its duty in the modem-paced run
+       (simulation), and the power and slack only on routed databases by
+       sign-off. No placed database was judged for clock power, and the
+       flow's own power report after the tree was not used.
+     - runs 027 and 028
    * - P5
      - The locked bench holds ``test_mode`` and ``scan_en`` at 0, so it
        cannot reach idle events with a reset or mode term.
