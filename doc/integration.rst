@@ -78,9 +78,9 @@ Clocks and budgets
 
 The two clocks are asynchronous to each other and every crossing is
 inside the block. The clock insertion delay from each clock pin to the
-register clock pins, measured on the routed database with sign-off's
-parasitics (``scripts/handoff/insertion.tcl``, one corner in each
-session, no derating), is:
+register clock pins, measured on the routed database of run 028 with
+sign-off's parasitics (``scripts/handoff/insertion.tcl``, one corner in
+each session, no derating), is:
 
 .. list-table::
    :header-rows: 1
@@ -95,66 +95,66 @@ session, no derating), is:
    * - slow, 1.08 V, 125 C
      - ``core_clk``
      - registers
-     - 7,665
-     - 2.014
-     - 2.244
-     - 2.445
+     - 7,647
+     - 1.945
+     - 2.167
+     - 2.764
    * - slow, 1.08 V, 125 C
      - ``core_clk``
      - memories
      - 5
-     - 2.028
-     - 2.185
-     - 2.399
+     - 2.033
+     - 2.212
+     - 2.436
    * - slow, 1.08 V, 125 C
      - ``fab_clk``
      - registers
      - 687
-     - 0.860
-     - 1.000
-     - 1.034
+     - 1.175
+     - 1.337
+     - 1.415
    * - fast, 1.32 V, -40 C
      - ``core_clk``
      - registers
-     - 7,665
-     - 0.876
-     - 0.977
-     - 1.064
+     - 7,647
+     - 0.837
+     - 0.932
+     - 1.226
    * - fast, 1.32 V, -40 C
      - ``core_clk``
      - memories
      - 5
-     - 0.911
-     - 0.974
-     - 1.065
+     - 0.902
+     - 0.978
+     - 1.072
    * - fast, 1.32 V, -40 C
      - ``fab_clk``
      - registers
      - 687
-     - 0.381
-     - 0.439
-     - 0.451
+     - 0.509
+     - 0.576
+     - 0.635
    * - typical, 1.2 V, 25 C
      - ``core_clk``
      - registers
-     - 7,665
-     - 1.288
-     - 1.429
-     - 1.548
+     - 7,647
+     - 1.236
+     - 1.378
+     - 1.758
    * - typical, 1.2 V, 25 C
      - ``core_clk``
      - memories
      - 5
-     - 1.313
-     - 1.406
-     - 1.534
+     - 1.308
+     - 1.417
+     - 1.551
    * - typical, 1.2 V, 25 C
      - ``fab_clk``
      - registers
      - 687
-     - 0.550
-     - 0.637
-     - 0.657
+     - 0.750
+     - 0.851
+     - 0.904
 
 Balance the chip's tree to the mean at the registers. The memories' clock
 pins lie within the registers' spread, and that is inside the block's own
