@@ -46,19 +46,19 @@ alternating, the first (VDD) 100 um above the core's south edge, so each
 rail is fed every 400 um along each strap. The feed points are written
 from the routed database by ``flow/scripts/power_sources.tcl`` into
 ``signoff/rcs_top.power.toml``. With them the drop inside the block is
-0.08% (0.93 mV) of the supply on each rail, of the 3% that the requirement allows
+0.06% (0.75 mV on VDD, 0.74 mV on VSS) of the supply (run 028), of the 3% that the requirement allows
 from the chip's supply to the cells. A coarser chip grid must be checked
 again with the block's current map.
 
 At the bench workload, a subframe every 1,400 cycles, the block draws
-61.8 mW at the typical corner (about 51 mA per rail). At the modem's
-rate, a subframe every 1 ms with each symbol's REs at its FFT time and
-all three lanes running, it draws 34.05 mW (about 28 mA per rail), which
-is 34.05 uJ per subframe period (run 025). In that case the block idles
-99% of the time, and nearly all of the power goes to the clock tree and
-to the registers of the units that have no clock gate. Both figures are
-estimates from switching activity without cell delays. Size the rails
-for the bench workload, the higher of the two.
+49.3 mW at the typical corner. At the modem's rate, a subframe every
+1 ms with each symbol's REs at its FFT time and all three lanes running,
+it draws 3.65 mW, which is 3.65 uJ per subframe period (run 028;
+release 1.0.1 drew 34.05 mW, run 025). In that case the block idles 99%
+of the time behind its clock gates, and most of what is left goes to the
+clock trunk up to the gates. Both figures are estimates from switching
+activity without cell delays. Size the rails for the bench workload, the
+higher of the two.
 
 Clocks and budgets
 ------------------

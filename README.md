@@ -15,14 +15,41 @@ Release 1.1 of the block recovers the power that the clock spent while
 the block idles, closes the margins that release 1.0 left thin, and puts
 spare cells into the base layers. Seven more units sit behind clock gates,
 each proved against itself with its gates held open, and the flow times
-the routed design as sign-off does. The figures below come from run 028,
-`make signoff` of commit `@@COMMIT@@` on a clean clone with the locked
-limits beside it, and its `signoff run --release`; release 1.0.1's figures
-stand beside them. @@VERDICT@@
+the routed design as sign-off does. The figures below come from run 028:
+a clone built from synthesis with the locked limits beside it, whose last
+`make signoff` ran at commit `4e45c96` with `--record`, and `signoff run
+--release` at commit `d6b9e0b`, which adds that record. Later commits
+change only documents. Release 1.0.1's figures stand beside them.
+@@VERDICT@@
 
 | Item | Target | Release 1.1 (run 028) | Release 1.0.1 (run 025) |
 |---|---|---|---|
-@@TABLE@@
+| Power at the modem's rate (`+test=modem +pace=modem`, second subframe period) | at most 6.81 mW and 6.81 uJ per subframe period (modem configuration's goals) | 3.65 mW, 3,646 nJ: clock tree 2.90 mW, registers 0.61, logic 0.11, memories 0.02 (typical corner, an estimate) | 34.05 mW, 34,051 nJ: clock tree 14.63, registers 19.28, logic 0.12, memories 0.02 |
+| Power in the bench workload | not above 61.75 mW | 49.32 mW (clock 15.91 mW, memories 5.57 mW, an estimate) | 61.75 mW |
+| Setup, sign-off | 8.138 ns at slow and fast, every mode; own target +0.10 ns in every path group | +0.177 ns in func at slow (`u_lane1/high3[2]` to `u_lane1/sum_q[7]`); recovery +1.913 ns; shift and capture +5.53 ns | +0.005 ns (recovery into `u_lane2/product_q[10]`) |
+| Hold, sign-off | 0 ns at fast, every mode | +0.067 ns (`u_regs/u_core_reset_in_fab/held` to `u_regs/u_cdc_reg/request_toggle`) | +0.100 ns |
+| Flow against sign-off | 0.05 ns on the 100 worst `core_clk` endpoints of the routed database | 0.000 ns | 0.44 ns |
+| Hold cells | none on a path with less than +0.10 ns of setup at sign-off | none of 1,172 (`check_hold_cells`) | 8 below, the worst at -0.641 ns before the ECO |
+| Decision latency | at most 1,475 cycles | 1,122 cycles | 1,122 cycles |
+| Throughput | 1 RE per cycle in the data pass | 1.000 | 1.000 |
+| Bench | twelve runs pass | 12 of 12 (16 of 16 items); gatesim 24 of 24 from three random starts and from ones | 12 of 12; gatesim 24 of 24 |
+| Fab reset phase run | the core's copy is the whole old or the whole new block | RTL 95 of 95 steps; routed netlist @@RPN@@ | 95 of 95 on both |
+| Clock-gate proofs | every gated unit equals itself with its gates held open | 8 proofs pass, every fault case fails | (new) |
+| Mutants | 26 of 30, 14 of 20 (control) | 28 of 30, 20 of 20 (19 of 20 by the twelve runs alone) | 29 of 30, 20 of 20 |
+| Coverage | 90% lines and branches | 99.46% lines, 96.61% branches | 99.45%, 98.56% |
+| RTL match | final netlist equals the RTL | 78 of 78 outputs and 8,470 of 8,491 registers' next states proved, the rest on random runs | 8,543 of 8,564 |
+| Size | about 32,000 cells and six macros | 63,560 cells synthesized, 75,554 placed with 690 spares and 756 tie cells, five macros | 61,258 and 70,165 |
+| Die area | at most 3,600,000 um2 | 3,581,451 um2 | the same |
+| Utilization, routed | 53% (own bound 50 to 56%) | 55.15%: 1,176,647 um2 of cells and 750,512 um2 of memories | 53.53% |
+| Fanout | no `core_clk` register above 16 pins | 21 registers above 16, the worst 210 (open) | 16 at most |
+| Stage balance | 60 to 95% of the period | lanes 81.6 to 89.7%, CORDIC 64.6 to 87.6% | lanes 80.9 to 90.0%, CORDIC 67.8 to 84.6% |
+| Scan shift | every chain shifts through | 8 of 8 chains (1,092 flops on each `core_clk` chain, 681 on `fab_clk`); the 66 spare flip-flops off the chains by name | 8 of 8 chains |
+| Four-state check | no control output unknown after reset | none in 416 samples | none |
+| Spare cells | about 1% of the placed cells | 690 (0.91%) in six groups | (new) |
+| IR drop | 1% per rail | 0.062% (0.75 mV) on VDD, 0.062% on VSS | 0.077% |
+| Routing, LVS, DRC | clean | 0 violations and 0 opens of 73,910 nets; LVS 10 of 10; 0 DRC markers from 590 main rules | the same |
+| Views | boundary timing through the models equals flat timing | 173 to 176 ports in each mode and corner, at most 0.9 ps apart (tolerance 5 ps) | within 0.9 ps |
+| Release bars | `signoff run --release` passes | @@RELEASE@@ | SIGNOFF PASS, 32 checks |
 
 ## What is closed and what is open
 
@@ -36,7 +63,7 @@ Closed in release 1.1:
   beat or AHB access, the `fab_clk` handshakes and the synchronizers stay
   clocked. The modem configuration (`signoff/rcs_top_modem.toml`) holds the
   power and energy goals, and `make signoff` runs it on the database it
-  builds. @@POWER@@
+  builds. At the modem's rate the block draws 3.65 mW and 3,646 nJ per subframe period, against a goal of 6.81 mW (release 1.0.1: 34.05 mW; run 028). By unit, the gated units draw 0.002 to 0.24 mW each; the clock trunk with its 116 delay buffers is most of the rest.
 - Clock-gate proofs. `make prove-clock-gates` (in `make ci` and `make
   signoff`) proves for every gated unit, by k-induction with clocks, resets,
   `scan_en` and every input free, that each register equals its copy in
@@ -44,7 +71,7 @@ Closed in release 1.1:
   dropped enable term in each unit fail the proofs (verification plan,
   Clock-gate proofs).
 - Reset recovery: the reset trees are sized to 0.4 ns of slew, and the
-  recovery check keeps @@RECOVERY@@ (release 1.0: +0.005 ns).
+  recovery check keeps +1.913 ns, and every path group keeps at least +0.177 ns of setup (release 1.0: +0.005 ns).
 - The flow times the routed design as sign-off does: one SPEF a corner with
   sign-off's capacitance factors, and the port budgets set again once the
   parasitics are in. `make flow-compare-slack` (in `make signoff`) gives
@@ -76,7 +103,7 @@ Open:
   the other wide fanouts; the synthesized netlist of such a change stayed
   within 16, but it has not been through the flow. Listed in
   `signoff/pending`.
-- Size. The block routes at @@CELLS@@ placed cells, about twice the
+- Size. The block routes at 75,554 placed cells, about twice the
   required 32,000, with five memories instead of six; every unit is larger
   than the plan's budget (run 001). The spare cells, their tie cells and the
   lanes' and CORDIC's reset ties add to it.
@@ -125,7 +152,8 @@ fab reset phase run, the random-start runs, the mutation analysis and
 coverage, the proofs of the surviving mutant and the clock-gate proofs,
 synthesis and the flow stages through global placement with the flow check
 and the floorplan checks (including their fault cases), and `signoff run
---early` on the placed database. @@CI@@
+--early` on the placed database. It took 14 minutes in a rehearsal of commit
+`4e45c96` on a clean clone with an empty home (flow threads pinned at 8).
 
 To rebuild the block and its views from a clean checkout, with the locked
 limits beside it:
