@@ -682,6 +682,14 @@ a unit that times out or whose induction is undecided.
 ``scripts/prove_clock_gates.sh fault UNIT`` gives the gated copy a cell
 that opens only in shift, and ``scripts/prove_clock_gates.sh enable FAULT``
 drops one term of an enable in a copy of the unit's RTL. Both must fail.
+Every new gate is proved this way, those of the register file and the
+crossings and those whose enable has a reset or mode term included, so no
+enable rests on the bench alone. The bench holds ``test_mode`` and
+``scan_en`` at 0, and it exercises the enables in function only. The
+lanes' and the CORDIC's gates are older and are not in these proofs: their
+data registers load while the valid bit is low, so the copy with its gates
+held open differs from them in registers that nothing reads. The bench
+covers them.
 
 .. list-table::
    :header-rows: 1
