@@ -91,7 +91,15 @@ The views of this database were then committed, with the record, and
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF FAIL rcs_top (not signed off): 30 passed; failed: rebuilt; not applicable: frozen, levels, record
 
-@@RELEASE@@
+``signoff run signoff/rcs_top.toml -D stage=eco --release`` at commit
+``d6b9e0b``, with the lock beside the clone:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  rebuilt      4 of 4 items passed
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rcs_top: 32 passed; not applicable: frozen, levels
 
 The modem configuration on the same database:
 

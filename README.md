@@ -20,7 +20,7 @@ a clone built from synthesis with the locked limits beside it, whose last
 `make signoff` ran at commit `4e45c96` with `--record`, and `signoff run
 --release` at commit `d6b9e0b`, which adds that record. Later commits
 change only documents. Release 1.0.1's figures stand beside them.
-@@VERDICT@@
+`signoff run --release` gave **SIGNOFF PASS** with 32 checks passed (frozen and levels not applicable), with the lock, the rebuilt views and the recorded figures compared, and the modem configuration met its power goals. Release 1.1 is signed off. One own target of release 1.0 is missed: register fanout (see Open).
 
 | Item | Target | Release 1.1 (run 028) | Release 1.0.1 (run 025) |
 |---|---|---|---|
@@ -49,7 +49,7 @@ change only documents. Release 1.0.1's figures stand beside them.
 | IR drop | 1% per rail | 0.062% (0.75 mV) on VDD, 0.062% on VSS | 0.077% |
 | Routing, LVS, DRC | clean | 0 violations and 0 opens of 73,910 nets; LVS 10 of 10; 0 DRC markers from 590 main rules | the same |
 | Views | boundary timing through the models equals flat timing | 173 to 176 ports in each mode and corner, at most 0.9 ps apart (tolerance 5 ps) | within 0.9 ps |
-| Release bars | `signoff run --release` passes | @@RELEASE@@ | SIGNOFF PASS, 32 checks |
+| Release bars | `signoff run --release` passes | SIGNOFF PASS, 32 checks (lock 3 of 3, rebuilt 4 of 4, record 18 of 18) | SIGNOFF PASS, 32 checks |
 
 ## What is closed and what is open
 
