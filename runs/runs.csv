@@ -25,3 +25,4 @@ run,date,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells,note
 025,2026-12-21,a10b9ac (clean clone; items at the release 1.0.1 commit),eco (sign-off and --release),0.005,0.000,0.100,,0,1119898,70165,"make signoff from a clean clone in 82 min: SIGNOFF PASS 32 checks, databases equal to run 024 by MD5; --release SIGNOFF PASS 32; extra DRC rules 0 markers in 6 parts; fab reset phase run on the routed netlist 95 of 95 steps, fault fails; power at the modem rate 34.05 mW, 34.05 uJ per subframe; surviving mutant proved to change no output (six proofs, 30 s)"
 026,2026-12-22,7191577 (tree to ECO rerun from release 1.0's 3_2_scan_stitch.odb at 4 threads),eco (sign-off timing only),0.239,0.000,0.101,,0,1121052,70178,"flow extraction one SPEF a corner (x1.12 slow, x0.88 fast): 100 worst core_clk endpoints equal to sign-off (0.000 ns; 0.440 ns with the old reading on release 1.0); hold repair keeps 0.3 ns setup, 0.7 ns more at the memory clocks: upper write data hold cells 28 to 6, none below 0.1 ns setup at sign-off after ECO; reset trees sized to 0.4 ns slew: recovery +1.530 ns (release +0.005); ECO repair_design without margins again"
 027,2026-12-22,f55c731 (clean clone),eco (sign-off),0.041,0.000,-0.043,0,0,1198224,77918,"first clock-gated build: modem-rate power 6.28 mW (goal 6.81) and 6275 nJ, bench workload 53.53 mW; recovery +1.348 ns; SIGNOFF FAIL: rtl (816 registers, reset-less arrays read as memories), hold -0.043 ns capture at a spare gate SCE, rebuilt and record; flow read m_axis_tready 0.116 ns better than sign-off (port budget reference picked before parasitics); fanout 22 registers above 16"
+028,2026-12-22,4e45c96 (--record) and d6b9e0b (--release),eco (sign-off and --release),0.177,0.000,0.067,0,0,1176647,75554,"release 1.1: SIGNOFF PASS 32 checks with --release (lock, rebuilt, record compared); modem-rate power 3.65 mW and 3646 nJ (goals 6.81); bench workload 49.32 mW; recovery +1.913 ns; flow against sign-off 0.000 ns; no hold cell below 0.1 ns setup; 690 spares; ECO put 4 clock buffers after the input buffer bank gate and one at a slow clock pin; fanout 21 registers above 16 (open)"
