@@ -443,9 +443,11 @@ release 1.1 RTL, unless a run is named.
        pilot correlator 28 s, detector 11 s, sequencer 17 s and its hold
        proof 39 s, Gold generator 4 s), and each fault case fails
    * - Fab reset phase run on the routed netlist
-     - see the run record of the release (run 028)
+     - 95 steps, 19 ending with the old block, 76 with the new, none
+       failed, all 574 bits of the copy found, at zero delay (run 028)
    * - Power at the modem's rate, ``+test=modem +pace=modem``
-     - see the run record of the release (run 028); 6.28 mW in run 027
+     - 3.65 mW and 3,646 nJ per subframe period over the second period, at
+       the typical corner (run 028, an estimate; 34.05 mW in run 025)
    * - Mutants
      - 28 of 30 caught (at least 85% required). The survivors are
        ``u_gold.phase[0]`` held at 1, which the proofs of ``make

@@ -166,7 +166,11 @@ reset synchronizers.
 Own checks on the ECO database: ``stage_balance``, ``utilization``,
 ``xprop``, ``scan_shift``, ``spare_cells``, ``hold_cells`` and
 ``check_views`` passed (utilization 55.15%, eight chains of 1,092 and 681
-flops, views within 0.9 ps of flat timing).
+flops, views within 0.9 ps of flat timing). The fab reset phase run on
+the routed netlist passed 95 of 95 steps with all 574 bits of the copy
+found, at zero delay, and the random-start runs, the Gold phase proofs and
+the clock-gate proofs passed. ``make signoff`` exited with an error
+because of the sign-off run's ``rebuilt`` miss and the ``fanout`` check.
 ``fanout`` failed with 21 registers above 16 pins, the worst
 ``u_detector/in_valid`` at 210; it stands in ``signoff/pending``.
 ``scripts/compare_slack.py`` gave 0.000 ns between the flow's routed

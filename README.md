@@ -33,7 +33,7 @@ change only documents. Release 1.0.1's figures stand beside them.
 | Decision latency | at most 1,475 cycles | 1,122 cycles | 1,122 cycles |
 | Throughput | 1 RE per cycle in the data pass | 1.000 | 1.000 |
 | Bench | twelve runs pass | 12 of 12 (16 of 16 items); gatesim 24 of 24 from three random starts and from ones | 12 of 12; gatesim 24 of 24 |
-| Fab reset phase run | the core's copy is the whole old or the whole new block | RTL 95 of 95 steps; routed netlist @@RPN@@ | 95 of 95 on both |
+| Fab reset phase run | the core's copy is the whole old or the whole new block | RTL 95 of 95 steps; routed netlist 95 of 95 steps, all 574 bits of the copy found (zero delay) | 95 of 95 on both |
 | Clock-gate proofs | every gated unit equals itself with its gates held open | 8 proofs pass, every fault case fails | (new) |
 | Mutants | 26 of 30, 14 of 20 (control) | 28 of 30, 20 of 20 (19 of 20 by the twelve runs alone) | 29 of 30, 20 of 20 |
 | Coverage | 90% lines and branches | 99.46% lines, 96.61% branches | 99.45%, 98.56% |
