@@ -49,7 +49,12 @@ early: $(FLOW_BUILD)/3_place.odb
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/3_place.odb --out build/signoff/early -j $(JOBS)
 
 # Place the design and hold it to the flow and floorplan checks
-place: flow-place flow-check flow-check-floorplan flow-check-floorplan-fault flow-check-floorplan-outline-fault
+place: flow-place flow-check flow-check-floorplan flow-check-floorplan-fault flow-check-floorplan-outline-fault flow-check-fanout-placed
+
+# Register fanout of the placed design, with the SCD pin that stitching adds to each scan flop
+.PHONY: flow-check-fanout-placed
+flow-check-fanout-placed: $(FLOW_BUILD)/3_place.odb
+	scripts/fanout.tcl $< placed
 
 # Continuous integration: RTL checks, mutants and the proofs of the survivor, flow to placement, early sign-off and the floorplan check
 ci: bench random-start mutants prove-gold-phase prove-clock-gates place early

@@ -9,6 +9,14 @@ database that sign-off judged. The LEF and the three functional Liberty
 models are also committed in ``views/``. Every figure on this page comes
 from run 024 (commit ``f9b0755``) unless another run is named.
 
+Take the views of release 1.0.1 if you need a block whose hand-off is
+complete. The views of release 1.1 come from a database that passes
+sign-off, but on it 21 ``core_clk`` registers drive more than 16 input
+pins (the worst, ``u_detector/in_valid``, drives 210). The requirements
+hand a block off only when sign-off and the fanout and stage-balance
+reports pass on the same routed database, so release 1.1 is not a
+complete hand-off. Release 1.2 repairs the fanout.
+
 Outline and pins
 ----------------
 

@@ -3,12 +3,17 @@
 # To see it fail, run it on the placed database built from the RTL of commit ff8978e, where 44
 # registers drive more than 16 pins (u_egress/stage_lane[0] drives 259):
 #   scripts/fanout.tcl build/flow/3_place.odb
-# Run it from the project root as scripts/fanout.tcl [DB]. The shell runs the next line, and Tcl
-# skips it as part of this comment. \
-mkdir -p build/checks; timeout 900 env CHECK_ARGS="$*" openroad -exit -no_init -no_splash -threads 2 "$0"; status=$?; case $status in 0|2) ;; *) echo "fanout: FAIL (openroad stopped with status $status)" | tee -a build/checks/fanout.rpt;; esac; exit $status
+# Run it from the project root as scripts/fanout.tcl [DB] [placed]. On a database before scan
+# stitching, give "placed", so that each scan flop counts the SCD pin that stitching will add; the
+# report then goes to build/checks/fanout_placed.rpt. The shell runs the next line, and Tcl skips it
+# as part of this comment. \
+mkdir -p build/checks; timeout 900 env CHECK_ARGS="$*" openroad -exit -no_init -no_splash -threads 2 "$0"; status=$?; case $status in 0|2) ;; *) echo "fanout: FAIL (openroad stopped with status $status)" | tee -a build/checks/fanout$(test "$2" = placed && echo _placed).rpt;; esac; exit $status
 
-set report_file build/checks/fanout.rpt
 set limit 16
+set copy_limit 14
+set arguments [expr {[info exists ::env(CHECK_ARGS)] ? $::env(CHECK_ARGS) : ""}]
+set placed [expr {[lindex $arguments 1] eq "placed"}]
+set report_file [expr {$placed ? "build/checks/fanout_placed.rpt" : "build/checks/fanout.rpt"}]
 set report [open $report_file w]
 
 # Print a line and keep it in the report
@@ -30,12 +35,18 @@ proc verdict {failure} {
   exit 2
 }
 
-set arguments [expr {[info exists ::env(CHECK_ARGS)] ? $::env(CHECK_ARGS) : ""}]
 set db [lindex $arguments 0]
 if {$db eq ""} {
   set db build/flow/final.odb
 }
-say "fanout: database $db, limit $limit input pins per register"
+if {[llength $arguments] > 2 || ([llength $arguments] == 2 && !$placed)} {
+  verdict "usage: scripts/fanout.tcl \[DB\] \[placed\]"
+}
+if {$placed} {
+  say "fanout: database $db before stitching, limit $limit input pins per register with the SCD pin that stitching adds"
+} else {
+  say "fanout: database $db, limit $limit input pins per register"
+}
 foreach file [list $db constraints/rcs_top.sdc] {
   if {![file exists $file]} {
     verdict "$file not found"
@@ -75,34 +86,50 @@ if {![llength $sync_prefixes]} {
 say "reset synchronizers left out: [join $sync_prefixes { }]"
 
 # Count the input pins behind an output, through buffers, delay cells and inverters
+# The result is the list of all pins, scan pins and antenna diode pins.
 proc count_loads {iterm} {
   set net [$iterm getNet]
-  set pins 0
-  set scan_pins 0
+  set counts {0 0 0}
   if {$net eq "NULL"} {
-    return [list 0 0]
+    return $counts
   }
   foreach load [$net getITerms] {
     if {![$load isInputSignal]} {
       continue
     }
-    set load_inst [$load getInst]
-    if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$load_inst getMaster] getName]]} {
-      foreach output [$load_inst getITerms] {
+    set load_master [[$load getInst] getMaster]
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} [$load_master getName]]} {
+      foreach output [[$load getInst] getITerms] {
         if {[$output isOutputSignal]} {
-          lassign [count_loads $output] more more_scan
-          incr pins $more
-          incr scan_pins $more_scan
+          set counts [lmap total $counts more [count_loads $output] {expr {$total + $more}}]
         }
       }
-    } else {
-      incr pins
-      if {[[$load getMTerm] getName] in {SCD SCE}} {
-        incr scan_pins
+      continue
+    }
+    lset counts 0 [expr {[lindex $counts 0] + 1}]
+    if {[[$load getMTerm] getName] in {SCD SCE}} {
+      lset counts 1 [expr {[lindex $counts 1] + 1}]
+    }
+    if {[regexp {^sg13g2_antenna} [$load_master getName]]} {
+      lset counts 2 [expr {[lindex $counts 2] + 1}]
+    }
+  }
+  return $counts
+}
+
+# Refuse a placed count on a stitched database, where SCD is counted already
+if {$placed} {
+  foreach inst [$block getInsts] {
+    set scan_input [$inst findITerm SCD]
+    if {$scan_input eq "NULL" || [set net [$scan_input getNet]] eq "NULL"} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] isSequential]} {
+        verdict "[$inst getName] has its SCD pin stitched, so $db is not a database before stitching"
       }
     }
   }
-  return [list $pins $scan_pins]
 }
 
 set registers [all_registers -clock core_clk -edge_triggered -cells]
@@ -125,36 +152,72 @@ foreach register $registers {
     incr skipped
     continue
   }
-  set pins 0
-  set scan_pins 0
+  set total {0 0 0}
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
-      lassign [count_loads $iterm] more more_scan
-      incr pins $more
-      incr scan_pins $more_scan
+      set total [lmap sum $total more [count_loads $iterm] {expr {$sum + $more}}]
     }
   }
-  lappend counts [list $pins $scan_pins $name [$master getName]]
+  lassign $total pins scan_pins diode_pins
+
+  # Add the SCD pin that stitching will connect
+  if {$placed && [$inst findITerm SCD] ne "NULL"} {
+    incr pins
+    incr scan_pins
+  }
+  set functional [expr {$pins - $scan_pins - $diode_pins}]
+  lappend counts [list $pins $scan_pins $diode_pins $functional [string map {\\ ""} $name] [$master getName]]
 }
 if {![llength $counts]} {
   verdict "no register clocked by core_clk in $db"
 }
 say "[llength $counts] registers on core_clk checked, $skipped reset synchronizer registers left out"
 
-# List the largest and judge
+# List the largest
 set counts [lsort -integer -decreasing -index 0 $counts]
-say "largest fanouts (input pins, of which scan pins):"
+set columns "(input pins, scan pins, diode pins, functional pins)"
+say "largest fanouts $columns:"
 foreach entry [lrange $counts 0 9] {
-  lassign $entry pins scan_pins name master
-  say [format "  %4d %3d  %s (%s)" $pins $scan_pins [string map {\\ ""} $name] $master]
+  lassign $entry pins scan_pins diode_pins functional name master
+  say [format "  %4d %3d %3d %4d  %s (%s)" $pins $scan_pins $diode_pins $functional $name $master]
 }
+
+# Judge every register on all its pins
+say "registers above $limit input pins:"
 set over 0
 foreach entry $counts {
-  if {[lindex $entry 0] > $limit} {
+  lassign $entry pins scan_pins diode_pins functional name master
+  if {$pins > $limit} {
     incr over
+    say [format "  %4d %3d %3d %4d  %s (%s)" $pins $scan_pins $diode_pins $functional $name $master]
   }
 }
-if {$over} {
-  verdict "$over registers drive more than $limit input pins"
+if {!$over} {
+  say "  none"
 }
-verdict ""
+
+# Judge each register copy on its functional pins
+# A copy keeps two pins free, one for the SCD pin of stitching and one for an antenna diode of the
+# router, so that a copy that passes here also passes once routed.
+say "register copies $columns, at most $copy_limit functional pins:"
+set copies_over 0
+foreach entry [lsort -index 4 $counts] {
+  lassign $entry pins scan_pins diode_pins functional name master
+  if {[regexp {_copy} $name]} {
+    set mark ""
+    if {$functional > $copy_limit} {
+      incr copies_over
+      set mark "  over"
+    }
+    say [format "  %4d %3d %3d %4d  %s%s" $pins $scan_pins $diode_pins $functional $name $mark]
+  }
+}
+
+set failures {}
+if {$over} {
+  lappend failures "$over registers drive more than $limit input pins"
+}
+if {$copies_over} {
+  lappend failures "$copies_over register copies drive more than $copy_limit functional pins"
+}
+verdict [join $failures ", "]

@@ -20,7 +20,7 @@ a clone built from synthesis with the locked limits beside it, whose last
 `make signoff` ran at commit `4e45c96` with `--record`, and `signoff run
 --release` at commit `d6b9e0b`, which adds that record. Later commits
 change only documents. Release 1.0.1's figures stand beside them.
-`signoff run --release` gave **SIGNOFF PASS** with 32 checks passed (frozen and levels not applicable), with the lock, the rebuilt views and the recorded figures compared, and the modem configuration met its power goals. Release 1.1 is signed off. One own target of release 1.0 is missed: register fanout (see Open).
+`signoff run --release` gave **SIGNOFF PASS** with 32 checks passed (frozen and levels not applicable), with the lock, the rebuilt views and the recorded figures compared, and the modem configuration met its power goals. Release 1.1 passes sign-off, but its hand-off is not complete: the requirements hand a block off only when sign-off passes and the stage-balance and fanout reports meet their targets on the same routed database, and on run 028's database 21 `core_clk` registers drive more than 16 input pins (see Open). Release 1.0.1 is the last release whose hand-off is complete. Release 1.2, which repairs the fanout, is in progress.
 
 | Item | Target | Release 1.1 (run 028) | Release 1.0.1 (run 025) |
 |---|---|---|---|
