@@ -270,29 +270,24 @@ The flow adds spare cells for later metal-only changes after global
 placement and before the scan chains are stitched
 (``flow/scripts/spares.tcl``). About 1% of the placed cells are spares,
 in one group beside each lane, the CORDIC, the sequencer and the register
-file. Each group has enough for a small state machine or a compare:
+file. Each group has enough for a small state machine or a compare. The
+flow scales one mix of cells to 1% of the placed cells, so the counts of
+a group follow the size of the design. The table at the end of this
+section gives the counts of the release database.
 
 .. list-table::
    :header-rows: 1
 
    * - Cell
-     - Per group
      - Inputs
-   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
-     - 20 each
-     - tied low
-   * - ``sg13g2_inv_1``
-     - 16
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
      - tied low
    * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``
-     - 10 each
      - tied low
    * - ``sg13g2_sdfrbpq_1``
-     - 10
-     - D, SCD and SCE tied low, RESET_B tied high
+     - D, SCD and SCE tied low, RESET_B tied high, CLK on the group's spare clock gate
    * - ``sg13g2_slgcp_1``
-     - 1
-     - GATE tied low, SCE on ``scan_en``, CLK on ``core_clk``
+     - GATE, SCE and CLK tied low
 
 A spare is named ``spare_GROUP_KIND_N``, for example
 ``spare_lane0_nand2_3``, and its tie cell stands beside it with ``_low``
