@@ -210,7 +210,7 @@ reset phase run, are given in rcs_top verification, Results.
        scan checks of the project and sign-off's constrained check.
      - serious
      - The spare flip-flops sit behind their group's spare clock gate
-       (GATE tied low, SCE on ``scan_en``) with D, SCD and SCE tied low.
+       (every input tied low, CLK included) with D, SCD and SCE tied low.
        Stitched into the chains they left scan inputs unconstrained, so
        they stay off the chains, and the specification,
        ``scripts/scan_shift.sh``, ``scripts/check_floorplan.tcl`` and the
