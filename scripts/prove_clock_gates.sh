@@ -10,6 +10,11 @@
 # of the ungated unit. Memories stay outside: a unit whose macro is in the proof lists it below,
 # and its read data become an input shared by both copies while its inputs are compared.
 #
+# The gate of the register file's configuration copy is its load enable, so the open copy would
+# load the copy at every edge. For such a unit references() writes the enable, or scan_en, into
+# the open copy as the load enable of the registers behind the gate, and the proof shows that the
+# gate passes exactly the edges of that enable.
+#
 # The sequencer's engine registers also hold while engine_busy is low. A second proof,
 # "sequencer_hold", shows that the holds change nothing. A copy with the holds taken out by sed
 # agrees with the unit on every register at every step, from the idle count's zero (a reset) and
@@ -47,8 +52,6 @@ for tool in sby yosys yosys-smtbmc yices-smt2 timeout python3; do
 done
 test -f $cells/cell_open.sv || fail "$cells/cell_open.sv not found, run from the project root"
 
-# The configuration copy's gate in rcs_cdc_cfg is its load enable, not a saving on an enable that
-# the ungated copy has, so it is not listed: the proof of its take is in tests/formal/gold_phase.
 # Units: name, top module, RTL files after the package, k-induction depth, time-out in seconds
 # and extra yosys commands run on each copy after flattening (one line, may be empty). A file that
 # tests/formal/clock_gates holds, such as the macro stub sram_cut.sv, is taken from there.
@@ -59,7 +62,7 @@ test -f $cells/cell_open.sv || fail "$cells/cell_open.sv not found, run from the
 # and with them in place the induction step does not finish.
 units() {
   cat <<'UNITS'
-regs|rcs_regs|rcs_sync.sv rcs_reset_sync.sv rcs_clock_gate.sv rcs_cdc_cfg.sv rcs_cdc_reg.sv rcs_irq.sv rcs_regs.sv|4|600|select -assert-min 1 w:u_cdc_cfg.cfg %ci1 t:$aldff %i; delete w:u_cdc_cfg.cfg %ci1 t:$aldff %i; setundef -undriven -zero
+regs|rcs_regs|rcs_sync.sv rcs_reset_sync.sv rcs_clock_gate.sv rcs_cdc_cfg.sv rcs_cdc_reg.sv rcs_irq.sv rcs_regs.sv|4|600|
 ingress|rcs_ingress|rcs_clock_gate.sv sram_cut.sv rcs_ingress.sv|4|300|memory_map; expose -input w:u_ibuf0.dout w:u_ibuf1.dout; expose w:u_ibuf0.wen w:u_ibuf0.ren w:u_ibuf0.addr w:u_ibuf0.din w:u_ibuf1.wen w:u_ibuf1.ren w:u_ibuf1.addr w:u_ibuf1.din
 egress|rcs_egress|rcs_clock_gate.sv rcs_egress.sv|4|300|memory_map
 pilot_corr|rcs_pilot_corr|rcs_clock_gate.sv rcs_pilot_corr.sv|2|300|memory_map; opt_clean
@@ -67,6 +70,13 @@ detector|rcs_detector|rcs_clock_gate.sv rcs_detector.sv|2|300|memory_map; expose
 sequencer|rcs_sequencer|rcs_clock_gate.sv rcs_sequencer.sv|4|300|memory_map
 gold|rcs_gold|rcs_clock_gate.sv rcs_gold.sv|6|300|memory_map
 UNITS
+}
+
+# Load enables: unit, RTL file and the sed expression that writes the enable into the open copy.
+references() {
+  cat <<'REFERENCES'
+regs|rcs_cdc_cfg.sv|s/^      cfg <= block;$/      cfg <= (take_block || scan_en) ? block : cfg;/
+REFERENCES
 }
 
 # Enable faults: name, unit, RTL file and the sed expression that drops one term of an enable.
@@ -84,6 +94,7 @@ detector_decide|detector|rcs_detector.sv|s/pair_clear || decide || det_done/pair
 sequencer_engine|sequencer|rcs_sequencer.sv|s/\.enable  (engine_busy)/.enable  (state != IDLE)/
 sequencer_drain|sequencer_hold|rcs_sequencer.sv|s/ENGINE_DRAIN = 4'd8;/ENGINE_DRAIN = 4'd2;/
 gold_start|gold|rcs_gold.sv|s/assign active = phase != IDLE || start;/assign active = phase != IDLE;/
+regs_take|regs|rcs_cdc_cfg.sv|s/\.enable  (take_block)/.enable  (cfg_take)/
 FAULTS
 }
 
@@ -100,6 +111,21 @@ prove() {
   limit=$(echo "$line" | cut -d'|' -f5)
   extra=$(echo "$line" | cut -d'|' -f6)
   rtl=${4:-$root/rtl}
+
+  # write the load enable into the open copy
+  reference=""
+  open_files=$files
+  if entry=$(references | grep "^$name|"); then
+    reference_file=$(echo "$entry" | cut -d'|' -f2)
+    expression=$(echo "$entry" | cut -d'|' -f3-)
+    reference=$work/reference_$name$tag
+    rm -rf $reference
+    mkdir -p $reference
+    cp $rtl/$reference_file $reference/$reference_file
+    sed -i "$expression" $reference/$reference_file
+    cmp -s $rtl/$reference_file $reference/$reference_file && fail "no load enable written into $reference_file"
+    open_files=$(echo "$files" | sed "s|$reference_file|reference/$reference_file|")
+  fi
   sby_file=$work/$name$tag.sby
   {
     echo "[options]"
@@ -111,7 +137,7 @@ prove() {
     echo "smtbmc yices"
     echo
     echo "[script]"
-    echo "read_slang rcs_pkg.sv cell_open.sv $files --top $top"
+    echo "read_slang rcs_pkg.sv cell_open.sv $open_files --top $top"
     echo "prep -top $top"
     echo "flatten"
     test -n "$extra" && echo "$extra"
@@ -134,6 +160,7 @@ prove() {
     echo
     echo "[files]"
     echo "$rtl/rcs_pkg.sv"
+    test -n "$reference" && echo "reference/$reference_file $reference/$reference_file"
     for f in $files; do
       if [ -f $cells/$f ]; then
         echo "$cells/$f"
