@@ -10,10 +10,16 @@
 # of the ungated unit. Memories stay outside: a unit whose macro is in the proof lists it below,
 # and its read data become an input shared by both copies while its inputs are compared.
 #
-# The gate of the register file's configuration copy is its load enable, so the open copy would
-# load the copy at every edge. For such a unit references() writes the enable, or scan_en, into
-# the open copy as the load enable of the registers behind the gate, and the proof shows that the
-# gate passes exactly the edges of that enable.
+# Two kinds of gate need more than an open copy. The gate of the register file's configuration
+# copy and that of a lane are load enables, and a lane's enable is one of its inputs, so the open
+# copy would load registers that the unit holds. For these units references() writes the enable,
+# or scan_en, into the open copy as the load enable of every register behind the gate, and the
+# proof shows that the gate passes exactly the edges of that enable. It does not show that the
+# enable covers every cycle in which the unit has work. A lane's macro runs on the lane's gated
+# clock, so its cut records each access at its own clock edge and the records are compared. The
+# CORDIC's operands, sign copies and tags load in every cycle of the open copy, and nothing reads
+# them while their valid bit is low. Its proof compares them through cordic_watch.sv, which gives
+# them as zero while the valid bit is low, and leaves those registers out.
 #
 # The sequencer's engine registers also hold while engine_busy is low. A second proof,
 # "sequencer_hold", shows that the holds change nothing. A copy with the holds taken out by sed
@@ -52,23 +58,27 @@ for tool in sby yosys yosys-smtbmc yices-smt2 timeout python3; do
 done
 test -f $cells/cell_open.sv || fail "$cells/cell_open.sv not found, run from the project root"
 
-# Units: name, top module, RTL files after the package, k-induction depth, time-out in seconds
-# and extra yosys commands run on each copy after flattening (one line, may be empty). A file that
+# Units: name, top module, RTL files after the package, k-induction depth, time-out in seconds,
+# extra yosys commands run on each copy after flattening (one line, may be empty) and the
+# registers left out of the comparison (selections, may be empty). A file that
 # tests/formal/clock_gates holds, such as the macro stub sram_cut.sv, is taken from there.
 # The ingress and egress map their register arrays with memory_map, so that expose compares every
 # entry and the base case starts them at zero like every other register, and so do the pilot
-# correlator and the detector for their arrays without reset. The detector's squarer trees become
-# inputs shared by both copies: they are the same function of registers that the proof compares,
-# and with them in place the induction step does not finish.
+# correlator and the detector for their arrays without reset. The squarer trees of the detector
+# and the multiplier trees of the lane become inputs shared by both copies: they are the same
+# function of registers that the proof compares. With them in place the detector's induction step
+# does not finish, and the lane's proof took 116 s at depth 2 against 16 s at depth 4 without.
 units() {
   cat <<'UNITS'
-regs|rcs_regs|rcs_sync.sv rcs_reset_sync.sv rcs_clock_gate.sv rcs_cdc_cfg.sv rcs_cdc_reg.sv rcs_irq.sv rcs_regs.sv|4|600|
+regs|rcs_regs|rcs_sync.sv rcs_reset_sync.sv rcs_clock_gate.sv rcs_cdc_cfg.sv rcs_cdc_reg.sv rcs_irq.sv rcs_regs.sv|4|600||
 ingress|rcs_ingress|rcs_clock_gate.sv sram_cut.sv rcs_ingress.sv|4|300|memory_map; expose -input w:u_ibuf0.dout w:u_ibuf1.dout; expose w:u_ibuf0.wen w:u_ibuf0.ren w:u_ibuf0.addr w:u_ibuf0.din w:u_ibuf1.wen w:u_ibuf1.ren w:u_ibuf1.addr w:u_ibuf1.din
 egress|rcs_egress|rcs_clock_gate.sv rcs_egress.sv|4|300|memory_map
 pilot_corr|rcs_pilot_corr|rcs_clock_gate.sv rcs_pilot_corr.sv|2|300|memory_map; opt_clean
 detector|rcs_detector|rcs_clock_gate.sv rcs_detector.sv|2|300|memory_map; expose -input w:tree_sum w:tree_carry; opt_clean
 sequencer|rcs_sequencer|rcs_clock_gate.sv rcs_sequencer.sv|4|300|memory_map
 gold|rcs_gold|rcs_clock_gate.sv rcs_gold.sv|6|300|memory_map
+lane|rcs_lane|rcs_clock_gate.sv sram_access.sv rcs_lane.sv|4|300|expose -input w:u_mem.dout w:tree_sum w:tree_carry|
+cordic|rcs_cordic|rcs_clock_gate.sv rcs_cordic.sv cordic_watch.sv|2|300|delete -port w:out_angle w:out_cos w:out_sin w:out_tag; expose w:u_watch.stages w:u_watch.signs w:u_watch.results|w:g_stage*.g_register.data w:g_stage*.g_register.tag w:g_stage*_bit w:out_angle w:out_cos w:out_sin w:out_tag w:u_watch.*
 UNITS
 }
 
@@ -76,12 +86,14 @@ UNITS
 references() {
   cat <<'REFERENCES'
 regs|rcs_cdc_cfg.sv|s/^      cfg <= block;$/      cfg <= (take_block || scan_en) ? block : cfg;/
+lane|rcs_lane.sv|/always_ff @(posedge gclk/,/^  end$/{s/^    end else begin$/    end else if (enable || scan_en) begin/;s/^    end else if (store_shift) begin$/    end else if ((enable || scan_en) \&\& store_shift) begin/};s/\.wen  (mem_wen)/.wen  (mem_wen \&\& (enable || scan_en))/;s/\.ren  (mem_ren)/.ren  (mem_ren \&\& (enable || scan_en))/
 REFERENCES
 }
 
 # Enable faults: name, unit, RTL file and the sed expression that drops one term of an enable.
 # sequencer_drain shortens the sequencer's drain to two idle cycles, too few for its read
-# pipeline, and is judged by the hold proof.
+# pipeline, and is judged by the hold proof. A lane's enable is a single input, so lane_shift
+# drops scan_en from its gate instead.
 faults() {
   cat <<'FAULTS'
 regs_clear|regs|rcs_cdc_cfg.sv|s/\.enable  (write || clear || acknowledge)/.enable  (write || acknowledge)/
@@ -95,6 +107,8 @@ sequencer_engine|sequencer|rcs_sequencer.sv|s/\.enable  (engine_busy)/.enable  (
 sequencer_drain|sequencer_hold|rcs_sequencer.sv|s/ENGINE_DRAIN = 4'd8;/ENGINE_DRAIN = 4'd2;/
 gold_start|gold|rcs_gold.sv|s/assign active = phase != IDLE || start;/assign active = phase != IDLE;/
 regs_take|regs|rcs_cdc_cfg.sv|s/\.enable  (take_block)/.enable  (cfg_take)/
+lane_shift|lane|rcs_lane.sv|s/\.scan_en (scan_en)/.scan_en (1'b0)/
+cordic_output|cordic|rcs_cordic.sv|s/assign busy\[CORDIC_LATENCY\] = out_valid;/assign busy[CORDIC_LATENCY] = 1'b0;/
 FAULTS
 }
 
@@ -110,6 +124,7 @@ prove() {
   depth=$(echo "$line" | cut -d'|' -f4)
   limit=$(echo "$line" | cut -d'|' -f5)
   extra=$(echo "$line" | cut -d'|' -f6)
+  unchecked=$(echo "$line" | cut -d'|' -f7)
   rtl=${4:-$root/rtl}
 
   # write the load enable into the open copy
@@ -153,7 +168,11 @@ prove() {
     echo "design -stash gate"
     echo "design -copy-from gold -as gold gold"
     echo "design -copy-from gate -as gate gate"
-    echo "expose -dff -shared gold gate"
+    if [ -n "$unchecked" ]; then
+      echo "expose -dff -shared gold gate %u$(for u in $unchecked; do printf ' %s %%d' "$u"; done)"
+    else
+      echo "expose -dff -shared gold gate"
+    fi
     echo "miter -equiv -flatten -make_assert gold gate miter"
     echo "hierarchy -top miter"
     echo "setundef -init -zero"
