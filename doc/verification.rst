@@ -687,11 +687,18 @@ drops one term of an enable in a copy of the unit's RTL. Both must fail.
 Every new gate is proved this way, those of the register file and the
 crossings and those whose enable has a reset or mode term included, so no
 enable rests on the bench alone. The bench holds ``test_mode`` and
-``scan_en`` at 0, and it exercises the enables in function only. The
-lanes' and the CORDIC's gates are older and are not in these proofs: their
-data registers load while the valid bit is low, so the copy with its gates
-held open differs from them in registers that nothing reads. The bench
-covers them.
+``scan_en`` at 0, and it exercises the enables in function only.
+
+Two kinds of gate need more than an open copy. The gates of the core
+copy of the configuration block and of each lane are load enables, and a
+lane's enable is one of its inputs. For these the open copy loads the
+registers behind the gate only while the enable or ``scan_en`` is high, so
+the proof shows that the gate passes exactly those edges. It does not show
+that the enable is high whenever the unit has work. For the lanes that is
+the sequencer's ``lane_enable``, which rests on the bench. The CORDIC's
+operands load while their valid bit is low, so its open copy differs from
+it in registers that nothing reads. Its proof compares them only while
+their valid bit is high.
 
 .. list-table::
    :header-rows: 1
@@ -702,13 +709,15 @@ covers them.
      - Faults that must fail
    * - ``regs``
      - ``scripts/prove_clock_gates.sh regs``
-     - ``rcs_regs`` with both crossings and ``rcs_irq``, 4-step induction.
-       The core copy of the configuration block is cut out, because its
-       gate is its load enable.
+     - ``rcs_regs`` with both crossings and ``rcs_irq``, 4-step induction,
+       PASS in 22 s. The open copy loads the core copy of the configuration
+       block only after a take or while ``scan_en`` is high, so the proof
+       compares the core copy too.
      - ``fault regs``, ``enable regs_clear`` (the clear dropped from the
        block gate), ``enable regs_reply`` (the reply dropped from the
-       access gate) and ``enable regs_event`` (the events dropped from the
-       event gate)
+       access gate), ``enable regs_event`` (the events dropped from the
+       event gate) and ``enable regs_take`` (``block_pending`` dropped from
+       the gate of the core copy), which fails the induction step only
    * - ``ingress``
      - ``scripts/prove_clock_gates.sh ingress``
      - ``rcs_ingress`` with the input buffer macros cut, so their read data
@@ -748,3 +757,21 @@ covers them.
      - ``scripts/prove_clock_gates.sh gold``
      - ``rcs_gold``, 6-step induction
      - ``fault gold``, ``enable gold_start`` (the gate ignores ``start``)
+   * - ``lane``
+     - ``scripts/prove_clock_gates.sh lane``
+     - ``rcs_lane``, 4-step induction, PASS in 16 s. The open copy loads
+       every register only while ``enable`` or ``scan_en`` is high. The
+       combining memory is cut, so its read data are an input shared by
+       both copies, and each access is recorded at the macro's own clock
+       and compared. The outputs of the multiplier trees are inputs shared
+       by both copies. With the trees in place the proof took 116 s at
+       depth 2.
+     - ``fault lane``, ``enable lane_shift`` (``scan_en`` dropped from the
+       gate, whose enable is a single input)
+   * - ``cordic``
+     - ``scripts/prove_clock_gates.sh cordic``
+     - ``rcs_cordic``, 2-step induction, PASS in 16 s. The operands, sign
+       copies, tags and results are compared while their valid bit is high
+       and read as zero otherwise. The valid bits are compared as they are.
+     - ``fault cordic``, ``enable cordic_output`` (the output valid bit
+       dropped from the enable), which fails the induction step only
