@@ -77,8 +77,8 @@ pilot_corr|rcs_pilot_corr|rcs_clock_gate.sv rcs_pilot_corr.sv|2|300|memory_map; 
 detector|rcs_detector|rcs_clock_gate.sv rcs_detector.sv|2|300|memory_map; expose -input w:tree_sum w:tree_carry; opt_clean
 sequencer|rcs_sequencer|rcs_clock_gate.sv rcs_sequencer.sv|4|300|memory_map
 gold|rcs_gold|rcs_clock_gate.sv rcs_gold.sv|6|300|memory_map
-lane|rcs_lane|rcs_clock_gate.sv sram_access.sv rcs_lane.sv|4|300|expose -input w:u_mem.dout w:tree_sum w:tree_carry|
-cordic|rcs_cordic|rcs_clock_gate.sv rcs_cordic.sv cordic_watch.sv|2|300|delete -port w:out_angle w:out_cos w:out_sin w:out_tag; expose w:u_watch.stages w:u_watch.signs w:u_watch.results|w:g_stage*.g_register.data w:g_stage*.g_register.tag w:g_stage*_bit w:out_angle w:out_cos w:out_sin w:out_tag w:u_watch.*
+lane|rcs_lane|rcs_clock_gate.sv sram_access.sv rcs_lane.sv|4|300|select -assert-count 1 w:u_mem.access; expose -input w:u_mem.dout w:tree_sum w:tree_carry|
+cordic|rcs_cordic|rcs_clock_gate.sv rcs_cordic.sv cordic_watch.sv|2|300|select -assert-count 3 w:u_watch.stages w:u_watch.signs w:u_watch.results; delete -port w:out_angle w:out_cos w:out_sin w:out_tag; expose w:u_watch.stages w:u_watch.signs w:u_watch.results|w:g_stage*.g_register.data w:g_stage*.g_register.tag w:g_stage*_bit w:out_angle w:out_cos w:out_sin w:out_tag w:u_watch.*
 UNITS
 }
 
