@@ -695,10 +695,11 @@ lane's enable is one of its inputs. For these the open copy loads the
 registers behind the gate only while the enable or ``scan_en`` is high, so
 the proof shows that the gate passes exactly those edges. It does not show
 that the enable is high whenever the unit has work. For the lanes that is
-the sequencer's ``lane_enable``, which rests on the bench. The CORDIC's
-operands load while their valid bit is low, so its open copy differs from
-it in registers that nothing reads. Its proof compares them only while
-their valid bit is high.
+the sequencer's ``lane_enable``, which rests on the bench. In a copy of the
+RTL with either term of it dropped (``lane_run`` or ``draining``), all
+twelve runs fail. The CORDIC's operands load while their valid bit is low,
+so its open copy differs from it in registers that nothing reads. Its
+proof compares them only while their valid bit is high.
 
 .. list-table::
    :header-rows: 1
