@@ -6,7 +6,7 @@ JOBS ?= 8
 
 include flow/flow.mk
 
-.PHONY: all cases bench reset-phase random-start reset-phase-netlist prove-gold-phase prove-clock-gates mutants place early ci signoff images clean
+.PHONY: all cases bench reset-phase random-start reset-phase-netlist prove-gold-phase prove-clock-gates prove-previous-sequencer mutants place early ci signoff images clean
 
 all: bench
 
@@ -40,6 +40,10 @@ prove-gold-phase:
 prove-clock-gates:
 	scripts/prove_clock_gates.sh
 
+# Proof that the sequencer's outputs equal those of the sequencer of release 1.0.1
+prove-previous-sequencer:
+	scripts/prove_previous_sequencer.sh
+
 # Mutation analysis and coverage of the testbench
 mutants:
 	signoff run $(CONFIG) --only mutants,coverage --out build/signoff/mutants -j $(JOBS)
@@ -57,7 +61,7 @@ flow-check-fanout-placed: $(FLOW_BUILD)/3_place.odb
 	scripts/fanout.tcl $< placed
 
 # Continuous integration: RTL checks, mutants and the proofs of the survivor, flow to placement, early sign-off and the floorplan check
-ci: bench random-start mutants prove-gold-phase prove-clock-gates place early
+ci: bench random-start mutants prove-gold-phase prove-clock-gates prove-previous-sequencer place early
 
 # Pictures for the run records: the routed layout and the global router's congestion map
 PYTHON_EXE ?= python3
