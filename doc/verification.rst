@@ -442,6 +442,10 @@ release 1.1 RTL, unless a run is named.
      - every unit passes (register file 15 s, ingress 1 s, egress 4 s,
        pilot correlator 28 s, detector 11 s, sequencer 17 s and its hold
        proof 39 s, Gold generator 4 s), and each fault case fails
+   * - Sequencer against release 1.0.1
+     - the outputs are equal, by an induction that closes at depth 8, in
+       25 s, and both fault cases fail (commit ``6824571``, whose RTL is
+       the release 1.1 RTL)
    * - Fab reset phase run on the routed netlist
      - 95 steps, 19 ending with the old block, 76 with the new, none
        failed, all 574 bits of the copy found, at zero delay (run 028)
@@ -748,3 +752,122 @@ covers them.
      - ``scripts/prove_clock_gates.sh gold``
      - ``rcs_gold``, 6-step induction
      - ``fault gold``, ``enable gold_start`` (the gate ignores ``start``)
+
+Sequencer against release 1.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 put the sequencer's engine behind the clock gate
+``u_engine_gate`` and made its engine registers hold while ``engine_busy``
+is low. ``scripts/prove_previous_sequencer.sh`` proves that the sequencer
+in ``rtl/`` gives the outputs of the release 1.0.1 sequencer, which had
+neither. You run it with ``make prove-previous-sequencer``, and ``make ci``
+runs it too. The release 1.0.1 sequencer and package are copies in
+``tests/formal/previous_sequencer/``. Each names on its first line the
+``git show`` command that wrote it, and the script compares it with commit
+``e7449be`` when the git history is there.
+
+The two versions take the same inputs in a miter. The reset is low in the
+first cycle, and after that the reset, ``scan_en`` and every other input
+are free. Registers without a reset start free in both versions. The
+engine's gate cell is held open, so that the holds do the gating. The
+latch model of the cell is covered by the sequencer's clock-gate proof
+(see Clock-gate proofs), in which every register behind the latch agrees
+with the copy whose gate is held open.
+
+The miter compares the valid and control outputs in every cycle, and each
+data output only in the cycles in which its consumer takes it. The
+qualifier is the release 1.0.1 output, which is itself compared in every
+cycle. A one-bit output that register copies widen is compared copy by
+copy with the bit of release 1.0.1, so such copies need no change to the
+proof. A new port does, since the miter must name every port of both
+versions or the script fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Compared
+   * - ``eng_start``, ``eng_done``, ``eng_rd_en``, ``bc_valid``,
+       ``bc_read``, ``bc_rot_shift``
+     - every cycle, each copy
+   * - ``lane_enable``, ``lane_run``, ``lane_first``, ``lane_halve``,
+       ``lane_last``, ``ev_refused``, ``lane_running``, ``lane_draining``,
+       ``lane_pending``
+     - every cycle
+   * - ``gold_hyp``
+     - every cycle, since the Gold generator takes it at its own start,
+       which the sequencer does not see
+   * - ``run_nb_prb0``, ``run_first_sym``
+     - every cycle, since the correlator and the detector take them at
+       points of the run that the sequencer does not see
+   * - ``eng_rd_addr``
+     - with ``eng_rd_en``
+   * - ``bc_pilot``, ``bc_high``, ``bc_dmrs``, ``bc_pair``, ``bc_re_i``,
+       ``bc_re_q``, ``bc_rot_select``, ``bc_symbol``, ``bc_prb``,
+       ``bc_carrier``
+     - with ``bc_valid``
+   * - ``bc_addr``
+     - with ``bc_valid`` or ``bc_read``
+   * - ``lane_shift``, ``lane_seq``, ``lane_group_a``, ``lane_group_b``,
+       ``lane_cover``, ``lane_prb_mask``, ``lane_gate_thr``,
+       ``lane_det_thr``
+     - lane ``l``'s field with ``lane_run[l]``
+
+The proof is a k-induction from a correspondence between the two
+versions' registers, which the miter states as assertions. The engine
+registers are equal in every cycle, also while the gate is closed, since
+the eight idle cycles of the drain bring release 1.0.1's registers to the
+values that the held registers keep. The registers behind the outputs are
+held by the output comparisons alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers of both versions
+     - Equal
+   * - ``state``, ``lane_index``, ``pilot_active``, ``pilot_select``,
+       ``pilot_counting``, ``data_active``, ``run_load``, ``lost_q``
+     - every cycle
+   * - ``chunk_symbol``, ``chunk_prb``, ``chunk_step``, ``pilot_symbol``,
+       ``data_phase``
+     - every cycle
+   * - ``read_issued``, ``read_wait``, ``read_back``, ``held``,
+       ``back_valid``
+     - every cycle
+   * - ``pick``, ``pick_low``, ``pick_high``, ``pick_held``,
+       ``command_select``
+     - every cycle
+   * - each lane's ``finished``, ``draining``, ``start_bits``,
+       ``prepare_load``, ``start_load``
+     - every cycle
+   * - ``held_re``
+     - while a ``pick_held`` copy is set. Release 1.0.1 resets it and the
+       current RTL does not.
+   * - each lane's ``prepare_bits`` (thresholds and start tests)
+     - once the lane's first PREPARE after a reset has loaded them. Until
+       then the engine is in IDLE, or in PREPARE at or before the lane.
+
+``scripts/prove_previous_sequencer.sh fault NAME`` plants a fault in a copy
+of the RTL, and the proof must fail. ``scripts/prove_previous_sequencer.sh
+depth N`` runs the proof at another depth. A proof whose induction does not
+close is reported UNDECIDED with its base case as BOUNDED and its depth,
+and the script fails. The runs below are on the release 1.1 RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``scripts/prove_previous_sequencer.sh``
+     - PASS, the induction closes at depth 8 of the 12 run, in 25 to 28 s
+   * - ``scripts/prove_previous_sequencer.sh depth 7``
+     - UNDECIDED, base case BOUNDED 7
+   * - ``scripts/prove_previous_sequencer.sh fault drain`` (two idle
+       cycles instead of eight)
+     - FAIL at step 4 from the reset. The gate closes two cycles after the
+       reset, and ``read_back`` stops before it has settled.
+   * - ``scripts/prove_previous_sequencer.sh fault start``
+       (``state_next != IDLE`` dropped from ``engine_busy``, the gate's
+       enable and every hold)
+     - FAIL at step 10 from the reset, where lane 0's ``prepare_load`` and
+       ``pick`` miss the cycle that leaves IDLE
