@@ -129,7 +129,9 @@ Open:
   bench runs).
 - The clock-gate proofs compare each unit with its own gates held open,
   not with the RTL before gating; the registers that now load only when
-  valid rest on the bench for that. The register file's proof ties the
+  valid rest on the bench for that. The sequencer is the exception: its
+  outputs are proved equal to those of the release 1.0.1 sequencer
+  (verification plan, Sequencer against release 1.0.1). The register file's proof ties the
   core copy of the configuration to zero.
 - ECO stage. Its clock buffers after a gate and its buffers at slow clock
   pins were made for run 028's database; they act only where they are
@@ -149,8 +151,8 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/rcs_top.toml --only lock,design,bench`, the
 fab reset phase run, the random-start runs, the mutation analysis and
-coverage, the proofs of the surviving mutant and the clock-gate proofs,
-synthesis and the flow stages through global placement with the flow check
+coverage, the proofs of the surviving mutant, the clock-gate proofs and
+the proof of the sequencer against release 1.0.1, synthesis and the flow stages through global placement with the flow check
 and the floorplan checks (including their fault cases), and `signoff run
 --early` on the placed database. It took 14 minutes in rehearsals of commits `4e45c96` and
 `9be3bf7` on clean clones with an empty home (flow threads pinned at 8).
@@ -175,6 +177,7 @@ It fails if any of them fails. It runs at a pinned thread count
 | `make reset-phase` | the fab reset phase run alone |
 | `make prove-gold-phase` | the proofs that the surviving mutant changes no output (about 30 s) |
 | `make prove-clock-gates` | the proofs that no clock gate drops an edge that its unit's registers use (about 2 minutes) |
+| `make prove-previous-sequencer` | the proof that the sequencer's outputs equal those of the release 1.0.1 sequencer (about 30 s) |
 | `make random-start` | the bench runs and the `neighbours` case from random register values, compared with the runs from zeros |
 | `make flow-signoff-modem` | sign-off's power check and goals at the modem's rate on the routed database |
 | `make flow-compare-slack` | the flow's routed timing against sign-off's on the 100 worst `core_clk` endpoints |
@@ -182,7 +185,7 @@ It fails if any of them fails. It runs at a pinned thread count
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement, with their checks |
 | `make early` | `signoff run --early` on the placed database |
-| `make ci` | bench, random-start runs, mutants, the proofs of the survivor and of the clock gates, placement and early sign-off, as CI runs them |
+| `make ci` | bench, random-start runs, mutants, the proofs of the survivor, of the clock gates and of the sequencer against release 1.0.1, placement and early sign-off, as CI runs them |
 | `make signoff` | everything to GDS, the views, both sign-off runs and the own checks (about 3 hours at 8 threads); `SIGNOFF_FLAGS=--record` records the figures |
 | `make handoff` | the hand-off views, reports and sign-off summary in `build/handoff/` |
 | `make check-views` | the views' boundary timing and abstract held to the routed netlist and database |
