@@ -264,7 +264,7 @@ module sequencer_miter
   end
 
   // hold the high RE equal while a select sends it
-  // Release 1.0.1 resets it and release 1.2 does not, so the two differ
+  // Release 1.0.1 resets it and the current RTL does not, so the two differ
   // until the first word with two REs.
   always_comb begin
     for (int c = 0; c < 3; c++) begin
@@ -274,12 +274,16 @@ module sequencer_miter
     end
   end
 
-  // hold each lane's registers equal
-  // Release 1.2 leaves the thresholds and start tests without reset, so a
-  // lane's copies are equal only once its first PREPARE has loaded them.
-  // Until then the engine is idle or still preparing the lanes before it.
+  // name the engine states
+  // The sequencer's enum cannot be read by hierarchical reference.
   localparam logic [2:0] IDLE = 3'd0;
   localparam logic [2:0] PREPARE = 3'd1;
+
+  // hold each lane's registers equal
+  // The current RTL leaves the thresholds and start tests without reset, so
+  // the two versions' values are equal only once the lane's first PREPARE
+  // has loaded them. Until then the engine is idle or still preparing the
+  // lanes before it.
 
   logic [LANES-1:0] prepared;
 
