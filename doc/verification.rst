@@ -772,7 +772,9 @@ are free. Registers without a reset start free in both versions. The
 engine's gate cell is held open, so that the holds do the gating. The
 latch model of the cell is covered by the sequencer's clock-gate proof
 (see Clock-gate proofs), in which every register behind the latch agrees
-with the copy whose gate is held open.
+with the copy whose gate is held open. A run of this proof with the latch
+model and a free clock did not close at depth 16, because the solver can
+spend all steps but the last without a clock edge and so skip the drain.
 
 The miter compares the valid and control outputs in every cycle, and each
 data output only in the cycles in which its consumer takes it. The
