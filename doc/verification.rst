@@ -769,8 +769,8 @@ runs it too. The release 1.0.1 sequencer and package are copies in
 The two versions take the same inputs in a miter. The reset is low in the
 first cycle, and after that the reset, ``scan_en`` and every other input
 are free. Registers without a reset start free in both versions. The
-engine's gate cell is held open, so that the holds do the gating. The
-latch model of the cell is covered by the sequencer's clock-gate proof
+engine's gate cell is held open, so that the holds do the gating and
+``scan_en`` reaches nothing. The latch model of the cell is covered by the sequencer's clock-gate proof
 (see Clock-gate proofs), in which every register behind the latch agrees
 with the copy whose gate is held open. A run of this proof with the latch
 model and a free clock did not close at depth 16, because the solver can
@@ -861,7 +861,7 @@ and the script fails. The runs below are on the release 1.1 RTL.
    * - Command
      - Result
    * - ``scripts/prove_previous_sequencer.sh``
-     - PASS, the induction closes at depth 8 of the 12 run, in 25 to 28 s
+     - PASS, the induction closes at depth 8 of the 12 run, in 23 to 28 s
    * - ``scripts/prove_previous_sequencer.sh depth 7``
      - UNDECIDED, base case BOUNDED 7
    * - ``scripts/prove_previous_sequencer.sh fault drain`` (two idle
