@@ -57,6 +57,9 @@ module rcs_detector
   logic [2:0] prb_at [5];
   logic [3:0] carrier_at [5];
 
+  // Keep every original of a copied valid bit, as synthesis would merge it
+  // into one of its copies and load that copy with both sets of sinks.
+  (* keep *)
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       for (int d = 0; d < 5; d++) begin
@@ -66,6 +69,29 @@ module rcs_detector
       valid_at[0] <= bc_valid;
       for (int d = 1; d < 5; d++) begin
         valid_at[d] <= valid_at[d-1];
+      end
+    end
+  end
+
+  // copy the valid bits for the symbol and carrier fields
+  // The original of each stage keeps the PRB field and loads the copies of
+  // the next stage.
+  logic symbol_valid_copy [4];
+  logic carrier_valid_copy [4];
+
+  (* keep *)
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int d = 0; d < 4; d++) begin
+        symbol_valid_copy[d] <= 1'b0;
+        carrier_valid_copy[d] <= 1'b0;
+      end
+    end else begin
+      symbol_valid_copy[0] <= bc_valid;
+      carrier_valid_copy[0] <= bc_valid;
+      for (int d = 1; d < 4; d++) begin
+        symbol_valid_copy[d] <= valid_at[d-1];
+        carrier_valid_copy[d] <= valid_at[d-1];
       end
     end
   end
@@ -80,10 +106,14 @@ module rcs_detector
       carrier_at[0] <= bc_carrier;
     end
     for (int d = 1; d < 5; d++) begin
-      if (valid_at[d-1]) begin
+      if (symbol_valid_copy[d-1]) begin
         pilot_at[d] <= pilot_at[d-1];
         symbol_at[d] <= symbol_at[d-1];
+      end
+      if (valid_at[d-1]) begin
         prb_at[d] <= prb_at[d-1];
+      end
+      if (carrier_valid_copy[d-1]) begin
         carrier_at[d] <= carrier_at[d-1];
       end
     end
@@ -158,6 +188,7 @@ module rcs_detector
     logic                    held_window;
     logic                    held_flip;
     logic                    held_valid;
+    logic                    valid_copy;
     logic                    pair_first;
     logic                    add_a;
     logic                    add_b;
@@ -165,6 +196,16 @@ module rcs_detector
     logic                    flip;
     logic signed [ACC_W-1:0] value_i;
     logic signed [ACC_W-1:0] value_q;
+
+    // copy the valid bit of stage 3 for the lane
+    (* keep *)
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid_copy <= 1'b0;
+      end else begin
+        valid_copy <= valid_at[2];
+      end
+    end
 
     (* keep *)
     always_ff @(posedge gclk or negedge rst_n) begin
@@ -176,8 +217,8 @@ module rcs_detector
         held_flip <= 1'b0;
         held_valid <= 1'b0;
       end else begin
-        held_valid <= valid_at[3];
-        if (valid_at[3]) begin
+        held_valid <= valid_copy;
+        if (valid_copy) begin
           held_first <= ahead_first;
           held_add_a <= ahead_add_a;
           held_add_b <= ahead_add_b;
@@ -187,7 +228,7 @@ module rcs_detector
       end
     end
 
-    assign held_busy[l] = held_valid;
+    assign held_busy[l] = held_valid || valid_copy;
 
     assign pair_first = held_valid && held_first;
     assign add_a = held_valid && held_add_a;
@@ -293,6 +334,40 @@ module rcs_detector
     end
   end
 
+  // copy the valid bit, one copy per slice of a square register
+  // The carries below bit CARRY_LOW are always zero and synthesis removes
+  // their registers, so the carry slices start there.
+  localparam int SUM_SLICES = 6;
+  localparam int CARRY_SLICES = 5;
+  localparam int CARRY_LOW = 8;
+
+  logic in_valid_sum_copy [SQUARERS][SUM_SLICES];
+  logic in_valid_carry_copy [SQUARERS][CARRY_SLICES];
+
+  (* keep *)
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < SQUARERS; s++) begin
+        for (int c = 0; c < SUM_SLICES; c++) begin
+          in_valid_sum_copy[s][c] <= 1'b0;
+        end
+        for (int c = 0; c < CARRY_SLICES; c++) begin
+          in_valid_carry_copy[s][c] <= 1'b0;
+        end
+      end
+    end else begin
+      for (int s = 0; s < SQUARERS; s++) begin
+        for (int c = 0; c < SUM_SLICES; c++) begin
+          in_valid_sum_copy[s][c] <= window_now;
+        end
+        for (int c = 0; c < CARRY_SLICES; c++) begin
+          in_valid_carry_copy[s][c] <= window_now;
+        end
+      end
+    end
+  end
+
+  (* keep *)
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
@@ -385,14 +460,21 @@ module rcs_detector
         square_sum[s] <= '0;
         square_carry[s] <= '0;
       end
-    end else if (in_valid) begin
+    end else begin
       for (int s = 0; s < SQUARERS; s++) begin
-        square_sum[s] <= tree_sum[s];
-        square_carry[s] <= tree_carry[s];
+        for (int b = 0; b < SQUARE_W; b++) begin
+          if (in_valid_sum_copy[s][b * SUM_SLICES / SQUARE_W]) begin
+            square_sum[s][b] <= tree_sum[s][b];
+          end
+          if (in_valid_carry_copy[s][b < CARRY_LOW ? 0 : (b - CARRY_LOW) * CARRY_SLICES / (SQUARE_W - CARRY_LOW)]) begin
+            square_carry[s][b] <= tree_carry[s][b];
+          end
+        end
       end
     end
   end
 
+  (* keep *)
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       tree_valid <= 1'b0;
@@ -425,11 +507,33 @@ module rcs_detector
   logic              pair_final;
   logic              pair_clear;
 
+  // copy the valid bit, one copy per slice of the pair energy
+  localparam int PAIR_SLICES = 7;
+
+  logic tree_valid_copy [PAIR_SLICES];
+
+  (* keep *)
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < PAIR_SLICES; c++) begin
+        tree_valid_copy[c] <= 1'b0;
+      end
+    end else begin
+      for (int c = 0; c < PAIR_SLICES; c++) begin
+        tree_valid_copy[c] <= in_valid;
+      end
+    end
+  end
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       pair_energy <= '0;
-    end else if (tree_valid) begin
-      pair_energy <= pair_total;
+    end else begin
+      for (int b = 0; b < PAIR_W; b++) begin
+        if (tree_valid_copy[b * PAIR_SLICES / PAIR_W]) begin
+          pair_energy[b] <= pair_total[b];
+        end
+      end
     end
   end
 
@@ -481,7 +585,9 @@ module rcs_detector
 
   // gate the clock
   // The gate stays open while a broadcast RE, a pending decode, a squarer
-  // stage flag, the decision or a drain request is in flight.
+  // stage flag, the decision or a drain request is in flight. Every copy of
+  // a valid bit also holds it open, so that no copy changes behind a closed
+  // gate from any state.
   always_comb begin
     busy = bc_valid || held_busy != '0 || in_valid || in_lane_end || in_final || in_clear ||
            tree_valid || tree_lane_end || tree_final || tree_clear || pair_valid ||
@@ -489,6 +595,20 @@ module rcs_detector
            decision_valid != '0 || drain_req != '0;
     for (int d = 0; d < 5; d++) begin
       busy = busy || valid_at[d];
+    end
+    for (int d = 0; d < 4; d++) begin
+      busy = busy || symbol_valid_copy[d] || carrier_valid_copy[d];
+    end
+    for (int s = 0; s < SQUARERS; s++) begin
+      for (int c = 0; c < SUM_SLICES; c++) begin
+        busy = busy || in_valid_sum_copy[s][c];
+      end
+      for (int c = 0; c < CARRY_SLICES; c++) begin
+        busy = busy || in_valid_carry_copy[s][c];
+      end
+    end
+    for (int c = 0; c < PAIR_SLICES; c++) begin
+      busy = busy || tree_valid_copy[c];
     end
   end
 
