@@ -58,6 +58,9 @@ module rcs_pilot_corr
   logic [2:0] prb_at [4];
   logic [3:0] carrier_at [4];
 
+  // Keep every original of a copied valid bit, as synthesis would merge it
+  // into one of its copies and load that copy with both sets of sinks.
+  (* keep *)
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       for (int d = 0; d < 4; d++) begin
@@ -67,6 +70,29 @@ module rcs_pilot_corr
       valid_at[0] <= bc_valid;
       for (int d = 1; d < 4; d++) begin
         valid_at[d] <= valid_at[d-1];
+      end
+    end
+  end
+
+  // copy the valid bits for the symbol and carrier fields
+  // The original of each stage keeps the PRB field and loads the copies of
+  // the next stage.
+  logic symbol_valid_copy [3];
+  logic carrier_valid_copy [3];
+
+  (* keep *)
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int d = 0; d < 3; d++) begin
+        symbol_valid_copy[d] <= 1'b0;
+        carrier_valid_copy[d] <= 1'b0;
+      end
+    end else begin
+      symbol_valid_copy[0] <= bc_valid;
+      carrier_valid_copy[0] <= bc_valid;
+      for (int d = 1; d < 3; d++) begin
+        symbol_valid_copy[d] <= valid_at[d-1];
+        carrier_valid_copy[d] <= valid_at[d-1];
       end
     end
   end
@@ -81,10 +107,14 @@ module rcs_pilot_corr
       carrier_at[0] <= bc_carrier;
     end
     for (int d = 1; d < 4; d++) begin
-      if (valid_at[d-1]) begin
+      if (symbol_valid_copy[d-1]) begin
         pilot_at[d] <= pilot_at[d-1];
         symbol_at[d] <= symbol_at[d-1];
+      end
+      if (valid_at[d-1]) begin
         prb_at[d] <= prb_at[d-1];
+      end
+      if (carrier_valid_copy[d-1]) begin
         carrier_at[d] <= carrier_at[d-1];
       end
     end
@@ -135,6 +165,7 @@ module rcs_pilot_corr
     logic                    held_slot;
     logic                    held_restart;
     logic                    held_valid;
+    logic                    valid_copy;
     logic                    counts;
     logic                    restart;
     logic                    slot_first;
@@ -146,6 +177,16 @@ module rcs_pilot_corr
     assign ahead_counts = pilot_at[2] && (mask & ahead_prb) != '0 &&
                           ((ahead_group_a && lane_group_a[l]) || (ahead_group_b && lane_group_b[l]));
 
+    // copy the valid bit of stage 2 for the lane
+    (* keep *)
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid_copy <= 1'b0;
+      end else begin
+        valid_copy <= valid_at[1];
+      end
+    end
+
     (* keep *)
     always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin
@@ -154,8 +195,8 @@ module rcs_pilot_corr
         held_restart <= 1'b0;
         held_valid <= 1'b0;
       end else begin
-        held_valid <= valid_at[2];
-        if (valid_at[2]) begin
+        held_valid <= valid_copy;
+        if (valid_copy) begin
           held_counts <= ahead_counts;
           held_slot <= ahead_slot;
           held_restart <= ahead_restart;
@@ -163,7 +204,7 @@ module rcs_pilot_corr
       end
     end
 
-    assign held_busy[l] = held_valid;
+    assign held_busy[l] = held_valid || valid_copy;
     assign counts = held_valid && held_counts;
     assign slot_first = held_valid && held_slot;
     assign restart = held_valid && held_restart;
@@ -206,9 +247,17 @@ module rcs_pilot_corr
   logic [LANE_W-1:0] lane_index_next;
   logic              lane_final;
   logic [1:0]        which;
+  logic [1:0]        which_next;
+  logic [1:0]        which_copy;
   logic [3:0]        step;
   logic              rotating;
   logic              rotating_tag;
+  logic              rotating_next;
+  logic              rotating_phase_copy;
+
+  localparam int ANGLE_SLICES = 3;
+
+  logic rotating_angle_copy [ANGLE_SLICES];
 
   // pick the vectors: slot 0 sum, slot 1 sum, then both
   // The sum of both slots adds the two registered vectors before it, so
@@ -277,10 +326,10 @@ module rcs_pilot_corr
   logic signed [SUM_W-1:0] next_q;
 
   always_comb begin
-    if (phase == SWEEP && which == 2'd2) begin
+    if (phase == SWEEP && which_copy == 2'd2) begin
       next_i = norm_i + vector_i;
       next_q = norm_q + vector_q;
-    end else if (which == 2'd0) begin
+    end else if (which_copy == 2'd0) begin
       next_i = pick0_i;
       next_q = pick0_q;
     end else begin
@@ -289,6 +338,7 @@ module rcs_pilot_corr
     end
   end
 
+  (* keep *)
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       vector_valid <= 1'b0;
@@ -357,6 +407,7 @@ module rcs_pilot_corr
   logic                    norm_low;
   logic [4:0]              norm_exponent [SHIFT_COPIES];
 
+  (* keep *)
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       norm_valid <= 1'b0;
@@ -365,16 +416,56 @@ module rcs_pilot_corr
     end
   end
 
+  // copy the valid bit for the normalize stage
+  // One copy loads the small fields, one each slice of the two vector
+  // components and one each exponent copy.
+  localparam int NORM_SLICES = 6;
+
+  logic vector_valid_field_copy;
+  logic vector_valid_copy [2][NORM_SLICES];
+  logic vector_valid_shift_copy [SHIFT_COPIES];
+
+  (* keep *)
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      vector_valid_field_copy <= 1'b0;
+      for (int k = 0; k < 2; k++) begin
+        for (int c = 0; c < NORM_SLICES; c++) begin
+          vector_valid_copy[k][c] <= 1'b0;
+        end
+      end
+      for (int c = 0; c < SHIFT_COPIES; c++) begin
+        vector_valid_shift_copy[c] <= 1'b0;
+      end
+    end else begin
+      vector_valid_field_copy <= phase == SWEEP;
+      for (int k = 0; k < 2; k++) begin
+        for (int c = 0; c < NORM_SLICES; c++) begin
+          vector_valid_copy[k][c] <= phase == SWEEP;
+        end
+      end
+      for (int c = 0; c < SHIFT_COPIES; c++) begin
+        vector_valid_shift_copy[c] <= phase == SWEEP;
+      end
+    end
+  end
+
   // The normalize stage has no reset and loads only behind a valid vector.
   // Its vector also serves the sweep as the slot 0 sum.
   always_ff @(posedge gclk) begin
-    if (vector_valid) begin
+    if (vector_valid_field_copy) begin
       norm_enable <= vector_enable;
       norm_lane <= vector_lane;
       norm_which <= vector_which;
       norm_low <= magnitude < (SUM_W+1)'(vector_gate);
-      norm_i <= vector_i;
-      norm_q <= vector_q;
+    end
+    for (int b = 0; b < SUM_W; b++) begin
+      if (vector_valid_copy[0][b * NORM_SLICES / SUM_W]) begin
+        norm_i[b] <= vector_i[b];
+      end
+      if (vector_valid_copy[1][b * NORM_SLICES / SUM_W]) begin
+        norm_q[b] <= vector_q[b];
+      end
     end
   end
 
@@ -385,9 +476,11 @@ module rcs_pilot_corr
       for (int c = 0; c < SHIFT_COPIES; c++) begin
         norm_exponent[c] <= '0;
       end
-    end else if (vector_valid) begin
+    end else begin
       for (int c = 0; c < SHIFT_COPIES; c++) begin
-        norm_exponent[c] <= exponent;
+        if (vector_valid_shift_copy[c]) begin
+          norm_exponent[c] <= exponent;
+        end
       end
     end
   end
@@ -458,6 +551,7 @@ module rcs_pilot_corr
   // feeds no sign extension.
   localparam logic [29:0] BIAS_PRODUCT = 30'(32768 * 4681);
   localparam int STEP_COPIES = 6;
+  localparam int FIRST_SLICES = 3;
 
   logic [15:0]        pick_th0;
   logic [15:0]        pick_th1;
@@ -474,7 +568,7 @@ module rcs_pilot_corr
   logic [15:0]        phi_next;
   logic [15:0]        step_next;
   logic [15:0]        first_terms [3];
-  logic [2:0]         first_copy [6];
+  logic               first_copy [3][FIRST_SLICES];
   logic [15:0]        phi;
   logic [15:0]        phi_step;
   logic               phi_load [STEP_COPIES];
@@ -501,7 +595,7 @@ module rcs_pilot_corr
     offset = -(per_symbol * 16'sd11);
     for (int j = 0; j < 3; j++) begin
       for (int b = 0; b < 16; b++) begin
-        first_terms[j][b] = first_copy[2*j + b / 8][j] & step_next[(b >= j) ? b - j : 0] & (b >= j);
+        first_terms[j][b] = first_copy[j][b * FIRST_SLICES / 16] & step_next[(b >= j) ? b - j : 0] & (b >= j);
       end
       offset = offset + signed'(first_terms[j]);
     end
@@ -524,15 +618,20 @@ module rcs_pilot_corr
     end
   end
 
+  // Copy each bit of the first symbol, one copy per slice of its term.
   (* keep *)
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int c = 0; c < 6; c++) begin
-        first_copy[c] <= '0;
+      for (int j = 0; j < 3; j++) begin
+        for (int c = 0; c < FIRST_SLICES; c++) begin
+          first_copy[j][c] <= 1'b0;
+        end
       end
     end else if (phase == SETUP) begin
-      for (int c = 0; c < 6; c++) begin
-        first_copy[c] <= run_first_sym;
+      for (int j = 0; j < 3; j++) begin
+        for (int c = 0; c < FIRST_SLICES; c++) begin
+          first_copy[j][c] <= run_first_sym[j];
+        end
       end
     end
   end
@@ -560,7 +659,7 @@ module rcs_pilot_corr
     for (int b = 0; b < 16; b++) begin
       if (phi_load[b / 6]) begin
         phi[b] <= phi_start[b];
-      end else if (rotating) begin
+      end else if (rotating_phase_copy) begin
         phi[b] <= phi_next[b];
       end
       if (phi_load[3 + b / 6]) begin
@@ -594,18 +693,39 @@ module rcs_pilot_corr
     end
   end
 
+  // step the vector index
+  // A copy of the index selects the next vector, whose decode reaches every
+  // bit of both components.
+  always_comb begin
+    which_next = which;
+    if (phase == WAIT || (phase == SWEEP && which == 2'd2)) begin
+      which_next = '0;
+    end else if (phase == SWEEP) begin
+      which_next = which + 2'd1;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      which <= '0;
+      which_copy <= '0;
+    end else begin
+      which <= which_next;
+      which_copy <= which_next;
+    end
+  end
+
   // sweep, set up and rotate
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= WAIT;
-      which <= '0;
       step <= '0;
       corr_done <= 1'b0;
     end else begin
       corr_done <= 1'b0;
       case (phase)
         WAIT: begin
-          which <= '0;
           step <= '0;
           if (pass_last) begin
             phase <= SWEEP;
@@ -614,13 +734,8 @@ module rcs_pilot_corr
 
         // issue three vectors per lane, one per cycle
         SWEEP: begin
-          if (which == 2'd2) begin
-            which <= '0;
-            if (lane_final) begin
-              phase <= GATHER;
-            end
-          end else begin
-            which <= which + 2'd1;
+          if (which == 2'd2 && lane_final) begin
+            phase <= GATHER;
           end
         end
 
@@ -678,15 +793,48 @@ module rcs_pilot_corr
 
   // request CORDIC operations
   // Track the rotation phase in registers of its own: one feeds the valid
-  // bit and the flag copies, the other selects the tag fields.
+  // bit and the flag copies, one selects the tag fields, one advances the
+  // phase and one each slice of the angle loads the angle.
+  assign rotating_next = (phase == SETUP && step == 4'd3) || (phase == ROTATE && step != 4'd13);
+
   (* keep *)
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       rotating <= 1'b0;
       rotating_tag <= 1'b0;
+      rotating_phase_copy <= 1'b0;
+      for (int c = 0; c < ANGLE_SLICES; c++) begin
+        rotating_angle_copy[c] <= 1'b0;
+      end
     end else begin
-      rotating <= (phase == SETUP && step == 4'd3) || (phase == ROTATE && step != 4'd13);
-      rotating_tag <= (phase == SETUP && step == 4'd3) || (phase == ROTATE && step != 4'd13);
+      rotating <= rotating_next;
+      rotating_tag <= rotating_next;
+      rotating_phase_copy <= rotating_next;
+      for (int c = 0; c < ANGLE_SLICES; c++) begin
+        rotating_angle_copy[c] <= rotating_next;
+      end
+    end
+  end
+
+  // copy the valid bit for the vector operands, one copy per slice
+  localparam int OPERAND_SLICES = 3;
+
+  logic norm_valid_copy [2][OPERAND_SLICES];
+
+  (* keep *)
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 2; k++) begin
+        for (int c = 0; c < OPERAND_SLICES; c++) begin
+          norm_valid_copy[k][c] <= 1'b0;
+        end
+      end
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        for (int c = 0; c < OPERAND_SLICES; c++) begin
+          norm_valid_copy[k][c] <= vector_valid;
+        end
+      end
     end
   end
 
@@ -706,13 +854,21 @@ module rcs_pilot_corr
 
   // The operands have no reset. The CORDIC reads the vector only in
   // vectoring and the angle only in rotation, each loaded with its request.
+  logic [15:0] angle_next;
+
+  assign angle_next = -phi;
+
   always_ff @(posedge gclk) begin
-    if (norm_valid) begin
-      cordic_x <= shifted[0][15:0];
-      cordic_y <= shifted[1][15:0];
-    end
-    if (rotating) begin
-      cordic_angle <= -phi;
+    for (int b = 0; b < 16; b++) begin
+      if (norm_valid_copy[0][b * OPERAND_SLICES / 16]) begin
+        cordic_x[b] <= shifted[0][b];
+      end
+      if (norm_valid_copy[1][b * OPERAND_SLICES / 16]) begin
+        cordic_y[b] <= shifted[1][b];
+      end
+      if (rotating_angle_copy[b * ANGLE_SLICES / 16]) begin
+        cordic_angle[b] <= angle_next[b];
+      end
     end
   end
 
@@ -744,13 +900,14 @@ module rcs_pilot_corr
   // gate the clock
   // The gate stays open while a broadcast RE, a pending decode, a sweep, a
   // CORDIC request or result, or the done pulse is in flight. The lane
-  // index, its copies, the step counters and the load flags also hold it
-  // open until they settle, so that no register changes behind a closed
-  // gate from any state.
+  // index, the step counters, the load flags and every register copy also
+  // hold it open until they settle, so that no register changes behind a
+  // closed gate from any state.
   always_comb begin
     busy = bc_valid || cordic_out_valid || held_busy != '0 || phase != WAIT || which != '0 ||
-           step != '0 || lane_index != '0 || vector_valid || norm_valid || rotating ||
-           rotating_tag || cordic_valid || corr_done;
+           which_copy != '0 || step != '0 || lane_index != '0 || vector_valid || norm_valid ||
+           rotating || rotating_tag || rotating_phase_copy || vector_valid_field_copy ||
+           cordic_valid || corr_done;
     for (int d = 0; d < 4; d++) begin
       busy = busy || valid_at[d];
     end
@@ -762,6 +919,21 @@ module rcs_pilot_corr
     end
     for (int c = 0; c < CORDIC_ROTATE_COPIES; c++) begin
       busy = busy || rotate_copy[c];
+    end
+    for (int d = 0; d < 3; d++) begin
+      busy = busy || symbol_valid_copy[d] || carrier_valid_copy[d];
+    end
+    for (int c = 0; c < NORM_SLICES; c++) begin
+      busy = busy || vector_valid_copy[0][c] || vector_valid_copy[1][c];
+    end
+    for (int c = 0; c < SHIFT_COPIES; c++) begin
+      busy = busy || vector_valid_shift_copy[c];
+    end
+    for (int c = 0; c < OPERAND_SLICES; c++) begin
+      busy = busy || norm_valid_copy[0][c] || norm_valid_copy[1][c];
+    end
+    for (int c = 0; c < ANGLE_SLICES; c++) begin
+      busy = busy || rotating_angle_copy[c];
     end
   end
 
