@@ -111,6 +111,12 @@ module rcs_egress (
   logic [2:0]         stage_valid;
   logic [2:0]         stage_last;
 
+  // copies of the second stage's valid bit, one per two lane select copies
+  localparam int VALID_COPIES = 3;
+
+  logic               stage_valid_copy [VALID_COPIES];
+  logic               valid_copy_set;
+
   assign beat_out = m_axis_tvalid && m_axis_tready;
   assign word_out = beat_out && high_half;
   assign issue = reading && (credits != 2'(WORDS) || word_out);
@@ -119,11 +125,19 @@ module rcs_egress (
   // The gate opens for a request, a queued or running drain, a read or word
   // in flight, a done pulse to clear and a beat taken. Under back-pressure
   // with nothing in flight it stays closed, and the held word and its valid
-  // are registers that keep their value.
+  // are registers that keep their value. The valid copies open it too. In
+  // the unit they equal stage_valid[1], but the clock-gate proof starts from
+  // any state.
+  always_comb begin
+    valid_copy_set = 1'b0;
+    for (int c = 0; c < VALID_COPIES; c++)
+      valid_copy_set |= stage_valid_copy[c];
+  end
+
   rcs_clock_gate u_clock_gate (
     .clk     (clk),
     .enable  (drain_req != '0 || group_count != '0 || reading || stage_valid != '0 || stage_last != '0 ||
-              drain_rd_en != '0 || drain_done != '0 || beat_out),
+              valid_copy_set || drain_rd_en != '0 || drain_done != '0 || beat_out),
     .scan_en (scan_en),
     .gclk    (gclk)
   );
@@ -156,6 +170,9 @@ module rcs_egress (
   end
 
   // follow each read to its data
+  // The valid bits carry keep, because synthesis merges a plain register
+  // into an identical kept copy.
+  (* keep *)
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
@@ -177,6 +194,18 @@ module rcs_egress (
       stage_lane[2] <= stage_lane[1];
   end
 
+  // copy the valid bit of the second stage
+  (* keep *)
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < VALID_COPIES; c++)
+        stage_valid_copy[c] <= 1'b0;
+    end else begin
+      for (int c = 0; c < VALID_COPIES; c++)
+        stage_valid_copy[c] <= stage_valid[0];
+    end
+  end
+
   // copy the lane select of the returning word
   logic [LANES-1:0] take_lane [TAKE_COPIES];
 
@@ -185,9 +214,10 @@ module rcs_egress (
     if (!rst_n) begin
       for (int c = 0; c < TAKE_COPIES; c++)
         take_lane[c] <= '0;
-    end else if (stage_valid[1]) begin
+    end else begin
       for (int c = 0; c < TAKE_COPIES; c++)
-        take_lane[c] <= LANES'(1) << stage_lane[1];
+        if (stage_valid_copy[c * VALID_COPIES / TAKE_COPIES])
+          take_lane[c] <= LANES'(1) << stage_lane[1];
     end
   end
 
