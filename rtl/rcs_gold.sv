@@ -4,6 +4,7 @@ module rcs_gold (
   input  logic                               rst_n,
   input  logic                               scan_en,
   input  logic                               start,
+  input  logic [rcs_pkg::GOLD_START_COPIES-1:0] start_copy,
   input  logic [6:0]                         nb_prb0,
   input  logic [9:0]                         sfn,
   input  logic [3:0]                         sfi,
@@ -73,15 +74,26 @@ module rcs_gold (
   // Each select of a 31-bit register below is kept in several copies, copy c
   // serving the bits j with j mod copies = c, so that no copy drives more
   // than about 12 pins.
+  localparam int ALIGN_X1_COPIES = 4;
   localparam int ALIGN_COPIES = 6;
+  localparam int KEY_SELECT_COPIES = 4;
   localparam int RUN_X1_COPIES = 3;
   localparam int RUN_X2_COPIES = 6;
   localparam int ALIGNING_COPIES = 4;
 
+  // Each copy of start loads one group of samples, which is half of prb, one
+  // align copy or a third of a lane's key.
+  localparam int START_PRB = 0;
+  localparam int START_ALIGN_X1 = 2;
+  localparam int START_ALIGN_X2 = START_ALIGN_X1 + ALIGN_X1_COPIES;
+  localparam int START_KEY = START_ALIGN_X2 + ALIGN_COPIES;
+
   // gate the clock from start to the last lane's finish
   // The phase register stays on the free clock. Every gated register also
   // holds while idle, so that it keeps its value in the ungated unit
-  // whenever the gate is closed.
+  // whenever the gate is closed. The gate also opens for each start copy,
+  // which in the unit equals start, so that every load of a sample has its
+  // edge.
   phase_t phase_next;
   logic   active;
   logic   gold_clk;
@@ -90,24 +102,47 @@ module rcs_gold (
 
   rcs_clock_gate u_gate (
     .clk     (clk),
-    .enable  (active),
+    .enable  (active || start_copy != '0),
     .scan_en (scan_en),
     .gclk    (gold_clk)
   );
 
   // split the start offset, 1600 + 6*nb_prb0 = 32*count + 2*align
-  logic [3:0] align_x1;
+  logic [3:0] align_x1_copy [ALIGN_X1_COPIES];
   logic [3:0] align_x2 [ALIGN_COPIES];
 
   // Start loads the samples before any phase reads them, so they need no
   // reset.
-  (* keep *)
   always_ff @(posedge gold_clk) begin
-    if (start) begin
-      prb <= nb_prb0;
-      align_x1 <= 4'(nb_prb0[3:0] * 4'd3);
+    for (int b = 0; b < 7; b++) begin
+      if (start_copy[START_PRB + b / 4]) begin
+        prb[b] <= nb_prb0[b];
+      end
+    end
+  end
+
+  // Give the align copies a reset, which no phase reads, since start loads
+  // them first. Synthesis merges equal registers without reset into one,
+  // whatever their keep.
+  (* keep *)
+  always_ff @(posedge gold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < ALIGN_X1_COPIES; c++) begin
+        align_x1_copy[c] <= '0;
+      end
       for (int c = 0; c < ALIGN_COPIES; c++) begin
-        align_x2[c] <= 4'(nb_prb0[3:0] * 4'd3);
+        align_x2[c] <= '0;
+      end
+    end else begin
+      for (int c = 0; c < ALIGN_X1_COPIES; c++) begin
+        if (start_copy[START_ALIGN_X1 + c]) begin
+          align_x1_copy[c] <= 4'(nb_prb0[3:0] * 4'd3);
+        end
+      end
+      for (int c = 0; c < ALIGN_COPIES; c++) begin
+        if (start_copy[START_ALIGN_X2 + c]) begin
+          align_x2[c] <= 4'(nb_prb0[3:0] * 4'd3);
+        end
       end
     end
   end
@@ -123,14 +158,28 @@ module rcs_gold (
     assign back = sfi - 4'(offset);
     assign block = !hyp[i].nacc4 ? sfi : sfi < 4'(offset) ? back + 4'd10 : back;
 
+    // load the key in thirds
+    key_t sample;
+
+    assign sample = {block, hyp[i].n_id};
+
     always_ff @(posedge gold_clk) begin
-      if (start) begin
-        key[i] <= {block, hyp[i].n_id};
+      for (int b = 0; b < $bits(key_t); b++) begin
+        if (start_copy[START_KEY + 3 * i + b * 3 / $bits(key_t)]) begin
+          key[i][b] <= sample[b];
+        end
       end
     end
   end
 
-  assign current = key[lane];
+  // select the lane's key through lane copies, one per three or four bits
+  logic [LANE_W-1:0] lane_copy [KEY_SELECT_COPIES];
+
+  always_comb begin
+    for (int b = 0; b < $bits(key_t); b++) begin
+      current[b] = key[lane_copy[b * KEY_SELECT_COPIES / $bits(key_t)]][b];
+    end
+  end
 
   // form the lane's c_init
   logic [13:0] factor;
@@ -140,8 +189,10 @@ module rcs_gold (
   assign c_init = {1'b0, factor, 16'd2};
 
   // align the registers by up to 30 even steps
+  // Bit j of x1 is aligned by align copy j mod ALIGN_X1_COPIES.
   logic [8:0]  start_half;
   logic [6:0]  count_first;
+  logic [30:0] x1_start;
   logic [30:0] x1_first;
   logic [30:0] x2_aligned;
   logic [30:0] x2_advanced;
@@ -150,12 +201,22 @@ module rcs_gold (
   assign count_first = 7'd50 + 7'(start_half[8:4]);
 
   always_comb begin
-    x1_first = 31'd1;
+    for (int c = 0; c < ALIGN_X1_COPIES; c++) begin
+      x1_start = 31'd1;
+      for (int k = 0; k < 4; k++) begin
+        if (align_x1_copy[c][k]) begin
+          x1_start = advance_x1(x1_start, 2 << k);
+        end
+      end
+      for (int j = c; j < 31; j += ALIGN_X1_COPIES) begin
+        x1_first[j] = x1_start[j];
+      end
+    end
+  end
+
+  always_comb begin
     x2_aligned = x2;
     for (int k = 0; k < 4; k++) begin
-      if (align_x1[k]) begin
-        x1_first = advance_x1(x1_first, 2 << k);
-      end
       x2_advanced = advance_x2(x2_aligned, 2 << k);
       for (int j = 0; j < 31; j++) begin
         if (align_x2[j % ALIGN_COPIES][k]) begin
@@ -201,6 +262,9 @@ module rcs_gold (
     end
   end
 
+  // Keep the lane, because synthesis merges a plain register into an
+  // identical kept copy.
+  (* keep *)
   always_ff @(posedge gold_clk or negedge rst_n) begin
     if (!rst_n) begin
       ready <= 1'b1;
@@ -217,6 +281,24 @@ module rcs_gold (
         end else begin
           lane <= lane + 1'b1;
         end
+      end
+    end
+  end
+
+  // step the lane copies with the lane
+  (* keep *)
+  always_ff @(posedge gold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < KEY_SELECT_COPIES; c++) begin
+        lane_copy[c] <= '0;
+      end
+    end else if (start) begin
+      for (int c = 0; c < KEY_SELECT_COPIES; c++) begin
+        lane_copy[c] <= '0;
+      end
+    end else if (finish && lane != LANE_W'(LANES - 1)) begin
+      for (int c = 0; c < KEY_SELECT_COPIES; c++) begin
+        lane_copy[c] <= lane + 1'b1;
       end
     end
   end

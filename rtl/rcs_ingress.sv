@@ -11,6 +11,7 @@ module rcs_ingress (
   output logic           cfg_take,
   input  logic           cfg_taken,
   output logic           sf_begin,
+  output logic [rcs_pkg::GOLD_START_COPIES-1:0] sf_begin_copy,
   output logic           sf_valid,
   output logic [9:0]     sf_sfn,
   output logic [3:0]     sf_sfi,
@@ -59,6 +60,13 @@ module rcs_ingress (
   logic        engine_busy;
   logic        engine_buf;
 
+  // copies of the subframe start for the Gold generator
+  localparam int FRESH_COPIES = 3;
+
+  logic        fresh_begin_copy [FRESH_COPIES];
+  logic        begin_copy [rcs_pkg::GOLD_START_COPIES];
+  logic        begin_copy_set;
+
   // subframe number
   logic        number_valid;
   logic [9:0]  number_sfn;
@@ -98,13 +106,23 @@ module rcs_ingress (
   // gate the framing clock
   // The gate opens for a beat offered or held, a start copy or event output
   // still set, and the engine's start and done. The ready register stays on
-  // the free clock, so it still sees every beat and engine start.
+  // the free clock, so it still sees every beat and engine start. The copies
+  // for the Gold generator open it too. In the unit they equal fresh and
+  // sf_begin, but the clock-gate proof starts from any state.
   logic control_clk;
+
+  always_comb begin
+    begin_copy_set = 1'b0;
+    for (int c = 0; c < FRESH_COPIES; c++)
+      begin_copy_set |= fresh_begin_copy[c];
+    for (int c = 0; c < rcs_pkg::GOLD_START_COPIES; c++)
+      begin_copy_set |= begin_copy[c];
+  end
 
   rcs_clock_gate u_control_gate (
     .clk     (clk),
     .enable  (accept || beat_valid || fresh || fresh_symbol || fresh_word[0] || fresh_word[1] ||
-              sf_begin || ev_lost || ev_dropped || eng_start || eng_done),
+              sf_begin || begin_copy_set || ev_lost || ev_dropped || eng_start || eng_done),
     .scan_en (scan_en),
     .gclk    (control_clk)
   );
@@ -236,6 +254,30 @@ module rcs_ingress (
       even_i <= beat_i;
       even_q <= beat_q;
     end
+  end
+
+  // copy the subframe start for the Gold generator's samples
+  // The start copies load from copies of fresh, since a load on fresh for
+  // each would take it over the fanout bound. Both kinds are unpacked
+  // arrays, because synthesis merges equal bits of one packed register
+  // whatever their keep.
+  (* keep *)
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < FRESH_COPIES; c++)
+        fresh_begin_copy[c] <= 1'b0;
+      for (int c = 0; c < rcs_pkg::GOLD_START_COPIES; c++)
+        begin_copy[c] <= 1'b0;
+    end else begin
+      for (int c = 0; c < FRESH_COPIES; c++)
+        fresh_begin_copy[c] <= take;
+      for (int c = 0; c < rcs_pkg::GOLD_START_COPIES; c++)
+        begin_copy[c] <= fresh_begin_copy[c * FRESH_COPIES / rcs_pkg::GOLD_START_COPIES];
+    end
+  end
+
+  for (genvar c = 0; c < rcs_pkg::GOLD_START_COPIES; c++) begin : g_begin_copy
+    assign sf_begin_copy[c] = begin_copy[c];
   end
 
   // number the subframes

@@ -8,6 +8,9 @@ package rcs_pkg;
   // register copies of the CORDIC's operation flag, one per slice of its
   // first-stage select
   localparam int CORDIC_ROTATE_COPIES = 6;
+  // register copies of the subframe start, one per group of the Gold
+  // generator's samples
+  localparam int GOLD_START_COPIES = 21;
 
   // one lane hypothesis
   typedef struct packed {

@@ -121,6 +121,7 @@ module rcs_top
 
   // take the FFT stream into the input buffer
   logic        sf_begin;
+  logic [GOLD_START_COPIES-1:0] sf_begin_copy;
   logic        buf_ready;
   logic        buf_sf_valid;
   logic [9:0]  buf_sfn;
@@ -146,6 +147,7 @@ module rcs_top
     .cfg_take      (cfg_take),
     .cfg_taken     (cfg_taken),
     .sf_begin      (sf_begin),
+    .sf_begin_copy (sf_begin_copy),
     .sf_valid      (sf_valid),
     .sf_sfn        (sf_sfn),
     .sf_sfi        (sf_sfi),
@@ -171,16 +173,17 @@ module rcs_top
   hyp_t [LANES-1:0]       gold_hyp;
 
   rcs_gold u_gold (
-    .clk     (core_clk),
-    .rst_n   (core_rst_sync_n),
-    .scan_en (scan_en),
-    .start   (sf_begin),
-    .nb_prb0 (cfg.nb_prb0),
-    .sfn     (sf_sfn),
-    .sfi     (sf_sfi),
-    .hyp     (gold_hyp),
-    .done    (gold_done),
-    .seq     (gold_seq)
+    .clk        (core_clk),
+    .rst_n      (core_rst_sync_n),
+    .scan_en    (scan_en),
+    .start      (sf_begin),
+    .start_copy (sf_begin_copy),
+    .nb_prb0    (cfg.nb_prb0),
+    .sfn        (sf_sfn),
+    .sfi        (sf_sfi),
+    .hyp        (gold_hyp),
+    .done       (gold_done),
+    .seq        (gold_seq)
   );
 
   // sequence the engine

@@ -52,26 +52,28 @@ module gold_segment
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
-    .start   (start),
-    .nb_prb0 (original_nb_prb0),
-    .sfn     (original_sfn),
-    .sfi     (original_sfi),
-    .hyp     (original_hyp),
-    .done    (done_original),
-    .seq     (seq_original)
+    .start      (start),
+    .start_copy ({GOLD_START_COPIES{start}}),
+    .nb_prb0    (original_nb_prb0),
+    .sfn        (original_sfn),
+    .sfi        (original_sfi),
+    .hyp        (original_hyp),
+    .done       (done_original),
+    .seq        (seq_original)
   );
 
   rcs_gold u_mutant (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
-    .start   (start),
-    .nb_prb0 (nb_prb0),
-    .sfn     (sfn),
-    .sfi     (sfi),
-    .hyp     (hyp),
-    .done    (done_mutant),
-    .seq     (seq_mutant)
+    .start      (start),
+    .start_copy ({GOLD_START_COPIES{start}}),
+    .nb_prb0    (nb_prb0),
+    .sfn        (sfn),
+    .sfi        (sfi),
+    .hyp        (hyp),
+    .done       (done_mutant),
+    .seq        (seq_mutant)
   );
 
   // count the steps of the segment
@@ -90,6 +92,7 @@ module gold_segment
   logic control_clear_original;
   logic control_clear_mutant;
   logic samples_equal;
+  logic lanes_follow;
 
   always_comb begin
     control_equal = u_original.run_count == u_mutant.run_count;
@@ -110,9 +113,16 @@ module gold_segment
       control_clear_original &= !u_original.aligning[c];
       control_clear_mutant &= !u_mutant.aligning[c];
     end
-    samples_equal = u_original.prb == u_mutant.prb && u_original.align_x1 == u_mutant.align_x1;
+    samples_equal = u_original.prb == u_mutant.prb;
+    for (int c = 0; c < 4; c++) begin
+      samples_equal &= u_original.align_x1_copy[c] == u_mutant.align_x1_copy[c];
+    end
     for (int c = 0; c < 6; c++) begin
       samples_equal &= u_original.align_x2[c] == u_mutant.align_x2[c];
+    end
+    lanes_follow = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      lanes_follow &= u_original.lane_copy[c] == u_original.lane && u_mutant.lane_copy[c] == u_mutant.lane;
     end
   end
 
@@ -169,6 +179,7 @@ module gold_segment
       assert (u_original.finish == u_mutant.finish);
       assert (control_equal);
       assert (samples_equal);
+      assert (lanes_follow);
       for (int l = 0; l < LANES; l++) begin
         assert (u_original.key[l] == u_mutant.key[l]);
         if (l < u_original.lane) begin
@@ -225,7 +236,7 @@ module gold_segment
   logic [3:0]             sfi_last;
   hyp_t [LANES-1:0]       hyp_last;
   logic [6:0]             prb_first;
-  logic [3:0]             align_x1_first;
+  logic [3:0]             align_x1_first [4];
   logic [3:0]             align_x2_first [6];
   logic [12:0]            key_first;
 
@@ -236,7 +247,7 @@ module gold_segment
     hyp_last <= hyp;
     if (step == 0) begin
       prb_first <= u_mutant.prb;
-      align_x1_first <= u_mutant.align_x1;
+      align_x1_first <= u_mutant.align_x1_copy;
       align_x2_first <= u_mutant.align_x2;
       key_first <= u_mutant.key[LAST];
     end
@@ -245,8 +256,10 @@ module gold_segment
   logic resampled_equal;
 
   always_comb begin
-    resampled_equal = u_mutant.prb == prb_first && u_mutant.align_x1 == align_x1_first &&
-                      u_mutant.key[LAST] == key_first;
+    resampled_equal = u_mutant.prb == prb_first && u_mutant.key[LAST] == key_first;
+    for (int c = 0; c < 4; c++) begin
+      resampled_equal &= u_mutant.align_x1_copy[c] == align_x1_first[c];
+    end
     for (int c = 0; c < 6; c++) begin
       resampled_equal &= u_mutant.align_x2[c] == align_x2_first[c];
     end
@@ -257,6 +270,7 @@ module gold_segment
     if (step == 0) begin
       assume (u_original.phase == LOAD && u_mutant.phase == LOAD);
       assume (u_original.lane == LANE_W'(LAST) && u_mutant.lane == LANE_W'(LAST));
+      assume (lanes_follow);
       assume (!u_original.ready && u_mutant.ready);
       assume (control_clear_original && control_clear_mutant);
       assume (samples_equal);
@@ -269,6 +283,7 @@ module gold_segment
 
   always_comb begin
     if (!complete) begin
+      assert (lanes_follow);
       assert (u_original.finish == u_mutant.finish);
       assert (u_mutant.lane == LANE_W'(LAST) && u_mutant.ready);
       assert (u_original.lane == LANE_W'(LAST) && !u_original.ready);
