@@ -71,11 +71,10 @@ module rcs_gold (
     return bits1 ^ bits2;
   endfunction
 
-  // Each select of a 31-bit register below is kept in several copies, copy c
-  // serving the bits j with j mod copies = c, so that no copy drives more
+  // Each select below is kept in several copies. For a 31-bit register, copy
+  // c serves the bits j with j mod copies = c, so that no copy drives more
   // than about 12 pins.
-  localparam int ALIGN_X1_COPIES = 4;
-  localparam int ALIGN_COPIES = 6;
+  localparam int ALIGN_COPIES = 8;
   localparam int KEY_SELECT_COPIES = 4;
   localparam int RUN_X1_COPIES = 3;
   localparam int RUN_X2_COPIES = 6;
@@ -84,9 +83,8 @@ module rcs_gold (
   // Each copy of start loads one group of samples, which is half of prb, one
   // align copy or a third of a lane's key.
   localparam int START_PRB = 0;
-  localparam int START_ALIGN_X1 = 2;
-  localparam int START_ALIGN_X2 = START_ALIGN_X1 + ALIGN_X1_COPIES;
-  localparam int START_KEY = START_ALIGN_X2 + ALIGN_COPIES;
+  localparam int START_ALIGN = 2;
+  localparam int START_KEY = START_ALIGN + ALIGN_COPIES;
 
   // gate the clock from start to the last lane's finish
   // The phase register stays on the free clock. Every gated register also
@@ -108,11 +106,12 @@ module rcs_gold (
   );
 
   // split the start offset, 1600 + 6*nb_prb0 = 32*count + 2*align
-  logic [3:0] align_x1_copy [ALIGN_X1_COPIES];
-  logic [3:0] align_x2 [ALIGN_COPIES];
+  // Copy c aligns the bits j of both x1 and x2 with j mod ALIGN_COPIES = c.
+  // Each copy is a load on bit 0 of nb_prb0, whose register sits in the
+  // configuration copy, so there are no more than eight.
+  logic [3:0] align_copy [ALIGN_COPIES];
 
-  // Start loads the samples before any phase reads them, so they need no
-  // reset.
+  // Start loads prb before any phase reads it, so it needs no reset.
   always_ff @(posedge gold_clk) begin
     for (int b = 0; b < 7; b++) begin
       if (start_copy[START_PRB + b / 4]) begin
@@ -127,21 +126,13 @@ module rcs_gold (
   (* keep *)
   always_ff @(posedge gold_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int c = 0; c < ALIGN_X1_COPIES; c++) begin
-        align_x1_copy[c] <= '0;
-      end
       for (int c = 0; c < ALIGN_COPIES; c++) begin
-        align_x2[c] <= '0;
+        align_copy[c] <= '0;
       end
     end else begin
-      for (int c = 0; c < ALIGN_X1_COPIES; c++) begin
-        if (start_copy[START_ALIGN_X1 + c]) begin
-          align_x1_copy[c] <= 4'(nb_prb0[3:0] * 4'd3);
-        end
-      end
       for (int c = 0; c < ALIGN_COPIES; c++) begin
-        if (start_copy[START_ALIGN_X2 + c]) begin
-          align_x2[c] <= 4'(nb_prb0[3:0] * 4'd3);
+        if (start_copy[START_ALIGN + c]) begin
+          align_copy[c] <= 4'(nb_prb0[3:0] * 4'd3);
         end
       end
     end
@@ -189,7 +180,6 @@ module rcs_gold (
   assign c_init = {1'b0, factor, 16'd2};
 
   // align the registers by up to 30 even steps
-  // Bit j of x1 is aligned by align copy j mod ALIGN_X1_COPIES.
   logic [8:0]  start_half;
   logic [6:0]  count_first;
   logic [30:0] x1_start;
@@ -201,14 +191,14 @@ module rcs_gold (
   assign count_first = 7'd50 + 7'(start_half[8:4]);
 
   always_comb begin
-    for (int c = 0; c < ALIGN_X1_COPIES; c++) begin
+    for (int c = 0; c < ALIGN_COPIES; c++) begin
       x1_start = 31'd1;
       for (int k = 0; k < 4; k++) begin
-        if (align_x1_copy[c][k]) begin
+        if (align_copy[c][k]) begin
           x1_start = advance_x1(x1_start, 2 << k);
         end
       end
-      for (int j = c; j < 31; j += ALIGN_X1_COPIES) begin
+      for (int j = c; j < 31; j += ALIGN_COPIES) begin
         x1_first[j] = x1_start[j];
       end
     end
@@ -219,7 +209,7 @@ module rcs_gold (
     for (int k = 0; k < 4; k++) begin
       x2_advanced = advance_x2(x2_aligned, 2 << k);
       for (int j = 0; j < 31; j++) begin
-        if (align_x2[j % ALIGN_COPIES][k]) begin
+        if (align_copy[j % ALIGN_COPIES][k]) begin
           x2_aligned[j] = x2_advanced[j];
         end
       end

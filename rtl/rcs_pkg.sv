@@ -10,7 +10,7 @@ package rcs_pkg;
   localparam int CORDIC_ROTATE_COPIES = 6;
   // register copies of the subframe start, one per group of the Gold
   // generator's samples
-  localparam int GOLD_START_COPIES = 21;
+  localparam int GOLD_START_COPIES = 19;
 
   // one lane hypothesis
   typedef struct packed {

@@ -114,11 +114,8 @@ module gold_segment
       control_clear_mutant &= !u_mutant.aligning[c];
     end
     samples_equal = u_original.prb == u_mutant.prb;
-    for (int c = 0; c < 4; c++) begin
-      samples_equal &= u_original.align_x1_copy[c] == u_mutant.align_x1_copy[c];
-    end
-    for (int c = 0; c < 6; c++) begin
-      samples_equal &= u_original.align_x2[c] == u_mutant.align_x2[c];
+    for (int c = 0; c < 8; c++) begin
+      samples_equal &= u_original.align_copy[c] == u_mutant.align_copy[c];
     end
     lanes_follow = 1'b1;
     for (int c = 0; c < 4; c++) begin
@@ -236,8 +233,7 @@ module gold_segment
   logic [3:0]             sfi_last;
   hyp_t [LANES-1:0]       hyp_last;
   logic [6:0]             prb_first;
-  logic [3:0]             align_x1_first [4];
-  logic [3:0]             align_x2_first [6];
+  logic [3:0]             align_first [8];
   logic [12:0]            key_first;
 
   always_ff @(posedge clk) begin
@@ -247,8 +243,7 @@ module gold_segment
     hyp_last <= hyp;
     if (step == 0) begin
       prb_first <= u_mutant.prb;
-      align_x1_first <= u_mutant.align_x1_copy;
-      align_x2_first <= u_mutant.align_x2;
+      align_first <= u_mutant.align_copy;
       key_first <= u_mutant.key[LAST];
     end
   end
@@ -257,11 +252,8 @@ module gold_segment
 
   always_comb begin
     resampled_equal = u_mutant.prb == prb_first && u_mutant.key[LAST] == key_first;
-    for (int c = 0; c < 4; c++) begin
-      resampled_equal &= u_mutant.align_x1_copy[c] == align_x1_first[c];
-    end
-    for (int c = 0; c < 6; c++) begin
-      resampled_equal &= u_mutant.align_x2[c] == align_x2_first[c];
+    for (int c = 0; c < 8; c++) begin
+      resampled_equal &= u_mutant.align_copy[c] == align_first[c];
     end
   end
 
