@@ -4,6 +4,7 @@ module rcs_gold (
   input  logic                               rst_n,
   input  logic                               scan_en,
   input  logic                               start,
+  input  logic [rcs_pkg::GOLD_START_COPIES-1:0] start_copy,
   input  logic [6:0]                         nb_prb0,
   input  logic [9:0]                         sfn,
   input  logic [3:0]                         sfi,
@@ -70,18 +71,27 @@ module rcs_gold (
     return bits1 ^ bits2;
   endfunction
 
-  // Each select of a 31-bit register below is kept in several copies, copy c
-  // serving the bits j with j mod copies = c, so that no copy drives more
+  // Each select below is kept in several copies. For a 31-bit register, copy
+  // c serves the bits j with j mod copies = c, so that no copy drives more
   // than about 12 pins.
-  localparam int ALIGN_COPIES = 6;
+  localparam int ALIGN_COPIES = 8;
+  localparam int KEY_SELECT_COPIES = 4;
   localparam int RUN_X1_COPIES = 3;
   localparam int RUN_X2_COPIES = 6;
   localparam int ALIGNING_COPIES = 4;
 
+  // Each copy of start loads one group of samples, which is half of prb, one
+  // align copy or a third of a lane's key.
+  localparam int START_PRB = 0;
+  localparam int START_ALIGN = 2;
+  localparam int START_KEY = START_ALIGN + ALIGN_COPIES;
+
   // gate the clock from start to the last lane's finish
   // The phase register stays on the free clock. Every gated register also
   // holds while idle, so that it keeps its value in the ungated unit
-  // whenever the gate is closed.
+  // whenever the gate is closed. The gate also opens for each start copy,
+  // which in the unit equals start, so that every load of a sample has its
+  // edge.
   phase_t phase_next;
   logic   active;
   logic   gold_clk;
@@ -90,24 +100,40 @@ module rcs_gold (
 
   rcs_clock_gate u_gate (
     .clk     (clk),
-    .enable  (active),
+    .enable  (active || start_copy != '0),
     .scan_en (scan_en),
     .gclk    (gold_clk)
   );
 
   // split the start offset, 1600 + 6*nb_prb0 = 32*count + 2*align
-  logic [3:0] align_x1;
-  logic [3:0] align_x2 [ALIGN_COPIES];
+  // Copy c aligns the bits j of both x1 and x2 with j mod ALIGN_COPIES = c.
+  // Each copy is a load on bit 0 of nb_prb0, whose register sits in the
+  // configuration copy, so there are no more than eight.
+  logic [3:0] align_copy [ALIGN_COPIES];
 
-  // Start loads the samples before any phase reads them, so they need no
-  // reset.
-  (* keep *)
+  // Start loads prb before any phase reads it, so it needs no reset.
   always_ff @(posedge gold_clk) begin
-    if (start) begin
-      prb <= nb_prb0;
-      align_x1 <= 4'(nb_prb0[3:0] * 4'd3);
+    for (int b = 0; b < 7; b++) begin
+      if (start_copy[START_PRB + b / 4]) begin
+        prb[b] <= nb_prb0[b];
+      end
+    end
+  end
+
+  // Give the align copies a reset, which no phase reads, since start loads
+  // them first. Synthesis merges equal registers without reset into one,
+  // whatever their keep.
+  (* keep *)
+  always_ff @(posedge gold_clk or negedge rst_n) begin
+    if (!rst_n) begin
       for (int c = 0; c < ALIGN_COPIES; c++) begin
-        align_x2[c] <= 4'(nb_prb0[3:0] * 4'd3);
+        align_copy[c] <= '0;
+      end
+    end else begin
+      for (int c = 0; c < ALIGN_COPIES; c++) begin
+        if (start_copy[START_ALIGN + c]) begin
+          align_copy[c] <= 4'(nb_prb0[3:0] * 4'd3);
+        end
       end
     end
   end
@@ -123,14 +149,28 @@ module rcs_gold (
     assign back = sfi - 4'(offset);
     assign block = !hyp[i].nacc4 ? sfi : sfi < 4'(offset) ? back + 4'd10 : back;
 
+    // load the key in thirds
+    key_t sample;
+
+    assign sample = {block, hyp[i].n_id};
+
     always_ff @(posedge gold_clk) begin
-      if (start) begin
-        key[i] <= {block, hyp[i].n_id};
+      for (int b = 0; b < $bits(key_t); b++) begin
+        if (start_copy[START_KEY + 3 * i + b * 3 / $bits(key_t)]) begin
+          key[i][b] <= sample[b];
+        end
       end
     end
   end
 
-  assign current = key[lane];
+  // select the lane's key through lane copies, one per three or four bits
+  logic [LANE_W-1:0] lane_copy [KEY_SELECT_COPIES];
+
+  always_comb begin
+    for (int b = 0; b < $bits(key_t); b++) begin
+      current[b] = key[lane_copy[b * KEY_SELECT_COPIES / $bits(key_t)]][b];
+    end
+  end
 
   // form the lane's c_init
   logic [13:0] factor;
@@ -142,6 +182,7 @@ module rcs_gold (
   // align the registers by up to 30 even steps
   logic [8:0]  start_half;
   logic [6:0]  count_first;
+  logic [30:0] x1_start;
   logic [30:0] x1_first;
   logic [30:0] x2_aligned;
   logic [30:0] x2_advanced;
@@ -150,15 +191,25 @@ module rcs_gold (
   assign count_first = 7'd50 + 7'(start_half[8:4]);
 
   always_comb begin
-    x1_first = 31'd1;
+    for (int c = 0; c < ALIGN_COPIES; c++) begin
+      x1_start = 31'd1;
+      for (int k = 0; k < 4; k++) begin
+        if (align_copy[c][k]) begin
+          x1_start = advance_x1(x1_start, 2 << k);
+        end
+      end
+      for (int j = c; j < 31; j += ALIGN_COPIES) begin
+        x1_first[j] = x1_start[j];
+      end
+    end
+  end
+
+  always_comb begin
     x2_aligned = x2;
     for (int k = 0; k < 4; k++) begin
-      if (align_x1[k]) begin
-        x1_first = advance_x1(x1_first, 2 << k);
-      end
       x2_advanced = advance_x2(x2_aligned, 2 << k);
       for (int j = 0; j < 31; j++) begin
-        if (align_x2[j % ALIGN_COPIES][k]) begin
+        if (align_copy[j % ALIGN_COPIES][k]) begin
           x2_aligned[j] = x2_advanced[j];
         end
       end
@@ -201,6 +252,9 @@ module rcs_gold (
     end
   end
 
+  // Keep the lane, because synthesis merges a plain register into an
+  // identical kept copy.
+  (* keep *)
   always_ff @(posedge gold_clk or negedge rst_n) begin
     if (!rst_n) begin
       ready <= 1'b1;
@@ -217,6 +271,24 @@ module rcs_gold (
         end else begin
           lane <= lane + 1'b1;
         end
+      end
+    end
+  end
+
+  // step the lane copies with the lane
+  (* keep *)
+  always_ff @(posedge gold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < KEY_SELECT_COPIES; c++) begin
+        lane_copy[c] <= '0;
+      end
+    end else if (start) begin
+      for (int c = 0; c < KEY_SELECT_COPIES; c++) begin
+        lane_copy[c] <= '0;
+      end
+    end else if (finish && lane != LANE_W'(LANES - 1)) begin
+      for (int c = 0; c < KEY_SELECT_COPIES; c++) begin
+        lane_copy[c] <= lane + 1'b1;
       end
     end
   end
