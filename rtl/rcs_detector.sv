@@ -8,6 +8,7 @@ module rcs_detector
 
   // RE broadcast
   input  logic                    bc_valid,
+  input  logic                    bc_valid_copy,
   input  logic                    bc_pilot,
   input  logic [3:0]              bc_symbol,
   input  logic [2:0]              bc_prb,
@@ -102,6 +103,8 @@ module rcs_detector
     if (bc_valid) begin
       pilot_at[0] <= bc_pilot;
       symbol_at[0] <= bc_symbol;
+    end
+    if (bc_valid_copy) begin
       prb_at[0] <= bc_prb;
       carrier_at[0] <= bc_carrier;
     end
@@ -589,7 +592,7 @@ module rcs_detector
   // a valid bit also holds it open, so that no copy changes behind a closed
   // gate from any state.
   always_comb begin
-    busy = bc_valid || held_busy != '0 || in_valid || in_lane_end || in_final || in_clear ||
+    busy = bc_valid || bc_valid_copy || held_busy != '0 || in_valid || in_lane_end || in_final || in_clear ||
            tree_valid || tree_lane_end || tree_final || tree_clear || pair_valid ||
            pair_lane_end || pair_final || pair_clear || decide || det_done ||
            decision_valid != '0 || drain_req != '0;

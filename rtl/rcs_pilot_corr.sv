@@ -8,6 +8,7 @@ module rcs_pilot_corr
 
   // RE broadcast
   input  logic                    bc_valid,
+  input  logic                    bc_valid_copy,
   input  logic                    bc_pilot,
   input  logic [3:0]              bc_symbol,
   input  logic [2:0]              bc_prb,
@@ -103,6 +104,8 @@ module rcs_pilot_corr
     if (bc_valid) begin
       pilot_at[0] <= bc_pilot;
       symbol_at[0] <= bc_symbol;
+    end
+    if (bc_valid_copy) begin
       prb_at[0] <= bc_prb;
       carrier_at[0] <= bc_carrier;
     end
@@ -907,7 +910,7 @@ module rcs_pilot_corr
     busy = bc_valid || cordic_out_valid || held_busy != '0 || phase != WAIT || which != '0 ||
            which_copy != '0 || step != '0 || lane_index != '0 || vector_valid || norm_valid ||
            rotating || rotating_tag || rotating_phase_copy || vector_valid_field_copy ||
-           cordic_valid || corr_done;
+           cordic_valid || corr_done || bc_valid_copy;
     for (int d = 0; d < 4; d++) begin
       busy = busy || valid_at[d];
     end

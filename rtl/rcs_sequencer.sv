@@ -47,6 +47,7 @@ module rcs_sequencer
 
   // RE broadcast
   output logic                      bc_valid,
+  output logic [3:0]                bc_valid_copy,
   output logic [(LANES+1)/2-1:0]    bc_pilot,
   output logic [(LANES+1)/2-1:0]    bc_high,
   output logic                      bc_dmrs,
@@ -882,6 +883,7 @@ module rcs_sequencer
     end
   end
 
+  (* keep *)
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       bc_valid <= 1'b0;
@@ -933,6 +935,27 @@ module rcs_sequencer
         select_copy[c] <= out_select;
       end
     end
+  end
+
+  // copy the valid bit for the correlator and the detector, two each
+  // The lanes take bc_valid itself.
+  logic valid_copy [4];
+
+  (* keep *)
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 4; c++) begin
+        valid_copy[c] <= 1'b0;
+      end
+    end else if (engine_busy) begin
+      for (int c = 0; c < 4; c++) begin
+        valid_copy[c] <= out_read.valid;
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_valid_copy
+    assign bc_valid_copy[c] = valid_copy[c];
   end
 
   for (genvar c = 0; c < BROADCAST_COPIES; c++) begin : g_broadcast_copy

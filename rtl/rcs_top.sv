@@ -203,6 +203,7 @@ module rcs_top
   logic [6:0]              run_nb_prb0;
   logic [2:0]              run_first_sym;
   logic                    bc_valid;
+  logic [3:0]              bc_valid_copy;
   logic [(LANES+1)/2-1:0]  bc_pilot;
   logic [(LANES+1)/2-1:0]  bc_high;
   logic                    bc_dmrs;
@@ -256,6 +257,7 @@ module rcs_top
     .run_nb_prb0    (run_nb_prb0),
     .run_first_sym  (run_first_sym),
     .bc_valid       (bc_valid),
+    .bc_valid_copy  (bc_valid_copy),
     .bc_pilot       (bc_pilot),
     .bc_high        (bc_high),
     .bc_dmrs        (bc_dmrs),
@@ -301,7 +303,8 @@ module rcs_top
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
     .scan_en          (scan_en),
-    .bc_valid         (bc_valid),
+    .bc_valid         (bc_valid_copy[0]),
+    .bc_valid_copy    (bc_valid_copy[1]),
     .bc_pilot         (bc_pilot[0]),
     .bc_symbol        (bc_symbol),
     .bc_prb           (bc_prb),
@@ -468,7 +471,8 @@ module rcs_top
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
     .scan_en         (scan_en),
-    .bc_valid        (bc_valid),
+    .bc_valid        (bc_valid_copy[2]),
+    .bc_valid_copy   (bc_valid_copy[3]),
     .bc_pilot        (bc_pilot[(LANES-1)/2]),
     .bc_symbol       (bc_symbol),
     .bc_prb          (bc_prb),
