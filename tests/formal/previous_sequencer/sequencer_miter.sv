@@ -63,6 +63,7 @@ module sequencer_miter
     .run_nb_prb0    (),
     .run_first_sym  (),
     .bc_valid       (),
+    .bc_valid_copy  (),
     .bc_pilot       (),
     .bc_high        (),
     .bc_dmrs        (),
@@ -175,6 +176,7 @@ module sequencer_miter
     `SAME(lane_halve);
     `SAME(lane_last);
     `EACH(bc_valid);
+    assert (u_current.bc_valid_copy == (u_previous.bc_valid ? '1 : '0));
     `EACH(bc_read);
     `EACH(bc_rot_shift);
     `SAME(ev_refused);
