@@ -137,6 +137,13 @@ FLOW_CTS_CLUSTER_SIZE ?= 8
 FLOW_CTS_CLUSTER_DIAMETER ?= 60
 FLOW_CTS_BUF_DISTANCE ?= 100
 FLOW_HOLD_MARGIN ?= 0.1
+# Clock of the registers that take memory read data behind a gate, after the memory's clock
+# A memory's read takes 6.81 ns of the 8.138 ns period at the slow corner. With the registers'
+# clock at the memory's, the input buffer's read path kept 0.12 ns on the first tree of release
+# 1.1's database. The offset of 0.1 ns, reached in steps of about 0.09 ns, left it 0.30 ns there,
+# above the 0.25 ns to which the ECO stage would repair it. The registers' own paths had 5.2 ns
+# to spare and kept 4.5 ns.
+FLOW_CTS_MEMORY_READ_SKEW ?= 0.1
 # Extra hold margin at the memory inputs: between the flow's estimate and sign-off their slack fell
 # by up to 0.14 ns (runs 013 to 020), so 0.1 + 0.08 leaves about 0.04 ns. An extra 0.15 ns put up
 # to three delay cells (2.5 ns at the slow corner) on accumulate paths that also bind setup, which
@@ -170,7 +177,7 @@ FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 FLOW_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 FLOW_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 
-FLOW_STAGE_VARS += FLOW_CTS_CLUSTER_SIZE FLOW_CTS_CLUSTER_DIAMETER FLOW_CTS_BUF_DISTANCE FLOW_HOLD_MARGIN FLOW_MEMORY_HOLD_MARGIN FLOW_STAGE_SETUP_MARGIN \
+FLOW_STAGE_VARS += FLOW_CTS_CLUSTER_SIZE FLOW_CTS_CLUSTER_DIAMETER FLOW_CTS_BUF_DISTANCE FLOW_CTS_MEMORY_READ_SKEW FLOW_HOLD_MARGIN FLOW_MEMORY_HOLD_MARGIN FLOW_STAGE_SETUP_MARGIN \
   FLOW_ROUTE_SETUP_MARGIN FLOW_SLEW_MARGIN FLOW_CAP_MARGIN FLOW_ECO_MEMORY_HOLD_MARGIN \
   FLOW_ROUTE_THREADS FLOW_ROUTE_ITERATIONS FLOW_HOLD_SETUP_MARGIN FLOW_MEMORY_LOOP_MARGIN FLOW_ECO_HOLD_SETUP_MARGIN FLOW_RESET_MAX_SLEW FLOW_SPARE_PERCENT FLOW_SPARE_UNITS FLOW_ECO_LEAST_SETUP FLOW_ECO_SETUP_MARGIN
 
@@ -178,7 +185,7 @@ FLOW_KEY_3_1_spares := $(call flow_key,flow/scripts/load.tcl flow/scripts/spares
   $(FLOW_SPARE_PERCENT) $(FLOW_SPARE_UNITS))
 FLOW_KEY_3_2_scan_stitch := $(call flow_key,flow/scripts/load.tcl flow/scripts/scan_stitch.tcl,$(FLOW_KEY_3_1_spares))
 FLOW_KEY_4_cts := $(call flow_key,flow/scripts/load.tcl flow/scripts/repair.tcl flow/scripts/cts.tcl constraints/rcs_top.sdc,$(FLOW_KEY_3_2_scan_stitch) \
-  $(FLOW_CTS_CLUSTER_SIZE) $(FLOW_CTS_CLUSTER_DIAMETER) $(FLOW_CTS_BUF_DISTANCE) $(FLOW_ROUTE_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) \
+  $(FLOW_CTS_CLUSTER_SIZE) $(FLOW_CTS_CLUSTER_DIAMETER) $(FLOW_CTS_BUF_DISTANCE) $(FLOW_CTS_MEMORY_READ_SKEW) $(FLOW_ROUTE_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) \
   $(FLOW_MEMORY_HOLD_MARGIN) $(FLOW_STAGE_SETUP_MARGIN) \
   $(FLOW_SLEW_MARGIN) $(FLOW_CAP_MARGIN) $(FLOW_HOLD_SETUP_MARGIN) $(FLOW_MEMORY_LOOP_MARGIN) $(FLOW_RESET_MAX_SLEW))
 FLOW_KEY_5_1_global_route := $(call flow_key,flow/scripts/load.tcl flow/scripts/repair.tcl flow/scripts/global_route.tcl,$(FLOW_KEY_4_cts) \

@@ -70,6 +70,13 @@ foreach corner {slow fast} {
 }
 report_stage 4_cts_tree
 
+# Delay the gated clocks that take memory read data
+# The offset is that of the registers' early clock against the memory's late one at the slow
+# corner, as the read path's setup check pairs them.
+delay_memory_read_gates [flow_setting FLOW_CTS_MEMORY_READ_SKEW 0.1] [flow_setting FLOW_ROUTE_SETUP_MARGIN 0.2] \
+  [flow_setting FLOW_HOLD_MARGIN 0.1] [flow_setting FLOW_HOLD_SETUP_MARGIN 0.3] $build/reports/4_cts_memory_read.rpt
+estimate_parasitics -placement
+
 # Repair setup, then hold at both corners
 # Sign-off extracts the slow corner at max RC (1.12 times the capacitance), so from the tree on the
 # repairs keep a larger setup margin and a slew and load margin than placement (run 013). The

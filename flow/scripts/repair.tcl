@@ -259,3 +259,208 @@ proc repair_setup_stages {setup_margin margin_extra} {
   repair_setup_without_chains $setup_margin
   unset_clock_uncertainty -setup $pins
 }
+
+# Clock gates whose registers take memory read data
+#
+# The memories run on the free tree, while the registers that take their read data can sit behind a
+# clock gate whose branch the tree builder clocks earlier. A memory's read leaves it 6.8 ns after
+# its clock at the slow corner, so a gated branch clocked 0.4 ns early costs the read path that
+# much. The tree builder ignores set_clock_latency on pins, so such a gate gets sg13g2_buf_8 clock
+# buffers after its output, one at a time, until the earliest of its registers takes its clock at
+# least the offset after the latest of its memories.
+
+# Find the clock gate that drives a net through clock buffers
+proc clock_gate_of_net {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1"} {
+      return $driver
+    }
+    if {![regexp {^sg13g2_buf_} $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Registers whose D input a memory's read data reaches through logic alone
+proc memory_read_registers {memory} {
+  set registers [dict create]
+  set pending {}
+  foreach iterm [$memory getITerms] {
+    if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend pending [$iterm getNet]
+    }
+  }
+  set seen [dict create]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      set master [$inst getMaster]
+      if {[is_flop $inst]} {
+        if {[[$load getMTerm] getName] eq "D"} {
+          dict set registers [$inst getName] 1
+        }
+        continue
+      }
+      if {[$master isBlock] || [regexp {lgcp|^sg13g2_dl} [$master getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+# Map each such gate to its read data registers and their memories
+# A gate that clocks the memory too, as in the lanes, moves both and is left out.
+proc memory_read_gates {} {
+  set gates [dict create]
+  foreach memory [macro_insts] {
+    set memory_gate [clock_gate_of_net [[$memory findITerm A_CLK] getNet]]
+    foreach name [memory_read_registers $memory] {
+      set inst [[ord::get_db_block] findInst $name]
+      set gate [clock_gate_of_net [[$inst findITerm CLK] getNet]]
+      if {$gate ne "" && $gate ne $memory_gate} {
+        dict set gates [$gate getName] registers $name 1
+        dict set gates [$gate getName] memories [$memory getName] 1
+      }
+    }
+  }
+  return $gates
+}
+
+# Read the timing of one gate's registers at the slow corner
+# The memory's arrival is the late one that launches its read, and the registers' is the early
+# one that captures it, as the setup check pairs them.
+proc memory_read_timing {registers memories hold_margin hold_setup_margin} {
+  set memory_arrival -1e9
+  foreach name $memories {
+    set memory_arrival [expr {max($memory_arrival, [get_property [get_pins $name/A_CLK] arrival_max_rise])}]
+  }
+  set data_pins {}
+  set inputs {}
+  set outputs {}
+  foreach name $registers {
+    lappend data_pins [get_pins $name/D]
+    lappend inputs {*}[get_pins -of_objects [get_cells $name] -filter "direction == input && name != CLK"]
+    lappend outputs {*}[get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  }
+  set register_arrival 1e9
+  foreach path [find_timing_paths -path_delay max -corner slow -to $data_pins -endpoint_path_count 1 \
+      -group_path_count [llength $data_pins]] {
+    set register_arrival [expr {min($register_arrival, [$path target_clk_delay] * 1e9)}]
+  }
+
+  # Check that hold repair can delay every input that misses hold
+  # A delay cell takes about twice as long at the slow corner as at the fast one.
+  set input_setup 1e9
+  set input_hold 1e9
+  set hold_room 1
+  foreach pin $inputs {
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {![string is double -strict $setup] || ![string is double -strict $hold]} {
+      continue
+    }
+    set input_setup [expr {min($input_setup, $setup)}]
+    set input_hold [expr {min($input_hold, $hold)}]
+    if {$hold < $hold_margin && $setup < $hold_setup_margin + 2.0 * ($hold_margin - $hold)} {
+      set hold_room 0
+    }
+  }
+  set output_setup 1e9
+  foreach pin $outputs {
+    set setup [get_property $pin slack_max]
+    if {[string is double -strict $setup]} {
+      set output_setup [expr {min($output_setup, $setup)}]
+    }
+  }
+  return [dict create memory $memory_arrival register $register_arrival input_setup $input_setup \
+    input_hold $input_hold output_setup $output_setup hold_room $hold_room]
+}
+
+proc delay_memory_read_gates {offset setup_margin hold_margin hold_setup_margin report_file} {
+  set block [ord::get_db_block]
+  set most_buffers 12
+  set report [open $report_file w]
+  puts $report "Clock gates whose registers take memory read data, slow corner, times in ns"
+  puts $report [format "Registers' clock at least %.3f ns after the memory's" $offset]
+  puts $report ""
+  puts $report [format "%-44s %9s %7s %7s %7s %7s %9s %9s %9s %9s  %s" gate registers memory clock \
+    clock buffers setup_in setup_in setup_out hold_in stop]
+  puts $report [format "%-44s %9s %7s %7s %7s %7s %9s %9s %9s %9s" "" "" clock before after "" before after after after]
+  set gates [memory_read_gates]
+  if {[dict size $gates] == 0} {
+    close $report
+    error "no clock gate found whose registers take memory read data"
+  }
+  dict for {name info} $gates {
+    set registers [dict keys [dict get $info registers]]
+    set memories [dict keys [dict get $info memories]]
+    set gate [$block findInst $name]
+    lassign [$gate getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set net [[$gate findITerm GCLK] getNet]
+    set first [memory_read_timing $registers $memories $hold_margin $hold_setup_margin]
+    set timing $first
+    set count 0
+    set reason "offset reached"
+
+    # Add one buffer at a time and keep it only where the registers can take it
+    while {[dict get $timing register] < [dict get $timing memory] + $offset} {
+      if {$count == $most_buffers} {
+        set reason "buffer limit"
+        break
+      }
+      set buffer_name [format "clock_read_%s_%d" [regsub -all {[^A-Za-z0-9]+} $name _] $count]
+      set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
+        -buffer_name $buffer_name -net_name ${buffer_name}_net -location $location]
+      set trial [memory_read_timing $registers $memories $hold_margin $hold_setup_margin]
+      if {[dict get $trial output_setup] < $setup_margin} {
+        set reason "setup of their outputs"
+      } elseif {![dict get $trial hold_room]} {
+        set reason "hold into them"
+      } elseif {[dict get $trial register] <= [dict get $timing register]} {
+        set reason "no later arrival"
+      } else {
+        set net [[[sta::sta_to_db_inst $buffer] findITerm X] getNet]
+        set timing $trial
+        incr count
+        continue
+      }
+      remove_buffers [get_full_name $buffer]
+      break
+    }
+
+    puts $report [format "%-44s %9d %7.3f %7.3f %7.3f %7d %9.3f %9.3f %9.3f %9.3f  %s" $name [llength $registers] \
+      [dict get $timing memory] [dict get $first register] [dict get $timing register] $count \
+      [dict get $first input_setup] [dict get $timing input_setup] [dict get $timing output_setup] [dict get $timing input_hold] $reason]
+    puts [format "flow: clock gate %s, %d read data registers: %d buffers, clock %+.3f ns against the memory before and %+.3f after (%s)" \
+      $name [llength $registers] $count [expr {[dict get $first register] - [dict get $timing memory]}] \
+      [expr {[dict get $timing register] - [dict get $timing memory]}] $reason]
+  }
+  close $report
+}
