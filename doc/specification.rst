@@ -1042,14 +1042,81 @@ run 024 six delay cells became buffers and 11 hold buffers went in, which
 took sign-off from -0.641 ns of setup and -0.006 ns of hold to +0.005 ns
 and +0.100 ns.
 
-The memories run on the free clock tree, while the registers that take
-their read data can sit behind a clock gate, whose branch the tree builder
-may clock earlier than the memory. The input buffer's read data registers
-took their clock 0.42 ns before the memory in run 028 and missed setup by
-0.093 ns, with over 5 ns to spare on their own paths. Resizing cannot
-shorten a memory's clock-to-output, so before its repair the ECO stage
-delays such a gate's branch: a gate whose registers take memory read data
-and miss ``FLOW_ECO_LEAST_SETUP`` gets clock buffers (``sg13g2_buf_8``, one
-for each 0.1 ns needed with the ECO's setup margin) after its output,
-provided the setup slack of those registers' own paths and the hold slack
-into them allow it.
+The input buffer's memories run on the free clock tree, while the
+registers that take their read data sit behind the bank gates
+(``u_ingress/g_bank[m].u_bank_gate``), whose branch the tree builder may
+clock earlier than the memory. A memory's read takes 6.81 ns of the period
+at the slow corner, and resizing cannot shorten it. The input buffer's read
+data registers took their clock 0.42 ns before the memory in run 028 and
+missed setup by 0.093 ns, with over 5 ns to spare on their own paths.
+
+The clock tree stage therefore gives such a gate a stated insertion delay
+once the trees are built. It follows each memory's outputs through logic to
+the D inputs of registers, and from each register's clock pin back through
+clock buffers to its clock gate. A gate that clocks the memory as well, as
+each lane's gate does, would move both and is left alone. The stage puts
+``sg13g2_buf_8`` cells after the gate's output, one at a time, until the
+earliest of its registers takes its clock at least
+``FLOW_CTS_MEMORY_READ_SKEW`` (0.1 ns) after the memory's at the slow
+corner. It compares the memory's late arrival with the registers' early
+one, as the setup check of the read path does. A buffer comes out again if
+the registers' own paths would then keep less than the setup margin of
+0.2 ns, or if one of their inputs would miss hold by more than hold repair
+can mend with the setup slack at that input. You find each gate with its
+arrivals, buffers and slacks in ``build/flow/reports/4_cts_memory_read.rpt``
+and in a ``flow:`` line of the stage's log.
+
+The offset is 0.1 ns because, with the registers' clock at the memory's,
+bank 0's read path kept only 0.12 ns on the first tree of release 1.1's
+database. With the offset it keeps about 0.3 ns, above the 0.25 ns to which
+the ECO stage would repair it, and the registers' own paths keep about
+4.5 ns. The later clock makes some scan shift paths into these registers
+miss hold, and hold repair mends them with delay cells, since those paths
+have nanoseconds of setup slack.
+
+The ECO stage keeps its own step for what routing leaves. A gate whose
+registers take memory read data and miss ``FLOW_ECO_LEAST_SETUP`` on
+sign-off's parasitics gets clock buffers (``sg13g2_buf_8``, one for each
+0.1 ns needed with the ECO's setup margin) after its output, provided the
+setup slack of those registers' own paths and the hold slack into them
+allow it.
+
+A trial on release 1.1's placed database at 4 threads put seven buffers
+after bank 0's gate and six after bank 1's. The table compares the read
+data registers with release 1.1 (run 028, built at 8 threads). Setup is the
+worst read path at the slow corner, and hold is the worst input of the
+registers at the fast corner, both on the flow's estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Bank 0 clock against the memory
+     - Bank 0 setup
+     - Bank 1 setup
+     - Hold, bank 0 and bank 1
+     - Worst setup of the design
+   * - Clock trees, release 1.1
+     - -0.394 ns
+     - -0.074 ns
+     - +0.305 ns
+     - 0.100 ns, 0.165 ns
+     - -0.136 ns
+   * - Clock trees, trial
+     - +0.188 ns
+     - +0.318 ns
+     - +0.797 ns
+     - 0.097 ns, 0.102 ns
+     - -0.136 ns
+   * - Global routing, release 1.1
+     - -0.399 ns
+     - -0.104 ns
+     - +0.283 ns
+     - 0.131 ns, 0.180 ns
+     - -0.104 ns
+   * - Global routing, trial
+     - +0.216 ns
+     - +0.335 ns
+     - +0.811 ns
+     - 0.104 ns, 0.110 ns
+     - +0.137 ns

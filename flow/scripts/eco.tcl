@@ -161,7 +161,8 @@ set setup_margin [flow_setting FLOW_ECO_SETUP_MARGIN 0.15]
 # registers took their clock 0.42 ns before the memory and missed setup by 0.093 ns, with 5.9 ns
 # to spare on their own paths. Such a gate gets clock buffers after its output, as many as the
 # setup slack of the failing registers' own paths and the hold slack of the paths into them
-# allow.
+# allow. The clock tree stage already delays these gates by a stated offset, so this step takes
+# only what routing leaves and adds nothing where their registers meet setup.
 proc find_printed_inst_or_null {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
