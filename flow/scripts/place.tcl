@@ -13,7 +13,7 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 # Pin the read-data registers
 # Each register that A_DOUT drives directly goes into one of the two rows just outside its memory's
 # halo, under its own pin, so that the accumulate loop starts at the memory edge. The registers
-# stay fixed through global placement.
+# stay fixed through global placement, repair and legalization.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set halo [ord::microns_to_dbu [flow_setting FLOW_MACRO_HALO 10]]
@@ -78,9 +78,6 @@ global_placement -timing_driven -routability_driven -density $density
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
-foreach register $pinned {
-  $register setPlacementStatus PLACED
-}
 estimate_parasitics -placement
 report_stage 3_place_global
 
@@ -101,6 +98,13 @@ repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffering
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Release the read-data registers
+# They stay fixed through both legalizations, because the legalizer moved lane1's
+# drain_rd_data[63] 55 um from its memory pin once the register copies of release 1.2 were placed.
+foreach register $pinned {
+  $register setPlacementStatus PLACED
+}
 global_connect
 estimate_parasitics -placement
 
