@@ -52,15 +52,18 @@ rcs_irq.sv rcs_regs.sv rcs_ingress.sv rcs_egress.sv rcs_pilot_corr.sv rcs_cordic
 rcs_gold.sv"
 
 # Units: name, RTL files after the package, k-induction depth, time-out in seconds, run by make
-# ci (quick) or only by make signoff (slow), and extra yosys commands after prep (may be empty).
+# ci (quick) or only by make signoff (slow), and yosys commands run after proc and after prep
+# (either may be empty).
 # A file that tests/formal/clock_gates holds, such as the macro stub sram_cut.sv, is taken from
 # there for both copies.
 units() {
   cat <<'UNITS'
-cordic|rcs_clock_gate.sv rcs_cordic.sv|4|600|quick|cutpoint w:current.stage_out w:previous.stage_out %u %ci1 w:* %d t:*dff* %d
-detector|rcs_clock_gate.sv rcs_detector.sv|2|600|quick|cutpoint w:current.tree_sum w:current.tree_carry w:previous.tree_sum w:previous.tree_carry %u %u %u %ci1 w:* %d t:*dff* %d
+cordic|rcs_clock_gate.sv rcs_cordic.sv|4|600|quick||cutpoint w:current.stage_out w:previous.stage_out %u %ci1 w:* %d t:*dff* %d
+detector|rcs_clock_gate.sv rcs_detector.sv|2|600|quick||cutpoint w:current.tree_sum w:current.tree_carry w:previous.tree_sum w:previous.tree_carry %u %u %u %ci1 w:* %d t:*dff* %d
 egress|rcs_clock_gate.sv rcs_egress.sv|4|600|quick|
 gold|rcs_clock_gate.sv rcs_gold.sv|8|600|quick|
+ingress|rcs_clock_gate.sv sram_cut.sv rcs_ingress.sv|4|600|quick|cutpoint w:current.u_ibuf0.dout w:current.u_ibuf1.dout w:previous.u_ibuf0.dout w:previous.u_ibuf1.dout|
+pilot_corr|rcs_clock_gate.sv rcs_pilot_corr.sv|2|600|quick|
 UNITS
 }
 
@@ -68,7 +71,13 @@ UNITS
 faults() {
   cat <<'FAULTS'
 cordic_tag|cordic|rcs_cordic.sv|s/        q.tag = tag;/        q.tag = data.tag;/
+detector_energy|detector|rcs_detector.sv|s/end else if (tree_valid) begin/end else if (pair_valid) begin/
+detector_window|detector|rcs_detector.sv|s/    end else if (valid_at\[3\]) begin/    end else if (valid_at[4]) begin/
 egress_take|egress|rcs_egress.sv|s/end else if (stage_valid\[1\]) begin/end else if (stage_valid[0]) begin/
+ingress_even|ingress|rcs_ingress.sv|s/if (take || next_symbol || (in_symbol \&\& !re_count\[0\]))/if (next_symbol || (in_symbol \&\& !re_count[0]))/
+ingress_bank|ingress|rcs_ingress.sv|s/assign bank_load\[0\] = read_pending \&\& !read_sel_1;/assign bank_load[0] = eng_rd_en \&\& !read_buf;/
+corr_operand|pilot_corr|rcs_pilot_corr.sv|s/^    if (norm_valid) begin$/    if (vector_valid) begin/
+corr_phase|pilot_corr|rcs_pilot_corr.sv|s/end else if (rotating) begin/end else if (cordic_valid) begin/
 gold_load|gold|rcs_gold.sv|s/    if (phase != IDLE) begin/    if (phase == RUN) begin/
 FAULTS
 }
@@ -122,7 +131,8 @@ prove() {
   files=$(echo "$line" | cut -d'|' -f2)
   depth=$(echo "$line" | cut -d'|' -f3)
   limit=$(echo "$line" | cut -d'|' -f4)
-  extra=$(echo "$line" | cut -d'|' -f6)
+  early=$(echo "$line" | cut -d'|' -f6)
+  extra=$(echo "$line" | cut -d'|' -f7)
   test -f $proofs/${name}_miter.sv || fail "tests/formal/previous/${name}_miter.sv not found"
   sby_file=$work/$name$tag.sby
   {
@@ -140,6 +150,9 @@ prove() {
       echo -n " previous/$f"
     done
     echo " ${name}_miter.sv --top ${name}_miter"
+    echo "hierarchy -top ${name}_miter"
+    echo "proc"
+    test -n "$early" && echo "$early"
     echo "prep -top ${name}_miter"
     test -n "$extra" && echo "$extra"
     echo "memory_map"
