@@ -6,7 +6,7 @@ JOBS ?= 8
 
 include flow/flow.mk
 
-.PHONY: all cases bench reset-phase random-start reset-phase-netlist prove-gold-phase prove-clock-gates mutants place early ci signoff images clean
+.PHONY: all cases bench reset-phase random-start reset-phase-netlist prove-gold-phase prove-clock-gates prove-previous-release mutants place early ci signoff images clean
 
 all: bench
 
@@ -39,6 +39,10 @@ prove-gold-phase:
 # Proofs that no clock gate drops an edge that a register of its unit would use
 prove-clock-gates:
 	scripts/prove_clock_gates.sh
+
+# Proofs that each unit changed since release 1.0.1 gives the outputs of its release RTL
+prove-previous-release:
+	scripts/prove_previous_release.sh
 
 # Mutation analysis and coverage of the testbench
 mutants:

@@ -52,33 +52,38 @@ rcs_irq.sv rcs_regs.sv rcs_ingress.sv rcs_egress.sv rcs_pilot_corr.sv rcs_cordic
 rcs_gold.sv"
 
 # Units: name, RTL files after the package, k-induction depth, time-out in seconds, run by make
-# ci (quick) or only by make signoff (slow), and yosys commands run after proc and after prep
-# (either may be empty).
+# ci (quick) or only by make signoff (slow), the clocking, and yosys commands run after proc and
+# after prep (either may be empty). A unit on one clock takes a step per clock edge ("edge"), so
+# that the depth counts cycles. The register file has two clocks, each free at every step
+# ("free"), and its depth counts steps.
 # A file that tests/formal/clock_gates holds, such as the macro stub sram_cut.sv, is taken from
 # there for both copies.
 units() {
   cat <<'UNITS'
-cordic|rcs_clock_gate.sv rcs_cordic.sv|4|600|quick||cutpoint w:current.stage_out w:previous.stage_out %u %ci1 w:* %d t:*dff* %d
-detector|rcs_clock_gate.sv rcs_detector.sv|2|600|quick||cutpoint w:current.tree_sum w:current.tree_carry w:previous.tree_sum w:previous.tree_carry %u %u %u %ci1 w:* %d t:*dff* %d
-egress|rcs_clock_gate.sv rcs_egress.sv|4|600|quick|
-gold|rcs_clock_gate.sv rcs_gold.sv|8|600|quick|
-ingress|rcs_clock_gate.sv sram_cut.sv rcs_ingress.sv|4|600|quick|cutpoint w:current.u_ibuf0.dout w:current.u_ibuf1.dout w:previous.u_ibuf0.dout w:previous.u_ibuf1.dout|
-pilot_corr|rcs_clock_gate.sv rcs_pilot_corr.sv|2|600|quick|
+cordic|rcs_clock_gate.sv rcs_cordic.sv|3|600|quick|edge||cutpoint w:current.stage_out w:previous.stage_out %u %ci1 w:* %d t:*dff* %d
+detector|rcs_clock_gate.sv rcs_detector.sv|3|600|quick|edge||cutpoint w:current.tree_sum w:current.tree_carry w:previous.tree_sum w:previous.tree_carry %u %u %u %ci1 w:* %d t:*dff* %d
+egress|rcs_clock_gate.sv rcs_egress.sv|3|600|quick|edge|
+gold|rcs_clock_gate.sv rcs_gold.sv|3|600|quick|edge|
+ingress|rcs_clock_gate.sv sram_cut.sv rcs_ingress.sv|3|600|quick|edge|cutpoint w:current.u_ibuf0.dout w:current.u_ibuf1.dout w:previous.u_ibuf0.dout w:previous.u_ibuf1.dout|
+pilot_corr|rcs_clock_gate.sv rcs_pilot_corr.sv|3|600|quick|edge|
+regs|rcs_sync.sv rcs_reset_sync.sv rcs_clock_gate.sv rcs_cdc_cfg.sv rcs_cdc_reg.sv rcs_irq.sv rcs_regs.sv|2|600|quick|free||
 UNITS
 }
 
-# Faults: name, unit, RTL file and the sed expression that plants it.
+# Faults: name, unit, RTL file, steps of the bounded run that looks for a counterexample, and the
+# sed expression that plants the fault.
 faults() {
   cat <<'FAULTS'
-cordic_tag|cordic|rcs_cordic.sv|s/        q.tag = tag;/        q.tag = data.tag;/
-detector_energy|detector|rcs_detector.sv|s/end else if (tree_valid) begin/end else if (pair_valid) begin/
-detector_window|detector|rcs_detector.sv|s/    end else if (valid_at\[3\]) begin/    end else if (valid_at[4]) begin/
-egress_take|egress|rcs_egress.sv|s/end else if (stage_valid\[1\]) begin/end else if (stage_valid[0]) begin/
-ingress_even|ingress|rcs_ingress.sv|s/if (take || next_symbol || (in_symbol \&\& !re_count\[0\]))/if (next_symbol || (in_symbol \&\& !re_count[0]))/
-ingress_bank|ingress|rcs_ingress.sv|s/assign bank_load\[0\] = read_pending \&\& !read_sel_1;/assign bank_load[0] = eng_rd_en \&\& !read_buf;/
-corr_operand|pilot_corr|rcs_pilot_corr.sv|s/^    if (norm_valid) begin$/    if (vector_valid) begin/
-corr_phase|pilot_corr|rcs_pilot_corr.sv|s/end else if (rotating) begin/end else if (cordic_valid) begin/
-gold_load|gold|rcs_gold.sv|s/    if (phase != IDLE) begin/    if (phase == RUN) begin/
+cordic_tag|cordic|rcs_cordic.sv|24|s/        q.tag = tag;/        q.tag = data.tag;/
+detector_energy|detector|rcs_detector.sv|24|s/end else if (tree_valid) begin/end else if (pair_valid) begin/
+detector_window|detector|rcs_detector.sv|24|s/    end else if (valid_at\[3\]) begin/    end else if (valid_at[4]) begin/
+egress_word|egress|rcs_egress.sv|24|s/^    if (stage_valid\[2\])$/    if (stage_valid[1])/
+ingress_even|ingress|rcs_ingress.sv|24|s/if (take || next_symbol || (in_symbol \&\& !re_count\[0\]))/if (next_symbol || (in_symbol \&\& !re_count[0]))/
+ingress_bank|ingress|rcs_ingress.sv|24|s/assign bank_load\[0\] = read_pending \&\& !read_sel_1;/assign bank_load[0] = eng_rd_en \&\& !read_buf;/
+pilot_corr_operand|pilot_corr|rcs_pilot_corr.sv|24|s/^    if (norm_valid) begin$/    if (vector_valid) begin/
+pilot_corr_phase|pilot_corr|rcs_pilot_corr.sv|24|s/end else if (rotating) begin/end else if (cordic_valid) begin/
+regs_request|regs|rcs_cdc_reg.sv|24|s/    end else if (request) begin/    end else begin/
+gold_load|gold|rcs_gold.sv|24|s/    if (phase != IDLE) begin/    if (phase == RUN) begin/
 FAULTS
 }
 
@@ -116,30 +121,40 @@ check_copies() {
 rename_release() {
   mkdir -p $work/previous
   for file in $released; do
-    tail -n +2 $proofs/rtl/$file | sed -E 's/\brcs_/previous_rcs_/g' > $work/previous/$file
+    tail -n +2 $proofs/rtl/$file | sed -E 's/\brcs_/previous_rcs_/g' > $work/previous/$file.new
+    mv $work/previous/$file.new $work/previous/$file
   done
-  sed -E 's/\brcs_/previous_rcs_/g' $cells/sram_cut.sv > $work/previous/sram_cut.sv
+  sed -E 's/\brcs_/previous_rcs_/g' $cells/sram_cut.sv > $work/previous/sram_cut.sv.new
+  mv $work/previous/sram_cut.sv.new $work/previous/sram_cut.sv
 }
 
 # Prove one unit; the second argument tags the run, the third is the current RTL folder
-# (default rtl).
+# (default rtl). A fourth argument gives a bounded run of that many steps instead of the proof.
 prove() {
   line=$(units | grep "^$1|") || fail "unknown unit $1"
   name=$1
   tag=$2
   rtl=${3:-$root/rtl}
+  bound=${4:-}
   files=$(echo "$line" | cut -d'|' -f2)
   depth=$(echo "$line" | cut -d'|' -f3)
   limit=$(echo "$line" | cut -d'|' -f4)
-  early=$(echo "$line" | cut -d'|' -f6)
-  extra=$(echo "$line" | cut -d'|' -f7)
+  clocking=$(echo "$line" | cut -d'|' -f6)
+  early=$(echo "$line" | cut -d'|' -f7)
+  extra=$(echo "$line" | cut -d'|' -f8)
   test -f $proofs/${name}_miter.sv || fail "tests/formal/previous/${name}_miter.sv not found"
+  mode=prove
+  if [ -n "$bound" ]; then
+    mode=bmc
+    depth=$bound
+    tag=${tag}_bmc
+  fi
   sby_file=$work/$name$tag.sby
   {
     echo "[options]"
-    echo "mode prove"
+    echo "mode $mode"
     echo "depth $depth"
-    echo "multiclock on"
+    test $clocking = free && echo "multiclock on"
     echo
     echo "[engines]"
     echo "smtbmc yices"
@@ -163,18 +178,17 @@ prove() {
     for f in $files; do
       if [ -f $cells/$f ]; then
         echo "$cells/$f"
-        echo "previous/$f $work/previous/$f"
       else
         echo "$rtl/$f"
-        echo "previous/$f $work/previous/$f"
       fi
+      echo "previous/$f $work/previous/$f"
     done
     echo "previous/rcs_pkg.sv $work/previous/rcs_pkg.sv"
     echo "$cells/cell_open.sv"
     echo "$proofs/${name}_miter.sv"
   } > $sby_file
   log=$work/$name$tag.log
-  say "prove_previous_release: $name$tag (depth $depth, time-out ${limit} s)"
+  say "prove_previous_release: $name$tag ($mode, depth $depth, time-out ${limit} s)"
   start=$(date +%s)
   (cd $work && timeout $limit sby -f $sby_file) > $log 2>&1
   status=$?
@@ -183,11 +197,19 @@ prove() {
   if [ $status -eq 124 ]; then
     say "prove_previous_release: $name$tag UNDECIDED, time-out after ${seconds} s"
     failed=1
+  elif [ $mode = bmc ] && tail -n 1 $log | grep -q "DONE (PASS, rc=0)"; then
+    say "prove_previous_release: $name$tag BOUNDED depth $depth in ${seconds} s, no counterexample"
+    failed=1
+  elif [ $mode = bmc ] && grep -q "DONE (FAIL" $log; then
+    step=$(grep -v induction $log | grep -o "Checking assertions in step [0-9]*" | tail -n 1 | sed 's/.* step //')
+    say "prove_previous_release: $name$tag FAIL after ${seconds} s, counterexample at step ${step:-?}, see $log"
+    failed=1
   elif grep -q "DONE (UNKNOWN" $log; then
     say "prove_previous_release: $name$tag UNDECIDED after ${seconds} s, induction open at depth $depth, see $log"
     failed=1
   elif [ $status -ne 0 ] || ! tail -n 1 $log | grep -q "DONE (PASS, rc=0)"; then
-    say "prove_previous_release: $name$tag FAIL after ${seconds} s (exit $status), see $log"
+    step=$(grep -v induction $log | grep -o "Checking assertions in step [0-9]*" | tail -n 1 | sed 's/.* step //')
+    say "prove_previous_release: $name$tag FAIL after ${seconds} s (exit $status), counterexample at step ${step:-?}, see $log"
     failed=1
   else
     say "prove_previous_release: $name$tag PASS by induction at depth $depth in ${seconds} s"
@@ -222,7 +244,8 @@ case "${1:-}" in
     line=$(faults | grep "^$2|") || fail "unknown fault $2"
     unit=$(echo "$line" | cut -d'|' -f2)
     file=$(echo "$line" | cut -d'|' -f3)
-    expression=$(echo "$line" | cut -d'|' -f4-)
+    steps=$(echo "$line" | cut -d'|' -f4)
+    expression=$(echo "$line" | cut -d'|' -f5-)
 
     # plant the fault in a copy of the RTL
     faulty=$work/rtl_$2
@@ -233,6 +256,7 @@ case "${1:-}" in
     cmp -s $root/rtl/$file $faulty/$file && fail "fault $2 not planted in $file"
     say "prove_previous_release: fault $2 planted in $file"
     prove $unit _${2#${unit}_} $faulty
+    prove $unit _${2#${unit}_} $faulty $steps
     ;;
   *)
     for name in "$@"; do
