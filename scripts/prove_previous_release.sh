@@ -4,18 +4,19 @@
 # Each unit that changed since release 1.0.1 is proved against its own RTL at that release
 # (commit e7449be). The miter in tests/formal/previous feeds both copies the same inputs and
 # asserts that every valid and control output agrees in every step and every data output in the
-# steps in which its consumer takes it. SymbiYosys proves this by k-induction with the clocks,
-# resets, scan_en and every input free. Both copies hold their clock gate cells open
-# (tests/formal/clock_gates/cell_open.sv). The base case holds every reset low until the first
-# edge of its clock, so the registers with a reset start from it, and the registers without one
-# start free in both copies.
+# steps in which its consumer takes it, together with the internal correspondences that the
+# induction needs. SymbiYosys proves this by k-induction with the resets, scan_en and every input
+# free. Both copies hold their clock gate cells open (tests/formal/clock_gates/cell_open.sv), so
+# the gates rest on prove_clock_gates.sh. The base case holds every reset low until the first edge
+# of its clock. Registers without a reset start free in each copy, except in the register file,
+# where those that have no reset in either release start from one value shared by both copies.
 #
 # The release's RTL is committed in tests/formal/previous/rtl, so that no git history is needed.
 # "generate" writes it again from the commit, and every run checks the copies against the commit
 # when the history is there. The copies are read with every rcs_ name prefixed by previous_.
 #
-# A fault case plants one change that release 1.1 or 1.2 made wrong, by sed on a copy of the RTL,
-# and proves its unit against the release. It must fail.
+# A fault case plants one wrong load enable or reset by sed on a copy of the current RTL. Its
+# proof must not pass, and a bounded run then reports the step of a counterexample.
 #
 # Run it from the project root as
 #   scripts/prove_previous_release.sh [UNIT ... | quick | slow | fault NAME | generate].
@@ -81,7 +82,7 @@ egress_word|egress|rcs_egress.sv|24|s/^    if (stage_valid\[2\])$/    if (stage_
 ingress_even|ingress|rcs_ingress.sv|24|s/if (take || next_symbol || (in_symbol \&\& !re_count\[0\]))/if (next_symbol || (in_symbol \&\& !re_count[0]))/
 ingress_bank|ingress|rcs_ingress.sv|24|s/assign bank_load\[0\] = read_pending \&\& !read_sel_1;/assign bank_load[0] = eng_rd_en \&\& !read_buf;/
 pilot_corr_operand|pilot_corr|rcs_pilot_corr.sv|24|s/^    if (norm_valid) begin$/    if (vector_valid) begin/
-pilot_corr_phase|pilot_corr|rcs_pilot_corr.sv|24|s/end else if (rotating) begin/end else if (cordic_valid) begin/
+pilot_corr_vector|pilot_corr|rcs_pilot_corr.sv|24|s/^    if (phase == SWEEP) begin$/    if (phase == SWEEP \&\& which != 2'd0) begin/
 regs_request|regs|rcs_cdc_reg.sv|24|s/    end else if (request) begin/    end else begin/
 gold_load|gold|rcs_gold.sv|24|s/    if (phase != IDLE) begin/    if (phase == RUN) begin/
 FAULTS

@@ -175,6 +175,7 @@ It fails if any of them fails. It runs at a pinned thread count
 | `make reset-phase` | the fab reset phase run alone |
 | `make prove-gold-phase` | the proofs that the surviving mutant changes no output (about 30 s) |
 | `make prove-clock-gates` | the proofs that no clock gate drops an edge that its unit's registers use (about 2 minutes) |
+| `make prove-previous-release` | the proofs that each unit changed since release 1.0.1 gives the outputs of its release RTL (under a minute) |
 | `make random-start` | the bench runs and the `neighbours` case from random register values, compared with the runs from zeros |
 | `make flow-signoff-modem` | sign-off's power check and goals at the modem's rate on the routed database |
 | `make flow-compare-slack` | the flow's routed timing against sign-off's on the 100 worst `core_clk` endpoints |
