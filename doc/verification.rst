@@ -770,9 +770,10 @@ A small miter per unit in ``tests/formal/previous`` feeds both copies the
 same inputs and asserts the equalities of the table below. SymbiYosys
 proves them by k-induction. The model is as follows.
 
-* Both copies hold their clock gate cells open. The gates themselves are
-  proved in Clock-gate proofs, so the two proofs together cover the gated
-  units.
+* Both copies hold their clock gate cells open. The gates that release 1.1
+  added are proved in Clock-gate proofs. The CORDIC's gate and the gate of
+  the configuration copy, which release 1.0.1 already had, are open in
+  both copies here and rest on the bench.
 * Every input is free, the resets and ``scan_en`` included. A unit on one
   clock takes one step per clock edge. The register file has two clocks,
   each free at every step.

@@ -112,9 +112,9 @@ module egress_miter
     assert (current.high_half == previous.high_half);
   end
 
-  // check the word buffer's count against the reads in flight
   // compare the lane numbers and words in flight
-  // The current unit loads them only with their valid bit.
+  // The current unit loads them only with their valid bit. The word buffer's
+  // count and tail are held to the reads in flight.
   logic [1:0] position [3];
 
   always_comb begin
