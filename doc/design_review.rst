@@ -6,7 +6,8 @@ design work, in three parts: ordinary operation (O), limits, errors and
 mode changes (L), and budgets (B). A second reading of the plan against the
 requirements followed (R). Row L6 concerns the RTL and was added with its
 fix. The plan of release 1.1 (clock gating, margins and spare cells) had a
-reading of its own (P). Each row gives the failing case, its severity, the fix and the test or
+reading of its own (P). Release 1.1 was read again once built (F), and
+so was the plan of release 1.2 (Q). Each row gives the failing case, its severity, the fix and the test or
 run that exercises it. Bench runs are runs of the self-checking testbench
 (``+test=NAME``). Their results on the release RTL, and those of the fab
 reset phase run, are given in rcs_top verification, Results.
@@ -255,3 +256,82 @@ reset phase run, are given in rcs_top verification, Results.
      - Every gate is proved against its unit with the gates held open,
        with clocks, resets, ``scan_en`` and every input free.
      - ``scripts/prove_clock_gates.sh`` and its fault cases
+   * - F1
+     - On run 028's routed database 21 ``core_clk`` registers drive more
+       than 16 input pins, the worst ``u_detector/in_valid`` with 210: the
+       valid bits that release 1.1 made the load enables of data registers.
+     - serious
+     - Register copies of each such bit, each with at most 14 functional
+       pins, with a reset, kept apart from its original and placed with
+       its sinks (specification, Register copies).
+     - ``scripts/fanout.tcl`` placed (``make place``) and routed (``make
+       signoff``), run 029
+   * - F2
+     - The clock-gate proofs leave out the lane and CORDIC gates, and the
+       register file's proof ties the core copy of the configuration to
+       zero.
+     - serious
+     - The lane and CORDIC join the proofs, and the open copy of each
+       gate that is a load enable (lanes, configuration copy) loads with
+       that enable. The configuration copy is compared.
+     - ``scripts/prove_clock_gates.sh`` units ``lane``, ``cordic`` and
+       ``regs``, with the faults ``fault lane``, ``fault cordic``, ``enable
+       lane_shift``, ``enable cordic_output`` and ``enable regs_take``
+   * - F3
+     - The clock-gate proofs compare each unit with itself, so the load
+       enables added in release 1.1 rest on simulation.
+     - serious
+     - Each changed unit is proved against its release 1.0.1 RTL on its
+       outputs, data outputs where their consumer takes them, with
+       registers without reset free at the start. The sequencer is proved
+       by induction from a stated correspondence, since its drain lies
+       about 880 cycles after reset.
+     - ``scripts/prove_previous_release.sh`` and
+       ``scripts/prove_previous_sequencer.sh`` with their fault cases
+       (verification plan, Proofs against release 1.0.1)
+   * - F4
+     - The ECO stage delays the input buffer's bank gate by four clock
+       buffers, a repair made for one database.
+     - minor
+     - The clock tree stage gives every gate whose registers take memory
+       read data a clock 0.1 ns after the memory's (specification, Timing
+       repair). The ECO step stays for what routing leaves.
+     - ``4_cts_memory_read.rpt`` of run 029
+   * - F5
+     - The integration notes' spare table gave the spare clock gate's CLK
+       on ``core_clk`` and counts per group that the database does not
+       have.
+     - minor
+     - The text gives the inputs as the flow ties them, and the counts
+       come from the table generated from the database.
+     - ``scripts/spare_cells.tcl`` on run 029's database
+   * - Q1
+     - A fanout check at placement counts fewer pins than the routed one,
+       so a copy at 16 passes CI and fails once routed.
+     - serious
+     - The placed check counts the SCD pin that stitching adds, and copies
+       are held to 14 functional pins, which leaves one pin for a diode.
+     - ``scripts/fanout.tcl DB placed`` in ``make place``, seen to fail on
+       run 028's placed database (21 registers) and to refuse a stitched
+       database
+   * - Q2
+     - A clock gate per register group does not cut the valid bit's
+       fanout while the load enable stays, and dropping the enable fails
+       the clock-gate proof.
+     - minor
+     - No gate replaces a load enable. The copies keep every enable.
+     - ``scripts/prove_clock_gates.sh`` on the release RTL
+   * - Q3
+     - Raw outputs differ from release 1.0.1 where data registers now
+       hold, so a plain comparison fails on correct RTL.
+     - minor
+     - Each data output is compared only where its consumer takes it, and
+       the qualifiers are listed.
+     - verification plan, Proofs against release 1.0.1
+   * - Q4
+     - A bounded depth never reaches the sequencer's drain, so a short
+       drain would pass.
+     - serious
+     - Induction from a stated correspondence, with the short drain as a
+       fault case that fails.
+     - ``scripts/prove_previous_sequencer.sh fault drain``

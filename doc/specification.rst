@@ -690,8 +690,8 @@ on ``fab_clk``.
 
 The spare cells for metal-only changes are named ``spare_*``. Their
 flip-flops are scan flip-flops with every input tied, clocked from
-``core_clk`` through a spare clock gate whose GATE is tied low and whose
-SCE is ``scan_en``. They stay off the chains, because the timer ignores
+``core_clk`` through a spare clock gate whose inputs, CLK included, are
+all tied low. They stay off the chains, because the timer ignores
 SCE and takes their clock as constant, so on a chain they would leave the
 next flip-flop's scan input unconstrained in every mode. The floorplan
 check and the scan shift check exempt them by name.
@@ -889,6 +889,78 @@ PREPARE loads before START reads them, and the held high RE, which is taken
 only for the word that ``pick_held`` sends in the next cycle. In the Gold
 generator they are the samples, which ``start`` loads, and ``x1``, ``x2``
 and the count, which LOAD writes before ALIGN and RUN read them.
+
+Register copies
+~~~~~~~~~~~~~~~
+
+No ``core_clk`` datapath or lane-control register drives more than 16
+input pins. Release 1.1 broke this bound: to hold the data registers
+behind a closed clock gate, it made them load only with their stage's
+valid bit, and the library has no enable flip-flop, so each loaded bit
+took a multiplexer whose select is that valid bit. On run 028's routed
+database 21 registers drove more than 16 pins (``scripts/fanout.tcl``),
+the worst ``u_detector/in_valid`` with 210. Release 1.2 splits each such
+bit into register copies. A copy loads what its original loads in the
+same cycle, keeps the original's asynchronous reset and drives one group
+of sinks, and the placer puts it beside them. Copies without a reset are
+merged by synthesis, and so are equal bits of a packed register, so each
+copy is a kept register of its own in an unpacked array or a generate
+block. Each copy also holds its unit's clock gate open, so that the
+clock-gate proofs hold from any state.
+
+A copy drives at most 14 functional pins. Stitching adds one SCD pin to
+every chained flip-flop, and the router can add an antenna diode, so a
+copy at 14 stays within 16 once routed. ``make place`` runs the check on
+the placed database with the SCD pin counted, and the check holds every
+register whose name contains ``_copy`` to 14 functional pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register (pins in run 028)
+     - Copies
+     - Sinks of each copy
+   * - ``u_detector/in_valid`` (210)
+     - 22
+     - 12 for six slices of each squarer's sum register, 10 for five slices of each carry register from bit 8 up
+   * - ``u_detector/tree_valid`` (76)
+     - 7
+     - one slice of the pair energy each
+   * - ``u_detector/valid_at`` (25 to 40)
+     - one pilot and symbol copy and one carrier copy per stage, one copy per lane at the held decode
+     - the stage's fields, the original keeps the PRB field
+   * - ``u_pilot_corr/vector_valid`` (203)
+     - 23
+     - 12 for six slices of each normalized vector component, 10 for the exponent copies, 1 for the small normalize fields
+   * - ``u_pilot_corr/norm_valid`` (74)
+     - 6
+     - one third of a 16-bit CORDIC operand each
+   * - ``u_pilot_corr/rotating`` (50)
+     - 4
+     - 3 for the angle slices, 1 for the phase advance
+   * - ``u_pilot_corr/valid_at`` (20 to 37) and ``first_copy`` (17)
+     - as in the detector, and nine single-bit first copies for the former six three-bit ones
+     - the stage's fields
+   * - ``u_ingress/sf_begin`` (87)
+     - 19, loaded from three copies of ``fresh``
+     - 2 load the Gold generator's PRB, 8 one align copy each, 9 a third of one lane's key
+   * - ``u_gold/align_x1`` (70 to 75)
+     - 8 align copies shared by x1 and x2
+     - copy ``c`` aligns the bits ``j`` with ``j mod 8 = c``
+   * - ``u_gold/lane`` (20)
+     - 4
+     - three or four key select bits each
+   * - ``u_egress/stage_valid[1]`` (26)
+     - 3
+     - two of the six lane select copies each
+   * - ``u_sequencer/bc_valid`` (38)
+     - 4
+     - two per unit for the pilot correlator and the detector, the second loading their PRB and carrier fields; the lanes take ``bc_valid``
+
+The Gold generator's align copies have a reset to zero where ``align_x1``
+had none, because synthesis had merged ``align_x1`` and its six x2 copies
+into one register, which is why it drove up to 75 pins. The start loads
+them before any phase reads them, so the reset changes no output.
 
 Memories
 --------
