@@ -76,12 +76,14 @@ UNITS
 faults() {
   cat <<'FAULTS'
 cordic_tag|cordic|rcs_cordic.sv|24|s/        q.tag = tag;/        q.tag = data.tag;/
-detector_energy|detector|rcs_detector.sv|24|s/end else if (tree_valid) begin/end else if (pair_valid) begin/
+detector_energy|detector|rcs_detector.sv|24|s/if (tree_valid_copy\[b \* PAIR_SLICES \/ PAIR_W\]) begin/if (pair_valid) begin/
 detector_window|detector|rcs_detector.sv|24|s/    end else if (valid_at\[3\]) begin/    end else if (valid_at[4]) begin/
+detector_carrier|detector|rcs_detector.sv|24|s/carrier_valid_copy\[d\] <= valid_at\[d-1\];/carrier_valid_copy[d] <= valid_at[d];/
 egress_word|egress|rcs_egress.sv|24|s/^    if (stage_valid\[2\])$/    if (stage_valid[1])/
 ingress_even|ingress|rcs_ingress.sv|24|s/if (take || next_symbol || (in_symbol \&\& !re_count\[0\]))/if (next_symbol || (in_symbol \&\& !re_count[0]))/
 ingress_bank|ingress|rcs_ingress.sv|24|s/assign bank_load\[0\] = read_pending \&\& !read_sel_1;/assign bank_load[0] = eng_rd_en \&\& !read_buf;/
-pilot_corr_operand|pilot_corr|rcs_pilot_corr.sv|24|s/^    if (norm_valid) begin$/    if (vector_valid) begin/
+ingress_copy|ingress|rcs_ingress.sv|24|s/begin_copy\[c\] <= fresh_begin_copy\[.*\];/begin_copy[c] <= take;/
+pilot_corr_operand|pilot_corr|rcs_pilot_corr.sv|24|s/if (norm_valid_copy\[.\]\[b \* OPERAND_SLICES \/ 16\]) begin/if (vector_valid) begin/
 pilot_corr_vector|pilot_corr|rcs_pilot_corr.sv|24|s/^    if (phase == SWEEP) begin$/    if (phase == SWEEP \&\& which != 2'd0) begin/
 regs_request|regs|rcs_cdc_reg.sv|24|s/    end else if (request) begin/    end else begin/
 gold_load|gold|rcs_gold.sv|24|s/    if (phase != IDLE) begin/    if (phase == RUN) begin/

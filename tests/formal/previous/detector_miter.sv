@@ -6,6 +6,7 @@ module detector_miter
   input logic                   rst_n,
   input logic                   scan_en,
   input logic                   bc_valid,
+  input logic                   bc_valid_copy,
   input logic                   bc_pilot,
   input logic [3:0]             bc_symbol,
   input logic [2:0]             bc_prb,
@@ -36,6 +37,7 @@ module detector_miter
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .bc_valid        (bc_valid),
+    .bc_valid_copy   (bc_valid_copy),
     .bc_pilot        (bc_pilot),
     .bc_symbol       (bc_symbol),
     .bc_prb          (bc_prb),
@@ -97,6 +99,15 @@ module detector_miter
     end
   end
 
+  // tie the second valid copy to the valid bit
+  // In rcs_top both inputs come from the sequencer's valid copies, which
+  // share their reset, clock, load enable and source, so they are equal in
+  // every cycle. The sequencer's proof against release 1.0.1 compares each
+  // copy with the release's valid bit.
+  always_comb begin
+    assume (bc_valid_copy == bc_valid);
+  end
+
   // keep the broadcast PRB within the mask
   // A lane's PRB mask has six bits, and both copies read it at the
   // broadcast's PRB. Beyond bit 5 the read is undefined in the RTL and free
@@ -140,9 +151,29 @@ module detector_miter
     end
   end
 
+  // compare the valid copies with their originals
+  always_comb begin
+    for (int d = 0; d < 4; d++) begin
+      assert (current.symbol_valid_copy[d] == current.valid_at[d]);
+      assert (current.carrier_valid_copy[d] == current.valid_at[d]);
+    end
+    for (int s = 0; s < SQUARERS; s++) begin
+      for (int c = 0; c < 6; c++) begin
+        assert (current.in_valid_sum_copy[s][c] == current.in_valid);
+      end
+      for (int c = 0; c < 5; c++) begin
+        assert (current.in_valid_carry_copy[s][c] == current.in_valid);
+      end
+    end
+    for (int c = 0; c < 7; c++) begin
+      assert (current.tree_valid_copy[c] == current.tree_valid);
+    end
+  end
+
   // compare the sums and the held controls of each lane
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     always_comb begin
+      assert (current.g_sum[l].valid_copy == current.valid_at[3]);
       assert (current.g_sum[l].held_valid == previous.g_sum[l].held_valid);
       if (current.g_sum[l].held_valid) begin
         assert (current.g_sum[l].held_first == previous.g_sum[l].held_first);

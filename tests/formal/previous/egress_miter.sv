@@ -101,6 +101,9 @@ module egress_miter
     assert (current.drain_rd_addr == previous.drain_rd_addr);
     assert (current.credits == previous.credits);
     assert (current.stage_valid == previous.stage_valid);
+    foreach (current.stage_valid_copy[c]) begin
+      assert (current.stage_valid_copy[c] == current.stage_valid[1]);
+    end
     assert (current.stage_last == previous.stage_last);
     foreach (current.word_lane[w]) begin
       assert (current.word_lane[w] == previous.word_lane[w]);

@@ -2,30 +2,32 @@
 module gold_miter
   import rcs_pkg::*;
 (
-  input logic                  clk,
-  input logic                  rst_n,
-  input logic                  scan_en,
-  input logic                  start,
-  input logic [6:0]            nb_prb0,
-  input logic [9:0]            sfn,
-  input logic [3:0]            sfi,
-  input hyp_t [LANES-1:0]      hyp
+  input logic                         clk,
+  input logic                         rst_n,
+  input logic                         scan_en,
+  input logic                         start,
+  input logic [GOLD_START_COPIES-1:0] start_copy,
+  input logic [6:0]                   nb_prb0,
+  input logic [9:0]                   sfn,
+  input logic [3:0]                   sfi,
+  input hyp_t [LANES-1:0]             hyp
 );
 
   logic                   done [2];
   logic [LANES-1:0][35:0] seq [2];
 
   rcs_gold current (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
-    .start   (start),
-    .nb_prb0 (nb_prb0),
-    .sfn     (sfn),
-    .sfi     (sfi),
-    .hyp     (hyp),
-    .done    (done[0]),
-    .seq     (seq[0])
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .start      (start),
+    .start_copy (start_copy),
+    .nb_prb0    (nb_prb0),
+    .sfn        (sfn),
+    .sfi        (sfi),
+    .hyp        (hyp),
+    .done       (done[0]),
+    .seq        (seq[0])
   );
 
   previous_rcs_gold previous (
@@ -51,6 +53,15 @@ module gold_miter
     if (!started) begin
       assume (!rst_n);
     end
+  end
+
+  // tie the start copies to start
+  // In rcs_top the ingress drives start with sf_begin and the copies with
+  // sf_begin_copy. Each copy is two registers behind the ingress's take, as
+  // sf_begin is, on the same clock and reset, so it equals sf_begin in every
+  // cycle. The ingress proof asserts this.
+  always_comb begin
+    assume (start_copy == {GOLD_START_COPIES{start}});
   end
 
   // compare the outputs
@@ -92,13 +103,17 @@ module gold_miter
     foreach (previous.aligning[c]) begin
       assert (previous.aligning[c] == (previous.phase == 2'd2));
     end
+    foreach (current.lane_copy[c]) begin
+      assert (current.lane_copy[c] == current.lane);
+    end
+    foreach (previous.align_x2[c]) begin
+      assert (previous.align_x2[c] == previous.align_x1);
+    end
     if (running) begin
       assert (current.prb == previous.prb);
-      assert (current.align_x1 == previous.align_x1);
       assert (current.key == previous.key);
-      assert (current.align_x2 == previous.align_x2);
-      foreach (current.align_x2[c]) begin
-        assert (current.align_x2[c] == current.align_x1);
+      foreach (current.align_copy[c]) begin
+        assert (current.align_copy[c] == previous.align_x1);
       end
     end
     if (current.phase == 2'd2 || current.phase == 2'd3) begin

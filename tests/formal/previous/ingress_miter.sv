@@ -16,22 +16,23 @@ module ingress_miter
   input logic [8:0]  eng_rd_addr
 );
 
-  logic        s_axis_tready [2];
-  logic        cfg_take [2];
-  logic        sf_begin [2];
-  logic        sf_valid [2];
-  logic [9:0]  sf_sfn [2];
-  logic [3:0]  sf_sfi [2];
-  logic        ev_lost [2];
-  logic        ev_dropped [2];
-  logic        buf_ready [2];
-  logic        buf_sf_valid [2];
-  logic [9:0]  buf_sfn [2];
-  logic [3:0]  buf_sfi [2];
-  logic [2:0]  buf_first_sym [2];
-  logic        buf_lost [2];
-  logic        buf_taken [2];
-  logic [63:0] eng_rd_data [2];
+  logic                         s_axis_tready [2];
+  logic                         cfg_take [2];
+  logic                         sf_begin [2];
+  logic [GOLD_START_COPIES-1:0] sf_begin_copy;
+  logic                         sf_valid [2];
+  logic [9:0]                   sf_sfn [2];
+  logic [3:0]                   sf_sfi [2];
+  logic                         ev_lost [2];
+  logic                         ev_dropped [2];
+  logic                         buf_ready [2];
+  logic                         buf_sf_valid [2];
+  logic [9:0]                   buf_sfn [2];
+  logic [3:0]                   buf_sfi [2];
+  logic [2:0]                   buf_first_sym [2];
+  logic                         buf_lost [2];
+  logic                         buf_taken [2];
+  logic [63:0]                  eng_rd_data [2];
 
   rcs_ingress current (
     .clk           (clk),
@@ -45,6 +46,7 @@ module ingress_miter
     .cfg_take      (cfg_take[0]),
     .cfg_taken     (cfg_taken),
     .sf_begin      (sf_begin[0]),
+    .sf_begin_copy (sf_begin_copy),
     .sf_valid      (sf_valid[0]),
     .sf_sfn        (sf_sfn[0]),
     .sf_sfi        (sf_sfi[0]),
@@ -130,10 +132,13 @@ module ingress_miter
   // compare the outputs and the macros' inputs
   // The engine takes the read data in the second cycle after its read. A
   // macro takes the address with a read or write and the data with a write.
+  // Each start copy for the Gold generator must equal sf_begin in every
+  // cycle, since the Gold generator's proof assumes it.
   always_comb begin
     assert (s_axis_tready[0] == s_axis_tready[1]);
     assert (cfg_take[0] == cfg_take[1]);
     assert (sf_begin[0] == sf_begin[1]);
+    assert (sf_begin_copy == {GOLD_START_COPIES{sf_begin[0]}});
     assert (sf_valid[0] == sf_valid[1]);
     assert (sf_sfn[0] == sf_sfn[1]);
     assert (sf_sfi[0] == sf_sfi[1]);
@@ -189,6 +194,9 @@ module ingress_miter
     assert (current.fresh_symbol == previous.fresh_symbol);
     for (int c = 0; c < 2; c++) begin
       assert (current.fresh_word[c] == previous.fresh_word[c]);
+    end
+    for (int c = 0; c < 3; c++) begin
+      assert (current.fresh_begin_copy[c] == current.fresh);
     end
     if (current.open && current.re_count[0]) begin
       assert (current.even_i == previous.even_i);

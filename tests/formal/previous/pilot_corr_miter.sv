@@ -6,6 +6,7 @@ module pilot_corr_miter
   input logic                   rst_n,
   input logic                   scan_en,
   input logic                   bc_valid,
+  input logic                   bc_valid_copy,
   input logic                   bc_pilot,
   input logic [3:0]             bc_symbol,
   input logic [2:0]             bc_prb,
@@ -43,6 +44,7 @@ module pilot_corr_miter
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .bc_valid         (bc_valid),
+    .bc_valid_copy    (bc_valid_copy),
     .bc_pilot         (bc_pilot),
     .bc_symbol        (bc_symbol),
     .bc_prb           (bc_prb),
@@ -114,6 +116,15 @@ module pilot_corr_miter
     end
   end
 
+  // tie the second valid copy to the valid bit
+  // In rcs_top both inputs come from the sequencer's valid copies, which
+  // share their reset, clock, load enable and source, so they are equal in
+  // every cycle. The sequencer's proof against release 1.0.1 compares each
+  // copy with the release's valid bit.
+  always_comb begin
+    assume (bc_valid_copy == bc_valid);
+  end
+
   // keep the broadcast PRB within the mask
   // A lane's PRB mask has six bits, and both copies read it at the
   // broadcast's PRB. Beyond bit 5 the read is undefined in the RTL and free
@@ -163,9 +174,18 @@ module pilot_corr_miter
     end
   end
 
+  // compare the valid copies with their originals
+  always_comb begin
+    for (int d = 0; d < 3; d++) begin
+      assert (current.symbol_valid_copy[d] == current.valid_at[d]);
+      assert (current.carrier_valid_copy[d] == current.valid_at[d]);
+    end
+  end
+
   // compare the sums and the held controls of each lane
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     always_comb begin
+      assert (current.g_sum[l].valid_copy == current.valid_at[2]);
       assert (current.g_sum[l].held_valid == previous.g_sum[l].held_valid);
       if (current.g_sum[l].held_valid) begin
         assert (current.g_sum[l].held_counts == previous.g_sum[l].held_counts);
@@ -187,11 +207,16 @@ module pilot_corr_miter
   always_comb begin
     assert (current.phase == previous.phase);
     assert (current.which == previous.which);
+    assert (current.which_copy == current.which);
     assert (current.step == previous.step);
     assert (current.lane_index == previous.lane_index);
     assert (current.lane_index < LANES);
     assert (current.rotating == previous.rotating);
     assert (current.rotating_tag == current.rotating);
+    assert (current.rotating_phase_copy == current.rotating);
+    for (int c = 0; c < 3; c++) begin
+      assert (current.rotating_angle_copy[c] == current.rotating);
+    end
     assert (previous.rotating_tag == previous.rotating);
     for (int c = 0; c < 4; c++) begin
       assert (current.lane_copy[c] == current.lane_index);
@@ -213,6 +238,18 @@ module pilot_corr_miter
   always_comb begin
     assert (current.vector_valid == previous.vector_valid);
     assert (current.norm_valid == previous.norm_valid);
+    assert (current.vector_valid_field_copy == current.vector_valid);
+    for (int c = 0; c < 6; c++) begin
+      assert (current.vector_valid_copy[0][c] == current.vector_valid);
+      assert (current.vector_valid_copy[1][c] == current.vector_valid);
+    end
+    for (int c = 0; c < 10; c++) begin
+      assert (current.vector_valid_shift_copy[c] == current.vector_valid);
+    end
+    for (int c = 0; c < 3; c++) begin
+      assert (current.norm_valid_copy[0][c] == current.norm_valid);
+      assert (current.norm_valid_copy[1][c] == current.norm_valid);
+    end
     if (current.phase == SWEEP && current.which != 2'd0) begin
       assert (current.vector_valid);
     end
@@ -250,8 +287,11 @@ module pilot_corr_miter
     if (current.phase == SETUP && current.step >= 4'd1) begin
       assert (current.setup_th0 == previous.setup_th0);
       assert (current.biased == previous.biased);
-      for (int c = 0; c < 6; c++) begin
-        assert (current.first_copy[c] == previous.first_copy[c]);
+      for (int j = 0; j < 3; j++) begin
+        for (int c = 0; c < 3; c++) begin
+          assert (current.first_copy[j][c] == previous.first_copy[2*j][j]);
+          assert (current.first_copy[j][c] == previous.first_copy[2*j + 1][j]);
+        end
       end
     end
     if (current.phase == SETUP && current.step >= 4'd2) begin
