@@ -812,57 +812,6 @@ copy with the bit of release 1.0.1, so such copies need no change to the
 proof. A new port does, since the miter must name every port of both
 versions or the script fails.
 
-Proofs against release 1.0.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.1 put the units behind clock gates and made many data registers
-load only when their stage is valid, and release 1.2 added register copies
-of valid bits. ``scripts/prove_previous_release.sh`` (``make
-prove-previous-release``) proves each unit that changed since release 1.0.1
-(commit ``e7449be``) against its own RTL at that release. The sequencer and
-``rcs_top`` are not in these proofs.
-
-The release's files are committed in ``tests/formal/previous/rtl``, so you
-need no git history to run the proofs. Each copy starts with a line that
-names the command that wrote it, ``scripts/prove_previous_release.sh
-generate``. When the history is there, every run checks the copies against
-the commit and fails if one differs. The proof reads them with every
-``rcs_`` name prefixed by ``previous_``.
-
-A small miter per unit in ``tests/formal/previous`` feeds both copies the
-same inputs and asserts the equalities of the table below. SymbiYosys
-proves them by k-induction. The model is as follows.
-
-* Both copies hold their clock gate cells open. The gates that release 1.1
-  added are proved in Clock-gate proofs. The CORDIC's gate and the gate of
-  the configuration copy, which release 1.0.1 already had, are open in
-  both copies here and rest on the bench.
-* Every input is free, the resets and ``scan_en`` included. A unit on one
-  clock takes one step per clock edge. The register file has two clocks,
-  each free at every step.
-* Every reset is held low until the first edge of its clock, so the
-  registers with a reset start from it. The registers without a reset start
-  free in each copy. In the register file, the registers that have no reset
-  in either release (the configuration block, the fab reset level, the two
-  flags of the block's clear and the held read data) start from one free value shared by both
-  copies.
-* The input buffer macros are cut. Their read data are free and the same in
-  both copies, and their inputs are compared.
-* The CORDIC's micro-rotations and the detector's squarer trees are cut,
-  because the solver did not finish the induction step through them. Their
-  outputs are free in each copy and assumed equal whenever the stage that
-  reads them is valid with equal inputs. Neither changed since the release.
-* The detector and the pilot correlator read a lane's six-bit PRB mask at
-  the broadcast's PRB, and the read is undefined above 5. Both proofs
-  assume ``bc_prb`` below 6, the sequencer's range.
-
-Besides the outputs, each miter asserts the internal correspondences that
-the induction needs, such as equal valid pipelines, equal sums, and equal
-data registers while their stage is valid. A register copy that loads from
-the same source as its original needs no assertion, because the induction
-depth of three cycles covers it. A copy of a valid bit added to the
-detector and to the pilot correlator in a trial was proved without change.
-
 .. list-table::
    :header-rows: 1
 
@@ -900,79 +849,6 @@ registers are equal in every cycle, also while the gate is closed, since
 the eight idle cycles of the drain bring release 1.0.1's registers to the
 values that the held registers keep. The registers behind the outputs are
 held by the output comparisons alone.
-   * - Unit
-     - Output
-     - Compared
-   * - ``rcs_gold``
-     - ``done``, ``seq``
-     - in every step
-   * - ``rcs_egress``
-     - ``drain_done``, ``drain_rd_en``, ``m_axis_tvalid``, ``m_axis_tid``,
-       ``m_axis_tlast``
-     - in every step
-   * - ``rcs_egress``
-     - ``drain_rd_addr``
-     - with a bit of ``drain_rd_en``
-   * - ``rcs_egress``
-     - ``m_axis_tdata``
-     - with ``m_axis_tvalid``
-   * - ``rcs_cordic``
-     - ``out_valid``, ``out_tag``
-     - in every step
-   * - ``rcs_cordic``
-     - ``out_angle``, ``out_cos``, ``out_sin``
-     - with ``out_valid``
-   * - ``rcs_detector``
-     - ``decision_valid``, ``drain_req``, ``det_done``
-     - in every step
-   * - ``rcs_detector``
-     - ``decision_pass``
-     - each bit with its bit of ``decision_valid``
-   * - ``rcs_detector``
-     - ``drain_first_sym``
-     - with a bit of ``drain_req``
-   * - ``rcs_pilot_corr``
-     - ``cordic_valid``, ``cordic_rotate``, ``rotation_one``,
-       ``rot_write``, ``corr_done``
-     - in every step
-   * - ``rcs_pilot_corr``
-     - ``cordic_tag``
-     - with ``cordic_valid``
-   * - ``rcs_pilot_corr``
-     - ``cordic_x``, ``cordic_y``
-     - with ``cordic_valid`` in vectoring (top bit of ``cordic_rotate`` low)
-   * - ``rcs_pilot_corr``
-     - ``cordic_angle``
-     - with ``cordic_valid`` in rotation (top bit of ``cordic_rotate`` high)
-   * - ``rcs_ingress``
-     - ``s_axis_tready``, ``cfg_take``, ``sf_begin``, ``sf_valid``,
-       ``sf_sfn``, ``sf_sfi``, ``ev_lost``, ``ev_dropped`` and every
-       ``buf_`` output
-     - in every step
-   * - ``rcs_ingress``
-     - ``eng_rd_data``
-     - in the second cycle after ``eng_rd_en``, when the engine takes it
-   * - ``rcs_ingress``
-     - each macro's ``wen`` and ``ren``
-     - in every step
-   * - ``rcs_ingress``
-     - each macro's ``addr``, ``din``
-     - ``addr`` with ``wen`` or ``ren``, ``din`` with ``wen``
-   * - ``rcs_regs``
-     - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``, ``cfg``,
-       ``cfg_taken``, ``irq``, and every register of the unit
-     - in every step
-
-You run one unit with ``scripts/prove_previous_release.sh UNIT`` and a
-fault case with ``scripts/prove_previous_release.sh fault NAME``. A fault
-case plants one wrong load enable or reset in a copy of the current RTL.
-It runs the proof, which must not pass, and then a bounded run of 24
-steps, which reports the step of its counterexample. A proof that times
-out or whose induction step fails is reported as UNDECIDED and fails the
-script. The script ends with PASS or FAIL.
-
-The results below come from one run of every proof, each under a minute.
-All of them are quick enough for ``make ci``.
 
 .. list-table::
    :header-rows: 1
@@ -1025,6 +901,160 @@ and the script fails. The runs below are on the release 1.1 RTL.
        enable and every hold)
      - FAIL at step 10 from the reset, where lane 0's ``prepare_load`` and
        ``pick`` miss the cycle that leaves IDLE
+
+Proofs against release 1.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 put the units behind clock gates and made many data registers
+load only when their stage is valid, and release 1.2 added register copies
+of valid bits. ``scripts/prove_previous_release.sh`` (``make
+prove-previous-release``) proves each unit that changed since release 1.0.1
+(commit ``e7449be``) against its own RTL at that release. The sequencer and
+``rcs_top`` are not in these proofs.
+
+The release's files are committed in ``tests/formal/previous/rtl``, so you
+need no git history to run the proofs. Each copy starts with a line that
+names the command that wrote it, ``scripts/prove_previous_release.sh
+generate``. When the history is there, every run checks the copies against
+the commit and fails if one differs. The proof reads them with every
+``rcs_`` name prefixed by ``previous_``.
+
+A small miter per unit in ``tests/formal/previous`` feeds both copies the
+same inputs and asserts the equalities of the table below. SymbiYosys
+proves them by k-induction. The model is as follows.
+
+* Both copies hold their clock gate cells open. The gates that release 1.1
+  added are proved in Clock-gate proofs. The CORDIC's gate and the gate of
+  the configuration copy, which release 1.0.1 already had, are open in
+  both copies here and rest on the bench.
+* Every input is free, the resets and ``scan_en`` included. A unit on one
+  clock takes one step per clock edge. The register file has two clocks,
+  each free at every step.
+* Every reset is held low until the first edge of its clock, so the
+  registers with a reset start from it. The registers without a reset start
+  free in each copy. In the register file, the registers that have no reset
+  in either release (the configuration block, the fab reset level, the two
+  flags of the block's clear and the held read data) start from one free value shared by both
+  copies.
+* The input buffer macros are cut. Their read data are free and the same in
+  both copies, and their inputs are compared.
+* The CORDIC's micro-rotations and the detector's squarer trees are cut,
+  because the solver did not finish the induction step through them. Their
+  outputs are free in each copy and assumed equal whenever the stage that
+  reads them is valid with equal inputs. Neither changed since the release.
+* The detector and the pilot correlator read a lane's six-bit PRB mask at
+  the broadcast's PRB, and the read is undefined above 5. Both proofs
+  assume ``bc_prb`` below 6, the sequencer's range.
+* The detector and the pilot correlator each take a second copy of the
+  broadcast valid bit, ``bc_valid_copy``, which loads the PRB and carrier
+  fields. Both proofs assume it equal to ``bc_valid`` in every cycle. In
+  ``rcs_top`` both inputs of a unit come from the sequencer's four valid
+  copies, which share their reset, clock, load enable and source. The
+  sequencer's proof compares each copy with the valid bit of release
+  1.0.1.
+* The Gold generator's samples load from ``start_copy``, its copies of
+  the subframe start. Its proof assumes every copy equal to ``start`` in
+  every cycle. In ``rcs_top`` the ingress drives them with
+  ``sf_begin_copy`` and ``start`` with ``sf_begin``, and the ingress proof
+  asserts that each copy equals ``sf_begin`` in every cycle.
+
+Besides the outputs, each miter asserts the internal correspondences that
+the induction needs, such as equal valid pipelines, equal sums, and equal
+data registers while their stage is valid. Each register copy of a valid
+bit or select is asserted equal to its original in every cycle. Where a
+copy replaced a register of the release, it is compared with that
+register. The Gold generator's align copies are compared with the
+release's ``align_x1`` during a run, and each copy of a bit of the
+correlator's first symbol with that bit of the release's copies.
+
+With either assumption left out, the proofs of the detector, the pilot
+correlator and the Gold generator each fail at step 2 of the base case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Output
+     - Compared
+   * - ``rcs_gold``
+     - ``done``, ``seq``
+     - in every step
+   * - ``rcs_egress``
+     - ``drain_done``, ``drain_rd_en``, ``m_axis_tvalid``, ``m_axis_tid``,
+       ``m_axis_tlast``
+     - in every step
+   * - ``rcs_egress``
+     - ``drain_rd_addr``
+     - with a bit of ``drain_rd_en``
+   * - ``rcs_egress``
+     - ``m_axis_tdata``
+     - with ``m_axis_tvalid``
+   * - ``rcs_cordic``
+     - ``out_valid``, ``out_tag``
+     - in every step
+   * - ``rcs_cordic``
+     - ``out_angle``, ``out_cos``, ``out_sin``
+     - with ``out_valid``
+   * - ``rcs_detector``
+     - ``decision_valid``, ``drain_req``, ``det_done``
+     - in every step
+   * - ``rcs_detector``
+     - ``decision_pass``
+     - each bit with its bit of ``decision_valid``
+   * - ``rcs_detector``
+     - ``drain_first_sym``
+     - with a bit of ``drain_req``
+   * - ``rcs_pilot_corr``
+     - ``cordic_valid``, ``cordic_rotate``, ``rotation_one``,
+       ``rot_write``, ``corr_done``
+     - in every step
+   * - ``rcs_pilot_corr``
+     - ``cordic_tag``
+     - with ``cordic_valid``
+   * - ``rcs_pilot_corr``
+     - ``cordic_x``, ``cordic_y``
+     - with ``cordic_valid`` in vectoring (top bit of ``cordic_rotate`` low)
+   * - ``rcs_pilot_corr``
+     - ``cordic_angle``
+     - with ``cordic_valid`` in rotation (top bit of ``cordic_rotate`` high)
+   * - ``rcs_ingress``
+     - ``s_axis_tready``, ``cfg_take``, ``sf_begin``, ``sf_valid``,
+       ``sf_sfn``, ``sf_sfi``, ``ev_lost``, ``ev_dropped`` and every
+       ``buf_`` output
+     - in every step
+   * - ``rcs_ingress``
+     - each bit of ``sf_begin_copy``
+     - equal to the current ``sf_begin`` in every step, as release 1.0.1
+       has no copies
+   * - ``rcs_ingress``
+     - ``eng_rd_data``
+     - in the second cycle after ``eng_rd_en``, when the engine takes it
+   * - ``rcs_ingress``
+     - each macro's ``wen`` and ``ren``
+     - in every step
+   * - ``rcs_ingress``
+     - each macro's ``addr``, ``din``
+     - ``addr`` with ``wen`` or ``ren``, ``din`` with ``wen``
+   * - ``rcs_regs``
+     - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``, ``cfg``,
+       ``cfg_taken``, ``irq``, and every register of the unit
+     - in every step
+
+You run one unit with ``scripts/prove_previous_release.sh UNIT`` and a
+fault case with ``scripts/prove_previous_release.sh fault NAME``. A fault
+case plants one wrong load enable or reset in a copy of the current RTL.
+It runs the proof, which must not pass, and then a bounded run of 24
+steps, which reports the step of its counterexample. A proof that times
+out or whose induction step fails is reported as UNDECIDED and fails the
+script. The script ends with PASS or FAIL.
+
+The results below come from one run of the whole script, which took 58 s,
+and one run of each fault case. All of them are quick enough for ``make
+ci``.
+
+.. list-table::
+   :header-rows: 1
+
    * - Unit
      - Result
      - Time
@@ -1048,31 +1078,35 @@ and the script fails. The runs below are on the release 1.1 RTL.
      - fails, counterexample at step 0
    * - ``detector``
      - pass, induction at depth 3 cycles
-     - 8 s
+     - 9 s
      - ``detector_energy``, the pair energy loaded with ``pair_valid``
-       instead of ``tree_valid``, and ``detector_window``, the window flags
-       loaded with ``valid_at[4]`` instead of ``valid_at[3]``
-     - both fail, counterexamples at steps 9 and 6
+       instead of the copies of ``tree_valid``, ``detector_window``, the
+       window flags loaded with ``valid_at[4]`` instead of ``valid_at[3]``,
+       and ``detector_carrier``, the carrier field's valid copies one stage
+       late
+     - all fail, counterexamples at steps 9, 6 and 3
    * - ``pilot_corr``
      - pass, induction at depth 3 cycles
-     - 19 s
+     - 34 s
      - ``pilot_corr_operand``, the CORDIC vector loaded with
-       ``vector_valid``, and ``pilot_corr_vector``, the vector stage not
+       ``vector_valid`` instead of the copies of ``norm_valid``, and ``pilot_corr_vector``, the vector stage not
        loaded for the slot 0 sum
      - both fail, counterexamples at steps 17 and 7
    * - ``ingress``
      - pass, induction at depth 3 cycles
-     - 1 s
+     - under 1 s
      - ``ingress_even``, the subframe start dropped from the even RE's
-       load, and ``ingress_bank``, a macro's data register loaded in the
-       read cycle
-     - both fail, counterexamples at steps 4 and 3
+       load, ``ingress_bank``, a macro's data register loaded in the read
+       cycle, and ``ingress_copy``, the Gold generator's start copies one
+       cycle early
+     - all fail, counterexamples at steps 4, 3 and 4
    * - ``regs``
      - pass, induction at depth 2 steps
      - 10 s
      - ``regs_request``, the held access loaded in every cycle
      - fails, counterexample at step 2
 
-In every fault case the induction step fails as well. The bounded run
+In every fault case the proof fails, in the base case for ``cordic_tag``
+and in the induction step for the others. The bounded run
 stops at the first assertion that fails, which is often one of the
 internal correspondences and not yet an output.
