@@ -1085,7 +1085,9 @@ A trial on release 1.1's placed database at 4 threads put seven buffers
 after bank 0's gate and six after bank 1's. The table compares the read
 data registers with release 1.1 (run 028, built at 8 threads). Setup is the
 worst read path at the slow corner, and hold is the worst input of the
-registers at the fast corner, both on the flow's estimates.
+registers at the fast corner. The clock tree and global routing rows are
+on the flow's estimates, and the routed rows on the extraction of the routed
+database, which for the trial was sign-off's own.
 
 .. list-table::
    :header-rows: 1
@@ -1120,3 +1122,20 @@ registers at the fast corner, both on the flow's estimates.
      - +0.811 ns
      - 0.104 ns, 0.110 ns
      - +0.137 ns
+   * - Routed, release 1.1
+     - -0.439 ns
+     - -0.093 ns
+     - +0.302 ns
+     - 0.090 ns, 0.174 ns
+     - -0.093 ns
+   * - Routed, trial
+     - +0.162 ns
+     - +0.315 ns
+     - +0.800 ns
+     - 0.066 ns, 0.103 ns
+     - +0.131 ns
+
+On the trial's routed database the ECO stage found no gate to delay,
+because every read path kept more than ``FLOW_ECO_LEAST_SETUP``. The
+later clock costs hold delay cells on the scan inputs of the two banks'
+registers, 24 on the trial's routed database against 11 in release 1.1.
