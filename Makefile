@@ -6,7 +6,7 @@ JOBS ?= 8
 
 include flow/flow.mk
 
-.PHONY: all cases bench reset-phase random-start reset-phase-netlist prove-gold-phase prove-clock-gates prove-previous-sequencer prove-previous-release mutants place early ci signoff images clean
+.PHONY: all cases bench reset-phase random-start reset-phase-netlist prove-gold-phase prove-clock-gates prove-copies prove-previous-sequencer prove-previous-release mutants place early ci signoff images clean
 
 all: bench
 
@@ -39,6 +39,11 @@ prove-gold-phase:
 # Proofs that no clock gate drops an edge that a register of its unit would use
 prove-clock-gates:
 	scripts/prove_clock_gates.sh
+
+# Proofs that every register copy equals its original, then the mutants that they must catch
+prove-copies:
+	scripts/prove_copies.sh
+	scripts/prove_copies.sh mutants
 
 # Proof that the sequencer's outputs equal those of the sequencer of release 1.0.1
 prove-previous-sequencer:

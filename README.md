@@ -177,6 +177,7 @@ It fails if any of them fails. It runs at a pinned thread count
 | `make reset-phase` | the fab reset phase run alone |
 | `make prove-gold-phase` | the proofs that the surviving mutant changes no output (about 30 s) |
 | `make prove-clock-gates` | the proofs that no clock gate drops an edge that its unit's registers use (about 2 minutes) |
+| `make prove-copies` | the proofs that every register copy equals its original, and the mutants that they catch (about 15 s) |
 | `make prove-previous-sequencer` | the proof that the sequencer's outputs equal those of the release 1.0.1 sequencer (about 30 s) |
 | `make prove-previous-release` | the proofs that each unit changed since release 1.0.1 gives the outputs of its release RTL (under a minute) |
 | `make random-start` | the bench runs and the `neighbours` case from random register values, compared with the runs from zeros |
