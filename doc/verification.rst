@@ -1076,3 +1076,152 @@ and the script fails. The runs below are on the release 1.1 RTL.
 In every fault case the induction step fails as well. The bounded run
 stops at the first assertion that fails, which is often one of the
 internal correspondences and not yet an output.
+
+Register copy proofs
+~~~~~~~~~~~~~~~~~~~~
+
+The register copies of release 1.2 (specification, Register copies) change
+only which data registers load while their stage is not valid, and when the
+clock gates open. The bench cannot tell a copy from its original, so four
+mutants of copies survive sign-off's mutation analysis.
+``scripts/prove_copies.sh`` proves instead, for each unit with copies, that
+every copy equals its original in every cycle after a reset. You run it
+with ``make prove-copies``, which also runs the mutants below, in about
+11 s. ``scripts/prove_copies.sh UNIT`` proves one unit.
+
+A small wrapper per unit in ``tests/formal/copies`` instantiates the unit
+and asserts each equality in every cycle through hierarchical names.
+SymbiYosys proves the assertions by k-induction. The model is as follows.
+
+* The reset is low in the first cycle. After that the reset, ``scan_en``
+  and every other input are free, so a reset can come in any later cycle.
+* The clock gate cells are held open (``cell_open.sv`` of the clock-gate
+  proofs). The gates themselves are covered by Clock-gate proofs.
+* Registers without a reset start free. The ingress buffer macros are cut,
+  and no copy reads them.
+* The Gold generator takes ``start`` and its 19 copies ``start_copy`` as
+  inputs. Its proof assumes that every bit of ``start_copy`` equals
+  ``start``. In ``rcs_top`` they are the ingress's ``sf_begin`` and
+  ``begin_copy``, which the ingress proof shows equal.
+* The detector and the pilot correlator also take a copy of ``bc_valid``
+  from the sequencer, which the sequencer proof shows equal to
+  ``bc_valid``. None of their copies depends on it, so no assumption is
+  needed there.
+
+The table ``tests/formal/copies/copies.txt`` gives each copy and the
+expression of its original, such as ``valid_at[3]`` for the detector's
+``g_sum[l].valid_copy``. A set of copies that has no original register,
+such as the Gold generator's align copies, names its first copy as the
+original of the others. Before each proof the script elaborates the unit
+and lists every flip-flop whose name contains ``_copy``. It fails if one of
+them is missing from the table, if the table lists one that the unit does
+not have, or if a flip-flop drives a ``_copy`` signal under another name.
+With the Gold generator's ``lane_copy`` line taken out of the table the
+check failed and named ``lane_copy[0]`` to ``lane_copy[3]``, and with a
+``tree_valid_copy[7]`` added it failed for that entry.
+
+A proof that times out or whose induction does not close is reported as
+UNDECIDED and fails the script, and a missing tool fails it too. The
+script ends with PASS or FAIL. Every induction closes at depth 1. The
+script runs them at depth 8, so that the base case is a run of eight
+cycles from the reset, long enough for the counterexamples of the mutants.
+The results below are from one run of ``make prove-copies``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Copies
+     - Result
+     - Depth
+     - Time
+   * - ``rcs_detector``
+     - 40, each with an original
+     - PASS
+     - 8, closes at 1
+     - 0.5 s
+   * - ``rcs_pilot_corr``
+     - 62, of which 4 stand as the original of their set
+     - PASS
+     - 8, closes at 1
+     - 0.7 s
+   * - ``rcs_ingress``
+     - 22, each with an original
+     - PASS
+     - 8, closes at 1
+     - 0.3 s
+   * - ``rcs_gold``
+     - 12, of which 1 stands as the original of its set
+     - PASS
+     - 8, closes at 1
+     - 0.4 s
+   * - ``rcs_egress``
+     - 3, each with an original
+     - PASS
+     - 8, closes at 1
+     - 0.3 s
+   * - ``rcs_sequencer``
+     - 10, of which 3 stand as the original of their set
+     - PASS
+     - 8, closes at 1
+     - 0.5 s
+
+``scripts/prove_copies.sh mutant NAME`` plants a mutant by sed in a copy
+of the RTL and proves its unit, which must fail.
+``scripts/prove_copies.sh mutants`` runs them all and passes only if each
+one ends in a counterexample. A copy that is never reset gets a reset input
+tied high. Taking the reset out altogether would make the frontend read the
+array as a memory, and its registers would lose the names that the table
+check reads. The four survivors of sign-off's mutation analysis fail as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Run
+     - Result
+   * - ``u_detector.g_sum[2].valid_copy`` never reset
+     - ``scripts/prove_copies.sh mutant detector_sum_reset``
+     - FAIL, counterexample at step 0, the reset cycle
+   * - ``u_pilot_corr.symbol_valid_copy`` never reset
+     - ``scripts/prove_copies.sh mutant pilot_corr_symbol_reset``
+     - FAIL, counterexample at step 0
+   * - ``u_pilot_corr.symbol_valid_copy[0]`` stuck at 1
+     - ``scripts/prove_copies.sh mutant pilot_corr_symbol_stuck``
+     - FAIL, counterexample at step 0
+   * - ``u_ingress.begin_copy[2]`` inverted
+     - ``scripts/prove_copies.sh mutant ingress_begin_invert``
+     - FAIL, counterexample at step 2
+
+Each unit also has a mutant of its own, and each fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Result
+   * - ``detector_symbol_stage``
+     - ``symbol_valid_copy[d]`` loads ``valid_at[d]``, one stage late
+     - FAIL at step 3
+   * - ``pilot_corr_norm_stage``
+     - ``norm_valid_copy`` loads ``phase == SWEEP``, one stage early
+     - FAIL at step 7
+   * - ``ingress_fresh_take``
+     - ``fresh_begin_copy`` loads a start beat without its ``start_ok``
+       term
+     - FAIL at step 6
+   * - ``gold_align_bit``
+     - align copy 5 loads its bit 0 inverted
+     - FAIL at step 2
+   * - ``egress_stage``
+     - ``stage_valid_copy`` loads ``stage_valid[1]``, one stage late
+     - FAIL at step 5
+   * - ``sequencer_select_reset``
+     - ``select_copy[1]`` resets to 1
+     - FAIL at step 0
+
+A first sequencer mutant loaded ``valid_copy`` from the pilot bit of the
+read, and a bounded run of 40 cycles found no counterexample for it. The
+sequencer's mutant therefore changes a reset value instead of a load.

@@ -44,8 +44,8 @@ UNITS
 
 # Mutants: name, unit, RTL file and the sed expression that plants it. The first four are the
 # survivors of sign-off's mutation analysis, and the others give one copy of each unit a wrong
-# load or reset value. The sequencer's copies load only while the engine reads, deeper than the
-# bounded part of its proof reaches, so its mutant changes a reset value instead. A copy that
+# load or reset value. A bounded run of 40 cycles found no counterexample for a sequencer copy
+# loading a wrong bit of the read, so its mutant changes a reset value instead. A copy that
 # is never reset gets a reset input tied high. Without any reset the frontend would read the array
 # as a memory, whose registers lose the names that the table check reads.
 mutants() {
