@@ -38,6 +38,8 @@ module gold_copies
     assume (start_copy == {GOLD_START_COPIES{start}});
   end
 
+  // compare each copy with its original
+  // scripts/prove_copies.sh writes pairs.svh from copies.txt.
   `include "pairs.svh"
 
 endmodule

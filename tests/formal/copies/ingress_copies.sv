@@ -49,6 +49,8 @@ module ingress_copies
     end
   end
 
+  // compare each copy with its original
+  // scripts/prove_copies.sh writes pairs.svh from copies.txt.
   `include "pairs.svh"
 
 endmodule

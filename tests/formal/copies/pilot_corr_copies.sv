@@ -50,6 +50,8 @@ module pilot_corr_copies
     end
   end
 
+  // compare each copy with its original
+  // scripts/prove_copies.sh writes pairs.svh from copies.txt.
   `include "pairs.svh"
 
 endmodule

@@ -78,6 +78,8 @@ module sequencer_copies
     end
   end
 
+  // compare each copy with its original
+  // scripts/prove_copies.sh writes pairs.svh from copies.txt.
   `include "pairs.svh"
 
 endmodule
