@@ -70,7 +70,7 @@ flow-check-fanout-placed: $(FLOW_BUILD)/3_place.odb
 	scripts/fanout.tcl $< placed
 
 # Continuous integration: RTL checks, mutants and the proofs of the survivor, flow to placement, early sign-off and the floorplan check
-ci: bench random-start mutants prove-gold-phase prove-clock-gates prove-previous-sequencer prove-previous-release place early
+ci: bench random-start mutants prove-gold-phase prove-clock-gates prove-previous-sequencer prove-previous-release prove-copies place early
 
 # Pictures for the run records: the routed layout and the global router's congestion map
 PYTHON_EXE ?= python3

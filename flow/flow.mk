@@ -299,6 +299,6 @@ flow-signoff: $(FLOW_BUILD)/final.gds flow-power-sources
 	$(MAKE) -k checks DB=$(FLOW_BUILD)/$(FLOW_FINAL).odb SPEF=build/signoff/rcs_top/parasitics/slow_1p08V_125C.spef \
 	  || status=1; \
 	$(MAKE) flow-compare-slack || status=1; \
-	$(MAKE) -k reset-phase random-start prove-gold-phase prove-clock-gates prove-previous-sequencer prove-previous-release || status=1; \
+	$(MAKE) -k reset-phase random-start prove-gold-phase prove-clock-gates prove-previous-sequencer prove-previous-release prove-copies || status=1; \
 	$(MAKE) reset-phase-netlist DB=$(FLOW_BUILD)/$(FLOW_FINAL).odb || status=1; \
 	exit $$status
