@@ -22,6 +22,21 @@ a clone built from synthesis with the locked limits beside it, whose last
 change only documents. Release 1.0.1's figures stand beside them.
 `signoff run --release` gave **SIGNOFF PASS** with 32 checks passed (frozen and levels not applicable), with the lock, the rebuilt views and the recorded figures compared, and the modem configuration met its power goals. Release 1.1 passes sign-off, but its hand-off is not complete: the requirements hand a block off only when sign-off passes and the stage-balance and fanout reports meet their targets on the same routed database, and on run 028's database 21 `core_clk` registers drive more than 16 input pins (see Open). Release 1.0.1 is the last release whose hand-off is complete. Release 1.2, which repairs the fanout, is in progress.
 
+Release 1.2 is built but not signed off. Run 029 built commit `e6af077`
+from nothing in a fresh clone with `make signoff SIGNOFF_FLAGS=--record`.
+Sign-off passed 30 checks and failed only `rebuilt`, because the views
+committed then were run 028's. The views of run 029 are now committed
+(`c7d0199`), and the `rebuilt` check alone passes 4 of 4 on that database,
+but the full run and `signoff run --release` were not repeated. Its
+figures: setup +0.303 ns, hold +0.080 ns, recovery +2.364 ns, modem-rate
+power 3.644 mW and 3,644 nJ, bench workload 50.98 mW, IR drop 0.082%,
+flow against sign-off 0.000 ns, no hold cell below +0.10 ns of setup,
+mutants 28 of 30 and 16 of 20, coverage 99.5% and 96.7%, fab reset phase
+run on the routed netlist 574 bits, stage balance 64.0 to 93.2%. The
+fanout repair left one register above the bound: `u_lane2/in_high[4]`
+drives 17 pins once routed (15 functional, the SCD pin and an antenna
+diode). Every register copy stays within 14 functional pins (run 029).
+
 | Item | Target | Release 1.1 (run 028) | Release 1.0.1 (run 025) |
 |---|---|---|---|
 | Power at the modem's rate (`+test=modem +pace=modem`, second subframe period) | at most 6.81 mW and 6.81 uJ per subframe period (modem configuration's goals) | 3.65 mW, 3,646 nJ: clock tree 2.90 mW, registers 0.61, logic 0.11, memories 0.02 (typical corner, an estimate) | 34.05 mW, 34,051 nJ: clock tree 14.63, registers 19.28, logic 0.12, memories 0.02 |
@@ -96,13 +111,19 @@ Closed in release 1.1:
 
 Open:
 
-- Register fanout (own check). The valid bits that now gate the loads of
-  the data registers behind the clock gates drive up to 210 input pins
-  (`u_detector/in_valid`, `u_pilot_corr/vector_valid`), and 21 registers
-  exceed the 16-pin bound (run 028). The fix is register copies, as for
-  the other wide fanouts; the synthesized netlist of such a change stayed
-  within 16, but it has not been through the flow. Listed in
-  `signoff/pending`.
+- Register fanout (own check). Register copies brought run 028's 21
+  registers within the bound, but on run 029's routed database
+  `u_lane2/in_high[4]` drives 17 pins, because the router put an antenna
+  diode on a register with 15 functional pins. Thirteen registers (nine in
+  the lanes, four in the pilot correlator) have 15 functional pins, and the
+  placed check in `make place` counts the SCD pin but keeps no pin for a
+  diode. The fix is one more copy of each and a placed check that keeps
+  that pin. Listed in `signoff/pending`.
+- Release 1.2 is not signed off: the full sign-off run with run 029's
+  views and `signoff run --release` were not run.
+- Mutants. Four control mutants in the register copies survive the locked
+  bench; `scripts/prove_copies.sh` (`make prove-copies`, in `make ci`)
+  fails on each of them.
 - Size. The block routes at 75,554 placed cells, about twice the
   required 32,000, with five memories instead of six; every unit is larger
   than the plan's budget (run 001). The spare cells, their tie cells and the
@@ -127,12 +148,11 @@ Open:
   caught by the `neighbours` case, which runs in the mutation analysis and
   the random-start runs, not in the bench check itself (sign-off allows 12
   bench runs).
-- The clock-gate proofs compare each unit with its own gates held open,
-  not with the RTL before gating; the registers that now load only when
-  valid rest on the bench for that. The sequencer is the exception: its
-  outputs are proved equal to those of the release 1.0.1 sequencer
-  (verification plan, Sequencer against release 1.0.1). The register file's proof ties the
-  core copy of the configuration to zero.
+- Proofs against release 1.0.1 hold the clock gate cells open; the
+  latches rest on the clock-gate proofs. The CORDIC's and the
+  configuration copy's gates, which release 1.0.1 already had, are in the
+  clock-gate proofs only. The lane gate's proof does not show that the
+  sequencer raises the lane enable whenever the lane has work.
 - ECO stage. Its clock buffers after a gate and its buffers at slow clock
   pins were made for run 028's database; they act only where they are
   needed, and the fallbacks for a pin without router access
