@@ -174,7 +174,7 @@ fab reset phase run, the random-start runs, the mutation analysis and
 coverage, the proofs of the surviving mutant, the clock-gate proofs and
 the proof of the sequencer against release 1.0.1, synthesis and the flow stages through global placement with the flow check
 and the floorplan checks (including their fault cases), and `signoff run
---early` on the placed database. A rehearsal of commit `c7d0199` on a clean clone with an empty home passed (flow threads pinned at 8); the register copy proofs, added later, take about 11 s.
+--early` on the placed database. A rehearsal of commit `c7d0199` on a clean clone with an empty home passed in 15 minutes (flow threads pinned at 8); the register copy proofs, added later, take about 11 s.
 
 To rebuild the block and its views from a clean checkout, with the locked
 limits beside it:
