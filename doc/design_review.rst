@@ -309,11 +309,15 @@ reset phase run, are given in rcs_top verification, Results.
      - A fanout check at placement counts fewer pins than the routed one,
        so a copy at 16 passes CI and fails once routed.
      - serious
-     - The placed check counts the SCD pin that stitching adds, and copies
-       are held to 14 functional pins, which leaves one pin for a diode.
+     - The placed check counts the SCD pin that stitching adds and one
+       diode pin for every register, and copies are held to 14 functional
+       pins. Run 029 counted the SCD pin only, and its routed database had
+       one lane select copy at 17 pins (15 functional, SCD, diode); the
+       diode pin is counted since.
      - ``scripts/fanout.tcl DB placed`` in ``make place``, seen to fail on
-       run 028's placed database (21 registers) and to refuse a stitched
-       database
+       run 028's placed database (21 registers), on the placed database of
+       commit 8ac92d3 (11 registers at 17 with the diode pin) and to refuse
+       a stitched database; run 030
    * - Q2
      - A clock gate per register group does not cut the valid bit's
        fanout while the load enable stays, and dropping the enable fails

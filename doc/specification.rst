@@ -911,8 +911,14 @@ clock-gate proofs hold from any state.
 A copy drives at most 14 functional pins. Stitching adds one SCD pin to
 every chained flip-flop, and the router can add an antenna diode, so a
 copy at 14 stays within 16 once routed. ``make place`` runs the check on
-the placed database with the SCD pin counted, and the check holds every
-register whose name contains ``_copy`` to 14 functional pins.
+the placed database, where it counts for every register the SCD pin that
+stitching will add and one pin for a diode that routing may add, and the
+check holds every register whose name contains ``_copy`` to 14 functional
+pins. Run 029's routed database showed why the diode counts for every
+register, not only for the copies: ``u_lane2/in_high[4]``, one of the
+lane's select copies, drove 15 functional pins, the SCD pin and a diode,
+17 in all, and the placed check of that release, which counted only the
+SCD pin, had passed it at 16.
 
 .. list-table::
    :header-rows: 1
@@ -931,7 +937,7 @@ register whose name contains ``_copy`` to 14 functional pins.
      - the stage's fields, the original keeps the PRB field
    * - ``u_pilot_corr/vector_valid`` (203)
      - 23
-     - 12 for six slices of each normalized vector component, 10 for the exponent copies, 1 for the small normalize fields
+     - 12 for six slices of each normalized vector component, 14 for the exponent copies (10 in run 029), 1 for the small normalize fields
    * - ``u_pilot_corr/norm_valid`` (74)
      - 6
      - one third of a 16-bit CORDIC operand each
@@ -956,6 +962,41 @@ register whose name contains ``_copy`` to 14 functional pins.
    * - ``u_sequencer/bc_valid`` (38)
      - 4
      - two per unit for the pilot correlator and the detector, the second loading their PRB and carrier fields; the lanes take ``bc_valid``
+
+Run 029's routed database then had 13 registers at 15 functional pins,
+each a copy that earlier releases had already split, and one of them at
+17 pins in all. Each got more copies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register (functional pins in run 029)
+     - Copies
+     - Sinks of each copy
+   * - ``u_lane<i>/in_high``, ``in_pilot`` and ``high3`` (15 on one copy
+       of each, in every lane)
+     - 8 each, for 5
+     - ``in_high`` and ``high3`` four of the 32 bits of the pilot half or
+       the stored word; seven ``in_pilot`` copies at most five of the 34
+       selects of the next rotation factor, and the eighth the rounding
+       row
+   * - ``u_pilot_corr/norm_exponent`` (15 on two bits of the largest
+       step), with ``vector_valid_shift_copy``
+     - 14, for 10
+     - at most five of the 62 shifter bits of each step
+   * - ``u_pilot_corr/phi_load`` (15 on one copy)
+     - 8, for 6
+     - four bits of the phase or of the phase step
+   * - ``u_sequencer`` pilot and high copies (one per two lanes; 18 and
+       17 functional pins on the placed database of the eight lane copies
+       above)
+     - one per lane, for one per two lanes
+     - one lane's eight ``in_pilot`` or ``in_high`` copies, and for the
+       pilot copies of lanes 0 and 2 the correlator or the detector
+   * - ``u_pilot_corr/which`` (15 on bit 0)
+     - ``which_copy`` as before, and ``which_step_copy``
+     - ``which_step_copy`` ends a lane's sweep and the sweep; ``which``
+       keeps the index's own step, the vector field and the clock gate
 
 The Gold generator's align copies have a reset to zero where ``align_x1``
 had none, because synthesis had merged ``align_x1`` and its six x2 copies

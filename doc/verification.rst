@@ -832,10 +832,13 @@ versions or the script fails.
        points of the run that the sequencer does not see
    * - ``eng_rd_addr``
      - with ``eng_rd_en``
-   * - ``bc_pilot``, ``bc_high``, ``bc_dmrs``, ``bc_pair``, ``bc_re_i``,
-       ``bc_re_q``, ``bc_rot_select``, ``bc_symbol``, ``bc_prb``,
-       ``bc_carrier``
+   * - ``bc_dmrs``, ``bc_pair``, ``bc_re_i``, ``bc_re_q``,
+       ``bc_rot_select``, ``bc_symbol``, ``bc_prb``, ``bc_carrier``
      - with ``bc_valid``
+   * - ``bc_pilot``, ``bc_high``
+     - with ``bc_valid``, each lane's bit with the release's bit of its
+       pair of lanes (one copy per lane since release 1.2, one per two
+       lanes before)
    * - ``bc_addr``
      - with ``bc_valid`` or ``bc_read``
    * - ``lane_shift``, ``lane_seq``, ``lane_group_a``, ``lane_group_b``,
@@ -1089,9 +1092,12 @@ ci``.
      - pass, induction at depth 3 cycles
      - 34 s
      - ``pilot_corr_operand``, the CORDIC vector loaded with
-       ``vector_valid`` instead of the copies of ``norm_valid``, and ``pilot_corr_vector``, the vector stage not
-       loaded for the slot 0 sum
-     - both fail, counterexamples at steps 17 and 7
+       ``vector_valid`` instead of the copies of ``norm_valid``,
+       ``pilot_corr_vector``, the vector stage not loaded for the slot 0
+       sum, and ``pilot_corr_sweep_end``, the sweep ended by
+       ``which_step_copy`` one vector early (added with that copy)
+     - all fail, counterexamples at steps 17, 7 and 14 (the last one's
+       proof undecided at depth 3, its bounded run failing at step 14)
    * - ``ingress``
      - pass, induction at depth 3 cycles
      - under 1 s

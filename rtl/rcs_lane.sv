@@ -50,6 +50,7 @@ module rcs_lane (
   localparam int DIGITS = 6;
   localparam int ROWS = 15;
   localparam int COPIES = 5;
+  localparam int SELECT_COPIES = 8;
   localparam int SHIFT_COPIES = 8;
   localparam int OPERAND_COPIES = 3;
   localparam int LOW_COPIES = 4;
@@ -160,8 +161,8 @@ module rcs_lane (
 
   // capture the broadcast
   logic                     in_valid;
-  logic                     in_pilot [COPIES];
-  logic                     in_high [COPIES];
+  logic                     in_pilot [SELECT_COPIES];
+  logic                     in_high [SELECT_COPIES];
   logic                     in_rot_select [COPIES];
   logic                     in_dmrs;
   logic [17:0]              in_pair;
@@ -196,15 +197,19 @@ module rcs_lane (
   (* keep *)
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int c = 0; c < COPIES; c++) begin
+      for (int c = 0; c < SELECT_COPIES; c++) begin
         in_pilot[c] <= 1'b0;
         in_high[c] <= 1'b0;
+      end
+      for (int c = 0; c < COPIES; c++) begin
         in_rot_select[c] <= 1'b0;
       end
     end else begin
-      for (int c = 0; c < COPIES; c++) begin
+      for (int c = 0; c < SELECT_COPIES; c++) begin
         in_pilot[c] <= bc_pilot;
         in_high[c] <= bc_high;
+      end
+      for (int c = 0; c < COPIES; c++) begin
         in_rot_select[c] <= bc_rot_select;
       end
     end
@@ -289,7 +294,7 @@ module rcs_lane (
 
   always_comb begin
     for (int b = 0; b < 32; b++) begin
-      pilot_half[b] = in_high[b * COPIES / 32] ? rd[32+b] : rd[b];
+      pilot_half[b] = in_high[b * SELECT_COPIES / 32] ? rd[32+b] : rd[b];
     end
     pilot_cos = 17'(signed'(pilot_half[15:0]));
     pilot_sin = -17'(signed'(pilot_half[31:16]));
@@ -303,8 +308,8 @@ module rcs_lane (
     end
 
     for (int b = 0; b < 17; b++) begin
-      next_cos[b] = in_pilot[b * COPIES / 34] ? pilot_cos[b] : rotation_cos[b];
-      next_sin[b] = in_pilot[(17 + b) * COPIES / 34] ? pilot_sin[b] : rotation_sin[b];
+      next_cos[b] = in_pilot[b * (SELECT_COPIES - 1) / 34] ? pilot_cos[b] : rotation_cos[b];
+      next_sin[b] = in_pilot[(17 + b) * (SELECT_COPIES - 1) / 34] ? pilot_sin[b] : rotation_sin[b];
     end
   end
 
@@ -378,7 +383,7 @@ module rcs_lane (
       pilot1 <= in_pilot[0];
       high1 <= in_high[0];
       addr1 <= in_addr;
-      round_row <= in_pilot[COPIES-1] ? '0 : round_bit;
+      round_row <= in_pilot[SELECT_COPIES-1] ? '0 : round_bit;
     end
   end
 
@@ -614,7 +619,7 @@ module rcs_lane (
   logic [PRODUCT_W-1:0] product [2];
   logic              valid3;
   logic              pilot3;
-  logic              high3 [COPIES];
+  logic              high3 [SELECT_COPIES];
   logic [8:0]        addr3;
 
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -639,11 +644,11 @@ module rcs_lane (
   (* keep *)
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int c = 0; c < COPIES; c++) begin
+      for (int c = 0; c < SELECT_COPIES; c++) begin
         high3[c] <= 1'b0;
       end
     end else begin
-      for (int c = 0; c < COPIES; c++) begin
+      for (int c = 0; c < SELECT_COPIES; c++) begin
         high3[c] <= high2;
       end
     end
@@ -661,7 +666,7 @@ module rcs_lane (
 
   always_comb begin
     for (int b = 0; b < 32; b++) begin
-      stored[b] = high3[b * COPIES / 32] ? rd[32+b] : rd[b];
+      stored[b] = high3[b * SELECT_COPIES / 32] ? rd[32+b] : rd[b];
       if (first_q[b * COPIES / 32]) begin
         stored[b] = 1'b0;
       end

@@ -45,7 +45,7 @@ module rcs_pilot_corr
 );
 
   localparam int SUM_W = 36;
-  localparam int SHIFT_COPIES = 10;
+  localparam int SHIFT_COPIES = 14;
 
   logic             gclk;
   logic             busy;
@@ -252,6 +252,7 @@ module rcs_pilot_corr
   logic [1:0]        which;
   logic [1:0]        which_next;
   logic [1:0]        which_copy;
+  logic [1:0]        which_step_copy;
   logic [3:0]        step;
   logic              rotating;
   logic              rotating_tag;
@@ -553,7 +554,7 @@ module rcs_pilot_corr
   // is biased by 32768 for the constant multiply, so that its sign bit
   // feeds no sign extension.
   localparam logic [29:0] BIAS_PRODUCT = 30'(32768 * 4681);
-  localparam int STEP_COPIES = 6;
+  localparam int STEP_COPIES = 8;
   localparam int FIRST_SLICES = 3;
 
   logic [15:0]        pick_th0;
@@ -660,12 +661,12 @@ module rcs_pilot_corr
   // rotation follows its load in the last setup cycle.
   always_ff @(posedge gclk) begin
     for (int b = 0; b < 16; b++) begin
-      if (phi_load[b / 6]) begin
+      if (phi_load[b / 4]) begin
         phi[b] <= phi_start[b];
       end else if (rotating_phase_copy) begin
         phi[b] <= phi_next[b];
       end
-      if (phi_load[3 + b / 6]) begin
+      if (phi_load[4 + b / 4]) begin
         phi_step[b] <= step_next[b];
       end
     end
@@ -681,7 +682,7 @@ module rcs_pilot_corr
     lane_index_next = lane_index;
     if (phase == WAIT) begin
       lane_index_next = '0;
-    end else if ((phase == SWEEP && which == 2'd2) ||
+    end else if ((phase == SWEEP && which_step_copy == 2'd2) ||
                  (phase == SETUP && step == 4'd0 && rotation_one[lane_index]) ||
                  (phase == ROTATE && step == 4'd13)) begin
       lane_index_next = lane_final ? '0 : lane_index + 1'b1;
@@ -698,7 +699,8 @@ module rcs_pilot_corr
 
   // step the vector index
   // A copy of the index selects the next vector, whose decode reaches every
-  // bit of both components.
+  // bit of both components, and another ends the sweep of a lane: run 029's
+  // routed which[0] drove 15 functional pins.
   always_comb begin
     which_next = which;
     if (phase == WAIT || (phase == SWEEP && which == 2'd2)) begin
@@ -713,9 +715,11 @@ module rcs_pilot_corr
     if (!rst_n) begin
       which <= '0;
       which_copy <= '0;
+      which_step_copy <= '0;
     end else begin
       which <= which_next;
       which_copy <= which_next;
+      which_step_copy <= which_next;
     end
   end
 
@@ -737,7 +741,7 @@ module rcs_pilot_corr
 
         // issue three vectors per lane, one per cycle
         SWEEP: begin
-          if (which == 2'd2 && lane_final) begin
+          if (which_step_copy == 2'd2 && lane_final) begin
             phase <= GATHER;
           end
         end
@@ -908,7 +912,7 @@ module rcs_pilot_corr
   // closed gate from any state.
   always_comb begin
     busy = bc_valid || cordic_out_valid || held_busy != '0 || phase != WAIT || which != '0 ||
-           which_copy != '0 || step != '0 || lane_index != '0 || vector_valid || norm_valid ||
+           which_copy != '0 || which_step_copy != '0 || step != '0 || lane_index != '0 || vector_valid || norm_valid ||
            rotating || rotating_tag || rotating_phase_copy || vector_valid_field_copy ||
            cordic_valid || corr_done || bc_valid_copy;
     for (int d = 0; d < 4; d++) begin

@@ -48,8 +48,8 @@ module rcs_sequencer
   // RE broadcast
   output logic                      bc_valid,
   output logic [3:0]                bc_valid_copy,
-  output logic [(LANES+1)/2-1:0]    bc_pilot,
-  output logic [(LANES+1)/2-1:0]    bc_high,
+  output logic [LANES-1:0]          bc_pilot,
+  output logic [LANES-1:0]          bc_high,
   output logic                      bc_dmrs,
   output logic [17:0]               bc_pair,
   output logic [11:0]               bc_re_i,
@@ -914,24 +914,31 @@ module rcs_sequencer
     end
   end
 
+  // One pilot and high copy per lane, since each lane takes eight copies of
+  // each (run 030's placed fanout report: a copy shared by two lanes drove
+  // 18 functional pins), and one select copy per two lanes.
   localparam int BROADCAST_COPIES = (LANES + 1) / 2;
 
-  logic pilot_copy [BROADCAST_COPIES];
-  logic high_copy [BROADCAST_COPIES];
+  logic pilot_copy [LANES];
+  logic high_copy [LANES];
   logic select_copy [BROADCAST_COPIES];
 
   (* keep *)
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int c = 0; c < BROADCAST_COPIES; c++) begin
+      for (int c = 0; c < LANES; c++) begin
         pilot_copy[c] <= 1'b0;
         high_copy[c] <= 1'b0;
+      end
+      for (int c = 0; c < BROADCAST_COPIES; c++) begin
         select_copy[c] <= 1'b0;
       end
     end else if (engine_busy) begin
-      for (int c = 0; c < BROADCAST_COPIES; c++) begin
+      for (int c = 0; c < LANES; c++) begin
         pilot_copy[c] <= out_read.pilot;
         high_copy[c] <= out_high;
+      end
+      for (int c = 0; c < BROADCAST_COPIES; c++) begin
         select_copy[c] <= out_select;
       end
     end
@@ -958,9 +965,12 @@ module rcs_sequencer
     assign bc_valid_copy[c] = valid_copy[c];
   end
 
-  for (genvar c = 0; c < BROADCAST_COPIES; c++) begin : g_broadcast_copy
+  for (genvar c = 0; c < LANES; c++) begin : g_broadcast_copy
     assign bc_pilot[c] = pilot_copy[c];
     assign bc_high[c] = high_copy[c];
+  end
+
+  for (genvar c = 0; c < BROADCAST_COPIES; c++) begin : g_select_copy
     assign bc_rot_select[c] = select_copy[c];
   end
 

@@ -204,8 +204,8 @@ module rcs_top
   logic [2:0]              run_first_sym;
   logic                    bc_valid;
   logic [3:0]              bc_valid_copy;
-  logic [(LANES+1)/2-1:0]  bc_pilot;
-  logic [(LANES+1)/2-1:0]  bc_high;
+  logic [LANES-1:0]        bc_pilot;
+  logic [LANES-1:0]        bc_high;
   logic                    bc_dmrs;
   logic [17:0]             bc_pair;
   logic [11:0]             bc_re_i;
@@ -407,8 +407,8 @@ module rcs_top
     .seq           (lane_seq[1]),
     .rotation_one  (rotation_one[1]),
     .bc_valid      (bc_valid),
-    .bc_pilot      (bc_pilot[0]),
-    .bc_high       (bc_high[0]),
+    .bc_pilot      (bc_pilot[1]),
+    .bc_high       (bc_high[1]),
     .bc_dmrs       (bc_dmrs),
     .bc_pair       (bc_pair),
     .bc_re_i       (bc_re_i),
@@ -441,8 +441,8 @@ module rcs_top
     .seq           (lane_seq[2]),
     .rotation_one  (rotation_one[2]),
     .bc_valid      (bc_valid),
-    .bc_pilot      (bc_pilot[1]),
-    .bc_high       (bc_high[1]),
+    .bc_pilot      (bc_pilot[2]),
+    .bc_high       (bc_high[2]),
     .bc_dmrs       (bc_dmrs),
     .bc_pair       (bc_pair),
     .bc_re_i       (bc_re_i),
@@ -473,7 +473,7 @@ module rcs_top
     .scan_en         (scan_en),
     .bc_valid        (bc_valid_copy[2]),
     .bc_valid_copy   (bc_valid_copy[3]),
-    .bc_pilot        (bc_pilot[(LANES-1)/2]),
+    .bc_pilot        (bc_pilot[LANES-1]),
     .bc_symbol       (bc_symbol),
     .bc_prb          (bc_prb),
     .bc_carrier      (bc_carrier),

@@ -4,9 +4,11 @@
 # registers drive more than 16 pins (u_egress/stage_lane[0] drives 259):
 #   scripts/fanout.tcl build/flow/3_place.odb
 # Run it from the project root as scripts/fanout.tcl [DB] [placed]. On a database before scan
-# stitching, give "placed", so that each scan flop counts the SCD pin that stitching will add; the
-# report then goes to build/checks/fanout_placed.rpt. The shell runs the next line, and Tcl skips it
-# as part of this comment. \
+# stitching, give "placed", so that each scan flop counts the SCD pin that stitching will add and
+# each register without a diode one antenna diode pin that routing may add (run 029's routed
+# u_lane2/in_high[4] had 15 functional pins, SCD and a diode: 17); the report then goes to
+# build/checks/fanout_placed.rpt. The shell runs the next line, and Tcl skips it as part of this
+# comment. \
 mkdir -p build/checks; timeout 900 env CHECK_ARGS="$*" openroad -exit -no_init -no_splash -threads 2 "$0"; status=$?; case $status in 0|2) ;; *) echo "fanout: FAIL (openroad stopped with status $status)" | tee -a build/checks/fanout$(test "$2" = placed && echo _placed).rpt;; esac; exit $status
 
 set limit 16
@@ -43,7 +45,7 @@ if {[llength $arguments] > 2 || ([llength $arguments] == 2 && !$placed)} {
   verdict "usage: scripts/fanout.tcl \[DB\] \[placed\]"
 }
 if {$placed} {
-  say "fanout: database $db before stitching, limit $limit input pins per register with the SCD pin that stitching adds"
+  say "fanout: database $db before stitching, limit $limit input pins per register with the SCD pin that stitching adds and one antenna diode pin that routing may add"
 } else {
   say "fanout: database $db, limit $limit input pins per register"
 }
@@ -160,10 +162,14 @@ foreach register $registers {
   }
   lassign $total pins scan_pins diode_pins
 
-  # Add the SCD pin that stitching will connect
+  # Add the SCD pin that stitching will connect, and keep a pin for an antenna diode of the router
   if {$placed && [$inst findITerm SCD] ne "NULL"} {
     incr pins
     incr scan_pins
+  }
+  if {$placed && $diode_pins == 0} {
+    incr pins
+    incr diode_pins
   }
   set functional [expr {$pins - $scan_pins - $diode_pins}]
   lappend counts [list $pins $scan_pins $diode_pins $functional [string map {\\ ""} $name] [$master getName]]

@@ -85,6 +85,7 @@ ingress_bank|ingress|rcs_ingress.sv|24|s/assign bank_load\[0\] = read_pending \&
 ingress_copy|ingress|rcs_ingress.sv|24|s/begin_copy\[c\] <= fresh_begin_copy\[.*\];/begin_copy[c] <= take;/
 pilot_corr_operand|pilot_corr|rcs_pilot_corr.sv|24|s/if (norm_valid_copy\[.\]\[b \* OPERAND_SLICES \/ 16\]) begin/if (vector_valid) begin/
 pilot_corr_vector|pilot_corr|rcs_pilot_corr.sv|24|s/^    if (phase == SWEEP) begin$/    if (phase == SWEEP \&\& which != 2'd0) begin/
+pilot_corr_sweep_end|pilot_corr|rcs_pilot_corr.sv|24|s/if (which_step_copy == 2'd2 \&\& lane_final) begin/if (which_step_copy == 2'd1 \&\& lane_final) begin/
 regs_request|regs|rcs_cdc_reg.sv|24|s/    end else if (request) begin/    end else begin/
 gold_load|gold|rcs_gold.sv|24|s/    if (phase != IDLE) begin/    if (phase == RUN) begin/
 FAULTS

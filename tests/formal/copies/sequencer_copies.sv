@@ -45,8 +45,8 @@ module sequencer_copies
   logic [2:0]             run_first_sym;
   logic                   bc_valid;
   logic [3:0]             bc_valid_copy;
-  logic [(LANES+1)/2-1:0] bc_pilot;
-  logic [(LANES+1)/2-1:0] bc_high;
+  logic [LANES-1:0]       bc_pilot;
+  logic [LANES-1:0]       bc_high;
   logic                   bc_dmrs;
   logic [17:0]            bc_pair;
   logic [11:0]            bc_re_i;

@@ -47,8 +47,8 @@ module seq_miter
     logic [6:0]                    run_nb_prb0;
     logic [2:0]                    run_first_sym;
     logic                          bc_valid;
-    logic [(LANES+1)/2-1:0]        bc_pilot;
-    logic [(LANES+1)/2-1:0]        bc_high;
+    logic [LANES-1:0]              bc_pilot;
+    logic [LANES-1:0]              bc_high;
     logic                          bc_dmrs;
     logic [17:0]                   bc_pair;
     logic [11:0]                   bc_re_i;

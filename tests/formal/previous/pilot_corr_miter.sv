@@ -208,6 +208,7 @@ module pilot_corr_miter
     assert (current.phase == previous.phase);
     assert (current.which == previous.which);
     assert (current.which_copy == current.which);
+    assert (current.which_step_copy == current.which);
     assert (current.step == previous.step);
     assert (current.lane_index == previous.lane_index);
     assert (current.lane_index < LANES);
@@ -226,8 +227,8 @@ module pilot_corr_miter
       assert (current.rotate_copy[c] == previous.rotate_copy[c]);
     end
     assert (current.rotating == (current.phase == ROTATE));
-    for (int c = 0; c < 6; c++) begin
-      assert (current.phi_load[c] == previous.phi_load[c]);
+    for (int c = 0; c < 8; c++) begin
+      assert (current.phi_load[c] == previous.phi_load[c * 6 / 8]);
       assert (current.phi_load[c] == (current.phase == SETUP && current.step == 4'd3));
     end
   end
@@ -243,7 +244,7 @@ module pilot_corr_miter
       assert (current.vector_valid_copy[0][c] == current.vector_valid);
       assert (current.vector_valid_copy[1][c] == current.vector_valid);
     end
-    for (int c = 0; c < 10; c++) begin
+    for (int c = 0; c < 14; c++) begin
       assert (current.vector_valid_shift_copy[c] == current.vector_valid);
     end
     for (int c = 0; c < 3; c++) begin
@@ -276,8 +277,8 @@ module pilot_corr_miter
       assert (current.norm_low == previous.norm_low);
       assert (current.norm_i == previous.norm_i);
       assert (current.norm_q == previous.norm_q);
-      for (int c = 0; c < 10; c++) begin
-        assert (current.norm_exponent[c] == previous.norm_exponent[c]);
+      for (int c = 0; c < 14; c++) begin
+        assert (current.norm_exponent[c] == previous.norm_exponent[c * 10 / 14]);
       end
     end
   end

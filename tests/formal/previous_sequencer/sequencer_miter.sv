@@ -197,8 +197,12 @@ module sequencer_miter
       `SAME(eng_rd_addr);
     end
     if (u_previous.bc_valid) begin
-      `SAME(bc_pilot);
-      `SAME(bc_high);
+      // Each lane has its own pilot and high copy, where release 1.0.1
+      // had one per two lanes.
+      for (int l = 0; l < LANES; l++) begin
+        assert (u_current.bc_pilot[l] == u_previous.bc_pilot[l / 2]);
+        assert (u_current.bc_high[l] == u_previous.bc_high[l / 2]);
+      end
       `EACH(bc_dmrs);
       `SAME(bc_pair);
       `SAME(bc_re_i);
