@@ -281,8 +281,12 @@ foreach pin [slow_clock_pins $clock_slew_limit] {
 # Repair the electrical limits without margins
 # The resizer times the nets that it adds here without wires (EST-0027). With the earlier stages'
 # slew margin it put an sg13g2_buf_1 on a sum register's path, which read -0.474 ns once routed
-# (run 026), so only the limits that sign-off sees are repaired.
+# (run 026), so only the limits that sign-off sees are repaired. Fanout is judged as sign-off
+# judges it, with antenna diodes aside (hold_diode_fanout_nets in repair.tcl).
+report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_electrical_before.rpt
+set diode_held [hold_diode_fanout_nets [flow_setting FLOW_MAX_FANOUT 8] $build/reports/eco_electrical_before.rpt]
 repair_design
+release_nets $diode_held
 repair_reset_slew [flow_setting FLOW_RESET_MAX_SLEW 0.4]
 repair_setup_without_chains $setup_margin
 repair_hold $hold_margin [flow_setting FLOW_ECO_HOLD_SETUP_MARGIN 0.15] \

@@ -464,3 +464,60 @@ proc delay_memory_read_gates {offset setup_margin hold_margin hold_setup_margin 
   }
   close $report
 }
+
+# Hold from repair_design the nets that exceed Liberty's fanout limit only through antenna diodes
+# Liberty's default_max_fanout of 8 counts every input pin, and each sg13g2_antennanp pin is one
+# (default_fanout_load 1) though it loads the net with about 1 fF. Sign-off's electrical check sets
+# antenna diodes aside. In run 031 global routing's antenna repair left nine diodes on the net of
+# u_cordic/out_cos[5], which has three functional loads; the ECO stage's repair_design split it with
+# two buffers, rerouting added five diodes, and the register drove 18 input pins against the
+# fanout bound of 16. A net is held (do-not-touch) only where its functional loads are within the
+# limit and none of its pins is over a slew or capacitance limit in the report given. Returns the
+# held nets, for release_nets.
+proc hold_diode_fanout_nets {limit electrical_report} {
+  set flagged [dict create]
+  set file [open $electrical_report]
+  foreach line [split [read $file] "\n"] {
+    set first [lindex [regexp -inline {^\s*(\S+)} $line] 1]
+    if {$first ne ""} {
+      dict set flagged [string map {\\ {}} $first] 1
+    }
+  }
+  close $file
+  set held {}
+  set diodes_seen 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    set functional 0
+    set diodes 0
+    set over 0
+    foreach iterm [$net getITerms] {
+      if {[dict exists $flagged "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]} {
+        set over 1
+      }
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        incr diodes
+      } else {
+        incr functional
+      }
+    }
+    incr diodes_seen $diodes
+    if {$functional <= $limit && $functional + $diodes > $limit && !$over} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  puts "flow: [llength $held] nets above the fanout limit of $limit only through antenna diodes held from repair_design ($diodes_seen diode pins in all)"
+  return $held
+}
+
+proc release_nets {nets} {
+  foreach net $nets {
+    $net setDoNotTouch 0
+  }
+}
