@@ -69,8 +69,17 @@ place: flow-place flow-check flow-check-floorplan flow-check-floorplan-fault flo
 flow-check-fanout-placed: $(FLOW_BUILD)/3_place.odb
 	scripts/fanout.tcl $< placed
 
+# The ECO stage's fanout hold: a net above Liberty's limit only through antenna diodes is held from
+# repair_design, one with a slew miss is not; without the hold the test must fail
+.PHONY: flow-check-diode-hold
+flow-check-diode-hold:
+	mkdir -p build/checks
+	scripts/test_diode_fanout_hold.tcl > build/checks/diode_fanout_hold.log 2>&1 || (tail -5 build/checks/diode_fanout_hold.log; exit 1)
+	! FLOW_TEST_NO_HOLD=1 scripts/test_diode_fanout_hold.tcl > build/checks/diode_fanout_hold_fault.log 2>&1
+	grep -q "diode fanout hold: FAIL, held 0 nets" build/checks/diode_fanout_hold_fault.log
+
 # Continuous integration: RTL checks, mutants and the proofs of the survivor, flow to placement, early sign-off and the floorplan check
-ci: bench random-start mutants prove-gold-phase prove-clock-gates prove-previous-sequencer prove-previous-release prove-copies place early
+ci: bench random-start mutants prove-gold-phase prove-clock-gates prove-previous-sequencer prove-previous-release prove-copies flow-check-diode-hold place early
 
 # Pictures for the run records: the routed layout and the global router's congestion map
 PYTHON_EXE ?= python3
