@@ -28,3 +28,6 @@ run,date,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells,note
 028,2026-12-22,4e45c96 (--record) and d6b9e0b (--release),eco (sign-off and --release),0.177,0.000,0.067,0,0,1176647,75554,"release 1.1: SIGNOFF PASS 32 checks with --release (lock, rebuilt, record compared); modem-rate power 3.65 mW and 3646 nJ (goals 6.81); bench workload 49.32 mW; recovery +1.913 ns; flow against sign-off 0.000 ns; no hold cell below 0.1 ns setup; 690 spares; ECO put 4 clock buffers after the input buffer bank gate and one at a slow clock pin; fanout 21 registers above 16 (open)"
 029,2026-12-22,e6af077 (clean clone from nothing; --record),eco (sign-off),0.303,0.000,0.080,0,0,1186367,75970,"release 1.2 build: register copies of 22 valid and control bits; SIGNOFF FAIL only on rebuilt (views of run 028 committed; the views of this database then gave rebuilt 4 of 4 in a run of that check alone); modem-rate power 3.644 mW and 3644 nJ; bench workload 50.98 mW; recovery +2.364 ns; IR 0.082%; flow against sign-off 0.000 ns; no hold cell below 0.1 ns setup; CTS delayed the input buffer bank gates by 7 and 6 buffers, ECO added none; fanout: 1 register at 17 routed pins (u_lane2/in_high[4], an antenna diode), all copies within 14 functional pins; mutants 28/30 and 16/20, the four control survivors caught by the copy proofs"
 030,2026-12-22,8ac92d3 and a07412d,3_place (three placements),-0.065,-0.089,,,,1078303,68239,"fanout judged at placement with the SCD pin and one diode pin per register: 8ac92d3 failed with 11 registers at 17 (lane in_high/in_pilot/high3 copies, two exponent bits); more lane, exponent and phase-load copies left the sequencer's shared pilot and high copies at 20 and 19; one per lane (a07412d) passed, largest 16 (14 functional)"
+031,2026-12-22,a07412d (clean clone from nothing; --record),eco (sign-off),0.158,0.000,0.065,0,0,,76475,"second fanout repair built for its views: SIGNOFF FAIL only on rebuilt (views of run 029 committed); modem-rate power 3.870 mW and 3870 nJ; bench workload 51.45 mW; IR 0.074%; flow against sign-off 0.000 ns; fanout within 16 on final.odb (largest 15), eco.odb u_cordic/out_cos[5] 18 (14 antenna diodes, the ECO stage's fanout repair split the net for its diodes and rerouting added five); mutants 28/30 and 17/20; jumpers-first and no-ratio-margin antenna repair tried at global route on its tree database, both left nine diodes on that net"
+032,2026-12-22,29f2a39 (clean clone from nothing),eco (cut off in sign-off),0.157,,,,,,,"the build of 29f2a39 in a second clone path: eco.odb u_cordic/out_cos[5] 17 pins (13 diodes), as in run 031; the machine was shut down during its sign-off run, so nothing else was recorded"
+033,2026-12-22,29f2a39 (run 031's clone; stages reused),sign-off (cut off),,,,,,,,"sign-off again on run 031's database with its views committed: rebuilt 4 of 4 passed; the machine was shut down before the run ended, so no record was written"
