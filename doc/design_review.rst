@@ -263,9 +263,13 @@ reset phase run, are given in rcs_top verification, Results.
      - serious
      - Register copies of each such bit, each with at most 14 functional
        pins, with a reset, kept apart from its original and placed with
-       its sinks (specification, Register copies).
+       its sinks (specification, Register copies). The placed check counts
+       the SCD pin and one diode pin for every register. The ECO stage
+       holds from its fanout repair every net that is above Liberty's limit
+       only through antenna diodes, which it split and rerouted to 18 pins
+       in run 031 (specification, Timing repair).
      - ``scripts/fanout.tcl`` placed (``make place``) and routed (``make
-       signoff``), run 029
+       signoff``), runs 029 to 034; ``make flow-check-diode-hold``
    * - F2
      - The clock-gate proofs leave out the lane and CORDIC gates, and the
        register file's proof ties the core copy of the configuration to

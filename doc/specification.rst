@@ -1155,6 +1155,20 @@ run 024 six delay cells became buffers and 11 hold buffers went in, which
 took sign-off from -0.641 ns of setup and -0.006 ns of hold to +0.005 ns
 and +0.100 ns.
 
+The ECO stage repairs the electrical limits without margins, and judges
+fanout as sign-off does, with antenna diodes aside. Liberty's
+``default_max_fanout`` of 8 counts every input pin, and an antenna diode's
+pin is one, though it loads the net with about 1 fF. In run 031 global
+routing's antenna repair left nine diodes on the net of
+``u_cordic/out_cos[5]``, which has three functional loads (one
+``rot_data[19]`` register in each lane); the ECO stage's ``repair_design``
+split the net with two buffers, rerouting added five diodes, and the
+register drove 18 input pins against the register fanout bound of 16
+(run 031's ``eco.odb``; its ``final.odb`` had 13). So every net that is
+above the limit only through its diodes, and has no slew or capacitance
+miss, is held from ``repair_design`` (``hold_diode_fanout_nets`` in
+``flow/scripts/repair.tcl``, tested by ``make flow-check-diode-hold``).
+
 The input buffer's memories run on the free clock tree, while the
 registers that take their read data sit behind the bank gates
 (``u_ingress/g_bank[m].u_bank_gate``), whose branch the tree builder may
