@@ -6,16 +6,20 @@ timing model at each corner, the final netlist with and without supply
 pins, SPEF for the maximum and minimum RC corners, and the SDC of each
 mode. ``make handoff`` writes them into ``build/handoff/`` from the routed
 database that sign-off judged. The LEF and the three functional Liberty
-models are also committed in ``views/``. Every figure on this page comes
-from run 024 (commit ``f9b0755``) unless another run is named.
+models are also committed in ``views/``.
 
-Take the views of release 1.0.1 if you need a block whose hand-off is
-complete. The views of release 1.1 come from a database that passes
-sign-off, but on it 21 ``core_clk`` registers drive more than 16 input
-pins (the worst, ``u_detector/in_valid``, drives 210). The requirements
-hand a block off only when sign-off and the fanout and stage-balance
-reports pass on the same routed database, so release 1.1 is not a
-complete hand-off. Release 1.2 repairs the fanout.
+The views in ``views/`` are those of release 1.2 (run 034: commit
+``1b190e0``, whose flow stages are those of ``b9f36b6``). Its routed
+database passes sign-off with the release bars, and on the same database
+the fanout and stage-balance reports meet their targets: no ``core_clk``
+register drives more than 16 input pins (the largest drive 15), and every
+stage of the lanes and the CORDIC takes 65.5 to 92.8% of the period.
+Release 1.1 (run 028) passed sign-off, but 21 of its registers drove more
+than 16 input pins (the worst, ``u_detector/in_valid``, 210), so its
+hand-off was not complete; release 1.0.1 was the last complete hand-off
+before release 1.2. A measured figure on this page names the run that
+made it; the outline, pins and budgets come from the floorplan and the
+constraints, which release 1.2 did not change.
 
 Outline and pins
 ----------------
@@ -54,19 +58,21 @@ alternating, the first (VDD) 100 um above the core's south edge, so each
 rail is fed every 400 um along each strap. The feed points are written
 from the routed database by ``flow/scripts/power_sources.tcl`` into
 ``signoff/rcs_top.power.toml``. With them the drop inside the block is
-0.06% (0.75 mV on VDD, 0.74 mV on VSS) of the supply (run 028), of the 3% that the requirement allows
+0.074% (0.89 mV on VDD, 0.85 mV on VSS) of the supply (run 034), of the 3% that the requirement allows
 from the chip's supply to the cells. A coarser chip grid must be checked
 again with the block's current map.
 
 At the bench workload, a subframe every 1,400 cycles, the block draws
-49.3 mW at the typical corner. At the modem's rate, a subframe every
+51.4 mW at the typical corner. At the modem's rate, a subframe every
 1 ms with each symbol's REs at its FFT time and all three lanes running,
-it draws 3.65 mW, which is 3.65 uJ per subframe period (run 028;
-release 1.0.1 drew 34.05 mW, run 025). In that case the block idles 99%
-of the time behind its clock gates, and most of what is left goes to the
-clock trunk up to the gates. Both figures are estimates from switching
-activity without cell delays. Size the rails for the bench workload, the
-higher of the two.
+it draws 3.88 mW, which is 3.88 uJ per subframe period (run 034; release
+1.1 drew 3.65 mW in run 028, release 1.0.1 34.05 mW in run 025). The
+register copies of release 1.2 add 0.23 mW, all of it in the clock tree.
+In that case the block idles 99% of the time behind its clock gates, and
+most of what is left goes to the clock trunk up to the gates (3.12 mW of
+the 3.88). Both figures are estimates from switching activity without
+cell delays. Size the rails for the bench workload, the higher of the
+two.
 
 Clocks and budgets
 ------------------
@@ -86,7 +92,7 @@ Clocks and budgets
 
 The two clocks are asynchronous to each other and every crossing is
 inside the block. The clock insertion delay from each clock pin to the
-register clock pins, measured on the routed database of run 028 with
+register clock pins, measured on the routed database of run 034 with
 sign-off's parasitics (``scripts/handoff/insertion.tcl``, one corner in
 each session, no derating), is:
 
@@ -103,68 +109,71 @@ each session, no derating), is:
    * - slow, 1.08 V, 125 C
      - ``core_clk``
      - registers
-     - 7,647
-     - 1.945
-     - 2.167
-     - 2.764
+     - 7,855
+     - 2.341
+     - 2.585
+     - 3.275
    * - slow, 1.08 V, 125 C
      - ``core_clk``
      - memories
      - 5
-     - 2.033
-     - 2.212
-     - 2.436
+     - 2.540
+     - 2.656
+     - 2.808
    * - slow, 1.08 V, 125 C
      - ``fab_clk``
      - registers
      - 687
-     - 1.175
-     - 1.337
-     - 1.415
+     - 1.195
+     - 1.352
+     - 1.397
    * - fast, 1.32 V, -40 C
      - ``core_clk``
      - registers
-     - 7,647
-     - 0.837
-     - 0.932
-     - 1.226
+     - 7,855
+     - 1.017
+     - 1.113
+     - 1.441
    * - fast, 1.32 V, -40 C
      - ``core_clk``
      - memories
      - 5
-     - 0.902
-     - 0.978
-     - 1.072
+     - 1.107
+     - 1.165
+     - 1.239
    * - fast, 1.32 V, -40 C
      - ``fab_clk``
      - registers
      - 687
-     - 0.509
-     - 0.576
-     - 0.635
+     - 0.516
+     - 0.582
+     - 0.628
    * - typical, 1.2 V, 25 C
      - ``core_clk``
      - registers
-     - 7,647
-     - 1.236
-     - 1.378
-     - 1.758
+     - 7,855
+     - 1.494
+     - 1.641
+     - 2.081
    * - typical, 1.2 V, 25 C
      - ``core_clk``
      - memories
      - 5
-     - 1.308
-     - 1.417
-     - 1.551
+     - 1.618
+     - 1.692
+     - 1.786
    * - typical, 1.2 V, 25 C
      - ``fab_clk``
      - registers
      - 687
-     - 0.750
-     - 0.851
-     - 0.904
+     - 0.763
+     - 0.860
+     - 0.894
 
-Balance the chip's tree to the mean at the registers. The memories' clock
+The registers' mean arrival at the slow corner is 0.42 ns later than in
+release 1.1 (2.585 ns against 2.167 ns, run 028): balance the chip's tree
+to these figures, not to release 1.1's. Balance the chip's tree to the
+mean at the registers. The memories' clock
 pins lie within the registers' spread, and that is inside the block's own
 timing.
 
@@ -205,7 +214,7 @@ arcs.
 
 The check of the views (``make check-views``) reads the block's boundary
 through its Liberty model and through the routed netlist with its SPEF at
-each corner. They agreed within 0.9 ps at every port with a budget, 173 to 176 ports in each mode and corner (tolerance 5 ps).
+each corner. They agreed within 1.0 ps at every port with a budget, 173 to 176 ports in each mode and corner (tolerance 5 ps; run 034).
 
 Every clock gate of the block is an ``sg13g2_slgcp_1`` placed near the
 registers that it clocks, and the tree builder builds a branch below each.
@@ -252,7 +261,7 @@ are clocked by ``core_clk`` and chain 7 by ``fab_clk``:
      - Flip-flops per chain
    * - 0 to 6
      - ``core_clk``
-     - 1,094 or 1,095
+     - 1,121 or 1,122 (run 034)
    * - 7
      - ``fab_clk``
      - 681
@@ -317,7 +326,7 @@ chains.
 group and cell type and writes the table below. It fails on a database
 without spares and on a spare input that no tie cell drives, clock
 inputs and the clock gates' SCE aside. The table comes from the release
-database (run 028). A centre is the mean of the spares'
+database (run 034). A centre is the mean of the spares'
 centres in the group, in um from the block's origin.
 
 .. include:: integration_spares.rst
@@ -349,14 +358,17 @@ What the decoder must know
 Open items
 ----------
 
-* Size. The block holds 70,165 cells and five memories, against the
-  required 32,000 cells and six memories.
+* Size. The block holds 76,460 placed cells (64,408 synthesized, with
+  690 spares and 756 tie cells) and five memories, against the required
+  32,000 cells and six memories (run 034).
 * Data scrambling (review item R1). Combined data are valid only within
   one scrambling block, as above.
-* The kit's extra DRC rules are not part of sign-off. Run apart on this
-  GDS, they reported no marker (run 025).
-* The recovery of the core reset into ``u_lane2`` meets setup by 0.005 ns
-  at sign-off. Hold meets with 0.100 ns in every mode.
+* The kit's extra DRC rules are not part of sign-off. Run apart on the
+  GDS of run 025, they reported no marker; they were not run on release
+  1.2's GDS.
+* Setup meets with +0.137 ns at sign-off (``u_lane1/drain_rd_data[48]``
+  to ``u_lane1/sum_q[8]``, slow corner), recovery with +2.279 ns, and hold
+  with +0.060 ns at the fast corner in every mode (run 034).
 * A core-backed register access whose wait a fabric reset cuts, and a
   core reset during such a wait, are described in the interface
   description, Resets, but no bench run makes them.
