@@ -78,6 +78,13 @@ flow-check-diode-hold:
 	! FLOW_TEST_NO_HOLD=1 scripts/test_diode_fanout_hold.tcl > build/checks/diode_fanout_hold_fault.log 2>&1
 	grep -q "diode fanout hold: FAIL, held 0 nets" build/checks/diode_fanout_hold_fault.log
 
+# Each register copy's placed and routed pin counts, for a run record: make fanout-copies RUN=NNN
+.PHONY: fanout-copies
+fanout-copies: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/eco.odb
+	scripts/fanout.tcl $(FLOW_BUILD)/3_place.odb placed
+	scripts/fanout.tcl $(FLOW_BUILD)/eco.odb
+	scripts/fanout_copies.py build/checks/fanout_placed.rpt build/checks/fanout.rpt $(RUN) runs/$(RUN)-fanout-copies.rst
+
 # Continuous integration: RTL checks, mutants and the proofs of the survivor, flow to placement, early sign-off and the floorplan check
 ci: bench random-start mutants prove-gold-phase prove-clock-gates prove-previous-sequencer prove-previous-release prove-copies flow-check-diode-hold place early
 

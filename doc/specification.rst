@@ -998,6 +998,12 @@ each a copy that earlier releases had already split, and one of them at
      - ``which_step_copy`` ends a lane's sweep and the sweep; ``which``
        keeps the index's own step, the vector field and the clock gate
 
+Every copy's placed and routed pin counts of the release database are in
+the run record of run 034 (``make fanout-copies RUN=034`` writes the
+table): 220 copies, at most 13 functional pins, 15 pins placed and 14
+routed, and no register of the block above 16 once routed or after the
+ECO stage (the largest 15).
+
 The Gold generator's align copies have a reset to zero where ``align_x1``
 had none, because synthesis had merged ``align_x1`` and its six x2 copies
 into one register, which is why it drove up to 75 pins. The start loads
