@@ -31,3 +31,4 @@ run,date,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells,note
 031,2026-12-22,a07412d (clean clone from nothing; --record),eco (sign-off),0.158,0.000,0.065,0,0,,76475,"second fanout repair built for its views: SIGNOFF FAIL only on rebuilt (views of run 029 committed); modem-rate power 3.870 mW and 3870 nJ; bench workload 51.45 mW; IR 0.074%; flow against sign-off 0.000 ns; fanout within 16 on final.odb (largest 15), eco.odb u_cordic/out_cos[5] 18 (14 antenna diodes, the ECO stage's fanout repair split the net for its diodes and rerouting added five); mutants 28/30 and 17/20; jumpers-first and no-ratio-margin antenna repair tried at global route on its tree database, both left nine diodes on that net"
 032,2026-12-22,29f2a39 (clean clone from nothing),eco (cut off in sign-off),0.157,,,,,,,"the build of 29f2a39 in a second clone path: eco.odb u_cordic/out_cos[5] 17 pins (13 diodes), as in run 031; the machine was shut down during its sign-off run, so nothing else was recorded"
 033,2026-12-22,29f2a39 (run 031's clone; stages reused),sign-off (cut off),,,,,,,,"sign-off again on run 031's database with its views committed: rebuilt 4 of 4 passed; the machine was shut down before the run ended, so no record was written"
+034,2026-12-22,b9f36b6 (clean clone from nothing); 1b190e0 (--record) and 07c95a4 (--release),eco (sign-off and --release),0.137,0.000,0.060,0,0,1197041,76460,"release 1.2: the ECO stage holds nets above the fanout limit only through antenna diodes from repair_design; SIGNOFF PASS 31 checks with --record and 32 with --release (lock, rebuilt 4 of 4, record 18 of 18); fanout none above 16 on final.odb and eco.odb (largest 15), 220 copies at most 15 placed and 14 routed pins; modem-rate power 3.875 mW and 3875 nJ; bench workload 51.44 mW; IR 0.074%; flow against sign-off 0.000 ns; no hold cell below 0.1 ns setup; stage balance 65.5 to 92.8%; mutants 28/30 and 17/20; the first sign-off run (views of run 031) stopped after rebuilt failed, and make signoff ran again at the views commit with every flow stage reused"
