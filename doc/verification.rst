@@ -912,8 +912,9 @@ Release 1.1 put the units behind clock gates and made many data registers
 load only when their stage is valid, and release 1.2 added register copies
 of valid bits. ``scripts/prove_previous_release.sh`` (``make
 prove-previous-release``) proves each unit that changed since release 1.0.1
-(commit ``e7449be``) against its own RTL at that release. The sequencer and
-``rcs_top`` are not in these proofs.
+(commit ``e7449be``) against its own RTL at that release. The sequencer,
+whose proof is in Sequencer against release 1.0.1, and ``rcs_top`` are the
+only changed units that are not in these proofs.
 
 The release's files are committed in ``tests/formal/previous/rtl``, so you
 need no git history to run the proofs. Each copy starts with a line that
@@ -939,12 +940,16 @@ proves them by k-induction. The model is as follows.
   in either release (the configuration block, the fab reset level, the two
   flags of the block's clear and the held read data) start from one free value shared by both
   copies.
-* The input buffer macros are cut. Their read data are free and the same in
-  both copies, and their inputs are compared.
+* The input buffer macros and the lane's combining memory are cut. Their
+  read data are free and the same in both copies, and their inputs are
+  compared.
 * The CORDIC's micro-rotations and the detector's squarer trees are cut,
   because the solver did not finish the induction step through them. Their
   outputs are free in each copy and assumed equal whenever the stage that
   reads them is valid with equal inputs. Neither changed since the release.
+  The lane's multipliers and accumulator are not cut. Every register of the
+  lane is compared, and the induction step goes through them in about a
+  minute.
 * The detector and the pilot correlator read a lane's six-bit PRB mask at
   the broadcast's PRB, and the read is undefined above 5. Both proofs
   assume ``bc_prb`` below 6, the sequencer's range.
@@ -968,7 +973,11 @@ bit or select is asserted equal to its original in every cycle. Where a
 copy replaced a register of the release, it is compared with that
 register. The Gold generator's align copies are compared with the
 release's ``align_x1`` during a run, and each copy of a bit of the
-correlator's first symbol with that bit of the release's copies.
+correlator's first symbol with that bit of the release's copies. The
+lane's ``in_pilot``, ``in_high`` and ``high3`` have eight copies each, where
+release 1.0.1 had five, and the two releases pick different copies for the
+same bit. Each copy is therefore asserted equal to copy 0 in its own
+copy of the lane, and the current lane's copy 0 to the release's.
 
 With either assumption left out, the proofs of the detector, the pilot
 correlator and the Gold generator each fail at step 2 of the base case.
@@ -1038,6 +1047,16 @@ correlator and the Gold generator each fail at step 2 of the base case.
    * - ``rcs_ingress``
      - each macro's ``addr``, ``din``
      - ``addr`` with ``wen`` or ``ren``, ``din`` with ``wen``
+   * - ``rcs_lane``
+     - ``product_i``, ``product_q``, ``sum_i``, ``sum_q``,
+       ``drain_rd_data``, and every register of the unit
+     - in every step
+   * - ``rcs_lane``
+     - the memory's ``wen`` and ``ren``
+     - in every step
+   * - ``rcs_lane``
+     - the memory's ``addr``, ``din``
+     - ``addr`` with ``wen`` or ``ren``, ``din`` with ``wen``
    * - ``rcs_regs``
      - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``, ``cfg``,
        ``cfg_taken``, ``irq``, and every register of the unit
@@ -1045,15 +1064,16 @@ correlator and the Gold generator each fail at step 2 of the base case.
 
 You run one unit with ``scripts/prove_previous_release.sh UNIT`` and a
 fault case with ``scripts/prove_previous_release.sh fault NAME``. A fault
-case plants one wrong load enable or reset in a copy of the current RTL.
-It runs the proof, which must not pass, and then a bounded run of 24
+case plants one wrong load enable, reset or source in a copy of the current
+RTL. It runs the proof, which must not pass, and then a bounded run of 24
 steps, which reports the step of its counterexample. A proof that times
 out or whose induction step fails is reported as UNDECIDED and fails the
 script. The script ends with PASS or FAIL.
 
 The results below come from one run of the whole script, which took 58 s,
-and one run of each fault case. All of them are quick enough for ``make
-ci``.
+and one run of each fault case. The lane was added later, and its row
+comes from one run of that unit alone and one run of its fault case. All
+of them are quick enough for ``make ci``.
 
 .. list-table::
    :header-rows: 1
@@ -1106,6 +1126,11 @@ ci``.
        cycle, and ``ingress_copy``, the Gold generator's start copies one
        cycle early
      - all fail, counterexamples at steps 4, 3 and 4
+   * - ``lane``
+     - pass, induction at depth 3 cycles
+     - 60 s
+     - ``lane_high_copy``, copy 5 of ``in_high`` loaded from ``bc_pilot``
+     - fails, counterexample at step 2
    * - ``regs``
      - pass, induction at depth 2 steps
      - 10 s
@@ -1113,8 +1138,8 @@ ci``.
      - fails, counterexample at step 2
 
 In every fault case the proof fails, in the base case for ``cordic_tag``
-and in the induction step for the others. The bounded run
-stops at the first assertion that fails, which is often one of the
+and ``lane_high_copy`` and in the induction step for the others. The
+bounded run stops at the first assertion that fails, which is often one of the
 internal correspondences and not yet an output.
 
 Register copy proofs

@@ -15,8 +15,8 @@
 # "generate" writes it again from the commit, and every run checks the copies against the commit
 # when the history is there. The copies are read with every rcs_ name prefixed by previous_.
 #
-# A fault case plants one wrong load enable or reset by sed on a copy of the current RTL. Its
-# proof must not pass, and a bounded run then reports the step of a counterexample.
+# A fault case plants one wrong load enable, reset or source by sed on a copy of the current
+# RTL. Its proof must not pass, and a bounded run then reports the step of a counterexample.
 #
 # Run it from the project root as
 #   scripts/prove_previous_release.sh [UNIT ... | quick | slow | fault NAME | generate].
@@ -50,7 +50,7 @@ test -f $cells/cell_open.sv || fail "$cells/cell_open.sv not found, run from the
 # Release files that the proofs read
 released="rcs_pkg.sv rcs_clock_gate.sv rcs_sync.sv rcs_reset_sync.sv rcs_cdc_cfg.sv rcs_cdc_reg.sv
 rcs_irq.sv rcs_regs.sv rcs_ingress.sv rcs_egress.sv rcs_pilot_corr.sv rcs_cordic.sv rcs_detector.sv
-rcs_gold.sv"
+rcs_gold.sv rcs_lane.sv"
 
 # Units: name, RTL files after the package, k-induction depth, time-out in seconds, run by make
 # ci (quick) or only by make signoff (slow), the clocking, and yosys commands run after proc and
@@ -66,6 +66,7 @@ detector|rcs_clock_gate.sv rcs_detector.sv|3|600|quick|edge||cutpoint w:current.
 egress|rcs_clock_gate.sv rcs_egress.sv|3|600|quick|edge|
 gold|rcs_clock_gate.sv rcs_gold.sv|3|600|quick|edge|
 ingress|rcs_clock_gate.sv sram_cut.sv rcs_ingress.sv|3|600|quick|edge|cutpoint w:current.u_ibuf0.dout w:current.u_ibuf1.dout w:previous.u_ibuf0.dout w:previous.u_ibuf1.dout|
+lane|rcs_clock_gate.sv sram_cut.sv rcs_lane.sv|3|600|quick|edge|cutpoint w:current.u_mem.dout w:previous.u_mem.dout|
 pilot_corr|rcs_clock_gate.sv rcs_pilot_corr.sv|3|600|quick|edge|
 regs|rcs_sync.sv rcs_reset_sync.sv rcs_clock_gate.sv rcs_cdc_cfg.sv rcs_cdc_reg.sv rcs_irq.sv rcs_regs.sv|2|600|quick|free||
 UNITS
@@ -83,6 +84,7 @@ egress_word|egress|rcs_egress.sv|24|s/^    if (stage_valid\[2\])$/    if (stage_
 ingress_even|ingress|rcs_ingress.sv|24|s/if (take || next_symbol || (in_symbol \&\& !re_count\[0\]))/if (next_symbol || (in_symbol \&\& !re_count[0]))/
 ingress_bank|ingress|rcs_ingress.sv|24|s/assign bank_load\[0\] = read_pending \&\& !read_sel_1;/assign bank_load[0] = eng_rd_en \&\& !read_buf;/
 ingress_copy|ingress|rcs_ingress.sv|24|s/begin_copy\[c\] <= fresh_begin_copy\[.*\];/begin_copy[c] <= take;/
+lane_high_copy|lane|rcs_lane.sv|24|s/        in_high\[c\] <= bc_high;/        in_high[c] <= c == 5 ? bc_pilot : bc_high;/
 pilot_corr_operand|pilot_corr|rcs_pilot_corr.sv|24|s/if (norm_valid_copy\[.\]\[b \* OPERAND_SLICES \/ 16\]) begin/if (vector_valid) begin/
 pilot_corr_vector|pilot_corr|rcs_pilot_corr.sv|24|s/^    if (phase == SWEEP) begin$/    if (phase == SWEEP \&\& which != 2'd0) begin/
 pilot_corr_sweep_end|pilot_corr|rcs_pilot_corr.sv|24|s/if (which_step_copy == 2'd2 \&\& lane_final) begin/if (which_step_copy == 2'd1 \&\& lane_final) begin/
