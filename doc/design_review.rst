@@ -290,9 +290,10 @@ reset phase run, are given in rcs_top verification, Results.
        registers without reset free at the start. The sequencer is proved
        by induction from a stated correspondence, since its drain lies
        about 880 cycles after reset.
-     - ``scripts/prove_previous_release.sh`` and
-       ``scripts/prove_previous_sequencer.sh`` with their fault cases
-       (verification plan, Proofs against release 1.0.1)
+     - ``scripts/prove_previous_release.sh`` (eight units, the lane's
+       select copies included) and ``scripts/prove_previous_sequencer.sh``
+       with their fault cases (verification plan, Proofs against release
+       1.0.1); each fault case failed again on the RTL of run 034
    * - F4
      - The ECO stage delays the input buffer's bank gate by four clock
        buffers, a repair made for one database.
@@ -308,7 +309,7 @@ reset phase run, are given in rcs_top verification, Results.
      - minor
      - The text gives the inputs as the flow ties them, and the counts
        come from the table generated from the database.
-     - ``scripts/spare_cells.tcl`` on run 029's database
+     - ``scripts/spare_cells.tcl`` on the databases of runs 029 and 034
    * - Q1
      - A fanout check at placement counts fewer pins than the routed one,
        so a copy at 16 passes CI and fails once routed.
@@ -321,7 +322,8 @@ reset phase run, are given in rcs_top verification, Results.
      - ``scripts/fanout.tcl DB placed`` in ``make place``, seen to fail on
        run 028's placed database (21 registers), on the placed database of
        commit 8ac92d3 (11 registers at 17 with the diode pin) and to refuse
-       a stitched database; run 030
+       a stitched database; run 030. On run 034 every copy had at most 15
+       pins placed and 14 routed (run record of run 034)
    * - Q2
      - A clock gate per register group does not cut the valid bit's
        fanout while the load enable stays, and dropping the enable fails
