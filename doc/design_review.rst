@@ -301,7 +301,9 @@ reset phase run, are given in rcs_top verification, Results.
      - The clock tree stage gives every gate whose registers take memory
        read data a clock 0.1 ns after the memory's (specification, Timing
        repair). The ECO step stays for what routing leaves.
-     - ``4_cts_memory_read.rpt`` of run 029
+     - ``4_cts_memory_read.rpt`` of runs 029 and 034 (run 034: two and six
+       buffers after the two bank gates at the tree stage, none added by
+       the ECO stage)
    * - F5
      - The integration notes' spare table gave the spare clock gate's CLK
        on ``core_clk`` and counts per group that the database does not
