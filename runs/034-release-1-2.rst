@@ -35,6 +35,10 @@ changed. The record was committed (``07c95a4``) and ``signoff run
 signoff/rcs_top.toml -D stage=eco --release`` ran on the same database at
 that commit.
 
+The second ``make signoff`` ended with exit status 0 after 8,564 s: the
+sign-off run took 37 minutes, and the fab reset phase run on the routed
+netlist 70 minutes (574 of 574 bits of the copy found, 95 of 95 steps).
+
 What it gave
 ------------
 

@@ -9,64 +9,109 @@ clocked at 122.88 MHz, with a 48 MHz AHB-Lite register clock and five
 512x64 SRAM macros (two input buffers and one combining memory per lane).
 The lane count was set to three by the size rule of the plan (run 001).
 
-![routed rcs_top, run 028](runs/img/route_small.png)
+![routed rcs_top, run 034](runs/img/route_small.png)
 
-Release 1.1 of the block recovers the power that the clock spent while
-the block idles, closes the margins that release 1.0 left thin, and puts
-spare cells into the base layers. Seven more units sit behind clock gates,
-each proved against itself with its gates held open, and the flow times
-the routed design as sign-off does. The figures below come from run 028:
-a clone built from synthesis with the locked limits beside it, whose last
-`make signoff` ran at commit `4e45c96` with `--record`, and `signoff run
---release` at commit `d6b9e0b`, which adds that record. Later commits
-change only documents. Release 1.0.1's figures stand beside them.
-`signoff run --release` gave **SIGNOFF PASS** with 32 checks passed (frozen and levels not applicable), with the lock, the rebuilt views and the recorded figures compared, and the modem configuration met its power goals. Release 1.1 passes sign-off, but its hand-off is not complete: the requirements hand a block off only when sign-off passes and the stage-balance and fanout reports meet their targets on the same routed database, and on run 028's database 21 `core_clk` registers drive more than 16 input pins (see Open). Release 1.0.1 is the last release whose hand-off is complete. Release 1.2, which repairs the fanout, is in progress.
+Release 1.2 makes the hand-off complete again. Release 1.1 passed
+sign-off, but 21 of its `core_clk` registers drove more than 16 input pins
+(the valid bits that it made into load enables), and the requirements
+hand a block off only when sign-off passes and the stage-balance and
+fanout reports meet their targets on the same routed database. Release
+1.2 gives each such bit register copies, each placed with its group of
+sinks and stitched into the chains, judges fanout at placement with the
+pins that stitching and routing add, and keeps the ECO stage from
+splitting nets for their antenna diodes. It changes nothing else in the
+layout plan or the clock plan.
 
-Release 1.2 is built but not signed off. Run 029 built commit `e6af077`
-from nothing in a fresh clone with `make signoff SIGNOFF_FLAGS=--record`.
-Sign-off passed 30 checks and failed only `rebuilt`, because the views
-committed then were run 028's. The views of run 029 are now committed
-(`c7d0199`), and the `rebuilt` check alone passes 4 of 4 on that database,
-but the full run and `signoff run --release` were not repeated. Its
-figures: setup +0.303 ns, hold +0.080 ns, recovery +2.364 ns, modem-rate
-power 3.644 mW and 3,644 nJ, bench workload 50.98 mW, IR drop 0.082%,
-flow against sign-off 0.000 ns, no hold cell below +0.10 ns of setup,
-mutants 28 of 30 and 16 of 20, coverage 99.5% and 96.7%, fab reset phase
-run on the routed netlist 574 bits, stage balance 64.0 to 93.2%. The
-fanout repair left one register above the bound: `u_lane2/in_high[4]`
-drives 17 pins once routed (15 functional, the SCD pin and an antenna
-diode). Every register copy stays within 14 functional pins (run 029).
+The figures below come from run 034. A fresh clone of commit `b9f36b6`
+with an empty build folder and the locked limits beside it ran `make
+signoff SIGNOFF_FLAGS=--record FLOW_THREADS=8` from synthesis to the GDS
+and the hand-off views. Those views were committed (`1b190e0`), the
+sign-off run that had started with the old views was stopped, and `make
+signoff SIGNOFF_FLAGS=--record` ran to its end in the same clone at
+`1b190e0`. It reused every flow stage, since the two commits differ only
+in the views and in files that no stage reads (a test, records and
+documents). `signoff run --release` then ran on the same database at
+`07c95a4`, which adds the record. Later commits add the lane's proof
+against release 1.0.1, the table of each register copy's pin counts, the
+layout picture and documents; none changes the RTL, the constraints or
+the flow scripts.
+`make signoff --record` gave **SIGNOFF PASS** with 31 checks passed
+(frozen, levels and record not applicable), and `signoff run --release`
+gave **SIGNOFF PASS** with 32 checks passed (frozen and levels not
+applicable): the lock, the rebuilt views (4 of 4) and the recorded
+figures (18 of 18) compared. The modem configuration met its power
+goals, and every own check, proof and RTL run of `make signoff` passed
+on the same database (exit status 0), the fanout and stage-balance
+reports included. Release 1.2 is a complete hand-off.
 
-| Item | Target | Release 1.1 (run 028) | Release 1.0.1 (run 025) |
+| Item | Target | Release 1.2 (run 034) | Release 1.1 (run 028) |
 |---|---|---|---|
-| Power at the modem's rate (`+test=modem +pace=modem`, second subframe period) | at most 6.81 mW and 6.81 uJ per subframe period (modem configuration's goals) | 3.65 mW, 3,646 nJ: clock tree 2.90 mW, registers 0.61, logic 0.11, memories 0.02 (typical corner, an estimate) | 34.05 mW, 34,051 nJ: clock tree 14.63, registers 19.28, logic 0.12, memories 0.02 |
-| Power in the bench workload | not above 61.75 mW | 49.32 mW (clock 15.91 mW, memories 5.57 mW, an estimate) | 61.75 mW |
-| Setup, sign-off | 8.138 ns at slow and fast, every mode; own target +0.10 ns in every path group | +0.177 ns in func at slow (`u_lane1/high3[2]` to `u_lane1/sum_q[7]`); recovery +1.913 ns; shift and capture +5.53 ns | +0.005 ns (recovery into `u_lane2/product_q[10]`) |
-| Hold, sign-off | 0 ns at fast, every mode | +0.067 ns (`u_regs/u_core_reset_in_fab/held` to `u_regs/u_cdc_reg/request_toggle`) | +0.100 ns |
-| Flow against sign-off | 0.05 ns on the 100 worst `core_clk` endpoints of the routed database | 0.000 ns | 0.44 ns |
-| Hold cells | none on a path with less than +0.10 ns of setup at sign-off | none of 1,172 (`check_hold_cells`) | 8 below, the worst at -0.641 ns before the ECO |
+| Power at the modem's rate (`+test=modem +pace=modem`, second subframe period) | at most 6.81 mW and 6.81 uJ per subframe period (modem configuration's goals) | 3.875 mW, 3,875 nJ: clock tree 3.117 mW, registers 0.619, logic 0.116, memories 0.024 (typical corner, an estimate) | 3.65 mW, 3,646 nJ: clock tree 2.90 mW, registers 0.61, logic 0.11, memories 0.02 |
+| Power in the bench workload | not above 61.75 mW | 51.44 mW (an estimate) | 49.32 mW |
+| Setup, sign-off | 8.138 ns at slow and fast, every mode; own target +0.10 ns in every path group | +0.137 ns in func at slow (`u_lane1/drain_rd_data[48]` to `u_lane1/sum_q[8]`); recovery +2.279 ns; shift and capture +5.605 ns | +0.177 ns; recovery +1.913 ns; shift and capture +5.53 ns |
+| Hold, sign-off | 0 ns at fast, every mode | +0.060 ns (`u_pilot_corr/vector_gate[33]` to the SCD pin of `u_sequencer/g_lane[2].prepare_bits[42]`) | +0.067 ns |
+| Flow against sign-off | 0.05 ns on the 100 worst `core_clk` endpoints of the routed database | 0.000 ns | 0.000 ns |
+| Hold cells | none on a path with less than +0.10 ns of setup at sign-off | none of 1,157 (`check_hold_cells`) | none of 1,172 |
 | Decision latency | at most 1,475 cycles | 1,122 cycles | 1,122 cycles |
 | Throughput | 1 RE per cycle in the data pass | 1.000 | 1.000 |
-| Bench | twelve runs pass | 12 of 12 (16 of 16 items); gatesim 24 of 24 from three random starts and from ones | 12 of 12; gatesim 24 of 24 |
-| Fab reset phase run | the core's copy is the whole old or the whole new block | RTL 95 of 95 steps; routed netlist 95 of 95 steps, all 574 bits of the copy found (zero delay) | 95 of 95 on both |
-| Clock-gate proofs | every gated unit equals itself with its gates held open | 8 proofs pass, every fault case fails | (new) |
-| Mutants | 26 of 30, 14 of 20 (control) | 28 of 30, 20 of 20 (19 of 20 by the twelve runs alone) | 29 of 30, 20 of 20 |
-| Coverage | 90% lines and branches | 99.46% lines, 96.61% branches | 99.45%, 98.56% |
-| RTL match | final netlist equals the RTL | 78 of 78 outputs and 8,470 of 8,491 registers' next states proved, the rest on random runs | 8,543 of 8,564 |
-| Size | about 32,000 cells and six macros | 63,560 cells synthesized, 75,554 placed with 690 spares and 756 tie cells, five macros | 61,258 and 70,165 |
+| Bench | twelve runs pass | 12 of 12 (16 of 16 items); gatesim 24 of 24 from three random starts and from ones | the same |
+| Fab reset phase run | the core's copy is the whole old or the whole new block | RTL 95 of 95 steps; routed netlist 95 of 95 steps, all 574 bits of the copy found (zero delay, 70 minutes) | RTL 95 of 95 steps; routed netlist 95 of 95, 574 bits |
+| Clock-gate proofs | every gated unit equals itself with its gates held open | 10 proofs pass (nine units and the sequencer's hold); the nine cell faults and 13 enable faults each fail with a counterexample (run by hand on the same RTL) | 8 proofs pass, every fault case fails |
+| Proofs against release 1.0.1 | each changed unit gives the outputs of its release 1.0.1 RTL | eight units pass by induction at depth 2 or 3 (the lane, added after run 034, in its own run), the sequencer by k-induction at depth 8; each of the 14 planted faults and the sequencer's two fails (counterexamples at steps 0 to 17; 12 of the unit proofs undecided on their fault, the bounded run failing) | (new) |
+| Register copy proofs | every copy equals its original | six units, 156 copies in the proof table, each proved equal to its original by induction at depth 8; the 10 copy mutants each caught | (new) |
+| Mutants | 26 of 30, 14 of 20 (control) | 28 of 30, 17 of 20 (the three control survivors are caught by the copy proofs) | 28 of 30, 20 of 20 |
+| Coverage | 90% lines and branches | 99.51% lines, 96.73% branches | 99.46%, 96.61% |
+| RTL match | final netlist equals the RTL | 78 of 78 outputs and 8,645 of 8,666 registers' next states proved, the rest on random runs | 8,470 of 8,491 |
+| Size | about 32,000 cells and six macros | 64,408 cells synthesized, 76,460 placed with 690 spares and 756 tie cells, five macros | 63,560 and 75,554 |
 | Die area | at most 3,600,000 um2 | 3,581,451 um2 | the same |
-| Utilization, routed | 53% (own bound 50 to 56%) | 55.15%: 1,176,647 um2 of cells and 750,512 um2 of memories | 53.53% |
-| Fanout | no `core_clk` register above 16 pins | 21 registers above 16, the worst 210 (open) | 16 at most |
-| Stage balance | 60 to 95% of the period | lanes 81.6 to 89.7%, CORDIC 64.6 to 87.6% | lanes 80.9 to 90.0%, CORDIC 67.8 to 84.6% |
-| Scan shift | every chain shifts through | 8 of 8 chains (1,092 flops on each `core_clk` chain, 681 on `fab_clk`); the 66 spare flip-flops off the chains by name | 8 of 8 chains |
+| Utilization, routed | 53% (own bound 50 to 56%) | 55.74%: 1,197,041 um2 of cells and 750,512 um2 of memories | 55.15% |
+| Fanout | no `core_clk` register above 16 pins | none; the largest drive 15 (`u_detector/square_low[3]`: 13 functional, SCD and a diode; two registers with 14 functional and SCD); every copy within 14 functional pins | 21 registers above 16, the worst 210 |
+| Stage balance | 60 to 95% of the period | lanes 84.0 to 92.8%, CORDIC 65.5 to 86.5% | lanes 81.6 to 89.7%, CORDIC 64.6 to 87.6% |
+| Scan shift | every chain shifts through | 8 of 8 chains (1,121 or 1,122 flops on each `core_clk` chain, 681 on `fab_clk`); the 66 spare flip-flops off the chains by name | 8 of 8 chains |
 | Four-state check | no control output unknown after reset | none in 416 samples | none |
-| Spare cells | about 1% of the placed cells | 690 (0.91%) in six groups | (new) |
-| IR drop | 1% per rail | 0.062% (0.75 mV) on VDD, 0.062% on VSS | 0.077% |
-| Routing, LVS, DRC | clean | 0 violations and 0 opens of 73,910 nets; LVS 10 of 10; 0 DRC markers from 590 main rules | the same |
-| Views | boundary timing through the models equals flat timing | 173 to 176 ports in each mode and corner, at most 0.9 ps apart (tolerance 5 ps) | within 0.9 ps |
+| Spare cells | about 1% of the placed cells | 690 (0.90%) in six groups | 690 (0.91%) |
+| IR drop | 1% per rail | 0.074% (0.89 mV) on VDD, 0.071% on VSS | 0.062% |
+| Routing, LVS, DRC | clean | 0 violations and 0 opens of 74,804 nets; LVS 10 of 10; 0 DRC markers from 590 main rules | the same |
+| Views | boundary timing through the models equals flat timing | 173 to 176 ports in each mode and corner, at most 1.0 ps apart (tolerance 5 ps) | within 0.9 ps |
 | Release bars | `signoff run --release` passes | SIGNOFF PASS, 32 checks (lock 3 of 3, rebuilt 4 of 4, record 18 of 18) | SIGNOFF PASS, 32 checks |
 
 ## What is closed and what is open
+
+Closed in release 1.2:
+
+- Register fanout (review item F1). Each valid or select bit that drove
+  more than 16 pins has register copies, each with a reset, at most 14
+  functional pins, placed with its sinks and stitched into the chains
+  (specification, Register copies, which names each copy and the report
+  that gave its reason). `scripts/fanout.tcl` in `make place` (so in `make
+  ci`) counts on the placed database the SCD pin that stitching adds and
+  one antenna diode pin for every register. The ECO stage no longer splits
+  a net that is above Liberty's fanout limit only through its antenna
+  diodes, which sign-off's electrical check sets aside: in run 031 that
+  repair took `u_cordic/out_cos[5]` to 18 pins after rerouting. On run
+  034's database no register drives more than 16 input pins, placed,
+  routed and after the ECO stage (largest 15). Three attempts: run 030
+  (11 registers at 17 placed), run 031 (18 after the ECO stage), run 034
+  (none above 16).
+- Register copy proofs. `make prove-copies` (in `make ci`) proves every
+  copy equal to its original in every cycle, and fails on each control
+  mutant of the copies that the locked bench misses.
+- Proofs against release 1.0.1 (F3). `make prove-previous-release` and
+  `make prove-previous-sequencer` (in `make ci`) prove each unit whose
+  load enables or copies changed against its release 1.0.1 RTL, with every
+  input free and registers without reset free at the start; data outputs
+  are compared where their consumer takes them (verification plan, Proofs
+  against release 1.0.1). The sequencer is proved by induction from a
+  stated correspondence. The lane, whose select copies went from five to
+  eight, joined these proofs after run 034 and proves in about a minute.
+  Each proof fails on its planted faults.
+- Clock-gate proofs (F2): the lane and CORDIC gates are in the proofs,
+  and the register file's proof compares the core copy of the
+  configuration.
+- The input buffer's bank gates get a clock 0.1 ns after the memory's at
+  the clock tree stage (F4); in run 034 the tree stage added two and six
+  buffers after them and the ECO stage none.
+- The integration notes' spare cell text agrees with the database (F5).
 
 Closed in release 1.1:
 
@@ -111,28 +156,19 @@ Closed in release 1.1:
 
 Open:
 
-- Register fanout (own check). Register copies brought run 028's 21
-  registers within the bound, but on run 029's routed database
-  `u_lane2/in_high[4]` drives 17 pins, because the router put an antenna
-  diode on a register with 15 functional pins. Thirteen registers (nine in
-  the lanes, four in the pilot correlator) have 15 functional pins, and the
-  placed check in `make place` counts the SCD pin but keeps no pin for a
-  diode. The fix is one more copy of each and a placed check that keeps
-  that pin. Listed in `signoff/pending`.
-- Release 1.2 is not signed off: the full sign-off run with run 029's
-  views and `signoff run --release` were not run.
-- Mutants. Four control mutants in the register copies survive the locked
-  bench; `scripts/prove_copies.sh` (`make prove-copies`, in `make ci`)
-  fails on each of them.
-- Size. The block routes at 75,554 placed cells, about twice the
+- Mutants. Three control mutants in the register copies survive the locked
+  bench (run 034); `scripts/prove_copies.sh` (`make prove-copies`, in
+  `make ci`) fails on each of them.
+- Size. The block routes at 76,460 placed cells (run 034), about twice the
   required 32,000, with five memories instead of six; every unit is larger
   than the plan's budget (run 001). The spare cells, their tie cells and the
   lanes' and CORDIC's reset ties add to it.
 - Data scrambling (review item R1). Data REs are combined as received, so
   the combined data are valid only within one scrambling block.
-- Power at the modem's rate still goes mostly to the clock tree: 116 delay
-  buffers on the root of `core_clk` balance the ungated registers against
-  the gated branches.
+- Power at the modem's rate still goes mostly to the clock tree (3.117 of
+  3.875 mW in run 034): delay buffers on the root of `core_clk` balance
+  the ungated registers against the gated branches (116 of them in run
+  028).
 - Resets, cases that no run reaches. A core-backed register access whose
   wait a fabric reset cuts, and a core reset during such a wait, are
   described in the interface description but no bench run makes them; the
@@ -155,8 +191,23 @@ Open:
   sequencer raises the lane enable whenever the lane has work.
 - ECO stage. Its clock buffers after a gate and its buffers at slow clock
   pins were made for run 028's database; they act only where they are
-  needed, and the fallbacks for a pin without router access
-  (`DRT-1231`) are untested beyond run 024.
+  needed (run 034: no gate buffer, three clock pin buffers), and the
+  fallbacks for a pin without router access (`DRT-1231`) are untested
+  beyond run 024. Its fanout hold relies on the slew and capacitance
+  report read before `repair_design`; a held net is not repaired for
+  fanout in that stage.
+- Planted faults of the proofs against release 1.0.1: 12 of the 14 are
+  caught by the bounded run of 24 steps while the proof itself stays
+  undecided (the deepest counterexamples at steps 14 and 17, in the pilot
+  correlator); only `cordic_tag` and `lane_high_copy` fail the proof
+  outright (verification plan).
+- The copy proofs take the registers whose names contain `_copy`. The
+  lanes' eight select copies of `in_pilot`, `in_high` and `high3` are not
+  among them; the lane's proof against release 1.0.1 asserts each equal
+  to its copy 0.
+- The kit's extra DRC rules are left out of sign-off, as in every
+  release; they were last run apart on run 025's GDS, not on release
+  1.2's.
 
 ## Using the repository
 
@@ -171,10 +222,14 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/rcs_top.toml --only lock,design,bench`, the
 fab reset phase run, the random-start runs, the mutation analysis and
-coverage, the proofs of the surviving mutant, the clock-gate proofs and
-the proof of the sequencer against release 1.0.1, synthesis and the flow stages through global placement with the flow check
-and the floorplan checks (including their fault cases), and `signoff run
---early` on the placed database. A rehearsal of commit `c7d0199` on a clean clone with an empty home passed in 15 minutes (flow threads pinned at 8); the register copy proofs, added later, take about 11 s.
+coverage, the proofs of the surviving mutant, the clock-gate proofs, the
+proofs against release 1.0.1, the register copy proofs, the test of the
+ECO stage's fanout hold, synthesis and the flow stages through global
+placement with the flow check, the floorplan checks (including their
+fault cases) and the placed fanout check, and `signoff run --early` on the
+placed database. A rehearsal of commit `e1386d6` on a clean clone with an
+empty home passed in 37 minutes (2,227 s, flow threads pinned at 8), with
+a full build running beside it on the same machine.
 
 To rebuild the block and its views from a clean checkout, with the locked
 limits beside it:
@@ -198,6 +253,7 @@ It fails if any of them fails. It runs at a pinned thread count
 | `make prove-clock-gates` | the proofs that no clock gate drops an edge that its unit's registers use (about 2 minutes) |
 | `make prove-copies` | the proofs that every register copy equals its original, and the mutants that they catch (about 15 s) |
 | `make prove-previous-sequencer` | the proof that the sequencer's outputs equal those of the release 1.0.1 sequencer (about 30 s) |
+| `make flow-check-diode-hold` | the test of the ECO stage's fanout hold on a small netlist, and its fault case (a few seconds) |
 | `make prove-previous-release` | the proofs that each unit changed since release 1.0.1 gives the outputs of its release RTL (under a minute) |
 | `make random-start` | the bench runs and the `neighbours` case from random register values, compared with the runs from zeros |
 | `make flow-signoff-modem` | sign-off's power check and goals at the modem's rate on the routed database |
@@ -206,8 +262,8 @@ It fails if any of them fails. It runs at a pinned thread count
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement, with their checks |
 | `make early` | `signoff run --early` on the placed database |
-| `make ci` | bench, random-start runs, mutants, the proofs of the survivor, of the clock gates and of the sequencer against release 1.0.1, placement and early sign-off, as CI runs them |
-| `make signoff` | everything to GDS, the views, both sign-off runs and the own checks (about 3 hours at 8 threads); `SIGNOFF_FLAGS=--record` records the figures |
+| `make ci` | bench, random-start runs, mutants, the proofs of the survivor, of the clock gates, against release 1.0.1 and of the copies, the fanout hold test, placement and early sign-off, as CI runs them |
+| `make signoff` | everything to GDS, the views, both sign-off runs and the own checks (about 4 hours at 8 threads in run 034: 1 h 45 min to the views, 37 min of sign-off, and the own checks and proofs, of which the fab reset phase run on the routed netlist took 70 minutes); `SIGNOFF_FLAGS=--record` records the figures |
 | `make handoff` | the hand-off views, reports and sign-off summary in `build/handoff/` |
 | `make check-views` | the views' boundary timing and abstract held to the routed netlist and database |
 | `make check-views-fault` | the same check, required to fail on a planted bad view |
