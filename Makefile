@@ -85,8 +85,15 @@ fanout-copies: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/eco.odb
 	scripts/fanout.tcl $(FLOW_BUILD)/eco.odb
 	scripts/fanout_copies.py build/checks/fanout_placed.rpt build/checks/fanout.rpt $(RUN) runs/$(RUN)-fanout-copies.rst
 
-# Continuous integration: RTL checks, mutants and the proofs of the survivor, flow to placement, early sign-off and the floorplan check
-ci: bench random-start mutants prove-gold-phase prove-clock-gates prove-previous-sequencer prove-previous-release prove-copies flow-check-diode-hold place early
+# Continuous integration: RTL checks, mutants and the proofs, flow to placement, early sign-off and the floorplan check
+# Run four at a time, the flow first, since run one after another they took 38 minutes; each has its
+# own build folder, and the flow's thread count stays pinned.
+CI_JOBS ?= 4
+ci:
+	$(MAKE) -j $(CI_JOBS) ci-parts
+
+.PHONY: ci-parts
+ci-parts: place early bench random-start mutants prove-gold-phase prove-clock-gates prove-previous-sequencer prove-previous-release prove-copies flow-check-diode-hold
 
 # Pictures for the run records: the routed layout and the global router's congestion map
 PYTHON_EXE ?= python3
