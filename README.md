@@ -227,9 +227,10 @@ proofs against release 1.0.1, the register copy proofs, the test of the
 ECO stage's fanout hold, synthesis and the flow stages through global
 placement with the flow check, the floorplan checks (including their
 fault cases) and the placed fanout check, and `signoff run --early` on the
-placed database. A rehearsal of commit `e1386d6` on a clean clone with an
-empty home passed in 37 minutes (2,227 s, flow threads pinned at 8), with
-a full build running beside it on the same machine.
+placed database. It runs four of these at a time, the flow first. A
+rehearsal of commit `a2eae41` on a clean clone with an empty home passed
+in 18 minutes (1,097 s, flow threads pinned at 8); run one after another,
+as in the rehearsal of `289cd6c`, they took 38 minutes.
 
 To rebuild the block and its views from a clean checkout, with the locked
 limits beside it:
