@@ -10,7 +10,7 @@ module rcs_gold (
   input  logic [3:0]                         sfi,
   input  rcs_pkg::hyp_t [rcs_pkg::LANES-1:0] hyp,
   output logic                               done,
-  output logic [rcs_pkg::LANES-1:0][35:0]    seq
+  output logic [rcs_pkg::LANES-1:0][3:0][35:0] seq
 );
 
   import rcs_pkg::*;
@@ -35,6 +35,7 @@ module rcs_gold (
   logic              ready;
   phase_t            phase;
   logic [LANE_W-1:0] lane;
+  logic [1:0]        part;
   logic [6:0]        count;
   logic [30:0]       x1;
   logic [30:0]       x2;
@@ -70,6 +71,27 @@ module rcs_gold (
     end
     return bits1 ^ bits2;
   endfunction
+
+  // form the masks of a 660-step advance, from one DMRS symbol's part to the next
+  // Bit j of the advanced state is the parity of the state's bits in mask j.
+  localparam int LEAP = 660;
+
+  function automatic logic [31*31-1:0] leap_masks(input bit second);
+    logic [31*(LEAP+31)-1:0] masks;
+    for (int k = 0; k < 31; k++) begin
+      masks[31*k +: 31] = 31'(1) << k;
+    end
+    for (int n = 31; n < LEAP + 31; n++) begin
+      masks[31*n +: 31] = masks[31*(n-28) +: 31] ^ masks[31*(n-31) +: 31];
+      if (second) begin
+        masks[31*n +: 31] ^= masks[31*(n-29) +: 31] ^ masks[31*(n-30) +: 31];
+      end
+    end
+    return masks[31*LEAP +: 31*31];
+  endfunction
+
+  localparam logic [31*31-1:0] LEAP_X1 = leap_masks(1'b0);
+  localparam logic [31*31-1:0] LEAP_X2 = leap_masks(1'b1);
 
   // Each select below is kept in several copies. For a 31-bit register, copy
   // c serves the bits j with j mod copies = c, so that no copy drives more
@@ -139,13 +161,14 @@ module rcs_gold (
   end
 
   // sample each lane's first subframe of the DMRS block
+  // Blocks of four start where 10*sfn + sfi is a multiple of four, and
   // (2*sfn + sfi) mod 4 needs only the low bits of both numbers.
   for (genvar i = 0; i < LANES; i++) begin : g_key
     logic [1:0] offset;
     logic [3:0] back;
     logic [3:0] block;
 
-    assign offset = {sfn[0] ^ hyp[i].sfn0[0], 1'b0} + sfi[1:0] - hyp[i].sfi0[1:0];
+    assign offset = {sfn[0], 1'b0} + sfi[1:0];
     assign back = sfi - 4'(offset);
     assign block = !hyp[i].nacc4 ? sfi : sfi < 4'(offset) ? back + 4'd10 : back;
 
@@ -217,9 +240,12 @@ module rcs_gold (
   end
 
   // step the phases, one lane after another
+  // The run ends at part 0 of the lane. Parts 1 to 3 follow one cycle each.
+  logic leap;
   logic finish;
 
-  assign finish = phase == RUN && count == 0;
+  assign leap = phase == RUN && count == 0;
+  assign finish = leap && part == 2'd3;
 
   always_comb begin
     phase_next = phase;
@@ -234,7 +260,7 @@ module rcs_gold (
           phase_next = RUN;
         end
         RUN: begin
-          if (count == 0) begin
+          if (finish) begin
             phase_next = lane == LANE_W'(LANES - 1) ? IDLE : LOAD;
           end
         end
@@ -259,17 +285,22 @@ module rcs_gold (
     if (!rst_n) begin
       ready <= 1'b1;
       lane <= '0;
+      part <= '0;
       seq <= '0;
     end else begin
       if (start) begin
         ready <= 1'b0;
         lane <= '0;
-      end else if (finish) begin
-        seq[lane] <= output_bits(x1, x2);
-        if (lane == LANE_W'(LANES - 1)) begin
-          ready <= 1'b1;
-        end else begin
-          lane <= lane + 1'b1;
+        part <= '0;
+      end else if (leap) begin
+        seq[lane][part] <= output_bits(x1, x2);
+        part <= part + 1'b1;
+        if (finish) begin
+          if (lane == LANE_W'(LANES - 1)) begin
+            ready <= 1'b1;
+          end else begin
+            lane <= lane + 1'b1;
+          end
         end
       end
     end
@@ -334,16 +365,34 @@ module rcs_gold (
   // hold while idle and need no reset.
   logic [30:0] x1_advanced;
   logic [30:0] x2_stepped;
+  logic [30:0] x1_leaped;
+  logic [30:0] x2_leaped;
 
   assign x1_advanced = advance_x1(x1, 32);
   assign x2_stepped = advance_x2(x2, 32);
+  always_comb begin
+    for (int j = 0; j < 31; j++) begin
+      x1_leaped[j] = ^(x1 & LEAP_X1[31*j +: 31]);
+      x2_leaped[j] = ^(x2 & LEAP_X2[31*j +: 31]);
+    end
+  end
 
   always_ff @(posedge gold_clk) begin
     if (phase != IDLE) begin
-      count <= run_count ? count - 7'd1 : count_first;
+      if (!run_count) begin
+        count <= count_first;
+      end else if (count != 0) begin
+        count <= count - 7'd1;
+      end
       for (int j = 0; j < 31; j++) begin
-        x1[j] <= run_x1[j % RUN_X1_COPIES] ? x1_advanced[j] : x1_first[j];
-        if (run_x2[j % RUN_X2_COPIES]) begin
+        if (leap) begin
+          x1[j] <= x1_leaped[j];
+        end else begin
+          x1[j] <= run_x1[j % RUN_X1_COPIES] ? x1_advanced[j] : x1_first[j];
+        end
+        if (leap) begin
+          x2[j] <= x2_leaped[j];
+        end else if (run_x2[j % RUN_X2_COPIES]) begin
           x2[j] <= x2_stepped[j];
         end else if (aligning[j % ALIGNING_COPIES]) begin
           x2[j] <= x2_aligned[j];

@@ -157,17 +157,34 @@ module rcs_ingress (
   end
 
   // drive ready one cycle ahead
-  logic pending_start;
-  logic waiting_next;
+  // The framing decodes a beat one cycle after it is accepted, so ready
+  // also decodes the accepted beat against the state that the held beat
+  // leaves. A beat that closes the subframe, or loses it at a short symbol,
+  // then drops ready at once, and no start beat can follow it in before
+  // the engine has taken the subframe.
+  logic       pending_start;
+  logic       waiting_next;
+  logic       open_after;
+  logic [6:0] count_after;
+  logic [3:0] symbol_after;
+  logic       closing_ahead;
+  logic       short_ahead;
 
   assign pending_start = accept ? s_axis_tuser[1] : stall;
   assign waiting_next = (waiting && !eng_start) || closing || cut || short_symbol;
+
+  assign open_after = take || (open && !cut && !short_symbol && !closing);
+  assign count_after = take || next_symbol ? 7'd1 : in_symbol ? re_count + 7'd1 : re_count;
+  assign symbol_after = next_symbol ? symbol + 4'd1 : symbol;
+  assign closing_ahead = accept && s_axis_tuser == 2'b00 && open_after && count_after == LAST_RE &&
+                         symbol_after == LAST_SYMBOL;
+  assign short_ahead = accept && s_axis_tuser == 2'b01 && open_after && count_after != FULL_SYMBOL;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       s_axis_tready <= 1'b0;
     else
-      s_axis_tready <= !pending_start && !waiting_next;
+      s_axis_tready <= !pending_start && !waiting_next && !closing_ahead && !short_ahead;
   end
 
   // track the open subframe

@@ -10,7 +10,7 @@ module rcs_lane (
   input  logic        first,
   input  logic        halve,
   input  logic [3:0]  shift,
-  input  logic [35:0] seq,
+  input  logic [3:0][35:0] seq,
 
   // gate outcome, held by the pilot correlator
   input  logic        rotation_one,
@@ -21,6 +21,7 @@ module rcs_lane (
   input  logic        bc_high,
   input  logic        bc_dmrs,
   input  logic [17:0] bc_pair,
+  input  logic [1:0]  bc_part,
   input  logic [11:0] bc_re_i,
   input  logic [11:0] bc_re_q,
   input  logic [8:0]  bc_addr,
@@ -166,6 +167,7 @@ module rcs_lane (
   logic                     in_rot_select [COPIES];
   logic                     in_dmrs;
   logic [17:0]              in_pair;
+  logic [1:0]               in_part;
   logic signed [11:0]       in_re_i;
   logic signed [11:0]       in_re_q;
   logic [8:0]               in_addr;
@@ -177,6 +179,7 @@ module rcs_lane (
       in_valid <= 1'b0;
       in_dmrs <= 1'b0;
       in_pair <= '0;
+      in_part <= '0;
       in_re_i <= '0;
       in_re_q <= '0;
       in_addr <= '0;
@@ -186,6 +189,7 @@ module rcs_lane (
       in_valid <= bc_valid;
       in_dmrs <= bc_dmrs;
       in_pair <= bc_pair;
+      in_part <= bc_part;
       in_re_i <= bc_re_i;
       in_re_q <= bc_re_q;
       in_addr <= bc_addr;
@@ -314,7 +318,10 @@ module rcs_lane (
   end
 
   // strip the DMRS sequence
+  // Each DMRS symbol has its own part of the sequence. The pair is picked
+  // in every part first, so the part select drives only the last mux.
   // Negation saturates, so -2048 becomes 2047.
+  logic [3:0][1:0]    part_chips;
   logic [1:0]         chips;
   logic [1:0]         quadrant;
   logic signed [11:0] neg_i;
@@ -323,10 +330,13 @@ module rcs_lane (
   logic signed [11:0] strip_q;
 
   always_comb begin
-    chips = '0;
-    for (int p = 0; p < 18; p++) begin
-      chips = chips | ({2{in_pair[p]}} & seq[2*p +: 2]);
+    part_chips = '0;
+    for (int l = 0; l < 4; l++) begin
+      for (int p = 0; p < 18; p++) begin
+        part_chips[l] = part_chips[l] | ({2{in_pair[p]}} & seq[l][2*p +: 2]);
+      end
     end
+    chips = part_chips[in_part];
 
     case ({in_dmrs, chips[1], chips[0]})
       3'b101: quadrant = 2'd1;

@@ -25,7 +25,7 @@ module rcs_sequencer
 
   // Gold generator
   input  logic                      gold_done,
-  input  logic [LANES-1:0][35:0]    gold_seq,
+  input  logic [LANES-1:0][3:0][35:0] gold_seq,
   output hyp_t [LANES-1:0]          gold_hyp,
 
   // lane settings for the current subframe
@@ -35,7 +35,7 @@ module rcs_sequencer
   output logic [LANES-1:0]          lane_halve,
   output logic [LANES-1:0][3:0]     lane_shift,
   output logic [LANES-1:0]          lane_last,
-  output logic [LANES-1:0][35:0]    lane_seq,
+  output logic [LANES-1:0][3:0][35:0] lane_seq,
   output logic [LANES-1:0]          lane_group_a,
   output logic [LANES-1:0]          lane_group_b,
   output logic [LANES-1:0]          lane_cover,
@@ -59,6 +59,7 @@ module rcs_sequencer
   output logic [(LANES+1)/2-1:0]    bc_rot_select,
   output logic                      bc_rot_shift,
   output logic [3:0]                bc_symbol,
+  output logic [1:0]                bc_part,
   output logic [2:0]                bc_prb,
   output logic [3:0]                bc_carrier,
 
@@ -427,7 +428,7 @@ module rcs_sequencer
     // no strobe drives more than 16 pins.
     localparam int HYP_W = 38;
     localparam int PREPARE_W = 50;
-    localparam int START_W = HYP_W + 36 + 19;
+    localparam int START_W = HYP_W + 144 + 19;
     localparam int PREPARE_COPIES = (PREPARE_W + 5) / 6;
     localparam int START_COPIES = (START_W + 5) / 6;
 
@@ -895,6 +896,7 @@ module rcs_sequencer
       bc_read <= 1'b0;
       bc_rot_shift <= 1'b0;
       bc_symbol <= '0;
+      bc_part <= '0;
       bc_prb <= '0;
       bc_carrier <= '0;
     end else if (engine_busy) begin
@@ -909,6 +911,7 @@ module rcs_sequencer
       end
       bc_rot_shift <= out_shift;
       bc_symbol <= out_read.symbol;
+      bc_part <= {out_read.symbol[3], out_read.symbol[3] ? out_read.symbol[0] : out_read.symbol[1]};
       bc_prb <= out_read.prb;
       bc_carrier <= out_carrier;
     end

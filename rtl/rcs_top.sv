@@ -169,7 +169,7 @@ module rcs_top
 
   // generate the DMRS sequences
   logic                   gold_done;
-  logic [LANES-1:0][35:0] gold_seq;
+  logic [LANES-1:0][3:0][35:0] gold_seq;
   hyp_t [LANES-1:0]       gold_hyp;
 
   rcs_gold u_gold (
@@ -193,7 +193,7 @@ module rcs_top
   logic [LANES-1:0]        lane_halve;
   logic [LANES-1:0][3:0]   lane_shift;
   logic [LANES-1:0]        lane_last;
-  logic [LANES-1:0][35:0]  lane_seq;
+  logic [LANES-1:0][3:0][35:0] lane_seq;
   logic [LANES-1:0]        lane_group_a;
   logic [LANES-1:0]        lane_group_b;
   logic [LANES-1:0]        lane_cover;
@@ -215,6 +215,7 @@ module rcs_top
   logic [(LANES+1)/2-1:0]  bc_rot_select;
   logic                    bc_rot_shift;
   logic [3:0]              bc_symbol;
+  logic [1:0]              bc_part;
   logic [2:0]              bc_prb;
   logic [3:0]              bc_carrier;
   logic                    corr_done;
@@ -269,6 +270,7 @@ module rcs_top
     .bc_rot_select  (bc_rot_select),
     .bc_rot_shift   (bc_rot_shift),
     .bc_symbol      (bc_symbol),
+    .bc_part        (bc_part),
     .bc_prb         (bc_prb),
     .bc_carrier     (bc_carrier),
     .corr_done      (corr_done),
@@ -377,6 +379,7 @@ module rcs_top
     .bc_high       (bc_high[0]),
     .bc_dmrs       (bc_dmrs),
     .bc_pair       (bc_pair),
+    .bc_part       (bc_part),
     .bc_re_i       (bc_re_i),
     .bc_re_q       (bc_re_q),
     .bc_addr       (bc_addr),
@@ -411,6 +414,7 @@ module rcs_top
     .bc_high       (bc_high[1]),
     .bc_dmrs       (bc_dmrs),
     .bc_pair       (bc_pair),
+    .bc_part       (bc_part),
     .bc_re_i       (bc_re_i),
     .bc_re_q       (bc_re_q),
     .bc_addr       (bc_addr),
@@ -445,6 +449,7 @@ module rcs_top
     .bc_high       (bc_high[2]),
     .bc_dmrs       (bc_dmrs),
     .bc_pair       (bc_pair),
+    .bc_part       (bc_part),
     .bc_re_i       (bc_re_i),
     .bc_re_q       (bc_re_q),
     .bc_addr       (bc_addr),
