@@ -66,8 +66,8 @@ class Transmission:
         seq = m.gold_seq(nb_prb0, number // 10, number % 10, hyp)
         values = np.zeros((m.SYMBOLS, m.SUBCARRIERS), dtype=complex)
         for n, i, prb, m_prime, group in m.dmrs_positions(hyp.groups, hyp.prb_mask):
-            c0 = (seq >> (6 * prb + 2 * m_prime)) & 1
-            c1 = (seq >> (6 * prb + 2 * m_prime + 1)) & 1
+            c0 = (seq[i] >> (6 * prb + 2 * m_prime)) & 1
+            c1 = (seq[i] >> (6 * prb + 2 * m_prime + 1)) & 1
             r = complex(1 - 2 * c0, 1 - 2 * c1) / math.sqrt(2)
             w = m.cover_code(hyp.port, hyp.distributed, i, m_prime, nb_prb0 + prb)
             values.flat[n] = w * r * np.exp(1j * self.group_phase[group])
@@ -135,6 +135,7 @@ class Case:
         self.busy = False
         self.det_writes = {}
         self.near = []
+        self.halves = []
 
     # commands
 
@@ -222,10 +223,12 @@ class Case:
         if lead:
             self.idle(lead)
 
-    def expect(self, lane, hyp_label, passed, near_level=None, exact=False):
+    def expect(self, lane, hyp_label, passed, near_level=None, exact=False, half_level=None):
         outcomes = self.outcomes.setdefault(lane, [])
         if near_level is not None or exact:
             self.near.append((lane, len(outcomes), near_level, passed))
+        if half_level is not None:
+            self.halves.append((lane, len(outcomes), half_level))
         outcomes.append((hyp_label, passed))
 
     # FFT stream
@@ -351,7 +354,8 @@ def mask_of(*prbs):
 
 def case_ports():
     """One candidate on each of ports 107 to 110 (two pairs sharing PRBs by cover code), then
-    distributed candidates seen as distributed, 108, 109 and 110."""
+    distributed candidates seen as distributed, 108, 109 and 110, then a clean port 107 candidate
+    on six PRBs at half its energy."""
     case = Case("ports", seed=5, noise=40.0)
     amplitude = 300.0
     start = 4321
@@ -402,12 +406,57 @@ def case_ports():
     case.expect(2, "port 110 on a distributed candidate", 0)
     case.commit()
     case.stream(3, gap=1)
+    case.settle()
+
+    # A clean R=4 candidate on port 107 over all six PRBs, whose DET_THR[2] is half of its
+    # energy: a DMRS symbol stripped with another symbol's sequence part drops it.
+    case.thresholds(gate={level: 1 for level in range(m.LEVELS)}, det={2: 1})
+    clean = hyp_at(case.number + 2, level=2, port=0, prb_mask=0x3F, n_id=155)
+    case.transmit(clean, clean.sf0, 700.0, delay_us=0.0)
+    case.hypothesis(0, clean)
+    case.expect(0, "R=4 port 107 on six PRBs, threshold at half its energy", 1, half_level=2)
+    case.commit()
+    case.noise = 4.0
+    case.stream(5)
     case.end()
     return case
 
 
 def hyp_at(number, **fields):
     return m.Hyp(valid=1, sfn0=number // 10, sfi0=number % 10, **fields)
+
+
+def sf_now(number):
+    return (1 << 31) | ((number // 10) << 4) | (number % 10)
+
+
+def start_at_once(case, short=None):
+    """Two subframes back to back and the start beat of a third right behind the beat that closes
+    the second, or that loses it at a short symbol, all in one stream command."""
+    first = len(case.beats)
+    case.prepare()
+    if short is None:
+        case.prepare()
+    else:
+        symbol, length = short
+        case.prepare(short=short, cut=m.SUBCARRIERS * (symbol - case.first_sym) + length + 1)
+    case.prepare(cut=1)
+    case.send(first, len(case.beats) - first)
+    return case.number
+
+
+def commit_behind_start(case, number, load, lost=False):
+    """A number loaded and committed after a start that waited for the engine; no start follows,
+    so the commit stays busy and no block is taken."""
+    case.load_number(load)
+    case.commit(lead=0)
+    case.idle(ENGINE_SETTLE)
+    case.read(m.ADDR_COMMIT, expect=0x1)
+    if lost:
+        case.read(m.ADDR_IRQ_STATUS, expect=m.IRQ_LOST, mask=m.IRQ_MASK & ~m.IRQ_DROPPED)
+    else:
+        case.read(m.ADDR_IRQ_STATUS, expect=0)
+    case.read(m.ADDR_SF_NOW, expect=sf_now(number))
 
 
 def case_workload():
@@ -521,7 +570,8 @@ def case_modem():
 
 def case_backpressure():
     """Back-to-back stream, three drains queued by one subframe under random decoder back-
-    pressure, then a 3,000-cycle stall."""
+    pressure, then a 3,000-cycle stall, then a start beat right behind a closing beat while the
+    engine is busy, with a commit after it that stays busy."""
     case = Case("backpressure", seed=2, noise=50.0)
     amplitude = 280.0
     start = 770
@@ -562,6 +612,11 @@ def case_backpressure():
     case.stream(4)
     case.drain_wait()
     case.backpressure(0)
+
+    # a start beat right behind a closing beat while the engine still has the subframe before
+    case.write(m.ADDR_IRQ_STATUS, 0xFFFFFFFF)
+    number = start_at_once(case)
+    commit_behind_start(case, number, 5555)
     case.end()
     return case
 
@@ -725,9 +780,10 @@ def case_fab_reset():
 
 
 def case_nacc():
-    """R = 8 with N_acc = 4 across two DMRS blocks and across the wrap of the subframe number,
-    seen with N_acc 1 and one subframe late, then two N_acc 4 candidates on the other lanes, one
-    also seen with another n_id."""
+    """R = 8 with N_acc = 4 from inside a DMRS block across three blocks and the wrap of the
+    subframe number, seen with N_acc 1 and one subframe late, then two N_acc 4 candidates on the
+    other lanes, one also seen with another n_id, then N_acc 4 candidates from subframes 5 and 6
+    of a frame, with a short first block and across a block boundary, at half their energy."""
     case = Case("nacc", seed=6, noise=60.0)
     amplitude = 220.0
     start = 10235
@@ -738,13 +794,15 @@ def case_nacc():
     case.thresholds(gate={2: gate, 3: gate}, det={2: det, 3: det})
     case.load_number(start)
 
-    # one candidate with N_acc = 4 across the wrap of the subframe number
+    # One candidate with N_acc = 4 across the wrap of the subframe number. Its blocks start at
+    # subframes 10236, 0 and 4, so a view one subframe late strips with the same sequences.
     candidate = hyp_at(start + 2, level=3, port=0, nacc4=1, prb_mask=mask_of(1, 2, 3), n_id=222)
     case.transmit(candidate, start + 2, amplitude, frequency_hz=60.0, drift_deg=6.0)
     late = (start + 3) % m.SUBFRAME_COUNT
     views = [(candidate, "N_acc 4, matched", 1),
              (replace(candidate, nacc4=0), "N_acc 1 on an N_acc 4 candidate", 0),
-             (replace(candidate, sfn0=late // 10, sfi0=late % 10), "N_acc 4, one subframe late", 0)]
+             (replace(candidate, sfn0=late // 10, sfi0=late % 10),
+              "N_acc 4, one subframe late in the same blocks", 1)]
     for lane, (hyp, label, passed) in enumerate(views):
         case.hypothesis(lane, hyp)
         case.expect(lane, label, passed)
@@ -768,6 +826,26 @@ def case_nacc():
         case.expect(lane, label, passed)
     case.commit()
     case.stream(9)
+    case.settle()
+
+    # R=4 candidates with N_acc = 4 from subframes 5 and 6 of a frame: the first block is
+    # short and the repetitions cross into the block of subframe 8. DET_THR[2] is half of
+    # lane 0's energy, so blocks aligned to a hypothesis's start would drop both.
+    third = 7000
+    case.load_number(third)
+    case.thresholds(det={2: 1})
+    inside = hyp_at(third + 5, level=2, port=0, nacc4=1, prb_mask=0x3F, n_id=333)
+    across = hyp_at(third + 6, level=2, port=2, nacc4=1, prb_mask=0x3F, n_id=334)
+    for candidate in (inside, across):
+        case.transmit(candidate, candidate.sf0, 300.0, frequency_hz=30.0, drift_deg=3.0)
+    case.hypothesis(0, inside)
+    case.expect(0, "N_acc 4 from subframe 5, short first block", 1, half_level=2)
+    case.hypothesis(1, across)
+    case.expect(1, "N_acc 4 from subframe 6, across a block boundary", 1)
+    case.hypothesis(2, replace(across, nacc4=0))
+    case.expect(2, "N_acc 1 on an N_acc 4 candidate from subframe 6", 0)
+    case.commit()
+    case.stream(10)
     case.end()
     return case
 
@@ -853,7 +931,8 @@ def case_gate():
 
 def case_framing():
     """First symbols 0 and 2, stray beats before the first start, an early start, an overlong
-    subframe, a short symbol, a long symbol and junk in the ignored bits."""
+    subframe, a short symbol, a long symbol and junk in the ignored bits, then a start beat right
+    behind a short symbol while the engine is busy, with a commit after it that stays busy."""
     case = Case("framing", seed=8, noise=40.0)
     amplitude = 300.0
     start = 2047
@@ -902,6 +981,11 @@ def case_framing():
     case.stream(1, junk=True)
     case.settle()
     case.read(m.ADDR_IRQ_STATUS, expect=m.IRQ_LOST | m.IRQ_DROPPED | m.IRQ_TAKEN | 0x5)
+
+    # a start beat right behind the symbol start that loses a subframe while the engine is busy
+    case.write(m.ADDR_IRQ_STATUS, 0xFFFFFFFF)
+    number = start_at_once(case, short=(3, 30))
+    commit_behind_start(case, number, 6666, lost=True)
     case.end()
     return case
 
@@ -1033,10 +1117,10 @@ def saturating_subframe(repetition, hyp):
         i = np.where(np.arange(m.SUBCARRIERS) % 2 == 0, -2048, 2047) * np.ones((m.SYMBOLS, 1), dtype=np.int64)
         q = i.copy()
         seq = m.gold_seq(nb_prb0, number // 10, number % 10, hyp)
-        for n, _, prb, m_prime, _ in m.dmrs_positions(hyp.groups, hyp.prb_mask):
+        for n, index, prb, m_prime, _ in m.dmrs_positions(hyp.groups, hyp.prb_mask):
             symbol, k = divmod(n, m.SUBCARRIERS)
-            c0 = (seq >> (6 * prb + 2 * m_prime)) & 1
-            c1 = (seq >> (6 * prb + 2 * m_prime + 1)) & 1
+            c0 = (seq[index] >> (6 * prb + 2 * m_prime)) & 1
+            c1 = (seq[index] >> (6 * prb + 2 * m_prime + 1)) & 1
             r = complex(1 - 2 * c0, 1 - 2 * c1)
             if repetition:
                 r *= complex(1, 1) / 2
@@ -1062,9 +1146,9 @@ def turning_subframe(repetition, turn, hyp):
     def overwrite(i, q, number, nb_prb0):
         seq = m.gold_seq(nb_prb0, number // 10, number % 10, hyp)
         target = (-2047, 2047) if repetition == turn else (2047, 2047)
-        for n, _, prb, m_prime, _ in m.dmrs_positions(hyp.groups, hyp.prb_mask):
+        for n, index, prb, m_prime, _ in m.dmrs_positions(hyp.groups, hyp.prb_mask):
             symbol, k = divmod(n, m.SUBCARRIERS)
-            i[symbol, k], q[symbol, k] = unstrip(*target, m.strip_select(seq, prb, m_prime))
+            i[symbol, k], q[symbol, k] = unstrip(*target, m.strip_select(seq[index], prb, m_prime))
         return i, q
     return overwrite
 
@@ -1117,7 +1201,7 @@ def exact_subframe(lanes, rng):
                     for (index, m_prime), x in zip(places, values + [last]):
                         symbol = m.DMRS_SYMBOLS[index]
                         k = 12 * prb + group[m_prime]
-                        i[symbol, k], q[symbol, k] = unstrip(*x, m.strip_select(seq, prb, m_prime))
+                        i[symbol, k], q[symbol, k] = unstrip(*x, m.strip_select(seq[index], prb, m_prime))
         return i, q
     return overwrite
 
@@ -1430,15 +1514,18 @@ def check_outcomes(case, model):
 
 
 def tune_thresholds(case, model):
-    """Set DET_THR of a level so that one decision's energy lies within one threshold step of it.
+    """Set DET_THR of a level so that one decision's energy lies within one threshold step of it,
+    or at half of it.
 
     The threshold does not change what the lanes combine, so the energies of a first model run
     stay valid."""
-    for lane, index, level, passed in case.near:
+    targets = [(lane, index, level, passed, 1) for lane, index, level, passed in case.near]
+    targets += [(lane, index, level, True, 2) for lane, index, level in case.halves]
+    for lane, index, level, passed, divisor in targets:
         if level is None:
             continue
         energy = [d for d in model.decisions if d["lane"] == lane][index]["energy"]
-        value = (energy >> 18) + (0 if passed else 1)
+        value = (energy // divisor >> 18) + (0 if passed else 1)
         if not 0 < value <= 0xFFFFFF:
             raise ValueError(f"{case.name}: no threshold of level {level} near E {energy}")
         command = case.det_writes[level]
@@ -1454,7 +1541,7 @@ def generate(builder, verbose=False):
         shutil.rmtree(folder)
     write_case(case, folder)
     model, _ = m.run_case(folder, fill=True)
-    if any(level is not None for _, _, level, _ in case.near):
+    if case.halves or any(level is not None for _, _, level, _ in case.near):
         tune_thresholds(case, model)
         write_case(case, folder)
     model, _ = m.run_case(folder, fill=True, log=print if verbose else None)
@@ -1542,6 +1629,10 @@ readings.
   subframe start, and the ``dropped`` bit after a short symbol.
 * Writes to ``ID``, ``LANE_STATUS`` and ``SF_NOW`` complete with OKAY and
   change nothing (interface description, Registers). No case makes one.
+* Every candidate carries the DMRS of TS 36.211 in all four DMRS symbols,
+  each symbol with its own part of the sequence, and a candidate with
+  ``N_acc`` = 4 keeps its sequence over blocks that start at absolute subframe
+  numbers divisible by 4.
 * Every decision lies at least 1.5 times above or below its threshold, except
   a few that lie within one threshold step (2**18) of it. In the ``gate`` and
   ``levels`` cases the generator sets ``DET_THR`` of levels 2, 3, 4 and 8 from
@@ -1549,11 +1640,21 @@ readings.
   lies just above the threshold for a pass and just below it for a drop. In
   the ``saturation`` case two subframes of single repetitions, one on each
   lane, have pilots built so that their energies are exactly the threshold
-  times 2**18, or 64 less.
-* Every commit is written at least 64 cycles before the subframe start that
-  takes it, and every reset falls after the engine and the decoder stream have
-  gone quiet. The model refuses a case that breaks a timing rule of
-  ``doc/verification.rst``.
+  times 2**18, or 64 less. In the ``ports`` and ``nacc`` cases the generator
+  sets ``DET_THR[2]`` of the last candidates to half of lane 0's energy from a
+  first model run, so that a pilot stripped with the wrong part of the
+  sequence, or with a block counted from the hypothesis's start, drops it.
+* Every commit that a subframe start takes is written at least 64 cycles
+  before that start, and every reset falls after the engine and the decoder
+  stream have gone quiet. The model refuses a case that breaks a timing rule
+  of ``doc/verification.rst``.
+* The ``backpressure`` and ``framing`` cases end with two subframes sent back
+  to back and the start beat of a third in the same stream command, right
+  behind the beat that closes the second or the symbol start that loses it,
+  while the engine still has the first. The number and the commit written
+  after that command are taken by no start, so ``COMMIT`` reads busy, the
+  block-taken bit stays clear and ``SF_NOW`` keeps the third subframe's
+  number. The third subframe stays open to the end of the case.
 """
 
 

@@ -29,6 +29,9 @@ DMRS_SYMBOLS = (5, 6, 12, 13)
 GROUP_A = (1, 6, 11)
 GROUP_B = (0, 5, 10)
 GOLD_NC = 1600
+N_RB_MAX_DL = 110
+DMRS_PART_STRIDE = 6 * N_RB_MAX_DL
+SEQ_BITS = 36
 ATAN = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1)
 CORDIC_X0 = 19898
 ROTATION_ONE = (8192, 0)
@@ -241,7 +244,8 @@ def dmrs_block(sfn, sfi, hyp):
     hyp = as_hyp(hyp)
     if not hyp.nacc4:
         return sfi
-    j4 = ((2 * sfn + sfi) - (2 * hyp.sfn0 + hyp.sfi0)) % 4
+    # Align blocks of four to the absolute subframe number, which 2*sfn + sfi equals mod 4.
+    j4 = (2 * sfn + sfi) % 4
     return (sfi - j4) % 10
 
 
@@ -251,7 +255,11 @@ def dmrs_c_init(sfn, sfi, hyp):
 
 
 def gold_seq(nb_prb0, sfn, sfi, hyp):
-    return gold_bits(dmrs_c_init(sfn, sfi, hyp), 6 * nb_prb0, 36)
+    """The four parts of a lane's sequence, one per DMRS symbol: bit t of seq[i] is
+    c(660*i + 6*nb_prb0 + t)."""
+    c_init = dmrs_c_init(sfn, sfi, hyp)
+    return tuple(gold_bits(c_init, DMRS_PART_STRIDE * i + 6 * nb_prb0, SEQ_BITS)
+                 for i in range(len(DMRS_SYMBOLS)))
 
 
 # Resource grid
@@ -280,9 +288,10 @@ def is_dmrs(n):
     return symbol in DMRS_SYMBOLS and (k % 12) in GROUP_A + GROUP_B
 
 
-def strip_select(seq, prb, m_prime):
-    c0 = (seq >> (6 * prb + 2 * m_prime)) & 1
-    c1 = (seq >> (6 * prb + 2 * m_prime + 1)) & 1
+def strip_select(part, prb, m_prime):
+    """Strip select of one DMRS RE from the sequence part of its symbol, seq[i]."""
+    c0 = (part >> (6 * prb + 2 * m_prime)) & 1
+    c1 = (part >> (6 * prb + 2 * m_prime + 1)) & 1
     return qsel(c0, c1)
 
 
@@ -417,14 +426,15 @@ def sat_array(v, bits):
 _DMRS_ALL = dmrs_positions()
 DMRS_N = np.array([p[0] for p in _DMRS_ALL])
 DMRS_PRB = np.array([p[2] for p in _DMRS_ALL])
+DMRS_INDEX = np.array([p[1] for p in _DMRS_ALL])
 DMRS_MPRIME = np.array([p[3] for p in _DMRS_ALL])
 DMRS_BIT = 6 * DMRS_PRB + 2 * DMRS_MPRIME
 RE_SYMBOL = np.arange(RES) // SUBCARRIERS
 
 
 def strip_grid(grid, seq):
-    """Strip the DMRS sequence from every DMRS RE of a (1008, 2) grid."""
-    bits = np.array([(seq >> int(b)) & 3 for b in DMRS_BIT])
+    """Strip the DMRS sequence from every DMRS RE of a (1008, 2) grid, each symbol with its part."""
+    bits = np.array([(seq[int(i)] >> int(b)) & 3 for i, b in zip(DMRS_INDEX, DMRS_BIT)])
     q = np.select([bits == 0, bits == 1, bits == 3, bits == 2], [0, 1, 2, 3])
     i = grid[DMRS_N, 0]
     qv = grid[DMRS_N, 1]
@@ -1041,14 +1051,21 @@ class Screener:
         if self.core_in_reset or self.now < self.core_ready_time:
             self.fail(f"beat {index} offered while the core is in reset")
         if user & 2:
-            # a start waits while a closed subframe waits for the engine
-            previous = self.closed[-1] if self.closed else None
-            if previous is not None and previous.engine_start > self.now:
-                self.now = previous.engine_start
+            self.wait_for_engine()
         elif self.closing_beat(user) and self.pace and self.last_close_time is not None:
             self.now = max(self.now, self.last_close_time + self.pace)
         self.run_scheduled()
         self.ingress_beat(user, data)
+
+    def wait_for_engine(self):
+        # Hold a start while the last closed or lost subframe waits for the engine. A start
+        # beat right after a closing beat or a short symbol is accepted only then, and an
+        # early start, accepted at once, starts its subframe only then.
+        previous = self.closed[-1] if self.closed else None
+        if previous is not None and previous.engine_start > self.now:
+            self.now = previous.engine_start
+            self.run_scheduled()
+            self.apply_events(self.now)
 
     def closing_beat(self, user):
         current = self.current
@@ -1065,6 +1082,7 @@ class Screener:
         if user & 2:
             if current is not None:
                 self.end_lost(current, "subframe start before it closed")
+                self.wait_for_engine()
             self.start_subframe()
             self.store(i, q)
             return

@@ -133,7 +133,7 @@ for _ in range(2000):
 # Gold sequence
 section("gold sequence against a bit-serial register")
 for c_init in (0, 1, 2, 0x7FFFFFFF, 65538, (2 * 503 + 1) * 10 * 65536 + 2):
-    for n in (0, 1, 2, 31, 32, 100, 623, 659):
+    for n in (0, 1, 2, 31, 32, 100, 623, 659, 660, 1319, 2603):
         check("gold bit", m.gold_c(c_init, n) == gold_serial(c_init, n), f"c_init {c_init} n {n}")
 for _ in range(12):
     nb_prb0 = rng.randrange(0, 105)
@@ -143,19 +143,70 @@ for _ in range(12):
     sfi = rng.randrange(10)
     seq = m.gold_seq(nb_prb0, sfn, sfi, hyp)
     c_init = m.dmrs_c_init(sfn, sfi, hyp)
-    serial = sum(gold_serial(c_init, 6 * nb_prb0 + t) << t for t in range(36))
+    serial = tuple(sum(gold_serial(c_init, 660 * part + 6 * nb_prb0 + t) << t for t in range(36))
+                   for part in range(4))
     check("gold seq", seq == serial, f"{nb_prb0} {sfn} {sfi} {hyp}")
     check("gold packed", m.gold_seq(nb_prb0, sfn, sfi, hyp.packed()) == seq)
 
-section("dmrs block index")
+section("dmrs of every symbol from the standard")
+# Build r(3*l'*110 + 3*n_PRB + m') of TS 36.211 6.10.3A for l' = 0 to 3 and compare its
+# quarter turn with the strip select of the symbol's sequence part.
+for trial in range(6):
+    nb_prb0 = [0, 104, 7, 55, 66, 91][trial]
+    hyp = m.Hyp(valid=1, n_id=rng.randrange(504), nacc4=trial % 2)
+    sfn = rng.randrange(1024)
+    sfi = rng.randrange(10)
+    c_init = m.dmrs_c_init(sfn, sfi, hyp)
+    seq = m.gold_seq(nb_prb0, sfn, sfi, hyp)
+    wrong = 0
+    for n, index, prb, m_prime, _ in m.dmrs_positions():
+        index_m = 3 * index * 110 + 3 * (nb_prb0 + prb) + m_prime
+        r = complex(1 - 2 * gold_serial(c_init, 2 * index_m), 1 - 2 * gold_serial(c_init, 2 * index_m + 1))
+        q = m.strip_select(seq[index], prb, m_prime)
+        wrong += abs(r / abs(r) - complex(math.cos(math.pi / 4), math.sin(math.pi / 4)) * 1j ** q) > 1e-9
+    check("dmrs per symbol", wrong == 0, f"nb_prb0 {nb_prb0}: {wrong} of 144 pilots")
+
+section("standard pilots strip to one value")
+np = m.np
+for port, distributed in ((0, 0), (1, 0), (2, 0), (3, 0), (0, 1)):
+    hyp = m.Hyp(valid=1, port=port, distributed=distributed, prb_mask=0x3F, n_id=rng.randrange(504), nacc4=1)
+    nb_prb0 = rng.randrange(105)
+    sfn = rng.randrange(1024)
+    sfi = rng.randrange(10)
+    c_init = m.dmrs_c_init(sfn, sfi, hyp)
+    grid = np.zeros((m.RES, 2), dtype=np.int64)
+    for n, index, prb, m_prime, _ in m.dmrs_positions(hyp.groups, hyp.prb_mask):
+        index_m = 3 * index * 110 + 3 * (nb_prb0 + prb) + m_prime
+        w = m.cover_code(port, distributed, index, m_prime, nb_prb0 + prb)
+        grid[n] = (w * (1000 - 2000 * gold_serial(c_init, 2 * index_m)),
+                   w * (1000 - 2000 * gold_serial(c_init, 2 * index_m + 1)))
+    stripped = m.strip_grid(grid, m.gold_seq(nb_prb0, sfn, sfi, hyp))
+    values = {(int(stripped[n, 0]) * m.cover_code(port, distributed, index, m_prime, nb_prb0 + prb),
+               int(stripped[n, 1]) * m.cover_code(port, distributed, index, m_prime, nb_prb0 + prb))
+              for n, index, prb, m_prime, _ in m.dmrs_positions(hyp.groups, hyp.prb_mask)}
+    check("strip standard pilots", values == {(1000, 1000)}, f"port {107 + port} {sorted(values)[:4]}")
+
+section("dmrs block index on absolute subframe numbers")
+# The first subframe of a block has an absolute number that is a multiple of 4, whatever the
+# hypothesis's start, and c_init takes that subframe's index within its frame.
+for sf0 in (0, 1, 2, 3, 5, 1238, 10237):
+    hyp = m.Hyp(valid=1, sfn0=sf0 // 10, sfi0=sf0 % 10, nacc4=1, n_id=7)
+    for absolute in list(range(0, 44)) + list(range(10200, 10240)):
+        expected = (absolute - absolute % 4) % 10
+        got = m.dmrs_block(absolute // 10, absolute % 10, hyp)
+        check("block absolute", got == expected, f"sf0 {sf0} subframe {absolute}: {got}, standard {expected}")
 hyp = m.Hyp(valid=1, sfn0=10, sfi0=8, nacc4=1, n_id=7)
 blocks = [m.dmrs_block((108 + j) // 10, (108 + j) % 10, hyp) for j in range(10)]
 check("block nacc4", blocks == [8, 8, 8, 8, 2, 2, 2, 2, 6, 6], str(blocks))
+hyp = m.Hyp(valid=1, sfn0=700, sfi0=5, nacc4=1, n_id=7)
+blocks = [m.dmrs_block((7005 + j) // 10, (7005 + j) % 10, hyp) for j in range(5)]
+check("block short first", blocks == [4, 4, 4, 8, 8], str(blocks))
 hyp = m.Hyp(valid=1, sfn0=1023, sfi0=8, nacc4=1)
 blocks = [m.dmrs_block(((10238 + j) % 10240) // 10, (10238 + j) % 10, hyp) for j in range(6)]
-check("block wrap", blocks == [8, 8, 8, 8, 2, 2], str(blocks))
+check("block wrap", blocks == [6, 6, 0, 0, 0, 0], str(blocks))
 check("block nacc1", m.dmrs_block(5, 3, m.Hyp(nacc4=0)) == 3)
 check("c_init", m.dmrs_c_init(0, 4, m.Hyp(n_id=3)) == 5 * 7 * 65536 + 2)
+check("c_init nacc4", m.dmrs_c_init(700, 7, m.Hyp(n_id=3, nacc4=1, sfn0=700, sfi0=5)) == 5 * 7 * 65536 + 2)
 
 # Stripping
 section("strip table")
@@ -193,7 +244,6 @@ freq = m.correction((1 << 22, 0), (0, 1 << 22), 1, 3)
 check("gate freq", len(set(freq)) == 14, str(freq[:3]))
 
 section("vectorized lane against the unit functions")
-np = m.np
 nprng = np.random.default_rng(3)
 for trial in range(4):
     first_sym = trial
@@ -207,13 +257,13 @@ for trial in range(4):
         grid = nprng.integers(-2048, 2048, (m.RES, 2)).astype(np.int64)
         if n == 2:
             grid[:, :] = -2048
-        seq = int(nprng.integers(0, 1 << 36))
+        seq = tuple(int(nprng.integers(0, 1 << 36)) for _ in range(4))
         trace = m.combine_subframe(memory, known, grid, first_sym, seq, hyp, n, gate)
 
         # strip, correlate, correct and accumulate one RE at a time
         stripped = [tuple(int(v) for v in row) for row in grid]
-        for position, _, prb, m_prime, _ in m.dmrs_positions():
-            stripped[position] = m.strip(*stripped[position], m.strip_select(seq, prb, m_prime))
+        for position, index, prb, m_prime, _ in m.dmrs_positions():
+            stripped[position] = m.strip(*stripped[position], m.strip_select(seq[index], prb, m_prime))
         sums = [[0, 0], [0, 0]]
         if n >= 2:
             for position, i, _, _, _ in m.dmrs_positions(hyp.groups, hyp.prb_mask):
