@@ -202,8 +202,9 @@ arcs are the block's own delays from the clock at its pin.
      - inputs and outputs 10.4 ns
    * - Scan ports, south
      - both
-     - 2.45 ns on ``core_clk`` chains, 6.25 ns on the ``fab_clk`` chain,
-       at the 40 ns test period
+     - 2.45 ns on the ``core_clk`` chains and 6.25 ns on the ``fab_clk``
+       chain. In shift and capture every scan port has 12.0 ns, 30% of the
+       40 ns test period.
 
 The inputs are timed with an ``sg13g2_buf_4`` driver and the outputs
 with a 10 fF load. Each Liberty model comes with a ``_min`` twin that

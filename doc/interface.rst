@@ -141,11 +141,19 @@ ingress section says: a subframe cut short is lost and processed as zeros,
 and excess REs are dropped. Each sets a status bit.
 
 ``s_axis_tready`` is low during a core reset and for three ``core_clk``
-edges after ``core_rst_n`` rises, while no input buffer is free at a
-subframe start, while a closed or lost subframe waits for the engine, and
-for one cycle after each subframe-start beat. A stream sent back to back is
-therefore back-pressured for 257 cycles per subframe, the engine's time
-less one cycle per RE (bench and mutant runs on commit ``79e1baf``).
+edges after ``core_rst_n`` rises, and for one cycle after each
+subframe-start beat. It is also low from the cycle after the beat that
+closes a subframe (RE 71 of symbol 13), or after the symbol-start beat that
+loses the subframe at a short symbol, until the engine has taken that
+subframe. A subframe-start beat that follows at once is therefore accepted
+only then. The start beat of an early start, which itself loses the open
+subframe, is accepted and waits inside the block until the engine has taken
+the lost subframe, and ``s_axis_tready`` stays low meanwhile.
+
+A stream sent back to back delivers one subframe every 1,265 cycles from
+symbol 0 and every 977 cycles from symbol 4 (the testbench's throughput
+measurement on commit ``fb021dc``). It is back-pressured for 257 cycles per
+subframe, the period less one cycle per RE.
 
 Decoder stream
 --------------
@@ -186,11 +194,12 @@ response and change nothing. Reserved bits read 0. Writes to read-only
 registers, and a ``COMMIT`` write with bit 0 clear, complete with OKAY and
 change nothing. Field values outside the ranges given below are not
 checked. The block stores them as written, and the outcome is not
-specified. Every access takes one wait state. The configuration
-registers live on ``fab_clk``. The core-backed registers live in the
-``core_clk`` domain, and each access to them waits (``ahb_hreadyout``
-low) for a handshake across the clocks, through two synchronizer stages
-in each direction.
+specified. Every access takes one wait state. An ERROR response follows the
+wait state, so an access that gets ERROR takes three cycles in its data
+phase. The configuration registers live on ``fab_clk``. The core-backed
+registers live in the ``core_clk`` domain, and each access to them waits
+(``ahb_hreadyout`` low) for a handshake across the clocks, through two
+synchronizer stages in each direction.
 
 .. list-table::
    :header-rows: 1
@@ -217,15 +226,15 @@ in each direction.
      - RW
      - 3:0 ``sfi``, 13:4 ``sfn``, 31 load request (read only: set by a
        write, cleared when the core takes the block)
-   * - 0x040 + 8*i
+   * - 0x040 + 8*i, ``i`` = 0 to ``LANES`` - 1
      - ``HYP_A[i]``
      - RW
      - 3:0 ``sfi0``, 13:4 ``sfn0``, 19:16 level ``L`` (0 to 8), 31 valid
-   * - 0x044 + 8*i
+   * - 0x044 + 8*i, ``i`` = 0 to ``LANES`` - 1
      - ``HYP_B[i]``
      - RW
      - 1:0 port (0 to 3 for 107 to 110), 2 distributed, 3 ``N_acc`` = 4
-       (else 1), 9:4 PRB mask, 24:16 ``n_id``
+       (else 1), 9:4 PRB mask (bit 4 + p for PRB p), 24:16 ``n_id``
    * - 0x080 + 4*L
      - ``GATE_THR[L]``
      - RW
@@ -251,13 +260,17 @@ in each direction.
    * - 0x10C
      - ``SF_NOW``
      - RO, core
-     - 3:0 ``sfi`` and 13:4 ``sfn`` of the last subframe started, 31 number
-       valid
+     - 3:0 ``sfi`` and 13:4 ``sfn`` of the last subframe that the ingress
+       started, 31 number valid. 3:0 and 13:4 read 0 while the number is
+       invalid.
 
-Bits of lanes at or above ``LANES`` are reserved. Fields read back as
-written, and when a block is committed ``first_sym`` values 5 to 7 are
-taken as 4 and levels 9 to 15 as 8. All registers reset to 0 except
-``ID``, the configuration registers at a ``fab_clk`` edge (see Resets).
+Bits of lanes at or above ``LANES`` are reserved. The status bits run to
+lane 7, whereas ``HYP_A`` and ``HYP_B`` exist for lanes 0 to ``LANES`` - 1
+only. Their addresses for lanes ``LANES`` to 7 (0x058 to 0x07C) answer
+ERROR like any other unlisted address. Fields read back as written, and
+when a block is committed ``first_sym`` values 5 to 7 are taken as 4 and
+levels 9 to 15 as 8. All registers reset to 0 except ``ID``, the
+configuration registers at a ``fab_clk`` edge (see Resets).
 
 Configuration block and commit
 ------------------------------
@@ -284,7 +297,7 @@ Where requests meet
      - Outcome
    * - A write to a block register while a commit is busy
      - ERROR response, the register is unchanged. Poll ``COMMIT`` first.
-   * - A second ``COMMIT`` write while busy
+   * - A second ``COMMIT`` write with bit 0 set while busy
      - ERROR response, the commit in flight goes on
    * - A commit while no subframe starts
      - stays busy until the next subframe start
@@ -304,9 +317,9 @@ Where requests meet
        behind it.
    * - A subframe start before the current subframe closes (early start)
      - the open subframe is lost (processed as zeros) and ``lost`` is set.
-       The start beat waits until the engine has taken the lost subframe,
-       then starts the new subframe, which is numbered and takes a pending
-       block
+       The start beat is taken at once and waits inside until the engine
+       has taken the lost subframe, then starts the new subframe, which is
+       numbered and takes a pending block
    * - REs after RE 71 of symbol 13 (overlong subframe)
      - dropped, ``dropped`` is set
    * - An AHB access to a core-backed register and a core event in the same
@@ -321,19 +334,21 @@ Resets
 
 ``core_rst_n`` alone resets the ``core_clk`` domain: the lanes become idle,
 the input buffers empty, the subframe number invalid, the committed block
-returns to its reset values, and ``IRQ_STATUS`` and ``IRQ_ENABLE`` clear.
-A drain in progress ends without ``m_axis_tlast``. While the core is in
-reset and for three ``core_clk`` edges after ``core_rst_n`` rises,
-``s_axis_tready``, ``m_axis_tvalid``, ``decision_valid`` and ``irq`` are
-low. The configuration registers on ``fab_clk`` keep their values, and an
-access to a core-backed register completes with an ERROR response. During
-the core reset ``COMMIT`` reads not busy (bit 1 reads 1), a commit in
-flight is held back, and block writes and a commit are accepted. When the
-core reset ends the fabric side sends the block again, with any load
-request and new marks that the core had not taken, and ``COMMIT`` reads
-busy until the core takes it. This resend happens only once a block has
-been committed since the last ``fab_rst_n``, so after power-on the
-registers are writable at once. Lanes stay idle until software
+returns to its reset values, ``IRQ_STATUS`` and ``IRQ_ENABLE`` clear, and
+``decision_pass`` returns to 0. A drain in progress ends without
+``m_axis_tlast``. While the core is in reset and for three ``core_clk``
+edges after ``core_rst_n`` rises, ``s_axis_tready``, ``m_axis_tvalid``,
+``decision_valid`` and ``irq`` are low. The configuration registers on
+``fab_clk`` keep their values, and an access to a core-backed register
+completes with an ERROR response. An access that waits for the core when
+``core_rst_n`` falls completes with ERROR, or with OKAY if the core
+answered it first. During the core reset ``COMMIT`` reads not busy (bit 1
+reads 1), a commit in flight is held back, and block writes and a commit
+are accepted. When the core reset ends the fabric side sends the block
+again, with any load request and new marks that the core had not taken, and
+``COMMIT`` reads busy until the core takes it. This resend happens only
+once a block has been committed since the last ``fab_rst_n``, so after
+power-on the registers are writable at once. Lanes stay idle until software
 loads the subframe number and writes the hypotheses again.
 
 ``fab_rst_n`` alone resets the ``fab_clk`` domain. The core keeps the block
@@ -352,13 +367,15 @@ resend. While the register file is in reset and for four ``fab_clk`` edges
 after ``fab_rst_n`` rises, ``ahb_hreadyout`` is low, so an access in the
 first cycle after the reset ends waits and then completes normally. A
 core-backed access in flight when ``fab_rst_n`` falls loses its response.
-The core still carries it out if its request had left, one ``fab_clk``
-cycle into the access's wait, and the first core-backed access after the
-reset waits until the core has answered it.
+The core still carries it out if ``fab_rst_n`` falls after the second
+rising edge of ``fab_clk`` after the edge that ends the access's address
+phase, and the first core-backed access after the reset waits until the
+core has answered it.
 
 No port accepts a transfer while the logic behind it is in reset.
 
-At power-on both resets must be applied, with ``fab_clk`` running. The
-``fab_clk`` side of the handshakes is cleared only by the core reset, and
-the configuration registers only at ``fab_clk`` edges. After both resets
-no block is in flight and none is sent again.
+Hold each reset low for at least one cycle of its own clock. At power-on
+both resets must be applied, with ``fab_clk`` running. The ``fab_clk`` side
+of the handshakes is cleared only by the core reset, and the configuration
+registers only at ``fab_clk`` edges. After both resets no block is in
+flight and none is sent again.

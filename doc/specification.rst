@@ -136,9 +136,9 @@ normal cyclic prefix). They form two CDM groups:
      - 109, 110
      - 0, 5, 10
 
-For every DMRS RE, ``m' = c / 5`` and the DMRS symbol index ``i`` is 0, 1,
-2, 3 for symbols 5, 6, 12, 13. Symbols 5 and 6 form slot 0, and 12 and 13
-form slot 1.
+For every DMRS RE, ``m' = c / 5`` and the DMRS symbol index ``i`` (``l'``
+in TS 36.211) is 0, 1, 2, 3 for symbols 5, 6, 12, 13. Symbols 5 and 6 form
+slot 0, and 12 and 13 form slot 1.
 
 Number formats
 --------------
@@ -277,56 +277,76 @@ subcarriers 2, 3, 8 and 9) last, so that the detector can square each
 finished PRB sum while the rest of the chunk passes. Other symbols go in
 plain order. The order changes nothing in the combined values.
 
-The engine takes 1,265 cycles for a subframe from symbol 0 and 977 for one
-from symbol 4, and its data pass moves 1.000 RE per cycle (bench and mutant
-runs on commit ``79e1baf``). A free engine therefore decides about one
-engine time after a subframe's last RE. In the same runs the workload
-(first symbol 2) decided at most 1,122 cycles after the last RE, inside the
-1,475-cycle bound. The bound holds when the last REs of successive
-subframes are at least 1,330 cycles apart, which is more than the engine
-takes for any first symbol. The modem's 1 ms subframes are 122,880 cycles
-apart. A stream sent back to back at one RE per cycle is back-pressured at
-``s_axis_tready`` while both buffers are full, and its subframes wait for
-the engine, so their decisions come later than the bound.
+The data pass moves one RE per cycle. A free engine decides a subframe
+about ``1266 - 72*first_sym`` cycles after its last RE. The testbench's
+workload (first symbol 2) decides at most 1,122 cycles after the last RE,
+inside the 1,475-cycle bound (bench runs on commit ``fb021dc``). The bound
+holds when the last REs of successive subframes are at least 1,330 cycles
+apart, which is more than the engine takes per subframe for any first
+symbol. The modem's 1 ms subframes are 122,880 cycles apart.
+
+A stream sent back to back at one RE per cycle runs at the engine's pace,
+one subframe every 1,265 cycles from symbol 0 and every 977 cycles from
+symbol 4 (the same runs). It is back-pressured at ``s_axis_tready`` for
+257 cycles per subframe, and its subframes wait for the engine, so their
+decisions come later than the bound.
 
 Gold generator
 --------------
 
-The DMRS sequence of a lane follows TS 36.211, section 6.10.3A.1. For the
-pseudo-random sequence ``c(n)`` of section 7.2,
+The DMRS sequence of a lane follows TS 36.211, Physical channels and
+modulation (Release 17), section 6.10.3A.1 for BL/CE UEs and frame
+structure type 1. For the pseudo-random sequence ``c(n)`` of section 7.2,
 ``x1(0) = 1``, ``x1(1..30) = 0``, the bits of ``x2(0..30)`` are those of
 ``c_init``, ``x1(n+31) = x1(n+3) xor x1(n)``,
 ``x2(n+31) = x2(n+3) xor x2(n+2) xor x2(n+1) xor x2(n)`` and
 ``c(n) = x1(n+1600) xor x2(n+1600)``.
 
-The sequence is held over a block of ``N_acc`` subframes, counted from the
-hypothesis's starting subframe. For a subframe with number (``sfn``,
+The sequence is held over a block of ``N_acc`` subframes. Blocks are
+aligned to the absolute subframe number ``10*sfn + sfi``, and the first
+subframe of every block has an absolute number that is a multiple of
+``N_acc``. A candidate whose starting subframe lies inside a block
+therefore has a short first block. For a subframe with number (``sfn``,
 ``sfi``) the block's first subframe has index
 
 ``blk = sfi`` when ``N_acc = 1``, and
 ``blk = (sfi - j4) mod 10`` when ``N_acc = 4``, with
-``j4 = ((2*sfn + sfi) - (2*sfn0 + sfi0)) mod 4``,
+``j4 = (2*sfn + sfi) mod 4``,
 
-and ``c_init = (blk + 1)*(2*n_id + 1)*2**16 + 2``.
+and ``c_init = (blk + 1)*(2*n_id + 1)*2**16 + 2``. This equals the
+standard's ``c_init = (((j_0 + j)*N_acc) mod 10 + 1)*(2*n_id + 1)*2**16 + 2``
+for the ``j``-th block of a candidate, with ``j_0 = floor(i_0/N_acc)`` and
+``i_0`` the absolute number of the candidate's first subframe.
 
 The generator runs after each ingress subframe start, for every lane.
 It uses the hypothesis that the lane will hold for that subframe: the one
 of the block just taken where that block marks the lane new, and the
-lane's own hypothesis otherwise. It steps the two registers 32 bits a cycle to
-``c(6*nb_prb0)``, where ``nb_prb0`` is the absolute index of the
-narrowband's first PRB (``CFG``), and keeps 36 bits per lane:
-``seq[t] = c(6*nb_prb0 + t)``, ``t`` = 0 to 35. For each lane it loads
-``c_init``, aligns the registers by up to 30 even steps in one cycle and
-then steps 32 bits a cycle, which takes ``53 + floor(3*nb_prb0/16)``
-cycles per lane, well inside the fill of a subframe.
+lane's own hypothesis otherwise.
+
+TS 36.211, section 6.10.3A.2 maps ``r(3*i*110 + 3*n_PRB + m')`` to the DMRS
+RE of symbol index ``i``, PRB ``n_PRB`` and index ``m'`` (normal cyclic
+prefix, ``N_RB^max,DL`` = 110). That value takes the bits
+``c(660*i + 6*n_PRB + 2*m')`` and the next one, so each DMRS symbol has a
+sequence part of its own. The generator makes four parts of 36 bits per
+lane, 144 bits in all:
+
+``seq[i][t] = c(660*i + 6*nb_prb0 + t)``, ``t`` = 0 to 35, ``i`` = 0 to 3,
+
+where ``nb_prb0`` is the absolute index of the narrowband's first PRB
+(``CFG``). For each lane it loads ``c_init``, aligns the registers by up to
+30 even steps in one cycle, steps them 32 bits a cycle to ``c(6*nb_prb0)``
+and keeps part 0. It then advances them by 660 bits in one cycle for each
+of parts 1, 2 and 3. This takes ``56 + floor(3*nb_prb0/16)`` cycles per
+lane, well inside the fill of a subframe.
 
 Sequence stripping
 ------------------
 
-The DMRS value of PRB ``p`` and index ``m'`` is
+The DMRS value of symbol index ``i``, PRB ``p`` and index ``m'`` is
 ``r = (1 - 2*c0)/sqrt(2) + j*(1 - 2*c1)/sqrt(2)`` with
-``c0 = seq[6*p + 2*m']`` and ``c1 = seq[6*p + 2*m' + 1]``. Every such value
-equals ``exp(j*pi/4) * j**q``, with
+``c0 = seq[i][6*p + 2*m']`` and ``c1 = seq[i][6*p + 2*m' + 1]``, so the
+pilot pass and the data pass strip each DMRS symbol with its own part.
+Every such value equals ``exp(j*pi/4) * j**q``, with
 
 .. list-table::
    :header-rows: 1
@@ -350,7 +370,7 @@ equals ``exp(j*pi/4) * j**q``, with
 Stripping multiplies the RE by ``j**-q``, so it needs only swaps and
 sign changes. The stripped pilot keeps the factor ``exp(j*pi/4)``, which
 is the same for every pilot of every subframe. Both CDM groups use the
-same ``r`` at the same ``p`` and ``m'``, so every DMRS RE is stripped,
+same ``r`` at the same ``i``, ``p`` and ``m'``, so every DMRS RE is stripped,
 whatever the port. The orthogonal cover code is left in place, because it
 is the same at each RE position in every repetition.
 
@@ -370,9 +390,10 @@ CRS positions), which the screener does not have, and a sign change without
 removal of the channel phase cancels the REs that it should restore. The
 screener therefore combines data REs as received. Its combined data are
 valid for the decoder when every repetition of the candidate lies in one
-scrambling block, such as with ``N_acc = 4`` and ``R`` up to 4 starting at
-a block boundary. The pilots and the detection are not affected. This
-limit is listed as an open item in the review table.
+scrambling block, such as with ``N_acc = 4`` and ``R`` up to 4 starting in
+a subframe whose absolute number ``10*sfn + sfi`` is a multiple of 4. The
+pilots and the detection are not affected. This limit is listed as an open
+item in the review table.
 
 Lane datapath
 -------------
@@ -561,10 +582,14 @@ is also the first RE of its first symbol, ``first_sym``. The ingress counts
 symbol starts and REs within the symbol and closes the subframe at RE 71
 of symbol 13.
 
-* A subframe start while a subframe is open (not yet closed) ends that
-  subframe as lost and sets the ``lost`` status bit. A symbol start before
-  RE 71 of the current symbol does the same to the subframe, which then
-  takes no more REs until the next subframe start.
+* A subframe start while a subframe is open (not yet closed) is an early
+  start. It ends that subframe as lost and sets the ``lost`` status bit.
+  Its start beat is accepted and waits inside the ingress until the engine
+  has taken the lost subframe, and then starts the next subframe.
+* A symbol start before RE 71 of the current symbol (a short symbol) also
+  ends the subframe as lost and sets ``lost``. The beat that loses the
+  subframe and every RE after it until the next subframe start are dropped
+  and set ``dropped``.
 * An RE beyond RE 71 of a symbol, an RE after the subframe has closed, or
   an RE before the first subframe start is dropped and sets the
   ``dropped`` status bit.
@@ -574,10 +599,15 @@ every RE taken as zero, so that running lanes keep their repetition count,
 scaling and decision time. A lost subframe's correlation is zero, so the
 gate keeps its rotation at one unless ``GATE_THR[L]`` is zero.
 
-``s_axis_tready`` is low while the core is in reset, while no buffer is
-free for a subframe start, and while a closed subframe waits for the
-engine. The last rule keeps the block taken at the next subframe start
-from reaching the engine's subframe before it.
+``s_axis_tready`` is low while the core is in reset and for one cycle
+after each subframe-start beat. It is also low from the cycle after the
+beat that closes a subframe (RE 71 of symbol 13), or after the
+symbol-start beat that loses it at a short symbol, until the engine has
+taken that subframe. A subframe start that follows at once is therefore
+accepted only then. While the start beat of an early start waits inside,
+``s_axis_tready`` stays low as well. These rules keep the block taken at
+the next subframe start from reaching the engine's subframe before it, and
+keep a buffer free for every subframe that the ingress starts.
 
 FFT timing
 ~~~~~~~~~~
@@ -613,8 +643,9 @@ last sample. This latency is an assumption of the integration and not a
 figure of the standard. The testbench's modem pace takes it as one useful
 symbol, 2048 Ts or 8,192 cycles. Only symbols ``first_sym`` to 13 are
 sent. The burst of symbol 13, which closes the subframe, then ends 8,264
-cycles after the subframe's air time. The engine needs at most 1,265 cycles
-of the 122,880, so the block is idle about 99% of the time.
+cycles after the subframe's air time. A subframe from symbol 0 occupies the
+engine for about 1,265 cycles of the 122,880, so the block is idle about
+99% of the time.
 
 Clocks, resets and modes
 ------------------------
@@ -770,12 +801,12 @@ its reset value until its enable rises.
        and ``drain_req``
    * - ``u_sequencer/u_engine_gate``
      - ``core_clk``
-     - 729 of the sequencer's 748 flip-flops
+     - 1,114 of the sequencer's 1,133 flip-flops
      - ``engine_busy``, high while the engine is out of IDLE, in the cycle
        it leaves IDLE, and for 8 idle cycles after a run or a reset
    * - ``u_gold/u_gate``
      - ``core_clk``
-     - 248 of the generator's 250 flip-flops
+     - 606 of the generator's 608 flip-flops
      - ``active``, high at ``start`` and while the phase is not IDLE
    * - ``u_laneN/u_clock_gate``
      - ``core_clk``
