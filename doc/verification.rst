@@ -168,7 +168,10 @@ so that a small error in the energy or the compare changes the decision.
        ``FIGURE data_re_per_cycle``.
    * - ``backpressure``
      - back-to-back stream with decoder back-pressure during drains, three
-       drains queued by one subframe
+       drains queued by one subframe, and at the end a subframe-start beat
+       right after the beat that closes a subframe while the engine is busy,
+       followed by ``SF_LOAD`` and ``COMMIT`` writes and no further start
+       (``COMMIT`` stays busy, ``IRQ_STATUS`` bit 18 clear)
    * - ``core_reset``
      - core reset alone in mid-traffic, configuration write and commit
        during the reset, stream beat in the first cycle after it ends
@@ -181,13 +184,16 @@ so that a small error in the energy or the compare changes the decision.
      - one hypothesis on each of ports 107 to 110 (107 beside 108, 110
        beside 109 on the same PRBs) and distributed candidates seen as
        distributed, 108, 109 and 110, in three waves because there are more
-       hypotheses than lanes
+       hypotheses than lanes, and a level-2 candidate with the DMRS of
+       TS 36.211 in all four symbols at half its energy in ``DET_THR``
    * - ``nacc``
      - eight repetitions (level 3) across two DMRS blocks with ``N_acc`` = 4
        and across the wrap of the subframe number, seen with ``N_acc`` = 1
        and one subframe late, ``N_acc`` = 4 on every lane with a block that
-       wraps into the next radio frame, and a candidate seen with another
-       ``n_id``
+       wraps into the next radio frame, a candidate seen with another
+       ``n_id``, and ``N_acc`` = 4 candidates that start one and two
+       subframes after a block boundary (a short first block, and a block
+       boundary crossed between repetitions)
    * - ``gate``
      - both sides of the correction gate, phase only and phase and
        frequency, each branch on every lane, one slot weak on either side,
@@ -195,7 +201,10 @@ so that a small error in the energy or the compare changes the decision.
    * - ``framing``
      - first symbol 0 and 2, an early subframe start that cuts the last
        repetition of a running hypothesis (decided on time, with that
-       repetition taken as zeros), an overlong subframe and a short symbol
+       repetition taken as zeros), an overlong subframe, a short symbol, and
+       at the end a subframe-start beat right after a short symbol that loses
+       a subframe, followed by ``SF_LOAD`` and ``COMMIT`` writes and no
+       further start (``COMMIT`` stays busy)
    * - ``overlap``
      - a hypothesis written while the previous subframe is in the engine,
        a running hypothesis replaced, refusal while draining and refusal of
