@@ -64,10 +64,11 @@ test -f $cells/cell_open.sv || fail "$cells/cell_open.sv not found, run from the
 # tests/formal/clock_gates holds, such as the macro stub sram_cut.sv, is taken from there.
 # The ingress and egress map their register arrays with memory_map, so that expose compares every
 # entry and the base case starts them at zero like every other register, and so do the pilot
-# correlator and the detector for their arrays without reset. The squarer trees of the detector
-# and the multiplier trees of the lane become inputs shared by both copies: they are the same
-# function of registers that the proof compares. With them in place the detector's induction step
-# does not finish, and the lane's proof took 116 s at depth 2 against 16 s at depth 4 without.
+# correlator and the detector for their arrays without reset. The squarer trees of the detector,
+# the multiplier trees of the lane and the Gold generator's 660-step leaps of x1 and x2 become
+# inputs shared by both copies: they are the same function of registers that the proof compares.
+# With them in place the detector's induction step does not finish, the lane's proof took 116 s at
+# depth 2 against 16 s at depth 4 without, and the Gold generator's took 194 s.
 units() {
   cat <<'UNITS'
 regs|rcs_regs|rcs_sync.sv rcs_reset_sync.sv rcs_clock_gate.sv rcs_cdc_cfg.sv rcs_cdc_reg.sv rcs_irq.sv rcs_regs.sv|4|600||
@@ -76,7 +77,7 @@ egress|rcs_egress|rcs_clock_gate.sv rcs_egress.sv|4|300|memory_map
 pilot_corr|rcs_pilot_corr|rcs_clock_gate.sv rcs_pilot_corr.sv|2|300|memory_map; opt_clean
 detector|rcs_detector|rcs_clock_gate.sv rcs_detector.sv|2|300|memory_map; expose -input w:tree_sum w:tree_carry; opt_clean
 sequencer|rcs_sequencer|rcs_clock_gate.sv rcs_sequencer.sv|4|300|memory_map
-gold|rcs_gold|rcs_clock_gate.sv rcs_gold.sv|6|300|memory_map
+gold|rcs_gold|rcs_clock_gate.sv rcs_gold.sv|6|300|memory_map; expose -input w:x1_leaped w:x2_leaped; opt_clean
 lane|rcs_lane|rcs_clock_gate.sv sram_access.sv rcs_lane.sv|4|300|select -assert-count 1 w:u_mem.access; expose -input w:u_mem.dout w:tree_sum w:tree_carry|
 cordic|rcs_cordic|rcs_clock_gate.sv rcs_cordic.sv cordic_watch.sv|2|300|select -assert-count 3 w:u_watch.stages w:u_watch.signs w:u_watch.results; delete -port w:out_angle w:out_cos w:out_sin w:out_tag; expose w:u_watch.stages w:u_watch.signs w:u_watch.results|w:g_stage*.g_register.data w:g_stage*.g_register.tag w:g_stage*_bit w:out_angle w:out_cos w:out_sin w:out_tag w:u_watch.*
 UNITS

@@ -2,18 +2,22 @@
 # Proofs against release 1.0.1
 #
 # Each unit that changed since release 1.0.1 is proved against its own RTL at that release
-# (commit e7449be). The miter in tests/formal/previous feeds both copies the same inputs and
+# (commit e7449be), with the three later mends applied to the Gold generator, the lane and the
+# ingress by tests/formal/previous/mends.patch: four DMRS parts per lane and their part select,
+# N_acc 4 blocks counted on absolute subframe numbers, and ready dropped at once after a closing
+# or short-symbol beat. The miter in tests/formal/previous feeds both copies the same inputs and
 # asserts that every valid and control output agrees in every step and every data output in the
 # steps in which its consumer takes it, together with the internal correspondences that the
-# induction needs. SymbiYosys proves this by k-induction with the resets, scan_en and every input
-# free. Both copies hold their clock gate cells open (tests/formal/clock_gates/cell_open.sv), so
+# induction needs. SymbiYosys proves this by k-induction, or by PDR where a unit names it, with the
+# resets, scan_en and every input free. Both copies hold their clock gate cells open (tests/formal/clock_gates/cell_open.sv), so
 # the gates rest on prove_clock_gates.sh. The base case holds every reset low until the first edge
 # of its clock. Registers without a reset start free in each copy, except in the register file,
 # where those that have no reset in either release start from one value shared by both copies.
 #
 # The release's RTL is committed in tests/formal/previous/rtl, so that no git history is needed.
 # "generate" writes it again from the commit, and every run checks the copies against the commit
-# when the history is there. The copies are read with every rcs_ name prefixed by previous_.
+# when the history is there. Each run applies mends.patch to work copies of them and reads those
+# with every rcs_ name prefixed by previous_.
 #
 # A fault case plants one wrong load enable, reset or source by sed on a copy of the current
 # RTL. Its proof must not pass, and a bounded run then reports the step of a counterexample.
@@ -42,10 +46,11 @@ fail() {
   exit 1
 }
 
-for tool in sby yosys yosys-smtbmc yices-smt2 timeout sed cmp; do
+for tool in sby yosys yosys-smtbmc yices-smt2 timeout sed cmp patch; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
 test -f $cells/cell_open.sv || fail "$cells/cell_open.sv not found, run from the project root"
+test -f $proofs/mends.patch || fail "tests/formal/previous/mends.patch not found"
 
 # Release files that the proofs read
 released="rcs_pkg.sv rcs_clock_gate.sv rcs_sync.sv rcs_reset_sync.sv rcs_cdc_cfg.sv rcs_cdc_reg.sv
@@ -56,7 +61,10 @@ rcs_gold.sv rcs_lane.sv"
 # ci (quick) or only by make signoff (slow), the clocking, and yosys commands run after proc and
 # after prep (either may be empty). A unit on one clock takes a step per clock edge ("edge"), so
 # that the depth counts cycles. The register file has two clocks, each free at every step
-# ("free"), and its depth counts steps.
+# ("free"), and its depth counts steps. A last field may name the engine of the proof instead of
+# yices' k-induction. The Gold generator's proof uses abc pdr: each bit of a 660-step leap is the
+# parity of about 15 state bits, and yices did not finish the induction step through the leaps of
+# both copies within 6 minutes.
 # A file that tests/formal/clock_gates holds, such as the macro stub sram_cut.sv, is taken from
 # there for both copies.
 units() {
@@ -64,7 +72,7 @@ units() {
 cordic|rcs_clock_gate.sv rcs_cordic.sv|3|600|quick|edge||cutpoint w:current.stage_out w:previous.stage_out %u %ci1 w:* %d t:*dff* %d
 detector|rcs_clock_gate.sv rcs_detector.sv|3|600|quick|edge||cutpoint w:current.tree_sum w:current.tree_carry w:previous.tree_sum w:previous.tree_carry %u %u %u %ci1 w:* %d t:*dff* %d
 egress|rcs_clock_gate.sv rcs_egress.sv|3|600|quick|edge|
-gold|rcs_clock_gate.sv rcs_gold.sv|3|600|quick|edge|
+gold|rcs_clock_gate.sv rcs_gold.sv|3|600|quick|edge|||abc pdr
 ingress|rcs_clock_gate.sv sram_cut.sv rcs_ingress.sv|3|600|quick|edge|cutpoint w:current.u_ibuf0.dout w:current.u_ibuf1.dout w:previous.u_ibuf0.dout w:previous.u_ibuf1.dout|
 lane|rcs_clock_gate.sv sram_cut.sv rcs_lane.sv|3|600|quick|edge|cutpoint w:current.u_mem.dout w:previous.u_mem.dout|
 pilot_corr|rcs_clock_gate.sv rcs_pilot_corr.sv|3|600|quick|edge|
@@ -73,7 +81,9 @@ UNITS
 }
 
 # Faults: name, unit, RTL file, steps of the bounded run that looks for a counterexample, and the
-# sed expression that plants the fault.
+# sed expression that plants the fault. The last three undo a part of the mends: gold_block counts
+# N_acc 4 blocks from the hypothesis's first subframe, lane_part strips every DMRS symbol with
+# part 0, and ingress_short keeps ready high after a short-symbol beat.
 faults() {
   cat <<'FAULTS'
 cordic_tag|cordic|rcs_cordic.sv|24|s/        q.tag = tag;/        q.tag = data.tag;/
@@ -90,6 +100,9 @@ pilot_corr_vector|pilot_corr|rcs_pilot_corr.sv|24|s/^    if (phase == SWEEP) beg
 pilot_corr_sweep_end|pilot_corr|rcs_pilot_corr.sv|24|s/if (which_step_copy == 2'd2 \&\& lane_final) begin/if (which_step_copy == 2'd1 \&\& lane_final) begin/
 regs_request|regs|rcs_cdc_reg.sv|24|s/    end else if (request) begin/    end else begin/
 gold_load|gold|rcs_gold.sv|24|s/    if (phase != IDLE) begin/    if (phase == RUN) begin/
+gold_block|gold|rcs_gold.sv|24|s/assign offset = {sfn\[0\], 1'b0} + sfi\[1:0\];/assign offset = {sfn[0] ^ hyp[i].sfn0[0], 1'b0} + sfi[1:0] - hyp[i].sfi0[1:0];/
+lane_part|lane|rcs_lane.sv|24|s/chips = part_chips\[in_part\];/chips = part_chips[0];/
+ingress_short|ingress|rcs_ingress.sv|24|s/ \&\& !short_ahead;$/;/
 FAULTS
 }
 
@@ -123,11 +136,20 @@ check_copies() {
   say "prove_previous_release: release copies equal rtl/ at $release"
 }
 
-# Rename the release copies for reading beside the current RTL.
+# Mend work copies of the release and rename them for reading beside the current RTL.
+# The patch must apply without fuzz, so that a changed release copy stops the run.
 rename_release() {
-  mkdir -p $work/previous
+  mended=$work/mended
+  rm -rf $mended
+  mkdir -p $mended $work/previous
   for file in $released; do
-    tail -n +2 $proofs/rtl/$file | sed -E 's/\brcs_/previous_rcs_/g' > $work/previous/$file.new
+    cp $proofs/rtl/$file $mended/$file
+  done
+  patch -p1 -F0 --no-backup-if-mismatch -d $mended < $proofs/mends.patch > $work/patch.log 2>&1 ||
+    fail "tests/formal/previous/mends.patch does not apply to the release copies, see $work/patch.log"
+  say "prove_previous_release: mends.patch applied to $(grep -c '^patching file' $work/patch.log) release copies"
+  for file in $released; do
+    tail -n +2 $mended/$file | sed -E 's/\brcs_/previous_rcs_/g' > $work/previous/$file.new
     mv $work/previous/$file.new $work/previous/$file
   done
   sed -E 's/\brcs_/previous_rcs_/g' $cells/sram_cut.sv > $work/previous/sram_cut.sv.new
@@ -148,12 +170,15 @@ prove() {
   clocking=$(echo "$line" | cut -d'|' -f6)
   early=$(echo "$line" | cut -d'|' -f7)
   extra=$(echo "$line" | cut -d'|' -f8)
+  engine=$(echo "$line" | cut -d'|' -f9)
+  test -n "$engine" || engine="smtbmc yices"
   test -f $proofs/${name}_miter.sv || fail "tests/formal/previous/${name}_miter.sv not found"
   mode=prove
   if [ -n "$bound" ]; then
     mode=bmc
     depth=$bound
     tag=${tag}_bmc
+    engine="smtbmc yices"
   fi
   sby_file=$work/$name$tag.sby
   {
@@ -163,7 +188,7 @@ prove() {
     test $clocking = free && echo "multiclock on"
     echo
     echo "[engines]"
-    echo "smtbmc yices"
+    echo "$engine"
     echo
     echo "[script]"
     echo -n "read_slang rcs_pkg.sv previous/rcs_pkg.sv cell_open.sv $files"
@@ -194,7 +219,10 @@ prove() {
     echo "$proofs/${name}_miter.sv"
   } > $sby_file
   log=$work/$name$tag.log
-  say "prove_previous_release: $name$tag ($mode, depth $depth, time-out ${limit} s)"
+  case "$engine" in
+    smtbmc*) say "prove_previous_release: $name$tag ($mode, depth $depth, time-out ${limit} s)" ;;
+    *) say "prove_previous_release: $name$tag ($mode, $engine, time-out ${limit} s)" ;;
+  esac
   start=$(date +%s)
   (cd $work && timeout $limit sby -f $sby_file) > $log 2>&1
   status=$?
@@ -217,6 +245,8 @@ prove() {
     step=$(grep -v induction $log | grep -o "Checking assertions in step [0-9]*" | tail -n 1 | sed 's/.* step //')
     say "prove_previous_release: $name$tag FAIL after ${seconds} s (exit $status), counterexample at step ${step:-?}, see $log"
     failed=1
+  elif [ "$engine" != "smtbmc yices" ]; then
+    say "prove_previous_release: $name$tag PASS by $engine in ${seconds} s"
   else
     say "prove_previous_release: $name$tag PASS by induction at depth $depth in ${seconds} s"
   fi

@@ -2,7 +2,9 @@
 # Sequencer against release 1.0.1
 #
 # The proof puts the sequencer of rtl/ beside the sequencer of release 1.0.1, which had no engine
-# gate and no holds, in the miter tests/formal/previous_sequencer/sequencer_miter.sv. Both take the
+# gate and no holds, in the miter tests/formal/previous_sequencer/sequencer_miter.sv. The release
+# copy first takes tests/formal/previous_sequencer/mends.patch, the later change that holds four
+# 36-bit DMRS parts per running lane and broadcasts the part of each DMRS symbol. Both take the
 # same inputs, all free in every cycle except the reset, which is low in the first cycle only.
 # Registers without reset start free. The engine's gate cell is held open (cell_open.sv), so the
 # holds on engine_busy do the gating here. The latch model of the cell is covered by the
@@ -19,9 +21,9 @@
 # no change here.
 #
 # The release 1.0.1 files are copies that name their commit on the first line. With git history
-# present the script compares them with the commit, and it renames their module and package for
-# the proof. Elaboration fails when the miter misses a port of either version or connects an
-# input at another width.
+# present the script compares them with the commit. It applies the mends to a work copy of the
+# sequencer and renames its module and package for the proof. Elaboration fails when the miter
+# misses a port of either version or connects an input at another width.
 #
 # A proof that closes gives PASS with the depth at which the induction closed. A counterexample
 # from the reset gives FAIL and lists the signals that differ in its last step. An induction that
@@ -52,19 +54,21 @@ fail() {
   exit 1
 }
 
-for tool in sby yosys yosys-smtbmc yices-smt2 timeout python3; do
+for tool in sby yosys yosys-smtbmc yices-smt2 timeout python3 patch; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
 test -f $sources/sequencer_miter.sv || fail "$sources/sequencer_miter.sv not found, run from the project root"
 test -f $cells/cell_open.sv || fail "$cells/cell_open.sv not found"
+test -f $sources/mends.patch || fail "$sources/mends.patch not found"
 
 # Faults: name and the sed expression on rtl/rcs_sequencer.sv. drain shortens the drain to two idle
 # cycles, too few for the read pipeline. start drops the term that opens the engine in the cycle
-# that leaves IDLE, from the gate's enable and from every hold.
+# that leaves IDLE, from the gate's enable and from every hold. part numbers symbol 6 as part 0.
 faults() {
   cat <<'FAULTS'
 drain|s/ENGINE_DRAIN = 4'd8;/ENGINE_DRAIN = 4'd2;/
 start|s/assign engine_busy = state != IDLE || state_next != IDLE || /assign engine_busy = state != IDLE || /
+part|s/bc_part <= {out_read.symbol\[3\], out_read.symbol\[3\] ? out_read.symbol\[0\] : out_read.symbol\[1\]};/bc_part <= {out_read.symbol[3], out_read.symbol[0]};/
 FAULTS
 }
 
@@ -112,11 +116,21 @@ for file in rcs_sequencer.sv rcs_pkg.sv; do
   fi
 done
 
+# mend a work copy of the release 1.0.1 sequencer
+# The patch must apply without fuzz, so that a changed release copy stops the run.
+mended=$work/mended
+rm -rf $mended
+mkdir -p $mended
+cp $sources/rcs_sequencer.sv $mended/rcs_sequencer.sv
+patch -p1 -F0 --no-backup-if-mismatch -d $mended < $sources/mends.patch > $work/patch.log 2>&1 ||
+  fail "mends.patch does not apply to rcs_sequencer.sv, see $work/patch.log"
+say "prove_previous_sequencer: mends.patch applied to rcs_sequencer.sv"
+
 # rename the release 1.0.1 module and package
 sed 's/^package rcs_pkg;$/package previous_pkg;/' $sources/rcs_pkg.sv > $work/previous_pkg.sv
 sed -e 's/^module rcs_sequencer$/module previous_sequencer/' \
     -e 's/^  import rcs_pkg::\*;$/  import previous_pkg::*;/' \
-    $sources/rcs_sequencer.sv > $work/previous_sequencer.sv
+    $mended/rcs_sequencer.sv > $work/previous_sequencer.sv
 grep -q "^package previous_pkg;" $work/previous_pkg.sv || fail "package of release 1.0.1 not renamed"
 grep -q "^module previous_sequencer$" $work/previous_sequencer.sv || fail "module of release 1.0.1 not renamed"
 grep -q "^  import previous_pkg::\*;$" $work/previous_sequencer.sv || fail "import of release 1.0.1 not renamed"

@@ -13,8 +13,8 @@ module gold_copies
   input hyp_t [LANES-1:0]             hyp
 );
 
-  logic                   done;
-  logic [LANES-1:0][35:0] seq;
+  logic                        done;
+  logic [LANES-1:0][3:0][35:0] seq;
 
   rcs_gold u_unit (.*);
 

@@ -23,10 +23,10 @@ module gold_segment
   localparam int LAST = LANES - 1;
 
   // The sby script plants the mutant in u_mutant's phase register.
-  logic                   done_original;
-  logic                   done_mutant;
-  logic [LANES-1:0][35:0] seq_original;
-  logic [LANES-1:0][35:0] seq_mutant;
+  logic                        done_original;
+  logic                        done_mutant;
+  logic [LANES-1:0][3:0][35:0] seq_original;
+  logic [LANES-1:0][3:0][35:0] seq_mutant;
 
   // give the original inputs of its own in the loop segment
   // Its run must not depend on them, since the run that it stands for came
@@ -171,8 +171,10 @@ module gold_segment
     if (step != 0 && !complete) begin
       assert (phase_match);
       assert (u_original.lane == u_mutant.lane);
+      assert (u_original.part == u_mutant.part);
       assert (u_original.ready == u_mutant.ready);
       assert (done_original == done_mutant);
+      assert (u_original.leap == u_mutant.leap);
       assert (u_original.finish == u_mutant.finish);
       assert (control_equal);
       assert (samples_equal);
@@ -182,14 +184,21 @@ module gold_segment
         if (l < u_original.lane) begin
           assert (seq_original[l] == seq_mutant[l]);
         end
+        for (int p = 0; p < 4; p++) begin
+          if (l == u_original.lane && p < u_original.part) begin
+            assert (seq_original[l][p] == seq_mutant[l][p]);
+          end
+        end
       end
     end
     if (step != 0 && !complete) begin
       assert (!u_original.ready);
       assert (selects_follow_phase);
+      assert (u_original.phase == RUN || u_original.part == 2'd0);
     end
     if (step == 1) begin
       assert (u_original.phase == LOAD && u_mutant.phase == LOAD);
+      assert (u_original.part == 2'd0 && u_mutant.part == 2'd0);
       assert (control_clear_original && control_clear_mutant);
     end
     if (step > 1 && !complete) begin
@@ -203,6 +212,7 @@ module gold_segment
       assert (done_original == done_mutant);
       assert (u_original.phase == IDLE);
       assert (u_mutant.phase == LOAD && u_mutant.lane == LANE_W'(LAST));
+      assert (u_original.part == 2'd0 && u_mutant.part == 2'd0);
       assert (control_clear_mutant);
       assert (samples_equal);
       assert (u_original.key[LAST] == u_mutant.key[LAST]);
@@ -214,10 +224,10 @@ module gold_segment
   // rerun of the last lane in the mutant against a run of that lane
   // Step 0 has the original at its LOAD of the last lane and the mutant idle
   // on the last lane, both with the same samples. Only the samples, the
-  // phase selects, the phase, the lane and ready are set; the counts, the
-  // stepping registers and seq are free. No start comes. The mutant's inputs
-  // hold and give it the same samples again in every idle cycle, and the
-  // original's inputs are free.
+  // phase selects, the phase, the lane, the part and ready are set; the
+  // counts, the stepping registers and seq are free. No start comes. The
+  // mutant's inputs hold and give it the same samples again in every idle
+  // cycle, and the original's inputs are free.
   logic complete = 1'b0;
   logic ended = 1'b0;
 
@@ -262,6 +272,7 @@ module gold_segment
     if (step == 0) begin
       assume (u_original.phase == LOAD && u_mutant.phase == LOAD);
       assume (u_original.lane == LANE_W'(LAST) && u_mutant.lane == LANE_W'(LAST));
+      assume (u_original.part == 2'd0 && u_mutant.part == 2'd0);
       assume (lanes_follow);
       assume (!u_original.ready && u_mutant.ready);
       assume (control_clear_original && control_clear_mutant);
@@ -279,8 +290,10 @@ module gold_segment
       assert (u_original.finish == u_mutant.finish);
       assert (u_mutant.lane == LANE_W'(LAST) && u_mutant.ready);
       assert (u_original.lane == LANE_W'(LAST) && !u_original.ready);
-      if (u_original.finish) begin
-        assert (u_original.lane == LANE_W'(LAST));
+      assert (u_original.leap == u_mutant.leap);
+      assert (u_original.part == u_mutant.part);
+      assert (u_original.phase == RUN || u_original.part == 2'd0);
+      if (u_original.leap) begin
         assert (u_original.x1 == u_mutant.x1 && u_original.x2 == u_mutant.x2);
       end
     end
@@ -293,6 +306,7 @@ module gold_segment
     end
     if (complete && !ended) begin
       assert (u_mutant.phase == LOAD && u_mutant.lane == LANE_W'(LAST) && u_mutant.ready);
+      assert (u_mutant.part == 2'd0);
       assert (control_clear_mutant);
       assert (resampled_equal);
     end
@@ -303,13 +317,13 @@ module gold_segment
   // one step from any state
   // Without a start, ready never falls, an idle original keeps its phase and
   // seq, and a mutant on the last lane keeps its lane and the other lanes' seq.
-  logic                   original_idle;
-  logic                   original_ready;
-  logic [LANES-1:0][35:0] original_seq;
-  logic                   mutant_last;
-  logic                   mutant_ready;
-  logic [LANES-1:0][35:0] mutant_seq;
-  logic                   no_start;
+  logic                        original_idle;
+  logic                        original_ready;
+  logic [LANES-1:0][3:0][35:0] original_seq;
+  logic                        mutant_last;
+  logic                        mutant_ready;
+  logic [LANES-1:0][3:0][35:0] mutant_seq;
+  logic                        no_start;
 
   always_ff @(posedge clk) begin
     original_idle <= u_original.phase == IDLE;

@@ -2,26 +2,26 @@
 module seq_miter
   import rcs_pkg::*;
 (
-  input logic                   clk,
-  input logic                   rst_n,
-  input logic                   scan_en,
-  input cfg_t                   cfg,
-  input logic                   buf_ready,
-  input logic                   buf_sf_valid,
-  input logic [9:0]             buf_sfn,
-  input logic [3:0]             buf_sfi,
-  input logic [2:0]             buf_first_sym,
-  input logic                   buf_lost,
-  input logic                   buf_taken,
-  input logic [63:0]            eng_rd_data,
-  input logic                   gold_done,
-  input logic [LANES-1:0][35:0] gold_seq,
-  input logic [LANES-1:0][35:0] other_seq,
-  input logic                   corr_done,
-  input logic                   det_done,
-  input logic [LANES-1:0]       decision_valid,
-  input logic [LANES-1:0]       decision_pass,
-  input logic [LANES-1:0]       drain_done
+  input logic                        clk,
+  input logic                        rst_n,
+  input logic                        scan_en,
+  input cfg_t                        cfg,
+  input logic                        buf_ready,
+  input logic                        buf_sf_valid,
+  input logic [9:0]                  buf_sfn,
+  input logic [3:0]                  buf_sfi,
+  input logic [2:0]                  buf_first_sym,
+  input logic                        buf_lost,
+  input logic                        buf_taken,
+  input logic [63:0]                 eng_rd_data,
+  input logic                        gold_done,
+  input logic [LANES-1:0][3:0][35:0] gold_seq,
+  input logic [LANES-1:0][3:0][35:0] other_seq,
+  input logic                        corr_done,
+  input logic                        det_done,
+  input logic [LANES-1:0]            decision_valid,
+  input logic [LANES-1:0]            decision_pass,
+  input logic [LANES-1:0]            drain_done
 );
 
   // collect every output of a copy
@@ -37,7 +37,7 @@ module seq_miter
     logic [LANES-1:0]              lane_halve;
     logic [LANES-1:0][3:0]         lane_shift;
     logic [LANES-1:0]              lane_last;
-    logic [LANES-1:0][35:0]        lane_seq;
+    logic [LANES-1:0][3:0][35:0]   lane_seq;
     logic [LANES-1:0]              lane_group_a;
     logic [LANES-1:0]              lane_group_b;
     logic [LANES-1:0]              lane_cover;
@@ -47,6 +47,7 @@ module seq_miter
     logic [6:0]                    run_nb_prb0;
     logic [2:0]                    run_first_sym;
     logic                          bc_valid;
+    logic [3:0]                    bc_valid_copy;
     logic [LANES-1:0]              bc_pilot;
     logic [LANES-1:0]              bc_high;
     logic                          bc_dmrs;
@@ -58,6 +59,7 @@ module seq_miter
     logic [(LANES+1)/2-1:0]        bc_rot_select;
     logic                          bc_rot_shift;
     logic [3:0]                    bc_symbol;
+    logic [1:0]                    bc_part;
     logic [2:0]                    bc_prb;
     logic [3:0]                    bc_carrier;
     logic [LANES-1:0]              ev_refused;
@@ -105,6 +107,7 @@ module seq_miter
       .run_nb_prb0    (out[n].run_nb_prb0),
       .run_first_sym  (out[n].run_first_sym),
       .bc_valid       (out[n].bc_valid),
+      .bc_valid_copy  (out[n].bc_valid_copy),
       .bc_pilot       (out[n].bc_pilot),
       .bc_high        (out[n].bc_high),
       .bc_dmrs        (out[n].bc_dmrs),
@@ -116,6 +119,7 @@ module seq_miter
       .bc_rot_select  (out[n].bc_rot_select),
       .bc_rot_shift   (out[n].bc_rot_shift),
       .bc_symbol      (out[n].bc_symbol),
+      .bc_part        (out[n].bc_part),
       .bc_prb         (out[n].bc_prb),
       .bc_carrier     (out[n].bc_carrier),
       .corr_done      (corr_done),
@@ -196,6 +200,7 @@ module seq_miter
       `SAME(bc_read);
       `SAME(bc_rot_shift);
       `SAME(bc_symbol);
+      `SAME(bc_part);
       `SAME(bc_prb);
       `SAME(bc_carrier);
       for (int c = 0; c < 6; c++) begin
@@ -236,7 +241,7 @@ module seq_miter
         for (int c = 0; c < 9; c++) begin
           `SAME(g_lane[l].prepare_load[c]);
         end
-        for (int c = 0; c < 16; c++) begin
+        foreach (g_copy[0].u_sequencer.g_lane[l].start_load[c]) begin
           `SAME(g_lane[l].start_load[c]);
           assert (g_copy[0].u_sequencer.g_lane[l].start_load[c] == g_copy[0].u_sequencer.eng_start);
         end

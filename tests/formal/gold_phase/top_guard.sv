@@ -124,7 +124,7 @@ module top_guard
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     always_comb begin
       if (rst_n && !first) begin
-        for (int c = 0; c < 16; c++) begin
+        foreach (u_top.u_sequencer.g_lane[l].start_load[c]) begin
           assert (u_top.u_sequencer.g_lane[l].start_load[c] == u_top.eng_start);
         end
       end

@@ -13,8 +13,8 @@ module gold_miter
   input hyp_t [LANES-1:0]             hyp
 );
 
-  logic                   done [2];
-  logic [LANES-1:0][35:0] seq [2];
+  logic                        done [2];
+  logic [LANES-1:0][3:0][35:0] seq [2];
 
   rcs_gold current (
     .clk        (clk),
@@ -83,6 +83,8 @@ module gold_miter
     assert (current.ready == !running);
     assert (current.lane < LANES);
     assert (current.lane == previous.lane);
+    assert (current.part == previous.part);
+    assert (current.phase == 2'd3 || current.part == 2'd0);
     assert (current.run_count == (current.phase == 2'd3));
     foreach (current.run_x1[c]) begin
       assert (current.run_x1[c] == (current.phase == 2'd3));

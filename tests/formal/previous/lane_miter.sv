@@ -1,31 +1,32 @@
 // Lane against release 1.0.1
 module lane_miter (
-  input logic        clk,
-  input logic        rst_n,
-  input logic        scan_en,
-  input logic        enable,
-  input logic        run,
-  input logic        first,
-  input logic        halve,
-  input logic [3:0]  shift,
-  input logic [35:0] seq,
-  input logic        rotation_one,
-  input logic        bc_valid,
-  input logic        bc_pilot,
-  input logic        bc_high,
-  input logic        bc_dmrs,
-  input logic [17:0] bc_pair,
-  input logic [11:0] bc_re_i,
-  input logic [11:0] bc_re_q,
-  input logic [8:0]  bc_addr,
-  input logic        bc_read,
-  input logic        bc_rot_select,
-  input logic        bc_rot_shift,
-  input logic        rot_write,
-  input logic [13:0] rot_cos,
-  input logic [13:0] rot_sin,
-  input logic        drain_rd_en,
-  input logic [8:0]  drain_rd_addr
+  input logic             clk,
+  input logic             rst_n,
+  input logic             scan_en,
+  input logic             enable,
+  input logic             run,
+  input logic             first,
+  input logic             halve,
+  input logic [3:0]       shift,
+  input logic [3:0][35:0] seq,
+  input logic             rotation_one,
+  input logic             bc_valid,
+  input logic             bc_pilot,
+  input logic             bc_high,
+  input logic             bc_dmrs,
+  input logic [17:0]      bc_pair,
+  input logic [1:0]       bc_part,
+  input logic [11:0]      bc_re_i,
+  input logic [11:0]      bc_re_q,
+  input logic [8:0]       bc_addr,
+  input logic             bc_read,
+  input logic             bc_rot_select,
+  input logic             bc_rot_shift,
+  input logic             rot_write,
+  input logic [13:0]      rot_cos,
+  input logic [13:0]      rot_sin,
+  input logic             drain_rd_en,
+  input logic [8:0]       drain_rd_addr
 );
 
   logic [28:0] product_i [2];
@@ -50,6 +51,7 @@ module lane_miter (
     .bc_high       (bc_high),
     .bc_dmrs       (bc_dmrs),
     .bc_pair       (bc_pair),
+    .bc_part       (bc_part),
     .bc_re_i       (bc_re_i),
     .bc_re_q       (bc_re_q),
     .bc_addr       (bc_addr),
@@ -84,6 +86,7 @@ module lane_miter (
     .bc_high       (bc_high),
     .bc_dmrs       (bc_dmrs),
     .bc_pair       (bc_pair),
+    .bc_part       (bc_part),
     .bc_re_i       (bc_re_i),
     .bc_re_q       (bc_re_q),
     .bc_addr       (bc_addr),
@@ -182,6 +185,7 @@ module lane_miter (
     assert (current.in_valid == previous.in_valid);
     assert (current.in_dmrs == previous.in_dmrs);
     assert (current.in_pair == previous.in_pair);
+    assert (current.in_part == previous.in_part);
     assert (current.in_re_i == previous.in_re_i);
     assert (current.in_re_q == previous.in_re_q);
     assert (current.in_addr == previous.in_addr);

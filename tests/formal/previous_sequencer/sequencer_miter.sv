@@ -2,25 +2,25 @@
 module sequencer_miter
   import rcs_pkg::*;
 (
-  input logic                   clk,
-  input logic                   rst_n,
-  input logic                   scan_en,
-  input cfg_t                   cfg,
-  input logic                   buf_ready,
-  input logic                   buf_sf_valid,
-  input logic [9:0]             buf_sfn,
-  input logic [3:0]             buf_sfi,
-  input logic [2:0]             buf_first_sym,
-  input logic                   buf_lost,
-  input logic                   buf_taken,
-  input logic [63:0]            eng_rd_data,
-  input logic                   gold_done,
-  input logic [LANES-1:0][35:0] gold_seq,
-  input logic                   corr_done,
-  input logic                   det_done,
-  input logic [LANES-1:0]       decision_valid,
-  input logic [LANES-1:0]       decision_pass,
-  input logic [LANES-1:0]       drain_done
+  input logic                        clk,
+  input logic                        rst_n,
+  input logic                        scan_en,
+  input cfg_t                        cfg,
+  input logic                        buf_ready,
+  input logic                        buf_sf_valid,
+  input logic [9:0]                  buf_sfn,
+  input logic [3:0]                  buf_sfi,
+  input logic [2:0]                  buf_first_sym,
+  input logic                        buf_lost,
+  input logic                        buf_taken,
+  input logic [63:0]                 eng_rd_data,
+  input logic                        gold_done,
+  input logic [LANES-1:0][3:0][35:0] gold_seq,
+  input logic                        corr_done,
+  input logic                        det_done,
+  input logic [LANES-1:0]            decision_valid,
+  input logic [LANES-1:0]            decision_pass,
+  input logic [LANES-1:0]            drain_done
 );
 
   // leave the outputs to the comparisons
@@ -75,6 +75,7 @@ module sequencer_miter
     .bc_rot_select  (),
     .bc_rot_shift   (),
     .bc_symbol      (),
+    .bc_part        (),
     .bc_prb         (),
     .bc_carrier     (),
     .corr_done      (corr_done),
@@ -134,6 +135,7 @@ module sequencer_miter
     .bc_rot_select  (),
     .bc_rot_shift   (),
     .bc_symbol      (),
+    .bc_part        (),
     .bc_prb         (),
     .bc_carrier     (),
     .corr_done      (corr_done),
@@ -214,6 +216,12 @@ module sequencer_miter
     end
     if (u_previous.bc_valid || u_previous.bc_read) begin
       `SAME(bc_addr);
+    end
+    // compare the part with DMRS REs only
+    // A lane strips only DMRS REs with it, and the release numbers the
+    // parts of DMRS symbols alone.
+    if (u_previous.bc_valid && u_previous.bc_dmrs) begin
+      `SAME(bc_part);
     end
   end
 
@@ -318,7 +326,7 @@ module sequencer_miter
       for (int c = 0; c < 9; c++) begin
         `SAME(g_lane[l].prepare_load[c]);
       end
-      for (int c = 0; c < 16; c++) begin
+      foreach (u_previous.g_lane[l].start_load[c]) begin
         `SAME(g_lane[l].start_load[c]);
       end
       if (prepared[l]) begin
