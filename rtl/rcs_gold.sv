@@ -98,7 +98,7 @@ module rcs_gold (
   // than about 12 pins.
   localparam int ALIGN_COPIES = 8;
   localparam int KEY_SELECT_COPIES = 4;
-  localparam int RUN_X1_COPIES = 3;
+  localparam int RUN_X1_COPIES = 5;
   localparam int RUN_X2_COPIES = 6;
   localparam int ALIGNING_COPIES = 4;
 
@@ -378,12 +378,10 @@ module rcs_gold (
   end
 
   always_ff @(posedge gold_clk) begin
+    if (phase != IDLE && !leap) begin
+      count <= run_count ? count - 7'd1 : count_first;
+    end
     if (phase != IDLE) begin
-      if (!run_count) begin
-        count <= count_first;
-      end else if (count != 0) begin
-        count <= count - 7'd1;
-      end
       for (int j = 0; j < 31; j++) begin
         if (leap) begin
           x1[j] <= x1_leaped[j];

@@ -77,7 +77,8 @@ module rcs_pilot_corr
 
   // copy the valid bits for the symbol and carrier fields
   // The original of each stage keeps the PRB field and loads the copies of
-  // the next stage.
+  // the next stage. The first copies load from the second copy of the
+  // broadcast valid bit, whose first copy also enables the stage-0 fields.
   logic symbol_valid_copy [3];
   logic carrier_valid_copy [3];
 
@@ -89,8 +90,8 @@ module rcs_pilot_corr
         carrier_valid_copy[d] <= 1'b0;
       end
     end else begin
-      symbol_valid_copy[0] <= bc_valid;
-      carrier_valid_copy[0] <= bc_valid;
+      symbol_valid_copy[0] <= bc_valid_copy;
+      carrier_valid_copy[0] <= bc_valid_copy;
       for (int d = 1; d < 3; d++) begin
         symbol_valid_copy[d] <= valid_at[d-1];
         carrier_valid_copy[d] <= valid_at[d-1];

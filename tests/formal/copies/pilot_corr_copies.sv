@@ -50,6 +50,13 @@ module pilot_corr_copies
     end
   end
 
+  // drive both valid inputs from one bit
+  // They come from two copies of the sequencer's broadcast valid bit, which
+  // its own copy proof holds equal.
+  always_comb begin
+    assume (bc_valid_copy == bc_valid);
+  end
+
   // compare each copy with its original
   // scripts/prove_copies.sh writes pairs.svh from copies.txt.
   `include "pairs.svh"

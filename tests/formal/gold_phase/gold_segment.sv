@@ -98,7 +98,7 @@ module gold_segment
     control_equal = u_original.run_count == u_mutant.run_count;
     control_clear_original = !u_original.run_count;
     control_clear_mutant = !u_mutant.run_count;
-    for (int c = 0; c < 3; c++) begin
+    foreach (u_original.run_x1[c]) begin
       control_equal &= u_original.run_x1[c] == u_mutant.run_x1[c];
       control_clear_original &= !u_original.run_x1[c];
       control_clear_mutant &= !u_mutant.run_x1[c];
@@ -128,7 +128,7 @@ module gold_segment
 
   always_comb begin
     selects_follow_phase = u_original.run_count == (u_original.phase == RUN);
-    for (int c = 0; c < 3; c++) begin
+    foreach (u_original.run_x1[c]) begin
       selects_follow_phase &= u_original.run_x1[c] == (u_original.phase == RUN);
     end
     for (int c = 0; c < 6; c++) begin
