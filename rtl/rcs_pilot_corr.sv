@@ -9,6 +9,7 @@ module rcs_pilot_corr
   // RE broadcast
   input  logic                    bc_valid,
   input  logic                    bc_valid_copy,
+  input  logic                    bc_valid_field,
   input  logic                    bc_pilot,
   input  logic [3:0]              bc_symbol,
   input  logic [2:0]              bc_prb,
@@ -77,8 +78,7 @@ module rcs_pilot_corr
 
   // copy the valid bits for the symbol and carrier fields
   // The original of each stage keeps the PRB field and loads the copies of
-  // the next stage. The first copies load from the second copy of the
-  // broadcast valid bit, whose first copy also enables the stage-0 fields.
+  // the next stage.
   logic symbol_valid_copy [3];
   logic carrier_valid_copy [3];
 
@@ -90,8 +90,8 @@ module rcs_pilot_corr
         carrier_valid_copy[d] <= 1'b0;
       end
     end else begin
-      symbol_valid_copy[0] <= bc_valid_copy;
-      carrier_valid_copy[0] <= bc_valid_copy;
+      symbol_valid_copy[0] <= bc_valid;
+      carrier_valid_copy[0] <= bc_valid;
       for (int d = 1; d < 3; d++) begin
         symbol_valid_copy[d] <= valid_at[d-1];
         carrier_valid_copy[d] <= valid_at[d-1];
@@ -100,14 +100,18 @@ module rcs_pilot_corr
   end
 
   // The position fields have no reset. Each stage loads only behind a valid
-  // bit, and every reader below is qualified by that bit.
+  // bit, and every reader below is qualified by that bit. Stage 0 splits its
+  // fields over three copies of the broadcast valid bit, since synthesis
+  // can give each enabled bit two gate pins.
   always_ff @(posedge gclk) begin
     if (bc_valid) begin
       pilot_at[0] <= bc_pilot;
-      symbol_at[0] <= bc_symbol;
+      prb_at[0] <= bc_prb;
     end
     if (bc_valid_copy) begin
-      prb_at[0] <= bc_prb;
+      symbol_at[0] <= bc_symbol;
+    end
+    if (bc_valid_field) begin
       carrier_at[0] <= bc_carrier;
     end
     for (int d = 1; d < 4; d++) begin
@@ -915,7 +919,7 @@ module rcs_pilot_corr
     busy = bc_valid || cordic_out_valid || held_busy != '0 || phase != WAIT || which != '0 ||
            which_copy != '0 || which_step_copy != '0 || step != '0 || lane_index != '0 || vector_valid || norm_valid ||
            rotating || rotating_tag || rotating_phase_copy || vector_valid_field_copy ||
-           cordic_valid || corr_done || bc_valid_copy;
+           cordic_valid || corr_done || bc_valid_copy || bc_valid_field;
     for (int d = 0; d < 4; d++) begin
       busy = busy || valid_at[d];
     end

@@ -47,7 +47,7 @@ module rcs_sequencer
 
   // RE broadcast
   output logic                      bc_valid,
-  output logic [3:0]                bc_valid_copy,
+  output logic [4:0]                bc_valid_copy,
   output logic [LANES-1:0]          bc_pilot,
   output logic [LANES-1:0]          bc_high,
   output logic                      bc_dmrs,
@@ -947,24 +947,24 @@ module rcs_sequencer
     end
   end
 
-  // copy the valid bit for the correlator and the detector, two each
+  // copy the valid bit, three for the correlator and two for the detector
   // The lanes take bc_valid itself.
-  logic valid_copy [4];
+  logic valid_copy [5];
 
   (* keep *)
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int c = 0; c < 4; c++) begin
+      for (int c = 0; c < 5; c++) begin
         valid_copy[c] <= 1'b0;
       end
     end else if (engine_busy) begin
-      for (int c = 0; c < 4; c++) begin
+      for (int c = 0; c < 5; c++) begin
         valid_copy[c] <= out_read.valid;
       end
     end
   end
 
-  for (genvar c = 0; c < 4; c++) begin : g_valid_copy
+  for (genvar c = 0; c < 5; c++) begin : g_valid_copy
     assign bc_valid_copy[c] = valid_copy[c];
   end
 

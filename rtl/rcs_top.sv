@@ -203,7 +203,7 @@ module rcs_top
   logic [6:0]              run_nb_prb0;
   logic [2:0]              run_first_sym;
   logic                    bc_valid;
-  logic [3:0]              bc_valid_copy;
+  logic [4:0]              bc_valid_copy;
   logic [LANES-1:0]        bc_pilot;
   logic [LANES-1:0]        bc_high;
   logic                    bc_dmrs;
@@ -307,6 +307,7 @@ module rcs_top
     .scan_en          (scan_en),
     .bc_valid         (bc_valid_copy[0]),
     .bc_valid_copy    (bc_valid_copy[1]),
+    .bc_valid_field   (bc_valid_copy[4]),
     .bc_pilot         (bc_pilot[0]),
     .bc_symbol        (bc_symbol),
     .bc_prb           (bc_prb),

@@ -7,6 +7,7 @@ module pilot_corr_copies
   input logic                   scan_en,
   input logic                   bc_valid,
   input logic                   bc_valid_copy,
+  input logic                   bc_valid_field,
   input logic                   bc_pilot,
   input logic [3:0]             bc_symbol,
   input logic [2:0]             bc_prb,
@@ -48,13 +49,6 @@ module pilot_corr_copies
     if (!started) begin
       assume (!rst_n);
     end
-  end
-
-  // drive both valid inputs from one bit
-  // They come from two copies of the sequencer's broadcast valid bit, which
-  // its own copy proof holds equal.
-  always_comb begin
-    assume (bc_valid_copy == bc_valid);
   end
 
   // compare each copy with its original

@@ -47,7 +47,7 @@ module seq_miter
     logic [6:0]                    run_nb_prb0;
     logic [2:0]                    run_first_sym;
     logic                          bc_valid;
-    logic [3:0]                    bc_valid_copy;
+    logic [4:0]                    bc_valid_copy;
     logic [LANES-1:0]              bc_pilot;
     logic [LANES-1:0]              bc_high;
     logic                          bc_dmrs;

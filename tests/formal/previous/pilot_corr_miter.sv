@@ -7,6 +7,7 @@ module pilot_corr_miter
   input logic                   scan_en,
   input logic                   bc_valid,
   input logic                   bc_valid_copy,
+  input logic                   bc_valid_field,
   input logic                   bc_pilot,
   input logic [3:0]             bc_symbol,
   input logic [2:0]             bc_prb,
@@ -45,6 +46,7 @@ module pilot_corr_miter
     .scan_en          (scan_en),
     .bc_valid         (bc_valid),
     .bc_valid_copy    (bc_valid_copy),
+    .bc_valid_field   (bc_valid_field),
     .bc_pilot         (bc_pilot),
     .bc_symbol        (bc_symbol),
     .bc_prb           (bc_prb),
@@ -117,12 +119,13 @@ module pilot_corr_miter
   end
 
   // tie the second valid copy to the valid bit
-  // In rcs_top both inputs come from the sequencer's valid copies, which
+  // In rcs_top the valid inputs come from the sequencer's valid copies, which
   // share their reset, clock, load enable and source, so they are equal in
   // every cycle. The sequencer's proof against release 1.0.1 compares each
   // copy with the release's valid bit.
   always_comb begin
     assume (bc_valid_copy == bc_valid);
+    assume (bc_valid_field == bc_valid);
   end
 
   // keep the broadcast PRB within the mask
