@@ -495,12 +495,12 @@ register). The sign-off tool's own equivalence proof of it was undecided
 in its time limit. With the bit held, IDLE reads as LOAD and ALIGN as RUN.
 During a run the mutant steps exactly as the original, because the count
 is never zero in the ALIGN cycle. While ``ready`` is high it keeps running
-its last lane again and rewrites that lane's ``seq`` from the samples of
-the last start. The sequencer reads ``gold_seq`` only when it loads
-``start_bits`` at engine start, so the rewrite could reach an output only
-if the samples changed between a start and the next engine start. No
-bench run can catch the mutant in the ``func`` mode, and the proofs below
-show that no input sequence can. You run them with::
+its last lane again and rewrites that lane's four parts of ``seq`` from
+the samples of the last start. The sequencer reads ``gold_seq`` only when
+it loads ``start_bits`` at engine start, so the rewrite could reach an
+output only if the samples changed between a start and the next engine
+start. No bench run can catch the mutant in the ``func`` mode, and the
+proofs below show that no input sequence can. You run them with::
 
     scripts/prove_gold_phase.sh
 
@@ -520,6 +520,10 @@ proofs other than ``cfg_take.sby`` hold those gates open
 show that each gated unit agrees with its open copy on every register at
 every step, so the claims carry over to the gated units.
 
+The results in the table come from one run of ``make prove-gold-phase`` on
+commit ``491b6e6`` (times of the runs on commit ``027363d``),
+which took about 91 s in all.
+
 .. list-table::
    :header-rows: 1
 
@@ -533,14 +537,14 @@ every step, so the claims carry over to the gated units.
      - ``rcs_cdc_cfg`` alone with both clocks free (``multiclock on``) and a
        model of the clock gate cell (a latch open while the clock is low,
        and the gated clock), ``scan_en`` at 0, from any state
-     - PASS by 4-step induction in 10 s
+     - PASS by 4-step induction in 6 s
    * - ``seq_load.sby``
      - Two sequencers with the same inputs, whose ``gold_seq`` agree only in
        engine start cycles, show the same outputs in every cycle.
      - two copies of ``rcs_sequencer`` from a core reset, every register
        asserted equal, every ``start_load`` copy asserted equal to
        ``eng_start``
-     - PASS by 1-step induction in 20 s
+     - PASS by 1-step induction in 35 s
    * - ``top_start.sby``
      - At every engine start the Gold generator is ready and its inputs
        have not changed in any cycle since its last start, which came
@@ -553,31 +557,33 @@ every step, so the claims carry over to the gated units.
      - PASS by 1-step induction in 4 s
    * - ``gold_segment.sby``, task ``run``
      - From a start, the generator and its mutant step together through
-       the run of every lane (``ready``, ``done``, lane, counts, samples,
-       phase selects and stepping registers equal, the phase equal or
-       ALIGN read as RUN). After the last lane's finish both have the same
-       ``seq``, and the mutant is idle on the last lane with its phase
-       selects clear.
+       the run of every lane (``ready``, ``done``, lane, part, counts,
+       samples, phase selects and stepping registers equal, the phase
+       equal or ALIGN read as RUN). After the last lane's finish both have
+       the same ``seq`` in all four parts, and the mutant is idle on the
+       last lane with its phase selects clear.
      - ``rcs_gold`` and a copy mutated by Yosys's ``mutate`` at proof time,
        shared inputs, free in every cycle after the start. Every register
        of both is free in the start cycle.
-     - PASS by 4-step induction in 3 s
+     - PASS by 4-step induction in 24 s
    * - ``gold_segment.sby``, task ``loop``
      - A rerun of the last lane in the idle mutant steps with a run of that
-       lane in the original from its LOAD cycle with the same samples, and
-       both finish with the same ``x1`` and ``x2``, so they write the same
-       ``seq``. Afterwards the mutant is idle on the last lane again, with
-       its samples unchanged.
+       lane in the original from its LOAD cycle with the same samples.
+       Both leap with the same ``x1`` and ``x2`` at each of the lane's four
+       parts, so they write the same four parts of ``seq``. Afterwards the
+       mutant is idle on the last lane again, at part 0, with its samples
+       unchanged.
      - the same pair. The mutant's inputs hold and give it the same
-       samples; the original has inputs of its own, free in every cycle.
-       Counts, stepping registers and ``seq`` are free at the start.
-     - PASS by 4-step induction in 1 s
+       samples, and the original has inputs of its own, free in every
+       cycle. Both start at part 0. Counts, stepping registers and ``seq``
+       are free at the start.
+     - PASS by 4-step induction in 20 s
    * - ``gold_segment.sby``, task ``step``
      - Without a start, ``ready`` never falls, an idle original keeps its
        phase and ``seq``, and a mutant on the last lane keeps its lane and
        the other lanes' ``seq``.
      - the same pair, one step from any state
-     - PASS in 1 s
+     - PASS in 2 s
 
 The claims join as follows. ``ready`` is 1 after a core reset in both
 generators and stays so until a start (``step``), falls in both at a
@@ -701,6 +707,8 @@ Every new gate is proved this way, those of the register file and the
 crossings and those whose enable has a reset or mode term included, so no
 enable rests on the bench alone. The bench holds ``test_mode`` and
 ``scan_en`` at 0, and it exercises the enables in function only.
+``make prove-clock-gates`` proves every unit and the hold proof. On commit ``491b6e6`` (times of the runs on commit ``027363d``) the whole
+target took 178 s.
 
 Two kinds of gate need more than an open copy. The gates of the core
 copy of the configuration block and of each lane are load enables, and a
@@ -769,7 +777,10 @@ proof compares them only while their valid bit is high.
        of eight, judged by the hold proof)
    * - ``gold``
      - ``scripts/prove_clock_gates.sh gold``
-     - ``rcs_gold``, 6-step induction
+     - ``rcs_gold``, 6-step induction, PASS in 5 s. The 660-step leaps of
+       ``x1`` and ``x2`` are inputs shared by both copies. They are the same
+       function of registers that the proof compares, and with them in
+       place the proof took 194 s.
      - ``fault gold``, ``enable gold_start`` (the gate ignores ``start``)
    * - ``lane``
      - ``scripts/prove_clock_gates.sh lane``
@@ -801,7 +812,11 @@ neither. You run it with ``make prove-previous-sequencer``, and ``make ci``
 runs it too. The release 1.0.1 sequencer and package are copies in
 ``tests/formal/previous_sequencer/``. Each names on its first line the
 ``git show`` command that wrote it, and the script compares it with commit
-``e7449be`` when the git history is there.
+``e7449be`` when the git history is there. The script first applies
+``tests/formal/previous_sequencer/mends.patch`` to a work copy of the
+release sequencer. The patch gives it four 36-bit DMRS parts per running
+lane and ``bc_part``, which numbers DMRS symbols 5, 6, 12 and 13 as parts 0
+to 3. It must apply without fuzz, so a changed release copy stops the run.
 
 The two versions take the same inputs in a miter. The reset is low in the
 first cycle, and after that the reset, ``scan_en`` and every other input
@@ -850,6 +865,9 @@ versions or the script fails.
        lanes before)
    * - ``bc_addr``
      - with ``bc_valid`` or ``bc_read``
+   * - ``bc_part``
+     - with ``bc_valid`` and ``bc_dmrs``, since a lane strips only DMRS REs
+       with it
    * - ``lane_shift``, ``lane_seq``, ``lane_group_a``, ``lane_group_b``,
        ``lane_cover``, ``lane_prb_mask``, ``lane_gate_thr``,
        ``lane_det_thr``
@@ -893,7 +911,7 @@ held by the output comparisons alone.
 of the RTL, and the proof must fail. ``scripts/prove_previous_sequencer.sh
 depth N`` runs the proof at another depth. A proof whose induction does not
 close is reported UNDECIDED with its base case as BOUNDED and its depth,
-and the script fails. The runs below are on the release 1.1 RTL.
+and the script fails. The runs below are on commit ``491b6e6`` (times of the runs on commit ``027363d``).
 
 .. list-table::
    :header-rows: 1
@@ -901,7 +919,7 @@ and the script fails. The runs below are on the release 1.1 RTL.
    * - Command
      - Result
    * - ``scripts/prove_previous_sequencer.sh``
-     - PASS, the induction closes at depth 8 of the 12 run, in 23 to 28 s
+     - PASS, the induction closes at depth 8 of the 12 run, in 51 to 66 s
    * - ``scripts/prove_previous_sequencer.sh depth 7``
      - UNDECIDED, base case BOUNDED 7
    * - ``scripts/prove_previous_sequencer.sh fault drain`` (two idle
@@ -913,6 +931,9 @@ and the script fails. The runs below are on the release 1.1 RTL.
        enable and every hold)
      - FAIL at step 10 from the reset, where lane 0's ``prepare_load`` and
        ``pick`` miss the cycle that leaves IDLE
+   * - ``scripts/prove_previous_sequencer.sh fault part`` (symbol 6
+       numbered as part 0)
+     - FAIL at step 11 from the reset
 
 Proofs against release 1.0.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -929,12 +950,23 @@ The release's files are committed in ``tests/formal/previous/rtl``, so you
 need no git history to run the proofs. Each copy starts with a line that
 names the command that wrote it, ``scripts/prove_previous_release.sh
 generate``. When the history is there, every run checks the copies against
-the commit and fails if one differs. The proof reads them with every
-``rcs_`` name prefixed by ``previous_``.
+the commit and fails if one differs.
+
+Each run applies ``tests/formal/previous/mends.patch`` to work copies of
+the release's Gold generator, lane and ingress. The patch gives them the
+same four DMRS parts and part select as the current RTL, N_acc 4 blocks on
+absolute subframe numbers, and ``ready`` dropped at once after a closing or
+short-symbol beat, each written in the release's own structure. It must
+apply without fuzz, so a changed release copy stops the run. The committed
+copies stay equal to commit ``e7449be``. The proof reads the work copies
+with every ``rcs_`` name prefixed by ``previous_``.
 
 A small miter per unit in ``tests/formal/previous`` feeds both copies the
 same inputs and asserts the equalities of the table below. SymbiYosys
-proves them by k-induction. The model is as follows.
+proves them by k-induction, except for the Gold generator, which it proves
+by PDR (``abc pdr``). Each bit of a 660-step leap is the parity of about 15
+state bits, and yices did not finish the induction step through the leaps
+of both copies. The model is as follows.
 
 * Both copies hold their clock gate cells open. The gates that release 1.1
   added are proved in Clock-gate proofs. The CORDIC's gate and the gate of
@@ -957,8 +989,7 @@ proves them by k-induction. The model is as follows.
   outputs are free in each copy and assumed equal whenever the stage that
   reads them is valid with equal inputs. Neither changed since the release.
   The lane's multipliers and accumulator are not cut. Every register of the
-  lane is compared, and the induction step goes through them in about a
-  minute.
+  lane is compared, and the induction step goes through them.
 * The detector and the pilot correlator read a lane's six-bit PRB mask at
   the broadcast's PRB, and the read is undefined above 5. Both proofs
   assume ``bc_prb`` below 6, the sequencer's range.
@@ -1074,15 +1105,15 @@ correlator and the Gold generator each fail at step 2 of the base case.
 You run one unit with ``scripts/prove_previous_release.sh UNIT`` and a
 fault case with ``scripts/prove_previous_release.sh fault NAME``. A fault
 case plants one wrong load enable, reset or source in a copy of the current
-RTL. It runs the proof, which must not pass, and then a bounded run of 24
-steps, which reports the step of its counterexample. A proof that times
-out or whose induction step fails is reported as UNDECIDED and fails the
-script. The script ends with PASS or FAIL.
+RTL, or undoes a part of one of the three mends. It runs the proof, which
+must not pass, and then a bounded run of 24 steps with yices, which
+reports the step of its counterexample. A proof that times out or whose
+induction step fails is reported as UNDECIDED and fails the script. The
+script ends with PASS or FAIL.
 
-The results below come from one run of the whole script, which took 58 s,
-and one run of each fault case. The lane was added later, and its row
-comes from one run of that unit alone and one run of its fault case. All
-of them are quick enough for ``make ci``.
+The results below come from one run of the whole script, which took 101 s,
+and one run of each fault case, on commit ``491b6e6`` (times of the runs on commit ``027363d``). All of them are quick enough for ``make
+ci``.
 
 .. list-table::
    :header-rows: 1
@@ -1093,10 +1124,12 @@ of them are quick enough for ``make ci``.
      - Fault case
      - Fault result
    * - ``gold``
-     - pass, induction at depth 3 cycles
-     - 2 s
-     - ``gold_load``, the generator registers load only in RUN
-     - fails, counterexample at step 3
+     - pass, PDR (``abc pdr``)
+     - 19 s
+     - ``gold_load``, the generator registers load only in RUN, and
+       ``gold_block``, N_acc 4 blocks counted from the hypothesis's first
+       subframe
+     - both fail, counterexamples at steps 3 and 2
    * - ``egress``
      - pass, induction at depth 3 cycles
      - 2 s
@@ -1119,37 +1152,49 @@ of them are quick enough for ``make ci``.
      - all fail, counterexamples at steps 9, 6 and 3
    * - ``pilot_corr``
      - pass, induction at depth 3 cycles
-     - 34 s
+     - 32 s
      - ``pilot_corr_operand``, the CORDIC vector loaded with
        ``vector_valid`` instead of the copies of ``norm_valid``,
        ``pilot_corr_vector``, the vector stage not loaded for the slot 0
        sum, and ``pilot_corr_sweep_end``, the sweep ended by
-       ``which_step_copy`` one vector early (added with that copy)
-     - all fail, counterexamples at steps 17, 7 and 14 (the last one's
-       proof undecided at depth 3, its bounded run failing at step 14)
+       ``which_step_copy`` one vector early
+     - all fail, counterexamples at steps 17, 7 and 14
    * - ``ingress``
      - pass, induction at depth 3 cycles
      - under 1 s
      - ``ingress_even``, the subframe start dropped from the even RE's
        load, ``ingress_bank``, a macro's data register loaded in the read
-       cycle, and ``ingress_copy``, the Gold generator's start copies one
-       cycle early
-     - all fail, counterexamples at steps 4, 3 and 4
+       cycle, ``ingress_copy``, the Gold generator's start copies one
+       cycle early, and ``ingress_short``, the short-symbol term dropped
+       from ``ready``
+     - all fail, counterexamples at steps 4, 3, 4 and 5
    * - ``lane``
      - pass, induction at depth 3 cycles
-     - 60 s
-     - ``lane_high_copy``, copy 5 of ``in_high`` loaded from ``bc_pilot``
-     - fails, counterexample at step 2
+     - 27 s
+     - ``lane_high_copy``, copy 5 of ``in_high`` loaded from ``bc_pilot``,
+       and ``lane_part``, every DMRS symbol stripped with part 0
+     - both fail, counterexamples at steps 2 and 3
    * - ``regs``
      - pass, induction at depth 2 steps
-     - 10 s
+     - 11 s
      - ``regs_request``, the held access loaded in every cycle
      - fails, counterexample at step 2
 
-In every fault case the proof fails, in the base case for ``cordic_tag``
-and ``lane_high_copy`` and in the induction step for the others. The
-bounded run stops at the first assertion that fails, which is often one of the
+No fault case passes. For ``cordic_tag``, ``lane_high_copy``,
+``gold_load`` and ``gold_block`` the proof itself fails with a
+counterexample. For every other fault case the induction is undecided at
+depth 3, and the bounded run fails at the step in the table. The bounded
+run stops at the first assertion that fails, which is often one of the
 internal correspondences and not yet an output.
+
+What these proofs do not cover:
+
+* the length of the Gold generator's leap. No fault case changes it. A
+  leap of 658 steps first differs about 55 cycles after a start, and
+  neither PDR, yices nor ``abc bmc3`` reached that far in 600 s. A script
+  outside the proofs compared the masks of the RTL with the masks that
+  the mended release copy derives in its own way. They are identical and
+  equal to 660 plain steps.
 
 Register copy proofs
 ~~~~~~~~~~~~~~~~~~~~
@@ -1161,7 +1206,7 @@ mutants of copies survive sign-off's mutation analysis.
 ``scripts/prove_copies.sh`` proves instead, for each unit with copies, that
 every copy equals its original in every cycle after a reset. You run it
 with ``make prove-copies``, which also runs the mutants below, in about
-11 s. ``scripts/prove_copies.sh UNIT`` proves one unit.
+14 s. ``scripts/prove_copies.sh UNIT`` proves one unit.
 
 A small wrapper per unit in ``tests/formal/copies`` instantiates the unit
 and asserts each equality in every cycle through hierarchical names.
@@ -1181,6 +1226,9 @@ SymbiYosys proves the assertions by k-induction. The model is as follows.
   from the sequencer, which the sequencer proof shows equal to
   ``bc_valid``. None of their copies depends on it, so no assumption is
   needed there.
+* The sequencer's ``start_load`` copies, 34 per lane, are not in this
+  proof. ``seq_load.sby`` and ``top_start.sby`` (see Surviving mutant of
+  the Gold phase register) prove each of them equal to ``eng_start``.
 
 The table ``tests/formal/copies/copies.txt`` gives each copy and the
 expression of its original, such as ``valid_at[3]`` for the detector's
@@ -1199,7 +1247,8 @@ UNDECIDED and fails the script, and a missing tool fails it too. The
 script ends with PASS or FAIL. Every induction closes at depth 1. The
 script runs them at depth 8, so that the base case is a run of eight
 cycles from the reset, long enough for the counterexamples of the mutants.
-The results below are from one run of ``make prove-copies``.
+The results below are from one run of ``make prove-copies`` on commit ``491b6e6`` (times of the runs on commit ``027363d``), which
+caught all 10 mutants.
 
 .. list-table::
    :header-rows: 1
@@ -1213,32 +1262,32 @@ The results below are from one run of ``make prove-copies``.
      - 40, each with an original
      - PASS
      - 8, closes at 1
-     - 0.5 s
+     - 0.6 s
    * - ``rcs_pilot_corr``
-     - 62, of which 4 stand as the original of their set
+     - 67, of which 4 stand as the original of their set
      - PASS
      - 8, closes at 1
-     - 0.7 s
+     - 0.9 s
    * - ``rcs_ingress``
      - 22, each with an original
      - PASS
      - 8, closes at 1
-     - 0.3 s
+     - 0.4 s
    * - ``rcs_gold``
      - 12, of which 1 stands as the original of its set
      - PASS
      - 8, closes at 1
-     - 0.4 s
+     - 0.5 s
    * - ``rcs_egress``
      - 3, each with an original
      - PASS
      - 8, closes at 1
-     - 0.3 s
+     - 0.4 s
    * - ``rcs_sequencer``
-     - 10, of which 3 stand as the original of their set
+     - 13, of which 3 stand as the original of their set
      - PASS
      - 8, closes at 1
-     - 0.5 s
+     - 0.7 s
 
 ``scripts/prove_copies.sh mutant NAME`` plants a mutant by sed in a copy
 of the RTL and proves its unit, which must fail.
