@@ -8,18 +8,19 @@ mode. ``make handoff`` writes them into ``build/handoff/`` from the routed
 database that sign-off judged. The LEF and the three functional Liberty
 models are also committed in ``views/``.
 
-The views in ``views/`` are those of release 1.2 (run 034: commit
-``1b190e0``, whose flow stages are those of ``b9f36b6``). Its routed
-database passes sign-off with the release bars, and on the same database
-the fanout and stage-balance reports meet their targets: no ``core_clk``
-register drives more than 16 input pins (the largest drive 15), and every
-stage of the lanes and the CORDIC takes 65.5 to 92.8% of the period.
-Release 1.1 (run 028) passed sign-off, but 21 of its registers drove more
-than 16 input pins (the worst, ``u_detector/in_valid``, 210), so its
-hand-off was not complete; release 1.0.1 was the last complete hand-off
-before release 1.2. A measured figure on this page names the run that
-made it; the outline, pins and budgets come from the floorplan and the
-constraints, which release 1.2 did not change.
+The views in ``views/`` are those of release 1.3 (run 037: commit
+``5f84da5``, whose flow stages are those of ``491b6e6``). Release 1.3 is
+not signed off. Its routed database fails sign-off on one item, the port
+skew of ``core_clk`` (0.702 ns against 0.5 ns at ``scan_in[0]``, whose
+chain begins behind the input buffer's bank gate), and fills 57.9% of the
+core, above the band of 50 to 56%. Every other check passes on that
+database, and the fanout and stage-balance reports meet their targets: no
+``core_clk`` register drives more than 16 input pins (the largest drive
+15), and every stage of the lanes and the CORDIC takes 61.4 to 92.0% of
+the period. Release 1.2 (run 034) was the last complete hand-off. A
+measured figure on this page names the run that made it; the outline,
+pins and budgets come from the floorplan and the constraints, which
+release 1.3 did not change.
 
 Outline and pins
 ----------------
@@ -58,19 +59,20 @@ alternating, the first (VDD) 100 um above the core's south edge, so each
 rail is fed every 400 um along each strap. The feed points are written
 from the routed database by ``flow/scripts/power_sources.tcl`` into
 ``signoff/rcs_top.power.toml``. With them the drop inside the block is
-0.074% (0.89 mV on VDD, 0.85 mV on VSS) of the supply (run 034), of the 3% that the requirement allows
+0.085% (1.02 mV) of the supply (run 037), of the 3% that the requirement allows
 from the chip's supply to the cells. A coarser chip grid must be checked
 again with the block's current map.
 
 At the bench workload, a subframe every 1,400 cycles, the block draws
-51.4 mW at the typical corner. At the modem's rate, a subframe every
+53.7 mW at the typical corner. At the modem's rate, a subframe every
 1 ms with each symbol's REs at its FFT time and all three lanes running,
-it draws 3.88 mW, which is 3.88 uJ per subframe period (run 034; release
-1.1 drew 3.65 mW in run 028, release 1.0.1 34.05 mW in run 025). The
-register copies of release 1.2 add 0.23 mW, all of it in the clock tree.
+it draws 4.06 mW, which is 4.06 uJ per subframe period (run 037; release
+1.2 drew 3.88 mW in run 034, release 1.0.1 34.05 mW in run 025). The
+sequence registers of release 1.3 add 0.18 mW, most of it in the clock
+tree.
 In that case the block idles 99% of the time behind its clock gates, and
-most of what is left goes to the clock trunk up to the gates (3.12 mW of
-the 3.88). Both figures are estimates from switching activity without
+most of what is left goes to the clock trunk up to the gates (3.27 mW of
+the 4.06). Both figures are estimates from switching activity without
 cell delays. Size the rails for the bench workload, the higher of the
 two.
 
@@ -92,7 +94,7 @@ Clocks and budgets
 
 The two clocks are asynchronous to each other and every crossing is
 inside the block. The clock insertion delay from each clock pin to the
-register clock pins, measured on the routed database of run 034 with
+register clock pins, measured on the routed database of run 037 with
 sign-off's parasitics (``scripts/handoff/insertion.tcl``, one corner in
 each session, no derating), is:
 
@@ -109,66 +111,66 @@ each session, no derating), is:
    * - slow, 1.08 V, 125 C
      - ``core_clk``
      - registers
-     - 7,855
-     - 2.341
-     - 2.585
-     - 3.275
+     - 8,570
+     - 2.275
+     - 2.495
+     - 3.213
    * - slow, 1.08 V, 125 C
      - ``core_clk``
      - memories
      - 5
-     - 2.540
-     - 2.656
-     - 2.808
+     - 2.430
+     - 2.577
+     - 2.742
    * - slow, 1.08 V, 125 C
      - ``fab_clk``
      - registers
      - 687
-     - 1.195
-     - 1.352
-     - 1.397
+     - 1.180
+     - 1.348
+     - 1.398
    * - fast, 1.32 V, -40 C
      - ``core_clk``
      - registers
-     - 7,855
-     - 1.017
-     - 1.113
-     - 1.441
+     - 8,570
+     - 0.991
+     - 1.072
+     - 1.425
    * - fast, 1.32 V, -40 C
      - ``core_clk``
      - memories
      - 5
-     - 1.107
-     - 1.165
-     - 1.239
+     - 1.070
+     - 1.137
+     - 1.234
    * - fast, 1.32 V, -40 C
      - ``fab_clk``
      - registers
      - 687
-     - 0.516
-     - 0.582
-     - 0.628
+     - 0.512
+     - 0.583
+     - 0.629
    * - typical, 1.2 V, 25 C
      - ``core_clk``
      - registers
-     - 7,855
-     - 1.494
-     - 1.641
-     - 2.081
+     - 8,570
+     - 1.449
+     - 1.583
+     - 2.049
    * - typical, 1.2 V, 25 C
      - ``core_clk``
      - memories
      - 5
-     - 1.618
-     - 1.692
-     - 1.786
+     - 1.558
+     - 1.646
+     - 1.757
    * - typical, 1.2 V, 25 C
      - ``fab_clk``
      - registers
      - 687
-     - 0.763
-     - 0.860
-     - 0.894
+     - 0.756
+     - 0.859
+     - 0.899
 
 The registers' mean arrival at the slow corner is 0.42 ns later than in
 release 1.1 (2.585 ns against 2.167 ns, run 028): balance the chip's tree
@@ -262,7 +264,7 @@ are clocked by ``core_clk`` and chain 7 by ``fab_clk``:
      - Flip-flops per chain
    * - 0 to 6
      - ``core_clk``
-     - 1,121 or 1,122 (run 034)
+     - 1,223 or 1,224 (run 037)
    * - 7
      - ``fab_clk``
      - 681
@@ -359,17 +361,19 @@ What the decoder must know
 Open items
 ----------
 
-* Size. The block holds 76,460 placed cells (64,408 synthesized, with
-  690 spares and 756 tie cells) and five memories, against the required
-  32,000 cells and six memories (run 034).
+* Size. The block holds 79,959 placed cells (67,522 synthesized, with
+  708 spares) and five memories, against the required 32,000 cells and
+  six memories, in 57.9% of the core (run 037).
+* Port skew. ``scan_in[0]`` meets a register behind the input buffer's
+  bank gate, 0.702 ns from the mean of the port registers' clocks (run
+  037), against 0.5 ns.
 * Data scrambling (review item R1). Combined data are valid only within
   one scrambling block, as above.
 * The kit's extra DRC rules are not part of sign-off. Run apart on the
   GDS of run 025, they reported no marker; they were not run on release
-  1.2's GDS.
-* Setup meets with +0.137 ns at sign-off (``u_lane1/drain_rd_data[48]``
-  to ``u_lane1/sum_q[8]``, slow corner), recovery with +2.279 ns, and hold
-  with +0.060 ns at the fast corner in every mode (run 034).
+  1.3's GDS.
+* Setup meets with +0.391 ns at sign-off (slow corner) and hold with
+  +0.091 ns at the fast corner in every mode (run 037).
 * A core-backed register access whose wait a fabric reset cuts, and a
   core reset during such a wait, are described in the interface
   description, Resets, but no bench run makes them.

@@ -32,3 +32,6 @@ run,date,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells,note
 032,2026-12-22,29f2a39 (clean clone from nothing),eco (cut off in sign-off),0.157,,,,,,,"the build of 29f2a39 in a second clone path: eco.odb u_cordic/out_cos[5] 17 pins (13 diodes), as in run 031; the machine was shut down during its sign-off run, so nothing else was recorded"
 033,2026-12-22,29f2a39 (run 031's clone; stages reused),sign-off (cut off),,,,,,,,"sign-off again on run 031's database with its views committed: rebuilt 4 of 4 passed; the machine was shut down before the run ended, so no record was written"
 034,2026-12-22,b9f36b6 (clean clone from nothing); 1b190e0 (--record) and 07c95a4 (--release),eco (sign-off and --release),0.137,0.000,0.060,0,0,1197041,76460,"release 1.2: the ECO stage holds nets above the fanout limit only through antenna diodes from repair_design; SIGNOFF PASS 31 checks with --record and 32 with --release (lock, rebuilt 4 of 4, record 18 of 18); fanout none above 16 on final.odb and eco.odb (largest 15), 220 copies at most 15 placed and 14 routed pins; modem-rate power 3.875 mW and 3875 nJ; bench workload 51.44 mW; IR 0.074%; flow against sign-off 0.000 ns; no hold cell below 0.1 ns setup; stage balance 65.5 to 92.8%; mutants 28/30 and 17/20; the first sign-off run (views of run 031) stopped after rebuilt failed, and make signoff ran again at the views commit with every flow stage reused"
+035,2026-12-23,f050800 (clean clone from nothing),eco (views stopped),0.231,0.000,0.068,0,0,1273905,80220,"release 1.3 first build: four DMRS parts per lane, block rule, ready after a close; placed fanout FAIL (u_gold/run_x1[2] 17 functional, run_count 16, u_sequencer/bc_valid_copy[0] 15 as a copy); utilization 58.0% of the frozen core; flow figures only, not judged by sign-off"
+036,2026-12-23,0787720 (clean clone from nothing),3_place (stopped at the tree),-0.077,,,,,,,"placed fanout FAIL: u_sequencer/bc_valid_copy[1] 15 functional pins (copy bound 14); the Gold selects passed"
+037,2026-12-23,491b6e6 (clean clone from nothing); 5f84da5 (--record),eco (sign-off),0.391,0.000,0.091,0,0,1271916,79959,"release 1.3: SIGNOFF FAIL, 30 checks passed, clocks failed on core_clk port skew 0.702 ns (chain 0 begins behind the input buffer's bank gate); utilization 57.9% (band 50 to 56%); modem-rate power 4.055 mW and 4055 nJ, goals 5 of 5; bench workload 53.68 mW; IR 0.085%; fanout none above 16 (largest 15), placed check passes; stage balance 61.4 to 92.0%; mutants 28/30 and 17/20"

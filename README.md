@@ -11,71 +11,84 @@ The lane count was set to three by the size rule of the plan (run 001).
 
 ![routed rcs_top, run 034](runs/img/route_small.png)
 
-Release 1.2 makes the hand-off complete again. Release 1.1 passed
-sign-off, but 21 of its `core_clk` registers drove more than 16 input pins
-(the valid bits that it made into load enables), and the requirements
-hand a block off only when sign-off passes and the stage-balance and
-fanout reports meet their targets on the same routed database. Release
-1.2 gives each such bit register copies, each placed with its group of
-sinks and stitched into the chains, judges fanout at placement with the
-pins that stitching and routing add, and keeps the ECO stage from
-splitting nets for their antenna diodes. It changes nothing else in the
-layout plan or the clock plan.
+Release 1.3 mends three faults of release 1.2 at their cause. Each DMRS
+symbol is now stripped with its own part of the sequence (TS 36.211,
+section 6.10.3A.2): the Gold generator makes four 36-bit parts per lane and
+subframe, where release 1.2 stripped symbols 6, 12 and 13 with the part of
+symbol 5. N_acc 4 blocks are aligned to absolute subframe numbers (section
+6.10.3A.1), where they were counted from the candidate's first subframe.
+`s_axis_tready` falls in the cycle after the beat that closes a subframe
+or loses it at a short symbol, so a start beat that follows at once is
+accepted only after the engine has taken that subframe. Each fault has
+bench checks that fail on release 1.2's RTL and pass now (commit
+`fb021dc`). The mend adds 648 sequence registers, so the block was laid
+out again (run 037) in the outline frozen at RTL freeze.
 
-The figures below come from run 034. A fresh clone of commit `b9f36b6`
-with an empty build folder and the locked limits beside it ran `make
-signoff SIGNOFF_FLAGS=--record FLOW_THREADS=8` from synthesis to the GDS
-and the hand-off views. Those views were committed (`1b190e0`), the
-sign-off run that had started with the old views was stopped, and `make
-signoff SIGNOFF_FLAGS=--record` ran to its end in the same clone at
-`1b190e0`. It reused every flow stage, since the two commits differ only
-in the views and in files that no stage reads (a test, records and
-documents). `signoff run --release` then ran on the same database at
-`07c95a4`, which adds the record. Later commits add the lane's proof
-against release 1.0.1, the table of each register copy's pin counts, the
-layout picture and documents; none changes the RTL, the constraints or
-the flow scripts.
-`make signoff --record` gave **SIGNOFF PASS** with 31 checks passed
-(frozen, levels and record not applicable), and `signoff run --release`
-gave **SIGNOFF PASS** with 32 checks passed (frozen and levels not
-applicable): the lock, the rebuilt views (4 of 4) and the recorded
-figures (18 of 18) compared. The modem configuration met its power
-goals, and every own check, proof and RTL run of `make signoff` passed
-on the same database (exit status 0), the fanout and stage-balance
-reports included. Release 1.2 is a complete hand-off.
+**Release 1.3 is not signed off.** A fresh clone of `491b6e6` with an
+empty build folder and the locked limits beside it ran the flow to the GDS
+(`make flow-gds flow-power-sources FLOW_THREADS=8`), its hand-off views
+were committed (`5f84da5`), and `make signoff SIGNOFF_FLAGS=--record
+FLOW_THREADS=8` ran in the same clone at `5f84da5` with every flow stage
+reused. Sign-off gave **SIGNOFF FAIL**: 30 checks passed and `clocks`
+failed on one item, the port skew of `core_clk` at the slow corner (0.702
+ns against 0.5). Scan stitching began chain 0 at a read-data register
+behind the input buffer's bank gate, whose clock is late by design, so
+`scan_in[0]` meets a late register. The routed design also fills 57.9% of
+the frozen core, above the band of 50 to 56% that the floorplan checks
+hold it to. Both stand in `signoff/pending` with their causes, and
+`signoff run --release` was not run, since it allows nothing open. Every
+other figure below meets its target on the same routed database.
 
-| Item | Target | Release 1.2 (run 034) | Release 1.1 (run 028) |
+| Item | Target | Release 1.3 (run 037) | Release 1.2 (run 034) |
 |---|---|---|---|
-| Power at the modem's rate (`+test=modem +pace=modem`, second subframe period) | at most 6.81 mW and 6.81 uJ per subframe period (modem configuration's goals) | 3.875 mW, 3,875 nJ: clock tree 3.117 mW, registers 0.619, logic 0.116, memories 0.024 (typical corner, an estimate) | 3.65 mW, 3,646 nJ: clock tree 2.90 mW, registers 0.61, logic 0.11, memories 0.02 |
-| Power in the bench workload | not above 61.75 mW | 51.44 mW (an estimate) | 49.32 mW |
-| Setup, sign-off | 8.138 ns at slow and fast, every mode; own target +0.10 ns in every path group | +0.137 ns in func at slow (`u_lane1/drain_rd_data[48]` to `u_lane1/sum_q[8]`); recovery +2.279 ns; shift and capture +5.605 ns | +0.177 ns; recovery +1.913 ns; shift and capture +5.53 ns |
-| Hold, sign-off | 0 ns at fast, every mode | +0.060 ns (`u_pilot_corr/vector_gate[33]` to the SCD pin of `u_sequencer/g_lane[2].prepare_bits[42]`) | +0.067 ns |
-| Flow against sign-off | 0.05 ns on the 100 worst `core_clk` endpoints of the routed database | 0.000 ns | 0.000 ns |
-| Hold cells | none on a path with less than +0.10 ns of setup at sign-off | none of 1,157 (`check_hold_cells`) | none of 1,172 |
+| Setup, sign-off | 8.138 ns at slow and fast, every mode; own target +0.10 ns | +0.391 ns in func at slow; shift and capture +5.391 ns | +0.137 ns; shift and capture +5.605 ns |
+| Hold, sign-off | 0 ns at fast, every mode | +0.091 ns | +0.060 ns |
+| Port skew, sign-off | at most 0.5 ns | **0.702 ns** on `core_clk` at slow, func (`u_ingress/g_bank[1].data[56]`, the head of chain 0); fails | within |
 | Decision latency | at most 1,475 cycles | 1,122 cycles | 1,122 cycles |
-| Throughput | 1 RE per cycle in the data pass | 1.000 | 1.000 |
-| Bench | twelve runs pass | 12 of 12 (16 of 16 items); gatesim 24 of 24 from three random starts and from ones | the same |
-| Fab reset phase run | the core's copy is the whole old or the whole new block | RTL 95 of 95 steps; routed netlist 95 of 95 steps, all 574 bits of the copy found (zero delay, 70 minutes) | RTL 95 of 95 steps; routed netlist 95 of 95, 574 bits |
-| Clock-gate proofs | every gated unit equals itself with its gates held open | 10 proofs pass (nine units and the sequencer's hold); the nine cell faults and 13 enable faults each fail with a counterexample (run by hand on the same RTL) | 8 proofs pass, every fault case fails |
-| Proofs against release 1.0.1 | each changed unit gives the outputs of its release 1.0.1 RTL | eight units pass by induction at depth 2 or 3 (the lane, added after run 034, in its own run), the sequencer by k-induction at depth 8; each of the 14 planted faults and the sequencer's two fails (counterexamples at steps 0 to 17; 12 of the unit proofs undecided on their fault, the bounded run failing) | (new) |
-| Register copy proofs | every copy equals its original | six units, 156 copies in the proof table, each proved equal to its original by induction at depth 8; the 10 copy mutants each caught | (new) |
-| Mutants | 26 of 30, 14 of 20 (control) | 28 of 30, 17 of 20 (the three control survivors are caught by the copy proofs) | 28 of 30, 20 of 20 |
-| Coverage | 90% lines and branches | 99.51% lines, 96.73% branches | 99.46%, 96.61% |
-| RTL match | final netlist equals the RTL | 78 of 78 outputs and 8,645 of 8,666 registers' next states proved, the rest on random runs | 8,470 of 8,491 |
-| Size | about 32,000 cells and six macros | 64,408 cells synthesized, 76,460 placed with 690 spares and 756 tie cells, five macros | 63,560 and 75,554 |
-| Die area | at most 3,600,000 um2 | 3,581,451 um2 | the same |
-| Utilization, routed | 53% (own bound 50 to 56%) | 55.74%: 1,197,041 um2 of cells and 750,512 um2 of memories | 55.15% |
-| Fanout | no `core_clk` register above 16 pins | none; the largest drive 15 (`u_detector/square_low[3]`: 13 functional, SCD and a diode; two registers with 14 functional and SCD); every copy within 14 functional pins | 21 registers above 16, the worst 210 |
-| Stage balance | 60 to 95% of the period | lanes 84.0 to 92.8%, CORDIC 65.5 to 86.5% | lanes 81.6 to 89.7%, CORDIC 64.6 to 87.6% |
-| Scan shift | every chain shifts through | 8 of 8 chains (1,121 or 1,122 flops on each `core_clk` chain, 681 on `fab_clk`); the 66 spare flip-flops off the chains by name | 8 of 8 chains |
-| Four-state check | no control output unknown after reset | none in 416 samples | none |
-| Spare cells | about 1% of the placed cells | 690 (0.90%) in six groups | 690 (0.91%) |
-| IR drop | 1% per rail | 0.074% (0.89 mV) on VDD, 0.071% on VSS | 0.062% |
-| Routing, LVS, DRC | clean | 0 violations and 0 opens of 74,804 nets; LVS 10 of 10; 0 DRC markers from 590 main rules | the same |
-| Views | boundary timing through the models equals flat timing | 173 to 176 ports in each mode and corner, at most 1.0 ps apart (tolerance 5 ps) | within 0.9 ps |
-| Release bars | `signoff run --release` passes | SIGNOFF PASS, 32 checks (lock 3 of 3, rebuilt 4 of 4, record 18 of 18) | SIGNOFF PASS, 32 checks |
+| Throughput | 1 RE per cycle in the data pass | 1.000; back to back one subframe every 1,265 cycles from symbol 0 and 977 from symbol 4 | 1.000; 1,241.6 and 953.6 |
+| Bench | twelve runs pass | 12 of 12 (16 of 16 items); gatesim 24 of 24 | the same |
+| Mutants | 26 of 30, 14 of 20 (control) | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 |
+| Coverage | 90% lines and branches | 99.51% lines, 96.79% branches | 99.51%, 96.73% |
+| Power at the modem's rate (`+test=modem +pace=modem`) | at most 6.81 mW and 6.81 uJ per subframe period | 4.055 mW, 4,055 nJ: clock tree 3.274 mW, registers 0.641, logic 0.117, memories 0.024 (typical corner, an estimate); goals 5 of 5 | 3.875 mW, 3,875 nJ |
+| Power in the bench workload | not above 61.75 mW | 53.68 mW (an estimate) | 51.44 mW |
+| Size | about 32,000 cells and six macros | 67,522 cells synthesized, 79,959 placed with 708 spares, five macros | 64,408 and 76,460 |
+| Die area | at most 3,600,000 um2 | 3,581,451 um2 (outline frozen) | the same |
+| Utilization, routed | 53% (own band 50 to 56%) | **57.9%**: 1,271,916 um2 of cells and 750,512 um2 of memories; fails the band | 55.74% |
+| Fanout | no `core_clk` register above 16 pins | none on the routed database (largest 15, `u_gold/align_copy[11]`, 14 functional); placed check passes | none (largest 15) |
+| Stage balance | 60 to 95% of the period | lanes 81.6 to 92.0%, CORDIC 61.4 to 87.0% | lanes 84.0 to 92.8%, CORDIC 65.5 to 86.5% |
+| IR drop | 1% per rail | 0.085% (1.02 mV) | 0.074% |
+| Routing, LVS, DRC | clean | 0 router violations; LVS 10 of 10; DRC 0 | the same |
+| Rebuilt views | committed views equal the built ones | 4 of 4 | 4 of 4 |
+| Release bars | `signoff run --release` passes | not run (two items open) | SIGNOFF PASS, 32 checks |
+
+
 
 ## What is closed and what is open
+
+Closed in release 1.3:
+
+- DMRS sequence per symbol. The Gold generator keeps four parts per lane
+  and subframe, `c(660*i + 6*nb_prb0 + t)`, and each DMRS symbol is
+  stripped with its own part in the pilot and data passes (specification,
+  Gold generator and Sequence stripping). A level-2 candidate with
+  standard DMRS (the `ports` run) drops on release 1.2's RTL and passes.
+- N_acc 4 blocks on absolute subframe numbers. `j4 = (2*sfn + sfi) mod 4`;
+  candidates from subframe 7005 (short first block) and 7006 (crossing a
+  block) pass in the `nacc` run and drop on release 1.2's RTL.
+- `s_axis_tready` after a close. A start beat right after the closing
+  beat, or after a short-symbol loss, waits on the bus until the engine
+  has taken that subframe, and a commit written after it stays busy (the
+  `backpressure` and `framing` runs; release 1.2 took the commit).
+- Every case was generated again from its seeds by the repaired model;
+  all twelve runs fail on release 1.2's RTL and pass on release 1.3's.
+- Proofs on the mended RTL: the proofs against release 1.0.1 compare with
+  the release RTL carrying the same three mends (a committed patch), the
+  Gold unit by PDR, with a fault case that undoes each mend. The Gold
+  phase, clock-gate and copy proofs cover all four parts.
+- Documents: the interface and specification points listed for readers
+  (error timing, register ranges, reset edges and pulses), the scan
+  budgets in shift and capture, and the back-to-back figures measured on
+  this design.
 
 Closed in release 1.2:
 
@@ -156,10 +169,30 @@ Closed in release 1.1:
 
 Open:
 
+- Port skew (sign-off `clocks`, run 037): 0.702 ns on `core_clk` against
+  0.5. Chain 0 begins at `u_ingress/g_bank[1].data[56]`, a read-data
+  register behind the input buffer's bank gate, whose clock is held late
+  for the memory's read (review item F4). The fix is to keep chain heads
+  off the bank-gated registers in `flow/scripts/scan_stitch.tcl`, and a new
+  layout run. Until then release 1.3 is not signed off.
+- Utilization: 57.9% of the frozen core (own band 50 to 56%). The mended
+  sequence adds 648 registers, held twice by design (the next subframe's
+  sequence in the generator, the running lanes' in the sequencer), about
+  73,000 um2 placed. The outline stays as frozen at RTL freeze. Meeting
+  the band needs a larger outline or less area elsewhere (run 035 gives
+  the split by cell kind).
+- `signoff run --release` was not run on release 1.3, since two items are
+  open.
+- No fault case checks the length of the Gold generator's 660-step leap:
+  its first difference comes about 55 cycles after a start, beyond the
+  proofs' reach. The RTL's masks and the release copy's independently
+  built masks were compared by a script outside the proofs, and the bench
+  checks standard DMRS in every case.
+
 - Mutants. Three control mutants in the register copies survive the locked
-  bench (run 034); `scripts/prove_copies.sh` (`make prove-copies`, in
+  bench (run 037); `scripts/prove_copies.sh` (`make prove-copies`, in
   `make ci`) fails on each of them.
-- Size. The block routes at 76,460 placed cells (run 034), about twice the
+- Size. The block routes at 79,959 placed cells (run 037), over twice the
   required 32,000, with five memories instead of six; every unit is larger
   than the plan's budget (run 001). The spare cells, their tie cells and the
   lanes' and CORDIC's reset ties add to it.
@@ -213,8 +246,9 @@ Open:
 
 The project needs these tools on the machine: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys,
-SymbiYosys with yices, Verilator, Icarus Verilog, KLayout (with
-`strmcmp`), Python 3 with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
+SymbiYosys with yices and Yosys's ABC, Verilator, Icarus Verilog, KLayout
+(with `strmcmp`), Python 3 with NumPy, `patch`, and the IHP SG13G2 PDK in
+`$PDK_ROOT`.
 
 The test command, which CI runs through `.ci/run`:
 
@@ -228,9 +262,8 @@ ECO stage's fanout hold, synthesis and the flow stages through global
 placement with the flow check, the floorplan checks (including their
 fault cases) and the placed fanout check, and `signoff run --early` on the
 placed database. It runs four of these at a time, the flow first. A
-rehearsal of commit `a2eae41` on a clean clone with an empty home passed
-in 18 minutes (1,097 s, flow threads pinned at 8); run one after another,
-as in the rehearsal of `289cd6c`, they took 38 minutes.
+rehearsal of commit `03795a3` on a clean clone with an empty home passed
+in 10 minutes (flow threads pinned at 8).
 
 To rebuild the block and its views from a clean checkout, with the locked
 limits beside it:
@@ -250,12 +283,12 @@ It fails if any of them fails. It runs at a pinned thread count
 |---|---|
 | `make bench` | lock, design description, the twelve testbench runs and the fab reset phase run |
 | `make reset-phase` | the fab reset phase run alone |
-| `make prove-gold-phase` | the proofs that the surviving mutant changes no output (about 30 s) |
-| `make prove-clock-gates` | the proofs that no clock gate drops an edge that its unit's registers use (about 2 minutes) |
+| `make prove-gold-phase` | the proofs that the surviving mutant changes no output (about 90 s) |
+| `make prove-clock-gates` | the proofs that no clock gate drops an edge that its unit's registers use (about 3 minutes) |
 | `make prove-copies` | the proofs that every register copy equals its original, and the mutants that they catch (about 15 s) |
-| `make prove-previous-sequencer` | the proof that the sequencer's outputs equal those of the release 1.0.1 sequencer (about 30 s) |
+| `make prove-previous-sequencer` | the proof that the sequencer's outputs equal those of the release 1.0.1 sequencer with the same mends (about a minute) |
 | `make flow-check-diode-hold` | the test of the ECO stage's fanout hold on a small netlist, and its fault case (a few seconds) |
-| `make prove-previous-release` | the proofs that each unit changed since release 1.0.1 gives the outputs of its release RTL (under a minute) |
+| `make prove-previous-release` | the proofs that each unit changed since release 1.0.1 gives the outputs of its release RTL with the same mends (about 2 minutes) |
 | `make random-start` | the bench runs and the `neighbours` case from random register values, compared with the runs from zeros |
 | `make flow-signoff-modem` | sign-off's power check and goals at the modem's rate on the routed database |
 | `make flow-compare-slack` | the flow's routed timing against sign-off's on the 100 worst `core_clk` endpoints |
