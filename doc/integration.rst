@@ -329,7 +329,7 @@ chains.
 group and cell type and writes the table below. It fails on a database
 without spares and on a spare input that no tie cell drives, clock
 inputs and the clock gates' SCE aside. The table comes from the release
-database (run 034). A centre is the mean of the spares'
+database (run 037). A centre is the mean of the spares'
 centres in the group, in um from the block's origin.
 
 .. include:: integration_spares.rst

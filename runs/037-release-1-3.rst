@@ -96,4 +96,31 @@ Figures
      - lanes 81.6 to 92.0%, CORDIC 61.4 to 87.0%
      - lanes 84.0 to 92.8%, CORDIC 65.5 to 86.5%
 
+Own checks and RTL runs
+-----------------------
+
+On the same database ``make signoff`` then ran the modem configuration
+(4.055 mW and 4,055 nJ per subframe period, goals 5 of 5), the views and
+``check_views`` (pass), the own checks and the proofs::
+
+   utilization: FAIL (utilization 57.88% outside 50 to 56%)
+   fanout: PASS
+   stage_balance: PASS
+   xprop: PASS            (416 samples, 0 unknown)
+   scan_shift: PASS       (8 of 8 chains)
+   hold_cells: PASS       (1,287 hold cells)
+   spare_cells: PASS      (708 spares)
+   compare_slack: 100 worst flow endpoints, largest difference 0.000 ns
+   reset_phase: PASS
+   random_start: PASS
+   prove_gold_phase: PASS
+   prove_clock_gates: PASS
+   prove_previous_sequencer: PASS
+   prove_previous_release: PASS
+   prove_copies: PASS
+
+The fab reset phase run on the routed netlist comes last in ``make
+signoff``. It found all 574 bits of the configuration copy in the netlist
+(one flip-flop each); the session stopped before its simulation ended, so
+it was not run to its end on this database.
 

@@ -59,7 +59,21 @@ other figure below meets its target on the same routed database.
 | IR drop | 1% per rail | 0.085% (1.02 mV) | 0.074% |
 | Routing, LVS, DRC | clean | 0 router violations; LVS 10 of 10; DRC 0 | the same |
 | Rebuilt views | committed views equal the built ones | 4 of 4 | 4 of 4 |
+| Flow against sign-off | 0.05 ns on the 100 worst `core_clk` endpoints | 0.000 ns | 0.000 ns |
+| Hold cells | none on a path with less than +0.10 ns of setup | none (`check_hold_cells`) | none |
+| Scan shift | every chain shifts through | 8 of 8 chains (1,223 or 1,224 flops on each `core_clk` chain, 681 on `fab_clk`) | 8 of 8 |
+| Four-state check | no control output unknown after reset | none in 416 samples | none |
+| Spare cells | about 1% of the placed cells | 708 in six groups | 690 |
+| Views | boundary timing through the models equals flat timing | every mode and corner within 5 ps (`check_views`) | within 1.0 ps |
 | Release bars | `signoff run --release` passes | not run (two items open) | SIGNOFF PASS, 32 checks |
+
+On the same database `make signoff` ran the modem configuration (goals 5
+of 5), the views and their check, the own checks (all pass but
+`utilization`), the comparison with the flow's timing, the fab reset phase
+and random-start runs on the RTL, and the proofs. The fab reset phase run
+on the routed netlist, which comes last and took 70 minutes in run 034,
+had not ended when this session stopped, so it was not run to its end on
+release 1.3.
 
 
 
