@@ -279,8 +279,9 @@ placed database. It runs four of these at a time, the flow first. A
 rehearsal of commit `03795a3` on a clean clone with an empty home passed
 in 10 minutes (flow threads pinned at 8).
 
-To rebuild the block and its views from a clean checkout, with the locked
-limits beside it:
+No script or patch of an earlier ECO is kept: the flow's ECO stage
+(`flow/scripts/eco.tcl`) is part of every layout run. To rebuild the block
+and its views from a clean checkout, with the locked limits beside it:
 
     make signoff
     make handoff
@@ -311,7 +312,7 @@ It fails if any of them fails. It runs at a pinned thread count
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement, with their checks |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci` | bench, random-start runs, mutants, the proofs of the survivor, of the clock gates, against release 1.0.1 and of the copies, the fanout hold test, placement and early sign-off, as CI runs them |
-| `make signoff` | everything to GDS, the views, both sign-off runs and the own checks (about 4 hours at 8 threads in run 034: 1 h 45 min to the views, 37 min of sign-off, and the own checks and proofs, of which the fab reset phase run on the routed netlist took 70 minutes); `SIGNOFF_FLAGS=--record` records the figures |
+| `make signoff` | everything to GDS, the views, both sign-off runs and the own checks (run 037 at 8 threads: about 50 minutes to the GDS, 8 minutes for the views, 12 minutes of sign-off, then the modem run, own checks and proofs in about 20 minutes, and the fab reset phase run on the routed netlist last, 70 minutes in run 034); `SIGNOFF_FLAGS=--record` records the figures |
 | `make handoff` | the hand-off views, reports and sign-off summary in `build/handoff/` |
 | `make check-views` | the views' boundary timing and abstract held to the routed netlist and database |
 | `make check-views-fault` | the same check, required to fail on a planted bad view |
