@@ -1,6 +1,7 @@
 # Scan chain stitching
 
 source flow/scripts/load.tcl
+source flow/scripts/repair.tcl
 load_stage 3_1_spares
 set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
@@ -98,10 +99,67 @@ proc nearest_neighbour {items x y} {
   }
   return $order
 }
+
+# Keep the chain ends off late-clocked registers
+# In the functional mode scan_in is timed into a chain's first flop and scan_out from its last, so
+# both count among the port registers whose clock arrivals sign-off holds within 0.5 ns of their
+# mean. The clock gates whose registers take memory read data get clock buffers after the tree
+# (repair.tcl, delay_memory_read_gates), which puts every register behind them 0.5 to 1 ns late.
+# No chain starts or ends on one of those registers.
+set late_gates [dict keys [memory_read_gates]]
+if {[llength $late_gates] == 0} {
+  error "no clock gate found whose registers take memory read data"
+}
+proc is_late {inst} {
+  set gate [clock_gate_of_net [[$inst findITerm CLK] getNet]]
+  return [expr {$gate ne "" && [$gate getName] in $::late_gates}]
+}
+set late_count 0
+foreach group $groups {
+  foreach item $group {
+    incr late_count [is_late [lindex $item 2]]
+  }
+}
+puts "flow: [llength $late_gates] clock gates of memory read data ([join [lsort $late_gates] {, }]), $late_count scan flops behind them"
+
+# Start at the free flop nearest scan_in, then order nearest-neighbour, and end on the last free flop
+proc chain_order {items x y} {
+  set free {}
+  foreach item $items {
+    if {![is_late [lindex $item 2]]} {
+      lappend free $item
+    }
+  }
+  if {[llength $free] < 2} {
+    error "a chain has fewer than two flops outside the late clock gates"
+  }
+  set head_item [lindex $free 0]
+  foreach item $free {
+    if {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y) <
+        abs([lindex $head_item 0] - $x) + abs([lindex $head_item 1] - $y)} {
+      set head_item $item
+    }
+  }
+  set head [lindex $head_item 2]
+  set rest {}
+  foreach item $items {
+    if {[lindex $item 2] ne $head} {
+      lappend rest $item
+    }
+  }
+  set order [concat [list $head] [nearest_neighbour $rest [lindex $head_item 0] [lindex $head_item 1]]]
+  for {set index [expr {[llength $order] - 1}]} {[is_late [lindex $order $index]]} {incr index -1} {}
+  set tail [lindex $order $index]
+  return [concat [lreplace $order $index $index] [list $tail]]
+}
 set chains {}
 for {set chain 0} {$chain < 8} {incr chain} {
   lassign [port_centre "scan_in\[$chain\]"] x y
-  lappend chains [nearest_neighbour [lindex $groups $chain] $x $y]
+  set order [chain_order [lindex $groups $chain] $x $y]
+  if {[is_late [lindex $order 0]] || [is_late [lindex $order end]]} {
+    error "chain $chain starts or ends behind a memory read clock gate"
+  }
+  lappend chains $order
 }
 
 # Buffer the ports
