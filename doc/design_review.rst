@@ -303,7 +303,9 @@ reset phase run, are given in rcs_top verification, Results.
        repair). The ECO step stays for what routing leaves.
      - ``4_cts_memory_read.rpt`` of runs 029 and 034 (run 034: two and six
        buffers after the two bank gates at the tree stage, none added by
-       the ECO stage)
+       the ECO stage); the late registers are kept off the scan chains'
+       ends, since a port meeting one failed sign-off's port skew (run
+       037: 0.702 ns; run 038: 0.342 ns, limit 0.5)
    * - F5
      - The integration notes' spare table gave the spare clock gate's CLK
        on ``core_clk`` and counts per group that the database does not

@@ -8,19 +8,16 @@ mode. ``make handoff`` writes them into ``build/handoff/`` from the routed
 database that sign-off judged. The LEF and the three functional Liberty
 models are also committed in ``views/``.
 
-The views in ``views/`` are those of release 1.3 (run 037: commit
-``5f84da5``, whose flow stages are those of ``491b6e6``). Release 1.3 is
-not signed off. Its routed database fails sign-off on one item, the port
-skew of ``core_clk`` (0.702 ns against 0.5 ns at ``scan_in[0]``, whose
-chain begins behind the input buffer's bank gate), and fills 57.9% of the
-core, above the band of 50 to 56%. Every other check passes on that
-database, and the fanout and stage-balance reports meet their targets: no
+The views in ``views/`` are those of release 1.3 (run 038: commit
+``a9ffc5e``, whose flow stages are those of ``9dac5c9``). Release 1.3 is
+signed off on that routed database (SIGNOFF PASS, 31 checks), and the
+fanout and stage-balance reports meet their targets there: no
 ``core_clk`` register drives more than 16 input pins (the largest drive
-15), and every stage of the lanes and the CORDIC takes 61.4 to 92.0% of
-the period. Release 1.2 (run 034) was the last complete hand-off. A
-measured figure on this page names the run that made it; the outline,
-pins and budgets come from the floorplan and the constraints, which
-release 1.3 did not change.
+15), and every stage of the lanes and the CORDIC takes 61.5 to 91.5% of
+the period. The routed design fills 57.9% of the core, above the
+project's own band of 50 to 56% (Open items). A measured figure on this
+page names the run that made it; the outline, pins and budgets come from
+the floorplan and the constraints, which release 1.3 did not change.
 
 Outline and pins
 ----------------
@@ -59,14 +56,14 @@ alternating, the first (VDD) 100 um above the core's south edge, so each
 rail is fed every 400 um along each strap. The feed points are written
 from the routed database by ``flow/scripts/power_sources.tcl`` into
 ``signoff/rcs_top.power.toml``. With them the drop inside the block is
-0.085% (1.02 mV) of the supply (run 037), of the 3% that the requirement allows
+0.085% (1.02 mV) of the supply (run 038), of the 3% that the requirement allows
 from the chip's supply to the cells. A coarser chip grid must be checked
 again with the block's current map.
 
 At the bench workload, a subframe every 1,400 cycles, the block draws
 53.7 mW at the typical corner. At the modem's rate, a subframe every
 1 ms with each symbol's REs at its FFT time and all three lanes running,
-it draws 4.06 mW, which is 4.06 uJ per subframe period (run 037; release
+it draws 4.06 mW, which is 4.06 uJ per subframe period (run 038; release
 1.2 drew 3.88 mW in run 034, release 1.0.1 34.05 mW in run 025). The
 sequence registers of release 1.3 add 0.18 mW, most of it in the clock
 tree.
@@ -94,7 +91,7 @@ Clocks and budgets
 
 The two clocks are asynchronous to each other and every crossing is
 inside the block. The clock insertion delay from each clock pin to the
-register clock pins, measured on the routed database of run 037 with
+register clock pins, measured on the routed database of run 038 with
 sign-off's parasitics (``scripts/handoff/insertion.tcl``, one corner in
 each session, no derating), is:
 
@@ -112,68 +109,68 @@ each session, no derating), is:
      - ``core_clk``
      - registers
      - 8,570
-     - 2.275
-     - 2.495
-     - 3.213
+     - 2.290
+     - 2.502
+     - 3.218
    * - slow, 1.08 V, 125 C
      - ``core_clk``
      - memories
      - 5
-     - 2.430
-     - 2.577
-     - 2.742
+     - 2.425
+     - 2.579
+     - 2.746
    * - slow, 1.08 V, 125 C
      - ``fab_clk``
      - registers
      - 687
-     - 1.180
-     - 1.348
-     - 1.398
+     - 1.189
+     - 1.351
+     - 1.401
    * - fast, 1.32 V, -40 C
      - ``core_clk``
      - registers
      - 8,570
-     - 0.991
-     - 1.072
-     - 1.425
+     - 0.996
+     - 1.075
+     - 1.426
    * - fast, 1.32 V, -40 C
      - ``core_clk``
      - memories
      - 5
      - 1.070
-     - 1.137
-     - 1.234
+     - 1.138
+     - 1.235
    * - fast, 1.32 V, -40 C
      - ``fab_clk``
      - registers
      - 687
-     - 0.512
-     - 0.583
-     - 0.629
+     - 0.513
+     - 0.584
+     - 0.631
    * - typical, 1.2 V, 25 C
      - ``core_clk``
      - registers
      - 8,570
-     - 1.449
-     - 1.583
-     - 2.049
+     - 1.458
+     - 1.588
+     - 2.052
    * - typical, 1.2 V, 25 C
      - ``core_clk``
      - memories
      - 5
-     - 1.558
-     - 1.646
-     - 1.757
+     - 1.556
+     - 1.648
+     - 1.759
    * - typical, 1.2 V, 25 C
      - ``fab_clk``
      - registers
      - 687
-     - 0.756
-     - 0.859
+     - 0.761
+     - 0.862
      - 0.899
 
-The registers' mean arrival at the slow corner is 0.42 ns later than in
-release 1.1 (2.585 ns against 2.167 ns, run 028): balance the chip's tree
+The registers' mean arrival at the slow corner is 0.34 ns later than in
+release 1.1 (2.502 ns against 2.167 ns, run 028): balance the chip's tree
 to these figures, not to release 1.1's. Balance the chip's tree to the
 mean at the registers. The memories' clock
 pins lie within the registers' spread, and that is inside the block's own
@@ -264,7 +261,7 @@ are clocked by ``core_clk`` and chain 7 by ``fab_clk``:
      - Flip-flops per chain
    * - 0 to 6
      - ``core_clk``
-     - 1,223 or 1,224 (run 037)
+     - 1,223 or 1,224 (run 038)
    * - 7
      - ``fab_clk``
      - 681
@@ -274,6 +271,13 @@ both, and ``scan_en`` high during shift and low in capture. In test mode
 the reset ports act directly on the flip-flops, without the
 synchronizers. Every flip-flop is on a chain except the first stage of
 each synchronizer.
+
+The chains are stitched by location (``flow/scripts/scan_stitch.tcl``).
+No chain starts or ends on a register behind the input buffer's bank
+gates, whose clock the flow delays for the memories' read data, so every
+``scan_in`` and ``scan_out`` meets a register near the mean clock
+arrival: the functional ``core_clk`` port skew is 0.342 ns at the slow
+corner (run 038), within sign-off's 0.5 ns.
 
 Spare cells
 -----------
@@ -329,7 +333,7 @@ chains.
 group and cell type and writes the table below. It fails on a database
 without spares and on a spare input that no tie cell drives, clock
 inputs and the clock gates' SCE aside. The table comes from the release
-database (run 037). A centre is the mean of the spares'
+database (run 038). A centre is the mean of the spares'
 centres in the group, in um from the block's origin.
 
 .. include:: integration_spares.rst
@@ -361,19 +365,18 @@ What the decoder must know
 Open items
 ----------
 
-* Size. The block holds 79,959 placed cells (67,522 synthesized, with
+* Size. The block holds 79,952 placed cells (67,522 synthesized, with
   708 spares) and five memories, against the required 32,000 cells and
-  six memories, in 57.9% of the core (run 037).
-* Port skew. ``scan_in[0]`` meets a register behind the input buffer's
-  bank gate, 0.702 ns from the mean of the port registers' clocks (run
-  037), against 0.5 ns.
+  six memories, in 57.9% of the core (run 038), above the project's own
+  utilization band of 50 to 56%. The outline is kept as frozen at RTL
+  freeze; the four DMRS sequence parts of release 1.3 take the difference.
 * Data scrambling (review item R1). Combined data are valid only within
   one scrambling block, as above.
 * The kit's extra DRC rules are not part of sign-off. Run apart on the
   GDS of run 025, they reported no marker; they were not run on release
   1.3's GDS.
-* Setup meets with +0.391 ns at sign-off (slow corner) and hold with
-  +0.091 ns at the fast corner in every mode (run 037).
+* Setup meets with +0.375 ns at sign-off (slow corner) and hold with
+  +0.097 ns at the fast corner in every mode (run 038).
 * A core-backed register access whose wait a fabric reset cuts, and a
   core reset during such a wait, are described in the interface
   description, Resets, but no bench run makes them.

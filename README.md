@@ -9,7 +9,7 @@ clocked at 122.88 MHz, with a 48 MHz AHB-Lite register clock and five
 512x64 SRAM macros (two input buffers and one combining memory per lane).
 The lane count was set to three by the size rule of the plan (run 001).
 
-![routed rcs_top, run 034](runs/img/route_small.png)
+![routed rcs_top, run 038](runs/img/route_small.png)
 
 Release 1.3 mends three faults of release 1.2 at their cause. Each DMRS
 symbol is now stripped with its own part of the sequence (TS 36.211,
@@ -22,60 +22,58 @@ or loses it at a short symbol, so a start beat that follows at once is
 accepted only after the engine has taken that subframe. Each fault has
 bench checks that fail on release 1.2's RTL and pass now (commit
 `fb021dc`). The mend adds 648 sequence registers, so the block was laid
-out again (run 037) in the outline frozen at RTL freeze.
+out again in the outline frozen at RTL freeze (runs 037 and 038).
 
-**Release 1.3 is not signed off.** A fresh clone of `491b6e6` with an
-empty build folder and the locked limits beside it ran the flow to the GDS
-(`make flow-gds flow-power-sources FLOW_THREADS=8`), its hand-off views
-were committed (`5f84da5`), and `make signoff SIGNOFF_FLAGS=--record
-FLOW_THREADS=8` ran in the same clone at `5f84da5` with every flow stage
-reused. Sign-off gave **SIGNOFF FAIL**: 30 checks passed and `clocks`
-failed on one item, the port skew of `core_clk` at the slow corner (0.702
-ns against 0.5). Scan stitching began chain 0 at a read-data register
-behind the input buffer's bank gate, whose clock is late by design, so
-`scan_in[0]` meets a late register. The routed design also fills 57.9% of
-the frozen core, above the band of 50 to 56% that the floorplan checks
-hold it to. Both stand in `signoff/pending` with their causes, and
-`signoff run --release` was not run, since it allows nothing open. Every
-other figure below meets its target on the same routed database.
+**Release 1.3 is signed off (run 038).** A clone of `9dac5c9` ran the
+flow to the GDS (`make flow-gds flow-power-sources FLOW_THREADS=8`; the
+stages up to spare insertion were taken from run 037's build, keyed by the
+content of their unchanged inputs), its hand-off views and layout pictures
+were committed (`a9ffc5e`), and in the same clone at `a9ffc5e` `make
+signoff SIGNOFF_FLAGS=--record FLOW_THREADS=8` gave **SIGNOFF PASS** (31
+checks) and `signoff run signoff/rcs_top.toml -D stage=eco --release`
+gave **SIGNOFF PASS** (32 checks, the record included). Run 037 had
+failed on the port skew of `core_clk` (0.702 ns against 0.5): scan
+stitching began a chain behind the input buffer's bank gate, whose clock
+is late by design. The stitching now keeps every chain's first and last
+flop off the memory read clock gates (`9dac5c9`), and the skew is 0.342
+ns. One own check fails on the same database: the routed design fills
+57.9% of the frozen core, above the project's band of 50 to 56% (Open,
+and `signoff/pending`). Every other figure below meets its target there.
 
-| Item | Target | Release 1.3 (run 037) | Release 1.2 (run 034) |
+| Item | Target | Release 1.3 (run 038) | Release 1.2 (run 034) |
 |---|---|---|---|
-| Setup, sign-off | 8.138 ns at slow and fast, every mode; own target +0.10 ns | +0.391 ns in func at slow; shift and capture +5.391 ns | +0.137 ns; shift and capture +5.605 ns |
-| Hold, sign-off | 0 ns at fast, every mode | +0.091 ns | +0.060 ns |
-| Port skew, sign-off | at most 0.5 ns | **0.702 ns** on `core_clk` at slow, func (`u_ingress/g_bank[1].data[56]`, the head of chain 0); fails | within |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks; `--release` SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks (`--release`) |
+| Setup, sign-off | 8.138 ns at slow and fast, every mode; own target +0.10 ns | +0.375 ns in func at slow; shift and capture +5.397 ns | +0.137 ns; shift and capture +5.605 ns |
+| Hold, sign-off | 0 ns at fast, every mode | +0.097 ns | +0.060 ns |
+| Port skew, sign-off | at most 0.5 ns | 0.342 ns on `core_clk` at slow, func (run 037: 0.702 ns) | within |
 | Decision latency | at most 1,475 cycles | 1,122 cycles | 1,122 cycles |
-| Throughput | 1 RE per cycle in the data pass | 1.000; back to back one subframe every 1,265 cycles from symbol 0 and 977 from symbol 4 | 1.000; 1,241.6 and 953.6 |
+| Throughput | 1 RE per cycle in the data pass | 1.000; back to back one subframe every 1,265 cycles from symbol 0 and 977 from symbol 4 (bench on the release 1.3 RTL) | 1.000; 1,241.6 and 953.6 |
 | Bench | twelve runs pass | 12 of 12 (16 of 16 items); gatesim 24 of 24 | the same |
 | Mutants | 26 of 30, 14 of 20 (control) | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 |
 | Coverage | 90% lines and branches | 99.51% lines, 96.79% branches | 99.51%, 96.73% |
-| Power at the modem's rate (`+test=modem +pace=modem`) | at most 6.81 mW and 6.81 uJ per subframe period | 4.055 mW, 4,055 nJ: clock tree 3.274 mW, registers 0.641, logic 0.117, memories 0.024 (typical corner, an estimate); goals 5 of 5 | 3.875 mW, 3,875 nJ |
-| Power in the bench workload | not above 61.75 mW | 53.68 mW (an estimate) | 51.44 mW |
-| Size | about 32,000 cells and six macros | 67,522 cells synthesized, 79,959 placed with 708 spares, five macros | 64,408 and 76,460 |
+| Power at the modem's rate (`+test=modem +pace=modem`) | at most 6.81 mW and 6.81 uJ per subframe period | 4.059 mW, 4,059 nJ: clock tree 3.278 mW, registers 0.641, logic 0.117, memories 0.024 (typical corner, an estimate); goals 5 of 5 | 3.875 mW, 3,875 nJ |
+| Power in the bench workload | not above 61.75 mW | 53.70 mW (an estimate) | 51.44 mW |
+| Size | about 32,000 cells and six macros | 67,522 cells synthesized, 79,952 placed with 708 spares, five macros | 64,408 and 76,460 |
 | Die area | at most 3,600,000 um2 | 3,581,451 um2 (outline frozen) | the same |
-| Utilization, routed | 53% (own band 50 to 56%) | **57.9%**: 1,271,916 um2 of cells and 750,512 um2 of memories; fails the band | 55.74% |
+| Utilization, routed | 53% (own band 50 to 56%) | **57.9%**: 1,271,827 um2 of cells and 750,512 um2 of memories; fails the band | 55.74% |
 | Fanout | no `core_clk` register above 16 pins | none on the routed database (largest 15, `u_gold/align_copy[11]`, 14 functional); placed check passes | none (largest 15) |
-| Stage balance | 60 to 95% of the period | lanes 81.6 to 92.0%, CORDIC 61.4 to 87.0% | lanes 84.0 to 92.8%, CORDIC 65.5 to 86.5% |
+| Stage balance | 60 to 95% of the period | lanes 81.1 to 91.5%, CORDIC 61.5 to 87.3% | lanes 84.0 to 92.8%, CORDIC 65.5 to 86.5% |
 | IR drop | 1% per rail | 0.085% (1.02 mV) | 0.074% |
 | Routing, LVS, DRC | clean | 0 router violations; LVS 10 of 10; DRC 0 | the same |
 | Rebuilt views | committed views equal the built ones | 4 of 4 | 4 of 4 |
 | Flow against sign-off | 0.05 ns on the 100 worst `core_clk` endpoints | 0.000 ns | 0.000 ns |
-| Hold cells | none on a path with less than +0.10 ns of setup | none (`check_hold_cells`) | none |
+| Hold cells | none on a path with less than +0.10 ns of setup | none (`check_hold_cells`, 1,281 hold cells) | none |
 | Scan shift | every chain shifts through | 8 of 8 chains (1,223 or 1,224 flops on each `core_clk` chain, 681 on `fab_clk`) | 8 of 8 |
 | Four-state check | no control output unknown after reset | none in 416 samples | none |
 | Spare cells | about 1% of the placed cells | 708 in six groups | 690 |
 | Views | boundary timing through the models equals flat timing | every mode and corner within 5 ps (`check_views`) | within 1.0 ps |
-| Release bars | `signoff run --release` passes | not run (two items open) | SIGNOFF PASS, 32 checks |
 
 On the same database `make signoff` ran the modem configuration (goals 5
 of 5), the views and their check, the own checks (all pass but
 `utilization`), the comparison with the flow's timing, the fab reset phase
-and random-start runs on the RTL, and the proofs. The fab reset phase run
-on the routed netlist, which comes last and took 70 minutes in run 034,
-had not ended when this session stopped, so it was not run to its end on
-release 1.3.
-
-
+and random-start runs on the RTL, the proofs, and the fab reset phase run
+on the routed netlist (574 flip-flops, 95 steps, pass). The decision
+latency and throughput are the bench's figures on the RTL.
 
 ## What is closed and what is open
 
@@ -99,6 +97,12 @@ Closed in release 1.3:
   the release RTL carrying the same three mends (a committed patch), the
   Gold unit by PDR, with a fault case that undoes each mend. The Gold
   phase, clock-gate and copy proofs cover all four parts.
+- Port skew at the scan ports. Scan stitching
+  (`flow/scripts/scan_stitch.tcl`) finds the clock gates whose registers
+  take memory read data with the repair stage's own search, starts each
+  chain at the nearest flop outside them and ends it on one outside them,
+  and stops if it cannot. Run 037 had begun chain 0 behind the input
+  buffer's bank gate (0.702 ns of port skew); run 038 gives 0.342 ns.
 - Documents: the interface and specification points listed for readers
   (error timing, register ranges, reset edges and pulses), the scan
   budgets in shift and capture, and the back-to-back figures measured on
@@ -183,20 +187,15 @@ Closed in release 1.1:
 
 Open:
 
-- Port skew (sign-off `clocks`, run 037): 0.702 ns on `core_clk` against
-  0.5. Chain 0 begins at `u_ingress/g_bank[1].data[56]`, a read-data
-  register behind the input buffer's bank gate, whose clock is held late
-  for the memory's read (review item F4). The fix is to keep chain heads
-  off the bank-gated registers in `flow/scripts/scan_stitch.tcl`, and a new
-  layout run. Until then release 1.3 is not signed off.
-- Utilization: 57.9% of the frozen core (own band 50 to 56%). The mended
-  sequence adds 648 registers, held twice by design (the next subframe's
-  sequence in the generator, the running lanes' in the sequencer), about
-  73,000 um2 placed. The outline stays as frozen at RTL freeze. Meeting
-  the band needs a larger outline or less area elsewhere (run 035 gives
-  the split by cell kind).
-- `signoff run --release` was not run on release 1.3, since two items are
-  open.
+- Utilization: 57.9% of the frozen core in run 038 (own band 50 to 56%;
+  the floorplan check at placement, 53 +/- 3 points, passes at 55.3%). The
+  mended sequence adds 648 registers, held twice by design (the next
+  subframe's sequence in the generator, the running lanes' in the
+  sequencer), about 73,000 um2 placed. The outline stays as frozen at RTL
+  freeze. Meeting the band needs a larger outline or about 65,700 um2 less
+  cell area, more than the tie and hold cells together (runs 035 and 038).
+  It stands in `signoff/pending` as a row of the project's own, which
+  sign-off leaves to the project.
 - No fault case checks the length of the Gold generator's 660-step leap:
   its first difference comes about 55 cycles after a start, beyond the
   proofs' reach. The RTL's masks and the release copy's independently
@@ -204,16 +203,16 @@ Open:
   checks standard DMRS in every case.
 
 - Mutants. Three control mutants in the register copies survive the locked
-  bench (run 037); `scripts/prove_copies.sh` (`make prove-copies`, in
+  bench (run 038); `scripts/prove_copies.sh` (`make prove-copies`, in
   `make ci`) fails on each of them.
-- Size. The block routes at 79,959 placed cells (run 037), over twice the
+- Size. The block routes at 79,952 placed cells (run 038), over twice the
   required 32,000, with five memories instead of six; every unit is larger
   than the plan's budget (run 001). The spare cells, their tie cells and the
   lanes' and CORDIC's reset ties add to it.
 - Data scrambling (review item R1). Data REs are combined as received, so
   the combined data are valid only within one scrambling block.
-- Power at the modem's rate still goes mostly to the clock tree (3.117 of
-  3.875 mW in run 034): delay buffers on the root of `core_clk` balance
+- Power at the modem's rate still goes mostly to the clock tree (3.278 of
+  4.059 mW in run 038): delay buffers on the root of `core_clk` balance
   the ungated registers against the gated branches (116 of them in run
   028).
 - Resets, cases that no run reaches. A core-backed register access whose
@@ -254,7 +253,7 @@ Open:
   to its copy 0.
 - The kit's extra DRC rules are left out of sign-off, as in every
   release; they were last run apart on run 025's GDS, not on release
-  1.2's.
+  1.3's.
 
 ## Using the repository
 
@@ -312,7 +311,7 @@ It fails if any of them fails. It runs at a pinned thread count
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement, with their checks |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci` | bench, random-start runs, mutants, the proofs of the survivor, of the clock gates, against release 1.0.1 and of the copies, the fanout hold test, placement and early sign-off, as CI runs them |
-| `make signoff` | everything to GDS, the views, both sign-off runs and the own checks (run 037 at 8 threads: about 50 minutes to the GDS, 8 minutes for the views, 12 minutes of sign-off, then the modem run, own checks and proofs in about 20 minutes, and the fab reset phase run on the routed netlist last, 70 minutes in run 034); `SIGNOFF_FLAGS=--record` records the figures |
+| `make signoff` | everything to GDS, the views, both sign-off runs and the own checks (at 8 threads: about 50 minutes to the GDS in run 037, 8 minutes for the views, 15 minutes of sign-off, then the modem run, own checks and proofs in about 25 minutes, and the fab reset phase run on the routed netlist last, 23 minutes in run 038); `SIGNOFF_FLAGS=--record` records the figures |
 | `make handoff` | the hand-off views, reports and sign-off summary in `build/handoff/` |
 | `make check-views` | the views' boundary timing and abstract held to the routed netlist and database |
 | `make check-views-fault` | the same check, required to fail on a planted bad view |
