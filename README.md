@@ -275,7 +275,7 @@ ECO stage's fanout hold, synthesis and the flow stages through global
 placement with the flow check, the floorplan checks (including their
 fault cases) and the placed fanout check, and `signoff run --early` on the
 placed database. It runs four of these at a time, the flow first. A
-rehearsal of commit `03795a3` on a clean clone with an empty home passed
+rehearsal of commit `5079c42` on a clean clone with an empty home passed
 in 10 minutes (flow threads pinned at 8).
 
 No script or patch of an earlier ECO is kept: the flow's ECO stage
