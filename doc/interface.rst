@@ -151,9 +151,16 @@ subframe, is accepted and waits inside the block until the engine has taken
 the lost subframe, and ``s_axis_tready`` stays low meanwhile.
 
 A stream sent back to back delivers one subframe every 1,265 cycles from
-symbol 0 and every 977 cycles from symbol 4 (the testbench's throughput
-measurement on commit ``fb021dc``). It is back-pressured for 257 cycles per
-subframe, the period less one cycle per RE.
+symbol 0 and every 977 cycles from symbol 4 with every lane correcting
+(each at repetition 2 or later with a rotation to apply). A lane that does
+not correct (no hypothesis, its first repetition, or a gate that keeps its
+rotation at one) takes its correction time out of the period, so the
+period is up to 51 cycles shorter when fewer lanes correct: 1,214 and 926
+cycles with none, 1,231 and 943 with one, 1,248 and 960 with two. The
+stream is back-pressured for the period less one cycle per RE, 206 to 257
+cycles per subframe. These are the testbench's throughput measurement on
+commit ``81fa7fb`` and the same measurement with hypotheses on fewer lanes
+(run 039).
 
 Decoder stream
 --------------

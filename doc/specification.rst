@@ -286,10 +286,9 @@ apart, which is more than the engine takes per subframe for any first
 symbol. The modem's 1 ms subframes are 122,880 cycles apart.
 
 A stream sent back to back at one RE per cycle runs at the engine's pace,
-one subframe every 1,265 cycles from symbol 0 and every 977 cycles from
-symbol 4 (the same runs). It is back-pressured at ``s_axis_tready`` for
-257 cycles per subframe, and its subframes wait for the engine, so their
-decisions come later than the bound.
+which depends on how many lanes correct. The interface description, FFT
+stream, gives its period and back-pressure. Its subframes wait for the
+engine, so their decisions come later than the bound.
 
 Gold generator
 --------------
@@ -644,7 +643,7 @@ figure of the standard. The testbench's modem pace takes it as one useful
 symbol, 2048 Ts or 8,192 cycles. Only symbols ``first_sym`` to 13 are
 sent. The burst of symbol 13, which closes the subframe, then ends 8,264
 cycles after the subframe's air time. A subframe from symbol 0 occupies the
-engine for about 1,265 cycles of the 122,880, so the block is idle about
+engine for at most 1,265 cycles of the 122,880, so the block is idle about
 99% of the time.
 
 Clocks, resets and modes

@@ -36,3 +36,4 @@ run,date,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells,note
 036,2026-12-23,0787720 (clean clone from nothing),3_place (stopped at the tree),-0.077,,,,,,,"placed fanout FAIL: u_sequencer/bc_valid_copy[1] 15 functional pins (copy bound 14); the Gold selects passed"
 037,2026-12-23,491b6e6 (clean clone from nothing); 5f84da5 (--record),eco (sign-off),0.391,0.000,0.091,0,0,1271916,79959,"release 1.3: SIGNOFF FAIL, 30 checks passed, clocks failed on core_clk port skew 0.702 ns (chain 0 begins behind the input buffer's bank gate); utilization 57.9% (band 50 to 56%); modem-rate power 4.055 mW and 4055 nJ, goals 5 of 5; bench workload 53.68 mW; IR 0.085%; fanout none above 16 (largest 15), placed check passes; stage balance 61.4 to 92.0%; mutants 28/30 and 17/20"
 038,2026-12-23,9dac5c9 (flow stages to 3_1_spares reused from run 037 by content key); a9ffc5e (--record and --release),eco (sign-off),0.375,0.000,0.097,0,0,1271827,79952,"release 1.3: SIGNOFF PASS, 31 checks; signoff run --release SIGNOFF PASS, 32 checks; chain ends kept off the memory read clock gates, core_clk port skew 0.342 ns (run 037: 0.702); utilization 57.88% (own band 50 to 56%, FAIL); modem-rate power 4.059 mW and 4059 nJ, goals 5 of 5; bench workload 53.70 mW; IR 0.085%; fanout largest 15; stage balance 61.5 to 91.5%; mutants 28/30 and 17/20; fab reset phase on the netlist PASS"
+039,2026-12-23,81fa7fb and 07c95a4 (release 1.2),bench (RTL) only,,,,,,,,"back-to-back period by lanes correcting: 1214/926 cycles with none, 1231/943 one, 1248/960 two, 1265/977 all three (symbol 0/4); back-pressure 206 to 257 cycles per subframe; the same on release 1.2; bench copy with a hyp_lanes plusarg, not committed"

@@ -47,7 +47,7 @@ and `signoff/pending`). Every other figure below meets its target there.
 | Hold, sign-off | 0 ns at fast, every mode | +0.097 ns | +0.060 ns |
 | Port skew, sign-off | at most 0.5 ns | 0.342 ns on `core_clk` at slow, func (run 037: 0.702 ns) | within |
 | Decision latency | at most 1,475 cycles | 1,122 cycles | 1,122 cycles |
-| Throughput | 1 RE per cycle in the data pass | 1.000; back to back one subframe every 1,265 cycles from symbol 0 and 977 from symbol 4 (bench on the release 1.3 RTL) | 1.000; 1,241.6 and 953.6 |
+| Throughput | 1 RE per cycle in the data pass | 1.000; back to back with every lane correcting one subframe every 1,265 cycles from symbol 0 and 977 from symbol 4, 1,214 and 926 with none (run 039) | 1.000; the same |
 | Bench | twelve runs pass | 12 of 12 (16 of 16 items); gatesim 24 of 24 | the same |
 | Mutants | 26 of 30, 14 of 20 (control) | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 |
 | Coverage | 90% lines and branches | 99.51% lines, 96.79% branches | 99.51%, 96.73% |
@@ -73,7 +73,8 @@ of 5), the views and their check, the own checks (all pass but
 `utilization`), the comparison with the flow's timing, the fab reset phase
 and random-start runs on the RTL, the proofs, and the fab reset phase run
 on the routed netlist (574 flip-flops, 95 steps, pass). The decision
-latency and throughput are the bench's figures on the RTL.
+latency and throughput are the bench's figures on the RTL (run 039 for the
+back-to-back periods with fewer lanes correcting).
 
 ## What is closed and what is open
 
