@@ -911,7 +911,11 @@ held by the output comparisons alone.
 of the RTL, and the proof must fail. ``scripts/prove_previous_sequencer.sh
 depth N`` runs the proof at another depth. A proof whose induction does not
 close is reported UNDECIDED with its base case as BOUNDED and its depth,
-and the script fails. The runs below are on commit ``491b6e6`` (times of the runs on commit ``027363d``).
+and the script fails, also when it runs past its time-out of 900 s. The
+runs below are on commit ``491b6e6`` (times of the runs on commit
+``027363d``). On commit ``2923abf`` the proof took 155 s run alone, and
+more than 300 s, its earlier time-out, in one run of ``make ci`` beside
+the flow and the other proofs.
 
 .. list-table::
    :header-rows: 1

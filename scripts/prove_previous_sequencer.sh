@@ -40,7 +40,9 @@ cells=$root/tests/formal/clock_gates
 work=$root/build/formal/previous_sequencer
 report=$work/run.log
 depth=12
-limit=300
+# 155 s alone at commit 2923abf; under make ci, beside the flow and the other proofs, it
+# once ran past 300 s in its base case, so the limit is that of the Gold phase proofs.
+limit=900
 
 mkdir -p $work
 : > $report
