@@ -276,8 +276,10 @@ ECO stage's fanout hold, synthesis and the flow stages through global
 placement with the flow check, the floorplan checks (including their
 fault cases) and the placed fanout check, and `signoff run --early` on the
 placed database. It runs four of these at a time, the flow first. A
-rehearsal of commit `5079c42` on a clean clone with an empty home passed
-in 10 minutes (flow threads pinned at 8).
+rehearsal of commit `56fa999` on a clean clone with an empty home passed
+in 20 minutes (flow threads pinned at 8); one of commit `2923abf` had
+failed on the sequencer proof against release 1.0.1, which ran past its
+former time-out of 300 s there.
 
 No script or patch of an earlier ECO is kept: the flow's ECO stage
 (`flow/scripts/eco.tcl`) is part of every layout run. To rebuild the block
